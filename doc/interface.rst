@@ -1,0 +1,265 @@
+Interface
+=========
+
+The macro has a west AXI4-Stream slave for the FFT's symbols, an east
+AXI4-Stream master for the cleaned symbols, an AHB-Lite slave for
+configuration, two clocks with their resets, and the scan ports. The
+arithmetic behind the data is in *Impulse noise canceller: specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - beat accepted when both are 1
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - [127:0] four received samples, [255:128] their four expected pilot values
+   * - ``s_axis_tuser``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - class of subcarrier ``4b+i`` in bits ``[2i+1:2i]``: 0 data, 1 pilot, 2 null, 3 excluded
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last beat of a symbol (beat 511)
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - beat taken when both are 1
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - four cleaned samples of subcarriers ``4b`` to ``4b+3``
+   * - ``m_axis_tuser``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - the symbol's status word, the same on all its beats
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - beat 511 of a symbol
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite address and data phase inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite responses
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable and test mode, 0 in function mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     -
+     - south
+     - the 16 scan chains
+
+Every port but the clocks and resets drives or is driven by a flop next to its
+pin. The stream ports follow AXI4-Stream: a beat moves on a rising ``clk``
+edge with ``tvalid`` and ``tready`` both high, and a master never withdraws
+``tvalid`` or changes its beat before that edge.
+
+West stream
+-----------
+
+The block accepts beats whenever its input slice has room, except that
+``s_axis_tready`` is low while the core is in reset, until the first
+configuration copy after a core reset has landed, while the observation queue
+is full, and while both symbol banks are in use. Beats of one symbol may come
+with any gaps. A symbol is processed only if its ``tlast`` comes on its 512th
+beat (see *Framing* in the specification). Up to 256 observations (pilot and
+null subcarriers) are kept per symbol, and the rest set ``obs_overflow``.
+
+East stream
+-----------
+
+Each processed symbol leaves as 512 beats in subcarrier order, the last with
+``m_axis_tlast``. The east port may hold ``m_axis_tready`` low for any time.
+The block then stops, and when both symbol banks are full the west port stops
+too. No beat is lost or repeated. From a symbol's last input beat to its first
+output beat takes at most 23,000 cycles when the east port never stalls.
+Symbols leave in the order in which they arrived.
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. ``hsize`` is ignored and
+every access reads or writes a whole register at ``haddr[11:2]``. Reads of
+unmapped addresses return 0 and writes to them are ignored, both with OKAY.
+Writes to read-only registers are ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x494E_4301
+     - block identifier
+   * - 0x004
+     - ``MAX_ITER``
+     - RW
+     - 3
+     - [1:0] iterations per symbol, 0 to 3; 0 passes symbols through unchanged
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 0x0_0800
+     - [16:0] peak threshold on ``|I| + |Q|`` of the last inverse pass
+   * - 0x00C
+     - ``SPACING``
+     - RW
+     - 8
+     - [7:0] least circular distance between two peaks of one iteration
+   * - 0x010
+     - ``SCALE_INV``
+     - RW
+     - 0x0FF
+     - [10:0] right shift by one after inverse pass ``s`` when bit ``s`` is set
+   * - 0x014
+     - ``SCALE_FWD``
+     - RW
+     - 0x000
+     - [10:0] the same for forward passes
+   * - 0x018
+     - ``PIVOT``
+     - RW
+     - 16
+     - [7:0] least pivot as a fraction of the diagonal, in 1/256 (values below 2 act as 2)
+   * - 0x01C
+     - ``APPLY``
+     - RW
+     - 0
+     - write 1 to bit 0 to copy the configuration to the core; reads 1 while the copy is pending
+   * - 0x020
+     - ``SYMBOLS``
+     - RO
+     - 0
+     - symbols sent on the east port, modulo 2^32
+   * - 0x024
+     - ``LAST_STATUS``
+     - RO
+     - 0
+     - [15:0] status word of the last symbol sent
+   * - 0x028
+     - ``DISCARDS``
+     - RO
+     - 0
+     - [15:0] symbols discarded for framing, modulo 2^16
+
+The configuration registers (``MAX_ITER`` to ``PIVOT``) take effect only
+through ``APPLY``. Writing 1 to ``APPLY`` raises the request, and ``APPLY``
+reads 1 until the core acknowledges. A write of 0 to ``APPLY`` does nothing.
+The status registers are copied from the core once per symbol sent, so a
+read may lag the east port by a few ``hclk`` cycles.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write to a configuration register while ``APPLY`` reads 1
+     - ERROR response (two cycles, ``hresp`` 1), and the register keeps its value
+   * - a write of 1 to ``APPLY`` while it reads 1
+     - OKAY, no effect
+   * - ``APPLY`` while the engine is processing a symbol
+     - the copy is staged and becomes the shadow when the next symbol starts, so every symbol is processed with one configuration; ``APPLY`` reads 1 until then
+   * - ``APPLY`` while the engine is idle
+     - the copy becomes the shadow at once, and ``APPLY`` reads 0 within 20 ``hclk`` cycles
+   * - a configuration change while a symbol is being sent
+     - the symbol's output uses the forward scale count it was processed with
+   * - both stream ports stalled
+     - the block holds every symbol it has accepted; ``s_axis_tready`` falls when both symbol banks are in use
+   * - more than 256 observations in a symbol
+     - the first 256 in subcarrier order are used, and ``obs_overflow`` is set
+   * - a ``tlast`` before beat 511, or none on beat 511
+     - the symbol is discarded, ``DISCARDS`` counts it, and capture realigns on the next ``tlast``
+   * - ``rst_n`` low in mid-traffic
+     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy, which ``inc_regs`` sends by itself
+   * - ``hresetn`` low in mid-traffic
+     - the core goes on with its shadow configuration; ``hreadyout`` is 1 while the fabric is in reset; the registers return to reset values, a pending ``APPLY`` is lost, and the core neither commits a torn copy nor sees a spurious request
+   * - an AHB access in the first ``hclk`` cycles after ``hresetn`` rises
+     - held with wait states until the register file has left reset, then completed with its effect
+   * - ``rst_n`` and ``hresetn`` overlap in any order
+     - once both are released, the core's ``config needed`` level makes ``inc_regs`` send its current values, and the west port opens

@@ -1,0 +1,455 @@
+Impulse noise canceller: specification
+======================================
+
+The impulse noise canceller (``inc``) removes time-domain impulse noise from
+one upstream OFDMA channel. It takes each 2048-subcarrier symbol from the
+receive FFT on its west edge, estimates up to four impulses per iteration from
+the residuals on pilot and null subcarriers, and sends the cleaned symbol to
+the demapper on its east edge. It is one flat macro on ASAP7 with a 1.125 GHz
+core clock (``clk``), a 400 MHz configuration clock (``hclk``), ten SRAM
+macros and about 50,000 placed cells. The chip stacks eight copies in a
+column, so they share one GDS, one pin plan and one set of timing models.
+
+The ports and registers are specified in *Interface* (``doc/interface.rst``).
+The bit-exact reference model is ``model/``, and every arithmetic rule below is
+what the model does.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - input slice
+     - ``inc_axis_skid``
+     - two-entry register slice at the west pins, so that ``s_axis_tready`` comes from a flop
+   * - capture
+     - ``inc_capture``
+     - writes each beat to the symbol store and queues the pilot and null residuals, with their subcarrier index, to the observation table
+   * - symbol store
+     - ``inc_symbol_store``
+     - two banks of two 256x128 SRAMs, one symbol a bank, four samples a word
+   * - observation table
+     - ``inc_obs_table``
+     - two 256x64 SRAMs, one symbol a bank, up to 256 residuals in subcarrier order
+   * - transform engine
+     - ``inc_transform``
+     - four radix-2 butterfly lanes (``inc_butterfly``) between buffers A and B, each two 256x128 SRAMs
+   * - twiddle generator
+     - ``inc_twiddle``
+     - one a lane, cosine and sine of an 11-bit angle from a folded table
+   * - peak locator
+     - ``inc_peak``
+     - watches the last inverse pass and keeps the four strongest local maxima above the threshold, spaced apart
+   * - fit
+     - ``inc_fit``
+     - accumulates the right-hand side and the Gram matrix, then solves the 4x4 complex system
+   * - sequencer
+     - ``inc_sequencer``
+     - runs the iterations, owns the buffer and bank swaps, stops early when no peak survives
+   * - output unit
+     - ``inc_output``
+     - subtracts the final spectrum from the stored samples and drives the east slice
+   * - registers
+     - ``inc_regs``
+     - AHB-Lite slave and register file in the ``hclk`` domain
+   * - crossings
+     - ``inc_cdc``
+     - handshakes that carry configuration into ``clk`` and status into ``hclk``
+   * - wrappers
+     - ``inc_sram_256x128``, ``inc_sram_256x64``, ``inc_clock_gate``, ``inc_sync``, ``inc_reset_sync``
+     - the only places where kit cells and macros are instantiated
+
+The sizing parameter ``LANES`` is 4. The plan also allows 2 lanes with one
+iteration per symbol; that variant is not built, because the first synthesis
+at four lanes came closest to the planned size (see ``runs/``).
+
+Samples and words
+-----------------
+
+A sample is a complex value with 16-bit two's complement I and Q in Q1.15.
+In every 32-bit sample field, I is in bits [15:0] and Q in bits [31:16]. A
+128-bit SRAM word holds four samples, lane ``l`` in bits ``[32l+31:32l]``.
+
+Memories
+--------
+
+All ten macros are single-port. Every read data bus goes straight into a flop,
+which loads only in the cycle after a read. The kit's simulation models OR a
+write into the old word and drive X on a cycle without a read, so the project
+uses its own models (``tb/models/``), which overwrite and drive X on any cycle
+without a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instances
+     - layout
+   * - symbol store
+     - ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``, ``u_bank1_hi``
+     - beat ``b`` (subcarriers ``4b`` to ``4b+3``) is word ``b[7:0]`` of ``_lo`` when ``b[8]`` is 0, else of ``_hi``
+   * - observation table
+     - ``u_bank0``, ``u_bank1``
+     - entry ``i`` is word ``i``: residual I in [15:0], Q in [31:16], subcarrier index in [42:32], zeros above
+   * - buffers A and B
+     - ``u_buf_a_lo``, ``u_buf_a_hi``, ``u_buf_b_lo``, ``u_buf_b_hi``
+     - array position ``p`` (0 to 2047) is in ``_hi`` when ``p[10] ^ p[2]`` is 1, else ``_lo``, at word ``p[9:2]``, lane ``p[1:0]``
+
+Buffer A is always the sparse input of a transform and buffer B always holds
+its result, because every transform has 11 passes. A transform reads A in its
+first pass, so the engine keeps one flag a word of A (512 flags). Clearing A
+clears the flags in one cycle, a write sets the flag of its word, and a read
+of a word whose flag is clear returns zeros. Words of A are therefore never
+filled with zeros. There is no write mask, so writing one sample into A is a
+read, merge and write of its word.
+
+Transform
+---------
+
+Both directions use the constant-geometry decimation-in-time algorithm, whose
+input is in bit-reversed order and whose output is in natural order. With
+``N = 2048`` and ``bitrev`` reversing 11 bits, a value for subcarrier or time
+position ``n`` is written to array position ``bitrev(n)`` of A. Pass ``s``
+(0 to 10) reads ``x[2j]`` and ``x[2j+1]`` and writes, for ``j`` from 0 to 1023,
+
+.. code-block:: text
+
+   e = (j >> (10 - s)) << (10 - s)          twiddle angle, 0 to 1023
+   t = x[2j+1] * W(e)
+   y[j]        = round_sat(s, (x[2j] << 16) + t)
+   y[j + 1024] = round_sat(s, (x[2j] << 16) - t)
+
+``W(e)`` is ``C - jS`` for the forward transform and ``C + jS`` for the
+inverse, with C and S from the twiddle table below. The complex product is
+exact: ``t_re = v_re*W_re - v_im*W_im`` and ``t_im = v_re*W_im + v_im*W_re``.
+``round_sat`` shifts the sum right by ``16 + m``, where ``m`` is the pass's
+bit of the scale mask (``SCALE_INV`` or ``SCALE_FWD``, bit ``s`` for pass
+``s``), rounds to nearest, ties to even, and saturates to 16 bits. Pass 0
+reads A and writes B, pass 1 reads B and writes A, and so on, so pass 10 writes
+B. The forward transform computes ``X[k] = sum x[n] exp(-2 pi j k n / N)`` and
+the inverse ``x[n] = sum X[k] exp(+2 pi j k n / N)``, neither divided by N, each
+with its own scaling.
+
+Each cycle ``w`` (0 to 255) of a pass handles ``j = 4w + l`` in lane ``l``.
+The eight inputs ``x[8w]`` to ``x[8w+7]`` are one word of each half of the
+source: the half ``w[7]`` holds ``x[8w..8w+3]`` at word ``{w[6:0], 0}`` and
+the other half holds ``x[8w+4..8w+7]`` at word ``{w[6:0], 1}``. The outputs
+``y[4w..4w+3]`` go to half ``w[0]`` and ``y[1024+4w..1024+4w+3]`` to the other
+half, both at word ``w``. Every SRAM therefore makes exactly one access a
+cycle, and the model checks this for every pass (``model/address_order.py``).
+A pass takes 256 cycles plus the pipeline drain, and the next pass starts only
+after the last write, because its word ``w = 127`` needs the last cycle's
+output.
+
+The twiddle table holds ``T[m] = floor(65536 * sin(pi * m / 1024) + 0.5)``
+for ``m`` from 0 to 512 (18-bit signed values, 1.0 is 65536). For an 11-bit
+angle ``a`` with quadrant ``q = a[10:9]`` and ``r = a[8:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - C
+     - S
+   * - 0
+     - ``T[512-r]``
+     - ``T[r]``
+   * - 1
+     - ``-T[r]``
+     - ``T[512-r]``
+   * - 2
+     - ``-T[512-r]``
+     - ``-T[r]``
+   * - 3
+     - ``T[r]``
+     - ``-T[512-r]``
+
+A saturation in any pass of a symbol sets a status bit.
+
+Iterations
+----------
+
+Up to ``MAX_ITER`` iterations run on each symbol (0 to 3). The observation
+table always holds the current residual of each observed subcarrier, and the
+impulse list (up to 12 entries of position and amplitude) starts empty.
+
+.. code-block:: text
+
+   for it = 1 .. MAX_ITER
+       clear A
+       if it == 1: write each table residual e[k] to A at bitrev(k)
+       else:       e[k] = sat(e[k] - sat(X_new[k] << F)) for each table entry,
+                   written back to the table and to A at bitrev(k)
+       inverse transform A -> B, peak locator on pass 10
+       if no peak: stop
+       fit and solve
+       append the surviving peaks to the list
+       if no peak survives: stop
+       if it < MAX_ITER:
+           clear A, write the surviving peaks to A at bitrev(n), forward transform A -> B   (X_new)
+   if the list is not empty:
+       clear A, write the merged list to A, forward transform A -> B                         (final spectrum)
+
+``F`` is the number of bits set in ``SCALE_FWD``, and ``sat(v << F)`` shifts
+each component left with saturation to 16 bits, so the forward scaling never
+changes the size of what is cancelled. Subtractions saturate each component
+to 16 bits. An iteration that finds no peak, or whose peaks are all dropped by
+the solver, ends the loop early and sets the early-stop status bit when fewer
+than ``MAX_ITER`` iterations ran.
+
+The merged list has one entry per distinct position. Where a position was
+found in more than one iteration, its amplitudes are added at full precision
+and the sum is saturated once to 16 bits per component. An entry whose merged
+amplitude is zero is still written.
+
+Peak locator
+------------
+
+The locator sees the outputs of pass 10 of each inverse transform. The
+magnitude of position ``n`` is ``m[n] = |I| + |Q|`` (17 bits). Position ``n``
+is a local maximum when ``m[n] > m[n-1]``, ``m[n] >= m[n+1]`` and
+``m[n] > THRESHOLD``, with positions modulo 2048. Each aligned group of four
+positions (``n >> 2``) gives at most one candidate, its local maximum of
+largest magnitude, the lowest position winning a tie.
+
+Candidate ``c`` is stronger than ``d`` when ``m[c] > m[d]``, or when they are
+equal and ``c < d``. The distance of two positions is the circular one,
+``min(|c - d|, 2048 - |c - d|)``. The list holds up to four candidates, and
+each new candidate is taken as follows:
+
+* If an entry within distance ``SPACING - 1`` is stronger, the candidate is
+  dropped.
+* Otherwise every entry within that distance is removed, the candidate is
+  inserted, and if five entries remain the weakest is removed.
+
+Groups are taken in this order: for ``w`` from 1 to 255, group ``w`` and then
+group ``256 + w``; then group 0 and then group 256. The two groups of one step
+are over 1,000 positions apart, so the order between them matters only for
+the spacing rule, which never joins them. The result is the list sorted from
+strongest to weakest.
+
+Fit
+---
+
+With ``K`` peaks at positions ``n[0..K-1]`` (strongest first) and ``M``
+table entries ``(k, e)``, the fit forms the normal equations of the
+least-squares problem ``e[k] = sum a[p] exp(-2 pi j k n[p] / N)``:
+
+.. code-block:: text
+
+   b[p]    = sum over entries of  e * (C + jS)(k * n[p] mod 2048)  >> 2      (40-bit accumulators)
+   G[p][q] = sum over entries of  (C + jS)(k * (n[p] - n[q]) mod 2048)       (p < q, 40-bit accumulators)
+   G[p][p] = M * 65536
+
+Each product ``e * (C + jS)`` is exact (35 bits a component), and its two
+components are shifted right by two, rounding down, before they are added.
+The sums never exceed 40 bits. The table is swept three times: the
+right-hand side, then ``G[0][1]``, ``G[0][2]``, ``G[0][3]``, ``G[1][2]``, then
+``G[1][3]`` and ``G[2][3]``.
+
+Solve
+-----
+
+The solver works in 32-bit signed fixed point. ``>>`` rounds down, ``sat32``
+clamps to 32 bits, and a complex product ``(a + jb)(c + jd)`` forms
+``ac - bd`` and ``ad + bc`` exactly before any shift.
+
+.. code-block:: text
+
+   invM    = floor(2^31 / M)                               (unsigned)
+   g[p][q] = (G[p][q] * invM) >> 18          for p < q      (1.0 is 2^29)
+   d[p]    = 2^29
+   c[p]    = (sat32(b[p] >> 8) * invM) >> 32                (1.0 sample is 2^20)
+
+   for p = 0 .. K-1:
+       if d[p] < max(PIVOT, 2) << 21: drop p, continue
+       r[p] = min(floor(2^53 / d[p]), 2^31 - 1)
+       for each q > p not dropped:
+           l = sat32((conj(g[p][q]) * r[p]) >> 27)          (1.0 is 2^26)
+           d[q]    = sat32(d[q]    - (Re(l * g[p][q]) >> 26))
+           g[q][s] = sat32(g[q][s] - ((l * g[p][s]) >> 26))  for each s > q not dropped
+           c[q]    = sat32(c[q]    - ((l * c[p]) >> 26))
+
+   for p = K-1 .. 0:
+       if p was dropped: a[p] = 0, continue
+       v = c[p]
+       v = sat32(v - ((g[p][s] * a[s]) >> 29))              for each s > p not dropped, s ascending
+       a[p] = sat32((v * r[p]) >> 24)
+       amplitude[p] = sat16((a[p] + 16) >> 5)               (Q1.15)
+
+The ``for each q`` loop runs in ascending ``q``, and within one ``q`` the
+updates use row ``p`` as it stood before that ``q``. A dropped peak gets no
+amplitude and sets the pivot status bit. The other peaks survive, even where
+their rounded amplitude is zero.
+
+Output and status
+-----------------
+
+The output unit reads the symbol store and the final spectrum in natural
+order and sends ``out[k] = sat(r[k] - sat(X[k] << F))`` for all 2048
+subcarriers, four to a beat, where ``F`` is the forward scale count that the
+symbol was processed with. With an empty list, or ``MAX_ITER = 0``, the output
+is the received samples. The status word goes on ``m_axis_tuser`` of every
+beat of the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - [1:0]
+     - iterations
+     - inverse transforms run on this symbol
+   * - [5:2]
+     - impulses
+     - entries in the impulse list (0 to 12)
+   * - [6]
+     - obs_overflow
+     - the symbol had more than 256 observations, and those after the 256th were dropped
+   * - [7]
+     - pivot_drop
+     - the solver dropped at least one peak
+   * - [8]
+     - early_stop
+     - the loop ended before ``MAX_ITER`` iterations
+   * - [9]
+     - transform_sat
+     - some transform pass saturated
+   * - [10]
+     - output_sat
+     - some output sample saturated
+   * - [15:11]
+     - zero
+     -
+
+Framing
+-------
+
+``s_axis_tlast`` always ends a symbol. A symbol whose ``tlast`` comes on its
+512th beat is processed. A symbol whose ``tlast`` comes earlier is discarded
+and capture restarts at beat 0 of the next one. If the 512th beat has no
+``tlast``, that symbol and every beat up to and including the next ``tlast``
+are discarded. A discarded symbol produces no output and counts in
+``DISCARDS``. This keeps the block aligned after a core reset in mid-symbol,
+when the FFT resumes at the beat it was holding.
+
+Capture writes a pilot residual ``sat(r - p)`` or a null residual ``r`` to
+the table in subcarrier order. Data and excluded subcarriers give none. The
+257th observation of a symbol and those after it are dropped and set
+``obs_overflow``.
+
+Schedule
+--------
+
+At four lanes a pass is 256 cycles plus a drain of about 12, and a fit sweep
+is ``M`` cycles plus about 10. With ``M = 256``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - scatter (two cycles an observation)
+     - 512
+   * - inverse transform, 11 passes
+     - 2,950
+   * - fit, three sweeps
+     - 800
+   * - solve
+     - 300 at most
+   * - impulse write and forward transform
+     - 2,980
+   * - iteration
+     - about 7,540
+
+Three iterations end about 22,600 cycles after the symbol's last beat, inside
+the 23,000 cycles that the demapper allows. The output holds buffer B for 512
+cycles while the next symbol's scatter writes A, so the engine is busy about
+22,600 cycles a symbol against the 23,500 of the shortest symbol. The
+testbench measures both (``FIGURE symbol_cycles`` and ``FIGURE
+latency_cycles``).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function mode
+     - scan shift mode
+   * - ``clk``
+     - 889 ps, 27 ps setup and 8 ps hold uncertainty
+     - 10 ns
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``, 75 ps and 8 ps
+     - 10 ns, in phase with ``clk``
+
+Each reset input goes through ``inc_reset_sync``, which gives two signals. The
+port gate asserts as soon as the input falls and releases on the second clock
+edge after it rises. It only gates the handshakes at the ports
+(``s_axis_tready``, ``m_axis_tvalid`` and ``hreadyout``). The logic reset
+asserts and releases on clock edges, through two flops, and resets every other
+flop synchronously, since no ASAP7 scan flop has an asynchronous reset.
+Because it is a timed synchronous signal, every flop of a domain enters reset
+on the same edge. In scan shift, ``test_mode`` bypasses both synchronizers.
+
+A core reset alone (``rst_n``) empties the stores, the iteration state and
+both stream slices, and drops any symbol in progress. The east port offers
+nothing and the west port accepts nothing until the configuration has been
+copied again. A fabric reset alone (``hresetn``) returns the register file to
+its reset values and its handshake state to idle. The core keeps its shadow
+configuration and goes on processing. The register file then requests a copy
+of its reset values only when software applies them.
+
+The configuration crossing is a four-phase handshake. ``inc_regs`` raises the
+request with the configuration bus held stable. The core copies the bus into a
+staging register when it sees the synchronized request, and commits the copy
+only if the request is still high three ``clk`` edges later. The staged copy
+becomes the shadow at once when the engine is idle, otherwise when the next
+symbol starts, and the core then raises its acknowledge. The core drives a
+``config needed`` level from its reset until a copy has been committed, and
+``inc_regs`` raises a request whenever that level is high and its handshake is
+idle. The status crossing sends the symbol counter, the last status word and
+the discard counter once a symbol with its own four-phase handshake. Each
+control bit crosses through a two-flop ``inc_sync``, and each bus is held
+stable while its request is high.
+
+The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis,
+and ``func`` holds both at 0.
+
+Floorplan and clocking
+----------------------
+
+The ten macros total 12,640 um2. The outline is a rectangle of width 1.5
+times its height, sized so that the synthesized cell area plus the macro area
+is 53% of the core. The macros form one band along the north edge, in
+data-flow order from west to east: observation table, symbol store, buffers A
+and B. They face each other in pairs across pin channels, placed MX or R180,
+so that clock, address and control pins are at the bottom of each macro. The
+sizes from the first synthesis are in ``runs/``.
+
+The west pins sit in the logic band's height next to the input slice. Each
+``m_axis_tdata[i]`` leaves the east edge at the offset and layer (M4 or M6) of
+``s_axis_tdata[i]`` on the west edge. AHB, clocks, resets and scan enter the
+south edge, with ``clk`` near its middle. Signals route on M1 to M7, and the
+supply grid uses M1 and M2 rails with M8 and M9 straps.
+
+The core clock tree reaches every flop and SRAM clock pin within 350 ps of
+the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
+25 ps ahead of their channel flops so that the SRAMs' 50 ps input hold is met
+at FF. Port delays count from the mean clock arrival at the registers.
+
+Test
+----
+
+Scan shift runs at 100 MHz on 16 chains whose lengths differ by at most one.
+Flops are swapped for scan flops after the floorplan and stitched by location
+after global placement. A chain that passes between ``hclk`` and ``clk``
+flops does so through a lockup latch, and no chain ends on a synchronizer's
+first stage. Clock gates take ``scan_en`` on their test enable.
