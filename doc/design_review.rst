@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. Each fault below was shown with a
+failing case and is fixed in the specification. The last column names the
+test or run that covers it. Rows R1 to R5 come from a second reading of the
+plan, and R6 onwards from our own work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Five impulses over three iterations. The cumulative forward spectrum was subtracted from residuals that already had the first four removed, so iteration 3 found them again, negated.
+     - high
+     - The table holds the current residual. Intermediate iterations transform only the new impulses, and the next scatter subtracts that spectrum. The last iteration transforms the whole list.
+     - model test ``five_impulses`` (table after each update); bench case with five impulses
+   * - DR2
+     - One impulse. Iteration 2 finds no peak after its inverse passes have overwritten the final spectrum, so the output subtracts a time-domain residual.
+     - high
+     - An iteration that ends with no surviving peak transforms the whole list forward. An empty list subtracts zero.
+     - model test ``one_impulse_stops``; bench corner cases with 0, 1 and 5 impulses
+   * - DR3
+     - Rounding and saturating before the scale shift made a scaled pass truncate (1.5 LSB became 1) and clip (0.75 + 0.75 became 0.49997).
+     - high
+     - Full-precision sum, then the scale shift, then round to nearest even at 16 bits, then saturate.
+     - model test ``round_after_shift``; bench case with a full-scale impulse and inverse scale bit 0 set
+   * - DR4
+     - One impulse seen through 128 consecutive guard nulls gives four peaks from its neighbours and a nearly singular Gram matrix. A period-8 pilot grid aliases one impulse into eight equal peaks.
+     - high
+     - Peaks are local maxima at least ``SPACING`` apart. The solver drops a peak whose pivot falls below ``PIVOT`` of its diagonal and sets a status bit.
+     - model test ``close_peaks``; bench corner cases with 128 consecutive nulls and a period-8 pilot grid
+   * - DR5
+     - ``rst_n`` falls between edges with ``s_axis_tvalid`` high, and the slice takes a beat while it is being reset. A write in the fabric synchronizer's release window is lost behind an OKAY.
+     - high
+     - The stream handshakes are gated by the reset's port gate, which asserts at once. An AHB access in the release window waits until the register file leaves reset.
+     - bench runs ``core_reset`` and ``fabric_reset``
+   * - DR6
+     - Forward scale mask 0x003 and one impulse of 0.5. The spectrum is a quarter size, so 0.375 of the impulse stays.
+     - medium
+     - The forward spectrum is shifted left by the number of forward scale bits, with saturation, before the update and the output.
+     - model test ``forward_scale``; bench corner cases with masks 0x000 and 0x003
+   * - DR7
+     - The kit's macro models OR each write into the old word and drive X on a cycle without a read.
+     - medium
+     - The project keeps its own overwrite models, and read data is loaded only in the cycle after a read.
+     - wrapper test on the synthesized netlist
+   * - DR8
+     - A core reset after ``APPLY`` leaves the core on defaults while the registers read the applied values. With no traffic, ``APPLY`` stays busy for ever.
+     - medium
+     - The core drives ``config needed`` until a copy lands, and the register file sends its values whenever it sees that. An idle engine takes a copy at once.
+     - bench runs ``core_reset`` and ``config``
+   * - DR9
+     - ``hresetn`` falls while ``APPLY`` is pending, within the edges in which the core copies the bus.
+     - medium
+     - The core stages the copy and commits it only if the request is still high three edges later.
+     - bench run ``fabric_reset``; regs and crossings unit bench
+   * - DR10
+     - Read against the clock pin, the 578 ps on ``s_axis_tready`` leaves about 175 ps of insertion for its flop.
+     - medium
+     - Port delays count from the mean clock arrival, and port registers sit near it.
+     - routed port-budget report at SS (sign-off ``clocks`` check)
+   * - DR11
+     - A flop beside an SRAM input gives about 44 ps of hold at FF, against the macro's 50 ps.
+     - medium
+     - SRAM clock pins run about 25 ps ahead of their channel flops, with room for hold buffers in the channels.
+     - FF hold report after the clock tree
+   * - R1
+     - ``rst_n`` alone in mid-symbol. The FFT resumes at the beat it held, and a capture unit that counts 512 beats stays misaligned for good.
+     - high
+     - ``tlast`` always ends a symbol. A short or long symbol is discarded and counted, and capture realigns on the next ``tlast``.
+     - bench runs ``core_reset`` (source resumes mid-symbol) and ``framing``
+   * - R2
+     - A position found again in a later iteration. Writing the list into a zero-filled buffer keeps only the last amplitude.
+     - medium
+     - Amplitudes at one position are added at full precision and saturated once when the whole list is written.
+     - model test ``merged_positions``
+   * - R3
+     - A forward scale change is applied while the previous symbol is being sent, and the rest of it is shifted by the new count.
+     - medium
+     - The forward scale count is stored with each final spectrum, and the output uses the stored count.
+     - bench run ``config``
+   * - R4
+     - ``hresetn`` falls near an ``hclk`` edge. Flops with an asynchronous assertion clear on different edges, so the core can commit a torn bus.
+     - medium
+     - Each domain's flops are reset by a synchronized, timed reset. Only the port gates assert asynchronously.
+     - reset synchronizer structure in the sign-off ``crossings`` and ``timing`` checks; bench run ``fabric_reset``
+   * - R5
+     - The two resets overlap, so an edge detector in the register file never sees the core leave reset, and the west port waits for ever.
+     - medium
+     - The core drives a ``config needed`` level, and the register file requests whenever the level is high and its handshake is idle.
+     - bench run ``overlap``
+   * - R6
+     - The plan's 256-cycle scatter writes one sample at a time, but the macros have no write mask, so a sample write clobbers the other three samples of its word. Filling A with zeros before each scatter costs 256 cycles an iteration and takes three iterations to about 23,050 cycles, over the 23,000-cycle limit.
+     - high
+     - A keeps one flag a word, so a cleared word reads as zero without a fill. A sample write is a read, merge and write of its word, two cycles an observation.
+     - transform unit bench (sparse passes, back-to-back writes to one word); bench run ``latency``
