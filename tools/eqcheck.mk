@@ -1,0 +1,33 @@
+# Equivalence of a netlist with the RTL (gatesyn ref, eqcheck): make eqcheck [NETLIST=build/place/inc_placed.v]
+
+BUILD ?= build
+RTL_LIST ?= rtl/inc.f
+NETLIST ?= $(BUILD)/synth/inc.v
+EQCHECK_BUDGET ?= 3600
+EQCHECK_THREADS ?= 2
+EQCHECK_DIR = $(BUILD)/eqcheck/$(basename $(notdir $(NETLIST)))
+EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+.PHONY: eqcheck FORCE
+FORCE:
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/inputs.stamp: FORCE $(filter $(BUILD)/synth/inc.v,$(NETLIST))
+	@test -n "$(EQCHECK_VERSION)" || { echo "eqcheck: eqcheck is not on PATH"; exit 1; }
+	@test -f $(NETLIST) || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
+	@python3 tools/stamp.py $@ --list $(RTL_LIST) $(NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/prepare.py \
+	  $(SS_TIMING_LIBS) --setting "tools=$(EQCHECK_VERSION) $(GATESYN_VERSION)" \
+	  --setting budget=$(EQCHECK_BUDGET)
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with in/ below.
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.stamp
+	rm -f $@
+	python3 tools/eqcheck/prepare.py --netlist $(NETLIST) --rtl-list $(RTL_LIST) --work $(EQCHECK_DIR) \
+	  --template tools/eqcheck/job.yaml.in $(addprefix --lib ,$(SS_TIMING_LIBS)) \
+	  --hints $(BUILD)/synth/stages \
+	  --budget $(EQCHECK_BUDGET) --threads $(EQCHECK_THREADS)
+	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'Verdict|difference|NOT' "$$(realpath $(EQCHECK_DIR))/run.log"; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: $(NETLIST) ended with exit $$status, and only 0 passes"; exit 1; fi
+	touch $@

@@ -1,0 +1,64 @@
+# Synthesis (gatesyn), the Vt share and the SDC check (laypnr)
+
+BUILD ?= build
+RTL_LIST ?= rtl/inc.f
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_THREADS ?= 4
+SYNTH_SDC ?= constraints/func.sdc
+SDC_MODES ?= func shift
+
+# Slow-corner views, as tools/synth.tcl reads them
+ASAP7_DIR ?= /opt/orfs/flow/platforms/asap7
+ASAP7_LIBS = $(ASAP7_DIR)/lib/NLDM
+SS_STD_LIBS = $(foreach vt,LVT SLVT,\
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SS_DRIVER_LIB = $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+MACRO_LIBS = $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib
+SS_TIMING_LIBS = $(SS_STD_LIBS) $(SS_DRIVER_LIB) $(MACRO_LIBS)
+SYNTH_LEFS = $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+GATESYN_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+.PHONY: synth sdc-check FORCE
+FORCE:
+
+synth: $(SYNTH_DIR)/inc.v
+	python3 scripts/vt_share.py $< > $(SYNTH_DIR)/vt_share.txt; status=$$?; cat $(SYNTH_DIR)/vt_share.txt; exit $$status
+
+# The stamp changes only when an input's content or the tool's version does.
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@test -n "$(GATESYN_VERSION)" || { echo "synth: gatesyn is not on PATH"; exit 1; }
+	@python3 tools/stamp.py $@ --list $(RTL_LIST) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl \
+	  $(SS_TIMING_LIBS) $(SYNTH_LEFS) $(ASAP7_DIR)/setRC.tcl --setting "tool=$(GATESYN_VERSION)"
+
+$(SYNTH_DIR)/inc.v: $(SYNTH_DIR)/inputs.stamp
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(RTL_LIST) $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) \
+	  > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|Warning)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log; exit $$status
+
+# SDC check: each mode read on the synthesized netlist. A name that matches nothing, an exception that does nothing,
+# an unconstrained endpoint, an unclocked register or a loop fails it. Inputs without a delay must be the
+# asynchronous ones that the SDC bounds by set_max_delay.
+SDC_OPEN_INPUTS_func = rst_n hresetn scan_in\[[0-9]*\]
+SDC_OPEN_INPUTS_shift =
+
+sdc-check: $(addprefix $(SYNTH_DIR)/sdc-check-,$(addsuffix .log,$(SDC_MODES)))
+
+$(SYNTH_DIR)/sdc-check-%.log: constraints/%.sdc $(SYNTH_DIR)/inc.v scripts/sdc_check.tcl FORCE
+	@test -n "$(LAYPNR_VERSION)" || { echo "sdc-check: laypnr is not on PATH"; exit 1; }
+	SDC_CHECK_LIBS="$(SS_TIMING_LIBS)" SDC_CHECK_NETLIST=$(SYNTH_DIR)/inc.v SDC_CHECK_SDC=$< \
+	  laypnr -exit -no_splash scripts/sdc_check.tcl > $@.new 2>&1
+	@if grep -E 'not found|does nothing|ERROR|Error|unconstrained|unclocked|loop|missing set_output_delay' $@.new; then \
+	  echo "sdc-check: $* fails, see $@.new"; exit 1; fi
+	@awk '/missing set_input_delay/ { open = 1; next } open && /^  / { print $$1; next } { open = 0 }' $@.new \
+	  | grep -v -x -E '$(or $(subst $() ,|,$(strip $(SDC_OPEN_INPUTS_$*))),^$$)' > $@.open || true
+	@if [ -s $@.open ]; then echo "sdc-check: $* leaves inputs without a delay:"; cat $@.open; exit 1; fi
+	@mv $@.new $@
+	@grep -E '^(wns|tns)' $@ | sed 's/^/$*: /'

@@ -1,0 +1,91 @@
+# Synthesis of inc at the slow corner, run as: gatesyn tools/synth.tcl FILELIST SDC OUTDIR THREADS
+lassign $argv file_list sdc_file out_dir threads
+
+set platform /opt/orfs/flow/platforms/asap7
+set nldm $platform/lib/NLDM
+
+# Libraries
+# LVT and SLVT at SS give every logic cell. The RVT buffer library is read only for the SDC's driving cell, and the
+# macros come last because the first library sets the units (ps, fF).
+foreach vt {LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $nldm/fakeram_256x128.lib
+read_liberty $nldm/fakeram_256x64.lib
+
+# Cells kept out
+# The platform's own bars come first (weak xp cells, scan flops and clock gates, which only scan insertion and the
+# wrappers place). Flops without a scan twin follow, so that every register can be swapped for SDFH later.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
+    *_ASAP7_75t_R
+}
+
+# Wires
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+flow_source $platform/setRC.tcl
+
+# Registers by name
+# Every register of the RTL stays, under its own name and polarity, so that equivalence and sign-off can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {rst_n hresetn}
+set_thread_count $threads
+
+# Sources
+set sources {}
+set include_dirs {}
+set list_channel [open $file_list r]
+foreach line [split [read $list_channel] \n] {
+    set line [string trim [regsub {//.*|#.*} $line {}]]
+    if {$line eq ""} continue
+    if {[regexp {^\+incdir\+(.+)$} $line -> dir]} {
+        lappend include_dirs {*}[split [string trimright $dir +] +]
+    } elseif {[regexp {^-I\s*(.+)$} $line -> dir]} {
+        lappend include_dirs $dir
+    } else {
+        lappend sources $line
+    }
+}
+close $list_channel
+
+set read_options [list -top inc]
+foreach dir $include_dirs {
+    lappend read_options -include $dir
+}
+read_rtl {*}$read_options {*}$sources
+
+# Clock gates
+# An instantiated gate whose enable is tied on would be removed, and scan needs every one of them.
+link_design
+set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Build
+synthesize -stages $out_dir/stages
+
+# Results
+write_netlist $out_dir/inc.v
+write_register_record $out_dir/registers.tsv
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+report_check_types -violators > $out_dir/electrical.rpt
+report_self_check > $out_dir/self_check.rpt
