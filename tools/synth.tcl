@@ -1,5 +1,8 @@
-# Synthesis of inc at the slow corner, run as: gatesyn tools/synth.tcl FILELIST SDC OUTDIR THREADS
-lassign $argv file_list sdc_file out_dir threads
+# Synthesis at the slow corner, run as: gatesyn tools/synth.tcl FILELIST SDC OUTDIR THREADS [TOP]
+lassign $argv file_list sdc_file out_dir threads top
+if {$top eq ""} {
+    set top inc
+}
 
 set platform /opt/orfs/flow/platforms/asap7
 set nldm $platform/lib/NLDM
@@ -19,12 +22,13 @@ read_liberty $nldm/fakeram_256x128.lib
 read_liberty $nldm/fakeram_256x64.lib
 
 # Cells kept out
-# The platform's own bars come first (weak xp cells, scan flops and clock gates, which only scan insertion and the
-# wrappers place). Flops without a scan twin follow, so that every register can be swapped for SDFH later.
+# The layout's own list comes first (RVT, x1p sizes, the flops without a scan twin, latches, clock gates). Synthesis
+# also bars scan flops, which only scan insertion places, falling-edge flops and the flop with asynchronous set and
+# clear, so that every register it maps is a DFFHQN that scan can swap for an SDFH. Cells that the wrappers
+# instantiate stay.
 set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
-    *_ASAP7_75t_R
+    *_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHLx* DLLx*
+    SDF* DFFLQN* DFFASRHQN*
 }
 
 # Wires
@@ -60,7 +64,7 @@ foreach line [split [read $list_channel] \n] {
 }
 close $list_channel
 
-set read_options [list -top inc]
+set read_options [list -top $top]
 foreach dir $include_dirs {
     lappend read_options -include $dir
 }
