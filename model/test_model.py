@@ -276,8 +276,9 @@ class Iterations(unittest.TestCase):
                 self.assertEqual(new, inc_model.subtract_sat(old, cancelled)[0])
 
     def test_five_impulses(self):
-        impulses = [(300, 0.2 * np.exp(0.3j)), (700, 0.17 * np.exp(2j)), (1200, -0.15), (1650, 0.12j),
-                    (1900, 0.1 * np.exp(-1j))]
+        # Positions differ by at least 13 modulo 64, away from each other's pilot aliases
+        impulses = [(320, 0.2 * np.exp(0.3j)), (717, 0.17 * np.exp(2j)), (1242, -0.15), (1639, 0.12j),
+                    (1908, 0.1 * np.exp(-1j))]
         cfg = inc_model.Config()
         samples, classes, clean, out, status, trace = self.run_symbol(impulses, cfg, seed=5)
         self.assertEqual(status["iterations"], 3)
@@ -285,10 +286,10 @@ class Iterations(unittest.TestCase):
         self.assertEqual(status["impulses"], len(trace["impulses"]))
         self.check_table_updates(trace, cfg)
 
-        # Iteration 1 takes the four strongest, iteration 2 the fifth
+        # Iteration 1 takes the four largest in |I| + |Q|, iteration 2 the fifth
         records = trace["iterations"]
-        self.assertEqual(sorted(records[0]["peaks"]), [300, 700, 1200, 1650])
-        self.assertEqual(records[1]["peaks"][0], 1900)
+        self.assertEqual(sorted(records[0]["peaks"]), [320, 717, 1242, 1908])
+        self.assertEqual(records[1]["peaks"], [1639])
         merged = dict(trace["merged"])
         self.assertTrue(all(position in merged for position, _ in impulses))
 
@@ -296,9 +297,9 @@ class Iterations(unittest.TestCase):
         tables = [rms([e for _, e in table]) for table in trace["table"]]
         self.assertEqual(len(tables), 3)
         self.assertGreater(tables[0], 0.3)
-        self.assertLess(tables[1], 0.1 + 0.02)
-        self.assertLess(tables[2], 0.03)
-        self.assertLess(error_on(inc_model.DATA, out, clean, classes), 0.03)
+        self.assertLess(tables[1], 0.12 + 0.01)
+        self.assertLess(tables[2], 0.01)
+        self.assertLess(error_on(inc_model.DATA, out, clean, classes), 0.01)
         self.assertGreater(error_on(inc_model.DATA, samples, clean, classes), 0.3)
 
     def test_one_impulse_stops(self):

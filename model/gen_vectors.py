@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stimulus and expected outputs into tests/cases/.
+
+Run from anywhere: python3 model/gen_vectors.py (--check compares the files
+with what it would write and exits 1 on any difference).
+"""
+
+import argparse
+import dataclasses
+import pathlib
+import sys
+import tempfile
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import channel  # noqa: E402
+from model import inc_model  # noqa: E402
+
+N = inc_model.N
+BEATS = inc_model.BEATS
+COMMAND = "python3 model/gen_vectors.py"
+DEFAULT = inc_model.Config()
+
+# 198 guard nulls and 58 pilots: exactly 256 observations
+FULL_MAP = channel.class_map(99, 99, 32, 16)
+
+
+@dataclasses.dataclass
+class Result:
+    """What the model made of one processed symbol."""
+    trace: dict
+    status: dict
+    out: list
+    clean: list
+    classes: list
+
+    def peaks(self):
+        return [len(record["peaks"]) for record in self.trace["iterations"]]
+
+    def data_error(self):
+        pairs = zip(self.out, self.clean, self.classes)
+        errors = [complex(a[0] - b[0], a[1] - b[1]) for a, b, c in pairs if c == inc_model.DATA]
+        return float(np.sqrt(np.mean(np.abs(errors) ** 2))) / 32768
+
+
+def model_run(symbol, item):
+    out, status, trace = inc_model.process_symbol(symbol.samples, symbol.classes, symbol.pilots, item.cfg)
+    return Result(trace, inc_model.decode_status(status), out, item.clean, symbol.classes), status
+
+
+@dataclasses.dataclass
+class Entry:
+    """One input symbol of a case, with the configuration it must be processed with."""
+    beats: list
+    cfg: inc_model.Config
+    note: str
+    processed: bool = True
+    expect: dict = None
+    accept: object = None
+    clean: list = None
+
+
+def symbol_beats(samples, classes, pilots, first=0, count=BEATS, last=True):
+    beats = []
+    for b in range(first, first + count):
+        lanes = range(4 * b, 4 * b + 4)
+        is_last = last and b == first + count - 1
+        beats.append(inc_model.pack_input_beat([samples[k] for k in lanes], [pilots[k] for k in lanes],
+                                               [classes[k] for k in lanes], is_last))
+    return beats
+
+
+def random_impulses(rng, count, low, high):
+    positions = rng.choice(N, count, replace=False)
+    amplitudes = rng.uniform(low, high, count) * np.exp(2j * np.pi * rng.uniform(size=count))
+    return list(zip(positions.tolist(), amplitudes))
+
+
+def entry(rng, classes, impulses, cfg, note, noise=0.002, expect=None, accept=None, **options):
+    samples, classes, pilots, clean = channel.make_symbol(rng, classes, impulses, noise=noise, **options)
+    return Entry(symbol_beats(samples, classes, pilots), cfg, note, expect=expect, accept=accept, clean=clean)
+
+
+def searched(seed, build, accept, tries=40):
+    """The first symbol from seeds seed, seed + 1, ... that the model runs as wanted."""
+    for offset in range(tries):
+        candidate = build(np.random.default_rng(seed + offset))
+        result, _ = model_run(inc_model.capture(candidate.beats)[0], candidate)
+        if accept(result):
+            candidate.accept = accept
+            return candidate
+    raise RuntimeError(f"no seed from {seed} gives: {build.__doc__}")
+
+
+# Cases
+
+def workload():
+    """Four symbols back to back, each fitting peaks in all three iterations."""
+    entries = []
+    for index in range(4):
+        def build(rng):
+            """three iterations that each fit a peak"""
+            return entry(rng, FULL_MAP, random_impulses(rng, 10, 0.05, 0.12), DEFAULT, "ten impulses")
+        entries.append(searched(1000 + 100 * index, build,
+                                lambda result: result.peaks()[2:] > [0] and result.data_error() < 0.02))
+    return entries
+
+
+def latency():
+    """Three symbols with four peaks in every iteration, the longest schedule."""
+    entries = []
+    for index in range(3):
+        def build(rng):
+            """four peaks in each of three iterations"""
+            return entry(rng, FULL_MAP, random_impulses(rng, 12, 0.05, 0.1), DEFAULT, "twelve impulses")
+        entries.append(searched(2000 + 100 * index, build, lambda result: result.peaks() == [4, 4, 4]))
+    return entries
+
+
+def backpressure():
+    """Three symbols with three to six impulses."""
+    rng = np.random.default_rng(3000)
+    return [entry(rng, FULL_MAP, random_impulses(rng, count, 0.08, 0.2), DEFAULT, f"{count} impulses",
+                  accept=found) for count in (3, 6, 4)]
+
+
+def corners_obs():
+    """0, 1, 4 and more than 256 observations."""
+    rng = np.random.default_rng(4000)
+    cfg = inc_model.Config(threshold=0x080, scale_inv=0x01F)
+    no_observation = channel.class_map(0, 0, 0)
+    one = no_observation.copy()
+    one[700] = inc_model.NULL
+    four = no_observation.copy()
+    four[[5, 600, 1301]] = inc_model.NULL
+    four[2040] = inc_model.PILOT
+    many = channel.class_map(160, 160, 32, 16)
+    return [
+        entry(rng, no_observation, [(600, 0.2)], cfg, "no observation",
+              expect={"iterations": 1, "impulses": 0, "early_stop": True}),
+        entry(rng, one, [(333, 0.3 * np.exp(1j))], cfg, "one null, M = 1",
+              accept=found),
+        entry(rng, four, [(333, 0.3 * np.exp(1j))], cfg, "four observations",
+              accept=found),
+        entry(rng, many, [(1500, 0.1), (90, 0.08j)], cfg, "374 observations",
+              expect={"obs_overflow": True}, accept=found),
+    ]
+
+
+def corners_peaks():
+    """Peak locator and pivot cases."""
+    cfg = inc_model.Config(spacing=2, threshold=0x400, pivot=64)
+    rng = np.random.default_rng(5000)
+    return [
+        entry(rng, channel.class_map(96, 96, 0), [(1200, 0.25 * np.exp(2j))], cfg, "guard bands only",
+              accept=found),
+        entry(rng, FULL_MAP, [(900, 0.02)], cfg, "no peak above the threshold",
+              expect={"iterations": 1, "impulses": 0, "early_stop": True}),
+        entry(np.random.default_rng(10), channel.class_map(64, 64, 0), [(500, 0.3), (510, 0.21j)], cfg,
+              "close peaks through 128 consecutive nulls", noise=0.01, expect={"pivot_drop": True}),
+        entry(rng, channel.class_map(0, 0, 8, 4), [(777, 0.3 * np.exp(0.5j))], cfg, "period-8 pilot grid",
+              noise=0.0, expect={"pivot_drop": True}),
+    ]
+
+
+def found(result):
+    return result.status["impulses"] > 0
+
+
+def pass_zero_hazard(result):
+    """The first inverse pass would clip if it rounded and saturated before its scale shift."""
+    a = inc_model.scatter(result.trace["iterations"][0]["table"])
+    unscaled = inc_model.transform_pass(a, 0, True, 0)[1]
+    flags = []
+    inc_model.transform(a, True, DEFAULT.scale_inv, flags)
+    return unscaled and not flags[0] and found(result)
+
+
+def cancels(limit):
+    return lambda result: result.data_error() < limit
+
+
+def corners_scale():
+    """Forward masks 0x000 and 0x003, a full-scale impulse, output saturation."""
+    impulse = [(1357, 0.5 * np.exp(0.7j))]
+    scaled = inc_model.Config(scale_fwd=0x003)
+    rng = np.random.default_rng(6000)
+    full_scale = np.where(rng.uniform(size=N) < 0.5, -1.0, 1.0) + 1j * np.where(rng.uniform(size=N) < 0.5, -1.0, 1.0)
+    data = full_scale[np.asarray(FULL_MAP) == inc_model.DATA] * 32767 / 32768
+    return [
+        entry(np.random.default_rng(4), FULL_MAP, impulse, DEFAULT, "0.5 impulse, forward mask 0x000",
+              expect={"iterations": 2, "early_stop": True}, accept=cancels(0.01)),
+        entry(np.random.default_rng(4), FULL_MAP, impulse, scaled, "0.5 impulse, forward mask 0x003",
+              expect={"iterations": 2, "early_stop": True}, accept=cancels(0.01)),
+        entry(rng, FULL_MAP, [(1000, 0.97 * np.exp(0.4j))], scaled, "full-scale impulse, inverse scale bit 0 set",
+              accept=pass_zero_hazard),
+        entry(rng, FULL_MAP, [(1600, 0.3 * np.exp(-1j))], scaled, "full-scale data, output saturation",
+              data_fixed=data, expect={"output_sat": True}),
+    ]
+
+
+def corners_loop():
+    """Five impulses over three iterations, a stop in iteration 2, transform saturation, and MAX_ITER 0."""
+    five = [(320, 0.2 * np.exp(0.3j)), (717, 0.17 * np.exp(2j)), (1242, -0.15), (1639, 0.12j),
+            (1908, 0.1 * np.exp(-1j))]
+
+    def five_found(result):
+        merged = dict(result.trace["merged"])
+        first = sorted(result.trace["iterations"][0]["peaks"])
+        return all(position in merged for position, _ in five) and first == [320, 717, 1242, 1908]
+
+    rng = np.random.default_rng(7000)
+    return [
+        entry(np.random.default_rng(5), FULL_MAP, five, DEFAULT, "five impulses over three iterations",
+              expect={"iterations": 3, "impulses": 5}, accept=five_found),
+        entry(np.random.default_rng(9), FULL_MAP, [(812, 0.2 * np.exp(1j))], DEFAULT, "one impulse, stop in iteration 2",
+              expect={"iterations": 2, "early_stop": True},
+              accept=lambda result: result.trace["iterations"][0]["peaks"][0] == 812 and result.data_error() < 0.01),
+        entry(rng, FULL_MAP, [(150, 0.5), (1000, 0.45j), (1700, -0.4 * np.exp(0.2j))], DEFAULT,
+              "three large impulses, the final forward transform saturates", expect={"transform_sat": True},
+              accept=found),
+        entry(rng, FULL_MAP, [(400, 0.3), (1500, 0.2j)], inc_model.Config(max_iter=0), "MAX_ITER 0, pass-through",
+              expect={"iterations": 0, "impulses": 0}),
+    ]
+
+
+def config():
+    """A different configuration for every symbol."""
+    rng = np.random.default_rng(8000)
+    settings = [
+        DEFAULT,
+        inc_model.Config(max_iter=1, threshold=0x600, spacing=16, scale_inv=0x1FE, pivot=32),
+        inc_model.Config(max_iter=2, scale_fwd=0x001),
+        inc_model.Config(max_iter=3, threshold=0xC00, spacing=4, scale_inv=0x0FF, scale_fwd=0x000, pivot=8),
+    ]
+    expects = [{"iterations": 3}, {"iterations": 1}, {"iterations": 2}, {}]
+    return [entry(rng, FULL_MAP, random_impulses(rng, 5, 0.1, 0.2), cfg, f"configuration {index}",
+                  expect=dict(expects[index], **{"early_stop": False}) if index < 3 else None,
+                  accept=found)
+            for index, cfg in enumerate(settings)]
+
+
+def framing():
+    """A short symbol, one without tlast on beat 511, then two good symbols."""
+    rng = np.random.default_rng(9000)
+    symbols = [channel.make_symbol(rng, FULL_MAP, random_impulses(rng, 4, 0.1, 0.2), noise=0.002) for _ in range(4)]
+    short = symbol_beats(*symbols[0][:3], first=312, count=200)
+    long = symbol_beats(*symbols[1][:3], last=False) + symbol_beats(*symbols[2][:3], count=88)
+    return [
+        Entry(short, DEFAULT, "tlast early", processed=False),
+        Entry(long, DEFAULT, "no tlast on beat 511", processed=False),
+        Entry(symbol_beats(*symbols[2][:3]), DEFAULT, "good", clean=symbols[2][3]),
+        Entry(symbol_beats(*symbols[3][:3]), DEFAULT, "good", clean=symbols[3][3]),
+    ]
+
+
+def reset():
+    """Three good symbols, which the reset runs interrupt."""
+    rng = np.random.default_rng(10000)
+    return [entry(rng, FULL_MAP, random_impulses(rng, 5, 0.08, 0.2), DEFAULT, "five impulses") for _ in range(3)]
+
+
+CASES = {
+    "workload": workload,
+    "latency": latency,
+    "backpressure": backpressure,
+    "corners_obs": corners_obs,
+    "corners_peaks": corners_peaks,
+    "corners_scale": corners_scale,
+    "corners_loop": corners_loop,
+    "config": config,
+    "framing": framing,
+    "reset": reset,
+}
+
+
+# Expected outputs
+
+def run_case(name, entries):
+    """Returns (input beats, output beats, config words, summary lines)."""
+    beats = [beat for item in entries for beat in item.beats]
+    symbols = inc_model.capture(beats)
+    if len(symbols) != len(entries):
+        raise RuntimeError(f"{name}: {len(symbols)} input symbols, {len(entries)} meant")
+
+    outputs = []
+    summary = []
+    for index, (item, symbol) in enumerate(zip(entries, symbols)):
+        if symbol.processed != item.processed:
+            raise RuntimeError(f"{name} symbol {index}: framing gives processed = {symbol.processed}")
+        if not symbol.processed:
+            summary.append(f"{index}: {item.note}, {symbol.beats} beats, discarded")
+            continue
+
+        result, status = model_run(symbol, item)
+        decoded = result.status
+        out = result.out
+        for field, value in (item.expect or {}).items():
+            if decoded[field] != value:
+                raise RuntimeError(f"{name} symbol {index} ({item.note}): {field} = {decoded[field]}, not {value}")
+        if item.accept is not None and not item.accept(result):
+            raise RuntimeError(f"{name} symbol {index} ({item.note}): the model does not run it as meant")
+        if decoded["iterations"] == 0 and out != symbol.samples:
+            raise RuntimeError(f"{name} symbol {index}: pass-through changed the samples")
+
+        for b in range(BEATS):
+            outputs.append(inc_model.pack_output_beat(out[4 * b:4 * b + 4], status, b == BEATS - 1))
+        flags = [field for field in ("obs_overflow", "pivot_drop", "early_stop", "transform_sat", "output_sat")
+                 if decoded[field]]
+        error = f", data error {result.data_error():.4f}" if item.clean else ""
+        summary.append(f"{index}: {item.note}, status 0x{status:04x} (iterations {decoded['iterations']}, "
+                       f"impulses {decoded['impulses']}, peaks {result.peaks()}"
+                       f"{', ' if flags else ''}{', '.join(flags)}){error}")
+    configs = [inc_model.pack_config(item.cfg) for item in entries]
+    return beats, outputs, configs, summary
+
+
+def write_case(folder, name, beats, outputs, configs, summary):
+    header = f"// generated by {COMMAND}, case {name}\n"
+    notes = "".join(f"// symbol {line}\n" for line in summary)
+    files = {
+        f"{name}.in.hex": header + notes + "".join(f"{beat:067x}\n" for beat in beats),
+        f"{name}.out.hex": header + "".join(f"{beat:037x}\n" for beat in outputs),
+        f"{name}.cfg.hex": header + "".join(f"{word:015x}\n" for word in configs),
+        f"{name}.len.hex": header + f"{len(beats):08x}\n{len(outputs):08x}\n",
+    }
+    for file_name, text in files.items():
+        (folder / file_name).write_text(text)
+    return list(files)
+
+
+README = """\
+Test cases
+==========
+
+The ``.hex`` files here are generated by ``{command}`` from the reference
+model, with fixed seeds. Edit the generator, never the files. The folder
+``unit/`` holds the units' own vectors and is not generated.
+
+Every file starts with ``//`` comment lines and is read with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line per
+     - contents
+   * - ``NAME.in.hex``
+     - input beat
+     - 265 bits (67 digits): ``{{tlast, tuser[7:0], tdata[255:0]}}``
+   * - ``NAME.out.hex``
+     - expected output beat
+     - 145 bits (37 digits): ``{{tlast, tuser[15:0], tdata[127:0]}}``
+   * - ``NAME.cfg.hex``
+     - input symbol, discarded ones too
+     - the 57-bit configuration bus (15 digits) the symbol must be processed with
+   * - ``NAME.len.hex``
+     -
+     - number of input beats, then number of output beats
+
+A new configuration must be applied between two symbols whose lines differ.
+The symbols of every case are listed in the comments of its ``.in.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input symbols
+     - processed
+     - contents
+{rows}
+"""
+
+
+def write_all(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    written = []
+    rows = []
+    for name, builder in CASES.items():
+        entries = builder()
+        beats, outputs, configs, summary = run_case(name, entries)
+        written += write_case(folder, name, beats, outputs, configs, summary)
+        processed = len(outputs) // BEATS
+        rows.append(f"   * - ``{name}``\n     - {len(entries)}\n     - {processed}\n     - {builder.__doc__}")
+        print(f"{name}: {len(entries)} input symbols, {processed} processed")
+        for line in summary:
+            print(f"  {line}")
+    (folder / "README.rst").write_text(README.format(command=COMMAND, rows="\n".join(rows)))
+    return written + ["README.rst"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
+    args = parser.parse_args()
+
+    if not args.check:
+        write_all(args.out)
+        return 0
+
+    with tempfile.TemporaryDirectory() as scratch:
+        names = write_all(pathlib.Path(scratch))
+        stale = [name for name in names
+                 if not (args.out / name).exists()
+                 or (args.out / name).read_text() != (pathlib.Path(scratch) / name).read_text()]
+    for name in stale:
+        print(f"differs: {name}")
+    print("vectors up to date" if not stale else f"{len(stale)} files differ from the generator")
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
