@@ -655,10 +655,13 @@ def decode_status(status):
 
 # Schedule
 
-def schedule(observations_count, iterations, lanes=4, drain=12, sweep_overhead=10, solve_cycles=300,
-             impulse_write=32, output_hold=BEATS):
-    """Cycle estimate of one symbol with every iteration finding peaks.
+def schedule(observations_count, iterations, last_found=True, lanes=4, drain=12, sweep_overhead=10,
+             solve_cycles=300, impulse_write=32, output_hold=BEATS):
+    """Cycle estimate of one symbol.
 
+    Every iteration runs scatter, inverse transform, fit, solve and a forward
+    transform. With last_found False the last iteration finds no peak, so it
+    stops after its inverse transform and the list is transformed once more.
     Returns a dict of step cycles, the iteration, the latency from the last
     input beat to the first output beat, and the engine time a symbol, in
     which the output's hold on buffer B overlaps the next symbol's scatter.
@@ -673,5 +676,9 @@ def schedule(observations_count, iterations, lanes=4, drain=12, sweep_overhead=1
     }
     iteration = sum(steps.values())
     latency = iterations * iteration
-    busy = latency - steps["scatter"] + max(steps["scatter"], output_hold)
+    if iterations and not last_found:
+        latency -= steps["fit"] + steps["solve"]
+        if iterations == 1:
+            latency -= steps["forward"]
+    busy = latency - steps["scatter"] + max(steps["scatter"], output_hold) if iterations else output_hold
     return {"steps": steps, "pass": pass_cycles, "iteration": iteration, "latency": latency, "symbol": busy}
