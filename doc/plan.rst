@@ -327,6 +327,13 @@ beat of the symbol.
      - zero
      -
 
+``impulses`` counts the entries appended to the list, so a position found in
+two iterations counts twice. ``output_sat`` is set when either the left shift
+of the final spectrum or the subtraction saturates. Saturation in a residual
+update sets no bit. ``early_stop`` stays clear when the last allowed
+iteration finds no peak, because ``MAX_ITER`` inverse transforms did run.
+``obs_overflow`` is reported with ``MAX_ITER = 0`` too.
+
 Framing
 -------
 
@@ -334,8 +341,8 @@ Framing
 512th beat is processed. A symbol whose ``tlast`` comes earlier is discarded
 and capture restarts at beat 0 of the next one. If the 512th beat has no
 ``tlast``, that symbol and every beat up to and including the next ``tlast``
-are discarded. A discarded symbol produces no output and counts in
-``DISCARDS``. This keeps the block aligned after a core reset in mid-symbol,
+are discarded, as one symbol. A discarded symbol produces no output and
+counts once in ``DISCARDS``. This keeps the block aligned after a core reset in mid-symbol,
 when the FFT resumes at the beat it was holding.
 
 Capture writes a pilot residual ``sat(r - p)`` or a null residual ``r`` to
