@@ -1,0 +1,102 @@
+# Layout through placement (laypnr on the scripts in flow/, openroad for the picture)
+#
+# Each stage reads the DEF of the one before and writes its own. A stage reruns only when the stamp of its
+# inputs changes, and a DEF that comes out the same is not rewritten, so the stages after it stay.
+
+BUILD ?= build
+PLACE_DIR = $(BUILD)/place
+PLACE_NETLIST ?= $(BUILD)/synth/inc.v
+PLACE_SDC ?= constraints/func.sdc
+PLACE_RTL_LIST ?= rtl/inc.f
+PNR = laypnr -threads 4 -no_splash -exit
+PNR_VIEWER = openroad -threads 2 -no_splash -exit
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+PNR_SETTINGS = flow/settings.tcl flow/read_design.tcl
+
+.PHONY: floorplan place ci-flow picture check-floorplan FORCE
+FORCE:
+
+floorplan: $(PLACE_DIR)/3_scan.def
+place: $(PLACE_DIR)/inc_placed.def
+picture: runs/place.png
+
+define pnr_stamp
+	@test -n "$(PNR_VERSION)" || { echo "place: laypnr is not on PATH"; exit 1; }
+	@python3 tools/stamp.py $@ $(1) --setting "tool=$(PNR_VERSION)"
+endef
+
+# Run a stage script: $(1) script, $(2) log name; the DEF is written beside and kept only if it changed.
+define pnr_stage
+	OUTPUT_DEF=$@.new $(PNR) -log $(PLACE_DIR)/$(2).log $(1) > /dev/null 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/$(2).log; echo "place: $(1) failed, see $(PLACE_DIR)/$(2).log"; exit 1; }
+	@grep -E '^(macros|scan_swap|scan_stitch|place):|worst slack|^tns' $(PLACE_DIR)/$(2).log || true
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Pins and synchronizer list
+$(PLACE_DIR)/pins.stamp: FORCE
+	$(call pnr_stamp,flow/pins.py $(PNR_SETTINGS) $(PLACE_NETLIST))
+$(PLACE_DIR)/pins.tcl: $(PLACE_DIR)/pins.stamp
+	python3 flow/pins.py --settings flow/settings.tcl --netlist $(PLACE_NETLIST) --output $@
+
+$(PLACE_DIR)/synchronizers.stamp: FORCE
+	$(call pnr_stamp,flow/synchronizers.py --list $(PLACE_RTL_LIST))
+$(PLACE_DIR)/synchronizers.txt: $(PLACE_DIR)/synchronizers.stamp
+	python3 flow/synchronizers.py --module inc_sync --module inc_reset_sync --list $(PLACE_RTL_LIST) --output $@
+
+# Floorplan: outline, macro band, pins, taps
+$(PLACE_DIR)/1_floorplan.stamp: FORCE | $(PLACE_DIR)/pins.tcl
+	$(call pnr_stamp,flow/floorplan.tcl flow/macros.tcl $(PNR_SETTINGS) $(PLACE_NETLIST) $(PLACE_DIR)/pins.tcl)
+$(PLACE_DIR)/1_floorplan.def: $(PLACE_DIR)/1_floorplan.stamp
+	NETLIST=$(PLACE_NETLIST) PINS_TCL=$(PLACE_DIR)/pins.tcl $(call pnr_stage,flow/floorplan.tcl,1_floorplan)
+
+# Power grid
+$(PLACE_DIR)/2_pdn.stamp: FORCE | $(PLACE_DIR)/1_floorplan.def
+	$(call pnr_stamp,flow/pdn.tcl $(PNR_SETTINGS) $(PLACE_DIR)/1_floorplan.def)
+$(PLACE_DIR)/2_pdn.def: $(PLACE_DIR)/2_pdn.stamp
+	STAGE_DEF=$(PLACE_DIR)/1_floorplan.def $(call pnr_stage,flow/pdn.tcl,2_pdn)
+
+# Scan flops
+$(PLACE_DIR)/3_scan.stamp: FORCE | $(PLACE_DIR)/2_pdn.def $(PLACE_DIR)/synchronizers.txt
+	$(call pnr_stamp,flow/scan_swap.tcl $(PNR_SETTINGS) $(PLACE_DIR)/2_pdn.def $(PLACE_DIR)/synchronizers.txt)
+$(PLACE_DIR)/3_scan.def: $(PLACE_DIR)/3_scan.stamp
+	STAGE_DEF=$(PLACE_DIR)/2_pdn.def SYNCHRONIZERS=$(PLACE_DIR)/synchronizers.txt \
+	  $(call pnr_stage,flow/scan_swap.tcl,3_scan)
+
+# Global placement
+$(PLACE_DIR)/4_global.stamp: FORCE | $(PLACE_DIR)/3_scan.def
+	$(call pnr_stamp,flow/place.tcl $(PNR_SETTINGS) $(PLACE_DIR)/3_scan.def $(PLACE_SDC))
+$(PLACE_DIR)/4_global.def: $(PLACE_DIR)/4_global.stamp
+	STAGE_DEF=$(PLACE_DIR)/3_scan.def SDC=$(PLACE_SDC) $(call pnr_stage,flow/place.tcl,4_global)
+
+# Scan chains
+$(PLACE_DIR)/5_stitch.stamp: FORCE | $(PLACE_DIR)/4_global.def
+	$(call pnr_stamp,flow/scan_stitch.tcl $(PNR_SETTINGS) $(PLACE_DIR)/4_global.def)
+$(PLACE_DIR)/5_stitch.def: $(PLACE_DIR)/5_stitch.stamp
+	STAGE_DEF=$(PLACE_DIR)/4_global.def CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	  $(call pnr_stage,flow/scan_stitch.tcl,5_stitch)
+
+# Repair, detailed placement, netlist and timing report
+$(PLACE_DIR)/6_detail.stamp: FORCE | $(PLACE_DIR)/5_stitch.def
+	$(call pnr_stamp,flow/detail_place.tcl $(PNR_SETTINGS) $(PLACE_DIR)/5_stitch.def $(PLACE_SDC))
+$(PLACE_DIR)/inc_placed.def: $(PLACE_DIR)/6_detail.stamp
+	STAGE_DEF=$(PLACE_DIR)/5_stitch.def SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) \
+	  OUTPUT_NETLIST=$(PLACE_DIR)/inc_placed.v $(call pnr_stage,flow/detail_place.tcl,6_detail)
+
+# CI: the placed design must have no unconstrained endpoint, no constraint that matches nothing, only legal
+# macros and every supply pin connected; then the floorplan and scan targets.
+ci-flow: $(PLACE_DIR)/inc_placed.def
+	STAGE_DEF=$< SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) $(PNR) -log $(PLACE_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^ci_checks' $(PLACE_DIR)/ci_checks.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(PLACE_DIR)/ci_checks.log; echo "ci-flow: checks failed"; exit 1; fi
+	@if grep -E 'STA-[0-9]+.*(not found|matches nothing)|\[ERROR' $(PLACE_DIR)/ci_checks.log; then \
+	  echo "ci-flow: the constraints name objects that do not exist"; exit 1; fi
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $<
+
+check-floorplan: $(PLACE_DIR)/inc_placed.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $<
+
+runs/place.png: $(PLACE_DIR)/inc_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$@ $(PNR_VIEWER) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
