@@ -1,0 +1,135 @@
+# Layout settings of inc, by stage
+
+# Platform
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# Slow corner (SS, 0.63 V, 100 C)
+# RVT is read only for the port driver that the constraints name.
+set slow_libs {}
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [list \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib]
+set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL*}
+
+# Outline
+# The core holds the synthesized cells and the ten macros at 53%, with the
+# width 1.5 times the height. Until the first synthesis of the whole design,
+# the cell area is the plan's estimate:
+#   core area = (6,500 + 12,640) / 0.53 = 36,113 um2
+#   height = sqrt(36,113 / 1.5) = 155.2 um, snapped to 575 rows = 155.25 um
+#   width = 1.5 * 155.25 = 232.9 um, snapped to 4,313 sites = 232.902 um
+# The band needs 221.1 um (nine columns of 16.72 um with the observation table
+# stacked, four channels and 14 um of rows west of it), so an outline at 53%
+# holds it from about 4,650 um2 of cells.
+set synth_cell_area 6500.0
+set macro_area 12640.0
+set core_utilization 0.53
+set aspect_ratio 1.5
+set core_area [expr {($synth_cell_area + $macro_area) / $core_utilization}]
+set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round($aspect_ratio * $core_height / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+
+# The margin is four rows and twenty sites, so the core stays on both grids.
+set core_margin 1.08
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Macro band, west to east
+# Each column lists its macros from north to south. Pins face west in MX and
+# east in R180, with clock, address and control pins at the bottom. The
+# observation table banks are stacked and face the capture logic to the west.
+set macro_band {
+  {MX u_obs_table/u_bank0 u_obs_table/u_bank1}
+  {R180 u_symbol_store/u_bank0_lo}
+  channel
+  {MX u_symbol_store/u_bank0_hi}
+  {R180 u_symbol_store/u_bank1_lo}
+  channel
+  {MX u_symbol_store/u_bank1_hi}
+  {R180 u_transform/u_buf_a_lo}
+  channel
+  {MX u_transform/u_buf_b_lo}
+  {R180 u_transform/u_buf_a_hi}
+  channel
+  {MX u_transform/u_buf_b_hi}
+}
+
+# A channel holds the read flops, write flops and hold buffers of two macros:
+# 2 x 267 scan flops (195 um2) and five buffers for each of 2 x 139 inputs
+# (122 um2), 3.8 um of an 84 um column at full density. Rows under 14 um
+# beside a macro get no taps, so that sets the width. The macro edges are off
+# the site grid, so a channel's rows are one site shorter than the channel.
+set channel_width 14.148
+set min_row_beside_macro 14.0
+set band_height 84.0
+
+# Placement keep-out along each pin edge, so the M4 pins keep room to drop
+# vias into the channel. It starts behind the row's end cap.
+set pin_keepout 1.08
+
+# Pins
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5 M7}
+set pin_edge_margin 2.0
+
+# Power grid
+# M1 and M2 follow the rows. M9 straps run north to south and reach the rails
+# by via stacks. M8 straps run east to west and land on the macros' M4 pins.
+set rail_width 0.018
+set strap_width 1.6
+set m9_pitch 10.0
+set m9_offset 2.5
+set m8_pitch 20.0
+set m8_offset 5.0
+
+# Via stacks are two cuts wide, so they leave the signal layers under the
+# straps open. Cuts stand 0.114 um apart, which keeps V6 and V8 spacing legal.
+set stack_columns 2
+set supply_cut_pitch 0.114
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Placement
+# Taps, scan and repair add area to the 53% start. The floorplan check holds the
+# placed design to 68%, which leaves room for the clock tree and hold buffers.
+set place_density 0.60
+set max_placed_utilization 0.68
+set place_seed 1
+
+# Scan
+set scan_chains 16
+set scan_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set lockup_master DLLx1_ASAP7_75t_L
