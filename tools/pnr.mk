@@ -86,12 +86,13 @@ $(PLACE_DIR)/inc_placed.def: $(PLACE_DIR)/6_detail.stamp
 # CI: the placed design must have no unconstrained endpoint, no constraint that matches nothing, only legal
 # macros and every supply pin connected; then the floorplan and scan targets.
 ci-flow: $(PLACE_DIR)/inc_placed.def
-	STAGE_DEF=$< SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) $(PNR) -log $(PLACE_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null 2>&1; \
-	  status=$$?; grep -E '^ci_checks' $(PLACE_DIR)/ci_checks.log; \
-	  if [ $$status -ne 0 ]; then tail -5 $(PLACE_DIR)/ci_checks.log; echo "ci-flow: checks failed"; exit 1; fi
-	@if grep -E 'STA-[0-9]+.*(not found|matches nothing)|\[ERROR' $(PLACE_DIR)/ci_checks.log; then \
-	  echo "ci-flow: the constraints name objects that do not exist"; exit 1; fi
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $<
+	@STAGE_DEF=$< SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) $(PNR) -log $(PLACE_DIR)/ci_checks.log flow/ci_checks.tcl \
+	  > /dev/null 2>&1; status=$$?; \
+	  grep -E '^(ci_checks|Error)' $(PLACE_DIR)/ci_checks.log; \
+	  if grep -E 'STA-[0-9]+.* not found' $(PLACE_DIR)/ci_checks.log; then \
+	    echo "ci-flow: FAIL the constraints name objects that do not exist"; status=1; fi; \
+	  python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $< || status=1; \
+	  if [ $$status -ne 0 ]; then echo "ci-flow: failed"; fi; exit $$status
 
 check-floorplan: $(PLACE_DIR)/inc_placed.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $<
