@@ -30,7 +30,7 @@ define pnr_stage
 	OUTPUT_DEF=$@.new $(PNR) -log $(PLACE_DIR)/$(2).log $(1) > /dev/null 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/$(2).log; echo "place: $(1) failed, see $(PLACE_DIR)/$(2).log"; exit 1; }
 	@grep -E '^(macros|scan_swap|scan_stitch|place):|worst slack|^tns' $(PLACE_DIR)/$(2).log || true
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 endef
 
 # Pins and synchronizer list
