@@ -1,0 +1,681 @@
+// Transform engine: four butterfly lanes between buffers A and B
+//
+// A pass reads one word of each half of its source every cycle for 256
+// cycles, runs the eight samples through the four lanes, and writes one word
+// to each half of its destination nine cycles after the read. Between passes
+// the engine writes samples into A (read, merge and write, with a flag a word
+// so that a cleared word reads as zero), reads B in natural order, and lends
+// its twiddle generators and multipliers to the fit.
+
+module inc_transform (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         pass_start,
+  input  logic [3:0]   pass_index,
+  input  logic         pass_inverse,
+  input  logic         pass_shift,
+  output logic         pass_busy,
+  output logic         pass_done,
+  output logic         pass_saturated,
+
+  output logic         peak_valid,
+  output logic [7:0]   peak_cycle,
+  output logic [127:0] peak_low,
+  output logic [127:0] peak_high,
+
+  input  logic         clear_a,
+  input  logic         write_valid,
+  output logic         write_ready,
+  input  logic [10:0]  write_position,
+  input  logic [31:0]  write_sample,
+  input  logic         read_valid,
+  output logic         read_ready,
+  input  logic [8:0]   read_word,
+  output logic         read_data_valid,
+  output logic [127:0] read_data,
+
+  input  logic         fit_valid,
+  input  logic [43:0]  fit_angle,
+  input  logic [127:0] fit_operand,
+  output logic         fit_out_valid,
+  output logic [143:0] fit_twiddle,
+  output logic [279:0] fit_product
+);
+  localparam int LANES = 4;
+
+  // Pass state
+  logic       pass_begin;
+  logic       pass_reading;
+  logic [7:0] pass_word;
+  logic       source_b;
+  logic       inverse_q;
+  logic       scale_q;
+  logic       peak_pass;
+  logic [9:0] angle_mask;
+  logic [8:1] stage_valid;
+  logic [7:0] word_s1;
+  logic       first_half_s1;
+  logic       first_half_s2;
+  logic       first_half_s3;
+  logic [7:0] write_word;
+  logic       saturation_seen;
+  logic       pass_read_a;
+  logic       pass_read_b;
+  logic       pass_write_a;
+  logic       pass_write_b;
+
+  // Buffer ports, index 0 for _lo and 1 for _hi
+  logic         a_ce [2];
+  logic         a_we [2];
+  logic [7:0]   a_addr [2];
+  logic [127:0] a_wdata [2];
+  logic [127:0] a_rdata [2];
+  logic         b_ce [2];
+  logic         b_we [2];
+  logic [7:0]   b_addr [2];
+  logic [127:0] b_wdata [2];
+  logic [127:0] b_rdata [2];
+  logic         a_ce_next [2];
+  logic         a_we_next [2];
+  logic [7:0]   a_addr_next [2];
+  logic [127:0] a_wdata_next [2];
+  logic         b_ce_next [2];
+  logic         b_we_next [2];
+  logic [7:0]   b_addr_next [2];
+  logic [7:0]   pass_read_addr [2];
+  logic [127:0] pass_wdata [2];
+
+  // Flags of A
+  logic [255:0] flags [2];
+  logic         flag_s2 [2];
+  logic         flag_s3 [2];
+  logic [127:0] a_visible [2];
+
+  // Sample writes
+  logic         write_accept;
+  logic         write_half;
+  logic         accepted_d1;
+  logic         accepted_d2;
+  logic         accepted_d3;
+  logic         sample_valid_s1;
+  logic         sample_valid_s2;
+  logic         sample_valid_s3;
+  logic         merge_write;
+  logic         sample_half_s1;
+  logic         sample_half_s2;
+  logic         sample_half_s3;
+  logic [9:0]   sample_place_s1;
+  logic [9:0]   sample_place_s2;
+  logic [9:0]   sample_place_s3;
+  logic [31:0]  sample_data_s1;
+  logic [31:0]  sample_data_s2;
+  logic [31:0]  sample_data_s3;
+  logic         forward_valid;
+  logic         forward_half;
+  logic [7:0]   forward_addr;
+  logic [127:0] forward_data;
+  logic         forward_hit;
+  logic [127:0] merge_old;
+  logic [127:0] merged;
+
+  // Reads of B
+  logic         read_accept;
+  logic         read_half;
+  logic         read_valid_s1;
+  logic         read_valid_s2;
+  logic         read_valid_s3;
+  logic         read_half_s1;
+  logic         read_half_s2;
+  logic         read_half_s3;
+
+  // Fit
+  logic         fit_valid_s1;
+  logic         fit_valid_s2;
+  logic         fit_valid_s3;
+  logic         fit_valid_s4;
+  logic [127:0] fit_operand_s1;
+  logic [127:0] fit_operand_s2;
+  logic [35:0]  fit_twiddle_s4 [LANES];
+  logic [35:0]  fit_twiddle_s5 [LANES];
+
+  // Lanes
+  logic [127:0]       source_first;
+  logic [127:0]       source_second;
+  logic [127:0]       source_lo;
+  logic [127:0]       source_hi;
+  logic [127:0]       top_word;
+  logic [127:0]       bottom_word;
+  logic               twiddle_load;
+  logic [10:0]        twiddle_angle [LANES];
+  logic               twiddle_conjugate;
+  logic signed [17:0] twiddle_cos [LANES];
+  logic signed [17:0] twiddle_sin [LANES];
+  logic [31:0]        lane_even [LANES];
+  logic [31:0]        lane_odd [LANES];
+  logic signed [34:0] lane_product_re [LANES];
+  logic signed [34:0] lane_product_im [LANES];
+  logic [31:0]        lane_top [LANES];
+  logic [31:0]        lane_bottom [LANES];
+  logic               lane_saturated [LANES];
+
+  // Pass sequence. pass_busy falls in the cycle of pass_done, while the
+  // last words are written, because any access taken then comes later.
+  assign pass_busy = pass_reading | (|stage_valid);
+  assign pass_begin = pass_start & ~pass_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_reading <= 1'b0;
+      pass_word <= 8'd0;
+    end
+    else if (pass_begin) begin
+      pass_reading <= 1'b1;
+      pass_word <= 8'd0;
+    end
+    else if (pass_reading) begin
+      pass_reading <= pass_word != 8'd255;
+      pass_word <= pass_word + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_begin) begin
+      source_b <= pass_index[0];
+      inverse_q <= pass_inverse;
+      scale_q <= pass_shift;
+      peak_pass <= pass_inverse && pass_index == 4'd10;
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        angle_mask[bit_index] <= 5'(bit_index) + 5'(pass_index) >= 5'd10;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end
+    else begin
+      stage_valid <= {stage_valid[7:1], pass_reading};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_s1 <= pass_word;
+    first_half_s1 <= pass_word[7];
+    first_half_s2 <= first_half_s1;
+    first_half_s3 <= first_half_s2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_word <= 8'd0;
+    end
+    else if (stage_valid[8]) begin
+      write_word <= write_word + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_done <= 1'b0;
+      peak_valid <= 1'b0;
+      saturation_seen <= 1'b0;
+    end
+    else begin
+      pass_done <= stage_valid[8] && write_word == 8'd255;
+      peak_valid <= stage_valid[7] & peak_pass;
+      if (pass_begin) begin
+        saturation_seen <= 1'b0;
+      end
+      else if (stage_valid[8]) begin
+        saturation_seen <= saturation_seen | lane_saturated[0] | lane_saturated[1]
+                           | lane_saturated[2] | lane_saturated[3];
+      end
+    end
+  end
+
+  assign pass_saturated = saturation_seen;
+  assign peak_cycle = write_word;
+  assign pass_read_a = pass_reading & ~source_b;
+  assign pass_read_b = pass_reading & source_b;
+  assign pass_write_a = stage_valid[8] & source_b;
+  assign pass_write_b = stage_valid[8] & ~source_b;
+
+  // Half w[7] holds x[8w..8w+3] at word {w[6:0], 0}, the other half
+  // x[8w+4..8w+7] at word {w[6:0], 1}.
+  assign pass_read_addr[0] = {pass_word[6:0], pass_word[7]};
+  assign pass_read_addr[1] = {pass_word[6:0], ~pass_word[7]};
+
+  // Outputs y[4w+l] go to half w[0], y[1024+4w+l] to the other
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      top_word[32*lane +: 32] = lane_top[lane];
+      bottom_word[32*lane +: 32] = lane_bottom[lane];
+    end
+  end
+
+  assign pass_wdata[0] = write_word[0] ? bottom_word : top_word;
+  assign pass_wdata[1] = write_word[0] ? top_word : bottom_word;
+  assign peak_low = top_word;
+  assign peak_high = bottom_word;
+
+  // Sample write acceptance. A write reads its word one cycle after it is
+  // taken and writes it back three cycles later, so a second write must not
+  // be taken one or three cycles after the first, or the two accesses meet.
+  assign write_accept = write_valid & write_ready;
+  assign write_ready = ~pass_busy & ~accepted_d1 & ~accepted_d3;
+  assign write_half = write_position[10] ^ write_position[2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_d1 <= 1'b0;
+      accepted_d2 <= 1'b0;
+      accepted_d3 <= 1'b0;
+    end
+    else begin
+      accepted_d1 <= write_accept;
+      accepted_d2 <= accepted_d1;
+      accepted_d3 <= accepted_d2;
+    end
+  end
+
+  // A clear drops the writes still in flight, and one already written loses
+  // its flag. A write taken in the same cycle as the clear lands after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_valid_s1 <= 1'b0;
+      sample_valid_s2 <= 1'b0;
+      sample_valid_s3 <= 1'b0;
+    end
+    else begin
+      sample_valid_s1 <= write_accept;
+      sample_valid_s2 <= sample_valid_s1 & ~clear_a;
+      sample_valid_s3 <= sample_valid_s2 & ~clear_a;
+    end
+  end
+
+  assign merge_write = sample_valid_s3 & ~clear_a;
+
+  always_ff @(posedge clk) begin
+    if (write_accept) begin
+      sample_half_s1 <= write_half;
+      sample_place_s1 <= write_position[9:0];
+      sample_data_s1 <= write_sample;
+    end
+    if (sample_valid_s1) begin
+      sample_half_s2 <= sample_half_s1;
+      sample_place_s2 <= sample_place_s1;
+      sample_data_s2 <= sample_data_s1;
+    end
+    if (sample_valid_s2) begin
+      sample_half_s3 <= sample_half_s2;
+      sample_place_s3 <= sample_place_s2;
+      sample_data_s3 <= sample_data_s2;
+    end
+  end
+
+  // Merge. The word written two cycles earlier may not have reached the
+  // macro when this one was read, so the last merged word is forwarded.
+  assign forward_hit = forward_valid && forward_half == sample_half_s3
+                       && forward_addr == sample_place_s3[9:2];
+  assign merge_old = forward_hit ? forward_data : a_visible[sample_half_s3];
+
+  always_comb begin
+    merged = merge_old;
+    merged[32*sample_place_s3[1:0] +: 32] = sample_data_s3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_a || pass_begin) begin
+      forward_valid <= 1'b0;
+    end
+    else if (merge_write) begin
+      forward_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_write) begin
+      forward_half <= sample_half_s3;
+      forward_addr <= sample_place_s3[9:2];
+      forward_data <= merged;
+    end
+  end
+
+  // Flags of A, looked up in the cycle of each read
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || clear_a) begin
+        flags[half] <= '0;
+      end
+      else if (a_ce[half] && a_we[half]) begin
+        flags[half][a_addr[half]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      flag_s2[half] <= flags[half][a_addr[half]];
+      flag_s3[half] <= flag_s2[half];
+    end
+  end
+
+  assign a_visible[0] = flag_s3[0] ? a_rdata[0] : '0;
+  assign a_visible[1] = flag_s3[1] ? a_rdata[1] : '0;
+
+  // Reads of B
+  assign read_ready = ~pass_busy;
+  assign read_accept = read_valid & read_ready;
+  assign read_half = read_word[8] ^ read_word[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_s1 <= 1'b0;
+      read_valid_s2 <= 1'b0;
+      read_valid_s3 <= 1'b0;
+      read_data_valid <= 1'b0;
+    end
+    else begin
+      read_valid_s1 <= read_accept;
+      read_valid_s2 <= read_valid_s1;
+      read_valid_s3 <= read_valid_s2;
+      read_data_valid <= read_valid_s3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_half_s1 <= read_half;
+    read_half_s2 <= read_half_s1;
+    read_half_s3 <= read_half_s2;
+    if (read_valid_s3) begin
+      read_data <= read_half_s3 ? b_rdata[1] : b_rdata[0];
+    end
+  end
+
+  // Buffer A inputs
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      a_ce_next[half] = 1'b0;
+      a_we_next[half] = 1'b0;
+      a_addr_next[half] = pass_read_addr[half];
+      a_wdata_next[half] = merged;
+      if (pass_write_a) begin
+        a_ce_next[half] = 1'b1;
+        a_we_next[half] = 1'b1;
+        a_addr_next[half] = write_word;
+        a_wdata_next[half] = pass_wdata[half];
+      end
+      else if (pass_read_a) begin
+        a_ce_next[half] = 1'b1;
+      end
+      else if (merge_write && sample_half_s3 == half[0]) begin
+        a_ce_next[half] = 1'b1;
+        a_we_next[half] = 1'b1;
+        a_addr_next[half] = sample_place_s3[9:2];
+      end
+      else if (write_accept && write_half == half[0]) begin
+        a_ce_next[half] = 1'b1;
+        a_addr_next[half] = write_position[9:2];
+      end
+    end
+  end
+
+  // Buffer B inputs
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      b_ce_next[half] = 1'b0;
+      b_we_next[half] = 1'b0;
+      b_addr_next[half] = pass_read_addr[half];
+      if (pass_write_b) begin
+        b_ce_next[half] = 1'b1;
+        b_we_next[half] = 1'b1;
+        b_addr_next[half] = write_word;
+      end
+      else if (pass_read_b) begin
+        b_ce_next[half] = 1'b1;
+      end
+      else if (read_accept && read_half == half[0]) begin
+        b_ce_next[half] = 1'b1;
+        b_addr_next[half] = read_word[7:0];
+      end
+    end
+  end
+
+  // Macro input registers
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst) begin
+        a_ce[half] <= 1'b0;
+        a_we[half] <= 1'b0;
+        b_ce[half] <= 1'b0;
+        b_we[half] <= 1'b0;
+      end
+      else begin
+        a_ce[half] <= a_ce_next[half];
+        a_we[half] <= a_we_next[half];
+        b_ce[half] <= b_ce_next[half];
+        b_we[half] <= b_we_next[half];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (a_ce_next[half]) begin
+        a_addr[half] <= a_addr_next[half];
+      end
+      if (a_we_next[half]) begin
+        a_wdata[half] <= a_wdata_next[half];
+      end
+      if (b_ce_next[half]) begin
+        b_addr[half] <= b_addr_next[half];
+      end
+      if (b_we_next[half]) begin
+        b_wdata[half] <= pass_wdata[half];
+      end
+    end
+  end
+
+  inc_sram_256x128 u_buf_a_lo (
+    .clk   (clk),
+    .ce    (a_ce[0]),
+    .we    (a_we[0]),
+    .addr  (a_addr[0]),
+    .wdata (a_wdata[0]),
+    .rdata (a_rdata[0])
+  );
+
+  inc_sram_256x128 u_buf_a_hi (
+    .clk   (clk),
+    .ce    (a_ce[1]),
+    .we    (a_we[1]),
+    .addr  (a_addr[1]),
+    .wdata (a_wdata[1]),
+    .rdata (a_rdata[1])
+  );
+
+  inc_sram_256x128 u_buf_b_lo (
+    .clk   (clk),
+    .ce    (b_ce[0]),
+    .we    (b_we[0]),
+    .addr  (b_addr[0]),
+    .wdata (b_wdata[0]),
+    .rdata (b_rdata[0])
+  );
+
+  inc_sram_256x128 u_buf_b_hi (
+    .clk   (clk),
+    .ce    (b_ce[1]),
+    .we    (b_we[1]),
+    .addr  (b_addr[1]),
+    .wdata (b_wdata[1]),
+    .rdata (b_rdata[1])
+  );
+
+  // Lane inputs. Lane l takes x[8w+2l] and x[8w+2l+1], which lie in the
+  // first word for lanes 0 and 1 and in the second for lanes 2 and 3.
+  assign source_lo = source_b ? b_rdata[0] : a_visible[0];
+  assign source_hi = source_b ? b_rdata[1] : a_visible[1];
+  assign source_first = first_half_s3 ? source_hi : source_lo;
+  assign source_second = first_half_s3 ? source_lo : source_hi;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane < 2) begin
+        lane_even[lane] = source_first[64*lane +: 32];
+        lane_odd[lane] = source_first[64*lane + 32 +: 32];
+      end
+      else begin
+        lane_even[lane] = source_second[64*(lane-2) +: 32];
+        lane_odd[lane] = source_second[64*(lane-2) + 32 +: 32];
+      end
+      if (!stage_valid[3]) begin
+        lane_odd[lane] = fit_operand_s2[32*lane +: 32];
+      end
+    end
+  end
+
+  // Twiddle angles, e = (j >> (10 - s)) << (10 - s) with j = 4w + l
+  assign twiddle_load = stage_valid[1] | fit_valid;
+  assign twiddle_conjugate = stage_valid[1] & ~inverse_q;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stage_valid[1]) begin
+        twiddle_angle[lane] = {1'b0, {word_s1, 2'(lane)} & angle_mask};
+      end
+      else begin
+        twiddle_angle[lane] = fit_angle[11*lane +: 11];
+      end
+    end
+  end
+
+  inc_twiddle u_twiddle0 (
+    .clk       (clk),
+    .load      (twiddle_load),
+    .angle     (twiddle_angle[0]),
+    .conjugate (twiddle_conjugate),
+    .cosine    (twiddle_cos[0]),
+    .sine      (twiddle_sin[0])
+  );
+
+  inc_twiddle u_twiddle1 (
+    .clk       (clk),
+    .load      (twiddle_load),
+    .angle     (twiddle_angle[1]),
+    .conjugate (twiddle_conjugate),
+    .cosine    (twiddle_cos[1]),
+    .sine      (twiddle_sin[1])
+  );
+
+  inc_twiddle u_twiddle2 (
+    .clk       (clk),
+    .load      (twiddle_load),
+    .angle     (twiddle_angle[2]),
+    .conjugate (twiddle_conjugate),
+    .cosine    (twiddle_cos[2]),
+    .sine      (twiddle_sin[2])
+  );
+
+  inc_twiddle u_twiddle3 (
+    .clk       (clk),
+    .load      (twiddle_load),
+    .angle     (twiddle_angle[3]),
+    .conjugate (twiddle_conjugate),
+    .cosine    (twiddle_cos[3]),
+    .sine      (twiddle_sin[3])
+  );
+
+  inc_butterfly u_lane0 (
+    .clk        (clk),
+    .even       (lane_even[0]),
+    .odd        (lane_odd[0]),
+    .twiddle_re (twiddle_cos[0]),
+    .twiddle_im (twiddle_sin[0]),
+    .scale      (scale_q),
+    .product_re (lane_product_re[0]),
+    .product_im (lane_product_im[0]),
+    .top        (lane_top[0]),
+    .bottom     (lane_bottom[0]),
+    .saturated  (lane_saturated[0])
+  );
+
+  inc_butterfly u_lane1 (
+    .clk        (clk),
+    .even       (lane_even[1]),
+    .odd        (lane_odd[1]),
+    .twiddle_re (twiddle_cos[1]),
+    .twiddle_im (twiddle_sin[1]),
+    .scale      (scale_q),
+    .product_re (lane_product_re[1]),
+    .product_im (lane_product_im[1]),
+    .top        (lane_top[1]),
+    .bottom     (lane_bottom[1]),
+    .saturated  (lane_saturated[1])
+  );
+
+  inc_butterfly u_lane2 (
+    .clk        (clk),
+    .even       (lane_even[2]),
+    .odd        (lane_odd[2]),
+    .twiddle_re (twiddle_cos[2]),
+    .twiddle_im (twiddle_sin[2]),
+    .scale      (scale_q),
+    .product_re (lane_product_re[2]),
+    .product_im (lane_product_im[2]),
+    .top        (lane_top[2]),
+    .bottom     (lane_bottom[2]),
+    .saturated  (lane_saturated[2])
+  );
+
+  inc_butterfly u_lane3 (
+    .clk        (clk),
+    .even       (lane_even[3]),
+    .odd        (lane_odd[3]),
+    .twiddle_re (twiddle_cos[3]),
+    .twiddle_im (twiddle_sin[3]),
+    .scale      (scale_q),
+    .product_re (lane_product_re[3]),
+    .product_im (lane_product_im[3]),
+    .top        (lane_top[3]),
+    .bottom     (lane_bottom[3]),
+    .saturated  (lane_saturated[3])
+  );
+
+  // Fit port. The operand waits two cycles for its twiddle, and the
+  // twiddle two more for the product.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_valid_s1 <= 1'b0;
+      fit_valid_s2 <= 1'b0;
+      fit_valid_s3 <= 1'b0;
+      fit_valid_s4 <= 1'b0;
+      fit_out_valid <= 1'b0;
+    end
+    else begin
+      fit_valid_s1 <= fit_valid;
+      fit_valid_s2 <= fit_valid_s1;
+      fit_valid_s3 <= fit_valid_s2;
+      fit_valid_s4 <= fit_valid_s3;
+      fit_out_valid <= fit_valid_s4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fit_operand_s1 <= fit_operand;
+    fit_operand_s2 <= fit_operand_s1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fit_twiddle_s4[lane] <= {twiddle_sin[lane], twiddle_cos[lane]};
+      fit_twiddle_s5[lane] <= fit_twiddle_s4[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fit_twiddle[36*lane +: 36] = fit_twiddle_s5[lane];
+      fit_product[70*lane +: 70] = {lane_product_im[lane], lane_product_re[lane]};
+    end
+  end
+endmodule
