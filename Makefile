@@ -23,3 +23,31 @@ vectors:
 
 check-vectors:
 	$(PYTHON) model/gen_vectors.py --check
+
+# Continuous integration: every step runs, and the summary line counts them
+SIGNOFF_JOBS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_STEPS = ci-model ci-function ci-flow ci-eqcheck ci-early
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	test -z "$$failed" || echo "ci: failed:$$failed"; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-model: model check-vectors
+
+ci-function:
+	signoff run signoff/inc.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+
+ci-eqcheck: ci-flow
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(BUILD)/place/inc_placed.v
+
+ci-early: ci-flow
+	signoff run signoff/inc.toml --early $(BUILD)/place/inc_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
