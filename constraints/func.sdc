@@ -61,33 +61,36 @@ set_output_delay {*}$fabric_edge -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # Scan ports
-# The test controller holds scan_in still and ignores scan_out outside shift, which times both, so here they only keep
-# the one-period bound of a static signal.
+# The test controller holds scan_in still and ignores scan_out outside shift, which times both. Here they keep the
+# one-period bound of a static signal. The zero port delay only gives the timer a launch and capture clock, since it
+# leaves paths from a port without a delay untimed, and the bound then holds whichever domain the chain ends in.
+set_input_delay {*}$core_edge 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge 0 [get_ports scan_out*]
 set_max_delay 889 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
-# Core reset
-# rst_n is asynchronous. Its fall reaches the port gates of s_axis_tready and m_axis_tvalid at once and its rise goes
-# through inc_reset_sync, so every path from the pin gets a one-period bound and no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Reset inputs
+# rst_n and hresetn are asynchronous and land only on the clear and set pins of their own inc_reset_sync, whose
+# flops drive the port gates and the logic reset. The pin-to-synchronizer paths get a one-period bound and no hold
+# check. A bound through to the gated ports would have to subtract the port budget, which leaves nothing on
+# hreadyout (889 less 1250 ps).
+set reset_synchronizers [get_cells {u_core_reset.* u_fabric_reset.*}]
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
+set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
 
-# Fabric reset
-# hresetn is asynchronous as well, but the port gate on hreadyout only has to settle within an hclk cycle, which a
-# one-period bound less the 1250 ps AHB budget cannot express. We bound the pin-to-synchronizer paths alone.
-set_max_delay 889 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_fabric_reset.*]
-set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_reset.*]
+# Crossings into clk
+# inc_cdc holds the configuration bus and its request stable until the core's acknowledge, and takes the bus into
+# staging only after the synchronized request, so these only need to arrive within one core period. Hold has no
+# meaning between unrelated clocks.
+set core_receivers [get_cells {u_cdc.u_request_sync.capture* u_cdc.u_status_ack_sync.capture* u_cdc.staging*}]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to $core_receivers
+set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 
-# Configuration crossing, hclk to clk
-# inc_cdc holds the configuration bus stable while its request is high and takes it only after the synchronized request,
-# so bus and request need only reach the core flops within one core period. Hold has no meaning between unrelated clocks.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# Status crossing, clk to hclk
-# The status bus is held while its request is high and the acknowledge and config-needed levels go through two-flop
-# synchronizers, so the same one-period bound applies in this direction.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Crossings into hclk
+# The acknowledge, loaded and status request levels go through two-flop synchronizers, and the status bus stays
+# still while its request is high, so the register file takes it only after the synchronized request.
+set fabric_receivers [get_cells {u_cdc.u_ack_sync.capture* u_cdc.u_loaded_sync.capture* u_cdc.u_status_request_sync.capture* u_regs.symbols* u_regs.last_status* u_regs.discards*}]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $fabric_receivers
+set_false_path -hold -from [get_clocks clk] -to $fabric_receivers
