@@ -44,9 +44,9 @@ $(SYNTH_DIR)/inc.v: $(SYNTH_DIR)/inputs.stamp
 	  grep -E '^(ERROR|Warning)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log; exit $$status
 
 # SDC check: each mode read on the synthesized netlist. A name that matches nothing, an exception that does nothing,
-# an unconstrained endpoint, an unclocked register or a loop fails it. Inputs without a delay must be the
-# asynchronous ones that the SDC bounds by set_max_delay.
-SDC_OPEN_INPUTS_func = rst_n hresetn scan_in\[[0-9]*\]
+# a crossing between the unrelated clocks that no exception covers (STA-1010), an unconstrained endpoint, an
+# unclocked register or a loop fails it. Inputs without a delay must be the asynchronous ones that the SDC bounds.
+SDC_OPEN_INPUTS_func = rst_n hresetn
 SDC_OPEN_INPUTS_shift =
 
 sdc-check: $(addprefix $(SYNTH_DIR)/sdc-check-,$(addsuffix .log,$(SDC_MODES)))
@@ -55,7 +55,7 @@ $(SYNTH_DIR)/sdc-check-%.log: constraints/%.sdc $(SYNTH_DIR)/inc.v scripts/sdc_c
 	@test -n "$(LAYPNR_VERSION)" || { echo "sdc-check: laypnr is not on PATH"; exit 1; }
 	SDC_CHECK_LIBS="$(SS_TIMING_LIBS)" SDC_CHECK_NETLIST=$(SYNTH_DIR)/inc.v SDC_CHECK_SDC=$< \
 	  laypnr -exit -no_splash scripts/sdc_check.tcl > $@.new 2>&1
-	@if grep -E 'not found|does nothing|ERROR|Error|unconstrained|unclocked|loop|missing set_output_delay' $@.new; then \
+	@if grep -E 'not found|does nothing|no common period|ERROR|Error|unconstrained|unclocked|loop|missing set_output_delay' $@.new; then \
 	  echo "sdc-check: $* fails, see $@.new"; exit 1; fi
 	@awk '/missing set_input_delay/ { open = 1; next } open && /^  / { print $$1; next } { open = 0 }' $@.new \
 	  | grep -v -x -E '$(or $(subst $() ,|,$(strip $(SDC_OPEN_INPUTS_$*))),^$$)' > $@.open || true
