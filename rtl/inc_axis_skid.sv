@@ -1,0 +1,76 @@
+// Two-entry AXI4-Stream register slice with a registered ready
+//
+// The head entry drives the master side straight from its flops, and the skid
+// entry catches the one beat that can arrive while the head is stalled. The
+// reset's port gate masks both handshakes after their flops, so no beat is
+// taken or offered from the moment the reset input falls. With enable low the
+// slice takes no new beat but still empties.
+
+module inc_axis_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             gate_n,
+  input  logic             enable,
+
+  input  logic             s_valid,
+  output logic             s_ready,
+  input  logic [WIDTH-1:0] s_data,
+
+  output logic             m_valid,
+  input  logic             m_ready,
+  output logic [WIDTH-1:0] m_data
+);
+  logic             ready_q;
+  logic             head_valid;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             take_in;
+  logic             take_out;
+  logic             head_free;
+  logic             skid_valid_next;
+
+  assign s_ready = ready_q & gate_n;
+  assign m_valid = head_valid & gate_n;
+  assign take_in = s_valid & ready_q & gate_n;
+  assign take_out = head_valid & gate_n & m_ready;
+  assign head_free = ~head_valid | take_out;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (head_free) begin
+      skid_valid_next = 1'b0;
+    end
+    else if (take_in) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // Handshake state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end
+    else begin
+      if (head_free) begin
+        head_valid <= skid_valid | take_in;
+      end
+      skid_valid <= skid_valid_next;
+      ready_q <= ~skid_valid_next & enable;
+    end
+  end
+
+  // Data. The load selects come from flops and the consumer's ready, never
+  // from s_valid, so the input pins see one mux level before their flops.
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      m_data <= skid_valid ? skid_data : s_data;
+    end
+    if (!skid_valid) begin
+      skid_data <= s_data;
+    end
+  end
+endmodule

@@ -1,0 +1,124 @@
+// Symbol store: two banks of two 256x128 SRAMs, four samples a word
+
+module inc_symbol_store (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         write_valid,
+  input  logic         write_bank,
+  input  logic [8:0]   write_word,
+  input  logic [127:0] write_data,
+
+  input  logic         read_valid,
+  input  logic         read_bank,
+  input  logic [8:0]   read_word,
+  output logic         read_data_valid,
+  output logic [127:0] read_data
+);
+  // Index {bank, half}: 0 u_bank0_lo, 1 u_bank0_hi, 2 u_bank1_lo, 3 u_bank1_hi
+  logic         ce [4];
+  logic         we [4];
+  logic [7:0]   addr [4];
+  logic [127:0] wdata [4];
+  logic [127:0] rdata [4];
+  logic         write_hit [4];
+  logic         read_hit [4];
+
+  logic         read_s1;
+  logic         read_s2;
+  logic [1:0]   select_s1;
+  logic [1:0]   select_s2;
+  logic [1:0]   select_s3;
+
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      write_hit[macro] = write_valid && {write_bank, write_word[8]} == 2'(macro);
+      read_hit[macro] = read_valid && {read_bank, read_word[8]} == 2'(macro);
+    end
+  end
+
+  // Macro input registers
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      if (rst) begin
+        ce[macro] <= 1'b0;
+        we[macro] <= 1'b0;
+      end
+      else begin
+        ce[macro] <= write_hit[macro] | read_hit[macro];
+        we[macro] <= write_hit[macro];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      if (write_hit[macro]) begin
+        addr[macro] <= write_word[7:0];
+        wdata[macro] <= write_data;
+      end
+      else if (read_hit[macro]) begin
+        addr[macro] <= read_word[7:0];
+      end
+    end
+  end
+
+  inc_sram_256x128 u_bank0_lo (
+    .clk   (clk),
+    .ce    (ce[0]),
+    .we    (we[0]),
+    .addr  (addr[0]),
+    .wdata (wdata[0]),
+    .rdata (rdata[0])
+  );
+
+  inc_sram_256x128 u_bank0_hi (
+    .clk   (clk),
+    .ce    (ce[1]),
+    .we    (we[1]),
+    .addr  (addr[1]),
+    .wdata (wdata[1]),
+    .rdata (rdata[1])
+  );
+
+  inc_sram_256x128 u_bank1_lo (
+    .clk   (clk),
+    .ce    (ce[2]),
+    .we    (we[2]),
+    .addr  (addr[2]),
+    .wdata (wdata[2]),
+    .rdata (rdata[2])
+  );
+
+  inc_sram_256x128 u_bank1_hi (
+    .clk   (clk),
+    .ce    (ce[3]),
+    .we    (we[3]),
+    .addr  (addr[3]),
+    .wdata (wdata[3]),
+    .rdata (rdata[3])
+  );
+
+  // Read response, three cycles after the request. A write to the same macro
+  // in the request cycle wins, which capture and output never arrange.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_s1 <= 1'b0;
+      read_s2 <= 1'b0;
+      read_data_valid <= 1'b0;
+    end
+    else begin
+      read_s1 <= read_valid;
+      read_s2 <= read_s1;
+      read_data_valid <= read_s2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_s1 <= {read_bank, read_word[8]};
+    select_s2 <= select_s1;
+    select_s3 <= select_s2;
+  end
+
+  assign read_data = rdata[select_s3];
+endmodule
