@@ -8,7 +8,14 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
-  "bench": {"top": "inc_tb", "files": [], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": []},
+  "bench": {"top": "inc_tb",
+            "files": ["tb/inc_tb.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"],
+            "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=latency", "+test=backpressure +seed=1",
+                         "+test=corners +case=corners_obs", "+test=corners +case=corners_peaks",
+                         "+test=corners +case=corners_scale", "+test=corners +case=corners_loop",
+                         "+test=config", "+test=framing", "+test=core_reset", "+test=fabric_reset",
+                         "+test=overlap"]},
   "spec": "doc/plan.rst",
   "model": "model/inc_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

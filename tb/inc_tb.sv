@@ -1,0 +1,1573 @@
+// Top-level testbench of the impulse noise canceller
+
+module inc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BEATS = 512;
+  localparam int MAX_IN_BEATS = 8192;
+  localparam int MAX_OUT_BEATS = 4096;
+  localparam int MAX_GROUPS = 32;
+  localparam int MAX_EXPECT = 128;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_MAX_ITER = 12'h004;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h008;
+  localparam logic [11:0] ADDR_SPACING = 12'h00C;
+  localparam logic [11:0] ADDR_SCALE_INV = 12'h010;
+  localparam logic [11:0] ADDR_SCALE_FWD = 12'h014;
+  localparam logic [11:0] ADDR_PIVOT = 12'h018;
+  localparam logic [11:0] ADDR_APPLY = 12'h01C;
+  localparam logic [11:0] ADDR_SYMBOLS = 12'h020;
+  localparam logic [11:0] ADDR_LAST_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_DISCARDS = 12'h028;
+
+  localparam logic [31:0] ID_VALUE = 32'h494E_4301;
+  localparam logic [56:0] CONFIG_RESET = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h00800, 2'd3};
+
+  localparam int SYMBOL_LIMIT = 23500;
+  localparam int LATENCY_LIMIT = 23000;
+  localparam int LATENCY_SPACING = 23500;
+  localparam int APPLY_IDLE_LIMIT = 20;
+
+  localparam int KIND_VECTOR = 1;
+  localparam int KIND_PASS = 2;
+
+  localparam logic [2:0] SIZE_BYTE = 3'b000;
+  localparam logic [2:0] SIZE_HALF = 3'b001;
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+
+  // Clocks and resets
+
+  real period_ns = 0.889;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  longint cycle = 0;
+  longint hclk_cycle = 0;
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at an odd offset so that its phase to clk keeps moving.
+  initial begin : fabric_clock
+    #1.237;
+    forever begin
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
+  end
+
+  // Design
+
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata;
+  logic [7:0]   s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic [15:0]  scan_out;
+
+  inc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  // Inputs change a little after each edge, so that no simulator can order
+  // them against the design's own flops.
+  logic         west_valid = 1'b0;
+  logic [264:0] west_beat = '0;
+  logic         east_ready = 1'b0;
+  logic         bus_hsel = 1'b0;
+  logic [11:0]  bus_haddr = '0;
+  logic [1:0]   bus_htrans = 2'b00;
+  logic         bus_hwrite = 1'b0;
+  logic [2:0]   bus_hsize = SIZE_WORD;
+  logic [31:0]  bus_hwdata = '0;
+
+  assign #0.1 s_axis_tvalid = west_valid;
+  assign #0.1 s_axis_tlast = west_beat[264];
+  assign #0.1 s_axis_tuser = west_beat[263:256];
+  assign #0.1 s_axis_tdata = west_beat[255:0];
+  assign #0.1 m_axis_tready = east_ready;
+  assign #0.25 hsel = bus_hsel;
+  assign #0.25 haddr = bus_haddr;
+  assign #0.25 htrans = bus_htrans;
+  assign #0.25 hwrite = bus_hwrite;
+  assign #0.25 hsize = bus_hsize;
+  assign #0.25 hwdata = bus_hwdata;
+
+  // one slave on the bus
+  assign hready = hreadyout;
+
+  // Checking
+
+  int error_count = 0;
+  bit checks_on = 1'b0;
+  string test_name = "";
+  longint watchdog_cycles = 200000;
+
+  function automatic void fail(string message);
+    error_count++;
+    $error("%s", message);
+  endfunction
+
+  task automatic finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d checks failed", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin : watchdog
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish_bench();
+    end
+  end
+
+  function automatic int unsigned next_random(input int unsigned state);
+    int unsigned value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Vectors
+
+  logic [264:0] in_beats [MAX_IN_BEATS];
+  logic [144:0] out_beats [MAX_OUT_BEATS];
+  logic [56:0]  cfg_lines [MAX_GROUPS];
+  logic [31:0]  len_lines [2];
+
+  string case_folder = "tests/cases/";
+  string case_name = "";
+  int in_count = 0;
+  int out_count = 0;
+  int group_count = 0;
+  int block_count = 0;
+  int discard_count = 0;
+  int group_first [MAX_GROUPS];
+  int group_length [MAX_GROUPS];
+  int group_block [MAX_GROUPS];
+  bit group_overflow [MAX_GROUPS];
+
+  task automatic load_case(input string name);
+    string path;
+    int first;
+    int observed;
+    case_name = name;
+    path = {case_folder, name};
+    for (int i = 0; i < MAX_IN_BEATS; i++) begin
+      in_beats[i] = '1;
+    end
+    for (int i = 0; i < MAX_OUT_BEATS; i++) begin
+      out_beats[i] = '1;
+    end
+    for (int i = 0; i < MAX_GROUPS; i++) begin
+      cfg_lines[i] = '1;
+    end
+    len_lines[0] = '1;
+    len_lines[1] = '1;
+
+    $readmemh({path, ".len.hex"}, len_lines);
+    $readmemh({path, ".in.hex"}, in_beats);
+    $readmemh({path, ".out.hex"}, out_beats);
+    $readmemh({path, ".cfg.hex"}, cfg_lines);
+
+    if ($isunknown(len_lines[0]) || $isunknown(len_lines[1]) || len_lines[0] == 0
+        || len_lines[0] > MAX_IN_BEATS || len_lines[1] > MAX_OUT_BEATS || len_lines[1] % BEATS != 0) begin
+      fail($sformatf("case %s: unusable lengths %h %h", name, len_lines[0], len_lines[1]));
+      finish_bench();
+    end
+    in_count = int'(len_lines[0]);
+    out_count = int'(len_lines[1]);
+    if (in_beats[in_count - 1] === '1 || $isunknown(in_beats[in_count - 1])
+        || (in_count < MAX_IN_BEATS && in_beats[in_count] !== '1)) begin
+      fail($sformatf("case %s: input file does not hold %0d beats", name, in_count));
+    end
+    if (out_count > 0 && (out_beats[out_count - 1] === '1 || $isunknown(out_beats[out_count - 1]))) begin
+      fail($sformatf("case %s: output file does not hold %0d beats", name, out_count));
+    end
+    if (out_count < MAX_OUT_BEATS && out_beats[out_count] !== '1) begin
+      fail($sformatf("case %s: output file holds more than %0d beats", name, out_count));
+    end
+
+    // symbols as tlast delimits them, and the framing rule
+    group_count = 0;
+    block_count = 0;
+    discard_count = 0;
+    first = 0;
+    for (int b = 0; b < in_count; b++) begin
+      if (in_beats[b][264] === 1'b1) begin
+        if (group_count == MAX_GROUPS) begin
+          fail($sformatf("case %s: more than %0d symbols", name, MAX_GROUPS));
+          finish_bench();
+        end
+        group_first[group_count] = first;
+        group_length[group_count] = b + 1 - first;
+        if (b + 1 - first == BEATS) begin
+          group_block[group_count] = block_count;
+          block_count++;
+        end
+        else begin
+          group_block[group_count] = -1;
+          discard_count++;
+        end
+        group_count++;
+        first = b + 1;
+      end
+    end
+    if (first != in_count) begin
+      fail($sformatf("case %s: the last %0d beats have no tlast", name, in_count - first));
+    end
+    if (block_count * BEATS != out_count) begin
+      fail($sformatf("case %s: %0d symbols pass the framing rule, the output file holds %0d beats",
+                     name, block_count, out_count));
+    end
+    for (int g = 0; g < group_count; g++) begin
+      if (cfg_lines[g] === '1 || $isunknown(cfg_lines[g])) begin
+        fail($sformatf("case %s: no configuration line for symbol %0d", name, g));
+      end
+    end
+    if (group_count < MAX_GROUPS && cfg_lines[group_count] !== '1) begin
+      fail($sformatf("case %s: more configuration lines than %0d symbols", name, group_count));
+    end
+    for (int i = 0; i < out_count; i++) begin
+      if (out_beats[i][144] !== (i % BEATS == BEATS - 1)) begin
+        fail($sformatf("case %s: expected beat %0d has tlast %b", name, i, out_beats[i][144]));
+      end
+    end
+
+    // pilots and nulls of each symbol, for pass-through status words
+    for (int g = 0; g < group_count; g++) begin
+      observed = 0;
+      for (int b = group_first[g]; b < group_first[g] + group_length[g]; b++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (in_beats[b][256 + 2 * i +: 2] == 2'd1 || in_beats[b][256 + 2 * i +: 2] == 2'd2) begin
+            observed++;
+          end
+        end
+      end
+      group_overflow[g] = observed > 256;
+    end
+    $display("case %s: %0d input beats, %0d symbols, %0d processed", name, in_count, group_count, block_count);
+
+    // the bench's own pass-through rule against the model
+    for (int g = 0; g < group_count; g++) begin
+      if (group_block[g] >= 0 && cfg_lines[g][1:0] == 2'd0) begin
+        for (int b = 0; b < BEATS; b++) begin
+          if (expected_beat(KIND_PASS, g, b) !== out_beats[group_block[g] * BEATS + b]) begin
+            fail($sformatf("case %s: symbol %0d runs no iteration, but beat %0d is not its input", name, g, b));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [1:0] cfg_max_iter(input logic [56:0] value);
+    return value[1:0];
+  endfunction
+
+  function automatic logic [56:0] cfg_with_max_iter(input logic [56:0] value, input logic [1:0] iterations);
+    logic [56:0] result;
+    result = value;
+    result[1:0] = iterations;
+    return result;
+  endfunction
+
+  function automatic logic [10:0] cfg_scale_fwd(input logic [56:0] value);
+    return value[48:38];
+  endfunction
+
+  // West stream
+
+  int west_queue [$];
+  bit west_offering = 1'b0;
+  int west_current = 0;
+  int west_gap_percent = 0;
+  int unsigned west_random = 32'h1357_9BDF;
+  longint west_accepted = 0;
+  longint west_last_tlast_cycle = 0;
+  int core_release_edges = 2;
+
+  always @(posedge clk) begin : west_driver
+    bit taken;
+    taken = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+
+    if (checks_on) begin
+      if ($isunknown(s_axis_tready)) begin
+        fail("s_axis_tready is unknown");
+      end
+      if (rst_n === 1'b0 && s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is high in core reset");
+      end
+      if (rst_n === 1'b1 && core_release_edges < 2 && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is high on edge %0d after the core reset ends", core_release_edges + 1));
+      end
+    end
+    if (rst_n === 1'b0) begin
+      core_release_edges = 0;
+    end
+    else if (core_release_edges < 2) begin
+      core_release_edges++;
+    end
+
+    if (taken) begin
+      west_accepted++;
+      west_offering = 1'b0;
+      if (in_beats[west_current][264] === 1'b1) begin
+        west_last_tlast_cycle = cycle;
+      end
+    end
+
+    if (!west_offering && west_queue.size() > 0) begin
+      west_random = next_random(west_random);
+      if (west_random % 100 >= west_gap_percent) begin
+        west_current = west_queue.pop_front();
+        west_offering = 1'b1;
+        west_beat = in_beats[west_current];
+      end
+    end
+    west_valid = west_offering;
+  end
+
+  // East stream
+
+  int expect_kind [MAX_EXPECT];
+  int expect_index [MAX_EXPECT];
+  int expect_other_kind [MAX_EXPECT];
+  int expect_other_index [MAX_EXPECT];
+  longint expect_first_cycle [MAX_EXPECT];
+  int expect_outcome [MAX_EXPECT];
+  int expect_count = 0;
+  int east_pending [$];
+
+  int east_tag = -1;
+  int east_beat = 0;
+  bit east_main_ok = 1'b0;
+  bit east_other_ok = 1'b0;
+  int east_bad_beats = 0;
+  int east_symbols = 0;
+  logic [15:0] east_last_status = '0;
+  bit east_prev_stalled = 1'b0;
+  logic [144:0] east_prev_beat = '0;
+  int east_ready_percent = 100;
+  bit east_hold = 1'b0;
+  int unsigned east_random = 32'h2468_ACE1;
+
+  function automatic logic [144:0] expected_beat(input int kind, input int index, input int beat);
+    logic [15:0] status;
+    if (kind == KIND_VECTOR) begin
+      return out_beats[index * BEATS + beat];
+    end
+    // MAX_ITER 0 sends the received samples with a status word of zeros but obs_overflow
+    status = '0;
+    status[6] = group_overflow[index];
+    return {beat == BEATS - 1, status, in_beats[group_first[index] + beat][127:0]};
+  endfunction
+
+  function automatic int expect_symbol(input int kind, input int index, input int other_kind, input int other_index);
+    int tag;
+    tag = expect_count;
+    if (tag == MAX_EXPECT) begin
+      fail("too many expected symbols");
+      return 0;
+    end
+    expect_kind[tag] = kind;
+    expect_index[tag] = index;
+    expect_other_kind[tag] = other_kind;
+    expect_other_index[tag] = other_index;
+    expect_first_cycle[tag] = -1;
+    expect_outcome[tag] = 0;
+    expect_count++;
+    east_pending.push_back(tag);
+    return tag;
+  endfunction
+
+  function automatic int expect_group(input int g);
+    if (group_block[g] < 0) begin
+      fail($sformatf("symbol %0d of case %s is discarded and has no expected output", g, case_name));
+    end
+    return expect_symbol(KIND_VECTOR, group_block[g], 0, 0);
+  endfunction
+
+  // A core reset loses every symbol inside the block.
+  function automatic void flush_east();
+    east_pending.delete();
+    east_tag = -1;
+    east_beat = 0;
+  endfunction
+
+  always @(posedge clk) begin : east_monitor
+    logic [144:0] beat;
+    logic [144:0] want;
+    logic [144:0] other;
+    bit handshake;
+    beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    handshake = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+
+    if (checks_on) begin
+      if ($isunknown(m_axis_tvalid)) begin
+        fail("m_axis_tvalid is unknown");
+      end
+      if (rst_n === 1'b0) begin
+        if (m_axis_tvalid !== 1'b0) begin
+          fail("m_axis_tvalid is high in core reset");
+        end
+        east_prev_stalled = 1'b0;
+      end
+      else if (east_prev_stalled) begin
+        if (m_axis_tvalid !== 1'b1) begin
+          fail($sformatf("m_axis_tvalid withdrawn before beat %0d was taken", east_beat));
+        end
+        else if (beat !== east_prev_beat) begin
+          fail($sformatf("east beat %0d changed while stalled: %h, then %h", east_beat, east_prev_beat, beat));
+        end
+      end
+
+      if (handshake) begin
+        if (east_beat == 0) begin
+          if (east_pending.size() == 0) begin
+            fail($sformatf("an output symbol that no input explains starts at cycle %0d", cycle));
+            east_tag = -1;
+          end
+          else begin
+            east_tag = east_pending.pop_front();
+            expect_first_cycle[east_tag] = cycle;
+            east_main_ok = 1'b1;
+            east_other_ok = expect_other_kind[east_tag] != 0;
+            east_bad_beats = 0;
+          end
+        end
+
+        if (m_axis_tlast !== (east_beat == BEATS - 1)) begin
+          fail($sformatf("m_axis_tlast is %b on beat %0d", m_axis_tlast, east_beat));
+        end
+
+        if (east_tag >= 0) begin
+          want = expected_beat(expect_kind[east_tag], expect_index[east_tag], east_beat);
+          if (beat !== want) begin
+            east_main_ok = 1'b0;
+          end
+          if (expect_other_kind[east_tag] != 0) begin
+            other = expected_beat(expect_other_kind[east_tag], expect_other_index[east_tag], east_beat);
+            if (beat !== other) begin
+              east_other_ok = 1'b0;
+            end
+          end
+          if (!east_main_ok && !east_other_ok) begin
+            east_bad_beats++;
+            if (east_bad_beats == 1) begin
+              fail($sformatf("case %s, output symbol %0d, beat %0d at cycle %0d: expected %h, got %h",
+                             case_name, east_tag, east_beat, cycle, want, beat));
+            end
+            else if (east_bad_beats <= 4) begin
+              $display("  beat %0d: expected %h, got %h", east_beat, want, beat);
+            end
+          end
+        end
+
+        if (east_beat == BEATS - 1) begin
+          if (east_tag >= 0) begin
+            expect_outcome[east_tag] = east_main_ok ? 1 : (east_other_ok ? 2 : 0);
+            if (east_bad_beats > 1) begin
+              $display("  output symbol %0d: %0d beats differ", east_tag, east_bad_beats);
+            end
+          end
+          east_last_status = m_axis_tuser;
+          east_symbols++;
+          east_beat = 0;
+          east_tag = -1;
+        end
+        else begin
+          east_beat++;
+        end
+      end
+
+      east_prev_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1 && rst_n === 1'b1;
+      east_prev_beat = beat;
+    end
+
+    east_random = next_random(east_random);
+    east_ready = !east_hold && east_random % 100 < east_ready_percent;
+  end
+
+  // AHB-Lite master
+
+  typedef struct {
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } ahb_command_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          error;
+    bit          shape_ok;
+    int          waits;
+    realtime     address_time;
+    realtime     done_time;
+    longint      done_cycle;
+  } ahb_result_t;
+
+  ahb_command_t ahb_commands [$];
+  ahb_result_t ahb_results [$];
+  bit ahb_address_busy = 1'b0;
+  ahb_command_t ahb_address_command;
+  int ahb_address_waits = 0;
+  bit ahb_data_busy = 1'b0;
+  ahb_command_t ahb_data_command;
+  realtime ahb_data_address_time = 0;
+  int ahb_waits = 0;
+  bit ahb_prev_ready = 1'b1;
+  bit ahb_prev_resp = 1'b0;
+  int ahb_write_count = 0;
+
+  always @(posedge hclk) begin : ahb_master
+    bit ready;
+    ahb_result_t result;
+    ready = hreadyout === 1'b1;
+
+    if (checks_on) begin
+      if (hresetn === 1'b0 && hreadyout !== 1'b1) begin
+        fail("hreadyout is not 1 in fabric reset");
+      end
+      if (hresetn === 1'b1 && ($isunknown(hreadyout) || $isunknown(hresp))) begin
+        fail("hreadyout or hresp is unknown");
+      end
+    end
+
+    // data phase
+    if (ahb_data_busy) begin
+      if (ready) begin
+        result.rdata = hrdata;
+        result.error = hresp === 1'b1;
+        result.shape_ok = result.error ? (!ahb_prev_ready && ahb_prev_resp) : hresp === 1'b0;
+        result.waits = ahb_waits;
+        result.address_time = ahb_data_address_time;
+        result.done_time = $realtime;
+        result.done_cycle = hclk_cycle;
+        ahb_results.push_back(result);
+        ahb_data_busy = 1'b0;
+      end
+      else begin
+        ahb_waits++;
+        if (ahb_waits == 100) begin
+          fail($sformatf("AHB access to 0x%03h held for 100 cycles", ahb_data_command.addr));
+        end
+      end
+      ahb_prev_ready = ready;
+      ahb_prev_resp = hresp === 1'b1;
+    end
+
+    // address phase
+    if (ahb_address_busy) begin
+      if (ready) begin
+        ahb_data_busy = 1'b1;
+        ahb_data_command = ahb_address_command;
+        ahb_data_address_time = $realtime;
+        ahb_address_busy = 1'b0;
+        ahb_waits = 0;
+        ahb_prev_ready = 1'b1;
+        ahb_prev_resp = 1'b0;
+      end
+      else begin
+        ahb_address_waits++;
+        if (ahb_address_waits == 100) begin
+          fail($sformatf("AHB address phase to 0x%03h held for 100 cycles", ahb_address_command.addr));
+        end
+      end
+    end
+    if (!ahb_address_busy && ahb_commands.size() > 0) begin
+      ahb_address_command = ahb_commands.pop_front();
+      ahb_address_busy = 1'b1;
+      ahb_address_waits = 0;
+    end
+
+    bus_hsel = ahb_address_busy;
+    bus_htrans = ahb_address_busy ? 2'b10 : 2'b00;
+    if (ahb_address_busy) begin
+      bus_haddr = ahb_address_command.addr;
+      bus_hwrite = ahb_address_command.write;
+      bus_hsize = ahb_address_command.size;
+    end
+    if (ahb_data_busy && ahb_data_command.write) begin
+      bus_hwdata = ahb_data_command.wdata;
+    end
+  end
+
+  // Timing helpers: each returns about a third of a period after an edge.
+
+  task automatic clk_wait(input int count);
+    repeat (count) @(posedge clk);
+    #(period_ns * 0.3);
+  endtask
+
+  task automatic hclk_wait(input int count);
+    repeat (count) @(posedge hclk);
+    #0.7;
+  endtask
+
+  task automatic ahb_push(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                          input logic [2:0] size);
+    ahb_command_t command;
+    command.write = write;
+    command.addr = addr;
+    command.wdata = wdata;
+    command.size = size;
+    ahb_commands.push_back(command);
+    if (write) begin
+      ahb_write_count++;
+    end
+  endtask
+
+  task automatic ahb_collect(output ahb_result_t result);
+    int guard;
+    guard = 0;
+    while (ahb_results.size() == 0) begin
+      hclk_wait(1);
+      guard++;
+      if (guard == 400) begin
+        fail("no AHB response in 400 cycles");
+        finish_bench();
+      end
+    end
+    result = ahb_results.pop_front();
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
+    ahb_result_t result;
+    ahb_push(1'b0, addr, '0, SIZE_WORD);
+    ahb_collect(result);
+    data = result.rdata;
+    error = result.error;
+  endtask
+
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] value, input string what);
+    ahb_result_t result;
+    ahb_push(1'b0, addr, '0, SIZE_WORD);
+    ahb_collect(result);
+    if (result.error || !result.shape_ok) begin
+      fail($sformatf("%s: read of 0x%03h gave an ERROR response", what, addr));
+    end
+    else if (result.rdata !== value) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, result.rdata, value));
+    end
+  endtask
+
+  task automatic check_write(input logic [11:0] addr, input logic [31:0] value, input logic [2:0] size,
+                             input string what);
+    ahb_result_t result;
+    ahb_push(1'b1, addr, value, size);
+    ahb_collect(result);
+    if (result.error || !result.shape_ok) begin
+      fail($sformatf("%s: write of 0x%08h to 0x%03h did not get OKAY", what, value, addr));
+    end
+  endtask
+
+  task automatic write_config(input logic [56:0] value, input string what);
+    check_write(ADDR_MAX_ITER, {30'b0, value[1:0]}, SIZE_WORD, what);
+    check_write(ADDR_THRESHOLD, {15'b0, value[18:2]}, SIZE_WORD, what);
+    check_write(ADDR_SPACING, {24'b0, value[26:19]}, SIZE_WORD, what);
+    check_write(ADDR_SCALE_INV, {21'b0, value[37:27]}, SIZE_WORD, what);
+    check_write(ADDR_SCALE_FWD, {21'b0, value[48:38]}, SIZE_WORD, what);
+    check_write(ADDR_PIVOT, {24'b0, value[56:49]}, SIZE_WORD, what);
+  endtask
+
+  task automatic check_config_registers(input logic [56:0] value, input string what);
+    check_read(ADDR_MAX_ITER, {30'b0, value[1:0]}, what);
+    check_read(ADDR_THRESHOLD, {15'b0, value[18:2]}, what);
+    check_read(ADDR_SPACING, {24'b0, value[26:19]}, what);
+    check_read(ADDR_SCALE_INV, {21'b0, value[37:27]}, what);
+    check_read(ADDR_SCALE_FWD, {21'b0, value[48:38]}, what);
+    check_read(ADDR_PIVOT, {24'b0, value[56:49]}, what);
+  endtask
+
+  task automatic wait_apply_clear(input int limit, input string what);
+    logic [31:0] data;
+    bit error;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(ADDR_APPLY, data, error);
+      if (!error && data[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: APPLY still reads 1 after %0d reads", what, limit));
+  endtask
+
+  task automatic apply_config(input logic [56:0] value, input string what);
+    write_config(value, what);
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, what);
+    wait_apply_clear(2000, what);
+  endtask
+
+  task automatic send_group(input int g);
+    for (int b = 0; b < group_length[g]; b++) begin
+      west_queue.push_back(group_first[g] + b);
+    end
+  endtask
+
+  task automatic wait_west_idle(input string what);
+    longint start;
+    start = cycle;
+    while (west_queue.size() > 0 || west_offering) begin
+      clk_wait(1);
+      if (cycle - start > 200000) begin
+        fail($sformatf("%s: the west port took no beat for too long", what));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_east_done(input string what);
+    longint start;
+    start = cycle;
+    while (east_pending.size() > 0 || east_beat != 0) begin
+      clk_wait(1);
+      if (cycle - start > 200000) begin
+        fail($sformatf("%s: %0d expected symbols missing after %0d cycles", what, east_pending.size(),
+                       cycle - start));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_port_open(input int limit, input string what);
+    for (int i = 0; i < limit; i++) begin
+      if (s_axis_tready === 1'b1) begin
+        return;
+      end
+      clk_wait(1);
+    end
+    fail($sformatf("%s: s_axis_tready still low %0d cycles later", what, limit));
+  endtask
+
+  // the output gets no more symbols than expected
+  task automatic check_quiet(input int count);
+    int symbols;
+    symbols = east_symbols;
+    clk_wait(count);
+    if (east_symbols != symbols || east_beat != 0) begin
+      fail("output beats after the last expected symbol");
+    end
+  endtask
+
+  task automatic check_status_registers(input int symbols, input int discards, input string what);
+    hclk_wait(100);
+    check_read(ADDR_SYMBOLS, symbols, what);
+    check_read(ADDR_LAST_STATUS, {16'b0, east_last_status}, what);
+    check_read(ADDR_DISCARDS, discards, what);
+  endtask
+
+  // Both resets at power-on; the register file then sends its reset values by itself.
+  task automatic power_on_reset();
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    clk_wait(2);
+    checks_on = 1'b1;
+    clk_wait(10);
+    rst_n = 1'b1;
+    hclk_wait(1);
+    hresetn = 1'b1;
+    wait_port_open(400, "power-on reset");
+    wait_apply_clear(100, "power-on reset");
+  endtask
+
+  function automatic logic [56:0] common_config();
+    for (int g = 1; g < group_count; g++) begin
+      if (group_block[g] >= 0 && cfg_lines[g] !== cfg_lines[0]) begin
+        fail($sformatf("case %s needs one configuration for every symbol", case_name));
+      end
+    end
+    return cfg_lines[0];
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    int tags [MAX_GROUPS];
+    longint worst;
+    load_case(case_name);
+    watchdog_cycles = 30000 * (block_count + 2);
+    apply_config(common_config(), "workload");
+    for (int g = 0; g < group_count; g++) begin
+      if (group_block[g] >= 0) begin
+        tags[group_block[g]] = expect_group(g);
+      end
+      send_group(g);
+    end
+    wait_east_done("workload");
+    check_quiet(1000);
+
+    // the first interval includes the start of the pipeline
+    if (block_count < 3) begin
+      fail("workload needs three symbols for a steady-state interval");
+    end
+    worst = 0;
+    for (int i = 2; i < block_count; i++) begin
+      if (expect_first_cycle[tags[i]] - expect_first_cycle[tags[i - 1]] > worst) begin
+        worst = expect_first_cycle[tags[i]] - expect_first_cycle[tags[i - 1]];
+      end
+    end
+    $display("FIGURE symbol_cycles %0d", worst);
+    if (worst > SYMBOL_LIMIT) begin
+      fail($sformatf("symbol interval %0d exceeds %0d cycles", worst, SYMBOL_LIMIT));
+    end
+  endtask
+
+  task automatic run_latency();
+    int tags [MAX_GROUPS];
+    longint last_in [MAX_GROUPS];
+    longint start;
+    longint worst;
+    load_case(case_name);
+    watchdog_cycles = LATENCY_SPACING * (block_count + 2);
+    apply_config(common_config(), "latency");
+    start = cycle + 10;
+    for (int i = 0; i < block_count; i++) begin
+      while (cycle < start + longint'(i) * LATENCY_SPACING) begin
+        clk_wait(1);
+      end
+      for (int g = 0; g < group_count; g++) begin
+        if (group_block[g] == i) begin
+          tags[i] = expect_group(g);
+          send_group(g);
+        end
+      end
+      wait_west_idle("latency");
+      last_in[i] = west_last_tlast_cycle;
+    end
+    wait_east_done("latency");
+    check_quiet(1000);
+
+    worst = 0;
+    for (int i = 0; i < block_count; i++) begin
+      $display("symbol %0d: last input beat at cycle %0d, first output beat at %0d", i, last_in[i],
+               expect_first_cycle[tags[i]]);
+      if (expect_first_cycle[tags[i]] - last_in[i] > worst) begin
+        worst = expect_first_cycle[tags[i]] - last_in[i];
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d exceeds %0d cycles", worst, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic run_backpressure(input int seed);
+    longint start;
+    load_case(case_name);
+    watchdog_cycles = 40000 * (block_count + 2);
+    if (block_count < 3) begin
+      fail("backpressure needs three symbols to fill both banks");
+    end
+    apply_config(common_config(), "backpressure");
+    west_random = next_random(32'h9E37_79B9 ^ seed);
+    east_random = next_random(32'h7F4A_7C15 ^ (seed * 31));
+    west_gap_percent = 30;
+    east_ready_percent = 50;
+    for (int g = 0; g < group_count; g++) begin
+      if (group_block[g] >= 0) begin
+        void'(expect_group(g));
+      end
+      send_group(g);
+    end
+
+    // Stall the east port in the first symbol, with the second stored and the third offered.
+    start = cycle;
+    while (!(east_symbols == 0 && east_beat >= 64)) begin
+      clk_wait(1);
+      if (cycle - start > 100000) begin
+        fail("backpressure: the first symbol never reached beat 64");
+        finish_bench();
+      end
+    end
+    east_hold = 1'b1;
+    start = west_accepted;
+    clk_wait(3000);
+    if (!west_offering) begin
+      fail("backpressure: no beat was waiting on the west port during the stall");
+    end
+    if (west_accepted - start > 4) begin
+      fail($sformatf("backpressure: the west port took %0d beats with both banks in use", west_accepted - start));
+    end
+    east_hold = 1'b0;
+
+    wait_east_done("backpressure");
+    check_quiet(1000);
+  endtask
+
+  // Every symbol with its own configuration, applied while the engine is idle.
+  task automatic run_serial(input string what);
+    logic [56:0] current;
+    bit applied;
+    load_case(case_name);
+    watchdog_cycles = 30000 * (group_count + 2);
+    applied = 1'b0;
+    current = '0;
+    for (int g = 0; g < group_count; g++) begin
+      if (group_block[g] >= 0 && (!applied || cfg_lines[g] !== current)) begin
+        wait_west_idle(what);
+        wait_east_done(what);
+        apply_config(cfg_lines[g], $sformatf("%s, symbol %0d", what, g));
+        current = cfg_lines[g];
+        applied = 1'b1;
+      end
+      if (group_block[g] >= 0) begin
+        void'(expect_group(g));
+      end
+      send_group(g);
+    end
+    wait_west_idle(what);
+    wait_east_done(what);
+    check_quiet(1000);
+    check_status_registers(block_count, discard_count, what);
+  endtask
+
+  task automatic run_config();
+    logic [56:0] current;
+    logic [56:0] other;
+    logic [11:0] unmapped [6];
+    ahb_result_t result;
+    ahb_result_t apply_result;
+    bit scale_done;
+    bit busy_done;
+    longint start;
+    int first_clear;
+    int symbols;
+
+    load_case(case_name);
+    watchdog_cycles = 30000 * (group_count + 3);
+    if (discard_count != 0 || group_count < 3) begin
+      fail("config needs three or more symbols that are all processed");
+    end
+
+    // reset values
+    check_read(ADDR_ID, ID_VALUE, "reset value");
+    check_config_registers(CONFIG_RESET, "reset value");
+    check_read(ADDR_APPLY, 32'h0, "reset value");
+    check_read(ADDR_SYMBOLS, 32'h0, "reset value");
+    check_read(ADDR_LAST_STATUS, 32'h0, "reset value");
+    check_read(ADDR_DISCARDS, 32'h0, "reset value");
+
+    // read-only registers ignore writes
+    check_write(ADDR_ID, 32'hFFFF_FFFF, SIZE_WORD, "read-only");
+    check_write(ADDR_SYMBOLS, 32'h0000_0055, SIZE_WORD, "read-only");
+    check_write(ADDR_LAST_STATUS, 32'h0000_0AAA, SIZE_WORD, "read-only");
+    check_write(ADDR_DISCARDS, 32'h0000_0033, SIZE_WORD, "read-only");
+    check_read(ADDR_ID, ID_VALUE, "read-only");
+    check_read(ADDR_SYMBOLS, 32'h0, "read-only");
+    check_read(ADDR_LAST_STATUS, 32'h0, "read-only");
+    check_read(ADDR_DISCARDS, 32'h0, "read-only");
+
+    // unmapped words, including ones that alias mapped words in the low address bits
+    unmapped[0] = 12'h02C;
+    unmapped[1] = 12'h03C;
+    unmapped[2] = 12'h3FC;
+    unmapped[3] = 12'h404;
+    unmapped[4] = 12'h808;
+    unmapped[5] = 12'hFFC;
+    foreach (unmapped[i]) begin
+      check_write(unmapped[i], 32'hA5A5_A5A5 ^ i, SIZE_WORD, "unmapped");
+      check_read(unmapped[i], 32'h0, "unmapped");
+    end
+    check_config_registers(CONFIG_RESET, "after unmapped writes");
+    check_read(ADDR_APPLY, 32'h0, "after unmapped writes");
+
+    // whole registers whatever hsize and haddr[1:0] say
+    check_write(ADDR_SPACING | 12'h002, 32'h0000_0055, SIZE_HALF, "sub-word write");
+    check_read(ADDR_SPACING, 32'h0000_0055, "sub-word write");
+    check_write(ADDR_PIVOT | 12'h001, 32'h0000_00C3, SIZE_BYTE, "sub-word write");
+    check_read(ADDR_PIVOT | 12'h003, 32'h0000_00C3, "sub-word read");
+
+    // APPLY with no traffic, polled on every cycle
+    current = cfg_lines[0];
+    write_config(current, "idle APPLY");
+    ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
+    for (int i = 0; i < 24; i++) begin
+      ahb_push(1'b0, ADDR_APPLY, '0, SIZE_WORD);
+    end
+    ahb_collect(apply_result);
+    if (apply_result.error) begin
+      fail("idle APPLY: the write of APPLY got ERROR");
+    end
+    first_clear = -1;
+    for (int i = 0; i < 24; i++) begin
+      ahb_collect(result);
+      if (result.error) begin
+        fail("idle APPLY: a read of APPLY got ERROR");
+      end
+      else if (result.rdata[0] === 1'b0 && first_clear < 0) begin
+        first_clear = int'(result.done_cycle - apply_result.done_cycle);
+      end
+      else if (result.rdata[0] !== 1'b0 && first_clear >= 0) begin
+        fail("idle APPLY: APPLY read 1 again after it had cleared");
+      end
+    end
+    $display("idle APPLY clears %0d hclk cycles after the write", first_clear);
+    if (first_clear < 0 || first_clear > APPLY_IDLE_LIMIT) begin
+      fail($sformatf("idle APPLY: APPLY did not read 0 within %0d hclk cycles", APPLY_IDLE_LIMIT));
+    end
+    check_config_registers(current, "after idle APPLY");
+
+    // A write of 0 to APPLY starts no copy, so symbol 0 keeps the applied set.
+    other = cfg_with_max_iter(current, cfg_max_iter(current) == 2'd0 ? 2'd1 : 2'd0);
+    check_write(ADDR_MAX_ITER, {30'b0, other[1:0]}, SIZE_WORD, "APPLY 0");
+    check_write(ADDR_APPLY, 32'h0, SIZE_WORD, "APPLY 0");
+    check_read(ADDR_APPLY, 32'h0, "APPLY 0");
+    check_read(ADDR_MAX_ITER, {30'b0, other[1:0]}, "APPLY 0");
+    void'(expect_group(0));
+    send_group(0);
+
+    scale_done = 1'b0;
+    busy_done = 1'b0;
+    for (int g = 1; g < group_count; g++) begin
+      if (cfg_lines[g] === current) begin
+        wait_east_done("config");
+        void'(expect_group(g));
+        send_group(g);
+      end
+      else if (!scale_done && cfg_scale_fwd(cfg_lines[g]) != cfg_scale_fwd(current)) begin
+        // Change the forward scale while the previous symbol is still being sent.
+        wait_west_idle("config");
+        start = cycle;
+        while (!(east_pending.size() == 0 && east_tag >= 0 && east_beat >= 64)) begin
+          clk_wait(1);
+          if (cycle - start > 100000) begin
+            fail($sformatf("config: symbol %0d never reached output beat 64", g - 1));
+            finish_bench();
+          end
+        end
+        east_hold = 1'b1;
+        clk_wait(20);
+        write_config(cfg_lines[g], "APPLY while sending");
+        check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY while sending");
+        hclk_wait(100);
+        east_hold = 1'b0;
+        wait_east_done("APPLY while sending");
+        current = cfg_lines[g];
+        void'(expect_group(g));
+        send_group(g);
+        wait_west_idle("APPLY while sending");
+        hclk_wait(100);
+        check_read(ADDR_APPLY, 32'h0, "APPLY while sending, next symbol started");
+        scale_done = 1'b1;
+      end
+      else begin
+        // Apply while the previous symbol is processed, then send the next one at once.
+        if (cfg_max_iter(current) == 2'd0) begin
+          fail($sformatf("config: symbol %0d runs no iteration, so the engine is never busy", g - 1));
+        end
+        // symbol g - 1 must be the only one in the engine
+        wait_west_idle("config");
+        start = cycle;
+        while (!(east_pending.size() <= 1 && east_tag < 0 && east_beat == 0)) begin
+          clk_wait(1);
+          if (cycle - start > 100000) begin
+            fail($sformatf("config: symbol %0d was never sent", g - 2));
+            finish_bench();
+          end
+        end
+        clk_wait(50);
+        write_config(cfg_lines[g], "APPLY while busy");
+        check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY while busy");
+        check_read(ADDR_APPLY, 32'h1, "APPLY while busy");
+        ahb_push(1'b1, ADDR_THRESHOLD, {15'b0, ~cfg_lines[g][18:2]}, SIZE_WORD);
+        ahb_collect(result);
+        if (!result.error || !result.shape_ok) begin
+          fail($sformatf("config write while APPLY reads 1: error %b, two-cycle shape %b", result.error,
+                         result.shape_ok));
+        end
+        check_read(ADDR_THRESHOLD, {15'b0, cfg_lines[g][18:2]}, "write while APPLY reads 1");
+        check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "second APPLY");
+        hclk_wait(40);
+        check_read(ADDR_APPLY, 32'h1, "APPLY while busy, before the next symbol");
+        check_config_registers(cfg_lines[g], "APPLY while busy");
+        current = cfg_lines[g];
+        symbols = east_symbols;
+        void'(expect_group(g));
+        send_group(g);
+        // symbol g starts once symbol g - 1 has been processed
+        while (east_symbols == symbols) begin
+          clk_wait(1);
+        end
+        hclk_wait(20);
+        check_read(ADDR_APPLY, 32'h0, "APPLY while busy, next symbol started");
+        busy_done = 1'b1;
+      end
+    end
+    wait_east_done("config");
+    check_quiet(1000);
+    if (!scale_done || !busy_done) begin
+      fail($sformatf("config case lacks a change (forward scale %b, other %b)", scale_done, busy_done));
+    end
+    check_status_registers(block_count, 0, "config");
+  endtask
+
+  // the cheapest processed symbol that runs iterations, preferring a set other than the reset values
+  function automatic int cheapest_group();
+    int g;
+    g = -1;
+    for (int i = 0; i < group_count; i++) begin
+      if (group_block[i] >= 0 && cfg_max_iter(cfg_lines[i]) != 2'd0) begin
+        if (g < 0 || cfg_max_iter(cfg_lines[i]) < cfg_max_iter(cfg_lines[g])
+            || (cfg_max_iter(cfg_lines[i]) == cfg_max_iter(cfg_lines[g]) && cfg_lines[g] === CONFIG_RESET)) begin
+          g = i;
+        end
+      end
+    end
+    if (g < 0) begin
+      fail($sformatf("case %s has no processed symbol with MAX_ITER above 0", case_name));
+    end
+    return g;
+  endfunction
+
+  // rst_n alone in mid-traffic: one symbol is being sent east while the next arrives west.
+  task automatic run_core_reset();
+    longint start;
+    ahb_result_t result;
+    int writes;
+    int g;
+    load_case(case_name);
+    g = cheapest_group();
+    if (g < 0) begin
+      finish_bench();
+    end
+    watchdog_cycles = 30000 * (cfg_max_iter(cfg_lines[g]) + 1) * 2;
+    $display("core reset with symbol %0d of %s", g, case_name);
+    if (cfg_lines[g] === CONFIG_RESET) begin
+      fail("core reset: the symbol's set equals the reset values, so the copy after the reset does not show");
+    end
+    apply_config(cfg_lines[g], "core reset");
+    void'(expect_group(g));
+    send_group(g);
+    start = cycle;
+    while (east_beat < 50) begin
+      clk_wait(1);
+      if (cycle - start > 100000) begin
+        fail("core reset: the first symbol never reached output beat 50");
+        finish_bench();
+      end
+    end
+    east_hold = 1'b1;
+    start = west_accepted;
+    send_group(g);
+    while (west_accepted < start + 200) begin
+      clk_wait(1);
+    end
+
+    // Fall between edges with beat 200 offered and the east port stalled on a beat.
+    @(posedge clk);
+    #(period_ns * 0.45);
+    if (s_axis_tvalid !== 1'b1 || m_axis_tvalid !== 1'b1) begin
+      fail("core reset: the ports are not both busy at the reset");
+    end
+    rst_n = 1'b0;
+    flush_east();
+    east_hold = 1'b0;
+    clk_wait(6);
+    rst_n = 1'b1;
+    writes = ahb_write_count;
+    ahb_push(1'b0, ADDR_MAX_ITER, '0, SIZE_WORD);
+    ahb_collect(result);
+    if (result.error || result.rdata !== {30'b0, cfg_lines[g][1:0]}) begin
+      fail($sformatf("core reset: first read after the reset gave 0x%08h, error %b", result.rdata, result.error));
+    end
+    wait_port_open(400, "core reset");
+    if (ahb_write_count != writes) begin
+      fail("core reset: the bench wrote a register before the west port opened");
+    end
+
+    // The rest of the interrupted symbol arrives short and is discarded.
+    wait_west_idle("core reset");
+    void'(expect_group(g));
+    send_group(g);
+    wait_west_idle("core reset");
+    wait_east_done("core reset");
+    check_quiet(1000);
+  endtask
+
+  task automatic fabric_reset_pulse(input int slot, input logic [11:0] addr, input logic [31:0] data,
+                                    input logic write);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b0;
+    #0.05;
+    if (hreadyout !== 1'b1) begin
+      fail("hreadyout is not 1 as hresetn falls");
+    end
+    hclk_wait(3);
+    if (slot == 0) begin
+      ahb_push(write, addr, data, SIZE_WORD);
+    end
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    if (slot > 0) begin
+      repeat (slot - 1) @(posedge hclk);
+      #0.6;
+      ahb_push(write, addr, data, SIZE_WORD);
+    end
+  endtask
+
+  // One hresetn against an APPLY. The outcome is 1 when the core kept the old set and 2 when it took the new one.
+  task automatic commit_trial(input int g, input logic [56:0] value, input realtime offset, output int outcome);
+    ahb_result_t result;
+    realtime now;
+    int tag;
+    apply_config(cfg_with_max_iter(value, 2'd0), "commit trial");
+    write_config(value, "commit trial");
+    @(posedge hclk);
+    #0.7;
+    now = $realtime;
+    // Pushed 20 ns from now, the APPLY address phase is taken 24.3 ns from now.
+    fork
+      begin
+        #20.0;
+        ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
+      end
+      begin
+        #(24.3 + offset);
+        hresetn = 1'b0;
+      end
+    join
+    ahb_collect(result);
+    if (result.address_time - now > 24.31 || result.address_time - now < 24.29) begin
+      fail($sformatf("commit trial: APPLY taken %0.3f ns after the start, not 24.3", result.address_time - now));
+    end
+    hclk_wait(4);
+    hresetn = 1'b1;
+    hclk_wait(4);
+    check_read(ADDR_APPLY, 32'h0, "after hresetn");
+    check_read(ADDR_MAX_ITER, 32'h3, "after hresetn");
+    tag = expect_symbol(KIND_PASS, g, KIND_VECTOR, group_block[g]);
+    send_group(g);
+    wait_east_done("commit trial");
+    outcome = expect_outcome[tag];
+    $display("hresetn %0.3f ns from APPLY: %0s", offset,
+             outcome == 1 ? "old set kept" : (outcome == 2 ? "new set taken" : "neither"));
+  endtask
+
+  task automatic run_fabric_reset();
+    int g;
+    logic [56:0] value;
+    logic [31:0] slot_data [4];
+    logic [11:0] slot_addr [4];
+    int outcome;
+    int low;
+    int high;
+    int middle;
+    int outcomes [int];
+    longint start;
+    ahb_result_t result;
+    realtime apply_time;
+    realtime clear_time;
+    load_case(case_name);
+
+    g = cheapest_group();
+    if (g < 0) begin
+      finish_bench();
+    end
+    value = cfg_lines[g];
+    watchdog_cycles = 30000 * (cfg_max_iter(value) + 1) * 8;
+    $display("fabric reset with symbol %0d of %s", g, case_name);
+
+    // hresetn in mid-traffic
+    apply_config(value, "fabric reset");
+    void'(expect_group(g));
+    void'(expect_group(g));
+    send_group(g);
+    send_group(g);
+    start = west_accepted;
+    while (west_accepted < start + BEATS + 10) begin
+      clk_wait(1);
+    end
+    fabric_reset_pulse(0, ADDR_ID, '0, 1'b0);
+    ahb_push(1'b0, ADDR_MAX_ITER, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_THRESHOLD, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_SPACING, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_SCALE_INV, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_SCALE_FWD, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_PIVOT, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_APPLY, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_SYMBOLS, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_LAST_STATUS, '0, SIZE_WORD);
+    ahb_push(1'b0, ADDR_DISCARDS, '0, SIZE_WORD);
+    for (int i = 0; i < 11; i++) begin
+      ahb_collect(result);
+      if (result.error) begin
+        fail($sformatf("after hresetn: read %0d got ERROR", i));
+      end
+      else begin
+        case (i)
+          0: if (result.rdata !== ID_VALUE) fail($sformatf("after hresetn: ID reads 0x%08h", result.rdata));
+          1: if (result.rdata !== 32'd3) fail($sformatf("after hresetn: MAX_ITER reads 0x%08h", result.rdata));
+          2: if (result.rdata !== 32'h800) fail($sformatf("after hresetn: THRESHOLD reads 0x%08h", result.rdata));
+          3: if (result.rdata !== 32'd8) fail($sformatf("after hresetn: SPACING reads 0x%08h", result.rdata));
+          4: if (result.rdata !== 32'h0FF) fail($sformatf("after hresetn: SCALE_INV reads 0x%08h", result.rdata));
+          5: if (result.rdata !== 32'h000) fail($sformatf("after hresetn: SCALE_FWD reads 0x%08h", result.rdata));
+          6: if (result.rdata !== 32'd16) fail($sformatf("after hresetn: PIVOT reads 0x%08h", result.rdata));
+          default: if (result.rdata !== 32'h0) fail($sformatf("after hresetn: read %0d gives 0x%08h", i, result.rdata));
+        endcase
+      end
+    end
+
+    // a write in each of the first four cycles after the reset
+    slot_addr[0] = ADDR_SPACING;
+    slot_data[0] = 32'h21;
+    slot_addr[1] = ADDR_PIVOT;
+    slot_data[1] = 32'h42;
+    slot_addr[2] = ADDR_THRESHOLD;
+    slot_data[2] = 32'h1_2345;
+    slot_addr[3] = ADDR_SCALE_FWD;
+    slot_data[3] = 32'h155;
+    for (int slot = 0; slot < 4; slot++) begin
+      fabric_reset_pulse(slot, slot_addr[slot], slot_data[slot], 1'b1);
+      ahb_collect(result);
+      if (result.error) begin
+        fail($sformatf("write in cycle %0d after hresetn got ERROR", slot + 1));
+      end
+      check_read(slot_addr[slot], slot_data[slot], $sformatf("write in cycle %0d after hresetn", slot + 1));
+    end
+
+    // the core went on with the set it had
+    wait_east_done("fabric reset");
+    check_quiet(200);
+    check_status_registers(2, 0, "fabric reset");
+
+    // The commit window: the first trial must keep the old set and the last take the new one.
+    apply_config(cfg_with_max_iter(value, 2'd0), "commit window");
+    write_config(value, "commit window");
+    ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
+    for (int i = 0; i < 40; i++) begin
+      ahb_push(1'b0, ADDR_APPLY, '0, SIZE_WORD);
+    end
+    ahb_collect(result);
+    apply_time = result.address_time;
+    clear_time = -1;
+    for (int i = 0; i < 40; i++) begin
+      ahb_collect(result);
+      if (clear_time < 0 && !result.error && result.rdata[0] === 1'b0) begin
+        clear_time = result.done_time - apply_time;
+      end
+    end
+    if (clear_time < 0) begin
+      fail("commit window: APPLY never cleared");
+      finish_bench();
+    end
+    low = -16;
+    high = int'(clear_time / period_ns) + 2;
+    $display("commit window: APPLY clears within %0.3f ns, trials from %0d to %0d clk cycles", clear_time, low, high);
+    commit_trial(g, value, (low + 0.3) * period_ns, outcome);
+    outcomes[low] = outcome;
+    commit_trial(g, value, (high + 0.3) * period_ns, outcome);
+    outcomes[high] = outcome;
+    if (outcomes[low] != 1 || outcomes[high] != 2) begin
+      fail("commit window: the trials do not span the copy");
+    end
+    else begin
+      // bisect to the first trial that takes the new set
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        commit_trial(g, value, (middle + 0.3) * period_ns, outcome);
+        outcomes[middle] = outcome;
+        if (outcome == 1) begin
+          low = middle;
+        end
+        else if (outcome == 2) begin
+          high = middle;
+        end
+        else begin
+          fail($sformatf("commit window: hresetn %0d cycles from APPLY left a mixed set", middle));
+          break;
+        end
+      end
+      $display("commit window: the new set is taken from %0d clk cycles after APPLY", high);
+      // the four cycles before that keep the old set, the two after take the new one
+      for (int d = high - 4; d <= high + 2; d++) begin
+        if (!outcomes.exists(d)) begin
+          commit_trial(g, value, (d + 0.3) * period_ns, outcome);
+          outcomes[d] = outcome;
+        end
+        if (outcomes[d] != (d < high ? 1 : 2)) begin
+          fail($sformatf("commit window: hresetn %0d cycles from APPLY gives outcome %0d", d, outcomes[d]));
+        end
+      end
+    end
+    check_quiet(200);
+  endtask
+
+  // Both resets overlapping, in either order, while symbols are in flight.
+  task automatic run_overlap();
+    int g;
+    int traffic;
+    longint start;
+    load_case(case_name);
+    g = -1;
+    for (int i = 0; i < group_count; i++) begin
+      if (group_block[i] >= 0 && cfg_lines[i] === CONFIG_RESET && g < 0) begin
+        g = i;
+      end
+    end
+    if (g < 0) begin
+      fail("overlap needs a processed symbol with the reset configuration");
+      finish_bench();
+    end
+    traffic = g;
+    watchdog_cycles = 30000 * 4;
+
+    for (int order = 0; order < 2; order++) begin
+      // a set that differs from the reset values, so the copy after the reset shows
+      apply_config(cfg_with_max_iter(CONFIG_RESET, 2'd0), "overlap");
+      void'(expect_symbol(KIND_PASS, traffic, 0, 0));
+      send_group(traffic);
+      send_group(traffic);
+      start = west_accepted;
+      while (west_accepted < start + BEATS + 100) begin
+        clk_wait(1);
+      end
+      @(posedge clk);
+      #(period_ns * 0.45);
+      if (order == 0) begin
+        rst_n = 1'b0;
+        flush_east();
+        hclk_wait(2);
+        hresetn = 1'b0;
+        clk_wait(3);
+        rst_n = 1'b1;
+        hclk_wait(2);
+        hresetn = 1'b1;
+      end
+      else begin
+        hresetn = 1'b0;
+        clk_wait(2);
+        rst_n = 1'b0;
+        flush_east();
+        hclk_wait(2);
+        hresetn = 1'b1;
+        clk_wait(3);
+        rst_n = 1'b1;
+      end
+      wait_port_open(600, $sformatf("overlap order %0d", order));
+      check_config_registers(CONFIG_RESET, $sformatf("overlap order %0d", order));
+      wait_west_idle("overlap");
+      void'(expect_group(g));
+      send_group(g);
+      wait_east_done($sformatf("overlap order %0d", order));
+      check_quiet(200);
+    end
+  endtask
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    case (test_name)
+      "workload": case_name = "workload";
+      "latency": case_name = "latency";
+      "backpressure": case_name = "backpressure";
+      "config": case_name = "config";
+      "framing": case_name = "framing";
+      "core_reset": case_name = "config";
+      "fabric_reset": case_name = "config";
+      "overlap": case_name = "reset";
+      default: case_name = "";
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    $display("test %s, case %s, clk %0.3f ns", test_name, case_name, period_ns);
+
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "backpressure": run_backpressure(seed);
+      "corners": run_serial("corners");
+      "config": run_config();
+      "framing": run_serial("framing");
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "overlap": run_overlap();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (east_pending.size() != 0 || east_beat != 0) begin
+      fail("expected output symbols are missing at the end");
+    end
+    finish_bench();
+  end
+endmodule
