@@ -11,6 +11,7 @@ rtl/inc_twiddle.sv
 rtl/inc_butterfly.sv
 rtl/inc_transform.sv
 rtl/inc_peak_group.sv
+rtl/inc_peak_list.sv
 rtl/inc_peak.sv
 rtl/inc_fit_multiplier.sv
 rtl/inc_fit_divider.sv

@@ -1,10 +1,4 @@
-// Two-entry AXI4-Stream register slice with a registered ready
-//
-// The head entry drives the master side straight from its flops, and the skid
-// entry catches the one beat that can arrive while the head is stalled. The
-// reset's port gate masks both handshakes after their flops, so no beat is
-// taken or offered from the moment the reset input falls. With enable low the
-// slice takes no new beat but still empties.
+// Two-entry stream slice, with the ready and the master side from flops
 
 module inc_axis_skid #(
   parameter int WIDTH = 8
@@ -31,6 +25,8 @@ module inc_axis_skid #(
   logic             head_free;
   logic             skid_valid_next;
 
+  // The port gate masks both handshakes after their flops, so no beat moves
+  // from the moment the reset input falls, before the logic reset arrives.
   assign s_ready = ready_q & gate_n;
   assign m_valid = head_valid & gate_n;
   assign take_in = s_valid & ready_q & gate_n;

@@ -100,13 +100,15 @@ module inc_capture (
     end
   end
 
+  // Lane l is kept while kept plus the observations below it stays under 256,
+  // which compares kept with a constant instead of adding first.
   always_comb begin
-    logic [9:0] ordinal;
-    ordinal = {1'b0, kept};
+    logic [1:0] below;
+    below = 2'd0;
     keep_count = 3'd0;
     for (int lane = 0; lane < 4; lane++) begin
-      keep[lane] = observed[lane] && ordinal < 10'(TABLE_SIZE);
-      ordinal = ordinal + 10'(observed[lane]);
+      keep[lane] = observed[lane] && kept < 9'(TABLE_SIZE - int'(below));
+      below = below + 2'(observed[lane]);
       keep_count = keep_count + 3'(keep[lane]);
     end
   end

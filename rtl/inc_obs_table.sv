@@ -1,9 +1,4 @@
 // Observation table: two 256x64 SRAMs, one symbol a bank
-//
-// Capture writes the capture bank while the sequencer and the fit share the
-// processing bank. The sequencer's reads and write-backs and the fit's reads
-// are never issued in the same cycle, and each response goes back to the
-// unit that asked for it, one cycle after the wrapper's read flop.
 
 module inc_obs_table (
   input  logic        clk,
@@ -103,7 +98,8 @@ module inc_obs_table (
     .rdata (rdata[1])
   );
 
-  // Responses
+  // Responses. The sequencer and the fit never read in the same cycle, so a
+  // tag a read is enough to send each answer back to the unit that asked.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_s1 <= 1'b0;

@@ -162,6 +162,8 @@ module inc_sequencer (
 
   logic [10:0] candidate_position;
   logic [31:0] candidate_amplitude;
+  logic [17:0] matched_re;
+  logic [17:0] matched_im;
   logic [17:0] sum_re;
   logic [17:0] sum_im;
 
@@ -462,16 +464,18 @@ module inc_sequencer (
   assign candidate_position = positions[11*candidate +: 11];
   assign candidate_amplitude = amplitudes[32*candidate +: 32];
 
+  // At most one entry matches, so its sum is picked with an AND-OR mux
   always_comb begin
-    sum_re = 18'(signed'(candidate_amplitude[15:0]));
-    sum_im = 18'(signed'(candidate_amplitude[31:16]));
+    matched_re = 18'd0;
+    matched_im = 18'd0;
     for (int entry = 0; entry < LIST_SIZE; entry++) begin
-      if (match[entry]) begin
-        sum_re = sum_re + list_re[entry];
-        sum_im = sum_im + list_im[entry];
-      end
+      matched_re = matched_re | (list_re[entry] & {18{match[entry]}});
+      matched_im = matched_im | (list_im[entry] & {18{match[entry]}});
     end
   end
+
+  assign sum_re = 18'(signed'(candidate_amplitude[15:0])) + matched_re;
+  assign sum_im = 18'(signed'(candidate_amplitude[31:16])) + matched_im;
 
   always_ff @(posedge clk) begin
     if (state == FIT_WAIT) begin
