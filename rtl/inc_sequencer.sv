@@ -197,7 +197,6 @@ module inc_sequencer (
       state <= IDLE;
       fill <= FILL_TABLE;
       iteration <= 2'd0;
-      final_transform <= 1'b0;
       settle_count <= 3'd0;
       clear_a <= 1'b0;
       scatter_start <= 1'b0;
