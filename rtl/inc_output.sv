@@ -86,12 +86,12 @@ module inc_output #(
 
   // Combined beat
   logic [127:0]        difference;
-  logic                difference_overflow;
+  logic [7:0]          difference_overflow;
   logic                beat_valid;
   logic                beat_send;
   logic [127:0]        beat_data;
   logic                beat_last;
-  logic                beat_saturated;
+  logic [8:0]          beat_overflow;
 
   // Result FIFO, ahead of the east slice
   logic [144:0]        result_entries [DEPTH];
@@ -145,7 +145,7 @@ module inc_output #(
     end
     else begin
       bank_release <= 1'b0;
-      if (retire_check && beat_saturated) begin
+      if (retire_check && beat_overflow != 9'd0) begin
         saturated <= 1'b1;
       end
       case (phase)
@@ -279,13 +279,13 @@ module inc_output #(
   // store word is always queued when its spectrum word arrives.
   assign combine = subtract_q ? shifted_valid : (store_pending && phase == SEND);
 
+  // The saturation flags are ORed after the beat register, off the subtract's path
   always_comb begin
-    difference_overflow = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       logic [16:0] component;
       component = subtract_sat(store_head[16*lane +: 16], subtract_q ? shifted[16*lane +: 16] : 16'd0);
       difference[16*lane +: 16] = component[15:0];
-      difference_overflow = difference_overflow | component[16];
+      difference_overflow[lane] = component[16];
     end
   end
 
@@ -303,7 +303,7 @@ module inc_output #(
       beat_data <= difference;
       beat_last <= combined == 10'd511;
       beat_send <= phase == SEND;
-      beat_saturated <= difference_overflow | (subtract_q & shifted_saturated);
+      beat_overflow <= {subtract_q & shifted_saturated, difference_overflow};
     end
   end
 
