@@ -39,6 +39,11 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 
+# The port budgets of the SDC count from the mean clock arrival at the registers, not from the clock pin, so the
+# depth of the clock tree must not count at the ports. With a latency of 0 it counts nowhere, which leaves the
+# registers' paths as they were, since both ends see the same tree.
+set_layout_estimate -figures {latency 0}
+
 # Registers by name
 # Every register of the RTL stays, under its own name and polarity, so that equivalence and sign-off can pair them.
 set_register_policy keep
