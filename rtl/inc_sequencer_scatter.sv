@@ -64,6 +64,8 @@ module inc_sequencer_scatter #(
   logic [42:0]      results [DEPTH];
   logic [COUNT-1:0] result_write;
   logic [COUNT-1:0] result_read;
+  logic             updated_valid;
+  logic [42:0]      updated_entry;
   logic             result_push;
   logic [42:0]      result_in;
   logic [42:0]      result_head;
@@ -223,19 +225,26 @@ module inc_sequencer_scatter #(
     end
   end
 
-  // Result queue
-  assign result_push = update_q ? shifted_valid : table_data_valid;
-
-  always_comb begin
-    if (update_q) begin
-      result_in = {shifted_entry[42:32],
-                   subtract_sat(shifted_entry[31:16], shifted_sample[31:16]),
-                   subtract_sat(shifted_entry[15:0], shifted_sample[15:0])};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      updated_valid <= 1'b0;
     end
     else begin
-      result_in = table_data;
+      updated_valid <= shifted_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (shifted_valid) begin
+      updated_entry <= {shifted_entry[42:32],
+                        subtract_sat(shifted_entry[31:16], shifted_sample[31:16]),
+                        subtract_sat(shifted_entry[15:0], shifted_sample[15:0])};
+    end
+  end
+
+  // Result queue
+  assign result_push = update_q ? updated_valid : table_data_valid;
+  assign result_in = update_q ? updated_entry : table_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
