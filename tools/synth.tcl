@@ -86,7 +86,7 @@ if {[llength $clock_gates]} {
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/inc.v
