@@ -993,7 +993,7 @@ module inc_tb;
     wait_west_idle(what);
     wait_east_done(what);
     check_quiet(1000);
-    check_status_registers(block_count, discard_count, what);
+    check_status_registers(east_symbols, discard_count, what);
   endtask
 
   task automatic run_config();
@@ -1100,10 +1100,14 @@ module inc_tb;
         send_group(g);
       end
       else if (!scale_done && cfg_scale_fwd(cfg_lines[g]) != cfg_scale_fwd(current)) begin
-        // Change the forward scale while the previous symbol is still being sent.
+        // Change the forward scale while the previous symbol is being sent and a
+        // second copy of it, processed with the old set, waits behind it.
+        wait_west_idle("config");
+        void'(expect_group(g - 1));
+        send_group(g - 1);
         wait_west_idle("config");
         start = cycle;
-        while (!(east_pending.size() == 0 && east_tag >= 0 && east_beat >= 64)) begin
+        while (!(east_pending.size() == 1 && east_tag >= 0 && east_beat >= 64)) begin
           clk_wait(1);
           if (cycle - start > 100000) begin
             fail($sformatf("config: symbol %0d never reached output beat 64", g - 1));
@@ -1111,7 +1115,7 @@ module inc_tb;
           end
         end
         east_hold = 1'b1;
-        clk_wait(20);
+        clk_wait(10000);
         write_config(cfg_lines[g], "APPLY while sending");
         check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY while sending");
         hclk_wait(100);
@@ -1142,15 +1146,28 @@ module inc_tb;
         end
         clk_wait(50);
         write_config(cfg_lines[g], "APPLY while busy");
-        check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY while busy");
-        check_read(ADDR_APPLY, 32'h1, "APPLY while busy");
+
+        // configuration writes right behind APPLY and later both get ERROR
+        ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
         ahb_push(1'b1, ADDR_THRESHOLD, {15'b0, ~cfg_lines[g][18:2]}, SIZE_WORD);
+        ahb_collect(result);
+        if (result.error) begin
+          fail("APPLY while busy: the write of APPLY got ERROR");
+        end
+        ahb_collect(result);
+        if (!result.error || !result.shape_ok) begin
+          fail($sformatf("config write right behind APPLY: error %b, two-cycle shape %b", result.error,
+                         result.shape_ok));
+        end
+        check_read(ADDR_APPLY, 32'h1, "APPLY while busy");
+        ahb_push(1'b1, ADDR_SPACING, {24'b0, ~cfg_lines[g][26:19]}, SIZE_WORD);
         ahb_collect(result);
         if (!result.error || !result.shape_ok) begin
           fail($sformatf("config write while APPLY reads 1: error %b, two-cycle shape %b", result.error,
                          result.shape_ok));
         end
         check_read(ADDR_THRESHOLD, {15'b0, cfg_lines[g][18:2]}, "write while APPLY reads 1");
+        check_read(ADDR_SPACING, {24'b0, cfg_lines[g][26:19]}, "write while APPLY reads 1");
         check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "second APPLY");
         hclk_wait(40);
         check_read(ADDR_APPLY, 32'h1, "APPLY while busy, before the next symbol");
@@ -1173,7 +1190,7 @@ module inc_tb;
     if (!scale_done || !busy_done) begin
       fail($sformatf("config case lacks a change (forward scale %b, other %b)", scale_done, busy_done));
     end
-    check_status_registers(block_count, 0, "config");
+    check_status_registers(east_symbols, 0, "config");
   endtask
 
   // the cheapest processed symbol that runs iterations, preferring a set other than the reset values
@@ -1406,6 +1423,30 @@ module inc_tb;
     wait_east_done("fabric reset");
     check_quiet(200);
     check_status_registers(2, 0, "fabric reset");
+
+    // An APPLY staged behind a busy engine is lost with hresetn. The next APPLY
+    // must then be acknowledged only once its own set is in force.
+    apply_config(value, "staged APPLY");
+    void'(expect_group(g));
+    send_group(g);
+    wait_west_idle("staged APPLY");
+    clk_wait(50);
+    write_config(cfg_with_max_iter(value, 2'd0), "staged APPLY");
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "staged APPLY");
+    check_read(ADDR_APPLY, 32'h1, "staged APPLY");
+    fabric_reset_pulse(1, ADDR_APPLY, '0, 1'b0);
+    ahb_collect(result);
+    if (result.error || result.rdata !== 32'h0) begin
+      fail($sformatf("staged APPLY: APPLY reads 0x%08h after hresetn", result.rdata));
+    end
+    write_config(value, "APPLY after hresetn");
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY after hresetn");
+    wait_apply_clear(10000, "APPLY after hresetn");
+    wait_east_done("staged APPLY");
+    void'(expect_group(g));
+    send_group(g);
+    wait_east_done("APPLY after hresetn");
+    check_quiet(200);
 
     // The commit window: the first trial must keep the old set and the last take the new one.
     apply_config(cfg_with_max_iter(value, 2'd0), "commit window");
