@@ -5,6 +5,11 @@ source flow/read_design.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair at SS, so the clock tree starts from met paths
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # Timing of the placed design, with ideal clocks
