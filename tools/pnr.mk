@@ -34,7 +34,7 @@ define pnr_stage
 endef
 
 # Pins and synchronizer list
-$(PLACE_DIR)/pins.stamp: FORCE
+$(PLACE_DIR)/pins.stamp: FORCE | $(PLACE_NETLIST)
 	$(call pnr_stamp,flow/pins.py $(PNR_SETTINGS) $(PLACE_NETLIST))
 $(PLACE_DIR)/pins.tcl: $(PLACE_DIR)/pins.stamp
 	python3 flow/pins.py --settings flow/settings.tcl --netlist $(PLACE_NETLIST) --output $@
@@ -45,7 +45,7 @@ $(PLACE_DIR)/synchronizers.txt: $(PLACE_DIR)/synchronizers.stamp
 	python3 flow/synchronizers.py --module inc_sync --module inc_reset_sync --list $(PLACE_RTL_LIST) --output $@
 
 # Floorplan: outline, macro band, pins, taps
-$(PLACE_DIR)/1_floorplan.stamp: FORCE | $(PLACE_DIR)/pins.tcl
+$(PLACE_DIR)/1_floorplan.stamp: FORCE | $(PLACE_NETLIST) $(PLACE_DIR)/pins.tcl
 	$(call pnr_stamp,flow/floorplan.tcl flow/macros.tcl $(PNR_SETTINGS) $(PLACE_NETLIST) $(PLACE_DIR)/pins.tcl)
 $(PLACE_DIR)/1_floorplan.def: $(PLACE_DIR)/1_floorplan.stamp
 	NETLIST=$(PLACE_NETLIST) PINS_TCL=$(PLACE_DIR)/pins.tcl $(call pnr_stage,flow/floorplan.tcl,1_floorplan)
