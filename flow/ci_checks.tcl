@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
   }
   lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes] != 20} {
-  lappend failures "[expr {[llength $boxes] / 2}] macros, not 10"
+set expected [llength [concat {*}[lmap column $macro_band {lrange $column 1 end}]]]
+if {[llength $boxes] != 2 * $expected} {
+  lappend failures "[expr {[llength $boxes] / 2}] macros, not $expected"
 }
 
 # Supplies: every supply pin on its net, and both grids in one piece
