@@ -1,0 +1,246 @@
+// AHB-Lite register file in the hclk domain
+//
+// Every access is a whole word with no wait state, read straight from the
+// registers in the data phase and written at its end. APPLY copies the
+// registers into the applied set, which is the configuration bus, and the
+// register file requests a copy into the core for APPLY or whenever the core
+// says it needs one.
+
+module inc_regs (
+  input  logic        hclk,
+  input  logic        rst,
+  input  logic        gate_n,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+  output logic        config_request,
+  output logic [56:0] config_bus,
+  input  logic        config_ack,
+  input  logic        config_needed,
+  input  logic        status_request,
+  input  logic [63:0] status_bus,
+  output logic        status_ack
+);
+  localparam logic [9:0] INDEX_ID          = 10'd0;
+  localparam logic [9:0] INDEX_MAX_ITER    = 10'd1;
+  localparam logic [9:0] INDEX_THRESHOLD   = 10'd2;
+  localparam logic [9:0] INDEX_SPACING     = 10'd3;
+  localparam logic [9:0] INDEX_SCALE_INV   = 10'd4;
+  localparam logic [9:0] INDEX_SCALE_FWD   = 10'd5;
+  localparam logic [9:0] INDEX_PIVOT       = 10'd6;
+  localparam logic [9:0] INDEX_APPLY       = 10'd7;
+  localparam logic [9:0] INDEX_SYMBOLS     = 10'd8;
+  localparam logic [9:0] INDEX_LAST_STATUS = 10'd9;
+  localparam logic [9:0] INDEX_DISCARDS    = 10'd10;
+
+  localparam logic [31:0] BLOCK_ID = 32'h494E_4301;
+
+  localparam logic [1:0]  RESET_MAX_ITER  = 2'd3;
+  localparam logic [16:0] RESET_THRESHOLD = 17'h0_0800;
+  localparam logic [7:0]  RESET_SPACING   = 8'd8;
+  localparam logic [10:0] RESET_SCALE_INV = 11'h0FF;
+  localparam logic [10:0] RESET_SCALE_FWD = 11'h000;
+  localparam logic [7:0]  RESET_PIVOT     = 8'd16;
+
+  // Data phase
+  logic        access_valid;
+  logic        access_write;
+  logic [9:0]  access_index;
+  logic        access_error;
+  logic        error_second;
+  logic        address_config_write;
+  logic        error_next;
+  logic        hold;
+  logic        error_first;
+  logic        write_enable;
+
+  // Registers
+  logic [1:0]  max_iter;
+  logic [16:0] threshold;
+  logic [7:0]  spacing;
+  logic [10:0] scale_inv;
+  logic [10:0] scale_fwd;
+  logic [7:0]  pivot;
+  logic [31:0] symbols;
+  logic [15:0] last_status;
+  logic [15:0] discards;
+  logic [56:0] live_config;
+
+  // Configuration handshake
+  logic        apply_pending;
+  logic        apply_pending_next;
+  logic        apply_write;
+  logic        request_held;
+  logic        request_for_apply;
+  logic        handshake_idle;
+  logic        request_start;
+  logic        request_done;
+
+  // Status handshake
+  logic        status_take;
+
+  logic        unused_inputs;
+
+  assign unused_inputs = ^{hsize, haddr[1:0], htrans[0], hwdata[31:17]};
+
+  // Address phase
+  // The address and control flops have no reset because an access that the
+  // master starts while the register file is still in reset must be kept and
+  // completed afterwards. During reset the master drives IDLE and hreadyout is
+  // forced high, so they load a defined value on the first edge.
+  assign address_config_write = hsel & htrans[1] & hwrite & (haddr[11:2] >= INDEX_MAX_ITER) & (haddr[11:2] <= INDEX_PIVOT);
+  assign error_next = address_config_write & apply_pending_next;
+
+  always_ff @(posedge hclk) begin
+    if (hready) begin
+      access_valid <= hsel & htrans[1];
+      access_write <= hwrite;
+      access_index <= haddr[11:2];
+      access_error <= error_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    error_second <= error_first;
+  end
+
+  // Responses
+  // An access held over the end of reset waits in its data phase with
+  // hreadyout low, and the port gate forces an OKAY while the fabric is in reset.
+  assign hold = access_valid & rst;
+  assign error_first = access_valid & access_error & !error_second;
+  assign hreadyout = !gate_n | !(hold | error_first);
+  assign hresp = gate_n & access_valid & access_error;
+  assign write_enable = access_valid & access_write & !access_error & gate_n & !rst;
+
+  // Configuration registers
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      max_iter <= RESET_MAX_ITER;
+      threshold <= RESET_THRESHOLD;
+      spacing <= RESET_SPACING;
+      scale_inv <= RESET_SCALE_INV;
+      scale_fwd <= RESET_SCALE_FWD;
+      pivot <= RESET_PIVOT;
+    end else if (write_enable) begin
+      case (access_index)
+        INDEX_MAX_ITER:  max_iter <= hwdata[1:0];
+        INDEX_THRESHOLD: threshold <= hwdata[16:0];
+        INDEX_SPACING:   spacing <= hwdata[7:0];
+        INDEX_SCALE_INV: scale_inv <= hwdata[10:0];
+        INDEX_SCALE_FWD: scale_fwd <= hwdata[10:0];
+        INDEX_PIVOT:     pivot <= hwdata[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  assign live_config = {pivot, scale_fwd, scale_inv, spacing, threshold, max_iter};
+
+  // Read data
+  always_comb begin
+    case (access_index)
+      INDEX_ID:          hrdata = BLOCK_ID;
+      INDEX_MAX_ITER:    hrdata = {30'd0, max_iter};
+      INDEX_THRESHOLD:   hrdata = {15'd0, threshold};
+      INDEX_SPACING:     hrdata = {24'd0, spacing};
+      INDEX_SCALE_INV:   hrdata = {21'd0, scale_inv};
+      INDEX_SCALE_FWD:   hrdata = {21'd0, scale_fwd};
+      INDEX_PIVOT:       hrdata = {24'd0, pivot};
+      INDEX_APPLY:       hrdata = {31'd0, apply_pending};
+      INDEX_SYMBOLS:     hrdata = symbols;
+      INDEX_LAST_STATUS: hrdata = {16'd0, last_status};
+      INDEX_DISCARDS:    hrdata = {16'd0, discards};
+      default:           hrdata = 32'd0;
+    endcase
+  end
+
+  // APPLY
+  // A write of 1 while APPLY reads 1 leaves it pending, and the request that
+  // serves it clears it when the core acknowledges.
+  assign apply_write = write_enable & (access_index == INDEX_APPLY) & hwdata[0];
+  assign request_done = request_held & config_ack;
+
+  always_comb begin
+    if (apply_pending) begin
+      apply_pending_next = !(request_done & request_for_apply);
+    end else begin
+      apply_pending_next = apply_write;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst | !gate_n) begin
+      apply_pending <= 1'b0;
+    end else begin
+      apply_pending <= apply_pending_next;
+    end
+  end
+
+  // Configuration request
+  // A request starts only when the previous acknowledge has fallen. The port
+  // gate drops the request as soon as hresetn falls, so the core never commits
+  // a copy that the fabric reset could tear.
+  assign handshake_idle = !request_held & !config_ack;
+  assign request_start = handshake_idle & (apply_pending | config_needed) & gate_n & !rst;
+
+  always_ff @(posedge hclk) begin
+    if (rst | !gate_n) begin
+      request_held <= 1'b0;
+    end else if (request_start) begin
+      request_held <= 1'b1;
+    end else if (request_done) begin
+      request_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst | !gate_n) begin
+      request_for_apply <= 1'b0;
+    end else if (request_start) begin
+      request_for_apply <= apply_pending;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      config_bus <= {RESET_PIVOT, RESET_SCALE_FWD, RESET_SCALE_INV, RESET_SPACING, RESET_THRESHOLD, RESET_MAX_ITER};
+    end else if (request_start & apply_pending) begin
+      config_bus <= live_config;
+    end
+  end
+
+  assign config_request = request_held & gate_n;
+
+  // Status
+  assign status_take = status_request & !status_ack & !rst;
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      status_ack <= 1'b0;
+    end else if (status_take) begin
+      status_ack <= 1'b1;
+    end else if (!status_request) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      symbols <= 32'd0;
+      last_status <= 16'd0;
+      discards <= 16'd0;
+    end else if (status_take) begin
+      symbols <= status_bus[31:0];
+      last_status <= status_bus[47:32];
+      discards <= status_bus[63:48];
+    end
+  end
+endmodule
