@@ -3,7 +3,7 @@
 BUILD ?= build
 RTL_LIST ?= rtl/inc.f
 NETLIST ?= $(BUILD)/synth/inc.v
-EQCHECK_BUDGET ?= 3600
+EQCHECK_BUDGET ?= 900
 EQCHECK_THREADS ?= 2
 EQCHECK_DIR = $(BUILD)/eqcheck/$(basename $(notdir $(NETLIST)))
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
@@ -13,7 +13,9 @@ FORCE:
 
 eqcheck: $(EQCHECK_DIR)/passed
 
-$(EQCHECK_DIR)/inputs.stamp: FORCE $(filter $(BUILD)/synth/inc.v,$(NETLIST))
+# The synthesis stages guide the search, also for a placed netlist: without them the placed netlist's proof ran
+# 9 minutes and ended with exit 2, with them it passed in 37 s.
+$(EQCHECK_DIR)/inputs.stamp: FORCE | $(BUILD)/synth/inc.v
 	@test -n "$(EQCHECK_VERSION)" || { echo "eqcheck: eqcheck is not on PATH"; exit 1; }
 	@test -f $(NETLIST) || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	@python3 tools/stamp.py $@ --list $(RTL_LIST) $(NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/prepare.py \
