@@ -61,6 +61,17 @@ module inc_regs (
   logic        error_first;
   logic        write_enable;
 
+  // Write of the access on the first edge after hresetn
+  logic        late_valid;
+  logic [9:0]  late_index;
+  logic [16:0] late_data;
+  logic        late_store;
+
+  // Register writes
+  logic        store_enable;
+  logic [9:0]  store_index;
+  logic [16:0] store_data;
+
   // Registers
   logic [1:0]  max_iter;
   logic [16:0] threshold;
@@ -98,12 +109,16 @@ module inc_regs (
   assign address_config_write = hsel & htrans[1] & hwrite & (haddr[11:2] >= INDEX_MAX_ITER) & (haddr[11:2] <= INDEX_PIVOT);
   assign error_next = address_config_write & apply_pending_next;
 
+  // A held access decides its response again each cycle, so that it sees an
+  // APPLY that lands ahead of it.
   always_ff @(posedge hclk) begin
     if (hready) begin
       access_valid <= hsel & htrans[1];
       access_write <= hwrite;
       access_index <= haddr[11:2];
       access_error <= error_next;
+    end else if (hold) begin
+      access_error <= access_write & (access_index >= INDEX_MAX_ITER) & (access_index <= INDEX_PIVOT) & apply_pending_next;
     end
   end
 
@@ -114,11 +129,32 @@ module inc_regs (
   // Responses
   // An access held over the end of reset waits in its data phase with
   // hreadyout low, and the port gate forces an OKAY while the fabric is in reset.
-  assign hold = access_valid & rst;
+  assign hold = access_valid & (rst | late_valid);
   assign error_first = access_valid & access_error & !error_second;
   assign hreadyout = !gate_n | !(hold | error_first);
   assign hresp = gate_n & access_valid & access_error;
-  assign write_enable = access_valid & access_write & !access_error & gate_n & !rst;
+  assign write_enable = access_valid & access_write & !access_error & gate_n & !rst & !late_valid;
+
+  // Access on the first edge after hresetn
+  // The port gate opens on the second edge after hresetn rises, so an access
+  // that a master starts on the first edge gets a forced OKAY on the edge where
+  // the gate opens. We keep the write that ends on every gated edge, and the
+  // one kept on the last of them lands as soon as the register file leaves
+  // reset, ahead of any access that waits behind it.
+  always_ff @(posedge hclk) begin
+    if (!gate_n) begin
+      late_valid <= access_valid & access_write;
+      late_index <= access_index;
+      late_data <= hwdata[16:0];
+    end else if (!rst) begin
+      late_valid <= 1'b0;
+    end
+  end
+
+  assign late_store = late_valid & gate_n & !rst;
+  assign store_enable = late_store | write_enable;
+  assign store_index = late_valid ? late_index : access_index;
+  assign store_data = late_valid ? late_data : hwdata[16:0];
 
   // Configuration registers
   always_ff @(posedge hclk) begin
@@ -129,14 +165,14 @@ module inc_regs (
       scale_inv <= RESET_SCALE_INV;
       scale_fwd <= RESET_SCALE_FWD;
       pivot <= RESET_PIVOT;
-    end else if (write_enable) begin
-      case (access_index)
-        INDEX_MAX_ITER:  max_iter <= hwdata[1:0];
-        INDEX_THRESHOLD: threshold <= hwdata[16:0];
-        INDEX_SPACING:   spacing <= hwdata[7:0];
-        INDEX_SCALE_INV: scale_inv <= hwdata[10:0];
-        INDEX_SCALE_FWD: scale_fwd <= hwdata[10:0];
-        INDEX_PIVOT:     pivot <= hwdata[7:0];
+    end else if (store_enable) begin
+      case (store_index)
+        INDEX_MAX_ITER:  max_iter <= store_data[1:0];
+        INDEX_THRESHOLD: threshold <= store_data[16:0];
+        INDEX_SPACING:   spacing <= store_data[7:0];
+        INDEX_SCALE_INV: scale_inv <= store_data[10:0];
+        INDEX_SCALE_FWD: scale_fwd <= store_data[10:0];
+        INDEX_PIVOT:     pivot <= store_data[7:0];
         default: ;
       endcase
     end
@@ -165,7 +201,7 @@ module inc_regs (
   // APPLY
   // A write of 1 while APPLY reads 1 leaves it pending, and the request that
   // serves it clears it when the core acknowledges.
-  assign apply_write = write_enable & (access_index == INDEX_APPLY) & hwdata[0];
+  assign apply_write = store_enable & (store_index == INDEX_APPLY) & store_data[0];
   assign request_done = request_held & config_ack;
 
   always_comb begin

@@ -767,7 +767,7 @@ module inc_regs_tb;
     repeat (edge_number - 1) @(posedge hclk);
     id = ahb_push(write, ADDRESS_THRESHOLD, {15'($urandom()), value});
     ahb_wait(id);
-    expected_waits = edge_number <= 4 ? 4 - edge_number : 0;
+    expected_waits = (edge_number >= 2 && edge_number <= 4) ? 4 - edge_number : 0;
     if (got_error[id] || waits[id] != expected_waits) begin
       fail($sformatf("access on edge %0d after hresetn: error %0d, %0d wait states, expected %0d", edge_number,
                      got_error[id], waits[id], expected_waits));
@@ -779,7 +779,7 @@ module inc_regs_tb;
     end
   endtask
 
-  // Four back-to-back writes from the first edge the master can use
+  // Four back-to-back writes from the first edge after hresetn rises
   task automatic burst_after_fabric_reset();
     int          ids[4];
     logic [31:0] values[4];
@@ -793,7 +793,6 @@ module inc_regs_tb;
     wait_hclk(3);
     #0.3;
     hresetn = 1'b1;
-    @(posedge hclk);
     foreach (ids[i]) begin
       values[i] = $urandom();
       ids[i] = ahb_push(1'b1, addresses[i], values[i]);
@@ -803,6 +802,31 @@ module inc_regs_tb;
     expect_read(ADDRESS_SPACING, {24'd0, values[1][7:0]}, "burst after hresetn");
     expect_read(ADDRESS_SCALE_INV, {21'd0, values[2][10:0]}, "burst after hresetn");
     expect_read(ADDRESS_PIVOT, {24'd0, values[3][7:0]}, "burst after hresetn");
+  endtask
+
+  // APPLY on the first edge after hresetn, then a configuration write that
+  // waits behind it and must see it pending
+  task automatic apply_after_fabric_reset();
+    int id;
+
+    wait_idle();
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    wait_hclk(3);
+    #0.3;
+    hresetn = 1'b1;
+    id = ahb_push(1'b1, ADDRESS_APPLY, 32'd1);
+    id = ahb_push(1'b1, ADDRESS_SPACING, 32'h5A);
+    ahb_wait(id);
+    if (!got_error[id]) begin
+      fail("a write behind an APPLY on the first edge after hresetn was not refused");
+    end
+    wait_idle();
+    expect_read(ADDRESS_SPACING, 32'd8, "SPACING behind an early APPLY");
+    if (shadow !== RESET_CONFIG) begin
+      fail("APPLY on the first edge after hresetn did not send the reset values");
+    end
   endtask
 
   int clock_gate_edges = 0;
@@ -1009,11 +1033,12 @@ module inc_regs_tb;
     end
 
     // Accesses on each of the first edges after hresetn rises
-    for (int edge_number = 2; edge_number <= 6; edge_number++) begin
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
       access_after_fabric_reset(edge_number, 1'b1);
       access_after_fabric_reset(edge_number, 1'b0);
     end
     burst_after_fabric_reset();
+    apply_after_fabric_reset();
 
     // An access in the first cycle after a core reset
     wait_idle();
