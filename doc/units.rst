@@ -84,7 +84,7 @@ Transform engine
      output logic         pass_busy,
      output logic         pass_done,        // after the pass's last write
      output logic         pass_saturated,   // with pass_done, if any output of the pass saturated
-     // pass 10 of an inverse transform, for the peak locator
+     // pass 10 of every transform, for the peak locator and the output unit
      output logic         peak_valid,
      output logic [7:0]   peak_cycle,       // w, 0 to 255 in order
      output logic [127:0] peak_low,         // y[4w + l] in lane l
@@ -112,6 +112,12 @@ Transform engine
 Writes into A and reads of B may run in the same cycles. A write may follow
 a write to the same word at any distance. The engine accepts a write at least
 every second cycle and a read every cycle.
+
+The peak port shows pass 10 of every transform. The top level passes it to the
+peak locator only during inverse transforms, and to the output unit only
+during the final forward transform. The output unit reads beats ``w`` and
+``256 + w`` of the symbol from both macros of its store bank in the cycle that
+``peak_cycle`` is ``w``, and so knows ``output_sat`` before the hand-over.
 
 Peak locator
 ------------

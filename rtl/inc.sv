@@ -68,10 +68,12 @@ module inc (
   logic [8:0]   store_write_word;
   logic [127:0] store_write_data;
   logic         store_read;
+  logic         store_read_pair;
   logic         store_read_bank;
   logic [8:0]   store_read_word;
   logic         store_data_valid;
   logic [127:0] store_data;
+  logic [127:0] store_data_high;
 
   // Observation table
   logic         capture_table_write;
@@ -151,6 +153,9 @@ module inc (
   logic         fit_done;
   logic [3:0]   fit_survived;
   logic [127:0] fit_amplitudes;
+
+  // Pass 10 of the final transform, for the output unit's saturation check
+  logic         check_enable;
 
   // Sequencer to output unit, output unit to east slice
   logic         handover_valid;
@@ -235,10 +240,12 @@ module inc (
     .write_word      (store_write_word),
     .write_data      (store_write_data),
     .read_valid      (store_read),
+    .read_pair       (store_read_pair),
     .read_bank       (store_read_bank),
     .read_word       (store_read_word),
     .read_data_valid (store_data_valid),
-    .read_data       (store_data)
+    .read_data       (store_data),
+    .read_data_high  (store_data_high)
   );
 
   inc_obs_table u_obs_table (
@@ -384,6 +391,7 @@ module inc (
     .fit_done            (fit_done),
     .fit_survived        (fit_survived),
     .fit_amplitudes      (fit_amplitudes),
+    .check_enable        (check_enable),
     .out_valid           (handover_valid),
     .out_ready           (handover_ready),
     .out_bank            (handover_bank),
@@ -403,6 +411,10 @@ module inc (
     .symbol_status    (handover_status),
     .symbol_subtract  (handover_subtract),
     .symbol_shift     (handover_shift),
+    .spectrum_valid   (peak_valid & check_enable),
+    .spectrum_cycle   (peak_cycle),
+    .spectrum_low     (peak_low),
+    .spectrum_high    (peak_high),
     .b_busy           (b_busy),
     .read_valid       (output_read_valid),
     .read_ready       (read_ready & b_busy),
@@ -410,10 +422,12 @@ module inc (
     .read_data_valid  (read_data_valid & b_busy),
     .read_data        (read_data),
     .store_read       (store_read),
+    .store_pair       (store_read_pair),
     .store_bank       (store_read_bank),
     .store_word       (store_read_word),
     .store_data_valid (store_data_valid),
     .store_data       (store_data),
+    .store_data_high  (store_data_high),
     .bank_release     (bank_release),
     .bank_release_id  (bank_release_id),
     .out_valid        (out_valid),

@@ -1,10 +1,12 @@
 // Output unit: cleaned samples sat(r - sat(X << F)) to the east slice
 //
-// A symbol with a non-empty impulse list is read twice, word by word from the
-// symbol store and buffer B. The first pass only looks for saturation, since
-// output_sat must be on the status word of beat 0, and the second sends the
-// beats. Reads are limited by credits, so a stalled east port never loses a
-// response: a credit returns when its beat leaves the result FIFO.
+// output_sat must be on beat 0 already, so it is found while pass 10 of the
+// final forward transform writes B: each spectrum pair y[4w+l], y[1024+4w+l]
+// meets beats w and 256 + w of the symbol, read together from both macros of
+// the store bank. After the hand-over the symbol is read once more, word by
+// word from the store and B, and sent. Reads are limited by credits, so a
+// stalled east port never loses a response: a credit returns when its beat
+// leaves the result FIFO.
 
 module inc_output #(
   parameter int DEPTH = 8
@@ -20,6 +22,11 @@ module inc_output #(
   input  logic         symbol_subtract,
   input  logic [3:0]   symbol_shift,
 
+  input  logic         spectrum_valid,
+  input  logic [7:0]   spectrum_cycle,
+  input  logic [127:0] spectrum_low,
+  input  logic [127:0] spectrum_high,
+
   output logic         b_busy,
   output logic         read_valid,
   input  logic         read_ready,
@@ -28,10 +35,12 @@ module inc_output #(
   input  logic [127:0] read_data,
 
   output logic         store_read,
+  output logic         store_pair,
   output logic         store_bank,
   output logic [8:0]   store_word,
   input  logic         store_data_valid,
   input  logic [127:0] store_data,
+  input  logic [127:0] store_data_high,
 
   output logic         bank_release,
   output logic         bank_release_id,
@@ -49,9 +58,8 @@ module inc_output #(
   localparam int POINTER = $clog2(DEPTH);
   localparam int COUNT = POINTER + 1;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     IDLE,
-    CHECK,
     SEND
   } phase_t;
 
@@ -60,38 +68,48 @@ module inc_output #(
   logic [15:0]         status_q;
   logic                subtract_q;
   logic [3:0]          shift_q;
-  logic                saturated;
   logic [9:0]          issued;
   logic [9:0]          combined;
   logic [POINTER:0]    credits_used;
 
   logic                issue;
   logic                combine;
-  logic                retire_check;
   logic                phase_end;
+
+  // Saturation check, stages 1 to 4 after a spectrum pair
+  logic                check_read;
+  logic [4:1]          check_valid;
+  logic [255:0]        check_raw;
+  logic [255:0]        check_shifted;
+  logic [255:0]        check_delayed;
+  logic [255:0]        check_shift_result;
+  logic                check_shift_overflow;
+  logic                check_shift_saturated;
+  logic [15:0]         check_difference_overflow;
+  logic [15:0]         check_overflow;
+  logic                check_saturated;
+  logic                raw_clk;
+  logic                shifted_clk;
+  logic                delayed_clk;
 
   // Store FIFO, ahead of buffer B's responses
   logic [127:0]        store_entries [DEPTH];
   logic [POINTER:0]    store_write_pointer;
   logic [POINTER:0]    store_read_pointer;
+  logic                store_fill;
   logic                store_pending;
   logic [127:0]        store_head;
 
   // Shifted spectrum
   logic                shifted_valid;
   logic [127:0]        shifted;
-  logic                shifted_saturated;
   logic [127:0]        shift_result;
-  logic                shift_overflow;
 
   // Combined beat
   logic [127:0]        difference;
-  logic [7:0]          difference_overflow;
   logic                beat_valid;
-  logic                beat_send;
   logic [127:0]        beat_data;
   logic                beat_last;
-  logic [8:0]          beat_overflow;
 
   // Result FIFO, ahead of the east slice
   logic [144:0]        result_entries [DEPTH];
@@ -101,34 +119,130 @@ module inc_output #(
   logic                result_pop;
   logic [144:0]        result_in;
 
-  function automatic logic [16:0] shift_sat(input logic [15:0] value, input logic [3:0] amount);
+  function automatic logic [15:0] shift_sat(input logic [15:0] value, input logic [3:0] amount);
     logic signed [26:0] wide;
     wide = 27'($signed(value)) <<< amount;
     if (wide > 27'sd32767) begin
-      return {1'b1, 16'h7fff};
+      return 16'h7fff;
     end
     if (wide < -27'sd32768) begin
-      return {1'b1, 16'h8000};
+      return 16'h8000;
     end
-    return {1'b0, wide[15:0]};
+    return wide[15:0];
   endfunction
 
-  function automatic logic [16:0] subtract_sat(input logic [15:0] a, input logic [15:0] b);
+  function automatic logic shift_overflow(input logic [15:0] value, input logic [3:0] amount);
+    logic signed [26:0] wide;
+    wide = 27'($signed(value)) <<< amount;
+    return wide > 27'sd32767 || wide < -27'sd32768;
+  endfunction
+
+  function automatic logic [15:0] subtract_sat(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] wide;
     wide = {a[15], a} - {b[15], b};
     if (wide[16] != wide[15]) begin
-      return {1'b1, wide[16] ? 16'h8000 : 16'h7fff};
+      return wide[16] ? 16'h8000 : 16'h7fff;
     end
-    return {1'b0, wide[15:0]};
+    return wide[15:0];
   endfunction
 
-  // Hand-over
-  assign symbol_ready = phase == IDLE;
+  function automatic logic subtract_overflow(input logic [15:0] a, input logic [15:0] b);
+    logic signed [16:0] wide;
+    wide = 17'($signed(a)) - 17'($signed(b));
+    return wide > 17'sd32767 || wide < -17'sd32768;
+  endfunction
+
+  // Saturation check. The sequencer passes on only the final transform's
+  // pass 10, and it starts that transform only with this unit idle, so the
+  // store's read port is free. The bank and the forward count are the
+  // sequencer's own for the symbol, valid before the hand-over.
+  assign check_read = spectrum_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= '0;
+    end
+    else begin
+      check_valid <= {check_valid[3:1], check_read};
+    end
+  end
+
+  inc_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (check_read),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    check_raw <= {spectrum_high, spectrum_low};
+  end
+
+  always_comb begin
+    check_shift_overflow = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      check_shift_result[16*lane +: 16] = shift_sat(check_raw[16*lane +: 16], symbol_shift);
+      check_shift_overflow = check_shift_overflow | shift_overflow(check_raw[16*lane +: 16], symbol_shift);
+    end
+  end
+
+  inc_clock_gate u_shifted_gate (
+    .clk         (clk),
+    .enable      (check_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
+    check_shifted <= check_shift_result;
+    check_shift_saturated <= check_shift_overflow;
+  end
+
+  // The store answers three cycles after the pair read, so the shifted
+  // spectrum waits one more cycle for it.
+  inc_clock_gate u_delayed_gate (
+    .clk         (clk),
+    .enable      (check_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk) begin
+    check_delayed <= check_shifted;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      check_difference_overflow[lane] = subtract_overflow(store_data[16*lane +: 16],
+                                                          check_delayed[16*lane +: 16]);
+      check_difference_overflow[8 + lane] = subtract_overflow(store_data_high[16*lane +: 16],
+                                                              check_delayed[128 + 16*lane +: 16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid[3]) begin
+      check_overflow <= check_difference_overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (symbol_valid && symbol_ready)) begin
+      check_saturated <= 1'b0;
+    end
+    else if ((check_valid[2] && check_shift_saturated) || (check_valid[4] && check_overflow != 16'd0)) begin
+      check_saturated <= 1'b1;
+    end
+  end
+
+  // Hand-over, once the check has drained. An empty list subtracts zero,
+  // which never saturates.
+  assign symbol_ready = phase == IDLE && check_valid == '0;
 
   always_ff @(posedge clk) begin
     if (symbol_valid && symbol_ready) begin
       bank_q <= symbol_bank;
-      status_q <= symbol_status;
+      status_q <= symbol_status | {5'd0, symbol_subtract & check_saturated, 10'd0};
       subtract_q <= symbol_subtract;
       shift_q <= symbol_shift;
     end
@@ -140,52 +254,38 @@ module inc_output #(
     if (rst) begin
       phase <= IDLE;
       b_busy <= 1'b0;
-      saturated <= 1'b0;
       bank_release <= 1'b0;
     end
     else begin
       bank_release <= 1'b0;
-      if (retire_check && beat_overflow != 9'd0) begin
-        saturated <= 1'b1;
+      if (phase == IDLE) begin
+        if (symbol_valid && symbol_ready) begin
+          phase <= SEND;
+          b_busy <= symbol_subtract;
+        end
       end
-      case (phase)
-        IDLE: begin
-          if (symbol_valid) begin
-            phase <= symbol_subtract ? CHECK : SEND;
-            b_busy <= symbol_subtract;
-            saturated <= 1'b0;
-          end
-        end
-        CHECK: begin
-          if (phase_end) begin
-            phase <= SEND;
-          end
-        end
-        default: begin
-          if (phase_end) begin
-            phase <= IDLE;
-            b_busy <= 1'b0;
-            bank_release <= 1'b1;
-          end
-        end
-      endcase
+      else if (phase_end) begin
+        phase <= IDLE;
+        b_busy <= 1'b0;
+        bank_release <= 1'b1;
+      end
     end
   end
 
   assign bank_release_id = bank_q;
 
-  // Reads. A credit is held from the read to the end of its beat: the check
-  // ends at the combined beat, the send when the beat leaves the FIFO.
-  assign issue = phase != IDLE && issued != 10'd512 && credits_used != COUNT'(DEPTH)
+  // Reads. A credit is held from the read until its beat leaves the FIFO.
+  assign issue = phase == SEND && issued != 10'd512 && credits_used != COUNT'(DEPTH)
                  && (!subtract_q || read_ready);
-  assign read_valid = phase != IDLE && issued != 10'd512 && credits_used != COUNT'(DEPTH)
+  assign read_valid = phase == SEND && issued != 10'd512 && credits_used != COUNT'(DEPTH)
                       && subtract_q;
   assign read_word = issued[8:0];
-  assign store_read = issue;
-  assign store_bank = bank_q;
-  assign store_word = issued[8:0];
 
-  assign retire_check = beat_valid & ~beat_send;
+  // Store port, shared by the check and the send, which never overlap
+  assign store_read = check_read | issue;
+  assign store_pair = check_read;
+  assign store_bank = check_read ? symbol_bank : bank_q;
+  assign store_word = check_read ? {1'b0, spectrum_cycle} : issued[8:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,19 +306,20 @@ module inc_output #(
           combined <= combined + 10'd1;
         end
       end
-      credits_used <= credits_used + COUNT'(issue) - COUNT'(retire_check)
-                      - COUNT'(result_pop);
+      credits_used <= credits_used + COUNT'(issue) - COUNT'(result_pop);
     end
   end
 
-  // Store FIFO
+  // Store FIFO. Answers outside the send belong to the check.
+  assign store_fill = store_data_valid & (phase == SEND);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       store_write_pointer <= '0;
       store_read_pointer <= '0;
     end
     else begin
-      if (store_data_valid) begin
+      if (store_fill) begin
         store_write_pointer <= store_write_pointer + 1'b1;
       end
       if (combine) begin
@@ -233,7 +334,7 @@ module inc_output #(
 
     inc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store_data_valid && store_write_pointer[POINTER-1:0] == POINTER'(entry)),
+      .enable      (store_fill && store_write_pointer[POINTER-1:0] == POINTER'(entry)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -250,12 +351,8 @@ module inc_output #(
 
   // Spectrum shifted by the forward scale count
   always_comb begin
-    shift_overflow = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
-      logic [16:0] component;
-      component = shift_sat(read_data[16*lane +: 16], shift_q);
-      shift_result[16*lane +: 16] = component[15:0];
-      shift_overflow = shift_overflow | component[16];
+      shift_result[16*lane +: 16] = shift_sat(read_data[16*lane +: 16], shift_q);
     end
   end
 
@@ -271,7 +368,6 @@ module inc_output #(
   always_ff @(posedge clk) begin
     if (read_data_valid) begin
       shifted <= shift_result;
-      shifted_saturated <= shift_overflow;
     end
   end
 
@@ -279,13 +375,10 @@ module inc_output #(
   // store word is always queued when its spectrum word arrives.
   assign combine = subtract_q ? shifted_valid : (store_pending && phase == SEND);
 
-  // The saturation flags are ORed after the beat register, off the subtract's path
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic [16:0] component;
-      component = subtract_sat(store_head[16*lane +: 16], subtract_q ? shifted[16*lane +: 16] : 16'd0);
-      difference[16*lane +: 16] = component[15:0];
-      difference_overflow[lane] = component[16];
+      difference[16*lane +: 16] = subtract_sat(store_head[16*lane +: 16],
+                                               subtract_q ? shifted[16*lane +: 16] : 16'd0);
     end
   end
 
@@ -302,14 +395,12 @@ module inc_output #(
     if (combine) begin
       beat_data <= difference;
       beat_last <= combined == 10'd511;
-      beat_send <= phase == SEND;
-      beat_overflow <= {subtract_q & shifted_saturated, difference_overflow};
     end
   end
 
   // Result FIFO
-  assign result_push = beat_valid & beat_send;
-  assign result_in = {beat_last, status_q | {5'd0, saturated, 10'd0}, beat_data};
+  assign result_push = beat_valid;
+  assign result_in = {beat_last, status_q, beat_data};
   assign result_pop = out_valid & out_ready;
 
   always_ff @(posedge clk) begin

@@ -64,6 +64,8 @@ module inc_sequencer (
   input  logic [3:0]   fit_survived,
   input  logic [127:0] fit_amplitudes,
 
+  output logic         check_enable,
+
   output logic         out_valid,
   input  logic         out_ready,
   output logic         out_bank,
@@ -252,12 +254,14 @@ module inc_sequencer (
         end
 
         // The last sample write must land before pass 0 reads A, and the
-        // output unit must be done with B before pass 0 writes it.
+        // output unit must be done with B before pass 0 writes it. The final
+        // transform also waits until the output unit is idle, because its
+        // pass 10 needs the symbol store's read port for the saturation check.
         SETTLE_WAIT: begin
           if (settle_count != 3'(SETTLE)) begin
             settle_count <= settle_count + 3'd1;
           end
-          else if (!b_busy && !pass_busy) begin
+          else if (!b_busy && !pass_busy && (!final_transform || out_ready)) begin
             state <= PASS;
           end
         end
@@ -394,6 +398,10 @@ module inc_sequencer (
   assign fit_start = state == FIT;
   assign pass_shift = pass_inverse ? scale_inv[pass_index] : scale_fwd[pass_index];
   assign peak_enable = pass_inverse;
+
+  // No other transform runs from the final one until the next symbol's first
+  // clear, so every pass 10 seen while this is high is the final one's.
+  assign check_enable = final_transform;
 
   // Status of the symbol
   always_ff @(posedge clk) begin
@@ -592,7 +600,8 @@ module inc_sequencer (
     .write_sample     (scatter_write_sample)
   );
 
-  // Hand-over to the output unit
+  // Hand-over to the output unit. The bank and the forward count hold for
+  // the whole symbol, so the output unit's check uses them before the hand-over.
   assign out_bank = bank;
   assign out_subtract = list_count != 4'd0;
   assign out_shift = forward_count;

@@ -10,10 +10,12 @@ module inc_symbol_store (
   input  logic [127:0] write_data,
 
   input  logic         read_valid,
+  input  logic         read_pair,
   input  logic         read_bank,
   input  logic [8:0]   read_word,
   output logic         read_data_valid,
-  output logic [127:0] read_data
+  output logic [127:0] read_data,
+  output logic [127:0] read_data_high
 );
   // Index {bank, half}: 0 u_bank0_lo, 1 u_bank0_hi, 2 u_bank1_lo, 3 u_bank1_hi
   logic         ce [4];
@@ -33,7 +35,7 @@ module inc_symbol_store (
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
       write_hit[macro] = write_valid && {write_bank, write_word[8]} == 2'(macro);
-      read_hit[macro] = read_valid && {read_bank, read_word[8]} == 2'(macro);
+      read_hit[macro] = read_valid && read_bank == macro[1] && (read_pair || read_word[8] == macro[0]);
     end
   end
 
@@ -99,8 +101,10 @@ module inc_symbol_store (
     .rdata (rdata[3])
   );
 
-  // Read response, three cycles after the request. A write to the same macro
-  // in the request cycle wins, which capture and output never arrange.
+  // Read response, three cycles after the request. A pair read takes word
+  // read_word[7:0] of both macros of the bank, _lo on read_data and _hi on
+  // read_data_high. A write to the same macro in the request cycle wins, which
+  // capture and output never arrange.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_s1 <= 1'b0;
@@ -115,10 +119,11 @@ module inc_symbol_store (
   end
 
   always_ff @(posedge clk) begin
-    select_s1 <= {read_bank, read_word[8]};
+    select_s1 <= {read_bank, read_word[8] & ~read_pair};
     select_s2 <= select_s1;
     select_s3 <= select_s2;
   end
 
   assign read_data = rdata[select_s3];
+  assign read_data_high = rdata[{select_s3[1], 1'b1}];
 endmodule

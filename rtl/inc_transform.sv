@@ -184,7 +184,7 @@ module inc_transform (
       source_b <= pass_index[0];
       inverse_q <= pass_inverse;
       scale_q <= pass_shift;
-      peak_pass <= pass_inverse && pass_index == 4'd10;
+      peak_pass <= pass_index == 4'd10;
       for (int bit_index = 0; bit_index < 10; bit_index++) begin
         angle_mask[bit_index] <= 5'(bit_index) + 5'(pass_index) >= 5'd10;
       end

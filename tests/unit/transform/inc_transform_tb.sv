@@ -173,7 +173,7 @@ module inc_transform_tb;
     end
   end
 
-  // Read responses, and the peak port words of the last inverse pass 10
+  // Read responses, and the peak port words of the last pass 10
   initial forever begin
     read_item_t expected;
     @(negedge clk);
@@ -260,7 +260,7 @@ module inc_transform_tb;
     end
     if (peak_valid) begin
       if (!expect_peaks) begin
-        fail("peak_valid outside the last inverse pass");
+        fail("peak_valid outside pass 10");
       end
       else begin
         if (peak_cycle !== 8'(peak_count)) begin
@@ -292,7 +292,7 @@ module inc_transform_tb;
     int started;
     int waited;
     wait_all();
-    expect_peaks = inverse && index == 10;
+    expect_peaks = index == 10;
     peaks_captured = 1'b0;
     peak_count = 0;
     pass_start = 1'b1;
