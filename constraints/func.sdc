@@ -16,7 +16,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-# Timing views are written without the driving cell, because the view would count it into every arc.
+# Timing views are written without the driving cell, because the view would count it into every arc. Their session
+# sets SDC_NO_DRIVING_CELL in the environment.
 if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -94,3 +95,13 @@ set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 set fabric_receivers [get_cells {u_cdc.u_ack_sync.capture* u_cdc.u_loaded_sync.capture* u_cdc.u_status_request_sync.capture* u_regs.symbols* u_regs.last_status* u_regs.discards*}]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $fabric_receivers
 set_false_path -hold -from [get_clocks clk] -to $fabric_receivers
+
+# Lockup latches
+# Scan insertion puts a lockup latch where a chain passes between the domains, so these exist only in the placed
+# netlist. In function mode scan_en keeps every flop on its functional input, and the latch output reaches only the
+# scan input of a flop in the other domain, so that path keeps the crossings' one-period bound and no hold check.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_max_delay 889 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}

@@ -13,7 +13,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
-# Timing views are written without the driving cell, because the view would count it into every arc.
+# Timing views are written without the driving cell, because the view would count it into every arc. Their session
+# sets SDC_NO_DRIVING_CELL in the environment.
 if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
