@@ -43,17 +43,21 @@ $(SYNTH_DIR)/inc.v: $(SYNTH_DIR)/inputs.stamp
 	  > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|Warning)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log; exit $$status
 
-# SDC check: each mode read on the synthesized netlist. A name that matches nothing, an exception that does nothing,
+# SDC check: each mode read on the synthesized netlist, or on SDC_NETLIST. A name that matches nothing, an exception that does nothing,
 # a crossing between the unrelated clocks that no exception covers (STA-1010), an unconstrained endpoint, an
 # unclocked register or a loop fails it. Inputs without a delay must be the asynchronous ones that the SDC bounds.
 SDC_OPEN_INPUTS_func = rst_n hresetn
 SDC_OPEN_INPUTS_shift =
 
-sdc-check: $(addprefix $(SYNTH_DIR)/sdc-check-,$(addsuffix .log,$(SDC_MODES)))
+SDC_NETLIST ?= $(SYNTH_DIR)/inc.v
+SDC_CHECK_DIR = $(BUILD)/sdc-check/$(basename $(notdir $(SDC_NETLIST)))
 
-$(SYNTH_DIR)/sdc-check-%.log: constraints/%.sdc $(SYNTH_DIR)/inc.v scripts/sdc_check.tcl FORCE
+sdc-check: $(addprefix $(SDC_CHECK_DIR)/,$(addsuffix .log,$(SDC_MODES)))
+
+$(SDC_CHECK_DIR)/%.log: constraints/%.sdc $(SDC_NETLIST) scripts/sdc_check.tcl FORCE
 	@test -n "$(LAYPNR_VERSION)" || { echo "sdc-check: laypnr is not on PATH"; exit 1; }
-	SDC_CHECK_LIBS="$(SS_TIMING_LIBS)" SDC_CHECK_NETLIST=$(SYNTH_DIR)/inc.v SDC_CHECK_SDC=$< \
+	@mkdir -p $(@D)
+	SDC_CHECK_LIBS="$(SS_TIMING_LIBS)" SDC_CHECK_NETLIST=$(SDC_NETLIST) SDC_CHECK_SDC=$< \
 	  laypnr -exit -no_splash scripts/sdc_check.tcl > $@.new 2>&1
 	@if grep -E 'not found|does nothing|no common period|ERROR|Error|unconstrained|unclocked|loop|missing set_output_delay' $@.new; then \
 	  echo "sdc-check: $* fails, see $@.new"; exit 1; fi
