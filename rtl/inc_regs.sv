@@ -256,12 +256,13 @@ module inc_regs (
   assign config_request = request_held & gate_n;
 
   // Status
+  // The acknowledge has no reset and finishes its four phases through a fabric
+  // reset. Cleared early, it would let the core load its next word while the
+  // old request still reads high here.
   assign status_take = status_request & !status_ack & !rst;
 
   always_ff @(posedge hclk) begin
-    if (rst) begin
-      status_ack <= 1'b0;
-    end else if (status_take) begin
+    if (status_take) begin
       status_ack <= 1'b1;
     end else if (!status_request) begin
       status_ack <= 1'b0;

@@ -709,9 +709,35 @@ module inc_regs_tb;
     end
   endtask
 
-  // Status crossing with a reset at a given delay after the symbol ends
-  task automatic status_reset(input int delay_ps, input bit core);
+  // Phase of the status handshake when a reset falls
+  typedef enum int {
+    STATUS_FRESH,
+    STATUS_REQUEST,
+    STATUS_SEEN,
+    STATUS_ACK,
+    STATUS_ACK_FALLING,
+    STATUS_IDLE,
+    STATUS_COUNT
+  } status_phase_t;
+
+  function automatic status_phase_t status_phase();
+    if (u_cdc.status_fresh) return STATUS_FRESH;
+    if (u_cdc.status_held && status_ack) return STATUS_ACK;
+    if (u_cdc.status_held && status_request) return STATUS_SEEN;
+    if (u_cdc.status_held) return STATUS_REQUEST;
+    if (status_request || status_ack || u_cdc.status_ack_seen) return STATUS_ACK_FALLING;
+    return STATUS_IDLE;
+  endfunction
+
+  int status_core_hits[STATUS_COUNT];
+  int status_fabric_hits[STATUS_COUNT];
+
+  // Status crossing with a reset at a given delay after the symbol ends. With
+  // twice set a second symbol ends at once and waits behind the first.
+  task automatic status_reset(input int delay_ps, input bit core, input bit twice);
+    status_phase_t phase;
     logic [63:0] previous;
+    logic [63:0] first;
     logic [63:0] value;
     logic [31:0] symbols;
     logic [31:0] last_status;
@@ -726,15 +752,33 @@ module inc_regs_tb;
     value = {$urandom(), $urandom()};
     status_sent.push_back(value);
     send_status(value);
+    first = value;
+    if (twice) begin
+      value = {$urandom(), $urandom()};
+      status_sent.push_back(value);
+      send_status(value);
+    end
     #(delay_ps * 1ps);
-    pulse_reset(core, !core, $urandom_range(100, 12000));
+    settle_off_edges();
+    phase = status_phase();
+    if (core) begin
+      status_core_hits[phase]++;
+      rst_n = 1'b0;
+    end else begin
+      status_fabric_hits[phase]++;
+      hresetn = 1'b0;
+    end
+    #($urandom_range(100, 12000) * 1ps);
+    settle_off_edges();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     wait_out_of_reset();
     wait_hclk(30);
     ahb_read(ADDRESS_SYMBOLS, symbols);
     ahb_read(ADDRESS_LAST_STATUS, last_status);
     ahb_read(ADDRESS_DISCARDS, discards);
     seen = {discards[15:0], last_status[15:0], symbols};
-    if (core ? (seen !== previous && seen !== value) : (seen !== 64'd0 && seen !== value)) begin
+    if (seen !== (core ? previous : 64'd0) && seen !== value && seen !== first) begin
       fail($sformatf("status after a %s reset: %h, expected %h or %h", core ? "core" : "fabric", seen,
                      value, core ? previous : 64'd0));
     end
@@ -1142,9 +1186,19 @@ module inc_regs_tb;
 
     // Each reset alone across the status handshake
     for (int delay_ps = 0; delay_ps < 30000; delay_ps += 397) begin
-      status_reset(delay_ps, 1'b0);
-      status_reset(delay_ps, 1'b1);
+      status_reset(delay_ps, 1'b0, delay_ps % 2 == 1);
+      status_reset(delay_ps, 1'b1, delay_ps % 2 == 1);
       runs += 2;
+    end
+
+    for (int phase = 0; phase < STATUS_IDLE; phase++) begin
+      status_phase_t named;
+      named = status_phase_t'(phase);
+      $display("status phase %-18s fabric reset %3d runs, core reset %3d runs", named.name(),
+               status_fabric_hits[phase], status_core_hits[phase]);
+      if (status_fabric_hits[phase] == 0 || status_core_hits[phase] == 0) begin
+        fail($sformatf("no reset landed in status phase %s", named.name()));
+      end
     end
 
     // Overlapping resets in every order
