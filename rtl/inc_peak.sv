@@ -48,11 +48,7 @@ module inc_peak (
   // Group jobs
   logic              job_valid;
   logic [7:0]        job_group;
-  logic [16:0]       job_left_low;
-  logic [3:0][16:0]  job_levels_low;
   logic [16:0]       job_right_low;
-  logic [16:0]       job_left_high;
-  logic [3:0][16:0]  job_levels_high;
   logic [16:0]       job_right_high;
   logic              marked_last;
   logic              candidate_last;
@@ -117,13 +113,20 @@ module inc_peak (
 
   // Window
   // The levels of cycle 0 and the first level of cycle 1 are kept for the
-  // groups that close the pass.
+  // groups that close the pass. After group 255 the window takes them, with
+  // positions 2047 and 1023 as the left neighbours, so that every job reads
+  // its levels straight from the window.
   always_ff @(posedge clk) begin
     if (level_valid) begin
       previous_low <= level_low;
       previous_high <= level_high;
       left_low <= previous_low[3];
       left_high <= previous_high[3];
+    end else if (tail_first) begin
+      previous_low <= first_low;
+      previous_high <= first_high;
+      left_low <= previous_high[3];
+      left_high <= previous_low[3];
     end
     if (level_valid & (level_cycle == 8'd0)) begin
       first_low <= level_low;
@@ -148,31 +151,20 @@ module inc_peak (
   // Group jobs
   // The low stream's last group has position 1024 as its right neighbour and
   // the high stream's has position 0, so the tail jobs cross the streams.
+  assign job_valid = (level_valid & (level_cycle >= 8'd2)) | tail_first | tail_last;
+
   always_comb begin
-    job_valid = (level_valid & (level_cycle >= 8'd2)) | tail_first | tail_last;
     if (tail_last) begin
       job_group = 8'd0;
-      job_left_low = previous_high[3];
-      job_levels_low = first_low;
       job_right_low = second_low;
-      job_left_high = previous_low[3];
-      job_levels_high = first_high;
       job_right_high = second_high;
     end else if (tail_first) begin
       job_group = 8'd255;
-      job_left_low = left_low;
-      job_levels_low = previous_low;
       job_right_low = first_high[0];
-      job_left_high = left_high;
-      job_levels_high = previous_high;
       job_right_high = first_low[0];
     end else begin
       job_group = level_cycle - 8'd1;
-      job_left_low = left_low;
-      job_levels_low = previous_low;
       job_right_low = level_low[0];
-      job_left_high = left_high;
-      job_levels_high = previous_high;
       job_right_high = level_high[0];
     end
   end
@@ -184,8 +176,8 @@ module inc_peak (
     .threshold          (threshold_held),
     .job_valid          (job_valid),
     .job_group          (job_group),
-    .left               (job_left_low),
-    .levels             (job_levels_low),
+    .left               (left_low),
+    .levels             (previous_low),
     .right              (job_right_low),
     .candidate_valid    (low_valid),
     .candidate_position (low_position),
@@ -199,8 +191,8 @@ module inc_peak (
     .threshold          (threshold_held),
     .job_valid          (job_valid),
     .job_group          (job_group),
-    .left               (job_left_high),
-    .levels             (job_levels_high),
+    .left               (left_high),
+    .levels             (previous_high),
     .right              (job_right_high),
     .candidate_valid    (high_valid),
     .candidate_position (high_position),
