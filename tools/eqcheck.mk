@@ -30,6 +30,6 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.stamp
 	  --hints $(BUILD)/synth/stages \
 	  --budget $(EQCHECK_BUDGET) --threads $(EQCHECK_THREADS)
 	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -E 'Verdict|difference|NOT' "$$(realpath $(EQCHECK_DIR))/run.log"; \
+	  grep -E 'Verdict|difference|NOT' run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: $(NETLIST) ended with exit $$status, and only 0 passes"; exit 1; fi
 	touch $@
