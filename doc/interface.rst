@@ -260,6 +260,6 @@ Requests that meet
    * - ``hresetn`` low in mid-traffic
      - the core goes on with its shadow configuration; ``hreadyout`` is 1 while the fabric is in reset; the registers return to reset values, a pending ``APPLY`` is lost, and the core neither commits a torn copy nor sees a spurious request
    * - an AHB access in the first ``hclk`` cycles after ``hresetn`` rises
-     - held with wait states until the register file has left reset, then completed with its effect
+     - completed with its effect: an access whose address phase ends while the port gate still holds ``hreadyout`` high is kept and performed when the register file leaves reset, and later ones are held with wait states behind it
    * - ``rst_n`` and ``hresetn`` overlap in any order
      - once both are released, the core's ``config needed`` level makes ``inc_regs`` send its current values, and the west port opens

@@ -228,9 +228,10 @@ each new candidate is taken as follows:
 
 Groups are taken in this order: for ``w`` from 1 to 255, group ``w`` and then
 group ``256 + w``; then group 0 and then group 256. The two groups of one step
-are over 1,000 positions apart, so the order between them matters only for
-the spacing rule, which never joins them. The result is the list sorted from
-strongest to weakest.
+are over 1,000 positions apart, so the spacing rule never joins them, but the
+order still matters when the list is full, because the first candidate can
+evict an entry that would have kept the second out. The result is the list
+sorted from strongest to weakest.
 
 Fit
 ---
