@@ -99,6 +99,10 @@ module inc_output #(
   logic                store_fill;
   logic                store_pending;
   logic [127:0]        store_head;
+  logic                store_pop;
+  logic                head_valid;
+  logic [127:0]        head_data;
+  logic                head_clk;
 
   // Shifted spectrum
   logic                shifted_valid;
@@ -322,7 +326,7 @@ module inc_output #(
       if (store_fill) begin
         store_write_pointer <= store_write_pointer + 1'b1;
       end
-      if (combine) begin
+      if (store_pop) begin
         store_read_pointer <= store_read_pointer + 1'b1;
       end
     end
@@ -349,6 +353,32 @@ module inc_output #(
   assign store_pending = store_write_pointer != store_read_pointer;
   assign store_head = store_entries[store_read_pointer[POINTER-1:0]];
 
+  // Head register, so that the entry select and the subtract take a cycle each
+  assign store_pop = store_pending & (~head_valid | combine);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end
+    else if (store_pop) begin
+      head_valid <= 1'b1;
+    end
+    else if (combine) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  inc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (store_pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= store_head;
+  end
+
   // Spectrum shifted by the forward scale count
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -371,13 +401,13 @@ module inc_output #(
     end
   end
 
-  // Combine. The store answers in three cycles and B in no fewer, so the
-  // store word is always queued when its spectrum word arrives.
-  assign combine = subtract_q ? shifted_valid : (store_pending && phase == SEND);
+  // Combine. The store answers in three cycles and B in four, so the store
+  // word is already in the head register when its spectrum word is shifted.
+  assign combine = subtract_q ? shifted_valid : head_valid;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      difference[16*lane +: 16] = subtract_sat(store_head[16*lane +: 16],
+      difference[16*lane +: 16] = subtract_sat(head_data[16*lane +: 16],
                                                subtract_q ? shifted[16*lane +: 16] : 16'd0);
     end
   end
