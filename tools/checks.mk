@@ -1,21 +1,24 @@
 # The project's own checks beside sign-off (the simulator poppy, laypnr): make checks
 #
-# checks runs every one of them, even after a failure, and fails if any failed or could not run.
+# checks runs every one of them, even after a failure, and fails if any failed or could not run. Like
+# sign-off they judge what the flow has built and build none of it, so a missing layout fails them.
 
 BUILD ?= build
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_DEF ?= $(BUILD)/route/inc_final.def
 CHECK_NETLIST ?= $(BUILD)/route/inc_final.v
 CHECK_CHAINS ?= $(BUILD)/place/scan_chains.txt
+CHECK_PLACED_DEF ?= $(BUILD)/place/inc_placed.def
 CHECK_THREADS ?= 2
 CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_SIM_VERSION := $(shell poppy --version 2>/dev/null)
 CHECK_PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
-CHECKS = check-vt-share check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-tree
+CHECKS = check-vt-share check-floorplan-placed scan-shift xcheck-rtl xcheck-netlist clock-tree
 
-.PHONY: checks check-vt-share scan-shift xcheck xcheck-rtl xcheck-netlist clock-tree check-tools
+.PHONY: checks check-inputs check-vt-share check-floorplan-placed check-parasitics scan-shift xcheck xcheck-rtl \
+  xcheck-netlist clock-tree
 
 checks:
 	@pass=0; fail=0; failed=""; \
@@ -28,46 +31,60 @@ checks:
 	echo "checks: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-check-tools:
+# Tools and the routed layout
+check-inputs:
 	@test -n "$(CHECK_SIM_VERSION)" || { echo "checks: poppy is not on PATH"; exit 1; }
 	@test -n "$(CHECK_PNR_VERSION)" || { echo "checks: laypnr is not on PATH"; exit 1; }
+	@for file in $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS); do \
+	  test -s $$file || { echo "checks: no $$file, so the layout cannot be judged"; exit 1; }; \
+	done
 
 # Vt share of the routed netlist, which timing repair may have moved since synthesis
-check-vt-share: $(CHECK_NETLIST)
-	python3 scripts/vt_share.py $<
+check-vt-share: check-inputs
+	python3 scripts/vt_share.py $(CHECK_NETLIST)
 
-# check-floorplan (pnr.mk) judges the placed DEF, before the tree and hold buffers add their area.
+# The floorplan check on the placed DEF, before the tree and hold buffers add their area
+check-floorplan-placed:
+	@test -s $(CHECK_PLACED_DEF) || { echo "checks: no $(CHECK_PLACED_DEF)"; exit 1; }
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(CHECK_PLACED_DEF)
 
-# Parasitics, extracted once for every corner
+# Parasitics, extracted once for every corner and again only when the layout's content changes
 CHECK_SPEF = $(CHECKS_DIR)/parasitics/inc_final.spef
 
-$(CHECK_SPEF): $(CHECK_DEF) scripts/extract_parasitics.tcl | check-tools
-	@mkdir -p $(@D)
-	STAGE_DEF=$< SPEF=$@.new $(CHECK_PNR) -log $(@D)/extract.log scripts/extract_parasitics.tcl > /dev/null 2>&1 \
-	  || { grep -E 'FAIL|ERROR|Error' $(@D)/extract.log | head -5; echo "checks: extraction of $< failed, see $(@D)/extract.log"; exit 1; }
-	@mv $@.new $@
+check-parasitics: check-inputs
+	@mkdir -p $(dir $(CHECK_SPEF))
+	@python3 tools/stamp.py $(CHECK_SPEF).stamp $(CHECK_DEF) scripts/extract_parasitics.tcl flow/settings.tcl \
+	  --setting "tool=$(CHECK_PNR_VERSION)"
+	@if [ ! -s $(CHECK_SPEF) ] || [ $(CHECK_SPEF).stamp -nt $(CHECK_SPEF) ]; then \
+	  echo "extracting $(CHECK_DEF)"; \
+	  STAGE_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF).new $(CHECK_PNR) -log $(dir $(CHECK_SPEF))extract.log \
+	    scripts/extract_parasitics.tcl > /dev/null 2>&1 \
+	    || { grep -E 'FAIL|ERROR|Error' $(dir $(CHECK_SPEF))extract.log | head -5; \
+	         echo "checks: extraction of $(CHECK_DEF) failed, see $(dir $(CHECK_SPEF))extract.log"; exit 1; }; \
+	  mv $(CHECK_SPEF).new $(CHECK_SPEF); \
+	fi
 
 # Scan shift: every chain traced, then shifted with zero delay and with the layout's delays at SS and FF
 # (late and early). The simulator judges no timing check; the number it reports is printed for reference.
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_SDF_RUNS = SS:max FF:min
 
-$(SCAN_DIR)/inc_final_%.sdf: $(CHECK_DEF) $(CHECK_SPEF) scripts/read_corner.tcl scripts/write_sdf.tcl | check-tools
-	@mkdir -p $(@D)
-	CORNER=$* STAGE_DEF=$(CHECK_DEF) SDC=constraints/shift.sdc SPEF=$(CHECK_SPEF) SDF=$@.new \
-	  $(CHECK_PNR) -log $(@D)/sdf_$*.log scripts/write_sdf.tcl > /dev/null 2>&1 \
-	  || { grep -E 'ERROR|Error' $(@D)/sdf_$*.log | head -5; echo "checks: no $* delays, see $(@D)/sdf_$*.log"; exit 1; }
-	@mv $@.new $@
-
-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS) $(foreach run,$(SCAN_SDF_RUNS),$(SCAN_DIR)/inc_final_$(firstword $(subst :, ,$(run))).sdf) | check-tools
+scan-shift: check-parasitics
 	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --work $(SCAN_DIR)
 	@status=0; \
 	$(CHECK_SIM) -nospecify -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/zero.log 2>&1; \
 	python3 scripts/scan_shift.py judge --work $(SCAN_DIR) --log $(SCAN_DIR)/zero.log --status $$? --run "zero delay" || status=1; \
 	for run in $(SCAN_SDF_RUNS); do \
-	  corner=$${run%%:*}; delays=$${run##*:}; \
-	  $(CHECK_SIM) +neg_tchk -sdf $$delays:scan_shift_tb.dut=$(abspath $(SCAN_DIR))/inc_final_$$corner.sdf \
-	    -tchk_report $(SCAN_DIR)/timing_checks_$$corner.tsv -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/$$corner.log 2>&1; \
+	  corner=$${run%%:*}; delays=$${run##*:}; sdf=$(abspath $(SCAN_DIR))/inc_final_$$corner.sdf; \
+	  python3 tools/stamp.py $$sdf.stamp $(CHECK_SPEF) scripts/read_corner.tcl scripts/write_sdf.tcl constraints/shift.sdc \
+	    --setting corner=$$corner --setting "tool=$(CHECK_PNR_VERSION)" || status=1; \
+	  if [ ! -s $$sdf ] || [ $$sdf.stamp -nt $$sdf ]; then \
+	    CORNER=$$corner STAGE_DEF=$(CHECK_DEF) SDC=constraints/shift.sdc SPEF=$(CHECK_SPEF) SDF=$$sdf.new \
+	      $(CHECK_PNR) -log $(SCAN_DIR)/sdf_$$corner.log scripts/write_sdf.tcl > /dev/null 2>&1 && mv $$sdf.new $$sdf \
+	      || { echo "scan_shift: FAIL no $$corner delays, see $(SCAN_DIR)/sdf_$$corner.log"; status=1; continue; }; \
+	  fi; \
+	  $(CHECK_SIM) +neg_tchk -sdf $$delays:scan_shift_tb.dut=$$sdf -tchk_report $(SCAN_DIR)/timing_checks_$$corner.tsv \
+	    -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/$$corner.log 2>&1; \
 	  result=$$?; \
 	  grep -E '^\[(sdf|tchk)\]' $(SCAN_DIR)/$$corner.log | cut -c1-160; \
 	  python3 scripts/scan_shift.py judge --work $(SCAN_DIR) --log $(SCAN_DIR)/$$corner.log --status $$result \
@@ -80,12 +97,13 @@ XCHECK_DIR = $(CHECKS_DIR)/xcheck
 
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl: | check-tools
+xcheck-rtl:
+	@test -n "$(CHECK_SIM_VERSION)" || { echo "checks: poppy is not on PATH"; exit 1; }
 	python3 scripts/xcheck.py prepare --rtl --work $(XCHECK_DIR)/rtl
 	@$(CHECK_SIM) -f $(XCHECK_DIR)/rtl/files.f --top xcheck_tb > $(XCHECK_DIR)/rtl/sim.log 2>&1; \
 	python3 scripts/xcheck.py judge --work $(XCHECK_DIR)/rtl --log $(XCHECK_DIR)/rtl/sim.log --status $$?
 
-xcheck-netlist: $(CHECK_NETLIST) | check-tools
+xcheck-netlist: check-inputs
 	python3 scripts/xcheck.py prepare --netlist $(CHECK_NETLIST) --work $(XCHECK_DIR)/netlist
 	@$(CHECK_SIM) -nospecify -f $(XCHECK_DIR)/netlist/files.f --top xcheck_tb > $(XCHECK_DIR)/netlist/sim.log 2>&1; \
 	python3 scripts/xcheck.py judge --work $(XCHECK_DIR)/netlist --log $(XCHECK_DIR)/netlist/sim.log --status $$?
@@ -94,7 +112,7 @@ xcheck-netlist: $(CHECK_NETLIST) | check-tools
 CLOCK_DIR = $(CHECKS_DIR)/clock_tree
 CLOCK_CORNERS = SS TT FF
 
-clock-tree: $(CHECK_DEF) $(CHECK_SPEF) | check-tools
+clock-tree: check-parasitics
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
