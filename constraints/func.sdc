@@ -62,45 +62,51 @@ set_output_delay {*}$fabric_edge -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # Scan ports
-# The test controller holds scan_in still and ignores scan_out outside shift, which times both. Here they keep the
-# one-period bound of a static signal. The zero port delay only gives the timer a launch and capture clock, since it
-# leaves paths from a port without a delay untimed, and the bound then holds whichever domain the chain ends in.
+# A port without a delay leaves its paths untimed, so the scan ports get a zero delay on clk. The bound below sets
+# what they must meet.
 set_input_delay {*}$core_edge 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+
+# The test controller holds scan_in still and ignores scan_out outside shift, which times both. Here they keep the
+# one-period bound of a static signal, whichever domain the chain ends in, and no hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Reset inputs
+set reset_synchronizers [get_cells {u_core_reset.* u_fabric_reset.*}]
+
 # rst_n and hresetn are asynchronous and land only on the clear and set pins of their own inc_reset_sync, whose
 # flops drive the port gates and the logic reset. The pin-to-synchronizer paths get a one-period bound and no hold
 # check. A bound through to the gated ports would have to subtract the port budget, which leaves nothing on
 # hreadyout (889 less 1250 ps).
-set reset_synchronizers [get_cells {u_core_reset.* u_fabric_reset.*}]
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
 
 # Crossings into clk
-# inc_cdc holds the configuration bus and its request stable until the core's acknowledge, and takes the bus into
-# staging only after the synchronized request, so these only need to arrive within one core period. Hold has no
-# meaning between unrelated clocks.
 set core_receivers [get_cells {u_cdc.u_request_sync.capture* u_cdc.u_status_ack_sync.capture* u_cdc.staging*}]
+
+# The configuration request and the status acknowledge go through two-flop synchronizers. The register file holds
+# the configuration bus until the core's acknowledge, and inc_cdc takes it into staging only after the synchronized
+# request, so all of these only need to arrive within one core period. Hold has no meaning between unrelated clocks.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to $core_receivers
 set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 
 # Crossings into hclk
+set fabric_receivers [get_cells {u_cdc.u_ack_sync.capture* u_cdc.u_loaded_sync.capture* u_cdc.u_status_request_sync.capture* u_regs.symbols* u_regs.last_status* u_regs.discards*}]
+
 # The acknowledge, loaded and status request levels go through two-flop synchronizers, and the status bus stays
 # still while its request is high, so the register file takes it only after the synchronized request.
-set fabric_receivers [get_cells {u_cdc.u_ack_sync.capture* u_cdc.u_loaded_sync.capture* u_cdc.u_status_request_sync.capture* u_regs.symbols* u_regs.last_status* u_regs.discards*}]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $fabric_receivers
 set_false_path -hold -from [get_clocks clk] -to $fabric_receivers
 
 # Lockup latches
+set lockup_latches [get_cells -quiet scan_lockup_*]
+
 # Scan insertion puts a lockup latch where a chain passes between the domains, so these exist only in the placed
 # netlist. In function mode scan_en keeps every flop on its functional input, and the latch output reaches only the
 # scan input of a flop in the other domain, so that path keeps the crossings' one-period bound and no hold check.
-set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
     set_max_delay 889 -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
