@@ -85,6 +85,13 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# In function mode both resets reach logic only through their synchronizer flops. The test bypass multiplexers pass
+# them straight to every flop and gated port, and synthesis does not follow the case analysis through logic, so it
+# would build for those paths. They are cut here, for synthesis alone.
+if {$top eq "inc"} {
+    set_false_path -from [get_ports {rst_n hresetn}]
+}
+
 # Build
 synthesize -effort high -stages $out_dir/stages
 
