@@ -75,7 +75,9 @@ hand within the 311 ps that the west budget leaves. In a run on the RTL in
 progress the estimate's latest path started at ``rst_n`` itself, which reaches
 the port only through the test bypass that the case analysis holds off. So
 synthesis spends some effort on a path that the timer of the layout will not
-see.
+see. The synthesis script now cuts every path from the two reset inputs, for
+synthesis alone: at ``6ea7a80`` that took the estimate's miss from 16 ps to
+2 ps.
 
 Outline
 -------
