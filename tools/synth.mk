@@ -43,9 +43,10 @@ $(SYNTH_DIR)/inc.v: $(SYNTH_DIR)/inputs.stamp
 	  > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|Warning)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log; exit $$status
 
-# SDC check: each mode read on the synthesized netlist, or on SDC_NETLIST. A name that matches nothing, an exception that does nothing,
-# a crossing between the unrelated clocks that no exception covers (STA-1010), an unconstrained endpoint, an
-# unclocked register or a loop fails it. Inputs without a delay must be the asynchronous ones that the SDC bounds.
+# SDC check: each mode read on the synthesized netlist, or on SDC_NETLIST. A name that matches nothing, an
+# exception that does nothing, a crossing between the unrelated clocks that no exception covers (STA-1010), an
+# unconstrained endpoint, an unclocked register or a loop fails it. Inputs without a delay must be the
+# asynchronous ones that the SDC bounds.
 SDC_OPEN_INPUTS_func = rst_n hresetn
 SDC_OPEN_INPUTS_shift =
 
