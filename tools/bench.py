@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Run the testbench that design.json names, once for each plusargs entry, in the simulator or in Verilator.
-
-A run passes when the simulator exits 0, its last printed line is BENCH PASS and no line says BENCH FAIL.
-"""
+"""Run the testbench that design.json names, once for each plusargs entry, in the simulator or in Verilator."""
 
 import argparse
 import json
@@ -22,6 +19,7 @@ def load_bench(path):
     return bench["top"], sources, includes, runs, period, bench.get("timescale", "1ns/1ps")
 
 
+# A run passes when the simulator exits 0, its last line is BENCH PASS and no line says BENCH FAIL.
 def verdict(output, status):
     # The simulator's own closing lines begin with "- " and come after the bench's.
     lines = [line.strip() for line in output.splitlines() if line.strip() and not line.startswith("- ")]

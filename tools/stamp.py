@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write a stage's content stamp: the sha256 of each input and each setting, rewritten only when it differs.
-
-A make rule that depends on the stamp then reruns when an input's content changes, and not when only its date does.
-"""
+"""Write a stage's content stamp: the sha256 of each input and setting, rewritten only when it differs."""
 
 import argparse
 import hashlib
