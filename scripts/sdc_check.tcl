@@ -1,5 +1,4 @@
 # Read one mode's SDC on a gate netlist and list what it leaves unconstrained
-# Environment: SDC_CHECK_LIBS (Liberty files), SDC_CHECK_NETLIST, SDC_CHECK_SDC
 
 foreach lib $::env(SDC_CHECK_LIBS) {
     read_liberty $lib
