@@ -15,11 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/macros.tcl
 source $::env(PINS_TCL)
 
-# Rows end flush with the macros, and every row piece gets taps.
+# Rows end one site short of the macros, and every row piece gets taps.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x $macro_row_gap -halo_width_y 0
 
 # A tap that falls in a pin keep-out moves just outside it, away from the macro.
 set block [ord::get_db_block]

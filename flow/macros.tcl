@@ -56,6 +56,8 @@ set keepouts {}
 set endcap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_x0 [expr {round($core_margin * $dbu)}]
+set row_gap [expr {round($macro_row_gap * $dbu)}]
+set stack_gap [expr {round($macro_stack_gap * $dbu)}]
 foreach column $macro_band {
   if {$column eq "channel"} {
     set x [expr {$x + round($channel_width * $dbu)}]
@@ -68,16 +70,19 @@ foreach column $macro_band {
     set inst [dict get $macros $path/u_macro]
     set master [$inst getMaster]
     set y [expr {$y - [$master getHeight]}]
+    if {$y + [$master getHeight] < $top} {
+      set y [expr {$y - $stack_gap}]
+    }
     set y [expr {(($y - $track_shift) / $track_pitch) * $track_pitch + $track_shift}]
     place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     # The row beside the pin edge ends on the site grid, with its end cap
     if {$orient eq "MX"} {
-      set row_end [expr {$row_x0 + (([$box xMin] - $row_x0) / $site_dbu) * $site_dbu}]
+      set row_end [expr {$row_x0 + (([$box xMin] - $row_gap - $row_x0) / $site_dbu) * $site_dbu}]
       set area [list [expr {[$box xMin] - $keepout}] [$box yMin] [expr {$row_end - $endcap}] [$box yMax] west]
     } else {
-      set row_start [expr {$row_x0 + (([$box xMax] - $row_x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+      set row_start [expr {$row_x0 + (([$box xMax] + $row_gap - $row_x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
       set area [list [expr {$row_start + $endcap}] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax] east]
     }
     odb::dbBlockage_create $block {*}[lrange $area 0 3]

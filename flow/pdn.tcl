@@ -23,6 +23,39 @@ add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $supply_cut_pitch
 
 pdngen
 
+# Where a rail stack lands under an SRAM grid's M8 strap, its V8 cuts stand beside the strap's own via array and
+# break cut spacing. The array already joins the strap to M9 there, so those stack vias are removed.
+set block [ord::get_db_block]
+set removed 0
+foreach net {VDD VSS} {
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [string match via8_9_* [$via getName]]} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M8" && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach via $vias {
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {[$via xMin] >= $x0 && [$via xMax] <= $x1 && [$via yMin] >= $y0 && [$via yMax] <= $y1 &&
+          [$via yMax] - [$via yMin] < $y1 - $y0} {
+        odb::dbSBox_destroy $via
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "pdn: removed $removed rail stack vias under SRAM straps"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_def $::env(OUTPUT_DEF)

@@ -62,6 +62,10 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 # Each column lists its macros from north to south. Pins face west in MX and
 # east in R180, with clock, address and control pins at the bottom. The
 # observation table banks are stacked and face the capture logic to the west.
+# Stacked macros stand 0.096 um apart, because the top data pin of the lower one
+# lies 0.048 um below its edge and the router cannot reach it against the upper
+# one's obstruction. More would put the lower one on the rail below the band.
+set macro_stack_gap 0.096
 set macro_band {
   {MX u_obs_table/u_bank0 u_obs_table/u_bank1}
   {R180 u_symbol_store/u_bank0_lo}
@@ -81,9 +85,13 @@ set macro_band {
 # A channel holds the read flops, write flops and hold buffers of two macros:
 # 2 x 267 scan flops (195 um2) and five buffers for each of 2 x 139 inputs
 # (122 um2), 3.8 um of an 84 um column at full density. Rows under 14 um
-# beside a macro get no taps, so that sets the width. The macro edges are off
-# the site grid, so a channel's rows are one site shorter than the channel.
-set channel_width 14.148
+# beside a macro get no taps, so that sets the width. Rows stop one site short
+# of each macro, because a row that ends on a macro's edge puts its end cap and
+# rails against the macro's M1 and M2 obstruction, which the router reports as
+# shorts and spacing faults. With the macro edges off the site grid, a
+# channel's rows are then three sites shorter than the channel.
+set channel_width 14.256
+set macro_row_gap 0.054
 set min_row_beside_macro 14.0
 set band_height 84.0
 
@@ -134,3 +142,4 @@ set scan_map {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set lockup_master DLLx1_ASAP7_75t_L
+

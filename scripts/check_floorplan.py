@@ -236,7 +236,8 @@ def check_macros(design, settings, boxes, check):
         for name in names:
             x0, y0, x1, y1, orient = boxes[name]
             check.expect(orient == kind, f"macros: {name} is {orient}, the band asks for {kind}")
-            check.expect(0 <= top - y1 < 0.048, f"macros: {name} ends {top - y1:.3f} um below the band's top at {top:.3f}")
+            gap = 0.0 if top == core_y1 else float(settings["macro_stack_gap"])
+            check.expect(gap <= top - y1 < gap + 0.048, f"macros: {name} ends {top - y1:.3f} um below the macro or band top at {top:.3f}")
             top = y0
         x0 = min(boxes[name][0] for name in names)
         if previous_x1 is not None:
