@@ -85,6 +85,8 @@ Transform engine
      output logic         pass_done,        // after the pass's last write
      output logic         pass_saturated,   // with pass_done, if any output of the pass saturated
      // pass 10 of every transform, for the peak locator and the output unit
+     output logic         peak_ahead,       // word peak_ahead_cycle shows exactly three cycles later
+     output logic [7:0]   peak_ahead_cycle,
      output logic         peak_valid,
      output logic [7:0]   peak_cycle,       // w, 0 to 255 in order
      output logic [127:0] peak_low,         // y[4w + l] in lane l
@@ -116,8 +118,12 @@ every second cycle and a read every cycle.
 The peak port shows pass 10 of every transform. The top level passes it to the
 peak locator only during inverse transforms, and to the output unit only
 during the final forward transform. The output unit reads beats ``w`` and
-``256 + w`` of the symbol from both macros of its store bank in the cycle that
-``peak_cycle`` is ``w``, and so knows ``output_sat`` before the hand-over.
+``256 + w`` of the symbol from both macros of its store bank when
+``peak_ahead`` announces word ``w``. The store answers three cycles after a
+read, so the stored samples arrive together with the spectrum words, and the
+output unit knows ``output_sat`` before the hand-over. The three-cycle lead of
+``peak_ahead`` is a fixed property of the port, unlike the rest of these
+interfaces, because the spectrum cannot wait.
 
 Peak locator
 ------------

@@ -109,6 +109,8 @@ module inc (
   logic         pass_busy;
   logic         pass_done;
   logic         pass_saturated;
+  logic         peak_ahead;
+  logic [7:0]   peak_ahead_cycle;
   logic         peak_valid;
   logic [7:0]   peak_cycle;
   logic [127:0] peak_low;
@@ -282,6 +284,8 @@ module inc (
     .pass_busy       (pass_busy),
     .pass_done       (pass_done),
     .pass_saturated  (pass_saturated),
+    .peak_ahead      (peak_ahead),
+    .peak_ahead_cycle (peak_ahead_cycle),
     .peak_valid      (peak_valid),
     .peak_cycle      (peak_cycle),
     .peak_low        (peak_low),
@@ -411,8 +415,9 @@ module inc (
     .symbol_status    (handover_status),
     .symbol_subtract  (handover_subtract),
     .symbol_shift     (handover_shift),
+    .spectrum_ahead   (peak_ahead & check_enable),
+    .spectrum_ahead_cycle (peak_ahead_cycle),
     .spectrum_valid   (peak_valid & check_enable),
-    .spectrum_cycle   (peak_cycle),
     .spectrum_low     (peak_low),
     .spectrum_high    (peak_high),
     .b_busy           (b_busy),

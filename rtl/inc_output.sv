@@ -22,8 +22,9 @@ module inc_output #(
   input  logic         symbol_subtract,
   input  logic [3:0]   symbol_shift,
 
+  input  logic         spectrum_ahead,
+  input  logic [7:0]   spectrum_ahead_cycle,
   input  logic         spectrum_valid,
-  input  logic [7:0]   spectrum_cycle,
   input  logic [127:0] spectrum_low,
   input  logic [127:0] spectrum_high,
 
@@ -76,21 +77,20 @@ module inc_output #(
   logic                combine;
   logic                phase_end;
 
-  // Saturation check, stages 1 to 4 after a spectrum pair
+  // Saturation check, stages 1 and 2 after a spectrum pair
   logic                check_read;
-  logic [4:1]          check_valid;
-  logic [255:0]        check_raw;
-  logic [255:0]        check_shifted;
-  logic [255:0]        check_delayed;
+  logic [3:0]          check_shift;
+  logic [2:1]          check_valid;
   logic [255:0]        check_shift_result;
   logic                check_shift_overflow;
+  logic [255:0]        check_shifted;
   logic                check_shift_saturated;
+  logic [255:0]        check_stored;
   logic [15:0]         check_difference_overflow;
   logic [15:0]         check_overflow;
   logic                check_saturated;
-  logic                raw_clk;
   logic                shifted_clk;
-  logic                delayed_clk;
+  logic                stored_clk;
 
   // Store FIFO, ahead of buffer B's responses
   logic [127:0]        store_entries [DEPTH];
@@ -160,39 +160,40 @@ module inc_output #(
   // pass 10, and it starts that transform only with this unit idle, so the
   // store's read port is free. The bank and the forward count are the
   // sequencer's own for the symbol, valid before the hand-over.
-  assign check_read = spectrum_valid;
+  //
+  // The pair read goes out with spectrum_ahead, exactly three cycles before
+  // its spectrum pair, and the store answers three cycles after a read, so
+  // both arrive in the same cycle and each is registered before the subtract.
+  assign check_read = spectrum_ahead;
+
+  always_ff @(posedge clk) begin
+    if (spectrum_ahead) begin
+      check_shift <= symbol_shift;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       check_valid <= '0;
     end
     else begin
-      check_valid <= {check_valid[3:1], check_read};
+      check_valid <= {check_valid[1], spectrum_valid};
     end
-  end
-
-  inc_clock_gate u_raw_gate (
-    .clk         (clk),
-    .enable      (check_read),
-    .test_enable (scan_en),
-    .gated_clk   (raw_clk)
-  );
-
-  always_ff @(posedge raw_clk) begin
-    check_raw <= {spectrum_high, spectrum_low};
   end
 
   always_comb begin
     check_shift_overflow = 1'b0;
-    for (int lane = 0; lane < 16; lane++) begin
-      check_shift_result[16*lane +: 16] = shift_sat(check_raw[16*lane +: 16], symbol_shift);
-      check_shift_overflow = check_shift_overflow | shift_overflow(check_raw[16*lane +: 16], symbol_shift);
+    for (int lane = 0; lane < 8; lane++) begin
+      check_shift_result[16*lane +: 16] = shift_sat(spectrum_low[16*lane +: 16], check_shift);
+      check_shift_result[128 + 16*lane +: 16] = shift_sat(spectrum_high[16*lane +: 16], check_shift);
+      check_shift_overflow = check_shift_overflow | shift_overflow(spectrum_low[16*lane +: 16], check_shift)
+                             | shift_overflow(spectrum_high[16*lane +: 16], check_shift);
     end
   end
 
   inc_clock_gate u_shifted_gate (
     .clk         (clk),
-    .enable      (check_valid[1]),
+    .enable      (spectrum_valid),
     .test_enable (scan_en),
     .gated_clk   (shifted_clk)
   );
@@ -202,30 +203,26 @@ module inc_output #(
     check_shift_saturated <= check_shift_overflow;
   end
 
-  // The store answers three cycles after the pair read, so the shifted
-  // spectrum waits one more cycle for it.
-  inc_clock_gate u_delayed_gate (
+  inc_clock_gate u_stored_gate (
     .clk         (clk),
-    .enable      (check_valid[2]),
+    .enable      (spectrum_valid),
     .test_enable (scan_en),
-    .gated_clk   (delayed_clk)
+    .gated_clk   (stored_clk)
   );
 
-  always_ff @(posedge delayed_clk) begin
-    check_delayed <= check_shifted;
+  always_ff @(posedge stored_clk) begin
+    check_stored <= {store_data_high, store_data};
   end
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      check_difference_overflow[lane] = subtract_overflow(store_data[16*lane +: 16],
-                                                          check_delayed[16*lane +: 16]);
-      check_difference_overflow[8 + lane] = subtract_overflow(store_data_high[16*lane +: 16],
-                                                              check_delayed[128 + 16*lane +: 16]);
+    for (int lane = 0; lane < 16; lane++) begin
+      check_difference_overflow[lane] = subtract_overflow(check_stored[16*lane +: 16],
+                                                          check_shifted[16*lane +: 16]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (check_valid[3]) begin
+    if (check_valid[1]) begin
       check_overflow <= check_difference_overflow;
     end
   end
@@ -234,7 +231,7 @@ module inc_output #(
     if (rst || (symbol_valid && symbol_ready)) begin
       check_saturated <= 1'b0;
     end
-    else if ((check_valid[2] && check_shift_saturated) || (check_valid[4] && check_overflow != 16'd0)) begin
+    else if ((check_valid[1] && check_shift_saturated) || (check_valid[2] && check_overflow != 16'd0)) begin
       check_saturated <= 1'b1;
     end
   end
@@ -246,7 +243,7 @@ module inc_output #(
   always_ff @(posedge clk) begin
     if (symbol_valid && symbol_ready) begin
       bank_q <= symbol_bank;
-      status_q <= symbol_status | {5'd0, symbol_subtract & check_saturated, 10'd0};
+      status_q <= symbol_status | {5'd0, check_saturated, 10'd0};
       subtract_q <= symbol_subtract;
       shift_q <= symbol_shift;
     end
@@ -289,7 +286,7 @@ module inc_output #(
   assign store_read = check_read | issue;
   assign store_pair = check_read;
   assign store_bank = check_read ? symbol_bank : bank_q;
-  assign store_word = check_read ? {1'b0, spectrum_cycle} : issued[8:0];
+  assign store_word = check_read ? {1'b0, spectrum_ahead_cycle} : issued[8:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

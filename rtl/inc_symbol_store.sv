@@ -31,6 +31,9 @@ module inc_symbol_store (
   logic [1:0]   select_s1;
   logic [1:0]   select_s2;
   logic [1:0]   select_s3;
+  logic         high_bank_s1;
+  logic         high_bank_s2;
+  logic         high_bank_s3;
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
@@ -124,6 +127,13 @@ module inc_symbol_store (
     select_s3 <= select_s2;
   end
 
+  // The _hi select has flops of its own, off the load of select_s3
+  always_ff @(posedge clk) begin
+    high_bank_s1 <= read_bank;
+    high_bank_s2 <= high_bank_s1;
+    high_bank_s3 <= high_bank_s2;
+  end
+
   assign read_data = rdata[select_s3];
-  assign read_data_high = rdata[{select_s3[1], 1'b1}];
+  assign read_data_high = high_bank_s3 ? rdata[3] : rdata[1];
 endmodule

@@ -19,6 +19,8 @@ module inc_transform (
   output logic         pass_done,
   output logic         pass_saturated,
 
+  output logic         peak_ahead,
+  output logic [7:0]   peak_ahead_cycle,
   output logic         peak_valid,
   output logic [7:0]   peak_cycle,
   output logic [127:0] peak_low,
@@ -58,6 +60,7 @@ module inc_transform (
   logic       first_half_s1;
   logic       first_half_s2;
   logic       first_half_s3;
+  logic [7:0] ahead_word;
   logic [7:0] write_word;
   logic       saturation_seen;
   logic       pass_read_a;
@@ -207,23 +210,32 @@ module inc_transform (
     first_half_s3 <= first_half_s2;
   end
 
+  // Every pass has 256 words, so both counters wrap to 0 at its end
   always_ff @(posedge clk) begin
     if (rst) begin
+      ahead_word <= 8'd0;
       write_word <= 8'd0;
     end
-    else if (stage_valid[8]) begin
-      write_word <= write_word + 8'd1;
+    else begin
+      if (stage_valid[5]) begin
+        ahead_word <= ahead_word + 8'd1;
+      end
+      if (stage_valid[8]) begin
+        write_word <= write_word + 8'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_done <= 1'b0;
+      peak_ahead <= 1'b0;
       peak_valid <= 1'b0;
       saturation_seen <= 1'b0;
     end
     else begin
       pass_done <= stage_valid[8] && write_word == 8'd255;
+      peak_ahead <= stage_valid[4] & peak_pass;
       peak_valid <= stage_valid[7] & peak_pass;
       if (pass_begin) begin
         saturation_seen <= 1'b0;
@@ -236,6 +248,7 @@ module inc_transform (
   end
 
   assign pass_saturated = saturation_seen;
+  assign peak_ahead_cycle = ahead_word;
   assign peak_cycle = write_word;
   assign pass_read_a = pass_reading & ~source_b;
   assign pass_read_b = pass_reading & source_b;

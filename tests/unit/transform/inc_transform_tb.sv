@@ -23,6 +23,8 @@ module inc_transform_tb;
   logic         pass_busy;
   logic         pass_done;
   logic         pass_saturated;
+  logic         peak_ahead;
+  logic [7:0]   peak_ahead_cycle;
   logic         peak_valid;
   logic [7:0]   peak_cycle;
   logic [127:0] peak_low;
@@ -98,6 +100,8 @@ module inc_transform_tb;
   logic         expect_peaks = 1'b0;
   int           peak_count;
   logic         peaks_captured = 1'b0;
+  int           ahead_cycles[$];
+  logic [7:0]   ahead_words[$];
   logic [127:0] peak_low_seen [256];
   logic [127:0] peak_high_seen [256];
   string        case_name = "start";
@@ -258,6 +262,13 @@ module inc_transform_tb;
     if (in_pass && !pass_done && (write_ready || read_ready)) begin
       fail("a port is ready while a pass runs");
     end
+    if (peak_ahead) begin
+      if (!expect_peaks) begin
+        fail("peak_ahead outside pass 10");
+      end
+      ahead_cycles.push_back(cycle);
+      ahead_words.push_back(peak_ahead_cycle);
+    end
     if (peak_valid) begin
       if (!expect_peaks) begin
         fail("peak_valid outside pass 10");
@@ -265,6 +276,19 @@ module inc_transform_tb;
       else begin
         if (peak_cycle !== 8'(peak_count)) begin
           fail($sformatf("peak_cycle %0d, expected %0d", peak_cycle, peak_count));
+        end
+        if (ahead_cycles.size() == 0) begin
+          fail($sformatf("peak word %0d without peak_ahead", peak_cycle));
+        end
+        else begin
+          int announced;
+          logic [7:0] word;
+          announced = ahead_cycles.pop_front();
+          word = ahead_words.pop_front();
+          if (cycle - announced != 3 || word !== peak_cycle) begin
+            fail($sformatf("peak word %0d came %0d cycles after peak_ahead of word %0d", peak_cycle,
+                           cycle - announced, word));
+          end
         end
         peak_low_seen[peak_cycle] = peak_low;
         peak_high_seen[peak_cycle] = peak_high;
@@ -332,6 +356,9 @@ module inc_transform_tb;
       checks++;
       if (peak_count != 256) begin
         fail($sformatf("pass 10 gave %0d peak words", peak_count));
+      end
+      if (ahead_cycles.size() != 0) begin
+        fail($sformatf("pass 10 left %0d peak_ahead words without their peak word", ahead_cycles.size()));
       end
       peaks_captured = peak_count == 256;
     end
