@@ -143,3 +143,71 @@ set scan_map {
 }
 set lockup_master DLLx1_ASAP7_75t_L
 
+# ---------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ---------------------------------------------------------------------------
+
+# Fast (FF, 0.77 V, 25 C) and typical (TT, 0.70 V, 0 C) corners, with the same
+# Vt flavours as the slow one. The file dates are those that sign-off reads,
+# since the RVT SIMPLE library ships in two at FF.
+foreach corner {FF TT} {
+  set libs {}
+  foreach vt {LVT SLVT RVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.$suffix
+    }
+  }
+  set corner_libs($corner) $libs
+}
+set fast_libs $corner_libs(FF)
+set typical_libs $corner_libs(TT)
+set route_corners {slow fast}
+
+# Extraction takes the wires from the platform's rules and the cuts from its
+# setRC values, in ohms a cut, which the rules leave out.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, instead of the
+# platform's 51 ohm/um average. The skew bound leaves 20 ps of the plan's 80
+# to routing.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 60
+set clock_max_slew 50
+
+# The tree hangs most SRAM clock pins on a buffer of their own, and their
+# lead over the channel flops at SS comes out anywhere from 10 to 45 ps. That
+# buffer takes the size and Vt from this list, fastest first, that bring the
+# lead nearest the plan's 25 ps.
+set sram_clock_lead 25
+set sram_clock_cells {
+  BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+}
+
+# Hold margins at the fast corner, on estimated wires before routing and on
+# extracted ones after it
+set placed_hold_margin 10
+set routed_hold_margin 10
+set setup_margin 0
+
+# Global routing keeps a quarter of each signal layer's tracks back for the
+# detailed router, as the platform does.
+set route_layer_adjustment 0.25
+
+# Fill after routing takes plain fillers alone, because decap cells carry M1
+# that could stand too near the router's pin wires. A gap takes the filler of
+# its neighbours' Vt, so both flavours are listed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# GDS merge
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
+set gds_allow_empty {fakeram_.*}

@@ -1,0 +1,62 @@
+# Clock trees, the SRAM clock lead, then setup and hold repair at both corners on propagated clocks
+
+source flow/read_corners.tcl
+source flow/clock_figures.tcl
+source flow/stage_report.tcl
+
+# Trees
+# The SRAM clock pins stay on clk, so they become sinks of the register tree.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# SRAM clock lead
+# An SRAM whose buffer also drives flops is left as it is and named, because a change there would move the
+# flops too. The buffers are held, so that later repairs keep the lead.
+estimate_parasitics -placement
+set db [ord::get_db]
+foreach sram [sram_instances] {
+  set driver [sram_clock_driver $sram]
+  set flops_at [channel_arrival $sram clk slow]
+  set lead [sram_lead $sram clk slow $flops_at]
+  if {$driver eq "NULL"} {
+    puts [format "sram_lead: %s leads by %.1f ps and shares its clock buffer, left as it is" [$sram getName] $lead]
+    continue
+  }
+  set best [[$driver getMaster] getName]
+  set best_gap [expr {abs($lead - $sram_clock_lead)}]
+  set first $lead
+  foreach cell $sram_clock_cells {
+    $driver swapMaster [$db findMaster $cell]
+    set trial [sram_lead $sram clk slow $flops_at]
+    if {abs($trial - $sram_clock_lead) < $best_gap} {
+      set best $cell
+      set best_gap [expr {abs($trial - $sram_clock_lead)}]
+      set lead $trial
+    }
+  }
+  $driver swapMaster [$db findMaster $best]
+  puts [format "sram_lead: %s led by %.1f ps, by %.1f ps with %s" [$sram getName] $first $lead $best]
+}
+hold_sram_clock_buffers
+
+# Constraints again, now with the port budgets against the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_figures clk {slow fast} $::env(REPORTS)/cts_clock.rpt
+report_clock_figures hclk {slow fast} $::env(REPORTS)/cts_hclk.rpt
+report_stage cts_tree
+
+# Repair
+# The enables of the output unit's clock gates see the tree's load for the first time here, so slew comes first.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $placed_hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_figures clk {slow fast} $::env(REPORTS)/cts_clock_repaired.rpt
+report_stage cts
+report_design_area
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,28 @@
+# Timing ECO on the extracted routed design, and the router's last markers
+
+source flow/read_corners.tcl
+source flow/clock_figures.tcl
+source flow/stage_report.tcl
+source flow/extract.tcl
+hold_sram_clock_buffers
+
+extract_for_timing $::env(REPORTS)/eco_before.spef
+report_stage eco_before
+
+# Repair rounds, each routed and extracted again; a round that loses is taken back.
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules]
+
+# Markers that routing left
+drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt
+set markers [count_markers $::env(REPORTS)/eco_drc.rpt]
+if {$markers > 0} {
+  set markers [finish_route]
+}
+puts "eco: $markers markers left"
+
+# The DEF goes out before the last extraction, which drops the router's patches.
+write_def $::env(OUTPUT_DEF)
+extract_for_timing $::env(REPORTS)/eco.spef
+report_clock_figures clk {slow fast} $::env(REPORTS)/eco_clock.rpt
+report_stage eco
