@@ -111,6 +111,8 @@ module inc_sequencer (
   logic [1:0]  max_iter;
   logic [10:0] scale_inv;
   logic [10:0] scale_fwd;
+  logic [15:0] scale_inv_wide;
+  logic [15:0] scale_fwd_wide;
   logic [3:0]  forward_count;
 
   // Symbol and iteration state
@@ -396,7 +398,11 @@ module inc_sequencer (
   assign pass_index = pass_chain ? pass_next : pass_count;
   assign peak_start = pass_start && pass_inverse && pass_index == 4'd10;
   assign fit_start = state == FIT;
-  assign pass_shift = pass_inverse ? scale_inv[pass_index] : scale_fwd[pass_index];
+  // Pass indices 11 to 15 never start a pass; the masks are widened so that
+  // they select a defined 0 rather than reading past bit 10.
+  assign scale_inv_wide = {5'd0, scale_inv};
+  assign scale_fwd_wide = {5'd0, scale_fwd};
+  assign pass_shift = pass_inverse ? scale_inv_wide[pass_index] : scale_fwd_wide[pass_index];
   assign peak_enable = pass_inverse;
 
   // No other transform runs from the final one until the next symbol's first
