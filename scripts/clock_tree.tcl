@@ -1,8 +1,8 @@
 # Insertion delay and skew of the core clock tree at one corner
 #
 # To see it fail, give it a copy of the routed DEF in which one leaf clock buffer is swapped for the
-# delay cell HB4xp67, with the original's SPEF (the new cell's pins break the extraction). Its sinks
-# then arrive about 50 ps late at SS, and the skew goes over the limit.
+# delay cell HB4xp67, with the original's SPEF (the new cell's pins break the extraction). On a full
+# leaf its sinks then arrive over 100 ps late at SS, and the skew goes over the limit at every corner.
 
 source scripts/read_corner.tcl
 
