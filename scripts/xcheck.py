@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Four-state reset check of the RTL or a gate netlist, in two steps around the simulator."""
 
+# To see it fail, force an X on a control output in a copy of the netlist, such as 1'bx on the input of the
+# buffer that drives hresp. That output is then unknown on every hclk edge the bench checks.
+
 import argparse
 import json
 import os
