@@ -1,7 +1,8 @@
 // Two-entry stream slice, with the ready and the master side from flops
 
 module inc_axis_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CONTROL_WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -61,9 +62,23 @@ module inc_axis_skid #(
 
   // Data. The load selects come from flops and the consumer's ready, never
   // from s_valid, so the input pins see one mux level before their flops.
+  // The control bits at the top of the word (tlast) are reset and load only
+  // with a beat, so an output port is never unknown after reset even while
+  // valid is low.
+  localparam int DATA_WIDTH = WIDTH - CONTROL_WIDTH;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_data[WIDTH-1:DATA_WIDTH] <= '0;
+    end
+    else if (head_free & (skid_valid | take_in)) begin
+      m_data[WIDTH-1:DATA_WIDTH] <= skid_valid ? skid_data[WIDTH-1:DATA_WIDTH] : s_data[WIDTH-1:DATA_WIDTH];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_free) begin
-      m_data <= skid_valid ? skid_data : s_data;
+      m_data[DATA_WIDTH-1:0] <= skid_valid ? skid_data[DATA_WIDTH-1:0] : s_data[DATA_WIDTH-1:0];
     end
     if (!skid_valid) begin
       skid_data <= s_data;
