@@ -379,8 +379,13 @@ Three iterations end about 22,600 cycles after the symbol's last beat, inside
 the 23,000 cycles that the demapper allows. The output holds buffer B for 512
 cycles while the next symbol's scatter writes A, so the engine is busy about
 22,600 cycles a symbol against the 23,500 of the shortest symbol. The
-testbench measures both (``FIGURE symbol_cycles`` and ``FIGURE
-latency_cycles``).
+``output_sat`` bit must go out with beat 0, so the output unit finds it during
+pass 10 of the final transform, reading the two stored beats that match each
+cycle's two spectrum words, rather than in a read of its own.
+
+The testbench measures both figures (``FIGURE symbol_cycles`` and ``FIGURE
+latency_cycles``). At commit 5c47107 they are 21,907 and 22,364 cycles, with
+the fit and solve taking about 1,040 cycles of each iteration.
 
 Clocks, resets and modes
 ------------------------
@@ -436,7 +441,12 @@ Floorplan and clocking
 
 The ten macros total 12,640 um2. The outline is a rectangle of width 1.5
 times its height, sized so that the synthesized cell area plus the macro area
-is 53% of the core. The macros form one band along the north edge, in
+is 53% of the core. The synthesis of commit b9b4c9f gives 75,967 cells and
+10,430 um2 of standard cells, so the core is 255.582 by 170.37 um
+(43,543 um2) and the die, with a margin of 1.08 um, 257.742 by 172.53 um
+(44,468 um2). The RTL was frozen at commit 5c47107, which only adds a reset
+to the two slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. The macros form one band along the north edge, in
 data-flow order from west to east: observation table, symbol store, buffers A
 and B. They face each other in pairs across pin channels, placed MX or R180,
 so that clock, address and control pins are at the bottom of each macro. The
