@@ -3,6 +3,12 @@
 source flow/read_corners.tcl
 source flow/clock_figures.tcl
 source flow/stage_report.tcl
+source flow/port_buffers.tcl
+
+# Port buffers
+buffer_bare_ports $port_buffer_cell
+hold_port_buffers
+detailed_placement
 
 # Trees
 # The SRAM clock pins stay on clk, so they become sinks of the register tree.
@@ -41,7 +47,7 @@ hold_sram_clock_buffers
 
 # Constraints again, now with the port budgets against the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_modes
 estimate_parasitics -placement
 report_clock_figures clk {slow fast} $::env(REPORTS)/cts_clock.rpt
 report_clock_figures hclk {slow fast} $::env(REPORTS)/cts_hclk.rpt

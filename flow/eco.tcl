@@ -4,14 +4,17 @@ source flow/read_corners.tcl
 source flow/clock_figures.tcl
 source flow/stage_report.tcl
 source flow/extract.tcl
+source flow/port_buffers.tcl
 hold_sram_clock_buffers
+hold_port_buffers
 
 extract_for_timing $::env(REPORTS)/eco_before.spef
 report_stage eco_before
 
-# Repair rounds, each routed and extracted again; a round that loses is taken back.
+# Repair rounds, each routed and extracted again; a round that loses is taken back. Hold is mended only where
+# it misses the margin, so the ECO touches few nets.
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules]
+  -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $extraction_rules]
 
 # Markers that routing left
 drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt

@@ -1,16 +1,14 @@
-# Extraction with the platform's rules and cut resistances, read back at each corner
+# Extraction with the platform's rules and cut resistances, read back for every scene, since ASAP7 has one set
 
 proc extract_for_timing {spef} {
-  global extraction_rules via_resistance corners
+  global extraction_rules via_resistance
   set tech [ord::get_db_tech]
   dict for {layer ohms} $via_resistance {
     [$tech findLayer $layer] setResistance $ohms
   }
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
 # Markers in a report of the router's checker

@@ -55,6 +55,9 @@ report_clock_figures clk $corners $::env(REPORTS)/final_clock.rpt
 report_clock_figures hclk $corners $::env(REPORTS)/final_hclk.rpt
 lassign [worst_clock_slew clk typical] slew slew_pin
 puts [format "finish: clock pin slew at TT at most %.1f ps (%s)" $slew $slew_pin]
+if {$slew > $clock_slew_limit} {
+  lappend failures [format "clock pin slew %.1f ps at TT, over %s ps" $slew $clock_slew_limit]
+}
 report_stage final
 report_design_area
 
@@ -64,4 +67,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   error "finish: [llength $failures] checks failed"
 }
-puts "finish: placement, router checks, antennas, wiring and supplies pass"
+puts "finish: placement, router checks, antennas, wiring, supplies and clock slew pass"

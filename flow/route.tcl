@@ -3,7 +3,9 @@
 source flow/read_corners.tcl
 source flow/clock_figures.tcl
 source flow/stage_report.tcl
+source flow/port_buffers.tcl
 hold_sram_clock_buffers
+hold_port_buffers
 
 # Global route
 # A route that ends with overflow stops here, before detailed routing, with the congestion report written.

@@ -172,12 +172,14 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # Clock tree
 # Clock wires are estimated as M5, where the tree is routed, instead of the
 # platform's 51 ohm/um average. The skew bound leaves 20 ps of the plan's 80
-# to routing.
+# to routing. The tree aims at 50 ps of slew at SS, and the finish stage holds
+# the clock pins to sign-off's 60 ps at TT.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 60
 set clock_max_slew 50
+set clock_slew_limit 60
 
 # The tree hangs most SRAM clock pins on a buffer of their own, and their
 # lead over the channel flops at SS comes out anywhere from 10 to 45 ps. That
@@ -188,6 +190,9 @@ set sram_clock_cells {
   BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 }
+
+# Ports that meet logic get a buffer of their own before the tree.
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # Hold margins at the fast corner, on estimated wires before routing and on
 # extracted ones after it
