@@ -6,9 +6,10 @@
 
 ROUTE_DIR = $(BUILD)/route
 ROUTE_SDC ?= constraints/func.sdc
+ROUTE_SHIFT_SDC ?= constraints/shift.sdc
 ROUTE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ROUTE_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/clock_figures.tcl flow/stage_report.tcl \
-  flow/extract.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl
+  flow/extract.tcl flow/port_buffers.tcl $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) /opt/signoff/sdc.tcl
 
 .PHONY: cts route global-route eco finish gds layout route-picture
 
@@ -30,10 +31,10 @@ endef
 # in only on success.
 define route_stage
 	rm -f $@ $@.new
-	$(3) OUTPUT_DEF=$@.new REPORTS=$(ROUTE_DIR) SDC=$(ROUTE_SDC) $(PNR) -log $(ROUTE_DIR)/$(2).log $(1) > /dev/null 2>&1 \
-	  || { grep -E '^(sram_lead|clock|cts|groute|route|eco|final|finish)' $(ROUTE_DIR)/$(2).log; tail -5 $(ROUTE_DIR)/$(2).log; \
+	$(3) OUTPUT_DEF=$@.new REPORTS=$(ROUTE_DIR) SDC=$(ROUTE_SDC) SHIFT_SDC=$(ROUTE_SHIFT_SDC) $(PNR) -log $(ROUTE_DIR)/$(2).log $(1) > /dev/null 2>&1 \
+	  || { grep -E '^(sram_lead|port_buffers|clock|cts|groute|route|eco|final|finish)' $(ROUTE_DIR)/$(2).log; tail -5 $(ROUTE_DIR)/$(2).log; \
 	       echo "route: $(1) failed, see $(ROUTE_DIR)/$(2).log"; exit 1; }
-	@grep -E '^(sram_lead|clock|cts|groute|route|eco|final|finish)|GRT-9010|GRT-0096|DRT-9910|Violations left' \
+	@grep -E '^(sram_lead|port_buffers|clock|cts|groute|route|eco|final|finish)|GRT-9010|GRT-0096|DRT-9910|Violations left' \
 	  $(ROUTE_DIR)/$(2).log || true
 	mv $@.new $@
 endef
@@ -53,7 +54,7 @@ $(ROUTE_DIR)/2_route.def: $(ROUTE_DIR)/2_route.stamp
 # Global route alone, to judge a change before detailed routing
 global-route: $(ROUTE_DIR)/1_cts.def
 	CLOCK_TREE_BUILT=1 GLOBAL_ONLY=1 STAGE_DEF=$< OUTPUT_DEF=$(ROUTE_DIR)/2_global.def REPORTS=$(ROUTE_DIR) \
-	  SDC=$(ROUTE_SDC) $(PNR) -log $(ROUTE_DIR)/2_global.log flow/route.tcl > /dev/null 2>&1; status=$$?; \
+	  SDC=$(ROUTE_SDC) SHIFT_SDC=$(ROUTE_SHIFT_SDC) $(PNR) -log $(ROUTE_DIR)/2_global.log flow/route.tcl > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(clock|groute|route)|GRT-9010|GRT-9011' $(ROUTE_DIR)/2_global.log; exit $$status
 
 # Timing ECO on extracted wires, and the router's last markers
