@@ -178,6 +178,7 @@ module inc_fit_solver (
   logic signed [48:0] value;
   logic [31:0] result;
   logic        write_back;
+  logic [15:0] rounded_amplitude;
 
   logic        pipeline_empty;
   logic        diagonal;
@@ -608,12 +609,20 @@ module inc_fit_solver (
   end
 
   // Amplitudes are rounded as the back substitution writes them, and those
-  // of dropped or absent peaks stay zero.
+  // of dropped or absent peaks stay zero. Each slot compares its own index
+  // because a variable part select on the left reaches Verilator, through
+  // Yosys, as a select at a negative offset that it reads as offset 0.
+  assign rounded_amplitude = amplitude(result);
+
   always_ff @(posedge clk) begin
     if (prepare && state == IDLE) begin
       amplitudes <= 128'd0;
     end else if (write_back && stage_final[3]) begin
-      amplitudes[16 * stage_dest[3][2:0] +: 16] <= amplitude(result);
+      for (int slot = 0; slot < 8; slot++) begin
+        if (stage_dest[3][2:0] == 3'(slot)) begin
+          amplitudes[16 * slot +: 16] <= rounded_amplitude;
+        end
+      end
     end
   end
 

@@ -334,9 +334,18 @@ module inc_transform (
                        && forward_addr == sample_place_s3[9:2];
   assign merge_old = forward_hit ? forward_data : a_visible[sample_half_s3];
 
+  // The lane is picked by a compare per lane rather than a variable part
+  // select on the left, which Yosys writes back as a select at a negative
+  // offset that Verilator reads as offset 0.
   always_comb begin
-    merged = merge_old;
-    merged[32*sample_place_s3[1:0] +: 32] = sample_data_s3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sample_place_s3[1:0] == 2'(lane)) begin
+        merged[32*lane +: 32] = sample_data_s3;
+      end
+      else begin
+        merged[32*lane +: 32] = merge_old[32*lane +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
