@@ -1,4 +1,4 @@
-# Timing ECO on the extracted routed design, and the router's last markers
+# The router's last markers, then a timing ECO on the extracted routed design
 
 source flow/read_corners.tcl
 source flow/clock_figures.tcl
@@ -8,6 +8,8 @@ source flow/port_buffers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
 
+# Markers that detailed routing left go first, because extraction refuses shorts.
+puts "eco: [mend_markers $::env(REPORTS)/eco_route_drc.rpt] markers left after detailed routing"
 extract_for_timing $::env(REPORTS)/eco_before.spef
 report_stage eco_before
 
@@ -16,13 +18,12 @@ report_stage eco_before
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
   -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $extraction_rules]
 
-# Markers that routing left
-drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt
-set markers [count_markers $::env(REPORTS)/eco_drc.rpt]
-if {$markers > 0} {
-  set markers [finish_route]
-}
+# Markers that the repair rounds left
+set markers [mend_markers $::env(REPORTS)/eco_drc.rpt]
 puts "eco: $markers markers left"
+if {$markers > 0} {
+  error "eco: $markers markers of the router's checker are left"
+}
 
 # The DEF goes out before the last extraction, which drops the router's patches.
 write_def $::env(OUTPUT_DEF)

@@ -16,7 +16,8 @@ proc clock_ports {} {
 }
 
 # A port that meets anything but buffers and inverters gets a buffer of its own at its pin. Clock ports are left
-# to the tree.
+# to the tree, and ports that the function mode holds constant (scan_en, test_mode) keep the buffer trees that
+# placement gave them, because repair leaves the slew of a constant net alone and one buffer would drive them all.
 proc buffer_bare_ports {cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -27,6 +28,9 @@ proc buffer_bare_ports {cell} {
     set net [$bterm getNet]
     set name [$bterm getName]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $skip} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} {
       continue
     }
     set bare 0

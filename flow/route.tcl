@@ -3,6 +3,7 @@
 source flow/read_corners.tcl
 source flow/clock_figures.tcl
 source flow/stage_report.tcl
+source flow/extract.tcl
 source flow/port_buffers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
@@ -36,7 +37,10 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
 }
 
 # Detailed route
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+# Tracks may move to the pins, because the SRAM pin columns lie off the track grid, and the vias into them
+# crowded each other on M6 (39 shorts along one column, which rerouting moved rather than removed).
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 -spread_off_track
+puts "route: [count_markers $::env(REPORTS)/route_drc.rpt] markers left for the ECO stage"
 set antennas [check_antennas -report_file $::env(REPORTS)/antenna.rpt]
 puts "route: $antennas antenna violations"
 write_def $::env(OUTPUT_DEF)
