@@ -237,7 +237,8 @@ def check_macros(design, settings, boxes, check):
             x0, y0, x1, y1, orient = boxes[name]
             check.expect(orient == kind, f"macros: {name} is {orient}, the band asks for {kind}")
             gap = 0.0 if top == core_y1 else float(settings["macro_stack_gap"])
-            check.expect(gap <= top - y1 < gap + 0.048, f"macros: {name} ends {top - y1:.3f} um below the macro or band top at {top:.3f}")
+            # Half a database unit of tolerance, because the coordinates come as floats
+            check.expect(gap - 0.0005 <= top - y1 < gap + 0.048, f"macros: {name} ends {top - y1:.3f} um below the macro or band top at {top:.3f}")
             top = y0
         x0 = min(boxes[name][0] for name in names)
         if previous_x1 is not None:
