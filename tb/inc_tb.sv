@@ -1527,9 +1527,9 @@ module inc_tb;
       finish_bench();
     end
     traffic = g;
-    watchdog_cycles = 30000 * 4;
+    watchdog_cycles = 30000 * 5;
 
-    for (int order = 0; order < 2; order++) begin
+    for (int order = 0; order < 3; order++) begin
       // a set that differs from the reset values, so the copy after the reset shows
       apply_config(cfg_with_max_iter(CONFIG_RESET, 2'd0), "overlap");
       void'(expect_symbol(KIND_PASS, traffic, 0, 0));
@@ -1551,7 +1551,7 @@ module inc_tb;
         hclk_wait(2);
         hresetn = 1'b1;
       end
-      else begin
+      else if (order == 1) begin
         hresetn = 1'b0;
         clk_wait(2);
         rst_n = 1'b0;
@@ -1560,6 +1560,25 @@ module inc_tb;
         hresetn = 1'b1;
         clk_wait(3);
         rst_n = 1'b1;
+      end
+      else begin
+        // No copy can reach the core while the register file is held in
+        // reset, so the west port stays closed until hresetn rises.
+        rst_n = 1'b0;
+        flush_east();
+        hclk_wait(2);
+        hresetn = 1'b0;
+        clk_wait(3);
+        rst_n = 1'b1;
+        for (int i = 0; i < 300; i++) begin
+          clk_wait(1);
+          if (s_axis_tready !== 1'b0) begin
+            fail($sformatf("overlap order 2: s_axis_tready is high %0d cycles after rst_n rose, with hresetn still low",
+                           i + 1));
+            break;
+          end
+        end
+        hresetn = 1'b1;
       end
       wait_port_open(600, $sformatf("overlap order %0d", order));
       check_config_registers(CONFIG_RESET, $sformatf("overlap order %0d", order));
