@@ -103,6 +103,7 @@ module inc_tb;
   logic [31:0]  hrdata;
   logic         hresp;
   logic [15:0]  scan_out;
+  logic         test_mode;
 
   inc dut (
     .clk           (clk),
@@ -130,7 +131,7 @@ module inc_tb;
     .hrdata        (hrdata),
     .hresp         (hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
@@ -146,6 +147,7 @@ module inc_tb;
   logic         bus_hwrite = 1'b0;
   logic [2:0]   bus_hsize = SIZE_WORD;
   logic [31:0]  bus_hwdata = '0;
+  logic         test_mode_pin = 1'b0;
 
   assign #0.1 s_axis_tvalid = west_valid;
   assign #0.1 s_axis_tlast = west_beat[264];
@@ -158,6 +160,7 @@ module inc_tb;
   assign #0.25 hwrite = bus_hwrite;
   assign #0.25 hsize = bus_hsize;
   assign #0.25 hwdata = bus_hwdata;
+  assign #0.25 test_mode = test_mode_pin;
 
   // one slave on the bus
   assign hready = hreadyout;
@@ -1527,7 +1530,7 @@ module inc_tb;
       finish_bench();
     end
     traffic = g;
-    watchdog_cycles = 30000 * 5;
+    watchdog_cycles = 30000 * 7;
 
     for (int order = 0; order < 3; order++) begin
       // a set that differs from the reset values, so the copy after the reset shows
@@ -1588,6 +1591,43 @@ module inc_tb;
       wait_east_done($sformatf("overlap order %0d", order));
       check_quiet(200);
     end
+    run_test_mode(g);
+  endtask
+
+  // Test mode with scan_en low: both reset inputs act straight on the logic.
+  task automatic run_test_mode(input int g);
+    ahb_result_t result;
+    wait_west_idle("test mode");
+    wait_east_done("test mode");
+    test_mode_pin = 1'b1;
+    hclk_wait(2);
+
+    // The register file leaves reset as hresetn rises, so the first access has no wait state.
+    write_config(cfg_with_max_iter(CONFIG_RESET, 2'd1), "test mode");
+    hresetn = 1'b0;
+    hclk_wait(2);
+    hresetn = 1'b1;
+    ahb_push(1'b0, ADDR_SPACING, '0, SIZE_WORD);
+    ahb_collect(result);
+    if (result.error || result.waits != 0 || result.rdata !== {24'b0, CONFIG_RESET[26:19]}) begin
+      fail($sformatf("test mode: first read after hresetn gave 0x%08h, error %b, %0d wait states", result.rdata,
+                     result.error, result.waits));
+    end
+    check_config_registers(CONFIG_RESET, "test mode, after hresetn");
+
+    // After rst_n the core takes the applied set again, here a pass-through.
+    apply_config(cfg_with_max_iter(CONFIG_RESET, 2'd0), "test mode");
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b0;
+    clk_wait(3);
+    rst_n = 1'b1;
+    wait_port_open(400, "test mode, after rst_n");
+    void'(expect_symbol(KIND_PASS, g, 0, 0));
+    send_group(g);
+    wait_east_done("test mode");
+    check_quiet(200);
+    test_mode_pin = 1'b0;
   endtask
 
   initial begin : main
