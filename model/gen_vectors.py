@@ -163,7 +163,18 @@ def corners_peaks():
               "close peaks through 128 consecutive nulls", noise=0.01, expect={"pivot_drop": True}),
         entry(rng, channel.class_map(0, 0, 8, 4), [(777, 0.3 * np.exp(0.5j))], cfg, "period-8 pilot grid",
               noise=0.0, expect={"pivot_drop": True}),
+        entry(np.random.default_rng(0), FULL_MAP,
+              [(300, 0.15), (700, 0.13j), (2046, 0.2 * np.exp(1j)), (1025, 0.18 * np.exp(-2j))],
+              inc_model.Config(threshold=0xC00), "peaks in groups 511 and 256, the last two steps",
+              accept=last_steps),
     ]
+
+
+def last_steps(result):
+    """Group 256, the last step, brings 1025, which evicts 1020 and must stay beside 2046 of group 511."""
+    levels = [inc_model.magnitude(sample) for sample in result.trace["iterations"][0]["inverse"]]
+    groups = [inc_model.group_candidate(levels, group, 0xC00) for group in (255, 511, 0, 256)]
+    return groups == [1020, 2046, 2, 1025] and sorted(result.trace["iterations"][0]["peaks"]) == [300, 700, 1025, 2046]
 
 
 def found(result):
