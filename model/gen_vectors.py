@@ -167,6 +167,7 @@ def corners_peaks():
               [(300, 0.15), (700, 0.13j), (2046, 0.2 * np.exp(1j)), (1025, 0.18 * np.exp(-2j))],
               inc_model.Config(threshold=0xC00), "peaks in groups 511 and 256, the last two steps",
               accept=last_steps),
+        nearly_singular(298),
     ]
 
 
@@ -175,6 +176,33 @@ def last_steps(result):
     levels = [inc_model.magnitude(sample) for sample in result.trace["iterations"][0]["inverse"]]
     groups = [inc_model.group_candidate(levels, group, 0xC00) for group in (255, 511, 0, 256)]
     return groups == [1020, 2046, 2, 1025] and sorted(result.trace["iterations"][0]["peaks"]) == [300, 700, 1025, 2046]
+
+
+def nearly_singular(seed):
+    """Impulses 256 apart on a period-8 pilot grid with seven pilots missing and two extra nulls.
+
+    Their columns of the fit are almost the same, so PIVOT 2 keeps a pivot near
+    2^22, and the back substitution scales each rounding step of the solver by
+    up to 126.
+    """
+    rng = np.random.default_rng(seed)
+    classes = channel.class_map(0, 0, 8, 4)
+    missing = rng.choice(np.flatnonzero(classes == inc_model.PILOT), 7, replace=False)
+    classes[missing] = inc_model.DATA
+    extra = rng.choice(np.flatnonzero(classes == inc_model.DATA), 2, replace=False)
+    classes[extra] = inc_model.NULL
+    first = int(rng.integers(0, N))
+    impulses = [(first, 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                ((first + 256) % N, 0.25 * np.exp(1j * rng.uniform(0, 6.3)))]
+    cfg = inc_model.Config(threshold=0x400, pivot=2)
+
+    def small_pivot(result):
+        solve = result.trace["iterations"][0]["solve"]
+        kept = [d for d, alive in zip(solve["d"], result.trace["iterations"][0]["survived"]) if alive]
+        return min(kept) < 4 << 21 and all(result.trace["iterations"][0]["survived"][:3])
+
+    return entry(rng, classes, impulses, cfg, "impulses 256 apart, nearly singular fit with PIVOT 2", noise=0.01,
+                 expect={"pivot_drop": True}, accept=small_pivot)
 
 
 def found(result):
