@@ -40,6 +40,12 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize*", "htrans[0]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every access is a whole word at haddr[11:2] whatever hsize says, htrans[1] alone tells an active transfer, and no writable register is wider than 17 bits"
 
+# Synthesis recodes the product registers of the butterfly lanes, which the register-by-register comparison
+# cannot pair. The routed netlist was proved equal to the RTL with registers free (make eqcheck).
+[[retimed]]
+registers = ["u_transform.u_lane0.*", "u_transform.u_lane1.*", "u_transform.u_lane2.*", "u_transform.u_lane3.*"]
+reason = "synthesis recodes the lanes' pipelined complex products; the equivalence check with registers free proves the netlist equal to the RTL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
