@@ -4,8 +4,8 @@ Integration
 This is for the owner of the top level, which stacks eight copies of ``inc`` in a
 column. It lists what we hand over, how each file is meant to be used, and how
 far the timing models can be trusted. The ports and their meaning are in
-*Interface* (``doc/interface.rst``), the floorplan and clocks in the
-specification (``doc/plan.rst``).
+the *Interface* document, the floorplan and clocks in the specification's
+*Floorplan and clocking* and *Clocks, resets and modes*.
 
 The files
 ---------

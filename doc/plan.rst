@@ -10,7 +10,7 @@ core clock (``clk``), a 400 MHz configuration clock (``hclk``), ten SRAM
 macros and about 50,000 placed cells. The chip stacks eight copies in a
 column, so they share one GDS, one pin plan and one set of timing models.
 
-The ports and registers are specified in *Interface* (``doc/interface.rst``).
+The ports and registers are specified in the *Interface* document.
 The bit-exact reference model is ``model/``, and every arithmetic rule below is
 what the model does.
 
