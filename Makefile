@@ -26,8 +26,8 @@ check-vectors:
 
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_STEPS = ci-model ci-function ci-flow ci-eqcheck ci-early
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_STEPS = ci-model ci-function ci-reset ci-flow ci-eqcheck ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -46,8 +46,20 @@ ci-model: model check-vectors
 ci-function:
 	signoff run signoff/inc.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
 
+ci-reset: xcheck-rtl
+
 ci-eqcheck: ci-flow
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(BUILD)/place/inc_placed.v
 
 ci-early: ci-flow
 	signoff run signoff/inc.toml --early $(BUILD)/place/inc_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
+
+# Everything to GDS, the views, the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory layout
+	@status=0; \
+	signoff run signoff/inc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/inc || status=1; \
+	$(MAKE) --no-print-directory views check-views || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
