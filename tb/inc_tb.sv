@@ -1427,6 +1427,22 @@ module inc_tb;
     check_quiet(200);
     check_status_registers(2, 0, "fabric reset");
 
+    // APPLY kept from the first edge after hresetn lands first, so a
+    // configuration write held behind it must get ERROR.
+    fabric_reset_pulse(0, ADDR_APPLY, 32'h1, 1'b1);
+    ahb_push(1'b1, ADDR_THRESHOLD, 32'h1_5555, SIZE_WORD);
+    ahb_collect(result);
+    if (result.error) begin
+      fail("APPLY on the first edge after hresetn got ERROR");
+    end
+    ahb_collect(result);
+    if (!result.error || !result.shape_ok) begin
+      fail($sformatf("config write held behind APPLY after hresetn: error %b, two-cycle shape %b", result.error,
+                     result.shape_ok));
+    end
+    check_read(ADDR_THRESHOLD, 32'h800, "config write held behind APPLY after hresetn");
+    wait_apply_clear(100, "APPLY on the first edge after hresetn");
+
     // An APPLY staged behind a busy engine is lost with hresetn. The next APPLY
     // must then be acknowledged only once its own set is in force.
     apply_config(value, "staged APPLY");
