@@ -63,9 +63,12 @@ Units and data flow
      - ``inc_sram_256x128``, ``inc_sram_256x64``, ``inc_clock_gate``, ``inc_sync``, ``inc_reset_sync``
      - the only places where kit cells and macros are instantiated
 
-The sizing parameter ``LANES`` is 4. The plan also allows 2 lanes with one
-iteration per symbol; that variant is not built, because the first synthesis
-at four lanes came closest to the planned size (see ``runs/``).
+The sizing parameter ``LANES`` is 4, the four butterfly lanes that the
+requirements name. The plan also allows 2 lanes with one iteration per symbol.
+That variant has not been synthesized, so we cannot say which comes nearer the
+planned 50,000 cells; four lanes give about 76,000. With two lanes every
+transform pass takes twice as many cycles, so the three iterations of the
+schedule below no longer fit in a symbol.
 
 Samples and words
 -----------------
