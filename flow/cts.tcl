@@ -8,6 +8,7 @@ source flow/port_buffers.tcl
 # Port buffers
 buffer_bare_ports $port_buffer_cell
 hold_port_buffers
+hold_test_port_trees
 detailed_placement
 
 # Trees

@@ -3,7 +3,15 @@
 source flow/read_design.tcl
 
 estimate_parasitics -placement
+
+# Test-port trees
+# The function mode holds scan_en and test_mode at 0, and repair leaves the slew of a constant net alone, so
+# the placer's smallest inverters stayed on the scan_en tree (0.72 ns at SS). The constants are lifted while
+# the design is repaired, and set again for timing.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 
 # Setup repair at SS, so the clock tree starts from met paths

@@ -7,6 +7,7 @@ source flow/extract.tcl
 source flow/port_buffers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
+hold_test_port_trees
 
 # Markers that detailed routing left go first, because extraction refuses shorts.
 puts "eco: [mend_markers $::env(REPORTS)/eco_route_drc.rpt] markers left after detailed routing"

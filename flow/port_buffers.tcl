@@ -74,3 +74,32 @@ proc hold_port_buffers {} {
     }
   }
 }
+
+# The buffer and inverter trees of scan_en and test_mode are held too. Both modes hold these ports constant,
+# so repairs after placement see no slew on them and shrank the tree's cells to the smallest (0.72 ns at SS).
+proc hold_test_port_trees {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name {scan_en test_mode} {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  set held 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer_master [$inst getMaster]]} {
+        continue
+      }
+      set_dont_touch [get_cells [$inst getName]]
+      incr held
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "port_buffers: $held buffers and inverters of the test-port trees held"
+}

@@ -7,6 +7,7 @@ source flow/extract.tcl
 source flow/port_buffers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
+hold_test_port_trees
 
 # Global route
 # A route that ends with overflow stops here, before detailed routing, with the congestion report written.
