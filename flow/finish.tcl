@@ -7,6 +7,10 @@ source flow/stage_report.tcl
 source flow/extract.tcl
 
 # Fill
+# The pin keep-outs go first, so that fill closes the n-well between each channel row's end cap and its cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 filler_placement $fill_cells
