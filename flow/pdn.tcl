@@ -17,8 +17,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitc
 
 # SRAM supply pins on M4, reached from M8 straps over each macro
 define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $m8_pitch -offset $m8_offset
-add_pdn_connect -grid sram -layers {M4 M8} -max_columns $stack_columns -cut_pitch $supply_cut_pitch
+add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_connect -grid sram -layers {M4 M8} -max_columns $sram_stack_columns -cut_pitch $supply_cut_pitch
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $supply_cut_pitch
 
 pdngen
@@ -55,6 +55,70 @@ foreach net {VDD VSS} {
   }
 }
 puts "pdn: removed $removed rail stack vias under SRAM straps"
+
+# Rail stacks under an M9 strap that crosses a pin keep-out put a wall of M3 to M8 pads beside the pin column,
+# and the router left M6 shorts between the pins' own wires there. The whole stacks of such a strap go, over the
+# macro's height, and those rails are fed from the next strap. The rails themselves and the SRAM grid's shapes,
+# which are over 0.1 um tall, stay.
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($pin_keepout * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    lappend strips [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    lappend strips [list [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]
+  }
+}
+set cleared 0
+foreach net {VDD VSS} {
+  set areas {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+          lappend areas [list [$box xMin] $y0 [$box xMax] $y1]
+        }
+      }
+    }
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getDY] > $dbu / 10} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom [[$box getTechLayer] getName]
+      }
+      if {$bottom in {M1 M2} && ![$box isVia] || $bottom eq "M1"} {
+        continue
+      }
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          incr cleared
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: removed $cleared rail stack shapes under straps that cross a pin keep-out"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -111,8 +111,16 @@ set rail_width 0.018
 set strap_width 1.6
 set m9_pitch 10.0
 set m9_offset 2.5
-set m8_pitch 20.0
-set m8_offset 5.0
+
+# Over the SRAMs each M8 strap meets two of a macro's M4 supply stripes, and each
+# meeting is one via stack with a single V5 cut. At a 20 um pitch and two cuts a
+# stack, the observation banks dropped 60 mV (9.6%) at sign-off. Straps of 1.6 um
+# need 1.0 um to their neighbours, so 5.2 um is the densest pitch and 5.4 leaves a
+# margin. With eight cuts a stack, a static estimate with the SRAM power alone put
+# the banks at about a sixth of the old drop.
+set sram_strap_pitch 5.4
+set sram_strap_offset 1.0
+set sram_stack_columns 8
 
 # Via stacks are two cuts wide, so they leave the signal layers under the
 # straps open. Cuts stand 0.114 um apart, which keeps V6 and V8 spacing legal.
