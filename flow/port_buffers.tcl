@@ -75,8 +75,9 @@ proc hold_port_buffers {} {
   }
 }
 
-# The buffer and inverter trees of scan_en and test_mode are held too. Both modes hold these ports constant,
-# so repairs after placement see no slew on them and shrank the tree's cells to the smallest (0.72 ns at SS).
+# The buffer and inverter trees of scan_en and test_mode are held too, cells and nets. Both modes hold these
+# ports constant, so repairs after placement see no slew on them: they shrank the tree's cells to the smallest
+# (0.72 ns at SS), and with the cells held they still hung new inverters on its nets (0.36 ns).
 proc hold_test_port_trees {} {
   set block [ord::get_db_block]
   set nets {}
@@ -87,6 +88,7 @@ proc hold_test_port_trees {} {
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    set_dont_touch [get_nets [$net getName]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![is_buffer_master [$inst getMaster]]} {
@@ -101,5 +103,5 @@ proc hold_test_port_trees {} {
       }
     }
   }
-  puts "port_buffers: $held buffers and inverters of the test-port trees held"
+  puts "port_buffers: $held buffers and inverters of the test-port trees held, with their nets"
 }
