@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitc
 
 # SRAM supply pins on M4, reached from M8 straps over each macro
 define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_stripe -grid sram -layer M8 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M8} -max_columns $sram_stack_columns -cut_pitch $supply_cut_pitch
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $supply_cut_pitch
 

@@ -114,13 +114,15 @@ set m9_offset 2.5
 
 # Over the SRAMs each M8 strap meets two of a macro's M4 supply stripes, and each
 # meeting is one via stack with a single V5 cut. At a 20 um pitch and two cuts a
-# stack, the observation banks dropped 60 mV (9.6%) at sign-off. Straps of 1.6 um
-# need 1.0 um to their neighbours, so 5.2 um is the densest pitch and 5.4 leaves a
-# margin. With eight cuts a stack, a static estimate with the SRAM power alone put
-# the banks at about a sixth of the old drop.
-set sram_strap_pitch 5.4
+# stack, the observation banks dropped 60 mV (9.6%) at sign-off. Straps of 1 um and
+# more need 1.0 um to their neighbours, and M7 may be at most 640 nm wide across,
+# which allows six cuts a stack (624 nm). Of the pitches that meet both, 1.5 um
+# straps at 5.0 um gave the lowest worst drop on both nets in a static estimate
+# with the SRAM power alone, about a fifth of the old grid's.
+set sram_strap_width 1.5
+set sram_strap_pitch 5.0
 set sram_strap_offset 1.0
-set sram_stack_columns 8
+set sram_stack_columns 6
 
 # Via stacks are two cuts wide, so they leave the signal layers under the
 # straps open. Cuts stand 0.114 um apart, which keeps V6 and V8 spacing legal.
