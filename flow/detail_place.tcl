@@ -7,10 +7,11 @@ estimate_parasitics -placement
 # Test-port trees
 # The function mode holds scan_en and test_mode at 0, and repair leaves the slew of a constant net alone, so
 # the placer's smallest inverters stayed on the scan_en tree (0.72 ns at SS). The constants are lifted while
-# the design is repaired, and set again for timing.
+# the design is repaired, and set again for timing. Later stages hold these trees, so they are sized here with
+# a margin for the routed wires, which took one leaf from under the limit to 0.43 ns.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $placed_slew_margin
 set_case_analysis 0 $test_ports
 detailed_placement
 

@@ -19,6 +19,28 @@ report_stage eco_before
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
   -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $extraction_rules]
 
+# Wiring faults
+# Neither the router's checker nor finish_route counts a ring of wire, and one was left on an M2 net. Every net
+# that check_wiring names loses its wire and is routed again.
+with_output_to_variable wiring {check_wiring -verbose}
+set faulty {}
+foreach line [split $wiring "\n"] {
+  if {[regexp {^\w+ (\S+) M\d+ \(} $line -> name]} {
+    lappend faulty $name
+  }
+}
+set block [ord::get_db_block]
+foreach name [lsort -unique $faulty] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $faulty] > 0} {
+  detailed_route -output_drc $::env(REPORTS)/eco_wiring_drc.rpt -verbose 0
+}
+puts "eco: [llength [lsort -unique $faulty]] nets with wiring faults routed again"
+
 # Markers that the repair rounds left
 set markers [mend_markers $::env(REPORTS)/eco_drc.rpt]
 puts "eco: $markers markers left"

@@ -7,7 +7,6 @@ source flow/extract.tcl
 source flow/port_buffers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
-hold_test_port_trees
 
 # Global route
 # A route that ends with overflow stops here, before detailed routing, with the congestion report written.
@@ -22,7 +21,20 @@ report_clock_figures clk {slow fast} $::env(REPORTS)/groute_clock.rpt
 report_stage groute
 
 # Repair on the global routes
+# The test-port trees are repaired here once more, with their constants lifted, because leaves that met the slew
+# limit on placement estimates missed it on routed wires (0.35 ns at SS). They are held from here on.
+set test_ports [get_ports {scan_en test_mode}]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $test_ports
+}
 repair_design
+set_mode func
+set_case_analysis 0 $test_ports
+set_mode shift
+set_case_analysis 1 $test_ports
+set_mode func
+hold_test_port_trees
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $placed_hold_margin
 detailed_placement

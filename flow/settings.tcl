@@ -138,6 +138,10 @@ set top_signal_layer M7
 # Taps, scan and repair add area to the 53% start. The floorplan check holds the
 # placed design to 68%, which leaves room for the clock tree and hold buffers.
 set place_density 0.60
+
+# Electrical repair at placement keeps slew 30% under the limits, because the
+# trees of scan_en and test_mode are repaired nowhere else
+set placed_slew_margin 30
 set max_placed_utilization 0.68
 set place_seed 1
 
