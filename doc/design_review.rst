@@ -101,3 +101,8 @@ plan, and R6 onwards from our own work on it.
      - high
      - A keeps one flag a word, so a cleared word reads as zero without a fill. A sample write is a read, merge and write of its word, two cycles an observation.
      - transform unit bench (sparse passes, back-to-back writes to one word); bench run ``latency``
+   * - R7
+     - The plan reaches each SRAM's M4 supply stripes from M8 straps over the macro. At the core grid's spacing a 42 um observation bank met only four two-cut stacks a net, each with a single V5 cut, and the first whole sign-off measured 9.6% of static drop there against the 2% limit.
+     - high
+     - M8 straps 1.5 um wide at a 5 um pitch over every SRAM, with stacks six cuts wide. The 640 nm limit on an M7 pad and M8's 1 um wide-metal spacing bound both.
+     - sign-off ``ir`` (1.77% on VDD at b33df48), ``drc``

@@ -461,6 +461,16 @@ The west pins sit in the logic band's height next to the input slice. Each
 south edge, with ``clk`` near its middle. Signals route on M1 to M7, and the
 supply grid uses M1 and M2 rails with M8 and M9 straps.
 
+The M9 straps are 1.6 um wide at a 10 um pitch and are the macro's supply
+pins. They reach the rails through stacks two cuts wide, which leave most of
+M3 to M7 to the buses, except where a strap crosses a pin keep-out, whose
+stacks would crowd the pins' own vias. Over each SRAM, M8 straps 1.5 um wide
+at a 5 um pitch land on the macro's M4 supply stripes through stacks six cuts
+wide (one cut on V5), the most that the 640 nm limit on an M7 pad's width
+allows. With the
+SRAMs counted at 4 and 2 mW, the worst static drop is at the observation
+banks, 1.77% on VDD and 1.59% on VSS against the 2% limit.
+
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
 25 ps ahead of their channel flops so that the SRAMs' 50 ps input hold is met
