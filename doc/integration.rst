@@ -292,6 +292,18 @@ flat timing with it they give away 21.0 ps at SS, 16.5 at TT and 13.9 at FF,
 on ``clk``. That is pessimism with over 340 ps of slack left; no figure of
 the models claims more slack than flat timing by over 4 ps.
 
+On the layout of commit b33df48, the one that passes sign-off, all three
+corners pass again. The largest differences are -3.47 ps at SS, -3.78 at TT
+and -3.09 at FF, each the setup of ``scan_in[8]`` against the falling edge of
+``clk``. Hold reads at most 3.3 ps more slack through the models, clock to
+output and input to output agree within 1.2 ps, and the pulse widths, against
+flat timing with the removal turned off, within 0.08 ps. Against flat timing
+with it the models give away 21.3, 16.8 and 14.1 ps. On the layout of
+87690bd the pulse width comparison failed at TT and FF by up to 28.7 ps, so
+the agreement of the pulse width tables depends on the layout, and the check
+must be run on each one. The clock arrival and minimum period figures above
+are from e569eb4.
+
 A model written in a session with more than one corner loaded fails the check:
 an FF model written with SS loaded as well took the SS minimum periods (27.7
 ps of slack for ``clk`` against 396.4 flat), and ``check-view-FF`` failed on
