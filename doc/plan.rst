@@ -449,7 +449,9 @@ is 53% of the core. The synthesis of commit b9b4c9f gives 75,967 cells and
 (43,543 um2) and the die, with a margin of 1.08 um, 257.742 by 172.53 um
 (44,468 um2). The RTL was frozen at commit 5c47107, which only adds a reset
 to the two slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
-report, a review or a failing test. The macros form one band along the north edge, in
+report, a review or a failing test. One has followed (ed5d876): two left-hand part
+selects with a variable offset became a compare per slot, because the mutant
+check read them wrongly and could not run. The macros form one band along the north edge, in
 data-flow order from west to east: observation table, symbol store, buffers A
 and B. They face each other in pairs across pin channels, placed MX or R180,
 so that clock, address and control pins are at the bottom of each macro. The
