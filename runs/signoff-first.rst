@@ -91,6 +91,15 @@ the next placement left 41 shorts at the same column. The rail stacks of every
 strap that crosses a pin keep-out are now removed, and the ECO stage has closed
 every route since.
 
+Rebuild
+-------
+
+``make signoff`` in a clean clone of fc023a6, with an empty build folder,
+rebuilt the layout with the same cell area (12,881.6 um2) and flow timing as
+run 4, and its whole sign-off passed with the record check (29 passed,
+figures within 2% of ``runs/signoff.csv``). The views' check and the project's
+checks passed too. It took 39 minutes.
+
 Not checked
 -----------
 
