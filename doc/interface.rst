@@ -177,8 +177,10 @@ Writes to read-only registers are ignored with OKAY.
    * - 0x004
      - ``MAX_ITER``
      - RW
-     - 3
-     - [1:0] iterations per symbol, 0 to 3; 0 passes symbols through unchanged
+     - 3 (1)
+     - [1:0] iterations per symbol, 0 to 3; 0 passes symbols through unchanged.
+       With two lanes (``LANES`` = 2) the register holds 0 or 1, a write of 2
+       or 3 stores 1, and the reset value is 1
    * - 0x008
      - ``THRESHOLD``
      - RW

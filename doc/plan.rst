@@ -63,12 +63,15 @@ Units and data flow
      - ``inc_sram_256x128``, ``inc_sram_256x64``, ``inc_clock_gate``, ``inc_sync``, ``inc_reset_sync``
      - the only places where kit cells and macros are instantiated
 
-The sizing parameter ``LANES`` is 4, the four butterfly lanes that the
-requirements name. The plan also allows 2 lanes with one iteration per symbol.
-That variant has not been synthesized, so we cannot say which comes nearer the
-planned 50,000 cells; four lanes give about 76,000. With two lanes every
-transform pass takes twice as many cycles, so the three iterations of the
-schedule below no longer fit in a symbol.
+``inc`` has one sizing parameter, ``LANES``, the number of butterfly lanes
+and twiddle generators in the transform engine. It may be 4 or 2, because a
+lane count must divide the four-sample word. Four lanes finish a pass in 256
+cycles and leave room for three iterations a symbol. Two lanes take two cycles
+for each word pair, so a symbol gets one iteration. Everything that software
+or the neighbours see is the same at both values, except the ``MAX_ITER``
+register (see the *Interface* document) and the cycle counts. The default
+is set in ``rtl/inc.sv`` alone, and the choice between the two is made from
+the cell counts of both, in *Floorplan and clocking*.
 
 Samples and words
 -----------------
@@ -148,6 +151,14 @@ A pass takes 256 cycles plus the pipeline drain, and the next pass starts only
 after the last write, because its word ``w = 127`` needs the last cycle's
 output.
 
+With two lanes each step ``w`` takes two cycles. Both words are read in the
+first, lanes 0 and 1 handle ``j = 4w`` and ``4w + 1`` in the first cycle and
+``4w + 2`` and ``4w + 3`` in the second, and both output words are written
+once all four results are in. The address order is the same, so every SRAM
+makes at most one access a cycle and a pass takes 512 cycles plus the drain.
+The butterflies, their rounding and their order are unchanged, so the results
+are the same bit for bit.
+
 The twiddle table holds ``T[m] = floor(65536 * sin(pi * m / 1024) + 0.5)``
 for ``m`` from 0 to 512 (18-bit signed values, 1.0 is 65536). For an 11-bit
 angle ``a`` with quadrant ``q = a[10:9]`` and ``r = a[8:0]``:
@@ -176,9 +187,10 @@ A saturation in any pass of a symbol sets a status bit.
 Iterations
 ----------
 
-Up to ``MAX_ITER`` iterations run on each symbol (0 to 3). The observation
-table always holds the current residual of each observed subcarrier, and the
-impulse list (up to 12 entries of position and amplitude) starts empty.
+Up to ``MAX_ITER`` iterations run on each symbol, 0 to 3 with four lanes and
+0 or 1 with two. The observation table always holds the current residual of
+each observed subcarrier, and the impulse list (four entries of position and
+amplitude for each iteration allowed, so 12 or 4) starts empty.
 
 .. code-block:: text
 
@@ -385,6 +397,11 @@ cycles while the next symbol's scatter writes A, so the engine is busy about
 ``output_sat`` bit must go out with beat 0, so the output unit finds it during
 pass 10 of the final transform, reading the two stored beats that match each
 cycle's two spectrum words, rather than in a read of its own.
+
+With two lanes a pass is 512 cycles plus the drain and a fit sweep is
+``2M`` cycles plus about 10, so the single iteration and its final transform
+take about 5,800 + 1,570 + 300 + 5,800 cycles after a scatter of 512, about
+14,000 in all. Both figures then stay far inside their limits.
 
 The testbench measures both figures (``FIGURE symbol_cycles`` and ``FIGURE
 latency_cycles``). At commit 5c47107 they are 21,907 and 22,364 cycles, with

@@ -26,7 +26,7 @@ Top-level instances
    * - ``u_obs_table``
      - ``inc_obs_table`` (wrappers ``u_bank0``, ``u_bank1``)
    * - ``u_transform``
-     - ``inc_transform`` (wrappers ``u_buf_a_lo``, ``u_buf_a_hi``, ``u_buf_b_lo``, ``u_buf_b_hi``; lanes ``u_lane0`` to ``u_lane3``; twiddles ``u_twiddle0`` to ``u_twiddle3``)
+     - ``inc_transform`` (wrappers ``u_buf_a_lo``, ``u_buf_a_hi``, ``u_buf_b_lo``, ``u_buf_b_hi``; lanes ``u_lane0`` up to ``u_lane3`` and twiddles ``u_twiddle0`` up to ``u_twiddle3``, one of each a lane)
    * - ``u_peak``
      - ``inc_peak``
    * - ``u_fit``
