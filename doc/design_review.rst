@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it, working concrete cases through it. Each fault below was shown with a
 failing case and is fixed in the specification. The last column names the
 test or run that covers it. Rows R1 to R5 come from a second reading of the
-plan, and R6 onwards from our own work on it.
+plan, and R6 onwards from our own work on it. Rows L1 to L5 come from the
+same kind of review of the change that made the lane count a parameter.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,28 @@ plan, and R6 onwards from our own work on it.
      - high
      - M8 straps 1.5 um wide at a 5 um pitch over every SRAM, with stacks six cuts wide. The 640 nm limit on an M7 pad and M8's 1 um wide-metal spacing bound both.
      - sign-off ``ir`` (1.77% on VDD at b33df48), ``drc``
+   * - L1
+     - The plan let the lane count be 2 or 4 but named neither as built, while the ``MAX_ITER`` reset value, the largest impulse count and both cycle figures depend on it.
+     - medium
+     - *Floorplan and clocking* states the value built and the cell counts of both.
+     - specification; sign-off ``design`` and ``bench`` on the built value
+   * - L2
+     - The outline was sized from the four-lane cell area, so two lanes would start well under 53%.
+     - medium
+     - The outline is derived again from the synthesis of the value built.
+     - ``make checks`` (utilization)
+   * - L3
+     - At two lanes, an accumulate that takes two cycles is tempting once products come every second cycle, and the requirements fix one-cycle accumulates.
+     - medium
+     - Every accumulate stays a one-cycle path with no exception, and only the rate of its products changes.
+     - constraints (no multicycle path); sign-off ``timing``
+   * - L4
+     - Software written for four lanes writes ``MAX_ITER`` = 3 and cannot tell why a symbol ran one iteration without ``early_stop``.
+     - low
+     - The register keeps 1 for a write of 2 or 3, so reading it back gives the limit. ``early_stop`` is never set at two lanes.
+     - bench run ``config`` (write 3, read back)
+   * - L5
+     - Lines of the plan that still stated four lanes: the unit table, the pass cycle, the impulse count, the output unit's saturation check.
+     - low
+     - Worded for both values.
+     - specification

@@ -180,7 +180,8 @@ Writes to read-only registers are ignored with OKAY.
      - 3 (1)
      - [1:0] iterations per symbol, 0 to 3; 0 passes symbols through unchanged.
        With two lanes (``LANES`` = 2) the register holds 0 or 1, a write of 2
-       or 3 stores 1, and the reset value is 1
+       or 3 stores 1, and the reset value is 1. Software learns the limit by
+       writing 3 and reading the register back
    * - 0x008
      - ``THRESHOLD``
      - RW

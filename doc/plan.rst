@@ -37,7 +37,7 @@ Units and data flow
      - two 256x64 SRAMs, one symbol a bank, up to 256 residuals in subcarrier order
    * - transform engine
      - ``inc_transform``
-     - four radix-2 butterfly lanes (``inc_butterfly``) between buffers A and B, each two 256x128 SRAMs
+     - ``LANES`` radix-2 butterfly lanes (``inc_butterfly``) between buffers A and B, each two 256x128 SRAMs
    * - twiddle generator
      - ``inc_twiddle``
      - one a lane, cosine and sine of an 11-bit angle from a folded table
@@ -140,13 +140,14 @@ B. The forward transform computes ``X[k] = sum x[n] exp(-2 pi j k n / N)`` and
 the inverse ``x[n] = sum X[k] exp(+2 pi j k n / N)``, neither divided by N, each
 with its own scaling.
 
-Each cycle ``w`` (0 to 255) of a pass handles ``j = 4w + l`` in lane ``l``.
+Each step ``w`` (0 to 255) of a pass handles ``j = 4w`` to ``4w + 3``, and with
+four lanes a step is one cycle, with ``j = 4w + l`` in lane ``l``.
 The eight inputs ``x[8w]`` to ``x[8w+7]`` are one word of each half of the
 source: the half ``w[7]`` holds ``x[8w..8w+3]`` at word ``{w[6:0], 0}`` and
 the other half holds ``x[8w+4..8w+7]`` at word ``{w[6:0], 1}``. The outputs
 ``y[4w..4w+3]`` go to half ``w[0]`` and ``y[1024+4w..1024+4w+3]`` to the other
 half, both at word ``w``. Every SRAM therefore makes exactly one access a
-cycle, and the model checks this for every pass (``model/address_order.py``).
+step, and the model checks this for every pass (``model/address_order.py``).
 A pass takes 256 cycles plus the pipeline drain, and the next pass starts only
 after the last write, because its word ``w = 127`` needs the last cycle's
 output.
@@ -157,7 +158,9 @@ first, lanes 0 and 1 handle ``j = 4w`` and ``4w + 1`` in the first cycle and
 once all four results are in. The address order is the same, so every SRAM
 makes at most one access a cycle and a pass takes 512 cycles plus the drain.
 The butterflies, their rounding and their order are unchanged, so the results
-are the same bit for bit.
+are the same bit for bit. In the fit sweeps the engine takes one request of
+four angles every second cycle and returns its four twiddles and products
+together.
 
 The twiddle table holds ``T[m] = floor(65536 * sin(pi * m / 1024) + 0.5)``
 for ``m`` from 0 to 512 (18-bit signed values, 1.0 is 65536). For an 11-bit
@@ -265,7 +268,9 @@ Each product ``e * (C + jS)`` is exact (35 bits a component), and its two
 components are shifted right by two, rounding down, before they are added.
 The sums never exceed 40 bits. The table is swept three times: the
 right-hand side, then ``G[0][1]``, ``G[0][2]``, ``G[0][3]``, ``G[1][2]``, then
-``G[1][3]`` and ``G[2][3]``.
+``G[1][3]`` and ``G[2][3]``. Each accumulate is a one-cycle path at both lane
+counts, with no multicycle exception. With two lanes an accumulator simply
+updates at most every second cycle, because its products come at that rate.
 
 Solve
 -----
@@ -323,7 +328,7 @@ beat of the symbol.
      - inverse transforms run on this symbol
    * - [5:2]
      - impulses
-     - entries in the impulse list (0 to 12)
+     - entries in the impulse list (0 to 12, or 0 to 4 with two lanes)
    * - [6]
      - obs_overflow
      - the symbol had more than 256 observations, and those after the 256th were dropped
@@ -348,6 +353,7 @@ two iterations counts twice. ``output_sat`` is set when either the left shift
 of the final spectrum or the subtraction saturates. Saturation in a residual
 update sets no bit. ``early_stop`` stays clear when the last allowed
 iteration finds no peak, because ``MAX_ITER`` inverse transforms did run.
+With two lanes ``MAX_ITER`` is at most 1, so ``early_stop`` is never set.
 ``obs_overflow`` is reported with ``MAX_ITER = 0`` too.
 
 Framing
@@ -396,7 +402,8 @@ cycles while the next symbol's scatter writes A, so the engine is busy about
 22,600 cycles a symbol against the 23,500 of the shortest symbol. The
 ``output_sat`` bit must go out with beat 0, so the output unit finds it during
 pass 10 of the final transform, reading the two stored beats that match each
-cycle's two spectrum words, rather than in a read of its own.
+step's two spectrum words as the engine writes them, rather than in a read of
+its own.
 
 With two lanes a pass is 512 cycles plus the drain and a fit sweep is
 ``2M`` cycles plus about 10, so the single iteration and its final transform
