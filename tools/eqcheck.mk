@@ -1,4 +1,5 @@
-# Equivalence of a netlist with the RTL (gatesyn ref, eqcheck): make eqcheck [NETLIST=build/place/inc_placed.v]
+# Equivalence of a netlist with the RTL (gatesyn ref, eqcheck): make equivalence [NETLIST=build/place/inc_placed.v]
+# The target eqcheck is the same, under the tool's name.
 
 BUILD ?= build
 RTL_LIST ?= rtl/inc.f
@@ -8,10 +9,10 @@ EQCHECK_THREADS ?= 2
 EQCHECK_DIR = $(BUILD)/eqcheck/$(basename $(notdir $(NETLIST)))
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-.PHONY: eqcheck FORCE
+.PHONY: equivalence eqcheck FORCE
 FORCE:
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence eqcheck: $(EQCHECK_DIR)/passed
 
 # The synthesis stages guide the search, also for a placed netlist: without them the placed netlist's proof ran
 # 9 minutes and ended with exit 2, with them it passed in 37 s.
