@@ -6,7 +6,7 @@ export BUILD
 all: help
 
 help:
-	@echo "make bench | model | vectors | synth | eqcheck | floorplan | place | ci-flow | check-floorplan | signoff | ci"
+	@echo "make bench | model | vectors | synth | equivalence | floorplan | place | ci-flow | check-floorplan | signoff | ci"
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -27,7 +27,7 @@ check-vectors:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-function ci-reset ci-flow ci-eqcheck ci-early
+CI_STEPS = ci-model ci-function ci-reset ci-flow ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -48,8 +48,8 @@ ci-function:
 
 ci-reset: xcheck-rtl
 
-ci-eqcheck: ci-flow
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(BUILD)/place/inc_placed.v
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory equivalence NETLIST=$(BUILD)/place/inc_placed.v
 
 ci-early: ci-flow
 	signoff run signoff/inc.toml --early $(BUILD)/place/inc_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early

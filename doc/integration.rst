@@ -87,7 +87,7 @@ end where the copies abut.
 Timing with the models
 ----------------------
 
-Each model was written in a laypnr session that loaded its corner's libraries
+Each model was written in a session of the router that loaded its corner's libraries
 alone, since with several corners loaded a fast model takes figures of the
 slow corner and hides misses at the top, from ``constraints/func.sdc`` without
 its ``set_driving_cell``, since a model counts the clock port's driver into

@@ -124,7 +124,8 @@ netlist is equivalent to the RTL with ``scan_en`` held at 0::
    check_floorplan: 16 chains of 1066 to 1067 flops, 2 lockup latches, 18 plain flops left
    check_floorplan: outline, macros, keep-outs, taps, pins, layers and scan chains pass
    ci_checks: constraints, macros, supplies and placement pass
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The equivalence check of the placed netlist ended with exit 0, equivalent.
 
 The early sign-off run on the placed DEF passed its taps, constraints and
 exceptions, with taps judged on all 80,918 cells.

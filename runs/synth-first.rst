@@ -106,7 +106,7 @@ Checks
      - passed: every name matches, no crossing left uncovered, only ``rst_n`` and ``hresetn`` without a port delay
    * - ``make sdc-check``, shift mode
      - passed
-   * - ``make eqcheck`` on ``build/synth/inc.v``
+   * - ``make equivalence`` on ``build/synth/inc.v``
      - EQUIVALENT (exit 0)
    * - Vt share
      - 13.3%, passed
