@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's stimulus and expected outputs into tests/cases/.
+"""Writes the testbench's stimulus and expected outputs into tests/cases/, and the two-lane outputs into lanes2/.
 
 Run from anywhere: python3 model/gen_vectors.py (--check compares the files
 with what it would write and exits 1 on any difference).
@@ -23,6 +23,7 @@ N = inc_model.N
 BEATS = inc_model.BEATS
 COMMAND = "python3 model/gen_vectors.py"
 DEFAULT = inc_model.Config()
+TWO_LANES = "lanes2"
 
 # 198 guard nulls and 58 pilots: exactly 256 observations
 FULL_MAP = channel.class_map(99, 99, 32, 16)
@@ -46,8 +47,8 @@ class Result:
         return float(np.sqrt(np.mean(np.abs(errors) ** 2))) / 32768
 
 
-def model_run(symbol, item):
-    out, status, trace = inc_model.process_symbol(symbol.samples, symbol.classes, symbol.pilots, item.cfg)
+def model_run(symbol, item, lanes=4):
+    out, status, trace = inc_model.process_symbol(symbol.samples, symbol.classes, symbol.pilots, item.cfg, lanes)
     return Result(trace, inc_model.decode_status(status), out, item.clean, symbol.classes), status
 
 
@@ -318,20 +319,50 @@ CASES = {
 
 # Expected outputs
 
+def summary_line(index, item, result, status):
+    decoded = result.status
+    flags = [field for field in ("obs_overflow", "pivot_drop", "early_stop", "transform_sat", "output_sat")
+             if decoded[field]]
+    error = f", data error {result.data_error():.4f}" if item.clean else ""
+    return (f"{index}: {item.note}, status 0x{status:04x} (iterations {decoded['iterations']}, "
+            f"impulses {decoded['impulses']}, peaks {result.peaks()}"
+            f"{', ' if flags else ''}{', '.join(flags)}){error}")
+
+
+def output_beats(out, status):
+    return [inc_model.pack_output_beat(out[4 * b:4 * b + 4], status, b == BEATS - 1) for b in range(BEATS)]
+
+
+def check_two_lanes(name, index, item, result, four):
+    """What every symbol must show at two lanes, whatever its case was built for at four."""
+    decoded = result.status
+    where = f"{name} symbol {index} ({item.note}), two lanes"
+    limit = inc_model.stored_max_iter(item.cfg.max_iter, 2)
+    if decoded["iterations"] > limit or decoded["impulses"] > inc_model.list_size(2):
+        raise RuntimeError(f"{where}: {decoded['iterations']} iterations and {decoded['impulses']} impulses")
+    if decoded["early_stop"]:
+        raise RuntimeError(f"{where}: early stop with at most one iteration allowed")
+    if four.status["iterations"] <= 1 and result.out != four.out:
+        raise RuntimeError(f"{where}: one iteration gives other samples than at four lanes")
+    if decoded["iterations"] == 1 and four.trace["iterations"][0]["peaks"] != result.trace["iterations"][0]["peaks"]:
+        raise RuntimeError(f"{where}: the first iteration finds other peaks than at four lanes")
+
+
 def run_case(name, entries):
-    """Returns (input beats, output beats, config words, summary lines)."""
+    """Returns (input beats, output beats by lane count, config words, summary lines by lane count)."""
     beats = [beat for item in entries for beat in item.beats]
     symbols = inc_model.capture(beats)
     if len(symbols) != len(entries):
         raise RuntimeError(f"{name}: {len(symbols)} input symbols, {len(entries)} meant")
 
-    outputs = []
-    summary = []
+    outputs = {4: [], 2: []}
+    summary = {4: [], 2: []}
     for index, (item, symbol) in enumerate(zip(entries, symbols)):
         if symbol.processed != item.processed:
             raise RuntimeError(f"{name} symbol {index}: framing gives processed = {symbol.processed}")
         if not symbol.processed:
-            summary.append(f"{index}: {item.note}, {symbol.beats} beats, discarded")
+            for lanes in summary:
+                summary[lanes].append(f"{index}: {item.note}, {symbol.beats} beats, discarded")
             continue
 
         result, status = model_run(symbol, item)
@@ -344,28 +375,30 @@ def run_case(name, entries):
             raise RuntimeError(f"{name} symbol {index} ({item.note}): the model does not run it as meant")
         if decoded["iterations"] == 0 and out != symbol.samples:
             raise RuntimeError(f"{name} symbol {index}: pass-through changed the samples")
+        outputs[4] += output_beats(out, status)
+        summary[4].append(summary_line(index, item, result, status))
 
-        for b in range(BEATS):
-            outputs.append(inc_model.pack_output_beat(out[4 * b:4 * b + 4], status, b == BEATS - 1))
-        flags = [field for field in ("obs_overflow", "pivot_drop", "early_stop", "transform_sat", "output_sat")
-                 if decoded[field]]
-        error = f", data error {result.data_error():.4f}" if item.clean else ""
-        summary.append(f"{index}: {item.note}, status 0x{status:04x} (iterations {decoded['iterations']}, "
-                       f"impulses {decoded['impulses']}, peaks {result.peaks()}"
-                       f"{', ' if flags else ''}{', '.join(flags)}){error}")
+        two, two_status = model_run(symbol, item, lanes=2)
+        check_two_lanes(name, index, item, two, result)
+        outputs[2] += output_beats(two.out, two_status)
+        summary[2].append(summary_line(index, item, two, two_status))
     configs = [inc_model.pack_config(item.cfg) for item in entries]
     return beats, outputs, configs, summary
 
 
 def write_case(folder, name, beats, outputs, configs, summary):
     header = f"// generated by {COMMAND}, case {name}\n"
-    notes = "".join(f"// symbol {line}\n" for line in summary)
+    notes = "".join(f"// symbol {line}\n" for line in summary[4])
+    two_notes = "".join(f"// symbol {line}\n" for line in summary[2])
     files = {
         f"{name}.in.hex": header + notes + "".join(f"{beat:067x}\n" for beat in beats),
-        f"{name}.out.hex": header + "".join(f"{beat:037x}\n" for beat in outputs),
+        f"{name}.out.hex": header + "".join(f"{beat:037x}\n" for beat in outputs[4]),
         f"{name}.cfg.hex": header + "".join(f"{word:015x}\n" for word in configs),
-        f"{name}.len.hex": header + f"{len(beats):08x}\n{len(outputs):08x}\n",
+        f"{name}.len.hex": header + f"{len(beats):08x}\n{len(outputs[4]):08x}\n",
+        f"{TWO_LANES}/{name}.out.hex": (f"// generated by {COMMAND}, case {name}, two lanes\n" + two_notes
+                                        + "".join(f"{beat:037x}\n" for beat in outputs[2])),
     }
+    (folder / TWO_LANES).mkdir(exist_ok=True)
     for file_name, text in files.items():
         (folder / file_name).write_text(text)
     return list(files)
@@ -395,13 +428,17 @@ Every file starts with ``//`` comment lines and is read with ``$readmemh``.
      - 145 bits (37 digits): ``{{tlast, tuser[15:0], tdata[127:0]}}``
    * - ``NAME.cfg.hex``
      - input symbol, discarded ones too
-     - the 57-bit configuration bus (15 digits) the symbol must be processed with
+     - the 57-bit configuration bus (15 digits) that software writes for the symbol
    * - ``NAME.len.hex``
      -
      - number of input beats, then number of output beats
+   * - ``{two_lanes}/NAME.out.hex``
+     - expected output beat
+     - as ``NAME.out.hex``, for a block built with two lanes
 
 A new configuration must be applied between two symbols whose lines differ.
-The symbols of every case are listed in the comments of its ``.in.hex``.
+The symbols of every case are listed in the comments of its ``.in.hex``. The
+contents below are what each case was built for at four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +448,23 @@ The symbols of every case are listed in the comments of its ``.in.hex``.
      - processed
      - contents
 {rows}
+
+Two lanes
+---------
+
+A block built with ``LANES`` = 2 takes the same inputs, configurations and
+lengths, so only its expected outputs are kept, in ``{two_lanes}/``. Its
+``MAX_ITER`` register stores a write of 2 or 3 as 1, and the model processes
+each symbol with that stored value. Every symbol therefore runs at most one
+iteration, and its list holds at most four impulses. The comments at the top
+of each ``{two_lanes}/NAME.out.hex`` give the symbols' status words at two
+lanes.
+
+The generator checks that no two-lane symbol runs more than one iteration,
+holds more than four impulses or sets ``early_stop``. Where a symbol runs one
+iteration or none at four lanes, it must give the same samples at two lanes.
+Its status word can still differ, because ``early_stop`` is set at four lanes
+when that one iteration finds no peak.
 """
 
 
@@ -422,12 +476,14 @@ def write_all(folder):
         entries = builder()
         beats, outputs, configs, summary = run_case(name, entries)
         written += write_case(folder, name, beats, outputs, configs, summary)
-        processed = len(outputs) // BEATS
+        processed = len(outputs[4]) // BEATS
         rows.append(f"   * - ``{name}``\n     - {len(entries)}\n     - {processed}\n     - {builder.__doc__}")
         print(f"{name}: {len(entries)} input symbols, {processed} processed")
-        for line in summary:
+        for line in summary[4]:
             print(f"  {line}")
-    (folder / "README.rst").write_text(README.format(command=COMMAND, rows="\n".join(rows)))
+        for line in summary[2]:
+            print(f"  two lanes {line}")
+    (folder / "README.rst").write_text(README.format(command=COMMAND, two_lanes=TWO_LANES, rows="\n".join(rows)))
     return written + ["README.rst"]
 
 

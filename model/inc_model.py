@@ -13,8 +13,9 @@ N = 2048
 HALF = 1024
 BEATS = 512
 TABLE_SIZE = 256
-LIST_SIZE = 12
 PEAK_COUNT = 4
+LANE_COUNTS = (4, 2)
+LIST_SIZE = 12
 
 DATA = 0
 PILOT = 1
@@ -406,6 +407,39 @@ def as_config(cfg):
     return Config(**cfg)
 
 
+# Lane count
+
+def check_lanes(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"LANES = {lanes}, not 2 or 4")
+
+
+def max_iterations(lanes=4):
+    """Largest MAX_ITER the register holds: three iterations fit a symbol at four lanes, one at two."""
+    check_lanes(lanes)
+    return 3 if lanes == 4 else 1
+
+
+def list_size(lanes=4):
+    return PEAK_COUNT * max_iterations(lanes)
+
+
+def stored_max_iter(value, lanes=4):
+    """MAX_ITER after a write of value[1:0]. At two lanes a write of 2 or 3 stores 1."""
+    return min(value & 3, max_iterations(lanes))
+
+
+def lane_config(cfg, lanes=4):
+    """The set that the block holds after software writes cfg."""
+    cfg = as_config(cfg)
+    return dataclasses.replace(cfg, max_iter=stored_max_iter(cfg.max_iter, lanes))
+
+
+def reset_config(lanes=4):
+    """Register reset values, which the core also loads after a core reset."""
+    return Config(max_iter=max_iterations(lanes))
+
+
 def pack_config(cfg):
     """The 57-bit configuration bus."""
     cfg = as_config(cfg)
@@ -541,9 +575,13 @@ def merge_list(impulses):
     return [(position, sat16_complex(total)) for position, total in sums.items()]
 
 
-def process_symbol(samples, classes, pilots, cfg):
-    """Run the iterations on one symbol. Returns (out_samples, status_word, trace)."""
-    cfg = as_config(cfg)
+def process_symbol(samples, classes, pilots, cfg, lanes=4):
+    """Run the iterations on one symbol. Returns (out_samples, status_word, trace).
+
+    cfg is the set that software wrote. At two lanes its MAX_ITER of 2 or 3
+    acts as 1, so the list holds at most four entries.
+    """
+    cfg = lane_config(cfg, lanes)
     forward_count = bin(cfg.scale_fwd).count("1")
     table, overflow = observations(samples, classes, pilots)
     table = list(table)
@@ -608,6 +646,8 @@ def process_symbol(samples, classes, pilots, cfg):
             record["new_saturated"] = saturated
 
     # Final spectrum and output
+    if len(impulses) > list_size(lanes):
+        raise RuntimeError(f"{len(impulses)} impulses, the list holds {list_size(lanes)}")
     merged = merge_list(impulses)
     trace["impulses"] = impulses
     trace["merged"] = merged
@@ -662,15 +702,21 @@ def schedule(observations_count, iterations, last_found=True, lanes=4, drain=12,
     Every iteration runs scatter, inverse transform, fit, solve and a forward
     transform. With last_found False the last iteration finds no peak, so it
     stops after its inverse transform and the list is transformed once more.
+    Two lanes take two cycles for each word pair of a pass and for each
+    observation of a fit sweep, and allow one iteration.
     Returns a dict of step cycles, the iteration, the latency from the last
     input beat to the first output beat, and the engine time a symbol, in
     which the output's hold on buffer B overlaps the next symbol's scatter.
     """
-    pass_cycles = N // 2 // lanes + drain
+    if iterations > max_iterations(lanes):
+        raise ValueError(f"{iterations} iterations do not run at {lanes} lanes")
+    cycles_per_step = 4 // lanes
+    pass_cycles = cycles_per_step * (N // 8) + drain
+    sweep_cycles = cycles_per_step * observations_count + sweep_overhead
     steps = {
         "scatter": 2 * observations_count,
         "inverse": 11 * pass_cycles,
-        "fit": 3 * (observations_count + sweep_overhead),
+        "fit": 3 * sweep_cycles,
         "solve": solve_cycles,
         "forward": impulse_write + 11 * pass_cycles,
     }
@@ -681,4 +727,5 @@ def schedule(observations_count, iterations, last_found=True, lanes=4, drain=12,
         if iterations == 1:
             latency -= steps["forward"]
     busy = latency - steps["scatter"] + max(steps["scatter"], output_hold) if iterations else output_hold
-    return {"steps": steps, "pass": pass_cycles, "iteration": iteration, "latency": latency, "symbol": busy}
+    return {"steps": steps, "pass": pass_cycles, "sweep": sweep_cycles, "iteration": iteration,
+            "latency": latency, "symbol": busy}

@@ -481,15 +481,75 @@ class Configuration(unittest.TestCase):
             inc_model.pack_config(inc_model.Config(threshold=1 << 17))
 
 
+class Lanes(unittest.TestCase):
+
+    def test_max_iter_register(self):
+        self.assertEqual([inc_model.stored_max_iter(v) for v in range(4)], [0, 1, 2, 3])
+        self.assertEqual([inc_model.stored_max_iter(v, lanes=2) for v in range(4)], [0, 1, 1, 1])
+        self.assertEqual(inc_model.stored_max_iter(7, lanes=2), 1)
+        self.assertEqual(inc_model.reset_config().max_iter, 3)
+        self.assertEqual(inc_model.reset_config(2).max_iter, 1)
+        self.assertEqual(inc_model.reset_config(2), inc_model.lane_config(inc_model.Config(), 2))
+        self.assertEqual(inc_model.reset_config(4), inc_model.Config())
+        self.assertEqual((inc_model.list_size(4), inc_model.list_size(2)), (12, 4))
+        self.assertEqual(inc_model.list_size(), inc_model.LIST_SIZE)
+        for lanes in (1, 3, 8):
+            with self.assertRaises(ValueError):
+                inc_model.max_iterations(lanes)
+
+    def test_two_lanes_run_one_iteration(self):
+        # Five impulses need two iterations at four lanes; at two, MAX_ITER 2 or 3 acts as 1
+        impulses = [(320, 0.2 * np.exp(0.3j)), (717, 0.17 * np.exp(2j)), (1242, -0.15), (1639, 0.12j),
+                    (1908, 0.1 * np.exp(-1j))]
+        rng = np.random.default_rng(5)
+        samples, classes, pilots, _ = channel.make_symbol(rng, channel.class_map(), impulses, noise=0.002)
+        one = inc_model.process_symbol(samples, classes, pilots, inc_model.Config(max_iter=1))
+        self.assertEqual(inc_model.decode_status(inc_model.process_symbol(samples, classes, pilots,
+                                                                          inc_model.Config())[1])["iterations"], 3)
+        for written in (1, 2, 3):
+            out, status, trace = inc_model.process_symbol(samples, classes, pilots,
+                                                          inc_model.Config(max_iter=written), lanes=2)
+            decoded = inc_model.decode_status(status)
+            self.assertEqual((decoded["iterations"], decoded["impulses"]), (1, 4))
+            self.assertFalse(decoded["early_stop"])
+            self.assertEqual(len(trace["iterations"]), 1)
+            self.assertNotIn("new_spectrum", trace["iterations"][0])
+            self.assertEqual((out, status), one[:2])
+
+        # MAX_ITER 0 still passes the symbol through
+        out, status, _ = inc_model.process_symbol(samples, classes, pilots, inc_model.Config(max_iter=0), lanes=2)
+        self.assertEqual((out, status), (samples, 0))
+
+
 class Schedule(unittest.TestCase):
 
     def test_plan_figures(self):
         figures = inc_model.schedule(256, 3)
         self.assertEqual(figures["pass"], 268)
+        self.assertEqual(figures["sweep"], 266)
         self.assertAlmostEqual(figures["iteration"], 7540, delta=20)
         self.assertLessEqual(figures["latency"], 23000)
         self.assertLessEqual(figures["symbol"], 23500)
         self.assertEqual(inc_model.schedule(256, 1)["latency"], figures["iteration"])
+
+    def test_two_lanes(self):
+        # Two cycles a word pair in every pass and two cycles an observation in every fit sweep
+        figures = inc_model.schedule(256, 1, lanes=2)
+        self.assertEqual(figures["pass"], 512 + 12)
+        self.assertEqual(figures["sweep"], 2 * 256 + 10)
+        self.assertEqual(figures["steps"], {"scatter": 512, "inverse": 5764, "fit": 1566, "solve": 300,
+                                            "forward": 5796})
+        self.assertEqual(figures["iteration"], 13938)
+        self.assertAlmostEqual(figures["latency"], 14000, delta=100)
+        self.assertEqual(figures["symbol"], figures["latency"])
+        self.assertEqual(inc_model.schedule(256, 1, last_found=False, lanes=2)["latency"], 512 + 5764)
+        four = inc_model.schedule(256, 1)
+        for step in ("inverse", "fit"):
+            self.assertGreater(figures["steps"][step], 1.9 * four["steps"][step])
+        with self.assertRaises(ValueError):
+            inc_model.schedule(256, 2, lanes=2)
+        with self.assertRaises(ValueError):
+            inc_model.schedule(256, 1, lanes=3)
 
 
 if __name__ == "__main__":
