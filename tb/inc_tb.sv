@@ -23,7 +23,7 @@ module inc_tb;
   localparam logic [11:0] ADDR_DISCARDS = 12'h028;
 
   localparam logic [31:0] ID_VALUE = 32'h494E_4301;
-  localparam logic [56:0] CONFIG_RESET = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h00800, 2'd3};
+  localparam logic [56:0] CONFIG_DEFAULT = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h00800, 2'd3};
 
   localparam int SYMBOL_LIMIT = 23500;
   localparam int LATENCY_LIMIT = 23000;
@@ -105,7 +105,12 @@ module inc_tb;
   logic [15:0]  scan_out;
   logic         test_mode;
 
+  // The design's own LANES default decides the build unless INC_LANES is defined.
+`ifdef INC_LANES
+  inc #(.LANES(`INC_LANES)) dut (
+`else
   inc dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -195,6 +200,63 @@ module inc_tb;
     end
   end
 
+  // Lane count
+
+  int lanes = 4;
+  int max_iter_limit = 3;
+  int cycle_scale = 1;
+  logic [56:0] config_reset = CONFIG_DEFAULT;
+  int clamped_symbols = 0;
+
+  // Sign-off keeps the bench out of the design's hierarchy, so without
+  // INC_LANES the lane count comes from MAX_ITER's reset value, 3 or 1. The
+  // clamp, the vectors and the cycle counts must then agree with it.
+  task automatic find_lanes(input logic [31:0] max_iter_reset);
+`ifdef INC_LANES
+    lanes = `INC_LANES;
+    if (lanes != 2 && lanes != 4) begin
+      fail($sformatf("INC_LANES is %0d, not 2 or 4", lanes));
+      finish_bench();
+    end
+    if (max_iter_reset !== (lanes == 4 ? 32'd3 : 32'd1)) begin
+      fail($sformatf("MAX_ITER reads 0x%08h after the power-on reset at %0d lanes", max_iter_reset, lanes));
+    end
+`else
+    if (max_iter_reset === 32'd3) begin
+      lanes = 4;
+    end
+    else if (max_iter_reset === 32'd1) begin
+      lanes = 2;
+    end
+    else begin
+      fail($sformatf("MAX_ITER reads 0x%08h after the power-on reset, which is no lane count's reset value",
+                     max_iter_reset));
+      finish_bench();
+    end
+`endif
+    max_iter_limit = lanes == 4 ? 3 : 1;
+    cycle_scale = 4 / lanes;
+    config_reset = stored_config(CONFIG_DEFAULT);
+    watchdog_cycles = watchdog_cycles * cycle_scale;
+  endtask
+
+  // what MAX_ITER holds after a write: at two lanes 2 and 3 are stored as 1
+  function automatic logic [1:0] stored_max_iter(input logic [1:0] value);
+    return int'(value) > max_iter_limit ? 2'(max_iter_limit) : value;
+  endfunction
+
+  function automatic logic [56:0] stored_config(input logic [56:0] value);
+    logic [56:0] result;
+    result = value;
+    result[1:0] = stored_max_iter(value[1:0]);
+    return result;
+  endfunction
+
+  // a budget of cycles that grows with the passes at two lanes
+  function automatic longint scaled(input longint count);
+    return count * cycle_scale;
+  endfunction
+
   function automatic int unsigned next_random(input int unsigned state);
     int unsigned value;
     value = state;
@@ -221,6 +283,7 @@ module inc_tb;
   int group_first [MAX_GROUPS];
   int group_length [MAX_GROUPS];
   int group_block [MAX_GROUPS];
+  int block_group [MAX_GROUPS];
   bit group_overflow [MAX_GROUPS];
 
   task automatic load_case(input string name);
@@ -243,7 +306,8 @@ module inc_tb;
 
     $readmemh({path, ".len.hex"}, len_lines);
     $readmemh({path, ".in.hex"}, in_beats);
-    $readmemh({path, ".out.hex"}, out_beats);
+    // A two-lane build has its own expected outputs, for the same inputs.
+    $readmemh({case_folder, lanes == 4 ? "" : "lanes2/", name, ".out.hex"}, out_beats);
     $readmemh({path, ".cfg.hex"}, cfg_lines);
 
     if ($isunknown(len_lines[0]) || $isunknown(len_lines[1]) || len_lines[0] == 0
@@ -279,6 +343,7 @@ module inc_tb;
         group_length[group_count] = b + 1 - first;
         if (b + 1 - first == BEATS) begin
           group_block[group_count] = block_count;
+          block_group[block_count] = group_count;
           block_count++;
         end
         else begin
@@ -322,7 +387,8 @@ module inc_tb;
       end
       group_overflow[g] = observed > 256;
     end
-    $display("case %s: %0d input beats, %0d symbols, %0d processed", name, in_count, group_count, block_count);
+    $display("case %s: %0d input beats, %0d symbols, %0d processed, %0d lanes", name, in_count, group_count,
+             block_count, lanes);
 
     // the bench's own pass-through rule against the model
     for (int g = 0; g < group_count; g++) begin
@@ -464,6 +530,36 @@ module inc_tb;
     return expect_symbol(KIND_VECTOR, group_block[g], 0, 0);
   endfunction
 
+  // Status fields that the lane count bounds, whatever the vectors say
+  function automatic void check_status_limits(input logic [15:0] status);
+    if (int'(status[1:0]) > max_iter_limit || int'(status[5:2]) > 4 * max_iter_limit) begin
+      fail($sformatf("status 0x%04h at cycle %0d: %0d iterations and %0d impulses at %0d lanes", status, cycle,
+                     status[1:0], status[5:2], lanes));
+    end
+    if (status[15:11] !== 5'b0) begin
+      fail($sformatf("status 0x%04h at cycle %0d: bits [15:11] are not zero", status, cycle));
+    end
+    if (lanes == 2 && status[8] !== 1'b0) begin
+      fail($sformatf("status 0x%04h at cycle %0d: early_stop with one iteration allowed", status, cycle));
+    end
+  endfunction
+
+  // A symbol written with MAX_ITER 2 or 3 runs exactly one iteration at two lanes.
+  function automatic void check_iterations(input int tag, input logic [15:0] status);
+    logic [1:0] written;
+    if (expect_kind[tag] != KIND_VECTOR || expect_other_kind[tag] != 0) begin
+      return;
+    end
+    written = cfg_max_iter(cfg_lines[block_group[expect_index[tag]]]);
+    if (status[1:0] > stored_max_iter(written) || (written != 2'd0 && status[1:0] == 2'd0)) begin
+      fail($sformatf("output symbol %0d at cycle %0d: %0d iterations with MAX_ITER %0d written at %0d lanes", tag,
+                     cycle, status[1:0], written, lanes));
+    end
+    else if (int'(written) > max_iter_limit) begin
+      clamped_symbols++;
+    end
+  endfunction
+
   // A core reset loses every symbol inside the block.
   function automatic void flush_east();
     east_pending.delete();
@@ -510,7 +606,9 @@ module inc_tb;
             east_main_ok = 1'b1;
             east_other_ok = expect_other_kind[east_tag] != 0;
             east_bad_beats = 0;
+            check_iterations(east_tag, m_axis_tuser);
           end
+          check_status_limits(m_axis_tuser);
         end
 
         if (m_axis_tlast !== (east_beat == BEATS - 1)) begin
@@ -748,7 +846,9 @@ module inc_tb;
     check_write(ADDR_PIVOT, {24'b0, value[56:49]}, SIZE_WORD, what);
   endtask
 
-  task automatic check_config_registers(input logic [56:0] value, input string what);
+  task automatic check_config_registers(input logic [56:0] written, input string what);
+    logic [56:0] value;
+    value = stored_config(written);
     check_read(ADDR_MAX_ITER, {30'b0, value[1:0]}, what);
     check_read(ADDR_THRESHOLD, {15'b0, value[18:2]}, what);
     check_read(ADDR_SPACING, {24'b0, value[26:19]}, what);
@@ -786,7 +886,7 @@ module inc_tb;
     start = cycle;
     while (west_queue.size() > 0 || west_offering) begin
       clk_wait(1);
-      if (cycle - start > 200000) begin
+      if (cycle - start > scaled(200000)) begin
         fail($sformatf("%s: the west port took no beat for too long", what));
         finish_bench();
       end
@@ -798,7 +898,7 @@ module inc_tb;
     start = cycle;
     while (east_pending.size() > 0 || east_beat != 0) begin
       clk_wait(1);
-      if (cycle - start > 200000) begin
+      if (cycle - start > scaled(200000)) begin
         fail($sformatf("%s: %0d expected symbols missing after %0d cycles", what, east_pending.size(),
                        cycle - start));
         finish_bench();
@@ -863,7 +963,7 @@ module inc_tb;
     int tags [MAX_GROUPS];
     longint worst;
     load_case(case_name);
-    watchdog_cycles = 30000 * (block_count + 2);
+    watchdog_cycles = scaled(30000 * (block_count + 2));
     apply_config(common_config(), "workload");
     for (int g = 0; g < group_count; g++) begin
       if (group_block[g] >= 0) begin
@@ -895,8 +995,10 @@ module inc_tb;
     longint last_in [MAX_GROUPS];
     longint start;
     longint worst;
+    logic [15:0] status;
+    int transforms;
     load_case(case_name);
-    watchdog_cycles = LATENCY_SPACING * (block_count + 2);
+    watchdog_cycles = scaled(LATENCY_SPACING * (block_count + 2));
     apply_config(common_config(), "latency");
     start = cycle + 10;
     for (int i = 0; i < block_count; i++) begin
@@ -922,6 +1024,15 @@ module inc_tb;
       if (expect_first_cycle[tags[i]] - last_in[i] > worst) begin
         worst = expect_first_cycle[tags[i]] - last_in[i];
       end
+
+      // An inverse transform each iteration and as many forward ones once the list has an entry, each of
+      // 11 passes of 256 steps, and a step takes one cycle at four lanes and two at two
+      status = out_beats[i * BEATS][143:128];
+      transforms = status[5:2] == 4'd0 ? int'(status[1:0]) : 2 * int'(status[1:0]);
+      if (expect_first_cycle[tags[i]] - last_in[i] < longint'(transforms) * 11 * 256 * cycle_scale) begin
+        fail($sformatf("latency of symbol %0d is %0d cycles, less than %0d transforms take at %0d lanes", i,
+                       expect_first_cycle[tags[i]] - last_in[i], transforms, lanes));
+      end
     end
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) begin
@@ -932,7 +1043,7 @@ module inc_tb;
   task automatic run_backpressure(input int seed);
     longint start;
     load_case(case_name);
-    watchdog_cycles = 40000 * (block_count + 2);
+    watchdog_cycles = scaled(40000 * (block_count + 2));
     if (block_count < 3) begin
       fail("backpressure needs three symbols to fill both banks");
     end
@@ -952,7 +1063,7 @@ module inc_tb;
     start = cycle;
     while (!(east_symbols == 0 && east_beat >= 64)) begin
       clk_wait(1);
-      if (cycle - start > 100000) begin
+      if (cycle - start > scaled(100000)) begin
         fail("backpressure: the first symbol never reached beat 64");
         finish_bench();
       end
@@ -977,7 +1088,7 @@ module inc_tb;
     logic [56:0] current;
     bit applied;
     load_case(case_name);
-    watchdog_cycles = 30000 * (group_count + 2);
+    watchdog_cycles = scaled(30000 * (group_count + 2));
     applied = 1'b0;
     current = '0;
     for (int g = 0; g < group_count; g++) begin
@@ -1010,16 +1121,17 @@ module inc_tb;
     longint start;
     int first_clear;
     int symbols;
+    logic [1:0] max_iter_writes [5] = '{2'd3, 2'd0, 2'd2, 2'd0, 2'd1};
 
     load_case(case_name);
-    watchdog_cycles = 30000 * (group_count + 3);
+    watchdog_cycles = scaled(30000 * (group_count + 3));
     if (discard_count != 0 || group_count < 3) begin
       fail("config needs three or more symbols that are all processed");
     end
 
     // reset values
     check_read(ADDR_ID, ID_VALUE, "reset value");
-    check_config_registers(CONFIG_RESET, "reset value");
+    check_config_registers(config_reset, "reset value");
     check_read(ADDR_APPLY, 32'h0, "reset value");
     check_read(ADDR_SYMBOLS, 32'h0, "reset value");
     check_read(ADDR_LAST_STATUS, 32'h0, "reset value");
@@ -1046,7 +1158,7 @@ module inc_tb;
       check_write(unmapped[i], 32'hA5A5_A5A5 ^ i, SIZE_WORD, "unmapped");
       check_read(unmapped[i], 32'h0, "unmapped");
     end
-    check_config_registers(CONFIG_RESET, "after unmapped writes");
+    check_config_registers(config_reset, "after unmapped writes");
     check_read(ADDR_APPLY, 32'h0, "after unmapped writes");
 
     // whole registers whatever hsize and haddr[1:0] say
@@ -1054,6 +1166,13 @@ module inc_tb;
     check_read(ADDR_SPACING, 32'h0000_0055, "sub-word write");
     check_write(ADDR_PIVOT | 12'h001, 32'h0000_00C3, SIZE_BYTE, "sub-word write");
     check_read(ADDR_PIVOT | 12'h003, 32'h0000_00C3, "sub-word read");
+
+    // MAX_ITER holds 0 to 3 at four lanes, and 0 or 1 at two
+    foreach (max_iter_writes[i]) begin
+      check_write(ADDR_MAX_ITER, {30'b0, max_iter_writes[i]}, SIZE_WORD, "MAX_ITER write");
+      check_read(ADDR_MAX_ITER, {30'b0, stored_max_iter(max_iter_writes[i])},
+                 $sformatf("MAX_ITER %0d written at %0d lanes", max_iter_writes[i], lanes));
+    end
 
     // APPLY with no traffic, polled on every cycle
     current = cfg_lines[0];
@@ -1112,7 +1231,7 @@ module inc_tb;
         start = cycle;
         while (!(east_pending.size() == 1 && east_tag >= 0 && east_beat >= 64)) begin
           clk_wait(1);
-          if (cycle - start > 100000) begin
+          if (cycle - start > scaled(100000)) begin
             fail($sformatf("config: symbol %0d never reached output beat 64", g - 1));
             finish_bench();
           end
@@ -1142,7 +1261,7 @@ module inc_tb;
         start = cycle;
         while (!(east_pending.size() <= 1 && east_tag < 0 && east_beat == 0)) begin
           clk_wait(1);
-          if (cycle - start > 100000) begin
+          if (cycle - start > scaled(100000)) begin
             fail($sformatf("config: symbol %0d was never sent", g - 2));
             finish_bench();
           end
@@ -1202,8 +1321,9 @@ module inc_tb;
     g = -1;
     for (int i = 0; i < group_count; i++) begin
       if (group_block[i] >= 0 && cfg_max_iter(cfg_lines[i]) != 2'd0) begin
-        if (g < 0 || cfg_max_iter(cfg_lines[i]) < cfg_max_iter(cfg_lines[g])
-            || (cfg_max_iter(cfg_lines[i]) == cfg_max_iter(cfg_lines[g]) && cfg_lines[g] === CONFIG_RESET)) begin
+        if (g < 0 || stored_max_iter(cfg_max_iter(cfg_lines[i])) < stored_max_iter(cfg_max_iter(cfg_lines[g]))
+            || (stored_max_iter(cfg_max_iter(cfg_lines[i])) == stored_max_iter(cfg_max_iter(cfg_lines[g]))
+                && stored_config(cfg_lines[g]) === config_reset)) begin
           g = i;
         end
       end
@@ -1225,9 +1345,9 @@ module inc_tb;
     if (g < 0) begin
       finish_bench();
     end
-    watchdog_cycles = 30000 * (cfg_max_iter(cfg_lines[g]) + 1) * 2;
+    watchdog_cycles = scaled(30000 * (stored_max_iter(cfg_max_iter(cfg_lines[g])) + 1) * 2);
     $display("core reset with symbol %0d of %s", g, case_name);
-    if (cfg_lines[g] === CONFIG_RESET) begin
+    if (stored_config(cfg_lines[g]) === config_reset) begin
       fail("core reset: the symbol's set equals the reset values, so the copy after the reset does not show");
     end
     apply_config(cfg_lines[g], "core reset");
@@ -1236,7 +1356,7 @@ module inc_tb;
     start = cycle;
     while (east_beat < 50) begin
       clk_wait(1);
-      if (cycle - start > 100000) begin
+      if (cycle - start > scaled(100000)) begin
         fail("core reset: the first symbol never reached output beat 50");
         finish_bench();
       end
@@ -1262,7 +1382,7 @@ module inc_tb;
     writes = ahb_write_count;
     ahb_push(1'b0, ADDR_MAX_ITER, '0, SIZE_WORD);
     ahb_collect(result);
-    if (result.error || result.rdata !== {30'b0, cfg_lines[g][1:0]}) begin
+    if (result.error || result.rdata !== {30'b0, stored_max_iter(cfg_lines[g][1:0])}) begin
       fail($sformatf("core reset: first read after the reset gave 0x%08h, error %b", result.rdata, result.error));
     end
     wait_port_open(400, "core reset");
@@ -1331,7 +1451,7 @@ module inc_tb;
     hresetn = 1'b1;
     hclk_wait(4);
     check_read(ADDR_APPLY, 32'h0, "after hresetn");
-    check_read(ADDR_MAX_ITER, 32'h3, "after hresetn");
+    check_read(ADDR_MAX_ITER, {30'b0, config_reset[1:0]}, "after hresetn");
     tag = expect_symbol(KIND_PASS, g, KIND_VECTOR, group_block[g]);
     send_group(g);
     wait_east_done("commit trial");
@@ -1361,7 +1481,7 @@ module inc_tb;
       finish_bench();
     end
     value = cfg_lines[g];
-    watchdog_cycles = 30000 * (cfg_max_iter(value) + 1) * 8;
+    watchdog_cycles = scaled(30000 * (stored_max_iter(cfg_max_iter(value)) + 1) * 8);
     $display("fabric reset with symbol %0d of %s", g, case_name);
 
     // hresetn in mid-traffic
@@ -1393,7 +1513,9 @@ module inc_tb;
       else begin
         case (i)
           0: if (result.rdata !== ID_VALUE) fail($sformatf("after hresetn: ID reads 0x%08h", result.rdata));
-          1: if (result.rdata !== 32'd3) fail($sformatf("after hresetn: MAX_ITER reads 0x%08h", result.rdata));
+          1: if (result.rdata !== {30'b0, config_reset[1:0]}) begin
+            fail($sformatf("after hresetn: MAX_ITER reads 0x%08h", result.rdata));
+          end
           2: if (result.rdata !== 32'h800) fail($sformatf("after hresetn: THRESHOLD reads 0x%08h", result.rdata));
           3: if (result.rdata !== 32'd8) fail($sformatf("after hresetn: SPACING reads 0x%08h", result.rdata));
           4: if (result.rdata !== 32'h0FF) fail($sformatf("after hresetn: SCALE_INV reads 0x%08h", result.rdata));
@@ -1537,7 +1659,7 @@ module inc_tb;
     load_case(case_name);
     g = -1;
     for (int i = 0; i < group_count; i++) begin
-      if (group_block[i] >= 0 && cfg_lines[i] === CONFIG_RESET && g < 0) begin
+      if (group_block[i] >= 0 && stored_config(cfg_lines[i]) === config_reset && g < 0) begin
         g = i;
       end
     end
@@ -1546,11 +1668,11 @@ module inc_tb;
       finish_bench();
     end
     traffic = g;
-    watchdog_cycles = 30000 * 7;
+    watchdog_cycles = scaled(30000 * 7);
 
     for (int order = 0; order < 3; order++) begin
       // a set that differs from the reset values, so the copy after the reset shows
-      apply_config(cfg_with_max_iter(CONFIG_RESET, 2'd0), "overlap");
+      apply_config(cfg_with_max_iter(config_reset, 2'd0), "overlap");
       void'(expect_symbol(KIND_PASS, traffic, 0, 0));
       send_group(traffic);
       send_group(traffic);
@@ -1600,7 +1722,7 @@ module inc_tb;
         hresetn = 1'b1;
       end
       wait_port_open(600, $sformatf("overlap order %0d", order));
-      check_config_registers(CONFIG_RESET, $sformatf("overlap order %0d", order));
+      check_config_registers(config_reset, $sformatf("overlap order %0d", order));
       wait_west_idle("overlap");
       void'(expect_group(g));
       send_group(g);
@@ -1619,20 +1741,20 @@ module inc_tb;
     hclk_wait(2);
 
     // The register file leaves reset as hresetn rises, so the first access has no wait state.
-    write_config(cfg_with_max_iter(CONFIG_RESET, 2'd1), "test mode");
+    write_config(cfg_with_max_iter(config_reset, 2'd1), "test mode");
     hresetn = 1'b0;
     hclk_wait(2);
     hresetn = 1'b1;
     ahb_push(1'b0, ADDR_SPACING, '0, SIZE_WORD);
     ahb_collect(result);
-    if (result.error || result.waits != 0 || result.rdata !== {24'b0, CONFIG_RESET[26:19]}) begin
+    if (result.error || result.waits != 0 || result.rdata !== {24'b0, config_reset[26:19]}) begin
       fail($sformatf("test mode: first read after hresetn gave 0x%08h, error %b, %0d wait states", result.rdata,
                      result.error, result.waits));
     end
-    check_config_registers(CONFIG_RESET, "test mode, after hresetn");
+    check_config_registers(config_reset, "test mode, after hresetn");
 
     // After rst_n the core takes the applied set again, here a pass-through.
-    apply_config(cfg_with_max_iter(CONFIG_RESET, 2'd0), "test mode");
+    apply_config(cfg_with_max_iter(config_reset, 2'd0), "test mode");
     @(posedge clk);
     #(period_ns * 0.45);
     rst_n = 1'b0;
@@ -1648,6 +1770,8 @@ module inc_tb;
 
   initial begin : main
     int seed;
+    logic [31:0] max_iter_reset;
+    bit max_iter_error;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -1669,6 +1793,9 @@ module inc_tb;
     $display("test %s, case %s, clk %0.3f ns", test_name, case_name, period_ns);
 
     power_on_reset();
+    reg_read(ADDR_MAX_ITER, max_iter_reset, max_iter_error);
+    find_lanes(max_iter_error ? 32'hFFFF_FFFF : max_iter_reset);
+    $display("%0d lanes", lanes);
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
@@ -1683,6 +1810,14 @@ module inc_tb;
     endcase
     if (east_pending.size() != 0 || east_beat != 0) begin
       fail("expected output symbols are missing at the end");
+    end
+
+    // Every run but the two reset runs, whose symbol has MAX_ITER 1, sends symbols written with MAX_ITER 3.
+    if (lanes == 2) begin
+      $display("%0d symbols written with MAX_ITER 2 or 3 ran one iteration", clamped_symbols);
+      if (clamped_symbols == 0 && test_name != "core_reset" && test_name != "fabric_reset") begin
+        fail("no symbol written with MAX_ITER 2 or 3 was checked");
+      end
     end
     finish_bench();
   end
