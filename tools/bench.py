@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--threads", default="2")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--model", action="append", default=[], help="a model of a kit cell that the RTL instantiates")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the bench and the RTL")
     args = parser.parse_args()
 
     top, sources, includes, runs, period, timescale = load_bench(args.design)
@@ -47,7 +48,7 @@ def main():
     if not sources:
         sys.exit("bench: design.json names no sources")
     os.makedirs(args.out, exist_ok=True)
-    include_options = [f"-I{folder}" for folder in includes]
+    include_options = [f"-I{folder}" for folder in includes] + [f"+define+{define}" for define in args.define]
 
     # Verilator builds once; the simulator compiles each run, with its cache kept between them.
     if args.engine == "verilator":
