@@ -1,6 +1,8 @@
 // Impulse noise canceller macro
 
-module inc (
+module inc #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hclk,
@@ -34,6 +36,13 @@ module inc (
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
 );
+  // Four lanes run up to three iterations a symbol, two lanes one
+  localparam int MAX_ITERATIONS = LANES == 4 ? 3 : 1;
+
+  if (LANES != 2 && LANES != 4) begin : gen_lanes_check
+    $error("inc: LANES is %0d, and only 2 and 4 are built", LANES);
+  end
+
   // Resets
   logic         core_gate_n;
   logic         core_rst;
@@ -274,7 +283,9 @@ module inc (
   assign read_valid = b_busy ? output_read_valid : sequencer_read_valid;
   assign read_word = b_busy ? output_read_word : sequencer_read_word;
 
-  inc_transform u_transform (
+  inc_transform #(
+    .LANES (LANES)
+  ) u_transform (
     .clk             (clk),
     .rst             (core_rst),
     .pass_start      (pass_start),
@@ -323,7 +334,9 @@ module inc (
     .positions (peak_positions)
   );
 
-  inc_fit u_fit (
+  inc_fit #(
+    .LANES (LANES)
+  ) u_fit (
     .clk              (clk),
     .rst              (core_rst),
     .start            (fit_start),
@@ -346,7 +359,9 @@ module inc (
     .amplitudes       (fit_amplitudes)
   );
 
-  inc_sequencer u_sequencer (
+  inc_sequencer #(
+    .MAX_ITERATIONS (MAX_ITERATIONS)
+  ) u_sequencer (
     .clk                 (clk),
     .rst                 (core_rst),
     .shadow              (shadow),
@@ -467,7 +482,9 @@ module inc (
   assign sent_last = m_axis_tvalid & m_axis_tready & m_axis_tlast;
 
   // Registers and crossings
-  inc_regs u_regs (
+  inc_regs #(
+    .MAX_ITERATIONS (MAX_ITERATIONS)
+  ) u_regs (
     .hclk           (hclk),
     .rst            (fabric_rst),
     .gate_n         (fabric_gate_n),
@@ -490,7 +507,9 @@ module inc (
     .status_ack     (status_ack)
   );
 
-  inc_cdc u_cdc (
+  inc_cdc #(
+    .MAX_ITERATIONS (MAX_ITERATIONS)
+  ) u_cdc (
     .clk            (clk),
     .core_rst       (core_rst),
     .hclk           (hclk),

@@ -7,7 +7,9 @@
 // way once a symbol, from a holding register that stays still while its
 // request is high.
 
-module inc_cdc (
+module inc_cdc #(
+  parameter int MAX_ITERATIONS
+) (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        hclk,
@@ -33,7 +35,7 @@ module inc_cdc (
   localparam logic [1:0] CONFIG_COMMITTED = 2'd2;
   localparam logic [1:0] CONFIG_ACK       = 2'd3;
 
-  localparam logic [56:0] RESET_CONFIG = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h0_0800, 2'd3};
+  localparam logic [56:0] RESET_CONFIG = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h0_0800, 2'(MAX_ITERATIONS)};
 
   logic        request_seen;
   logic [1:0]  config_state;

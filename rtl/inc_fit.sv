@@ -4,7 +4,9 @@
 // terms. Responses are matched to their sweep by counting them, so the
 // sweeps run back to back whatever the latency of the table and the engine.
 // Each sweep's sums go to the solver, which starts after the last one.
-module inc_fit (
+module inc_fit #(
+  parameter int LANES
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
@@ -38,6 +40,7 @@ module inc_fit (
   logic [10:0] difference [6];
 
   logic        issuing;
+  logic        issue_wait;
   logic [7:0]  issue_index;
   logic [1:0]  issue_sweep;
 
@@ -114,6 +117,20 @@ module inc_fit (
   end
 
   // table reads
+  // Two engine lanes take a request in two cycles, so at two lanes an entry
+  // is read every second cycle.
+  if (LANES == 2) begin : gen_issue_gaps
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issue_wait <= 1'b0;
+      end else begin
+        issue_wait <= issuing && !issue_wait;
+      end
+    end
+  end else begin : gen_issue_every_cycle
+    assign issue_wait = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issuing <= 1'b0;
@@ -122,12 +139,12 @@ module inc_fit (
       table_read <= 1'b0;
       table_index <= 8'd0;
     end else begin
-      table_read <= issuing;
+      table_read <= issuing && !issue_wait;
       if (prepare) begin
         issuing <= 1'b1;
         issue_index <= 8'd0;
         issue_sweep <= 2'd0;
-      end else if (issuing) begin
+      end else if (issuing && !issue_wait) begin
         table_index <= issue_index;
         issue_index <= issue_index + 8'd1;
         if (issue_index == last_entry) begin

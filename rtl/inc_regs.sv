@@ -6,7 +6,9 @@
 // register file requests a copy into the core for APPLY or whenever the core
 // says it needs one.
 
-module inc_regs (
+module inc_regs #(
+  parameter int MAX_ITERATIONS
+) (
   input  logic        hclk,
   input  logic        rst,
   input  logic        gate_n,
@@ -42,7 +44,7 @@ module inc_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h494E_4301;
 
-  localparam logic [1:0]  RESET_MAX_ITER  = 2'd3;
+  localparam logic [1:0]  RESET_MAX_ITER  = 2'(MAX_ITERATIONS);
   localparam logic [16:0] RESET_THRESHOLD = 17'h0_0800;
   localparam logic [7:0]  RESET_SPACING   = 8'd8;
   localparam logic [10:0] RESET_SCALE_INV = 11'h0FF;
@@ -167,7 +169,7 @@ module inc_regs (
       pivot <= RESET_PIVOT;
     end else if (store_enable) begin
       case (store_index)
-        INDEX_MAX_ITER:  max_iter <= store_data[1:0];
+        INDEX_MAX_ITER:  max_iter <= int'(store_data[1:0]) > MAX_ITERATIONS ? RESET_MAX_ITER : store_data[1:0];
         INDEX_THRESHOLD: threshold <= store_data[16:0];
         INDEX_SPACING:   spacing <= store_data[7:0];
         INDEX_SCALE_INV: scale_inv <= store_data[10:0];

@@ -7,7 +7,9 @@
 // into X_new, and at the end the merged list gives the final spectrum, which
 // goes to the output unit with the symbol's bank, status and forward count.
 
-module inc_sequencer (
+module inc_sequencer #(
+  parameter int MAX_ITERATIONS
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -74,7 +76,10 @@ module inc_sequencer (
   output logic [3:0]   out_shift,
   input  logic         b_busy
 );
-  localparam int LIST_SIZE = 12;
+  // Four impulses an iteration
+  localparam int LIST_SIZE = 4 * MAX_ITERATIONS;
+  localparam int ENTRY_BITS = $clog2(LIST_SIZE);
+  localparam logic [LIST_SIZE:0] LIST_ONE = 1;
   // Cycles after the last sample write before a pass may read A
   localparam int SETTLE = 4;
 
@@ -151,7 +156,7 @@ module inc_sequencer (
 
   // Sample writer for the peaks and the list
   logic [LIST_SIZE-1:0] write_mask;
-  logic [3:0]  write_entry;
+  logic [ENTRY_BITS-1:0] write_entry;
   logic        writer_valid;
   logic [10:0] writer_position;
   logic [31:0] writer_sample;
@@ -528,10 +533,10 @@ module inc_sequencer (
 
   // Peak and list writes into A, lowest entry first
   always_comb begin
-    write_entry = 4'd0;
+    write_entry = '0;
     for (int entry = LIST_SIZE - 1; entry >= 0; entry--) begin
       if (write_mask[entry]) begin
-        write_entry = 4'(entry);
+        write_entry = ENTRY_BITS'(entry);
       end
     end
   end
@@ -545,10 +550,10 @@ module inc_sequencer (
     end
     else begin
       if (state == CLEAR && fill == FILL_PEAKS) begin
-        write_mask <= {8'd0, survivors};
+        write_mask <= LIST_SIZE'(survivors);
       end
       else if (state == CLEAR && fill == FILL_LIST) begin
-        write_mask <= 12'((13'd1 << list_count) - 13'd1);
+        write_mask <= LIST_SIZE'((LIST_ONE << list_count) - LIST_ONE);
       end
       else if (writer_load) begin
         write_mask[write_entry] <= 1'b0;

@@ -1,13 +1,16 @@
-// Transform engine: four butterfly lanes between buffers A and B
+// Transform engine: two or four butterfly lanes between buffers A and B
 //
-// A pass reads one word of each half of its source every cycle for 256
-// cycles, runs the eight samples through the four lanes, and writes one word
-// to each half of its destination nine cycles after the read. Between passes
-// the engine writes samples into A (read, merge and write, with a flag a word
-// so that a cleared word reads as zero), reads B in natural order, and lends
-// its twiddle generators and multipliers to the fit.
+// A pass takes 256 steps. Each step reads one word of each half of its
+// source, runs the eight samples through the lanes, and writes one word to
+// each half of its destination nine cycles after the read. Four lanes take a
+// step a cycle, two lanes take two cycles. Between passes the engine writes
+// samples into A (read, merge and write, with a flag a word so that a cleared
+// word reads as zero), reads B in natural order, and lends its twiddle
+// generators and multipliers to the fit.
 
-module inc_transform (
+module inc_transform #(
+  parameter int LANES
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -44,11 +47,11 @@ module inc_transform (
   output logic [143:0] fit_twiddle,
   output logic [279:0] fit_product
 );
-  localparam int LANES = 4;
-
   // Pass state
   logic       pass_begin;
   logic       pass_reading;
+  logic       pass_phase;
+  logic       pass_last;
   logic [7:0] pass_word;
   logic       source_b;
   logic       inverse_q;
@@ -56,6 +59,8 @@ module inc_transform (
   logic       peak_pass;
   logic [9:0] angle_mask;
   logic [8:1] stage_valid;
+  logic [8:1] stage_phase;
+  logic [8:1] stage_last;
   logic [7:0] word_s1;
   logic       first_half_s1;
   logic       first_half_s2;
@@ -139,8 +144,15 @@ module inc_transform (
   logic         fit_valid_s4;
   logic [127:0] fit_operand_s1;
   logic [127:0] fit_operand_s2;
+  logic         fit_upper_s1;
+  logic         fit_upper_s3;
+  logic         fit_valid_last;
+  logic [10:0]  fit_lane_angle [LANES];
+  logic [31:0]  fit_lane_operand [LANES];
   logic [35:0]  fit_twiddle_s4 [LANES];
   logic [35:0]  fit_twiddle_s5 [LANES];
+  logic [36*LANES-1:0] lanes_twiddle;
+  logic [70*LANES-1:0] lanes_product;
 
   // Lanes
   logic [127:0]       source_first;
@@ -149,18 +161,25 @@ module inc_transform (
   logic [127:0]       source_hi;
   logic [127:0]       top_word;
   logic [127:0]       bottom_word;
+  logic [32*LANES-1:0] lanes_top;
+  logic [32*LANES-1:0] lanes_bottom;
+  logic               lanes_saturated;
   logic               twiddle_load;
-  logic [10:0]        twiddle_angle [LANES];
   logic               twiddle_conjugate;
-  logic signed [17:0] twiddle_cos [LANES];
-  logic signed [17:0] twiddle_sin [LANES];
-  logic [31:0]        lane_even [LANES];
-  logic [31:0]        lane_odd [LANES];
-  logic signed [34:0] lane_product_re [LANES];
-  logic signed [34:0] lane_product_im [LANES];
-  logic [31:0]        lane_top [LANES];
-  logic [31:0]        lane_bottom [LANES];
-  logic               lane_saturated [LANES];
+
+  // Lanes 2 and 3 are instantiated at both lane counts, so that their names
+  // stay put at four lanes. At two lanes their inputs are tied off and
+  // nothing reads them, so synthesis removes them.
+  logic [10:0]        twiddle_angle [4];
+  logic signed [17:0] twiddle_cos [4];
+  logic signed [17:0] twiddle_sin [4];
+  logic [31:0]        lane_even [4];
+  logic [31:0]        lane_odd [4];
+  logic signed [34:0] lane_product_re [4];
+  logic signed [34:0] lane_product_im [4];
+  logic [31:0]        lane_top [4];
+  logic [31:0]        lane_bottom [4];
+  logic               lane_saturated [4];
 
   // Pass sequence. pass_busy falls in the cycle of pass_done, while the
   // last words are written, because any access taken then comes later.
@@ -177,9 +196,38 @@ module inc_transform (
       pass_word <= 8'd0;
     end
     else if (pass_reading) begin
-      pass_reading <= pass_word != 8'd255;
-      pass_word <= pass_word + 8'd1;
+      pass_reading <= pass_word != 8'd255 || !pass_last;
+      if (pass_last) begin
+        pass_word <= pass_word + 8'd1;
+      end
     end
+  end
+
+  // Steps of two cycles. Two lanes take butterflies 0 and 1 of a step in its
+  // first cycle (phase 0) and 2 and 3 in its second, so a step reads its
+  // words in phase 0 and writes in phase 1.
+  if (LANES == 2) begin : gen_two_cycle_steps
+    always_ff @(posedge clk) begin
+      if (rst || pass_begin) begin
+        pass_phase <= 1'b0;
+      end
+      else if (pass_reading) begin
+        pass_phase <= ~pass_phase;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_phase <= {stage_phase[7:1], pass_phase};
+    end
+
+    assign pass_last = pass_phase;
+    assign stage_last = stage_phase;
+  end
+  else begin : gen_one_cycle_steps
+    assign pass_phase = 1'b0;
+    assign pass_last = 1'b1;
+    assign stage_phase = '0;
+    assign stage_last = '1;
   end
 
   always_ff @(posedge clk) begin
@@ -205,7 +253,7 @@ module inc_transform (
 
   always_ff @(posedge clk) begin
     word_s1 <= pass_word;
-    first_half_s1 <= pass_word[7];
+    first_half_s1 <= pass_word[7] ^ pass_phase;
     first_half_s2 <= first_half_s1;
     first_half_s3 <= first_half_s2;
   end
@@ -217,10 +265,10 @@ module inc_transform (
       write_word <= 8'd0;
     end
     else begin
-      if (stage_valid[5]) begin
+      if (stage_valid[5] && stage_last[5]) begin
         ahead_word <= ahead_word + 8'd1;
       end
-      if (stage_valid[8]) begin
+      if (stage_valid[8] && stage_last[8]) begin
         write_word <= write_word + 8'd1;
       end
     end
@@ -234,15 +282,14 @@ module inc_transform (
       saturation_seen <= 1'b0;
     end
     else begin
-      pass_done <= stage_valid[8] && write_word == 8'd255;
-      peak_ahead <= stage_valid[4] & peak_pass;
-      peak_valid <= stage_valid[7] & peak_pass;
+      pass_done <= stage_valid[8] && stage_last[8] && write_word == 8'd255;
+      peak_ahead <= stage_valid[4] & stage_last[4] & peak_pass;
+      peak_valid <= stage_valid[7] & stage_last[7] & peak_pass;
       if (pass_begin) begin
         saturation_seen <= 1'b0;
       end
       else if (stage_valid[8]) begin
-        saturation_seen <= saturation_seen | lane_saturated[0] | lane_saturated[1]
-                           | lane_saturated[2] | lane_saturated[3];
+        saturation_seen <= saturation_seen | lanes_saturated;
       end
     end
   end
@@ -250,10 +297,10 @@ module inc_transform (
   assign pass_saturated = saturation_seen;
   assign peak_ahead_cycle = ahead_word;
   assign peak_cycle = write_word;
-  assign pass_read_a = pass_reading & ~source_b;
-  assign pass_read_b = pass_reading & source_b;
-  assign pass_write_a = stage_valid[8] & source_b;
-  assign pass_write_b = stage_valid[8] & ~source_b;
+  assign pass_read_a = pass_reading & ~pass_phase & ~source_b;
+  assign pass_read_b = pass_reading & ~pass_phase & source_b;
+  assign pass_write_a = stage_valid[8] & stage_last[8] & source_b;
+  assign pass_write_b = stage_valid[8] & stage_last[8] & ~source_b;
 
   // Half w[7] holds x[8w..8w+3] at word {w[6:0], 0}, the other half
   // x[8w+4..8w+7] at word {w[6:0], 1}.
@@ -262,10 +309,30 @@ module inc_transform (
 
   // Outputs y[4w+l] go to half w[0], y[1024+4w+l] to the other
   always_comb begin
+    lanes_saturated = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      top_word[32*lane +: 32] = lane_top[lane];
-      bottom_word[32*lane +: 32] = lane_bottom[lane];
+      lanes_top[32*lane +: 32] = lane_top[lane];
+      lanes_bottom[32*lane +: 32] = lane_bottom[lane];
+      lanes_saturated = lanes_saturated | lane_saturated[lane];
     end
+  end
+
+  // Two lanes hold the outputs of phase 0 for the word written in phase 1
+  if (LANES == 2) begin : gen_two_lane_words
+    logic [63:0] top_first;
+    logic [63:0] bottom_first;
+
+    always_ff @(posedge clk) begin
+      top_first <= lanes_top;
+      bottom_first <= lanes_bottom;
+    end
+
+    assign top_word = {lanes_top, top_first};
+    assign bottom_word = {lanes_bottom, bottom_first};
+  end
+  else begin : gen_four_lane_words
+    assign top_word = lanes_top;
+    assign bottom_word = lanes_bottom;
   end
 
   assign pass_wdata[0] = write_word[0] ? bottom_word : top_word;
@@ -338,12 +405,12 @@ module inc_transform (
   // select on the left, which Yosys writes back as a select at a negative
   // offset that Verilator reads as offset 0.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (sample_place_s3[1:0] == 2'(lane)) begin
-        merged[32*lane +: 32] = sample_data_s3;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (sample_place_s3[1:0] == 2'(slot)) begin
+        merged[32*slot +: 32] = sample_data_s3;
       end
       else begin
-        merged[32*lane +: 32] = merge_old[32*lane +: 32];
+        merged[32*slot +: 32] = merge_old[32*slot +: 32];
       end
     end
   end
@@ -536,8 +603,9 @@ module inc_transform (
     .rdata (b_rdata[1])
   );
 
-  // Lane inputs. Lane l takes x[8w+2l] and x[8w+2l+1], which lie in the
-  // first word for lanes 0 and 1 and in the second for lanes 2 and 3.
+  // Lane inputs. Butterfly b of step w takes x[8w+2b] and x[8w+2b+1],
+  // which lie in the first word for butterflies 0 and 1 and in the second
+  // for 2 and 3. At two lanes source_first is the second word in phase 1.
   assign source_lo = source_b ? b_rdata[0] : a_visible[0];
   assign source_hi = source_b ? b_rdata[1] : a_visible[1];
   assign source_first = first_half_s3 ? source_hi : source_lo;
@@ -554,23 +622,30 @@ module inc_transform (
         lane_odd[lane] = source_second[64*(lane-2) + 32 +: 32];
       end
       if (!stage_valid[3]) begin
-        lane_odd[lane] = fit_operand_s2[32*lane +: 32];
+        lane_odd[lane] = fit_lane_operand[lane];
       end
+    end
+    for (int lane = LANES; lane < 4; lane++) begin
+      lane_even[lane] = '0;
+      lane_odd[lane] = '0;
     end
   end
 
-  // Twiddle angles, e = (j >> (10 - s)) << (10 - s) with j = 4w + l
-  assign twiddle_load = stage_valid[1] | fit_valid;
+  // Twiddle angles, e = (j >> (10 - s)) << (10 - s) with j = 4w + b
+  assign twiddle_load = stage_valid[1] | fit_valid | fit_upper_s1;
   assign twiddle_conjugate = stage_valid[1] & ~inverse_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (stage_valid[1]) begin
-        twiddle_angle[lane] = {1'b0, {word_s1, 2'(lane)} & angle_mask};
+        twiddle_angle[lane] = {1'b0, {word_s1, 2'(lane + (stage_phase[1] ? LANES : 0))} & angle_mask};
       end
       else begin
-        twiddle_angle[lane] = fit_angle[11*lane +: 11];
+        twiddle_angle[lane] = fit_lane_angle[lane];
       end
+    end
+    for (int lane = LANES; lane < 4; lane++) begin
+      twiddle_angle[lane] = '0;
     end
   end
 
@@ -681,12 +756,15 @@ module inc_transform (
       fit_valid_s2 <= fit_valid_s1;
       fit_valid_s3 <= fit_valid_s2;
       fit_valid_s4 <= fit_valid_s3;
-      fit_out_valid <= fit_valid_s4;
+      fit_out_valid <= fit_valid_last;
     end
   end
 
+  // At two lanes the operand is held for the second cycle of its request
   always_ff @(posedge clk) begin
-    fit_operand_s1 <= fit_operand;
+    if (fit_valid || LANES == 4) begin
+      fit_operand_s1 <= fit_operand;
+    end
     fit_operand_s2 <= fit_operand_s1;
     for (int lane = 0; lane < LANES; lane++) begin
       fit_twiddle_s4[lane] <= {twiddle_sin[lane], twiddle_cos[lane]};
@@ -696,8 +774,67 @@ module inc_transform (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      fit_twiddle[36*lane +: 36] = fit_twiddle_s5[lane];
-      fit_product[70*lane +: 70] = {lane_product_im[lane], lane_product_re[lane]};
+      lanes_twiddle[36*lane +: 36] = fit_twiddle_s5[lane];
+      lanes_product[70*lane +: 70] = {lane_product_im[lane], lane_product_re[lane]};
     end
+  end
+
+  // Two lanes take a request in two cycles, angles 0 and 1 and then 2 and
+  // 3, so requests must come at least two cycles apart. The results of the
+  // first cycle wait one cycle for those of the second.
+  if (LANES == 2) begin : gen_two_lane_fit
+    logic [21:0]  angle_upper;
+    logic         valid_s5;
+    logic [71:0]  twiddle_first;
+    logic [139:0] product_first;
+
+    always_ff @(posedge clk) begin
+      if (fit_valid) begin
+        angle_upper <= fit_angle[43:22];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_s5 <= 1'b0;
+      end
+      else begin
+        valid_s5 <= fit_valid_s4;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      twiddle_first <= lanes_twiddle;
+      product_first <= lanes_product;
+    end
+
+    assign fit_upper_s1 = fit_valid_s1;
+    assign fit_upper_s3 = fit_valid_s3;
+    assign fit_valid_last = valid_s5;
+
+    always_comb begin
+      for (int lane = 0; lane < 2; lane++) begin
+        fit_lane_angle[lane] = fit_upper_s1 ? angle_upper[11*lane +: 11] : fit_angle[11*lane +: 11];
+        fit_lane_operand[lane] = fit_upper_s3 ? fit_operand_s2[32*lane + 64 +: 32] : fit_operand_s2[32*lane +: 32];
+      end
+    end
+
+    assign fit_twiddle = {lanes_twiddle, twiddle_first};
+    assign fit_product = {lanes_product, product_first};
+  end
+  else begin : gen_four_lane_fit
+    assign fit_upper_s1 = 1'b0;
+    assign fit_upper_s3 = 1'b0;
+    assign fit_valid_last = fit_valid_s4;
+
+    always_comb begin
+      for (int lane = 0; lane < 4; lane++) begin
+        fit_lane_angle[lane] = fit_angle[11*lane +: 11];
+        fit_lane_operand[lane] = fit_operand_s2[32*lane +: 32];
+      end
+    end
+
+    assign fit_twiddle = lanes_twiddle;
+    assign fit_product = lanes_product;
   end
 endmodule
