@@ -34,16 +34,16 @@ set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL*}
 
 # Outline
 # The core holds the synthesized cells and the ten macros at 53%, with the
-# width 1.5 times the height. The synthesis at RTL freeze gave 75,967 cells
-# and 22,813.9 um2, of which the macros' Liberty area is 12,383.5, so the
-# cells take 10,430.4 um2 (their LEF area is the same):
-#   core area = (10,430.4 + 12,640) / 0.53 = 43,529 um2
-#   height = sqrt(43,529 / 1.5) = 170.35 um, snapped to 631 rows = 170.37 um
-#   width = 1.5 * 170.37 = 255.56 um, snapped to 4,733 sites = 255.582 um
+# width 1.5 times the height. The two-lane synthesis gave 63,625 cells and
+# 21,273.7 um2, of which the macros' Liberty area is 12,383.5, so the cells
+# take 8,890.2 um2 (their LEF area is the same):
+#   core area = (8,890.2 + 12,640) / 0.53 = 40,623 um2
+#   height = sqrt(40,623 / 1.5) = 164.57 um, snapped to 610 rows = 164.70 um
+#   width = 1.5 * 164.70 = 247.05 um, snapped to 4,575 sites = 247.05 um
 # The band needs 221.1 um (nine columns of 16.72 um with the observation table
 # stacked, four channels and 14 um of rows west of it), so an outline at 53%
 # holds it from about 4,650 um2 of cells.
-set synth_cell_area 10430.4
+set synth_cell_area 8890.2
 set macro_area 12640.0
 set core_utilization 0.53
 set aspect_ratio 1.5

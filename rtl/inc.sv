@@ -1,7 +1,7 @@
 // Impulse noise canceller macro
 
 module inc #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -167,19 +167,16 @@ module inc_transform #(
   logic               twiddle_load;
   logic               twiddle_conjugate;
 
-  // Lanes 2 and 3 are instantiated at both lane counts, so that their names
-  // stay put at four lanes. At two lanes their inputs are tied off and
-  // nothing reads them, so synthesis removes them.
-  logic [10:0]        twiddle_angle [4];
-  logic signed [17:0] twiddle_cos [4];
-  logic signed [17:0] twiddle_sin [4];
-  logic [31:0]        lane_even [4];
-  logic [31:0]        lane_odd [4];
-  logic signed [34:0] lane_product_re [4];
-  logic signed [34:0] lane_product_im [4];
-  logic [31:0]        lane_top [4];
-  logic [31:0]        lane_bottom [4];
-  logic               lane_saturated [4];
+  logic [10:0]        twiddle_angle [LANES];
+  logic signed [17:0] twiddle_cos [LANES];
+  logic signed [17:0] twiddle_sin [LANES];
+  logic [31:0]        lane_even [LANES];
+  logic [31:0]        lane_odd [LANES];
+  logic signed [34:0] lane_product_re [LANES];
+  logic signed [34:0] lane_product_im [LANES];
+  logic [31:0]        lane_top [LANES];
+  logic [31:0]        lane_bottom [LANES];
+  logic               lane_saturated [LANES];
 
   // Pass sequence. pass_busy falls in the cycle of pass_done, while the
   // last words are written, because any access taken then comes later.
@@ -625,10 +622,6 @@ module inc_transform #(
         lane_odd[lane] = fit_lane_operand[lane];
       end
     end
-    for (int lane = LANES; lane < 4; lane++) begin
-      lane_even[lane] = '0;
-      lane_odd[lane] = '0;
-    end
   end
 
   // Twiddle angles, e = (j >> (10 - s)) << (10 - s) with j = 4w + b
@@ -643,9 +636,6 @@ module inc_transform #(
       else begin
         twiddle_angle[lane] = fit_lane_angle[lane];
       end
-    end
-    for (int lane = LANES; lane < 4; lane++) begin
-      twiddle_angle[lane] = '0;
     end
   end
 
@@ -665,24 +655,6 @@ module inc_transform #(
     .conjugate (twiddle_conjugate),
     .cosine    (twiddle_cos[1]),
     .sine      (twiddle_sin[1])
-  );
-
-  inc_twiddle u_twiddle2 (
-    .clk       (clk),
-    .load      (twiddle_load),
-    .angle     (twiddle_angle[2]),
-    .conjugate (twiddle_conjugate),
-    .cosine    (twiddle_cos[2]),
-    .sine      (twiddle_sin[2])
-  );
-
-  inc_twiddle u_twiddle3 (
-    .clk       (clk),
-    .load      (twiddle_load),
-    .angle     (twiddle_angle[3]),
-    .conjugate (twiddle_conjugate),
-    .cosine    (twiddle_cos[3]),
-    .sine      (twiddle_sin[3])
   );
 
   inc_butterfly u_lane0 (
@@ -713,33 +685,53 @@ module inc_transform #(
     .saturated  (lane_saturated[1])
   );
 
-  inc_butterfly u_lane2 (
-    .clk        (clk),
-    .even       (lane_even[2]),
-    .odd        (lane_odd[2]),
-    .twiddle_re (twiddle_cos[2]),
-    .twiddle_im (twiddle_sin[2]),
-    .scale      (scale_q),
-    .product_re (lane_product_re[2]),
-    .product_im (lane_product_im[2]),
-    .top        (lane_top[2]),
-    .bottom     (lane_bottom[2]),
-    .saturated  (lane_saturated[2])
-  );
+  if (LANES == 4) begin : gen_upper_lanes
+    inc_twiddle u_twiddle2 (
+      .clk       (clk),
+      .load      (twiddle_load),
+      .angle     (twiddle_angle[2]),
+      .conjugate (twiddle_conjugate),
+      .cosine    (twiddle_cos[2]),
+      .sine      (twiddle_sin[2])
+    );
 
-  inc_butterfly u_lane3 (
-    .clk        (clk),
-    .even       (lane_even[3]),
-    .odd        (lane_odd[3]),
-    .twiddle_re (twiddle_cos[3]),
-    .twiddle_im (twiddle_sin[3]),
-    .scale      (scale_q),
-    .product_re (lane_product_re[3]),
-    .product_im (lane_product_im[3]),
-    .top        (lane_top[3]),
-    .bottom     (lane_bottom[3]),
-    .saturated  (lane_saturated[3])
-  );
+    inc_twiddle u_twiddle3 (
+      .clk       (clk),
+      .load      (twiddle_load),
+      .angle     (twiddle_angle[3]),
+      .conjugate (twiddle_conjugate),
+      .cosine    (twiddle_cos[3]),
+      .sine      (twiddle_sin[3])
+    );
+
+    inc_butterfly u_lane2 (
+      .clk        (clk),
+      .even       (lane_even[2]),
+      .odd        (lane_odd[2]),
+      .twiddle_re (twiddle_cos[2]),
+      .twiddle_im (twiddle_sin[2]),
+      .scale      (scale_q),
+      .product_re (lane_product_re[2]),
+      .product_im (lane_product_im[2]),
+      .top        (lane_top[2]),
+      .bottom     (lane_bottom[2]),
+      .saturated  (lane_saturated[2])
+    );
+
+    inc_butterfly u_lane3 (
+      .clk        (clk),
+      .even       (lane_even[3]),
+      .odd        (lane_odd[3]),
+      .twiddle_re (twiddle_cos[3]),
+      .twiddle_im (twiddle_sin[3]),
+      .scale      (scale_q),
+      .product_re (lane_product_re[3]),
+      .product_im (lane_product_im[3]),
+      .top        (lane_top[3]),
+      .bottom     (lane_bottom[3]),
+      .saturated  (lane_saturated[3])
+    );
+  end
 
   // Fit port. The operand waits two cycles for its twiddle, and the
   // twiddle two more for the product.
