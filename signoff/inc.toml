@@ -41,9 +41,9 @@ names = ["haddr[0]", "haddr[1]", "hsize*", "htrans[0]", "hwdata[17]", "hwdata[18
 reason = "every access is a whole word at haddr[11:2] whatever hsize says, htrans[1] alone tells an active transfer, and no writable register is wider than 17 bits"
 
 # Synthesis recodes the product registers of the butterfly lanes, which the register-by-register comparison
-# cannot pair. The routed netlist was proved equal to the RTL with registers free (make equivalence).
+# cannot pair. A four-lane build adds u_transform.gen_upper_lanes.u_lane2.* and .u_lane3.*. The routed netlist was proved equal to the RTL with registers free (make equivalence).
 [[retimed]]
-registers = ["u_transform.u_lane0.*", "u_transform.u_lane1.*", "u_transform.u_lane2.*", "u_transform.u_lane3.*"]
+registers = ["u_transform.u_lane0.*", "u_transform.u_lane1.*"]
 reason = "synthesis recodes the lanes' pipelined complex products; the equivalence check with registers free proves the netlist equal to the RTL"
 
 # Clock-domain crossings
