@@ -27,7 +27,7 @@ check-vectors:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-function ci-reset ci-flow ci-equivalence ci-early
+CI_STEPS = ci-model ci-function ci-lanes4 ci-reset ci-flow ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -45,6 +45,10 @@ ci-model: model check-vectors
 
 ci-function:
 	signoff run signoff/inc.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+
+# The block is built with two lanes; the bench also runs on the four-lane variant in the simulator
+ci-lanes4:
+	$(MAKE) --no-print-directory bench LANES=4
 
 ci-reset: xcheck-rtl
 
