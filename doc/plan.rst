@@ -411,8 +411,9 @@ take about 5,800 + 1,570 + 300 + 5,800 cycles after a scatter of 512, about
 14,000 in all. Both figures then stay far inside their limits.
 
 The testbench measures both figures (``FIGURE symbol_cycles`` and ``FIGURE
-latency_cycles``). At commit 5c47107 they are 21,907 and 22,364 cycles, with
-the fit and solve taking about 1,040 cycles of each iteration.
+latency_cycles``). With four lanes they are 21,907 and 22,364 cycles (commit
+5c47107), with the fit and solve taking about 1,040 cycles of each
+iteration. With two lanes they are 13,841 and 13,862 (commit 795090a).
 
 Clocks, resets and modes
 ------------------------
@@ -468,14 +469,25 @@ Floorplan and clocking
 
 The ten macros total 12,640 um2. The outline is a rectangle of width 1.5
 times its height, sized so that the synthesized cell area plus the macro area
-is 53% of the core. The synthesis of commit b9b4c9f gives 75,967 cells and
-10,430 um2 of standard cells, so the core is 255.582 by 170.37 um
-(43,543 um2) and the die, with a margin of 1.08 um, 257.742 by 172.53 um
-(44,468 um2). The RTL was frozen at commit 5c47107, which only adds a reset
-to the two slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
-report, a review or a failing test. One has followed (ed5d876): two left-hand part
-selects with a variable offset became a compare per slot, because the mutant
-check read them wrongly and could not run. The macros form one band along the north edge, in
+is 53% of the core.
+
+We build two lanes. The requirements accept two to four, and the plan asks
+for the value whose cell count comes nearest the planned 50,000. Synthesis at
+SS of the same RTL gives 63,625 cells (8,890 um2 of standard cells) with two
+lanes and 76,548 cells (10,463 um2) with four (commits 0ad70c5 and 795090a).
+Two lanes are 13,600 cells over the plan and four are 26,500 over, so the
+default is 2, which leaves one iteration a symbol. From the two-lane
+synthesis the core is 247.05 by 164.70 um (40,690 um2) and the die, with a
+margin of 1.08 um, 249.21 by 166.86 um (41,583 um2).
+
+The RTL was frozen at commit 5c47107, which only adds a reset to the two
+slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. Two have followed. In ed5d876 two
+left-hand part selects with a variable offset became a compare per slot,
+because the mutant check read them wrongly and could not run. In 0ad70c5
+and 795090a the lane count became a parameter and two lanes the built value,
+because the four-lane synthesis was 53% over the planned cell count and the
+plan leaves the lane count to it. The macros form one band along the north edge, in
 data-flow order from west to east: observation table, symbol store, buffers A
 and B. They face each other in pairs across pin channels, placed MX or R180,
 so that clock, address and control pins are at the bottom of each macro. The
