@@ -143,6 +143,7 @@ module inc #(
 
   // Buffer B's read port, lent to the output unit while it holds B
   logic         b_busy;
+  logic         output_owns_b;
   logic         sequencer_read_valid;
   logic [8:0]   sequencer_read_word;
   logic         output_read_valid;
@@ -279,9 +280,11 @@ module inc #(
     .table_data        (table_data)
   );
 
-  // Engine
-  assign read_valid = b_busy ? output_read_valid : sequencer_read_valid;
-  assign read_word = b_busy ? output_read_word : sequencer_read_word;
+  // Engine. With one iteration the sequencer never reads B, so the port is
+  // the output unit's.
+  assign output_owns_b = MAX_ITERATIONS == 1 || b_busy;
+  assign read_valid = output_owns_b ? output_read_valid : sequencer_read_valid;
+  assign read_word = output_owns_b ? output_read_word : sequencer_read_word;
 
   inc_transform #(
     .LANES (LANES)
@@ -391,9 +394,9 @@ module inc #(
     .write_position      (write_position),
     .write_sample        (write_sample),
     .read_valid          (sequencer_read_valid),
-    .read_ready          (read_ready & ~b_busy),
+    .read_ready          (read_ready & ~output_owns_b),
     .read_word           (sequencer_read_word),
-    .read_data_valid     (read_data_valid & ~b_busy),
+    .read_data_valid     (read_data_valid & ~output_owns_b),
     .read_data           (read_data),
     .peak_start          (peak_start),
     .peak_enable         (peak_enable),
@@ -437,9 +440,9 @@ module inc #(
     .spectrum_high    (peak_high),
     .b_busy           (b_busy),
     .read_valid       (output_read_valid),
-    .read_ready       (read_ready & b_busy),
+    .read_ready       (read_ready & output_owns_b),
     .read_word        (output_read_word),
-    .read_data_valid  (read_data_valid & b_busy),
+    .read_data_valid  (read_data_valid & output_owns_b),
     .read_data        (read_data),
     .store_read       (store_read),
     .store_pair       (store_read_pair),

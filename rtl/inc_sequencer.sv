@@ -79,7 +79,11 @@ module inc_sequencer #(
   // Four impulses an iteration
   localparam int LIST_SIZE = 4 * MAX_ITERATIONS;
   localparam int ENTRY_BITS = $clog2(LIST_SIZE);
+  localparam int COUNT_BITS = $clog2(LIST_SIZE + 1);
+  localparam int ITERATION_BITS = $clog2(MAX_ITERATIONS + 1);
   localparam logic [LIST_SIZE:0] LIST_ONE = 1;
+  // Merged sums need two bits above Q1.15, one iteration none
+  localparam int AMPLITUDE_BITS = MAX_ITERATIONS > 1 ? 18 : 16;
   // Cycles after the last sample write before a pass may read A
   localparam int SETTLE = 4;
 
@@ -124,7 +128,7 @@ module inc_sequencer #(
   logic        bank;
   logic [8:0]  observations;
   logic        overflow;
-  logic [1:0]  iteration;
+  logic [ITERATION_BITS-1:0] iteration;
   logic        pivot_drop;
   logic        early_stop;
   logic        transform_sat;
@@ -150,9 +154,9 @@ module inc_sequencer #(
 
   // Merged impulse list, amplitudes at full precision
   logic [10:0] list_position [LIST_SIZE];
-  logic [17:0] list_re [LIST_SIZE];
-  logic [17:0] list_im [LIST_SIZE];
-  logic [3:0]  list_count;
+  logic [AMPLITUDE_BITS-1:0] list_re [LIST_SIZE];
+  logic [AMPLITUDE_BITS-1:0] list_im [LIST_SIZE];
+  logic [COUNT_BITS-1:0] list_count;
 
   // Sample writer for the peaks and the list
   logic [LIST_SIZE-1:0] write_mask;
@@ -171,10 +175,10 @@ module inc_sequencer #(
 
   logic [10:0] candidate_position;
   logic [31:0] candidate_amplitude;
-  logic [17:0] matched_re;
-  logic [17:0] matched_im;
-  logic [17:0] sum_re;
-  logic [17:0] sum_im;
+  logic [AMPLITUDE_BITS-1:0] matched_re;
+  logic [AMPLITUDE_BITS-1:0] matched_im;
+  logic [AMPLITUDE_BITS-1:0] sum_re;
+  logic [AMPLITUDE_BITS-1:0] sum_im;
 
   function automatic logic [10:0] bitrev(input logic [10:0] value);
     for (int bit_index = 0; bit_index < 11; bit_index++) begin
@@ -205,7 +209,7 @@ module inc_sequencer #(
     if (rst) begin
       state <= IDLE;
       fill <= FILL_TABLE;
-      iteration <= 2'd0;
+      iteration <= '0;
       settle_count <= 3'd0;
       clear_a <= 1'b0;
       scatter_start <= 1'b0;
@@ -223,7 +227,7 @@ module inc_sequencer #(
         end
 
         CONFIG: begin
-          iteration <= 2'd0;
+          iteration <= '0;
           if (shadow[1:0] == 2'd0) begin
             state <= FINAL;
           end
@@ -239,7 +243,7 @@ module inc_sequencer #(
           if (fill == FILL_TABLE) begin
             state <= SCATTER;
             scatter_start <= 1'b1;
-            iteration <= iteration + 2'd1;
+            iteration <= iteration + 1'b1;
           end
           else begin
             state <= WRITE;
@@ -290,13 +294,13 @@ module inc_sequencer #(
             else if (pass_inverse) begin
               state <= PEAK_WAIT;
             end
-            else if (final_transform) begin
-              state <= HANDOVER;
-              out_valid <= 1'b1;
-            end
-            else begin
+            else if (MAX_ITERATIONS > 1 && !final_transform) begin
               state <= CLEAR;
               fill <= FILL_TABLE;
+            end
+            else begin
+              state <= HANDOVER;
+              out_valid <= 1'b1;
             end
           end
         end
@@ -332,17 +336,17 @@ module inc_sequencer #(
         end
 
         APPEND_END: begin
-          if (survivors == 4'd0 || iteration == max_iter) begin
-            state <= FINAL;
-          end
-          else begin
+          if (MAX_ITERATIONS > 1 && survivors != 4'd0 && iteration != max_iter) begin
             state <= CLEAR;
             fill <= FILL_PEAKS;
+          end
+          else begin
+            state <= FINAL;
           end
         end
 
         FINAL: begin
-          if (list_count == 4'd0) begin
+          if (list_count == '0) begin
             state <= HANDOVER;
             out_valid <= 1'b1;
           end
@@ -484,16 +488,16 @@ module inc_sequencer #(
 
   // At most one entry matches, so its sum is picked with an AND-OR mux
   always_comb begin
-    matched_re = 18'd0;
-    matched_im = 18'd0;
+    matched_re = '0;
+    matched_im = '0;
     for (int entry = 0; entry < LIST_SIZE; entry++) begin
-      matched_re = matched_re | (list_re[entry] & {18{match[entry]}});
-      matched_im = matched_im | (list_im[entry] & {18{match[entry]}});
+      matched_re = matched_re | (list_re[entry] & {AMPLITUDE_BITS{match[entry]}});
+      matched_im = matched_im | (list_im[entry] & {AMPLITUDE_BITS{match[entry]}});
     end
   end
 
-  assign sum_re = 18'(signed'(candidate_amplitude[15:0])) + matched_re;
-  assign sum_im = 18'(signed'(candidate_amplitude[31:16])) + matched_im;
+  assign sum_re = AMPLITUDE_BITS'(signed'(candidate_amplitude[15:0])) + matched_re;
+  assign sum_im = AMPLITUDE_BITS'(signed'(candidate_amplitude[31:16])) + matched_im;
 
   always_ff @(posedge clk) begin
     if (state == FIT_WAIT) begin
@@ -503,30 +507,39 @@ module inc_sequencer #(
              || state == APPEND_ADD) begin
       candidate <= candidate + 2'd1;
     end
+  end
 
-    if (state == APPEND_MATCH) begin
-      for (int entry = 0; entry < LIST_SIZE; entry++) begin
-        match[entry] <= 4'(entry) < list_count && list_position[entry] == candidate_position;
+  // The peaks of one iteration are spaced apart, so only an entry of an
+  // earlier iteration can share a position.
+  if (MAX_ITERATIONS > 1) begin : gen_merge
+    always_ff @(posedge clk) begin
+      if (state == APPEND_MATCH) begin
+        for (int entry = 0; entry < LIST_SIZE; entry++) begin
+          match[entry] <= COUNT_BITS'(entry) < list_count && list_position[entry] == candidate_position;
+        end
       end
     end
+  end
+  else begin : gen_no_merge
+    assign match = '0;
   end
 
   assign matched = |match;
 
   always_ff @(posedge clk) begin
     if (state == CONFIG) begin
-      list_count <= 4'd0;
+      list_count <= '0;
     end
     else if (state == APPEND_ADD) begin
       for (int entry = 0; entry < LIST_SIZE; entry++) begin
-        if (match[entry] || (!matched && 4'(entry) == list_count)) begin
+        if (match[entry] || (!matched && COUNT_BITS'(entry) == list_count)) begin
           list_position[entry] <= candidate_position;
           list_re[entry] <= sum_re;
           list_im[entry] <= sum_im;
         end
       end
       if (!matched) begin
-        list_count <= list_count + 4'd1;
+        list_count <= list_count + 1'b1;
       end
     end
   end
@@ -549,7 +562,7 @@ module inc_sequencer #(
       write_mask <= '0;
     end
     else begin
-      if (state == CLEAR && fill == FILL_PEAKS) begin
+      if (MAX_ITERATIONS > 1 && state == CLEAR && fill == FILL_PEAKS) begin
         write_mask <= LIST_SIZE'(survivors);
       end
       else if (state == CLEAR && fill == FILL_LIST) begin
@@ -570,13 +583,13 @@ module inc_sequencer #(
 
   always_ff @(posedge clk) begin
     if (writer_load) begin
-      if (fill == FILL_PEAKS) begin
+      if (MAX_ITERATIONS > 1 && fill == FILL_PEAKS) begin
         writer_position <= bitrev(positions[11*write_entry[1:0] +: 11]);
         writer_sample <= amplitudes[32*write_entry[1:0] +: 32];
       end
       else begin
         writer_position <= bitrev(list_position[write_entry]);
-        writer_sample <= {sat16(list_im[write_entry]), sat16(list_re[write_entry])};
+        writer_sample <= {sat16(18'(signed'(list_im[write_entry]))), sat16(18'(signed'(list_re[write_entry])))};
       end
     end
   end
@@ -586,11 +599,13 @@ module inc_sequencer #(
   assign write_position = state == SCATTER ? scatter_write_position : writer_position;
   assign write_sample = state == SCATTER ? scatter_write_sample : writer_sample;
 
-  inc_sequencer_scatter u_scatter (
+  inc_sequencer_scatter #(
+    .UPDATE (MAX_ITERATIONS > 1)
+  ) u_scatter (
     .clk              (clk),
     .rst              (rst),
     .start            (scatter_start),
-    .update           (iteration != 2'd1),
+    .update           (iteration != ITERATION_BITS'(1)),
     .count            (observations),
     .shift            (forward_count),
     .done             (scatter_done),
@@ -614,7 +629,10 @@ module inc_sequencer #(
   // Hand-over to the output unit. The bank and the forward count hold for
   // the whole symbol, so the output unit's check uses them before the hand-over.
   assign out_bank = bank;
-  assign out_subtract = list_count != 4'd0;
+  assign out_subtract = list_count != '0;
   assign out_shift = forward_count;
-  assign out_status = {5'd0, 1'b0, transform_sat, early_stop, pivot_drop, overflow, impulses, iteration};
+  // With one iteration nothing merges, so the list count is the impulse count
+  // and early_stop is never set.
+  assign out_status = {5'd0, 1'b0, transform_sat, MAX_ITERATIONS > 1 && early_stop, pivot_drop, overflow,
+                       MAX_ITERATIONS > 1 ? impulses : 4'(list_count), 2'(iteration)};
 endmodule

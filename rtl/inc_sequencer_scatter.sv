@@ -7,7 +7,8 @@
 // both queues, since the table and B answer without backpressure.
 
 module inc_sequencer_scatter #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit UPDATE = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -41,24 +42,12 @@ module inc_sequencer_scatter #(
 
   logic             active;
   logic             update_q;
+  logic             updating;
   logic [8:0]       count_q;
   logic [3:0]       shift_q;
   logic [8:0]       requested;
   logic [7:0]       retired;
   logic [COUNT-1:0] in_flight;
-
-  // Entries waiting for their word of B
-  logic [42:0]      pending [DEPTH];
-  logic [COUNT-1:0] pending_write;
-  logic [COUNT-1:0] pending_issue;
-  logic [COUNT-1:0] pending_read;
-  logic [42:0]      pending_head;
-
-  // Shifted spectrum sample
-  logic             shifted_valid;
-  logic [42:0]      shifted_entry;
-  logic [31:0]      shifted_sample;
-  logic [31:0]      spectrum_sample;
 
   // Entries ready for A and the table
   logic [42:0]      results [DEPTH];
@@ -112,10 +101,13 @@ module inc_sequencer_scatter #(
     end
   end
 
+  // With UPDATE clear no update is built, and the entries go straight to A.
+  assign updating = UPDATE && update_q;
+
   // Table port: a write-back goes first, so the result queue keeps moving
   assign result_ready = result_write != result_read;
   assign result_head = results[result_read[POINTER-1:0]];
-  assign table_write = update_q & result_ready & ~head_in_table;
+  assign table_write = updating & result_ready & ~head_in_table;
   assign table_read = active && !table_write && requested != count_q
                       && in_flight != COUNT'(DEPTH);
   assign table_valid = table_write | table_read;
@@ -128,7 +120,7 @@ module inc_sequencer_scatter #(
   assign write_sample = result_head[31:0];
   assign write_taken = write_valid & write_ready;
   assign retire = result_ready && (head_in_a || write_taken)
-                  && (!update_q || head_in_table || table_write);
+                  && (!updating || head_in_table || table_write);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,75 +168,97 @@ module inc_sequencer_scatter #(
     end
   end
 
-  // Pending queue: filled by table answers, read from B in order
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_write <= '0;
-      pending_issue <= '0;
-      pending_read <= '0;
+  // Residual update
+  if (UPDATE) begin : gen_update
+    // Entries waiting for their word of B
+    logic [42:0]      pending [DEPTH];
+    logic [COUNT-1:0] pending_write;
+    logic [COUNT-1:0] pending_issue;
+    logic [COUNT-1:0] pending_read;
+    logic [42:0]      pending_head;
+
+    // Shifted spectrum sample
+    logic             shifted_valid;
+    logic [42:0]      shifted_entry;
+    logic [31:0]      shifted_sample;
+    logic [31:0]      spectrum_sample;
+
+    // Pending queue, filled by table answers, read from B in order
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending_write <= '0;
+        pending_issue <= '0;
+        pending_read <= '0;
+      end
+      else begin
+        if (table_data_valid && updating) begin
+          pending_write <= pending_write + 1'b1;
+        end
+        if (read_valid && read_ready) begin
+          pending_issue <= pending_issue + 1'b1;
+        end
+        if (read_data_valid) begin
+          pending_read <= pending_read + 1'b1;
+        end
+      end
     end
-    else begin
-      if (table_data_valid && update_q) begin
-        pending_write <= pending_write + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (table_data_valid && updating) begin
+        pending[pending_write[POINTER-1:0]] <= table_data;
       end
-      if (read_valid && read_ready) begin
-        pending_issue <= pending_issue + 1'b1;
+    end
+
+    assign read_valid = pending_issue != pending_write;
+    assign read_word = pending[pending_issue[POINTER-1:0]][42:34];
+    assign pending_head = pending[pending_read[POINTER-1:0]];
+
+    // Update: lane k[1:0] of the B word, shifted, then subtracted
+    assign spectrum_sample = read_data[32*pending_head[33:32] +: 32];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        shifted_valid <= 1'b0;
       end
+      else begin
+        shifted_valid <= read_data_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (read_data_valid) begin
-        pending_read <= pending_read + 1'b1;
+        shifted_entry <= pending_head;
+        shifted_sample <= {shift_sat(spectrum_sample[31:16], shift_q), shift_sat(spectrum_sample[15:0], shift_q)};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        updated_valid <= 1'b0;
+      end
+      else begin
+        updated_valid <= shifted_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shifted_valid) begin
+        updated_entry <= {shifted_entry[42:32],
+                          subtract_sat(shifted_entry[31:16], shifted_sample[31:16]),
+                          subtract_sat(shifted_entry[15:0], shifted_sample[15:0])};
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (table_data_valid && update_q) begin
-      pending[pending_write[POINTER-1:0]] <= table_data;
-    end
-  end
-
-  assign read_valid = pending_issue != pending_write;
-  assign read_word = pending[pending_issue[POINTER-1:0]][42:34];
-  assign pending_head = pending[pending_read[POINTER-1:0]];
-
-  // Update: lane k[1:0] of the B word, shifted, then subtracted
-  assign spectrum_sample = read_data[32*pending_head[33:32] +: 32];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      shifted_valid <= 1'b0;
-    end
-    else begin
-      shifted_valid <= read_data_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      shifted_entry <= pending_head;
-      shifted_sample <= {shift_sat(spectrum_sample[31:16], shift_q), shift_sat(spectrum_sample[15:0], shift_q)};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      updated_valid <= 1'b0;
-    end
-    else begin
-      updated_valid <= shifted_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (shifted_valid) begin
-      updated_entry <= {shifted_entry[42:32],
-                        subtract_sat(shifted_entry[31:16], shifted_sample[31:16]),
-                        subtract_sat(shifted_entry[15:0], shifted_sample[15:0])};
-    end
+  else begin : gen_no_update
+    assign read_valid = 1'b0;
+    assign read_word = 9'd0;
+    assign updated_valid = 1'b0;
+    assign updated_entry = '0;
   end
 
   // Result queue
-  assign result_push = update_q ? updated_valid : table_data_valid;
-  assign result_in = update_q ? updated_entry : table_data;
+  assign result_push = updating ? updated_valid : table_data_valid;
+  assign result_in = updating ? updated_entry : table_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
