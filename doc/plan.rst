@@ -473,12 +473,15 @@ is 53% of the core.
 
 We build two lanes. The requirements accept two to four, and the plan asks
 for the value whose cell count comes nearest the planned 50,000. Synthesis at
-SS of the same RTL gives 63,625 cells (8,890 um2 of standard cells) with two
+SS of the same RTL gave 63,625 cells (8,890 um2 of standard cells) with two
 lanes and 76,548 cells (10,463 um2) with four (commits 0ad70c5 and 795090a).
-Two lanes are 13,600 cells over the plan and four are 26,500 over, so the
-default is 2, which leaves one iteration a symbol. From the two-lane
-synthesis the core is 247.05 by 164.70 um (40,690 um2) and the die, with a
-margin of 1.08 um, 249.21 by 166.86 um (41,583 um2).
+Two lanes were 13,600 cells over the plan and four 26,500 over, so the
+default is 2, which leaves one iteration a symbol. With one iteration the
+residual update, the forward transform of new peaks and the merge of the
+impulse list can never act, so they are built only when more than one
+iteration is allowed (commit 8304808). That gives 61,362 cells and 8,590 um2
+of standard cells, so the core is 245.052 by 163.35 um (40,029 um2) and the
+die, with a margin of 1.08 um, 247.212 by 165.51 um (40,916 um2).
 
 The RTL was frozen at commit 5c47107, which only adds a reset to the two
 slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
@@ -487,7 +490,9 @@ left-hand part selects with a variable offset became a compare per slot,
 because the mutant check read them wrongly and could not run. In 0ad70c5
 and 795090a the lane count became a parameter and two lanes the built value,
 because the four-lane synthesis was 53% over the planned cell count and the
-plan leaves the lane count to it. The macros form one band along the north edge, in
+plan leaves the lane count to it. In 8304808 the logic that only a second
+iteration uses is left out at one iteration, because sign-off's mutants in it
+could not be caught and its cells served no function. The macros form one band along the north edge, in
 data-flow order from west to east: observation table, symbol store, buffers A
 and B. They face each other in pairs across pin channels, placed MX or R180,
 so that clock, address and control pins are at the bottom of each macro. The
