@@ -8,8 +8,14 @@
 
 `timescale 1ns / 1ps
 
-module inc_fit_tb;
+module inc_fit_tb #(
+  parameter int LANES
+);
   localparam int SOLVE_LIMIT = 300;
+
+  // Two engine lanes take a request in two cycles, so the fit reads an entry
+  // and sends a request every second cycle
+  localparam int REQUEST_CYCLES = 4 / LANES;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -32,7 +38,9 @@ module inc_fit_tb;
   logic [3:0]   survived;
   logic [127:0] amplitudes;
 
-  inc_fit dut (.*);
+  inc_fit #(
+    .LANES (LANES)
+  ) dut (.*);
 
   always #0.5 clk = ~clk;
 
@@ -56,26 +64,30 @@ module inc_fit_tb;
     cycle <= cycle + 1;
   end
 
-  // Release cycle of the next response: in order, never sooner than the latency
-  function automatic int release_cycle(int latency, int last);
+  // Release cycle of the next response: in order, at least spacing cycles
+  // after the previous one and never sooner than the latency
+  function automatic int release_cycle(int latency, int last, int spacing);
     int at;
     at = cycle + latency;
     if (jitter > 0) begin
       at += $urandom_range(jitter);
     end
-    if (at <= last) begin
-      at = last + 1;
+    if (at < last + spacing) begin
+      at = last + spacing;
     end
     return at;
   endfunction
 
-  // Observation table
+  // Observation table. The real table answers after a fixed latency, so its
+  // answers keep the spacing of the reads. The fit passes each answer on as an
+  // engine request, so the jitter here must not close that spacing either.
   logic [63:0] table_memory [256];
   int          table_release [$];
   logic [63:0] table_pending [$];
   int          table_last = 0;
   int          reads = 0;
   int          entries = 1;
+  int          last_read_cycle = 0;
 
   always @(posedge clk) begin
     table_data_valid <= 1'b0;
@@ -84,8 +96,13 @@ module inc_fit_tb;
       if (int'(table_index) != reads % entries) begin
         fail($sformatf("read %0d of entry %0d, expected %0d", reads, table_index, reads % entries));
       end
+      if (reads > 0 && cycle - last_read_cycle != REQUEST_CYCLES) begin
+        fail($sformatf("read %0d came %0d cycles after the previous one, expected %0d", reads,
+                       cycle - last_read_cycle, REQUEST_CYCLES));
+      end
+      last_read_cycle = cycle;
       reads++;
-      table_last = release_cycle(table_latency, table_last);
+      table_last = release_cycle(table_latency, table_last, REQUEST_CYCLES);
       table_release.push_back(table_last);
       table_pending.push_back(table_memory[table_index]);
     end
@@ -101,6 +118,7 @@ module inc_fit_tb;
   int                 engine_release [$];
   logic [423:0]       engine_pending [$];
   int                 engine_last = 0;
+  int                 last_request_cycle = -100;
 
   function automatic logic [35:0] twiddle(logic [10:0] angle);
     logic signed [17:0] cosine;
@@ -153,7 +171,13 @@ module inc_fit_tb;
     logic [423:0] response;
     fit_out_valid <= 1'b0;
     if (fit_valid && !rst) begin
-      engine_last = release_cycle(engine_latency, engine_last);
+      checks++;
+      if (cycle - last_request_cycle < REQUEST_CYCLES) begin
+        fail($sformatf("engine request %0d cycles after the previous one, at least %0d expected",
+                       cycle - last_request_cycle, REQUEST_CYCLES));
+      end
+      last_request_cycle = cycle;
+      engine_last = release_cycle(engine_latency, engine_last, 1);
       engine_release.push_back(engine_last);
       engine_pending.push_back(engine_response(fit_angle, fit_operand));
     end
@@ -229,7 +253,7 @@ module inc_fit_tb;
     positions = 44'({$urandom, $urandom});
     observations = 9'($urandom);
     pivot = 8'($urandom);
-    timeout = 3 * (size + 20 + table_latency + engine_latency + 2 * jitter) + 2 * SOLVE_LIMIT;
+    timeout = 3 * (REQUEST_CYCLES * size + 20 + table_latency + engine_latency + 2 * jitter) + 2 * SOLVE_LIMIT;
     while (!done && cycle - start_cycle < timeout) begin
       @(negedge clk);
     end
@@ -375,8 +399,8 @@ module inc_fit_tb;
     end
     $fclose(file);
 
-    $display("fit: %0d cases, %0d checks, %0d errors (table latency %0d, engine latency %0d, jitter %0d)",
-             cases, checks, errors, table_latency, engine_latency, jitter);
+    $display("fit: %0d cases, %0d checks, %0d errors (%0d lanes, table latency %0d, engine latency %0d, jitter %0d)",
+             cases, checks, errors, LANES, table_latency, engine_latency, jitter);
     $display("fit: longest solve %0d cycles, sweeps for M = 256 and K = 4 %0d cycles", solve_worst, fit_worst);
     if (cases == 0) begin
       $fatal(1, "no case ran");

@@ -1,4 +1,6 @@
 # Output unit bench: make -C tests/unit/output [run] [lint]
+# The output unit has no lane count. Its gap symbols send a spectrum word every one to three
+# cycles, which covers the two-lane pass 10 with its word every second cycle, so there is no LANES here.
 ROOT := $(abspath ../../..)
 OUT := $(ROOT)/build/output
 SEEDS ?= 1 2 3

@@ -1,4 +1,6 @@
 # Peak locator unit bench: make -C tests/unit/peak [vectors] [check] [run] [lint] [synth]
+# The locator has no lane count. Its gap cases send a word every one to three cycles, which
+# covers the two-lane pass 10 with its word every second cycle, so there is no LANES here.
 ROOT := $(abspath ../../..)
 OUT := $(ROOT)/build/peak
 SOURCES := $(ROOT)/rtl/inc_peak.sv $(ROOT)/rtl/inc_peak_group.sv $(ROOT)/rtl/inc_peak_list.sv

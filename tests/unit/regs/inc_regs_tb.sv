@@ -10,8 +10,10 @@
 
 `timescale 1ns / 1ps
 
-module inc_regs_tb;
-  localparam logic [56:0] RESET_CONFIG = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h0_0800, 2'd3};
+module inc_regs_tb #(
+  parameter int MAX_ITERATIONS
+);
+  localparam logic [56:0] RESET_CONFIG = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h0_0800, 2'(MAX_ITERATIONS)};
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_MAX_ITER = 12'h004;
   localparam logic [11:0] ADDRESS_THRESHOLD = 12'h008;
@@ -104,7 +106,9 @@ module inc_regs_tb;
     .rst        (fabric_rst)
   );
 
-  inc_regs u_regs (
+  inc_regs #(
+    .MAX_ITERATIONS (MAX_ITERATIONS)
+  ) u_regs (
     .hclk           (hclk),
     .rst            (fabric_rst),
     .gate_n         (fabric_gate_n),
@@ -127,7 +131,9 @@ module inc_regs_tb;
     .status_ack     (status_ack)
   );
 
-  inc_cdc u_cdc (
+  inc_cdc #(
+    .MAX_ITERATIONS (MAX_ITERATIONS)
+  ) u_cdc (
     .clk            (clk),
     .core_rst       (core_rst),
     .hclk           (hclk),
@@ -337,15 +343,29 @@ module inc_regs_tb;
     end
   endtask
 
-  // Configuration helpers
+  // Configuration helpers. MAX_ITER stores a write above the limit as the
+  // limit (a write of 2 or 3 stores 1 at two lanes).
+  function automatic logic [1:0] stored_max_iter(input logic [1:0] written);
+    return int'(written) > MAX_ITERATIONS ? 2'(MAX_ITERATIONS) : written;
+  endfunction
+
+  // A set as the registers hold it
   function automatic logic [56:0] random_config();
     logic [63:0] value;
     value = {$urandom(), $urandom()};
+    value[1:0] = stored_max_iter(value[1:0]);
     return value[56:0];
   endfunction
 
+  // Below four lanes a MAX_ITER at the limit is written as any value that
+  // stores as the limit, so that every APPLY can carry a clamped write.
   task automatic write_config(input logic [56:0] value);
-    ahb_write(ADDRESS_MAX_ITER, {($urandom_range(0, 1) != 0) ? 30'($urandom()) : 30'd0, value[1:0]});
+    logic [1:0] max_iter;
+    max_iter = value[1:0];
+    if (MAX_ITERATIONS < 3 && int'(max_iter) == MAX_ITERATIONS) begin
+      max_iter = 2'($urandom_range(MAX_ITERATIONS, 3));
+    end
+    ahb_write(ADDRESS_MAX_ITER, {($urandom_range(0, 1) != 0) ? 30'($urandom()) : 30'd0, max_iter});
     ahb_write(ADDRESS_THRESHOLD, {15'($urandom()), value[18:2]});
     ahb_write(ADDRESS_SPACING, {24'($urandom()), value[26:19]});
     ahb_write(ADDRESS_SCALE_INV, {21'($urandom()), value[37:27]});
@@ -962,6 +982,13 @@ module inc_regs_tb;
       fail($sformatf("a write of 0 to APPLY raised a request (%0d requests)", requests_seen));
     end
 
+    // Every MAX_ITER value, clamped to the limit
+    for (int written = 0; written < 4; written++) begin
+      ahb_write(ADDRESS_MAX_ITER, 32'(written));
+      expect_read(ADDRESS_MAX_ITER, {30'd0, stored_max_iter(2'(written))},
+                  $sformatf("MAX_ITER after a write of %0d", written));
+    end
+
     // Back-to-back write and read of every configuration register
     for (int i = 1; i <= 6; i++) begin
       logic [31:0] word;
@@ -970,7 +997,7 @@ module inc_regs_tb;
       id = ahb_push(1'b0, 12'(4 * i), 32'd0);
       ahb_wait(id);
       case (i)
-        1: word &= 32'h3;
+        1: word = {30'd0, stored_max_iter(word[1:0])};
         2: word &= 32'h1_FFFF;
         3: word &= 32'hFF;
         4: word &= 32'h7FF;
@@ -1239,7 +1266,7 @@ module inc_regs_tb;
     if (errors != 0) begin
       $fatal(1, "%0d checks failed", errors);
     end
-    $display("REGS BENCH PASS");
+    $display("REGS BENCH PASS, MAX_ITER limit %0d", MAX_ITERATIONS);
     $finish;
   end
 

@@ -1,9 +1,13 @@
-# Top-level smoke bench: make -C tests/unit/top [run] [lint]
+# Top-level smoke bench: make -C tests/unit/top [run] [lint] [LANES=2|4]
 # Each case of tests/cases goes through the whole design once, with every east
 # beat compared. GAP and STALL set the percentage of idle west cycles and of
 # low m_axis_tready, SPACING the cycles between the starts of input symbols.
+# LANES builds the block with that lane count, 2 by default as in the design,
+# and two lanes are compared with the outputs in tests/cases/lanes2.
 ROOT := $(abspath ../../..)
-OUT := $(ROOT)/build/top
+LANES ?= 2
+$(if $(filter-out 2 4,$(LANES)),$(error LANES is $(LANES), not 2 or 4))
+OUT := $(ROOT)/build/unit-top/lanes$(LANES)
 CASES ?= workload latency backpressure corners_obs corners_peaks corners_scale corners_loop config framing reset
 GAP ?= 0
 STALL ?= 0
@@ -28,8 +32,9 @@ run: $(OUT)/obj/Vinc_smoke_tb
 
 $(OUT)/obj/Vinc_smoke_tb: $(BENCH) $(RTL) $(MODELS)
 	mkdir -p $(OUT)
-	verilator --binary --timing -j $(THREADS) --x-assign unique --x-initial unique -Wno-fatal \
+	verilator --binary --timing -j $(THREADS) --x-assign unique --x-initial unique -Wno-fatal -GLANES=$(LANES) \
 	  --top-module inc_smoke_tb -Mdir $(OUT)/obj $(BENCH) $(RTL) $(MODELS)
 
 lint:
-	cd $(ROOT) && verilator --lint-only -Wall --timescale 1ns/1ps -f rtl/inc.f --top-module inc $(MODELS)
+	cd $(ROOT) && verilator --lint-only -Wall --timescale 1ns/1ps -GLANES=$(LANES) -f rtl/inc.f --top-module inc \
+	  $(MODELS)

@@ -1,8 +1,12 @@
 // Smoke bench of the top level: one vector case in, every output beat compared
 
-module inc_smoke_tb;
+module inc_smoke_tb #(
+  parameter int LANES
+);
   timeunit 1ns;
   timeprecision 1ps;
+
+  localparam int MAX_ITER_RESET = LANES == 4 ? 3 : 1;
 
   localparam int MAX_IN = 8192;
   localparam int MAX_OUT = 4096;
@@ -50,7 +54,9 @@ module inc_smoke_tb;
 
   assign hready = hreadyout;
 
-  inc dut (
+  inc #(
+    .LANES (LANES)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -101,6 +107,7 @@ module inc_smoke_tb;
   int           discarded;
   longint       start_cycle;
   string        path;
+  string        expected_path;
 
   // AHB-Lite, one transfer at a time, driven and sampled at the falling edge
   task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -250,9 +257,21 @@ module inc_smoke_tb;
     for (int index = 0; index < MAX_SYMBOLS; index++) begin
       configs[index] = '1;
     end
+    // Two lanes keep their own expected outputs in lanes2/ beside the case
+    expected_path = {path, ".out.hex"};
+    if (LANES != 4) begin
+      int slash;
+      slash = -1;
+      for (int index = 0; index < path.len(); index++) begin
+        if (path[index] == "/") begin
+          slash = index;
+        end
+      end
+      expected_path = {path.substr(0, slash), "lanes2/", path.substr(slash + 1, path.len() - 1), ".out.hex"};
+    end
     $readmemh({path, ".len.hex"}, lengths);
     $readmemh({path, ".in.hex"}, in_beats);
-    $readmemh({path, ".out.hex"}, out_beats);
+    $readmemh(expected_path, out_beats);
     $readmemh({path, ".cfg.hex"}, configs);
     if (lengths[0] === '1 || $isunknown(lengths[0])) begin
       $fatal(1, "FAIL cannot read %s", path);
@@ -267,6 +286,11 @@ module inc_smoke_tb;
     ahb_read(12'h000, value);
     if (value !== 32'h494E_4301) begin
       $display("FAIL ID reads %h", value);
+      mismatches++;
+    end
+    ahb_read(12'h004, value);
+    if (value !== 32'(MAX_ITER_RESET)) begin
+      $display("FAIL MAX_ITER reads %0d after reset at %0d lanes, expected %0d", value, LANES, MAX_ITER_RESET);
       mismatches++;
     end
 
@@ -308,8 +332,8 @@ module inc_smoke_tb;
     if (mismatches != 0 || received != out_count) begin
       $fatal(1, "FAIL %s: %0d of %0d beats wrong", path, mismatches, out_count);
     end
-    $display("PASS %s: %0d beats, latency %0d cycles, symbol interval %0d cycles", path, out_count, longest,
-             widest);
+    $display("PASS %s at %0d lanes: %0d beats, latency %0d cycles, symbol interval %0d cycles", path, LANES,
+             out_count, longest, widest);
     $finish;
   end
 endmodule

@@ -9,9 +9,13 @@
 
 `timescale 1ns / 1ps
 
-module inc_transform_tb;
-  localparam int PASS_TIMEOUT = 400;
-  localparam int PASS_CYCLES = 265;
+module inc_transform_tb #(
+  parameter int LANES
+);
+  // Four lanes take a step of a pass in one cycle, two lanes in two
+  localparam int STEP_CYCLES = 4 / LANES;
+  localparam int PASS_CYCLES = 256 * STEP_CYCLES + 9;
+  localparam int PASS_TIMEOUT = 400 * STEP_CYCLES;
   localparam int WRITE_LANDING = 6;
 
   logic         clk;
@@ -46,7 +50,9 @@ module inc_transform_tb;
   logic [143:0] fit_twiddle;
   logic [279:0] fit_product;
 
-  inc_transform dut (.*);
+  inc_transform #(
+    .LANES (LANES)
+  ) dut (.*);
 
   // Clock, and a cycle count for messages and waits
   initial begin
@@ -99,6 +105,7 @@ module inc_transform_tb;
   logic         in_pass = 1'b0;
   logic         expect_peaks = 1'b0;
   int           peak_count;
+  int           last_peak_cycle;
   logic         peaks_captured = 1'b0;
   int           ahead_cycles[$];
   logic [7:0]   ahead_words[$];
@@ -206,7 +213,8 @@ module inc_transform_tb;
     end
   end
 
-  // Fit driver, one request a cycle at most
+  // Fit driver, one request a step at most. At two lanes a request takes two
+  // cycles, so the driver holds a vector's back-to-back requests one cycle apart.
   initial begin
     fit_item_t item;
     @(negedge rst);
@@ -217,7 +225,7 @@ module inc_transform_tb;
       end
       fits_idle = 1'b0;
       item = fit_queue.pop_front();
-      repeat (item.delay) @(negedge clk);
+      repeat (item.delay > STEP_CYCLES - 1 ? item.delay : STEP_CYCLES - 1) @(negedge clk);
       fit_valid = 1'b1;
       fit_angle = item.angle;
       fit_operand = item.operand;
@@ -277,6 +285,11 @@ module inc_transform_tb;
         if (peak_cycle !== 8'(peak_count)) begin
           fail($sformatf("peak_cycle %0d, expected %0d", peak_cycle, peak_count));
         end
+        if (peak_count > 0 && cycle - last_peak_cycle != STEP_CYCLES) begin
+          fail($sformatf("peak word %0d came %0d cycles after the previous one, expected %0d", peak_cycle,
+                         cycle - last_peak_cycle, STEP_CYCLES));
+        end
+        last_peak_cycle = cycle;
         if (ahead_cycles.size() == 0) begin
           fail($sformatf("peak word %0d without peak_ahead", peak_cycle));
         end
@@ -511,7 +524,7 @@ module inc_transform_tb;
     if (errors != 0) begin
       $fatal(1, "FAIL %s: %0d errors in %0d checks", path, errors, checks);
     end
-    $display("PASS %s: %0d checks in %0d cycles", path, checks, cycle);
+    $display("PASS %s at %0d lanes: %0d checks in %0d cycles", path, LANES, checks, cycle);
     $finish;
   end
 
