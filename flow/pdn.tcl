@@ -59,7 +59,8 @@ puts "pdn: removed $removed rail stack vias under SRAM straps"
 # Rail stacks under an M9 strap that crosses a pin keep-out put a wall of M3 to M8 pads beside the pin column,
 # and the router left M6 shorts between the pins' own wires there. The whole stacks of such a strap go, over the
 # macro's height, and those rails are fed from the next strap. The rails themselves and the SRAM grid's shapes,
-# which are over 0.1 um tall, stay.
+# which are over 0.1 um tall, stay. A stack that only touches the macro's height goes too, since the rail between
+# two stacked macros would otherwise keep the upper half of its stack with nothing under it.
 set dbu [$block getDbUnitsPerMicron]
 set keepout [expr {round($pin_keepout * $dbu)}]
 set strips {}
@@ -109,7 +110,7 @@ foreach net {VDD VSS} {
       }
       foreach area $areas {
         lassign $area x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
           odb::dbSBox_destroy $box
           incr cleared
           break
