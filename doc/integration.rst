@@ -26,7 +26,7 @@ in ``make signoff`` after the layout.
      - the routed macro with the kit's cell layouts merged in; the two SRAM cells (``fakeram_256x128``, ``fakeram_256x64``) stay empty, as the kit ships them
      - stream-in at the top, DRC and LVS
    * - ``inc.lef``
-     - abstract: ``MACRO inc``, ``CLASS BLOCK``, 257.742 x 172.53 um, origin at the lower left corner, every pin, and M1 to M9 blocked over the whole outline
+     - abstract: ``MACRO inc``, ``CLASS BLOCK``, 247.212 x 165.51 um, origin at the lower left corner, every pin, and M1 to M9 blocked over the whole outline
      - placement and routing at the top
    * - ``inc.v``
      - the routed netlist, with tap and filler cells, which have no Liberty
@@ -78,8 +78,8 @@ from the lower left corner of the die, to the pin's centre, for the copy in R0:
      -
 
 The supplies are the block's own M9 straps, 1.6 um wide, which run north to
-south over the whole height: 25 of ``VDD`` centred at 8.58 um and every 10 um
-after it, 26 of ``VSS`` at 3.58 um and every 10 um after it (the pin plan lists
+south over the whole height: 24 of ``VDD`` centred at 8.58 um and every 10 um
+after it, 25 of ``VSS`` at 3.58 um and every 10 um after it (the pin plan lists
 each). Copies placed in R0 one above the other at the same x have their straps
 on the same tracks, so the top's grid joins them there, or they meet end to
 end where the copies abut.
@@ -130,9 +130,9 @@ here.
   (combinational arcs in the models). They are timed as they stand.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block; their crossings stay inside it. The minimum period of each clock
-  pin is that of its full-cycle paths inside the block (``clk`` 861.3 ps at SS,
-  622.8 at TT, 492.9 at FF; ``hclk`` 963.1, 692.5 and 538.5), so a copy has
-  27.7 ps of slack on its own at SS.
+  pin is that of its full-cycle paths inside the block (``clk`` 860.5 ps at SS,
+  614.5 at TT, 484.3 at FF; ``hclk`` 1,174.7, 832.6 and 641.5, on the layout
+  of d3177a3), so a copy has 28.5 ps of slack on its own at SS.
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
@@ -253,7 +253,7 @@ paths, the minimum period and the pulse width of each clock pin. It fails on
 any figure more than 10 ps apart, on an arc without a flat figure, on a flat
 path that no arc models, and when any of its steps cannot run.
 
-On the layout of commit e569eb4 (``build/route/inc_final.def`` of 22 December,
+On the four-lane layout of commit e569eb4 (``build/route/inc_final.def`` of 22 December,
 13:01 UTC) all
 three corners pass, each with 2,086 figures (634 setup, 634 hold, 788 clock to
 output, 16 input to output, 8 clock tree paths, 2 minimum periods and 4 pulse
@@ -292,7 +292,7 @@ flat timing with it they give away 21.0 ps at SS, 16.5 at TT and 13.9 at FF,
 on ``clk``. That is pessimism with over 340 ps of slack left; no figure of
 the models claims more slack than flat timing by over 4 ps.
 
-On the layout of commit b33df48, the one that passes sign-off, all three
+On the four-lane layout of commit b33df48, which passed sign-off, all three
 corners pass again. The largest differences are -3.47 ps at SS, -3.78 at TT
 and -3.09 at FF, each the setup of ``scan_in[8]`` against the falling edge of
 ``clk``. Hold reads at most 3.3 ps more slack through the models, clock to
@@ -303,6 +303,16 @@ with it the models give away 21.3, 16.8 and 14.1 ps. On the layout of
 the agreement of the pulse width tables depends on the layout, and the check
 must be run on each one. The clock arrival and minimum period figures above
 are from e569eb4.
+
+On the two-lane layout of d3177a3, the one that passes sign-off now, all
+three corners pass, each with the same 2,086 figures. The largest differences
+are -3.71 ps at SS (setup of ``haddr[7]`` to ``hclk``), -3.81 at TT and -3.37
+at FF (setup of ``scan_in[8]`` against the falling edge of ``clk``). Hold
+reads at most 3.3 ps more slack through the models, at ``scan_in``, clock to
+output agrees within 0.8 ps, and the pulse widths, against flat timing with
+the removal turned off, within 0.05 ps. Against flat timing with it the models
+give away 21.1, 16.3 and 13.7 ps. The 538 signal pins keep their mirrored
+offsets and layers, and the pin plan lists 49 supply straps.
 
 A model written in a session with more than one corner loaded fails the check:
 an FF model written with SS loaded as well took the SS minimum periods (27.7

@@ -512,7 +512,9 @@ at a 5 um pitch land on the macro's M4 supply stripes through stacks six cuts
 wide (one cut on V5), the most that the 640 nm limit on an M7 pad's width
 allows. With the
 SRAMs counted at 4 and 2 mW, the worst static drop is at the observation
-banks, 1.77% on VDD and 1.59% on VSS against the 2% limit.
+banks, 1.68% on VDD and 1.78% on VSS against the 2% limit (sign-off of the
+two-lane layout of d3177a3; the four-lane layout of b33df48 gave 1.77% and
+1.59%).
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about

@@ -4,3 +4,9 @@ place,-0.115,-0.205,0.026,0.099,-,24708,a5f0e52
 synth,0.004,0.000,-,-,-,22523,f785557
 route after ECO (flow timing),0.0269,0.000,0.0100,0,0,25223,e569eb4
 whole sign-off,0.0265,0.000,0.0095,0,0,25265,b33df48
+synth four lanes,0.001,0.000,-,-,-,22846,0ad70c5
+synth two lanes,0.001,0.000,-,-,-,21274,795090a
+whole sign-off two lanes (mutants 83.3%),0.0303,0.000,0.0093,0,0,23508,795090a
+synth two lanes without the multi-iteration logic,0.001,0.000,-,-,-,20973,8304808
+route after ECO (flow timing),0.0274,0.000,0.0101,0,0,23062,d3177a3
+whole sign-off,0.0262,0.000,0.0091,0,0,23062,d3177a3
