@@ -104,3 +104,9 @@ check-views`` passed on the same layout. The power hardly falls, because the
 SRAMs' stated power (68 mW) is most of it. The mutant score passes by one
 mutant, and the four survivors of the draw cannot be seen at the ports of the
 two-lane build (the testbench's ``README.rst`` gives each).
+
+``make signoff`` in a clean clone of 6051916, with an empty build folder, then
+rebuilt the layout in 36 minutes and ended ``SIGNOFF PASS inc: 29 passed``,
+with the record check finding every figure equal to ``runs/signoff.csv``
+(setup +26.19 ps, hold +9.11 ps, 61,352 cells, 92.46 mW), and ``check-views``
+and ``checks`` passed.
