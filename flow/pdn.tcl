@@ -23,103 +23,142 @@ add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $supply_cut_pitch
 
 pdngen
 
-# Where a rail stack lands under an SRAM grid's M8 strap, its V8 cuts stand beside the strap's own via array and
-# break cut spacing. The array already joins the strap to M9 there, so those stack vias are removed.
+# Over each SRAM, the stack where an M8 strap meets an M4 supply stripe passes a single V5 cut. Each stack over
+# a macro, its vias and the patches that give its pads their least area, is repeated along the stripe. The first
+# via's M4 pad runs the whole meeting, so the copies take a via of their own with a short M4 pad.
 set block [ord::get_db_block]
-set removed 0
+set dbu [$block getDbUnitsPerMicron]
+set step [expr {round($sram_stack_step * $dbu)}]
+set margin [expr {round($sram_stack_margin * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set short_vias [dict create]
+set copies 0
 foreach net {VDD VSS} {
-  set straps {}
-  set vias {}
   foreach swire [[$block findNet $net] getSWires] {
+    set stacks [dict create]
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
-        if {$via ne "NULL" && [string match via8_9_* [$via getName]]} {
-          lappend vias $box
+        if {$via eq "NULL"} {
+          continue
         }
-      } elseif {[[$box getTechLayer] getName] eq "M8" && [$box getWireShapeType] eq "STRIPE"} {
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom [[$box getTechLayer] getName]
+        if {[$box getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+      }
+      if {$bottom ni {M4 M5 M6 M7}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          dict lappend stacks "$x $y $x0 $x1" $box
+          break
+        }
       }
     }
-  }
-  foreach via $vias {
-    foreach strap $straps {
-      lassign $strap x0 y0 x1 y1
-      if {[$via xMin] >= $x0 && [$via xMax] <= $x1 && [$via yMin] >= $y0 && [$via yMax] <= $y1 &&
-          [$via yMax] - [$via yMin] < $y1 - $y0} {
-        odb::dbSBox_destroy $via
-        incr removed
-        break
+    dict for {place boxes} $stacks {
+      lassign $place x y x0 x1
+      set low [expr {$x0 + $margin}]
+      set high [expr {$x1 - $margin}]
+      set half 0
+      set base ""
+      foreach box $boxes {
+        if {[$box isVia] && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
+          set base $box
+          set low [expr {max($low, [$box xMin])}]
+          set high [expr {min($high, [$box xMax])}]
+        } else {
+          set half [expr {max($half, $x - [$box xMin], [$box xMax] - $x)}]
+        }
+      }
+      if {$base eq ""} {
+        continue
+      }
+
+      # Via of the copies on V4
+      set long [$base getBlockVia]
+      set name "[$long getName]_short"
+      if {![dict exists $short_vias $name]} {
+        set short [odb::dbVia_create $block $name]
+        foreach rect [$long getBoxes] {
+          set layer [$rect getTechLayer]
+          if {[$layer getName] eq "M4"} {
+            odb::dbBox_create $short $layer [expr {-$half}] [$rect yMin] $half [$rect yMax]
+          } else {
+            odb::dbBox_create $short $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+          }
+        }
+        dict set short_vias $name $short
+      }
+      set short [dict get $short_vias $name]
+
+      set first [expr {$x - (($x - $low - $half) / $step) * $step}]
+      for {set copy $first} {$copy + $half <= $high} {incr copy $step} {
+        if {abs($copy - $x) < $step} {
+          continue
+        }
+        set shift [expr {$copy - $x}]
+        foreach box $boxes {
+          if {$box eq $base} {
+            lassign [$box getViaXY] via_x via_y
+            odb::dbSBox_create $swire $short [expr {$via_x + $shift}] $via_y STRIPE
+          } elseif {[$box isVia]} {
+            lassign [$box getViaXY] via_x via_y
+            odb::dbSBox_create $swire [$box getBlockVia] [expr {$via_x + $shift}] $via_y STRIPE
+          } else {
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+              [expr {[$box xMax] + $shift}] [$box yMax] DRCFILL
+          }
+        }
+        incr copies
       }
     }
   }
 }
-puts "pdn: removed $removed rail stack vias under SRAM straps"
+puts "pdn: repeated the SRAM stacks $copies times"
 
-# Rail stacks under an M9 strap that crosses a pin keep-out put a wall of M3 to M8 pads beside the pin column,
-# and the router left M6 shorts between the pins' own wires there. The whole stacks of such a strap go, over the
-# macro's height, and those rails are fed from the next strap. The rails themselves and the SRAM grid's shapes,
-# which are over 0.1 um tall, stay. A stack that only touches the macro's height goes too, since the rail between
-# two stacked macros would otherwise keep the upper half of its stack with nothing under it.
-set dbu [$block getDbUnitsPerMicron]
+# A strap across a pin keep-out would put its rail stacks, a wall of M3 to M8 pads, beside the pin column,
+# where the router left M6 shorts between the pins' own wires. The pitch and offset keep every strap clear.
 set keepout [expr {round($pin_keepout * $dbu)}]
-set strips {}
+set crossings 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MX"} {
-    lappend strips [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]
+    set x0 [expr {[$box xMin] - $keepout}]
+    set x1 [$box xMin]
   } else {
-    lappend strips [list [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $keepout}]
   }
-}
-set cleared 0
-foreach net {VDD VSS} {
-  set areas {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      foreach strip $strips {
-        lassign $strip x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
-          lappend areas [list [$box xMin] $y0 [$box xMax] $y1]
-        }
-      }
-    }
-  }
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getDY] > $dbu / 10} {
-        continue
-      }
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        set bottom [[$via getBottomLayer] getName]
-      } else {
-        set bottom [[$box getTechLayer] getName]
-      }
-      if {$bottom in {M1 M2} && ![$box isVia] || $bottom eq "M1"} {
-        continue
-      }
-      foreach area $areas {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-          odb::dbSBox_destroy $box
-          incr cleared
-          break
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach strap [$swire getWires] {
+        if {![$strap isVia] && [[$strap getTechLayer] getName] eq "M9" && [$strap xMax] > $x0 && [$strap xMin] < $x1} {
+          puts "pdn: $net strap at x [expr {[$strap xMin] / double($dbu)}] crosses the pin keep-out of [$inst getName]"
+          incr crossings
         }
       }
     }
   }
 }
-puts "pdn: removed $cleared rail stack shapes under straps that cross a pin keep-out"
+if {$crossings > 0} {
+  error "pdn: $crossings M9 straps cross a pin keep-out"
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -106,23 +106,29 @@ set pin_edge_margin 2.0
 
 # Power grid
 # M1 and M2 follow the rows. M9 straps run north to south and reach the rails
-# by via stacks. M8 straps run east to west and land on the macros' M4 pins.
+# by via stacks. The macro columns repeat every 47.696 um, so with five strap
+# pairs to that period every channel sees the same straps. The offset keeps each
+# strap at least 0.47 um clear of every pin keep-out, where a stack would crowd
+# the pins' own wires, and gives each channel three straps.
 set rail_width 0.018
 set strap_width 1.6
-set m9_pitch 10.0
-set m9_offset 2.5
+set m9_pitch 9.54
+set m9_offset 2.06
 
-# Over the SRAMs each M8 strap meets two of a macro's M4 supply stripes, and each
-# meeting is one via stack with a single V5 cut. At a 20 um pitch and two cuts a
-# stack, the observation banks dropped 60 mV (9.6%) at sign-off. Straps of 1 um and
-# more need 1.0 um to their neighbours, and M7 may be at most 640 nm wide across,
-# which allows six cuts a stack (624 nm). Of the pitches that meet both, 1.5 um
-# straps at 5.0 um gave the lowest worst drop on both nets in a static estimate
-# with the SRAM power alone, about a fifth of the old grid's.
+# The SRAMs' supply pins are M4 stripes across the macro, 0.768 um apart for
+# each net, and each M8 strap lies over two of them. Straps of 1 um and more
+# need 1.0 um to their neighbours, so 1.5 um straps stand at 5.0 um. The deck
+# allows M7 at most 640 nm across, so a stack has six cuts (624 nm) on each via
+# layer, except V5, where the kit's via rule makes a single cut. One stack a
+# meeting left the observation banks as the worst point of both nets (10.6 mV),
+# so the stacks are repeated along each stripe, 1.2 um apart, and stop 1 um
+# short of the macro's edges, clear of the signal pins.
 set sram_strap_width 1.5
 set sram_strap_pitch 5.0
 set sram_strap_offset 1.0
 set sram_stack_columns 6
+set sram_stack_step 1.2
+set sram_stack_margin 1.0
 
 # Via stacks are two cuts wide, so they leave the signal layers under the
 # straps open. Cuts stand 0.114 um apart, which keeps V6 and V8 spacing legal.
