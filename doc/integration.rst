@@ -78,11 +78,16 @@ from the lower left corner of the die, to the pin's centre, for the copy in R0:
      -
 
 The supplies are the block's own M9 straps, 1.6 um wide, which run north to
-south over the whole height: 24 of ``VDD`` centred at 8.58 um and every 10 um
-after it, 25 of ``VSS`` at 3.58 um and every 10 um after it (the pin plan lists
-each). Copies placed in R0 one above the other at the same x have their straps
-on the same tracks, so the top's grid joins them there, or they meet end to
-end where the copies abut.
+south over the whole height: 25 of ``VDD`` centred at 7.91 um and every
+9.54 um after it, 26 of ``VSS`` at 3.14 um and every 9.54 um after it (the pin
+plan lists each). Copies placed in R0 one above the other at the same x have
+their straps on the same tracks, so the top's grid joins them there, or they
+meet end to end where the copies abut.
+
+The block's own static drop, with every strap held at the supply, is 0.92% on
+``VDD`` and 1.24% on ``VSS`` (sign-off of 9168eec, at SS with the SRAMs
+counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
+so the top's drop from its bumps to these straps must stay within 0.76%.
 
 Timing with the models
 ----------------------
@@ -98,9 +103,10 @@ here.
   0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and the inner
   exceptions of ``inc_shift.sdc`` (below).
 * **Drivers and loads.** Drive every input from a real cell; the models hold
-  each pin's capacitance (``clk`` 7.5 fF, ``hclk`` 6.7 fF at SS). The tables run
-  over the clock pins' slew up to about 310 ps, and the check reads them at
-  50 ps, the slew to which the block's own tree is built.
+  each pin's capacitance (``clk`` 7.0 fF, ``hclk`` 5.2 fF at SS, on the layout
+  of 9168eec). The tables run over the clock pins' slew up to about 310 ps,
+  and the check reads them at 50 ps, the slew to which the block's own tree is
+  built.
 * **Derates.** Setup and hold tables hold the block's own derates (5% early and
   late on cells and nets). The delay arcs (clock to output,
   reset to output) and the clock tree paths are nominal, and take the derate
@@ -130,9 +136,9 @@ here.
   (combinational arcs in the models). They are timed as they stand.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block; their crossings stay inside it. The minimum period of each clock
-  pin is that of its full-cycle paths inside the block (``clk`` 860.5 ps at SS,
-  614.5 at TT, 484.3 at FF; ``hclk`` 1,174.7, 832.6 and 641.5, on the layout
-  of d3177a3), so a copy has 28.5 ps of slack on its own at SS.
+  pin is that of its full-cycle paths inside the block (``clk`` 850.2 ps at SS,
+  610.1 at TT, 479.8 at FF; ``hclk`` 1,178.5, 833.3 and 640.5, on the layout
+  of 9168eec), so a copy has 38.8 ps of slack on its own at SS.
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
@@ -147,7 +153,7 @@ midway between its early and late arrival. The models' clock tree paths are
 the earliest and latest arrival at any clock pin without derates, read here
 at 50 ps.
 
-.. list-table:: Clock arrival, in ps
+.. list-table:: Clock arrival on the layout of 9168eec, in ps
    :header-rows: 1
 
    * - clock
@@ -157,34 +163,34 @@ at 50 ps.
      - ``min_clock_tree_path``, ``max_clock_tree_path`` (model, rise)
    * - ``clk``
      - SS
-     - 214.4
-     - 185.1, 239.4
-     - 181.5, 245.1
+     - 210.7
+     - 176.0, 237.2
+     - 173.2, 243.8
    * - ``clk``
      - TT
-     - 163.0
-     - 139.5, 182.5
-     - 137.2, 186.4
+     - 160.1
+     - 134.5, 185.0
+     - 132.5, 189.4
    * - ``clk``
      - FF
-     - 133.3
-     - 113.2, 149.2
-     - 111.5, 152.7
+     - 130.9
+     - 110.5, 154.9
+     - 108.8, 158.3
    * - ``hclk``
      - SS
-     - 74.3
-     - 72.2, 75.2
-     - 70.3, 77.5
+     - 93.4
+     - 89.8, 94.4
+     - 88.3, 96.6
    * - ``hclk``
      - TT
-     - 58.6
-     - 56.9, 59.7
-     - 55.5, 61.4
+     - 72.6
+     - 69.1, 73.4
+     - 68.1, 75.3
    * - ``hclk``
      - FF
-     - 48.8
-     - 47.1, 50.1
-     - 46.0, 51.4
+     - 60.0
+     - 56.1, 61.0
+     - 55.4, 62.4
 
 Port budgets
 ------------
@@ -301,18 +307,19 @@ flat timing with the removal turned off, within 0.08 ps. Against flat timing
 with it the models give away 21.3, 16.8 and 14.1 ps. On the layout of
 87690bd the pulse width comparison failed at TT and FF by up to 28.7 ps, so
 the agreement of the pulse width tables depends on the layout, and the check
-must be run on each one. The clock arrival and minimum period figures above
-are from e569eb4.
+must be run on each one.
 
-On the two-lane layout of d3177a3, the one that passes sign-off now, all
-three corners pass, each with the same 2,086 figures. The largest differences
-are -3.71 ps at SS (setup of ``haddr[7]`` to ``hclk``), -3.81 at TT and -3.37
-at FF (setup of ``scan_in[8]`` against the falling edge of ``clk``). Hold
-reads at most 3.3 ps more slack through the models, at ``scan_in``, clock to
-output agrees within 0.8 ps, and the pulse widths, against flat timing with
-the removal turned off, within 0.05 ps. Against flat timing with it the models
-give away 21.1, 16.3 and 13.7 ps. The 538 signal pins keep their mirrored
-offsets and layers, and the pin plan lists 49 supply straps.
+On the two-lane layout of d3177a3 all three corners passed, with largest
+differences of -3.71, -3.81 and -3.37 ps. On the layout of 9168eec, the one
+that passes sign-off now, they pass again, each with the same 2,086 figures.
+The largest differences are -3.43 ps at SS and -2.53 at TT (setup of
+``haddr[7]`` to ``hclk``) and -2.11 at FF (setup of ``hwrite``). Hold reads at
+most 1.8 ps more slack through the models, at ``scan_in``, clock to output and
+input to output agree within 0.8 ps, the clock tree paths and minimum periods
+within 0.3 ps, and the pulse widths, against flat timing with the removal
+turned off, within 0.05 ps. Against flat timing with it the models give away
+21.1, 16.3 and 13.4 ps. The 538 signal pins keep their mirrored offsets and
+layers, and the pin plan lists 51 supply straps.
 
 A model written in a session with more than one corner loaded fails the check:
 an FF model written with SS loaded as well took the SS minimum periods (27.7

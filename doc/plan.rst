@@ -504,17 +504,20 @@ The west pins sit in the logic band's height next to the input slice. Each
 south edge, with ``clk`` near its middle. Signals route on M1 to M7, and the
 supply grid uses M1 and M2 rails with M8 and M9 straps.
 
-The M9 straps are 1.6 um wide at a 10 um pitch and are the macro's supply
-pins. They reach the rails through stacks two cuts wide, which leave most of
-M3 to M7 to the buses, except where a strap crosses a pin keep-out, whose
-stacks would crowd the pins' own vias. Over each SRAM, M8 straps 1.5 um wide
-at a 5 um pitch land on the macro's M4 supply stripes through stacks six cuts
-wide (one cut on V5), the most that the 640 nm limit on an M7 pad's width
-allows. With the
-SRAMs counted at 4 and 2 mW, the worst static drop is at the observation
-banks, 1.68% on VDD and 1.78% on VSS against the 2% limit (sign-off of the
-two-lane layout of d3177a3; the four-lane layout of b33df48 gave 1.77% and
-1.59%).
+The M9 straps are 1.6 um wide and are the macro's supply pins. Their pitch,
+9.54 um, is a fifth of the 47.696 um at which the macro columns repeat, so
+every channel has the same three straps, each at least 0.47 um clear of the
+pin keep-outs. They reach the rails through stacks two cuts wide, which leave
+most of M3 to M7 to the buses. Over each SRAM, M8 straps 1.5 um wide at a
+5 um pitch lie over the macro's M4 supply stripes. Each stack from a stripe
+to a strap is six cuts wide, the most that the 640 nm limit on an M7 pad's
+width allows, and has a single V5 cut, so the stacks are repeated every
+1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
+static drop is 0.92% on VDD, at the east edge, and 1.24% on VSS, in the
+channel between ``u_bank0_lo`` and ``u_bank0_hi`` (sign-off of the layout of
+9168eec; ``runs/supply-grid.rst`` has the grid before it, which dropped 1.68%
+and 1.78%). That leaves 0.76% of the 2% limit on the worse rail to the top
+level's own drop to the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
