@@ -120,7 +120,7 @@ set m9_offset 2.06
 # need 1.0 um to their neighbours, so 1.5 um straps stand at 5.0 um. The deck
 # allows M7 at most 640 nm across, so a stack has six cuts (624 nm) on each via
 # layer, except V5, where the kit's via rule makes a single cut. One stack a
-# meeting left the observation banks as the worst point of both nets (10.6 mV),
+# meeting left the observation banks as the worst point of VDD (10.6 mV),
 # so the stacks are repeated along each stripe, 1.2 um apart, and stop 1 um
 # short of the macro's edges, clear of the signal pins.
 set sram_strap_width 1.5
