@@ -107,6 +107,11 @@ same kind of review of the change that made the lane count a parameter.
      - high
      - M8 straps 1.5 um wide at a 5 um pitch over every SRAM, with stacks six cuts wide. The 640 nm limit on an M7 pad and M8's 1 um wide-metal spacing bound both.
      - sign-off ``ir`` (1.77% on VDD at b33df48), ``drc``
+   * - R8
+     - The requirements share the 2% drop limit between the levels, and the plan gives the block no share. At 1.78% (sign-off of d3177a3) the block left the top level 0.22%. The SRAM stacks, one per meeting of an M8 strap and a supply stripe, each passed a single V5 cut, and the straps that crossed a pin keep-out had lost their rail stacks over the channels.
+     - medium
+     - The SRAM stacks repeat every 1.2 um along each stripe, and the M9 pitch (9.54 um, about a fifth of the macro columns' period) keeps every strap clear of the keep-outs. The integration notes give the top 1.08% on VDD and 0.76% on VSS.
+     - sign-off ``ir`` (0.92% on VDD and 1.24% on VSS at 9168eec), ``drc``
    * - L1
      - The plan let the lane count be 2 or 4 but named neither as built, while the ``MAX_ITER`` reset value, the largest impulse count and both cycle figures depend on it.
      - medium

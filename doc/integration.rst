@@ -87,7 +87,8 @@ meet end to end where the copies abut.
 The block's own static drop, with every strap held at the supply, is 0.92% on
 ``VDD`` and 1.24% on ``VSS`` (sign-off of 9168eec, at SS with the SRAMs
 counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
-so the top's drop from its bumps to these straps must stay within 0.76%.
+so the top's drop from its bumps to these straps must stay within 1.08% on
+``VDD`` and 0.76% on ``VSS``.
 
 Timing with the models
 ----------------------

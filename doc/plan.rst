@@ -505,7 +505,7 @@ south edge, with ``clk`` near its middle. Signals route on M1 to M7, and the
 supply grid uses M1 and M2 rails with M8 and M9 straps.
 
 The M9 straps are 1.6 um wide and are the macro's supply pins. Their pitch,
-9.54 um, is a fifth of the 47.696 um at which the macro columns repeat, so
+9.54 um, is about a fifth of the 47.696 um at which the macro columns repeat, so
 every channel has the same three straps, each at least 0.47 um clear of the
 pin keep-outs. They reach the rails through stacks two cuts wide, which leave
 most of M3 to M7 to the buses. Over each SRAM, M8 straps 1.5 um wide at a
@@ -515,9 +515,9 @@ width allows, and has a single V5 cut, so the stacks are repeated every
 1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
 static drop is 0.92% on VDD, at the east edge, and 1.24% on VSS, in the
 channel between ``u_bank0_lo`` and ``u_bank0_hi`` (sign-off of the layout of
-9168eec; ``runs/supply-grid.rst`` has the grid before it, which dropped 1.68%
-and 1.78%). That leaves 0.76% of the 2% limit on the worse rail to the top
-level's own drop to the straps.
+9168eec). The run record *Supply grid for the SRAMs and the channels* has the
+grid before it, which dropped 1.68% and 1.78%. That leaves 0.76% of the 2%
+limit on the worse rail to the top level's own drop to the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about

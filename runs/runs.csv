@@ -10,5 +10,5 @@ whole sign-off two lanes (mutants 83.3%),0.0303,0.000,0.0093,0,0,23508,795090a
 synth two lanes without the multi-iteration logic,0.001,0.000,-,-,-,20973,8304808
 route after ECO (flow timing),0.0274,0.000,0.0101,0,0,23062,d3177a3
 whole sign-off,0.0262,0.000,0.0091,0,0,23062,d3177a3
-route after ECO (flow timing),0.0316,0.000,0.0100,0,0,23378,9168eec
-whole sign-off,0.0368,0.000,0.0089,0,0,23378,9168eec
+route after ECO (flow timing),0.0316,0.000,0.0100,0,0,23122,9168eec
+whole sign-off,0.0368,0.000,0.0089,0,0,23122,9168eec

@@ -27,8 +27,10 @@ west. The macro columns repeat every 47.696 um, so a pitch of five strap pairs
 to that period (9.54 um) puts the same straps in every channel. An offset of
 2.06 um keeps every strap at least 0.47 um clear of every keep-out, and each
 channel now has three straps. No stack is removed any more, and the grid
-stage fails if a strap crosses a keep-out. It was seen to fail with the old
-pitch and offset, on the straps at 17.78, 52.78, 112.78 and 147.78 um.
+stage fails if a strap crosses a keep-out. The same check, run in the
+scratch script below with the old pitch and offset, failed on six crossings,
+by the straps centred at 18.58 um (both observation banks), 53.58, 113.58,
+148.58 and 163.58 um.
 
 We ranked the alternatives with a static analysis in OpenROAD of the signed-off
 database, with the grid rebuilt for each setting and the sign-off's instance
@@ -64,8 +66,12 @@ edge further from a VDD strap.
 
 ``make layout`` at 9168eec rebuilt every stage (settings changed), with no
 router marker left. A second ``make layout`` after a comment change in the
-grid script gave a byte-identical DEF and GDS. The whole sign-off passed
-(``runs/signoff-9168eec.txt``).
+grid script ran the grid stage again, which wrote an identical DEF, so no
+later stage ran. The whole sign-off passed
+(``runs/signoff-9168eec.txt``). Its deck runs on 85 of the die's 425 windows,
+so we ran the ``drc`` check twice more with other draws (``--seed 2`` and
+``--seed 3``), and both passed. The windows of the three draws may overlap,
+so the deck has still not seen the whole die.
 
 .. list-table:: Sign-off, before and after
    :header-rows: 1
@@ -77,8 +83,8 @@ grid script gave a byte-identical DEF and GDS. The whole sign-off passed
      - 1.68% (10.6 mV, observation banks)
      - 0.92% (5.8 mV, rows at the east edge)
    * - static drop, VSS
-     - 1.78% (11.2 mV, channel c2)
-     - 1.24% (7.8 mV, channel c1)
+     - 1.78% (11.2 mV, between ``u_bank1_lo`` and ``u_bank1_hi``)
+     - 1.24% (7.8 mV, between ``u_bank0_lo`` and ``u_bank0_hi``)
    * - setup, worst
      - +26.2 ps
      - +36.8 ps
@@ -98,6 +104,11 @@ grid script gave a byte-identical DEF and GDS. The whole sign-off passed
 The worst VSS point is now a register at x 65.7 um, y 108.0 um, in the
 channel between ``u_bank0_lo`` and ``u_bank0_hi``, which holds only one VSS
 strap (three straps in 14.3 um alternate between the nets). The worst VDD
-point is a register of the output slice at the east edge, 8.4 um from the
+point is a register of the output slice at the east edge, 8.5 um from the
 last VDD strap. Neither was changed further, since both are well inside the
 limit.
+
+Not checked: the top level's own drop, which no run here has analysed; the
+grid's current density, which the sign-off leaves to the project and the kit
+gives no limit for; and the parts of the die outside the three DRC draws. The
+static estimates come from a scratch script and are only a ranking.
