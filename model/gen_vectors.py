@@ -129,7 +129,7 @@ def backpressure():
 
 
 def corners_obs():
-    """0, 1, 4 and more than 256 observations."""
+    """0, 1, 4, 5 and more than 256 observations."""
     rng = np.random.default_rng(4000)
     cfg = inc_model.Config(threshold=0x080, scale_inv=0x01F)
     no_observation = channel.class_map(0, 0, 0)
@@ -148,7 +148,28 @@ def corners_obs():
               accept=found),
         entry(rng, many, [(1500, 0.1), (90, 0.08j)], cfg, "374 observations",
               expect={"obs_overflow": True}, accept=found),
+        searched(504, five_observations, four_kept),
     ]
+
+
+def five_observations(rng):
+    """four impulses kept from five nulls with PIVOT 2"""
+    classes = channel.class_map(0, 0, 0)
+    classes[rng.choice(N, 5, replace=False)] = inc_model.NULL
+    impulses = [(int(rng.integers(0, N)), 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                (int(rng.integers(0, N)), 0.2 * np.exp(1j * rng.uniform(0, 6.3)))]
+    cfg = inc_model.Config(threshold=0x080, scale_inv=0x01F, pivot=2)
+    return entry(rng, classes, impulses, cfg, "five nulls, four impulses kept with PIVOT 2")
+
+
+def four_kept(result):
+    """All four peaks of five observations survive with PIVOT 2.
+
+    The fit is then so badly conditioned that an error of a few units in the
+    reciprocal of the count (2^31 / 5) or of a pivot reaches the amplitudes.
+    """
+    first = result.trace["iterations"][0]
+    return len(first["peaks"]) == 4 and all(first["survived"])
 
 
 def corners_peaks():
@@ -169,7 +190,54 @@ def corners_peaks():
               inc_model.Config(threshold=0xC00), "peaks in groups 511 and 256, the last two steps",
               accept=last_steps),
         nearly_singular(298),
+        searched(100, group_edges, beside_higher),
+        searched(300, tail_pair, tail_candidates),
     ]
+
+
+def inverse_levels(result):
+    return [inc_model.magnitude(sample) for sample in result.trace["iterations"][0]["inverse"]]
+
+
+def group_edges(rng):
+    """1027 a peak of group 256 beside a stronger 1036, and 1491 alone in group 372 below a higher 1489"""
+    impulses = [(1027, 0.2 * np.exp(1j * rng.uniform(0, 6.3))), (1036, 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                (1487, 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                (1491, rng.uniform(0.15, 0.25) * np.exp(1j * rng.uniform(0, 6.3)))]
+    return entry(rng, FULL_MAP, impulses, inc_model.Config(spacing=3, threshold=0x800),
+                 "1027 and 1491 peaks beside higher levels in groups 256 and 372, spacing 3")
+
+
+def beside_higher(result):
+    """Group 256 must compare 1027 with 1028 alone, because 1036 would hide the peak.
+
+    Group 372 marks 1491 alone, and its unmarked position 1489 is at least as
+    high, so the group must still choose its marked position.
+    """
+    levels = inverse_levels(result)
+    peaks = result.trace["iterations"][0]["peaks"]
+    right = 1027 in peaks and 1036 in peaks and levels[1036] > levels[1027]
+    upper = inc_model.group_candidate(levels, 372, 0x800) == 1491 and levels[1489] >= levels[1491] and 1491 in peaks
+    return right and upper
+
+
+def tail_pair(rng):
+    """candidates 300, 2046 and 1025 alone"""
+    impulses = [(300, 0.3 * np.exp(1j * rng.uniform(0, 6.3))), (2046, 0.25 * np.exp(1j * rng.uniform(0, 6.3))),
+                (1025, 0.2 * np.exp(1j * rng.uniform(0, 6.3)))]
+    return entry(rng, FULL_MAP, impulses, inc_model.Config(threshold=0x1800),
+                 "2046 second in the list, 1025 at 1027 ahead of it, low byte under the spacing")
+
+
+def tail_candidates(result):
+    """Only 300, 2046 and 1025 pass the threshold, so 2046 takes the second place of the list.
+
+    The distance from 2046 to 1025 is 1027, whose low byte 3 is under the
+    spacing, so the two are far apart only by the upper bits of the distance.
+    """
+    levels = inverse_levels(result)
+    candidates = [inc_model.group_candidate(levels, group, 0x1800) for group in inc_model.PEAK_GROUP_ORDER]
+    return [position for position in candidates if position is not None] == [300, 2046, 1025]
 
 
 def last_steps(result):
