@@ -24,6 +24,8 @@ module inc_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h494E_4301;
   localparam logic [56:0] CONFIG_DEFAULT = {8'd16, 11'h000, 11'h0FF, 8'd8, 17'h00800, 2'd3};
+  // every field differs from the same bits of 0x1_5A5A
+  localparam logic [56:0] READ_PROBE = {8'h42, 11'h0F0, 11'h3C3, 8'h21, 17'h0_1234, 2'd0};
 
   localparam int SYMBOL_LIMIT = 23500;
   localparam int LATENCY_LIMIT = 23000;
@@ -442,6 +444,9 @@ module inc_tb;
       end
       if (rst_n === 1'b1 && core_release_edges < 2 && s_axis_tready !== 1'b0) begin
         fail($sformatf("s_axis_tready is high on edge %0d after the core reset ends", core_release_edges + 1));
+      end
+      if (rst_n === 1'b1 && core_release_edges < 2 && m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid is high on edge %0d after the core reset ends", core_release_edges + 1));
       end
     end
     if (rst_n === 1'b0) begin
@@ -1121,6 +1126,7 @@ module inc_tb;
     longint start;
     int first_clear;
     int symbols;
+    int last;
     logic [1:0] max_iter_writes [5] = '{2'd3, 2'd0, 2'd2, 2'd0, 2'd1};
 
     load_case(case_name);
@@ -1166,6 +1172,12 @@ module inc_tb;
     check_read(ADDR_SPACING, 32'h0000_0055, "sub-word write");
     check_write(ADDR_PIVOT | 12'h001, 32'h0000_00C3, SIZE_BYTE, "sub-word write");
     check_read(ADDR_PIVOT | 12'h003, 32'h0000_00C3, "sub-word read");
+
+    // A read leaves its register alone, whatever the data bus still holds
+    write_config(READ_PROBE, "read twice");
+    check_write(unmapped[0], 32'h0001_5A5A, SIZE_WORD, "read twice");
+    check_config_registers(READ_PROBE, "first read");
+    check_config_registers(READ_PROBE, "second read");
 
     // MAX_ITER holds 0 to 3 at four lanes, and 0 or 1 at two
     foreach (max_iter_writes[i]) begin
@@ -1288,8 +1300,18 @@ module inc_tb;
           fail($sformatf("config write while APPLY reads 1: error %b, two-cycle shape %b", result.error,
                          result.shape_ok));
         end
-        check_read(ADDR_THRESHOLD, {15'b0, cfg_lines[g][18:2]}, "write while APPLY reads 1");
-        check_read(ADDR_SPACING, {24'b0, cfg_lines[g][26:19]}, "write while APPLY reads 1");
+        ahb_push(1'b1, ADDR_MAX_ITER, {30'b0, ~cfg_lines[g][1:0]}, SIZE_WORD);
+        ahb_push(1'b1, ADDR_SCALE_INV, {21'b0, ~cfg_lines[g][37:27]}, SIZE_WORD);
+        ahb_push(1'b1, ADDR_SCALE_FWD, {21'b0, ~cfg_lines[g][48:38]}, SIZE_WORD);
+        ahb_push(1'b1, ADDR_PIVOT, {24'b0, ~cfg_lines[g][56:49]}, SIZE_WORD);
+        for (int i = 0; i < 4; i++) begin
+          ahb_collect(result);
+          if (!result.error || !result.shape_ok) begin
+            fail($sformatf("config write %0d while APPLY reads 1: error %b, two-cycle shape %b", i, result.error,
+                           result.shape_ok));
+          end
+        end
+        check_config_registers(cfg_lines[g], "writes while APPLY reads 1");
         check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "second APPLY");
         hclk_wait(40);
         check_read(ADDR_APPLY, 32'h1, "APPLY while busy, before the next symbol");
@@ -1308,6 +1330,42 @@ module inc_tb;
       end
     end
     wait_east_done("config");
+
+    // Two APPLYs in a row, each while a symbol is processed. The first copy is
+    // taken as the symbol behind it starts, and the second set must then be in
+    // force for the symbol after that.
+    last = -1;
+    for (int g = 0; g < group_count; g++) begin
+      if (group_block[g] >= 0 && cfg_lines[g] === current) begin
+        last = g;
+      end
+    end
+    if (last < 0 || cfg_max_iter(current) == 2'd0) begin
+      fail("APPLY twice: no symbol of the applied set runs iterations");
+      finish_bench();
+    end
+    void'(expect_group(last));
+    send_group(last);
+    wait_west_idle("APPLY twice");
+    clk_wait(50);
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "first APPLY while busy");
+    check_read(ADDR_APPLY, 32'h1, "first APPLY while busy");
+    symbols = east_symbols;
+    void'(expect_group(last));
+    send_group(last);
+    while (east_symbols == symbols) begin
+      clk_wait(1);
+    end
+    hclk_wait(20);
+    check_read(ADDR_APPLY, 32'h0, "first APPLY while busy, next symbol started");
+    write_config(cfg_with_max_iter(current, 2'd0), "second APPLY while busy");
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "second APPLY while busy");
+    check_read(ADDR_APPLY, 32'h1, "second APPLY while busy");
+    void'(expect_symbol(KIND_PASS, last, 0, 0));
+    send_group(last);
+    wait_east_done("second APPLY while busy");
+    check_read(ADDR_APPLY, 32'h0, "second APPLY while busy, after its symbol");
+
     check_quiet(1000);
     if (!scale_done || !busy_done) begin
       fail($sformatf("config case lacks a change (forward scale %b, other %b)", scale_done, busy_done));
@@ -1396,6 +1454,43 @@ module inc_tb;
     send_group(g);
     wait_west_idle("core reset");
     wait_east_done("core reset");
+    check_quiet(1000);
+
+    // rst_n low across a single clk edge, in a pass and with the west port open
+    send_group(g);
+    wait_west_idle("short core reset");
+    clk_wait(scaled(2000));
+    if (s_axis_tready !== 1'b1) begin
+      fail("short core reset: the west port is not open before the reset");
+    end
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b0;
+    flush_east();
+    clk_wait(1);
+    rst_n = 1'b1;
+    wait_port_open(400, "short core reset");
+    void'(expect_group(g));
+    send_group(g);
+    wait_east_done("short core reset");
+    check_quiet(1000);
+
+    // An APPLY written during a core reset waits behind the copy that the core
+    // asks for, and its own set must be in force once APPLY reads 0.
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b0;
+    hclk_wait(10);
+    write_config(cfg_with_max_iter(cfg_lines[g], 2'd0), "APPLY in core reset");
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY in core reset");
+    check_read(ADDR_APPLY, 32'h1, "APPLY in core reset");
+    clk_wait(1);
+    rst_n = 1'b1;
+    wait_port_open(400, "APPLY in core reset");
+    wait_apply_clear(100, "APPLY in core reset");
+    void'(expect_symbol(KIND_PASS, g, 0, 0));
+    send_group(g);
+    wait_east_done("APPLY in core reset");
     check_quiet(1000);
   endtask
 
