@@ -12,3 +12,4 @@ route after ECO (flow timing),0.0274,0.000,0.0101,0,0,23062,d3177a3
 whole sign-off,0.0262,0.000,0.0091,0,0,23062,d3177a3
 route after ECO (flow timing),0.0316,0.000,0.0100,0,0,23122,9168eec
 whole sign-off,0.0368,0.000,0.0089,0,0,23122,9168eec
+whole sign-off after new bench checks,0.0368,0.000,0.0089,0,0,23122,548f94d
