@@ -232,7 +232,11 @@ The configuration registers (``MAX_ITER`` to ``PIVOT``) take effect only
 through ``APPLY``. Writing 1 to ``APPLY`` raises the request, and ``APPLY``
 reads 1 until the core acknowledges. A write of 0 to ``APPLY`` does nothing.
 The status registers are copied from the core once per symbol sent, so a
-read may lag the east port by a few ``hclk`` cycles.
+read may lag the east port by a few ``hclk`` cycles. Each copy carries the
+core's running totals. A fabric reset returns them to 0. The copy of a symbol
+whose status crosses while ``hresetn`` falls may be taken before the logic
+reset and cleared by it, or be taken after the reset; either result is
+correct, and the next symbol's copy restores the totals.
 
 Requests that meet
 ------------------
@@ -248,6 +252,8 @@ Requests that meet
      - OKAY, no effect
    * - ``APPLY`` while the engine is processing a symbol
      - the copy is staged and becomes the shadow when the next symbol starts, so every symbol is processed with one configuration; ``APPLY`` reads 1 until then
+   * - ``hresetn`` low while a staged copy waits for the next symbol
+     - the staged copy is dropped, unless the next symbol starts within three ``clk`` edges of ``hresetn`` falling; the next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
    * - ``APPLY`` while the engine is idle
      - the copy becomes the shadow at once, and ``APPLY`` reads 0 within 20 ``hclk`` cycles
    * - a configuration change while a symbol is being sent
@@ -259,7 +265,7 @@ Requests that meet
    * - a ``tlast`` before beat 511, or none on beat 511
      - the symbol is discarded, ``DISCARDS`` counts it, and capture realigns on the next ``tlast``
    * - ``rst_n`` low in mid-traffic
-     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy, which ``inc_regs`` sends by itself
+     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy, which ``inc_regs`` sends by itself. This holds for a pulse that falls and rises between two ``clk`` edges as well
    * - ``hresetn`` low in mid-traffic
      - the core goes on with its shadow configuration; ``hreadyout`` is 1 while the fabric is in reset; the registers return to reset values, a pending ``APPLY`` is lost, and the core neither commits a torn copy nor sees a spurious request
    * - an AHB access in the first ``hclk`` cycles after ``hresetn`` rises

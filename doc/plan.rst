@@ -438,7 +438,10 @@ edge after it rises. It only gates the handshakes at the ports
 asserts and releases on clock edges, through two flops, and resets every other
 flop synchronously, since no ASAP7 scan flop has an asynchronous reset.
 Because it is a timed synchronous signal, every flop of a domain enters reset
-on the same edge. In scan shift, ``test_mode`` bypasses both synchronizers.
+on the same edge. A pulse that falls and rises between two edges releases the
+gate on the edge on which the logic reset asserts, before any flop has been
+reset, so the stream handshakes also wait while the logic reset is high. In
+scan shift, ``test_mode`` bypasses both synchronizers.
 
 A core reset alone (``rst_n``) empties the stores, the iteration state and
 both stream slices, and drops any symbol in progress. The east port offers
@@ -453,7 +456,8 @@ request with the configuration bus held stable. The core copies the bus into a
 staging register when it sees the synchronized request, and commits the copy
 only if the request is still high three ``clk`` edges later. The staged copy
 becomes the shadow at once when the engine is idle, otherwise when the next
-symbol starts, and the core then raises its acknowledge. The core drives a
+symbol starts, and the core then raises its acknowledge. If the request falls
+before then, which only a fabric reset does, the staged copy is dropped. The core drives a
 ``config needed`` level from its reset until a copy has been committed, and
 ``inc_regs`` raises a request whenever that level is high and its handshake is
 idle. The status crossing sends the symbol counter, the last status word and
