@@ -475,6 +475,38 @@ module inc_tb;
     west_valid = west_offering;
   end
 
+  // Ports after an rst_n pulse between two edges
+
+  // The core asks for the copy that opens the west port on the first edge
+  // after the pulse at the earliest. The request then takes two edges through
+  // the synchronizer and three more before the commit, so s_axis_tready must
+  // still be 0 when the bench samples the sixth edge.
+  localparam int PULSE_CLOSED_EDGES = 6;
+
+  bit pulse_east_closed = 1'b0;
+  bit pulse_west_closed = 1'b0;
+  int pulse_edges = 0;
+  int pulse_open_edge = -1;
+
+  always @(posedge clk) begin : pulse_monitor
+    if (pulse_east_closed || pulse_west_closed) begin
+      pulse_edges++;
+    end
+    if (pulse_east_closed && m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("m_axis_tvalid is high on edge %0d after the rst_n pulse, before a new symbol came in",
+                     pulse_edges));
+      pulse_east_closed = 1'b0;
+    end
+    if (pulse_west_closed && s_axis_tready !== 1'b0) begin
+      if (pulse_edges <= PULSE_CLOSED_EDGES) begin
+        fail($sformatf("s_axis_tready is high on edge %0d after the rst_n pulse, before a configuration copy can land",
+                       pulse_edges));
+      end
+      pulse_open_edge = pulse_edges;
+      pulse_west_closed = 1'b0;
+    end
+  end
+
   // East stream
 
   int expect_kind [MAX_EXPECT];
@@ -1392,8 +1424,58 @@ module inc_tb;
     return g;
   endfunction
 
+  // An rst_n pulse that falls and rises between two edges, with symbol g
+  // streaming east and the next copy of it half received on the west port.
+  task automatic core_reset_pulse(input int g, input real fall, input real rise);
+    string what;
+    longint start;
+    what = $sformatf("rst_n pulse %0.3f to %0.3f ns after an edge", fall * period_ns, rise * period_ns);
+    void'(expect_group(g));
+    send_group(g);
+    start = cycle;
+    while (east_tag < 0) begin
+      clk_wait(1);
+      if (cycle - start > scaled(100000)) begin
+        fail($sformatf("%s: the symbol before it never came out", what));
+        finish_bench();
+      end
+    end
+    start = west_accepted;
+    send_group(g);
+    while (west_accepted < start + 100) begin
+      clk_wait(1);
+    end
+
+    @(posedge clk);
+    #(period_ns * fall);
+    if (s_axis_tvalid !== 1'b1 || s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b1) begin
+      fail($sformatf("%s: the ports are not both moving beats at the pulse", what));
+    end
+    rst_n = 1'b0;
+    flush_east();
+    pulse_edges = 0;
+    pulse_open_edge = -1;
+    pulse_east_closed = 1'b1;
+    pulse_west_closed = 1'b1;
+    #(period_ns * (rise - fall));
+    rst_n = 1'b1;
+
+    // The rest of the interrupted symbol arrives short and is discarded.
+    wait_port_open(400, what);
+    wait_west_idle(what);
+    $display("%s: the west port opens on edge %0d after it", what, pulse_open_edge);
+    void'(expect_group(g));
+    send_group(g);
+    wait_west_idle(what);
+    pulse_east_closed = 1'b0;
+    wait_east_done(what);
+    check_quiet(200);
+  endtask
+
   // rst_n alone in mid-traffic: one symbol is being sent east while the next arrives west.
   task automatic run_core_reset();
+    real pulse_fall [4] = '{0.22, 0.05, 0.40, 0.60};
+    real pulse_rise [4] = '{0.67, 0.35, 0.60, 0.95};
     longint start;
     ahb_result_t result;
     int writes;
@@ -1403,7 +1485,7 @@ module inc_tb;
     if (g < 0) begin
       finish_bench();
     end
-    watchdog_cycles = scaled(30000 * (stored_max_iter(cfg_max_iter(cfg_lines[g])) + 1) * 2);
+    watchdog_cycles = scaled(30000 * (stored_max_iter(cfg_max_iter(cfg_lines[g])) + 1) * 4);
     $display("core reset with symbol %0d of %s", g, case_name);
     if (stored_config(cfg_lines[g]) === config_reset) begin
       fail("core reset: the symbol's set equals the reset values, so the copy after the reset does not show");
@@ -1492,6 +1574,12 @@ module inc_tb;
     send_group(g);
     wait_east_done("APPLY in core reset");
     check_quiet(1000);
+
+    // rst_n pulses between two edges at four phases of the clock
+    apply_config(cfg_lines[g], "rst_n pulse");
+    for (int i = 0; i < 4; i++) begin
+      core_reset_pulse(g, pulse_fall[i], pulse_rise[i]);
+    end
   endtask
 
   task automatic fabric_reset_pulse(input int slot, input logic [11:0] addr, input logic [31:0] data,
@@ -1514,6 +1602,24 @@ module inc_tb;
       repeat (slot - 1) @(posedge hclk);
       #0.6;
       ahb_push(write, addr, data, SIZE_WORD);
+    end
+  endtask
+
+  // APPLY of a set written while the engine is busy, then hresetn long after
+  // the core has staged the copy
+  task automatic drop_staged_copy(input logic [56:0] lost, input int symbols, input string what);
+    ahb_result_t result;
+    write_config(lost, what);
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, what);
+    hclk_wait(40);
+    check_read(ADDR_APPLY, 32'h1, what);
+    fabric_reset_pulse(1, ADDR_APPLY, '0, 1'b0);
+    ahb_collect(result);
+    if (result.error || result.rdata !== 32'h0) begin
+      fail($sformatf("%s: APPLY reads 0x%08h after hresetn", what, result.rdata));
+    end
+    if (east_symbols != symbols || east_tag >= 0) begin
+      fail($sformatf("%s: the engine finished its symbol before hresetn", what));
     end
   endtask
 
@@ -1557,6 +1663,10 @@ module inc_tb;
 
   task automatic run_fabric_reset();
     int g;
+    int other;
+    int symbols;
+    int shadow_tag;
+    int new_tag;
     logic [56:0] value;
     logic [31:0] slot_data [4];
     logic [11:0] slot_addr [4];
@@ -1660,29 +1770,65 @@ module inc_tb;
     check_read(ADDR_THRESHOLD, 32'h800, "config write held behind APPLY after hresetn");
     wait_apply_clear(100, "APPLY on the first edge after hresetn");
 
-    // An APPLY staged behind a busy engine is lost with hresetn. The next APPLY
-    // must then be acknowledged only once its own set is in force.
+    // A pass-through copy staged behind a busy engine is dropped with hresetn,
+    // so the next symbol keeps the shadow set.
     apply_config(value, "staged APPLY");
     void'(expect_group(g));
     send_group(g);
     wait_west_idle("staged APPLY");
     clk_wait(50);
-    write_config(cfg_with_max_iter(value, 2'd0), "staged APPLY");
-    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "staged APPLY");
-    check_read(ADDR_APPLY, 32'h1, "staged APPLY");
-    fabric_reset_pulse(1, ADDR_APPLY, '0, 1'b0);
-    ahb_collect(result);
-    if (result.error || result.rdata !== 32'h0) begin
-      fail($sformatf("staged APPLY: APPLY reads 0x%08h after hresetn", result.rdata));
-    end
-    write_config(value, "APPLY after hresetn");
-    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY after hresetn");
-    wait_apply_clear(10000, "APPLY after hresetn");
+    symbols = east_symbols;
+    drop_staged_copy(cfg_with_max_iter(value, 2'd0), symbols, "staged APPLY");
+    shadow_tag = expect_symbol(KIND_VECTOR, group_block[g], KIND_PASS, g);
+    send_group(g);
     wait_east_done("staged APPLY");
+    check_quiet(200);
+    if (expect_outcome[shadow_tag] != 1) begin
+      fail($sformatf("staged APPLY: the symbol after hresetn came out %0s, not as the shadow set gives it",
+                     expect_outcome[shadow_tag] == 2 ? "with the dropped copy" : "with neither set"));
+    end
+
+    // Again with a dropped set of another forward scale, so that its output
+    // differs from the shadow's whatever the symbol. A pass-through copy
+    // applied after hresetn lands long before the next symbol starts, and that
+    // symbol must take it.
+    other = -1;
+    for (int i = 0; i < group_count; i++) begin
+      if (other < 0 && group_block[i] >= 0 && cfg_max_iter(cfg_lines[i]) != 2'd0
+          && cfg_scale_fwd(cfg_lines[i]) != cfg_scale_fwd(value)) begin
+        other = i;
+      end
+    end
+    if (other < 0) begin
+      fail($sformatf("case %s has no second set with another forward scale", case_name));
+      finish_bench();
+    end
+    apply_config(value, "APPLY after hresetn");
     void'(expect_group(g));
     send_group(g);
+    wait_west_idle("APPLY after hresetn");
+    clk_wait(50);
+    symbols = east_symbols;
+    drop_staged_copy(cfg_lines[other], symbols, "second staged APPLY");
+    write_config(cfg_with_max_iter(value, 2'd0), "APPLY after hresetn");
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "APPLY after hresetn");
+    check_read(ADDR_APPLY, 32'h1, "APPLY after hresetn, engine busy");
+    if (east_symbols != symbols || east_tag >= 0) begin
+      fail("APPLY after hresetn: the engine finished its symbol before the copy was written");
+    end
+    new_tag = expect_symbol(KIND_PASS, g, KIND_VECTOR, group_block[g]);
+    send_group(g);
+    while (east_symbols == symbols) begin
+      clk_wait(1);
+    end
+    hclk_wait(20);
+    check_read(ADDR_APPLY, 32'h0, "APPLY after hresetn, next symbol started");
     wait_east_done("APPLY after hresetn");
     check_quiet(200);
+    if (expect_outcome[new_tag] != 1) begin
+      fail($sformatf("APPLY after hresetn: the next symbol came out %0s, not with the copy applied after hresetn",
+                     expect_outcome[new_tag] == 2 ? "as the shadow set gives it" : "with neither set"));
+    end
 
     // The commit window: the first trial must keep the old set and the last take the new one.
     apply_config(cfg_with_max_iter(value, 2'd0), "commit window");
