@@ -45,8 +45,11 @@ module inc_axis_skid #(
   end
 
   // Handshake state
+  // The closed gate also clears the state, because a reset pulse that spans no
+  // clock edge opens the gate again on the edge on which the logic reset only
+  // asserts, and a beat held here would then move before that reset lands.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | !gate_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;

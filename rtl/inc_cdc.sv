@@ -3,9 +3,9 @@
 // The core copies the configuration bus into a staging register when it sees
 // the synchronized request, and commits the copy only if the request is still
 // high on each of the next three clk edges. A committed copy becomes the
-// shadow on config_take, and the acknowledge follows. Status goes the other
-// way once a symbol, from a holding register that stays still while its
-// request is high.
+// shadow on config_take if its request is still high, and the acknowledge
+// follows. Status goes the other way once a symbol, from a holding register
+// that stays still while its request is high.
 
 module inc_cdc #(
   parameter int MAX_ITERATIONS
@@ -40,7 +40,7 @@ module inc_cdc #(
   logic        request_seen;
   logic [1:0]  config_state;
   logic [1:0]  check_count;
-  logic        request_lost;
+  logic        copy_taken;
   logic        core_ack;
   logic [56:0] staging;
   logic        loaded_seen;
@@ -111,8 +111,10 @@ module inc_cdc #(
           end
         end
         CONFIG_COMMITTED: begin
-          if (config_take) begin
-            config_state <= (request_seen & !request_lost) ? CONFIG_ACK : CONFIG_IDLE;
+          if (!request_seen) begin
+            config_state <= CONFIG_IDLE;
+          end else if (config_take) begin
+            config_state <= CONFIG_ACK;
           end
         end
         default: begin
@@ -131,24 +133,15 @@ module inc_cdc #(
     end
   end
 
-  // A committed copy whose request fell (a fabric reset) still becomes the
-  // shadow, but it is not acknowledged, since a later request may be up by
-  // then and must not take this acknowledge as its own.
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      request_lost <= 1'b0;
-    end else if (config_state != CONFIG_COMMITTED) begin
-      request_lost <= 1'b0;
-    end else if (!request_seen) begin
-      request_lost <= 1'b1;
-    end
-  end
+  // A committed copy whose request falls before it is taken (a fabric reset)
+  // is dropped, since the register file has lost the APPLY that it served.
+  assign copy_taken = (config_state == CONFIG_COMMITTED) & config_take & request_seen;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       core_ack <= 1'b0;
-    end else if ((config_state == CONFIG_COMMITTED) & config_take) begin
-      core_ack <= request_seen & !request_lost;
+    end else if (copy_taken) begin
+      core_ack <= 1'b1;
     end else if (!request_seen) begin
       core_ack <= 1'b0;
     end
@@ -158,7 +151,7 @@ module inc_cdc #(
     if (core_rst) begin
       shadow <= RESET_CONFIG;
       config_loaded <= 1'b0;
-    end else if ((config_state == CONFIG_COMMITTED) & config_take) begin
+    end else if (copy_taken) begin
       shadow <= staging;
       config_loaded <= 1'b1;
     end
