@@ -112,6 +112,21 @@ same kind of review of the change that made the lane count a parameter.
      - medium
      - The SRAM stacks repeat every 1.2 um along each stripe, and the M9 pitch (9.54 um, about a fifth of the macro columns' period) keeps every strap clear of the keep-outs. The integration notes give the top 1.08% on VDD and 0.76% on VSS.
      - sign-off ``ir`` (0.92% on VDD and 1.24% on VSS at 9168eec), ``drc``
+   * - R9
+     - An ``rst_n`` pulse that falls and rises between two ``clk`` edges is never sampled low by a flop. The port gate then opens on the second edge, the same edge on which the logic reset first reads high, so on the third edge the stream slices still hold their old state with the gate open. An old beat left the east port and the west port took a beat that the reset then dropped.
+     - high
+     - The closed port gate also clears the handshake state of both stream slices, so they are empty before the gate opens, whatever the pulse's length.
+     - bench run ``core_reset`` (four pulses between edges), which failed on the frozen RTL
+   * - R10
+     - The interface said that ``hresetn`` loses a pending ``APPLY``, but a copy that the core had already committed behind a busy engine still became the shadow for the next symbol. An ``APPLY`` written after the reset then took effect a symbol late, and software that read its reset values back had no way to know which set was in force.
+     - medium
+     - A committed copy whose request falls before the next symbol starts is dropped. The interface states the rule and its three-edge exception.
+     - bench run ``fabric_reset`` (dropped copy, then a new ``APPLY`` in the same symbol), which failed on the frozen RTL
+   * - R11
+     - A symbol's status copy that crosses while ``hresetn`` falls can be taken before the logic reset and cleared by it, or be taken after it, depending on a few hundred picoseconds. The interface did not say which was right.
+     - low
+     - Both are correct, since every copy carries the core's running totals and the next symbol restores them. The interface says so, and the design is unchanged.
+     - specification; no run can fail either outcome
    * - L1
      - The plan let the lane count be 2 or 4 but named neither as built, while the ``MAX_ITER`` reset value, the largest impulse count and both cycle figures depend on it.
      - medium
