@@ -74,8 +74,11 @@ module inc_tb;
     end
   end
 
+  realtime clk_edge_time = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_edge_time = $realtime;
   end
 
   always @(posedge hclk) begin
@@ -1623,14 +1626,42 @@ module inc_tb;
     end
   endtask
 
-  // One hresetn against an APPLY. The outcome is 1 when the core kept the old set and 2 when it took the new one.
-  task automatic commit_trial(input int g, input logic [56:0] value, input realtime offset, output int outcome);
+  // One hresetn against an APPLY of the pass-through set while the shadow
+  // holds the full one. The outcome is 1 when the core kept the old set and 2
+  // when it took the new one.
+  task automatic commit_trial(input int g, input logic [56:0] value, input logic [56:0] lost, input realtime offset,
+                              output int outcome);
     ahb_result_t result;
     realtime now;
+    int symbols;
     int tag;
-    apply_config(cfg_with_max_iter(value, 2'd0), "commit trial");
-    write_config(value, "commit trial");
-    @(posedge hclk);
+    apply_config(value, "commit trial");
+
+    // Another set staged behind a busy engine and dropped, so that the core's
+    // staging register holds a copy that neither outcome may use.
+    void'(expect_group(g));
+    send_group(g);
+    wait_west_idle("commit trial");
+    clk_wait(50);
+    symbols = east_symbols;
+    drop_staged_copy(lost, symbols, "commit trial");
+    wait_east_done("commit trial");
+
+    write_config(cfg_with_max_iter(value, 2'd0), "commit trial");
+
+    // Every trial starts at the same phase of hclk to clk, because the cycle
+    // in which the copy lands moves by one with that phase. At 0.889 ns the
+    // phase steps by 167 ps an hclk cycle, so this 178 ps window is met within
+    // six cycles, and hresetn then falls at least 50 ps from a clk edge.
+    for (int i = 0; i < 40; i++) begin
+      @(posedge hclk);
+      if ($realtime - clk_edge_time >= 0.32 * period_ns && $realtime - clk_edge_time <= 0.52 * period_ns) begin
+        break;
+      end
+      if (i == 39) begin
+        fail("commit trial: no hclk edge in the phase window");
+      end
+    end
     #0.7;
     now = $realtime;
     // Pushed 20 ns from now, the APPLY address phase is taken 24.3 ns from now.
@@ -1653,7 +1684,7 @@ module inc_tb;
     hclk_wait(4);
     check_read(ADDR_APPLY, 32'h0, "after hresetn");
     check_read(ADDR_MAX_ITER, {30'b0, config_reset[1:0]}, "after hresetn");
-    tag = expect_symbol(KIND_PASS, g, KIND_VECTOR, group_block[g]);
+    tag = expect_symbol(KIND_VECTOR, group_block[g], KIND_PASS, g);
     send_group(g);
     wait_east_done("commit trial");
     outcome = expect_outcome[tag];
@@ -1831,8 +1862,8 @@ module inc_tb;
     end
 
     // The commit window: the first trial must keep the old set and the last take the new one.
-    apply_config(cfg_with_max_iter(value, 2'd0), "commit window");
-    write_config(value, "commit window");
+    apply_config(value, "commit window");
+    write_config(cfg_with_max_iter(value, 2'd0), "commit window");
     ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
     for (int i = 0; i < 40; i++) begin
       ahb_push(1'b0, ADDR_APPLY, '0, SIZE_WORD);
@@ -1853,9 +1884,9 @@ module inc_tb;
     low = -16;
     high = int'(clear_time / period_ns) + 2;
     $display("commit window: APPLY clears within %0.3f ns, trials from %0d to %0d clk cycles", clear_time, low, high);
-    commit_trial(g, value, (low + 0.3) * period_ns, outcome);
+    commit_trial(g, value, cfg_lines[other], (low + 0.3) * period_ns, outcome);
     outcomes[low] = outcome;
-    commit_trial(g, value, (high + 0.3) * period_ns, outcome);
+    commit_trial(g, value, cfg_lines[other], (high + 0.3) * period_ns, outcome);
     outcomes[high] = outcome;
     if (outcomes[low] != 1 || outcomes[high] != 2) begin
       fail("commit window: the trials do not span the copy");
@@ -1864,7 +1895,7 @@ module inc_tb;
       // bisect to the first trial that takes the new set
       while (high - low > 1) begin
         middle = (low + high) / 2;
-        commit_trial(g, value, (middle + 0.3) * period_ns, outcome);
+        commit_trial(g, value, cfg_lines[other], (middle + 0.3) * period_ns, outcome);
         outcomes[middle] = outcome;
         if (outcome == 1) begin
           low = middle;
@@ -1873,7 +1904,7 @@ module inc_tb;
           high = middle;
         end
         else begin
-          fail($sformatf("commit window: hresetn %0d cycles from APPLY left a mixed set", middle));
+          fail($sformatf("commit window: hresetn %0d cycles from APPLY left neither set", middle));
           break;
         end
       end
@@ -1881,7 +1912,7 @@ module inc_tb;
       // the four cycles before that keep the old set, the two after take the new one
       for (int d = high - 4; d <= high + 2; d++) begin
         if (!outcomes.exists(d)) begin
-          commit_trial(g, value, (d + 0.3) * period_ns, outcome);
+          commit_trial(g, value, cfg_lines[other], (d + 0.3) * period_ns, outcome);
           outcomes[d] = outcome;
         end
         if (outcomes[d] != (d < high ? 1 : 2)) begin
