@@ -12,6 +12,11 @@ hold_test_port_trees
 # Markers that detailed routing left go first, because extraction refuses shorts.
 puts "eco: [mend_markers $::env(REPORTS)/eco_route_drc.rpt] markers left after detailed routing"
 extract_for_timing $::env(REPORTS)/eco_before.spef
+
+# The port budgets count from the register nearest the mean clock arrival, which the tree stage chose on estimated
+# wires. On the routed layout of ef699c8 that register was 11 ps late at the fast corner, which hid as much input
+# hold, so the constraints are read again on extracted wires, as sign-off reads them.
+read_modes
 report_stage eco_before
 
 # Repair rounds, each routed and extracted again; a round that loses is taken back. Hold is mended only where

@@ -55,6 +55,7 @@ write_verilog $::env(OUTPUT_NETLIST)
 
 # Timing on extracted wires
 extract_for_timing $::env(REPORTS)/final.spef
+read_modes
 report_clock_figures clk $corners $::env(REPORTS)/final_clock.rpt
 report_clock_figures hclk $corners $::env(REPORTS)/final_hclk.rpt
 lassign [worst_clock_slew clk typical] slew slew_pin
