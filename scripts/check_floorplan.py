@@ -491,6 +491,7 @@ def check_scan(design, settings, cells, check):
             continue
         net = start
         previous = None
+        latch_since = False
         length = 0
         ended = False
         for _ in range(len(scan_flops) + 4 * chains + 2):
@@ -505,16 +506,18 @@ def check_scan(design, settings, cells, check):
                 break
             if components[inst]["master"].startswith("DLL"):
                 lockups += 1
+                latch_since = True
                 check.expect(previous is not None and clock_root(inst) == clock_root(previous),
                              f"scan: lockup {inst} is not clocked by the flop before it")
                 net = by_pin.get((inst, "Q"))
                 continue
+            # Repair may buffer the latch's output, so the latch counts anywhere on the way from the flop before.
             if previous is not None and clock_root(previous) != clock_root(inst):
-                latch_before = [n for n, p in nets.get(by_pin.get((inst, "SI")), []) if n in components and components[n]["master"].startswith("DLL")]
-                check.expect(latch_before, f"scan: chain {index} passes from {clock_root(previous)} to {clock_root(inst)} at {inst} without a lockup latch")
+                check.expect(latch_since, f"scan: chain {index} passes from {clock_root(previous)} to {clock_root(inst)} at {inst} without a lockup latch")
             check.expect(inst not in chained, f"scan: {inst} is in two chains")
             chained.add(inst)
             previous = inst
+            latch_since = False
             length += 1
             net = by_pin.get((inst, "QN")) or by_pin.get((inst, "Q"))
         if ended:
