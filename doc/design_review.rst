@@ -111,7 +111,7 @@ same kind of review of the change that made the lane count a parameter.
      - The requirements share the 2% drop limit between the levels, and the plan gives the block no share. At 1.78% (sign-off of d3177a3) the block left the top level 0.22%. The SRAM stacks, one per meeting of an M8 strap and a supply stripe, each passed a single V5 cut, and the straps that crossed a pin keep-out had lost their rail stacks over the channels.
      - medium
      - The SRAM stacks repeat every 1.2 um along each stripe, and the M9 pitch (9.54 um, about a fifth of the macro columns' period) keeps every strap clear of the keep-outs. The integration notes give the top 1.08% on VDD and 0.76% on VSS.
-     - sign-off ``ir`` (0.92% on VDD and 1.24% on VSS at 9168eec), ``drc``
+     - sign-off ``ir`` (0.92% on VDD and 1.24% on VSS at 9168eec, 0.87% and 1.16% at 1d76b64), ``drc``
    * - R9
      - An ``rst_n`` pulse that falls and rises between two ``clk`` edges is never sampled low by a flop. The port gate then opens on the second edge, the same edge on which the logic reset first reads high, so on the third edge the stream slices still hold their old state with the gate open. An old beat left the east port and the west port took a beat that the reset then dropped.
      - high

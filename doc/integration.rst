@@ -84,11 +84,11 @@ plan lists each). Copies placed in R0 one above the other at the same x have
 their straps on the same tracks, so the top's grid joins them there, or they
 meet end to end where the copies abut.
 
-The block's own static drop, with every strap held at the supply, is 0.92% on
-``VDD`` and 1.24% on ``VSS`` (sign-off of 9168eec, at SS with the SRAMs
+The block's own static drop, with every strap held at the supply, is 0.87% on
+``VDD`` and 1.16% on ``VSS`` (sign-off of 1d76b64, at SS with the SRAMs
 counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
-so the top's drop from its bumps to these straps must stay within 1.08% on
-``VDD`` and 0.76% on ``VSS``.
+so the top's drop from its bumps to these straps must stay within 1.13% on
+``VDD`` and 0.84% on ``VSS``.
 
 Timing with the models
 ----------------------
@@ -104,8 +104,8 @@ here.
   0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and the inner
   exceptions of ``inc_shift.sdc`` (below).
 * **Drivers and loads.** Drive every input from a real cell; the models hold
-  each pin's capacitance (``clk`` 7.0 fF, ``hclk`` 5.2 fF at SS, on the layout
-  of 9168eec). The tables run over the clock pins' slew up to about 310 ps,
+  each pin's capacitance (``clk`` 8.5 fF, ``hclk`` 4.8 fF at SS, on the layout
+  of 1d76b64). The tables run over the clock pins' slew up to about 310 ps,
   and the check reads them at 50 ps, the slew to which the block's own tree is
   built.
 * **Derates.** Setup and hold tables hold the block's own derates (5% early and
@@ -137,9 +137,10 @@ here.
   (combinational arcs in the models). They are timed as they stand.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block; their crossings stay inside it. The minimum period of each clock
-  pin is that of its full-cycle paths inside the block (``clk`` 850.2 ps at SS,
-  610.1 at TT, 479.8 at FF; ``hclk`` 1,178.5, 833.3 and 640.5, on the layout
-  of 9168eec), so a copy has 38.8 ps of slack on its own at SS.
+  pin is that of its full-cycle paths inside the block (``clk`` 861.1 ps at SS,
+  620.3 at TT, 488.3 at FF; ``hclk`` 1,176.5, 837.4 and 644.7, on the layout
+  of 1d76b64), so a copy has 27.9 ps of slack on its own at SS in the router's
+  extraction (sign-off's own reads 37.1 ps).
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
@@ -154,7 +155,7 @@ midway between its early and late arrival. The models' clock tree paths are
 the earliest and latest arrival at any clock pin without derates, read here
 at 50 ps.
 
-.. list-table:: Clock arrival on the layout of 9168eec, in ps
+.. list-table:: Clock arrival on the layout of 1d76b64, in ps
    :header-rows: 1
 
    * - clock
@@ -164,34 +165,34 @@ at 50 ps.
      - ``min_clock_tree_path``, ``max_clock_tree_path`` (model, rise)
    * - ``clk``
      - SS
-     - 210.7
-     - 176.0, 237.2
-     - 173.2, 243.8
+     - 200.3
+     - 170.7, 229.5
+     - 167.5, 235.6
    * - ``clk``
      - TT
-     - 160.1
-     - 134.5, 185.0
-     - 132.5, 189.4
+     - 153.1
+     - 131.5, 176.2
+     - 128.9, 180.4
    * - ``clk``
      - FF
-     - 130.9
-     - 110.5, 154.9
-     - 108.8, 158.3
+     - 125.8
+     - 106.5, 144.8
+     - 104.6, 148.0
    * - ``hclk``
      - SS
-     - 93.4
-     - 89.8, 94.4
-     - 88.3, 96.6
+     - 98.6
+     - 91.9, 100.2
+     - 90.2, 102.8
    * - ``hclk``
      - TT
-     - 72.6
-     - 69.1, 73.4
-     - 68.1, 75.3
+     - 76.8
+     - 71.7, 78.2
+     - 70.4, 80.1
    * - ``hclk``
      - FF
-     - 60.0
-     - 56.1, 61.0
-     - 55.4, 62.4
+     - 63.3
+     - 59.0, 64.7
+     - 57.9, 66.1
 
 Port budgets
 ------------
@@ -311,15 +312,26 @@ the agreement of the pulse width tables depends on the layout, and the check
 must be run on each one.
 
 On the two-lane layout of d3177a3 all three corners passed, with largest
-differences of -3.71, -3.81 and -3.37 ps. On the layout of 9168eec, the one
-that passes sign-off now, they pass again, each with the same 2,086 figures.
+differences of -3.71, -3.81 and -3.37 ps. On the layout of 9168eec they
+passed again, each with the same 2,086 figures.
 The largest differences are -3.43 ps at SS and -2.53 at TT (setup of
 ``haddr[7]`` to ``hclk``) and -2.11 at FF (setup of ``hwrite``). Hold reads at
 most 1.8 ps more slack through the models, at ``scan_in``, clock to output and
 input to output agree within 0.8 ps, the clock tree paths and minimum periods
 within 0.3 ps, and the pulse widths, against flat timing with the removal
 turned off, within 0.05 ps. Against flat timing with it the models give away
-21.1, 16.3 and 13.4 ps. The 538 signal pins keep their mirrored offsets and
+21.1, 16.3 and 13.4 ps.
+
+On the layout of 1d76b64, the one that passes sign-off now, all three corners
+pass with the same 2,086 figures. The largest differences are -3.67 ps at SS
+(setup of ``haddr[8]`` to ``hclk``), -3.76 at TT (setup of ``scan_in[5]``
+against the falling edge of ``clk``) and -4.63 at FF, where the rising pulse
+width of ``clk`` differs from flat timing with the removal turned off, the
+first time that comparison has come out over 0.1 ps. Hold reads at most 3.4 ps
+more slack through the models, at ``scan_in``, clock to output and input to
+output agree within 0.9 ps, and the clock tree paths and minimum periods
+within 0.5 ps. Against flat timing with the removal the models give away
+20.2, 15.9 and 17.0 ps. The 538 signal pins keep their mirrored offsets and
 layers, and the pin plan lists 51 supply straps.
 
 A model written in a session with more than one corner loaded fails the check:

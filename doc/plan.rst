@@ -523,11 +523,12 @@ most of M3 to M7 to the buses. Over each SRAM, M8 straps 1.5 um wide at a
 to a strap is six cuts wide, the most that the 640 nm limit on an M7 pad's
 width allows, and has a single V5 cut, so the stacks are repeated every
 1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
-static drop is 0.92% on VDD, at the east edge, and 1.24% on VSS, in the
-channel between ``u_bank0_lo`` and ``u_bank0_hi`` (sign-off of the layout of
-9168eec). The run record *Supply grid for the SRAMs and the channels* has the
-grid before it, which dropped 1.68% and 1.78%. That leaves 0.76% of the 2%
-limit on the worse rail to the top level's own drop to the straps.
+static drop is 0.87% on VDD, at the west edge, and 1.16% on VSS, in the
+channel between ``u_bank1_lo`` and ``u_bank1_hi`` of the symbol store
+(sign-off of the layout of 1d76b64). The run record *Supply grid for the SRAMs
+and the channels* has the grid before it, which dropped 1.68% and 1.78%. That
+leaves 0.84% of the 2% limit on the worse rail to the top level's own drop to
+the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
