@@ -16,3 +16,4 @@ whole sign-off after new bench checks,0.0368,0.000,0.0089,0,0,23122,548f94d
 whole sign-off after the reset fixes,0.0371,0.000,0.0010,0,0,23050,ef699c8
 route after ECO (flow timing),0.0279,0.000,0.0101,0,0,23051,1d76b64
 whole sign-off,0.0371,0.000,0.0080,0,0,23051,1d76b64
+clean-clone make signoff,0.0371,0.000,0.0080,0,0,23051,8c6b90c
