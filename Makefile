@@ -24,10 +24,24 @@ vectors:
 check-vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
+# Unit benches, each at the design's lane count
+UNIT_BENCHES = fit output peak transform regs top
+
+.PHONY: units
+units:
+	@pass=0; fail=0; failed=""; \
+	for unit in $(UNIT_BENCHES); do \
+	  if $(MAKE) --no-print-directory -C tests/unit/$$unit run > /dev/null 2>&1; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$unit"; fi; \
+	done; \
+	test -z "$$failed" || echo "units: failed:$$failed (run make -C tests/unit/NAME)"; \
+	echo "units: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-function ci-lanes4 ci-reset ci-flow ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-function ci-lanes4 ci-reset ci-flow ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -42,6 +56,8 @@ ci:
 	test $$fail -eq 0
 
 ci-model: model check-vectors
+
+ci-units: units
 
 ci-function:
 	signoff run signoff/inc.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function

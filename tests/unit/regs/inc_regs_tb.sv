@@ -602,7 +602,6 @@ module inc_regs_tb #(
   // Configuration crossing with a fabric reset at a given delay after APPLY
   task automatic config_fabric_reset(input int delay_ps, input bit busy);
     logic [56:0] earlier;
-    logic [56:0] cut_off;
     logic [56:0] applied;
     logic [56:0] after;
     int          cycles;
@@ -649,7 +648,6 @@ module inc_regs_tb #(
       fail($sformatf("fabric reset in phase %s: spurious request or acknowledge", phase.name()));
     end
     committed = commits > commits_before;
-    cut_off = applied;
 
     // The copy commits only if the request was still high on the first clk
     // edge after the staging copy, which the synchronizer shows on the third.
@@ -670,14 +668,20 @@ module inc_regs_tb #(
       if (shadow !== earlier) begin
         fail($sformatf("fabric reset in phase %s: shadow moved before the symbol started", phase.name()));
       end
+      // A staged copy that the reset cut off is dropped, even once committed,
+      // so the symbol takes the APPLY written after the reset.
       start_symbol();
       wait_clk(2);
-      if (shadow !== (committed ? cut_off : applied)) begin
+      if (shadow !== applied) begin
         fail($sformatf("fabric reset in phase %s: shadow %h at the symbol start, expected %h", phase.name(),
-                       shadow, committed ? cut_off : applied));
+                       shadow, applied));
       end
       engine_busy = 1'b0;
-    end else if (shadow !== after && shadow !== applied) begin
+    end else if (shadow !== after && shadow !== applied
+                 && !(committed && shadow === earlier && reset_time < copy_time + 3 * 0.889)) begin
+      // A copy committed on the edge on which the synchronized request falls
+      // is dropped although the engine is idle, because it is taken one edge
+      // after its commit and only while the request is still high.
       fail($sformatf("fabric reset in phase %s: shadow %h, expected %h", phase.name(), shadow, after));
     end
     wait_idle();
