@@ -897,6 +897,28 @@ module inc_tb;
     check_read(ADDR_PIVOT, {24'b0, value[56:49]}, what);
   endtask
 
+  function automatic logic [11:0] config_address(input int index);
+    case (index)
+      0: return ADDR_MAX_ITER;
+      1: return ADDR_THRESHOLD;
+      2: return ADDR_SPACING;
+      3: return ADDR_SCALE_INV;
+      4: return ADDR_SCALE_FWD;
+      default: return ADDR_PIVOT;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_word(input logic [56:0] value, input int index);
+    case (index)
+      0: return {30'b0, value[1:0]};
+      1: return {15'b0, value[18:2]};
+      2: return {24'b0, value[26:19]};
+      3: return {21'b0, value[37:27]};
+      4: return {21'b0, value[48:38]};
+      default: return {24'b0, value[56:49]};
+    endcase
+  endfunction
+
   task automatic wait_apply_clear(input int limit, input string what);
     logic [31:0] data;
     bit error;
@@ -1156,6 +1178,7 @@ module inc_tb;
     logic [11:0] unmapped [6];
     ahb_result_t result;
     ahb_result_t apply_result;
+    ahb_result_t previous;
     bit scale_done;
     bit busy_done;
     longint start;
@@ -1214,6 +1237,23 @@ module inc_tb;
     check_config_registers(READ_PROBE, "first read");
     check_config_registers(READ_PROBE, "second read");
 
+    // A read in the write's data phase must see the value just written.
+    other = ~READ_PROBE;
+    for (int i = 0; i < 6; i++) begin
+      ahb_push(1'b1, config_address(i), config_word(other, i), SIZE_WORD);
+      ahb_push(1'b0, config_address(i), '0, SIZE_WORD);
+      ahb_collect(previous);
+      ahb_collect(result);
+      if (previous.error || result.address_time != previous.done_time) begin
+        fail($sformatf("read behind a write: the read of 0x%03h was not taken as the write completed",
+                       config_address(i)));
+      end
+      if (result.error || !result.shape_ok || result.rdata !== config_word(stored_config(other), i)) begin
+        fail($sformatf("read behind a write: 0x%03h reads 0x%08h right after 0x%08h was written, error %b",
+                       config_address(i), result.rdata, config_word(other, i), result.error));
+      end
+    end
+
     // MAX_ITER holds 0 to 3 at four lanes, and 0 or 1 at two
     foreach (max_iter_writes[i]) begin
       check_write(ADDR_MAX_ITER, {30'b0, max_iter_writes[i]}, SIZE_WORD, "MAX_ITER write");
@@ -1235,6 +1275,9 @@ module inc_tb;
     first_clear = -1;
     for (int i = 0; i < 24; i++) begin
       ahb_collect(result);
+      if (i == 0 && (result.address_time != apply_result.done_time || result.rdata[0] !== 1'b1)) begin
+        fail($sformatf("idle APPLY: the read right behind the write of 1 gives 0x%08h", result.rdata));
+      end
       if (result.error) begin
         fail("idle APPLY: a read of APPLY got ERROR");
       end
@@ -1319,14 +1362,22 @@ module inc_tb;
         // configuration writes right behind APPLY and later both get ERROR
         ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
         ahb_push(1'b1, ADDR_THRESHOLD, {15'b0, ~cfg_lines[g][18:2]}, SIZE_WORD);
+        ahb_push(1'b0, ADDR_THRESHOLD, '0, SIZE_WORD);
         ahb_collect(result);
         if (result.error) begin
           fail("APPLY while busy: the write of APPLY got ERROR");
         end
+        ahb_collect(previous);
+        if (!previous.error || !previous.shape_ok) begin
+          fail($sformatf("config write right behind APPLY: error %b, two-cycle shape %b", previous.error,
+                         previous.shape_ok));
+        end
         ahb_collect(result);
-        if (!result.error || !result.shape_ok) begin
-          fail($sformatf("config write right behind APPLY: error %b, two-cycle shape %b", result.error,
-                         result.shape_ok));
+        if (result.address_time != previous.done_time) begin
+          fail("read right behind an ERROR: the read was not taken as the ERROR completed");
+        end
+        if (result.error || !result.shape_ok || result.rdata !== config_word(cfg_lines[g], 1)) begin
+          fail($sformatf("read right behind an ERROR: THRESHOLD reads 0x%08h, error %b", result.rdata, result.error));
         end
         check_read(ADDR_APPLY, 32'h1, "APPLY while busy");
         ahb_push(1'b1, ADDR_SPACING, {24'b0, ~cfg_lines[g][26:19]}, SIZE_WORD);
@@ -1708,8 +1759,10 @@ module inc_tb;
     int outcomes [int];
     longint start;
     ahb_result_t result;
+    ahb_result_t previous;
     realtime apply_time;
     realtime clear_time;
+    int held_reads;
     load_case(case_name);
 
     g = cheapest_group();
@@ -1741,8 +1794,12 @@ module inc_tb;
     ahb_push(1'b0, ADDR_SYMBOLS, '0, SIZE_WORD);
     ahb_push(1'b0, ADDR_LAST_STATUS, '0, SIZE_WORD);
     ahb_push(1'b0, ADDR_DISCARDS, '0, SIZE_WORD);
+    held_reads = 0;
     for (int i = 0; i < 11; i++) begin
       ahb_collect(result);
+      if (result.waits > 0) begin
+        held_reads++;
+      end
       if (result.error) begin
         fail($sformatf("after hresetn: read %0d got ERROR", i));
       end
@@ -1760,6 +1817,10 @@ module inc_tb;
           default: if (result.rdata !== 32'h0) fail($sformatf("after hresetn: read %0d gives 0x%08h", i, result.rdata));
         endcase
       end
+    end
+    // reads queued behind the kept one wait for the register file
+    if (held_reads == 0) begin
+      fail("after hresetn: no read was held with wait states, so none checks data returned after them");
     end
 
     // a write in each of the first four cycles after the reset
@@ -1789,14 +1850,23 @@ module inc_tb;
     // configuration write held behind it must get ERROR.
     fabric_reset_pulse(0, ADDR_APPLY, 32'h1, 1'b1);
     ahb_push(1'b1, ADDR_THRESHOLD, 32'h1_5555, SIZE_WORD);
+    ahb_push(1'b0, ADDR_THRESHOLD, '0, SIZE_WORD);
     ahb_collect(result);
     if (result.error) begin
       fail("APPLY on the first edge after hresetn got ERROR");
     end
+    ahb_collect(previous);
+    if (!previous.error || !previous.shape_ok) begin
+      fail($sformatf("config write held behind APPLY after hresetn: error %b, two-cycle shape %b", previous.error,
+                     previous.shape_ok));
+    end
     ahb_collect(result);
-    if (!result.error || !result.shape_ok) begin
-      fail($sformatf("config write held behind APPLY after hresetn: error %b, two-cycle shape %b", result.error,
-                     result.shape_ok));
+    if (result.address_time != previous.done_time) begin
+      fail("read right behind the ERROR after hresetn: the read was not taken as the ERROR completed");
+    end
+    if (result.error || !result.shape_ok || result.rdata !== 32'h800) begin
+      fail($sformatf("read right behind the ERROR after hresetn: THRESHOLD reads 0x%08h, error %b", result.rdata,
+                     result.error));
     end
     check_read(ADDR_THRESHOLD, 32'h800, "config write held behind APPLY after hresetn");
     wait_apply_clear(100, "APPLY on the first edge after hresetn");
