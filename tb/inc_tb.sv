@@ -31,6 +31,9 @@ module inc_tb;
   localparam int LATENCY_LIMIT = 23000;
   localparam int LATENCY_SPACING = 23500;
   localparam int APPLY_IDLE_LIMIT = 20;
+  // clk edges from the start of a symbol queued behind a busy engine to the
+  // busy symbol's first output beat, as the start probe sees it at both lane counts
+  localparam int START_LEAD = 8;
 
   localparam int KIND_VECTOR = 1;
   localparam int KIND_PASS = 2;
@@ -509,6 +512,23 @@ module inc_tb;
       pulse_west_closed = 1'b0;
     end
   end
+
+  // Start of symbol processing
+
+  // Sign-off keeps the bench out of the design and also runs it on netlists,
+  // so only builds with INC_LANES, which sign-off never makes, look inside.
+  longint symbol_start_cycle = -1;
+  bit start_probe = 1'b0;
+
+`ifdef INC_LANES
+  initial start_probe = 1'b1;
+
+  always @(posedge clk) begin : start_monitor
+    if (dut.u_sequencer.symbol_take === 1'b1) begin
+      symbol_start_cycle = cycle;
+    end
+  end
+`endif
 
   // East stream
 
@@ -1743,6 +1763,66 @@ module inc_tb;
              outcome == 1 ? "old set kept" : (outcome == 2 ? "new set taken" : "neither"));
   endtask
 
+  // One hresetn against a pass-through copy staged behind the busy engine,
+  // while the next copy of symbol g waits. hresetn falls half a period before
+  // clk edge `target`, counted from the last input beat of the symbol in the
+  // engine; a negative target means 20 edges after that symbol's first output
+  // beat. The outcome is 1 when the copy was dropped and 2 when the next
+  // symbol took it. The offsets of that symbol's start and first output beat
+  // are returned.
+  task automatic start_trial(input int g, input logic [56:0] value, input longint target, output int outcome,
+                             output longint start, output longint first_out);
+    int busy_tag;
+    int tag;
+    longint accepted;
+    longint anchor;
+    longint fall_edge;
+    apply_config(value, "start trial");
+    accepted = west_accepted;
+    busy_tag = expect_group(g);
+    tag = expect_symbol(KIND_VECTOR, group_block[g], KIND_PASS, g);
+    send_group(g);
+    send_group(g);
+    while (west_accepted < accepted + BEATS) begin
+      clk_wait(1);
+    end
+    anchor = west_last_tlast_cycle;
+
+    write_config(cfg_with_max_iter(value, 2'd0), "start trial");
+    check_write(ADDR_APPLY, 32'h1, SIZE_WORD, "start trial");
+    hclk_wait(40);
+    check_read(ADDR_APPLY, 32'h1, "start trial, copy staged");
+
+    if (target < 0) begin
+      while (expect_first_cycle[busy_tag] < 0) begin
+        clk_wait(1);
+      end
+      fall_edge = expect_first_cycle[busy_tag] + 20;
+    end
+    else begin
+      fall_edge = anchor + target;
+    end
+    if (cycle >= fall_edge) begin
+      fail($sformatf("start trial: edge %0d has passed before the copy was staged", target));
+    end
+    while (cycle < fall_edge) begin
+      clk_wait(1);
+    end
+    #(period_ns * 0.2);
+    hresetn = 1'b0;
+    hclk_wait(4);
+    hresetn = 1'b1;
+    hclk_wait(4);
+    check_read(ADDR_APPLY, 32'h0, "start trial, after hresetn");
+    check_read(ADDR_MAX_ITER, {30'b0, config_reset[1:0]}, "start trial, after hresetn");
+    wait_east_done("start trial");
+    outcome = expect_outcome[tag];
+    start = symbol_start_cycle - anchor;
+    first_out = expect_first_cycle[busy_tag] - anchor;
+    $display("hresetn before edge %0d: %0s", fall_edge - anchor,
+             outcome == 1 ? "copy dropped" : (outcome == 2 ? "copy in force" : "neither"));
+  endtask
+
   task automatic run_fabric_reset();
     int g;
     int other;
@@ -1763,6 +1843,11 @@ module inc_tb;
     realtime apply_time;
     realtime clear_time;
     int held_reads;
+    longint start_edge;
+    longint first_out;
+    longint edge_start;
+    longint edge_first;
+    int start_leads [5] = '{19, 3, 2, 1, 0};
     load_case(case_name);
 
     g = cheapest_group();
@@ -1988,6 +2073,42 @@ module inc_tb;
         if (outcomes[d] != (d < high ? 1 : 2)) begin
           fail($sformatf("commit window: hresetn %0d cycles from APPLY gives outcome %0d", d, outcomes[d]));
         end
+      end
+    end
+    check_quiet(200);
+
+    // The start window: hresetn at clk edges around the start of the next
+    // symbol, with a copy staged behind the busy engine. Both symbols are the
+    // same, so every trial has the same timing.
+    start_trial(g, value, -1, outcome, start_edge, first_out);
+    if (outcome != 2) begin
+      fail("start window: hresetn after the busy symbol's first output beat dropped the staged copy");
+    end
+    if (!start_probe) begin
+      start_edge = first_out - START_LEAD;
+    end
+    else if (start_edge != first_out - START_LEAD) begin
+      fail($sformatf("start window: the next symbol starts %0d edges before the first output beat, not %0d",
+                     first_out - start_edge, START_LEAD));
+    end
+    $display("start window: the next symbol starts on edge %0d (%0s), the busy one's first output beat is on edge %0d",
+             start_edge, start_probe ? "probe" : "START_LEAD", first_out);
+
+    // The copy must be in force when the start is the first edge after
+    // hresetn falls, and dropped when it is the fourth or the 20th.
+    foreach (start_leads[i]) begin
+      start_trial(g, value, start_edge - start_leads[i], outcome, edge_start, edge_first);
+      if (edge_first != first_out || (start_probe && edge_start != start_edge)) begin
+        fail($sformatf("start window: the timing moved (first output beat on edge %0d, start on edge %0d)",
+                       edge_first, edge_start));
+      end
+      if (outcome == 0) begin
+        fail($sformatf("start window: with the start on edge %0d after hresetn, the next symbol took neither set",
+                       start_leads[i] + 1));
+      end
+      else if ((start_leads[i] == 0 && outcome != 2) || (start_leads[i] >= 3 && outcome != 1)) begin
+        fail($sformatf("start window: with the start on edge %0d after hresetn, the staged copy is %0s",
+                       start_leads[i] + 1, outcome == 2 ? "in force" : "dropped"));
       end
     end
     check_quiet(200);
