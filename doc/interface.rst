@@ -253,7 +253,7 @@ Requests that meet
    * - ``APPLY`` while the engine is processing a symbol
      - the copy is staged and becomes the shadow when the next symbol starts, so every symbol is processed with one configuration; ``APPLY`` reads 1 until then
    * - ``hresetn`` low while a staged copy waits for the next symbol
-     - the staged copy is dropped, unless the next symbol starts within three ``clk`` edges of ``hresetn`` falling; the next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
+     - the staged copy is dropped. It is kept if the next symbol starts on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
    * - ``APPLY`` while the engine is idle
      - the copy becomes the shadow at once, and ``APPLY`` reads 0 within 20 ``hclk`` cycles
    * - a configuration change while a symbol is being sent

@@ -2094,8 +2094,9 @@ module inc_tb;
     $display("start window: the next symbol starts on edge %0d (%0s), the busy one's first output beat is on edge %0d",
              start_edge, start_probe ? "probe" : "START_LEAD", first_out);
 
-    // The copy must be in force when the start is the first edge after
-    // hresetn falls, and dropped when it is the fourth or the 20th.
+    // The copy must be in force when the start is the first or second edge
+    // after hresetn falls, and dropped when it is the fourth or the 20th. On
+    // the third the synchronizer may decide either way.
     foreach (start_leads[i]) begin
       start_trial(g, value, start_edge - start_leads[i], outcome, edge_start, edge_first);
       if (edge_first != first_out || (start_probe && edge_start != start_edge)) begin
@@ -2106,7 +2107,7 @@ module inc_tb;
         fail($sformatf("start window: with the start on edge %0d after hresetn, the next symbol took neither set",
                        start_leads[i] + 1));
       end
-      else if ((start_leads[i] == 0 && outcome != 2) || (start_leads[i] >= 3 && outcome != 1)) begin
+      else if ((start_leads[i] <= 1 && outcome != 2) || (start_leads[i] >= 3 && outcome != 1)) begin
         fail($sformatf("start window: with the start on edge %0d after hresetn, the staged copy is %0s",
                        start_leads[i] + 1, outcome == 2 ? "in force" : "dropped"));
       end
