@@ -38,6 +38,29 @@ units:
 	echo "units: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
+# must fail on a copy whose read data misses a write on the edge before it.
+FROZEN_RTL = ef699c8
+FORMAL_DIR = $(BUILD)/formal/regs
+
+.PHONY: prove-regs
+prove-regs:
+	rm -rf $(FORMAL_DIR) && mkdir -p $(FORMAL_DIR)/good $(FORMAL_DIR)/bad
+	git show $(FROZEN_RTL):rtl/inc_regs.sv | sed 's/^module inc_regs /module inc_regs_frozen /' \
+	  > $(FORMAL_DIR)/inc_regs_frozen.sv
+	grep -q '^module inc_regs_frozen ' $(FORMAL_DIR)/inc_regs_frozen.sv
+	cp tests/formal/regs_ports.sv tests/formal/regs_ports.sby rtl/inc_regs.sv $(FORMAL_DIR)/inc_regs_frozen.sv \
+	  $(FORMAL_DIR)/good/
+	cp tests/formal/regs_ports.sv tests/formal/regs_ports.sby $(FORMAL_DIR)/inc_regs_frozen.sv $(FORMAL_DIR)/bad/
+	sed 's/hrdata <= {30.d0, max_iter_next};/hrdata <= {30'"'"'d0, max_iter};/' rtl/inc_regs.sv \
+	  > $(FORMAL_DIR)/bad/inc_regs.sv
+	! cmp -s rtl/inc_regs.sv $(FORMAL_DIR)/bad/inc_regs.sv
+	cd $(FORMAL_DIR)/good && sby -f regs_ports.sby > sby.log 2>&1; \
+	  grep -q 'DONE (PASS' sby.log || { tail -5 sby.log; echo "prove-regs: FAIL, see $(FORMAL_DIR)/good/sby.log"; exit 1; }
+	cd $(FORMAL_DIR)/bad && sby -f regs_ports.sby > sby.log 2>&1; \
+	  grep -q 'DONE (FAIL' sby.log || { tail -5 sby.log; echo "prove-regs: the broken copy was not refused"; exit 1; }
+	@echo "prove-regs: responses equal to $(FROZEN_RTL) from the first edge; the broken copy fails"
+
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

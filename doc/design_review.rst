@@ -127,6 +127,11 @@ same kind of review of the change that made the lane count a parameter.
      - low
      - Both are correct, since every copy carries the core's running totals and the next symbol restores them. The interface says so, and the design is unchanged.
      - specification; no run can fail either outcome
+   * - R12
+     - The interface asks every port but the clocks and resets to drive or be driven by a flop next to its pin. The register file drove ``hrdata`` through an eleven-way multiplexer on its registered address, and ``hreadyout`` and ``hresp`` through logic on four flops, so part of the top level's 1.25 ns output budget was spent inside the block.
+     - low
+     - The three responses are flops that load, on each edge, what the next cycle shows: the registers after that edge, including a write that lands on it, and the logic reset one edge ahead from its synchronizer. The status registers are read as they stand, so a status copy that lands on the edge of an address phase shows one cycle later, which the interface's lag allows. The port gate still forces an OKAY in fabric reset.
+     - ``make prove-regs`` (every response equal to the frozen RTL's from the first edge, but for that status read; a copy without the write forwarding fails); bench runs ``config`` and ``fabric_reset``; register-file unit bench
    * - L1
      - The plan let the lane count be 2 or 4 but named neither as built, while the ``MAX_ITER`` reset value, the largest impulse count and both cycle figures depend on it.
      - medium

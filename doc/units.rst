@@ -61,7 +61,8 @@ read and holds otherwise.
 
    module inc_reset_sync (input logic clk, input logic reset_in_n, input logic test_mode,
                           output logic gate_n,   // port gate: 0 from the input's fall, async
-                          output logic rst);     // logic reset, synchronous, active high
+                          output logic rst,      // logic reset, synchronous, active high
+                          output logic rst_next); // the logic reset's value after the next edge
    module inc_sync       (input logic clk, input logic d, output logic q);   // two flops, no reset
    module inc_clock_gate (input logic clk, input logic enable, input logic test_enable,
                           output logic gated_clk);
@@ -181,7 +182,7 @@ LAST_STATUS, ``[63:48]`` DISCARDS.
 .. code-block:: systemverilog
 
    module inc_regs (
-     input  logic hclk, rst, gate_n,        // fabric logic reset and port gate
+     input  logic hclk, rst, rst_next, gate_n, // fabric logic reset, its next value, port gate
      input  logic hsel, ... AHB-Lite ports ...,
      output logic        config_request,    // to inc_cdc, bus held while high
      output logic [56:0] config_bus,

@@ -48,6 +48,7 @@ module inc #(
   logic         core_rst;
   logic         fabric_gate_n;
   logic         fabric_rst;
+  logic         fabric_rst_next;
 
   // Configuration and status
   logic         config_request;
@@ -193,7 +194,8 @@ module inc #(
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .gate_n     (core_gate_n),
-    .rst        (core_rst)
+    .rst        (core_rst),
+    .rst_next   ()
   );
 
   inc_reset_sync u_fabric_reset (
@@ -201,7 +203,8 @@ module inc #(
     .reset_in_n (hresetn),
     .test_mode  (test_mode),
     .gate_n     (fabric_gate_n),
-    .rst        (fabric_rst)
+    .rst        (fabric_rst),
+    .rst_next   (fabric_rst_next)
   );
 
   // West edge
@@ -490,6 +493,7 @@ module inc #(
   ) u_regs (
     .hclk           (hclk),
     .rst            (fabric_rst),
+    .rst_next       (fabric_rst_next),
     .gate_n         (fabric_gate_n),
     .hsel           (hsel),
     .haddr          (haddr),

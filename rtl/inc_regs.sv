@@ -1,16 +1,19 @@
 // AHB-Lite register file in the hclk domain
 //
-// Every access is a whole word with no wait state, read straight from the
-// registers in the data phase and written at its end. APPLY copies the
-// registers into the applied set, which is the configuration bus, and the
-// register file requests a copy into the core for APPLY or whenever the core
-// says it needs one.
+// Every access is a whole word with no wait state, read in the data phase and
+// written at its end. The responses come from flops that load, on each edge,
+// what the data phase will show after it, so the read data already holds a
+// write that lands on that edge. APPLY copies the registers
+// into the applied set, which is the configuration bus, and the register file
+// requests a copy into the core for APPLY or whenever the core says it needs
+// one.
 
 module inc_regs #(
   parameter int MAX_ITERATIONS
 ) (
   input  logic        hclk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        gate_n,
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -62,6 +65,17 @@ module inc_regs #(
   logic        hold;
   logic        error_first;
   logic        write_enable;
+  logic        access_valid_next;
+  logic        access_write_next;
+  logic [9:0]  access_index_next;
+  logic        access_error_next;
+  logic        error_first_next;
+  logic        hold_next;
+  logic        late_valid_next;
+
+  // Responses
+  logic        response_wait;
+  logic        response_error;
 
   // Write of the access on the first edge after hresetn
   logic        late_valid;
@@ -85,6 +99,13 @@ module inc_regs #(
   logic [15:0] last_status;
   logic [15:0] discards;
   logic [56:0] live_config;
+  logic [1:0]  max_iter_next;
+  logic [16:0] threshold_next;
+  logic [7:0]  spacing_next;
+  logic [10:0] scale_inv_next;
+  logic [10:0] scale_fwd_next;
+  logic [7:0]  pivot_next;
+  logic        apply_read_next;
 
   // Configuration handshake
   logic        apply_pending;
@@ -113,28 +134,46 @@ module inc_regs #(
 
   // A held access decides its response again each cycle, so that it sees an
   // APPLY that lands ahead of it.
-  always_ff @(posedge hclk) begin
+  always_comb begin
+    access_valid_next = access_valid;
+    access_write_next = access_write;
+    access_index_next = access_index;
+    access_error_next = access_error;
     if (hready) begin
-      access_valid <= hsel & htrans[1];
-      access_write <= hwrite;
-      access_index <= haddr[11:2];
-      access_error <= error_next;
+      access_valid_next = hsel & htrans[1];
+      access_write_next = hwrite;
+      access_index_next = haddr[11:2];
+      access_error_next = error_next;
     end else if (hold) begin
-      access_error <= access_write & (access_index >= INDEX_MAX_ITER) & (access_index <= INDEX_PIVOT) & apply_pending_next;
+      access_error_next = access_write & (access_index >= INDEX_MAX_ITER) & (access_index <= INDEX_PIVOT) & apply_pending_next;
     end
   end
 
   always_ff @(posedge hclk) begin
+    access_valid <= access_valid_next;
+    access_write <= access_write_next;
+    access_index <= access_index_next;
+    access_error <= access_error_next;
     error_second <= error_first;
   end
 
   // Responses
   // An access held over the end of reset waits in its data phase with
-  // hreadyout low, and the port gate forces an OKAY while the fabric is in reset.
+  // hreadyout low, and the port gate forces an OKAY while the fabric is in
+  // reset. The wait and error flops take the next cycle's response, which
+  // needs the logic reset one edge ahead (rst_next).
   assign hold = access_valid & (rst | late_valid);
   assign error_first = access_valid & access_error & !error_second;
-  assign hreadyout = !gate_n | !(hold | error_first);
-  assign hresp = gate_n & access_valid & access_error;
+  assign hold_next = access_valid_next & (rst_next | late_valid_next);
+  assign error_first_next = access_valid_next & access_error_next & !error_first;
+
+  always_ff @(posedge hclk) begin
+    response_wait <= hold_next | error_first_next;
+    response_error <= access_valid_next & access_error_next;
+  end
+
+  assign hreadyout = !gate_n | !response_wait;
+  assign hresp = gate_n & response_error;
   assign write_enable = access_valid & access_write & !access_error & gate_n & !rst & !late_valid;
 
   // Access on the first edge after hresetn
@@ -143,13 +182,20 @@ module inc_regs #(
   // the gate opens. We keep the write that ends on every gated edge, and the
   // one kept on the last of them lands as soon as the register file leaves
   // reset, ahead of any access that waits behind it.
-  always_ff @(posedge hclk) begin
+  always_comb begin
+    late_valid_next = late_valid;
     if (!gate_n) begin
-      late_valid <= access_valid & access_write;
+      late_valid_next = access_valid & access_write;
+    end else if (!rst) begin
+      late_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    late_valid <= late_valid_next;
+    if (!gate_n) begin
       late_index <= access_index;
       late_data <= hwdata[16:0];
-    end else if (!rst) begin
-      late_valid <= 1'b0;
     end
   end
 
@@ -159,44 +205,65 @@ module inc_regs #(
   assign store_data = late_valid ? late_data : hwdata[16:0];
 
   // Configuration registers
-  always_ff @(posedge hclk) begin
+  always_comb begin
+    max_iter_next = max_iter;
+    threshold_next = threshold;
+    spacing_next = spacing;
+    scale_inv_next = scale_inv;
+    scale_fwd_next = scale_fwd;
+    pivot_next = pivot;
     if (rst) begin
-      max_iter <= RESET_MAX_ITER;
-      threshold <= RESET_THRESHOLD;
-      spacing <= RESET_SPACING;
-      scale_inv <= RESET_SCALE_INV;
-      scale_fwd <= RESET_SCALE_FWD;
-      pivot <= RESET_PIVOT;
+      max_iter_next = RESET_MAX_ITER;
+      threshold_next = RESET_THRESHOLD;
+      spacing_next = RESET_SPACING;
+      scale_inv_next = RESET_SCALE_INV;
+      scale_fwd_next = RESET_SCALE_FWD;
+      pivot_next = RESET_PIVOT;
     end else if (store_enable) begin
       case (store_index)
-        INDEX_MAX_ITER:  max_iter <= int'(store_data[1:0]) > MAX_ITERATIONS ? RESET_MAX_ITER : store_data[1:0];
-        INDEX_THRESHOLD: threshold <= store_data[16:0];
-        INDEX_SPACING:   spacing <= store_data[7:0];
-        INDEX_SCALE_INV: scale_inv <= store_data[10:0];
-        INDEX_SCALE_FWD: scale_fwd <= store_data[10:0];
-        INDEX_PIVOT:     pivot <= store_data[7:0];
+        INDEX_MAX_ITER:  max_iter_next = int'(store_data[1:0]) > MAX_ITERATIONS ? RESET_MAX_ITER : store_data[1:0];
+        INDEX_THRESHOLD: threshold_next = store_data[16:0];
+        INDEX_SPACING:   spacing_next = store_data[7:0];
+        INDEX_SCALE_INV: scale_inv_next = store_data[10:0];
+        INDEX_SCALE_FWD: scale_fwd_next = store_data[10:0];
+        INDEX_PIVOT:     pivot_next = store_data[7:0];
         default: ;
       endcase
     end
   end
 
+  always_ff @(posedge hclk) begin
+    max_iter <= max_iter_next;
+    threshold <= threshold_next;
+    spacing <= spacing_next;
+    scale_inv <= scale_inv_next;
+    scale_fwd <= scale_fwd_next;
+    pivot <= pivot_next;
+  end
+
   assign live_config = {pivot, scale_fwd, scale_inv, spacing, threshold, max_iter};
 
   // Read data
-  always_comb begin
-    case (access_index)
-      INDEX_ID:          hrdata = BLOCK_ID;
-      INDEX_MAX_ITER:    hrdata = {30'd0, max_iter};
-      INDEX_THRESHOLD:   hrdata = {15'd0, threshold};
-      INDEX_SPACING:     hrdata = {24'd0, spacing};
-      INDEX_SCALE_INV:   hrdata = {21'd0, scale_inv};
-      INDEX_SCALE_FWD:   hrdata = {21'd0, scale_fwd};
-      INDEX_PIVOT:       hrdata = {24'd0, pivot};
-      INDEX_APPLY:       hrdata = {31'd0, apply_pending};
-      INDEX_SYMBOLS:     hrdata = symbols;
-      INDEX_LAST_STATUS: hrdata = {16'd0, last_status};
-      INDEX_DISCARDS:    hrdata = {16'd0, discards};
-      default:           hrdata = 32'd0;
+  // Loaded on every edge from the next address and the registers' next
+  // values, so a held access or one right behind a write reads what the
+  // registers hold in its data phase. The status registers are read as they
+  // stand, because the status bus crosses from clk and would have to reach
+  // these flops within the crossing's bound. A status copy that lands on the
+  // edge of an address phase shows one cycle later.
+  always_ff @(posedge hclk) begin
+    case (access_index_next)
+      INDEX_ID:          hrdata <= BLOCK_ID;
+      INDEX_MAX_ITER:    hrdata <= {30'd0, max_iter_next};
+      INDEX_THRESHOLD:   hrdata <= {15'd0, threshold_next};
+      INDEX_SPACING:     hrdata <= {24'd0, spacing_next};
+      INDEX_SCALE_INV:   hrdata <= {21'd0, scale_inv_next};
+      INDEX_SCALE_FWD:   hrdata <= {21'd0, scale_fwd_next};
+      INDEX_PIVOT:       hrdata <= {24'd0, pivot_next};
+      INDEX_APPLY:       hrdata <= {31'd0, apply_read_next};
+      INDEX_SYMBOLS:     hrdata <= rst ? 32'd0 : symbols;
+      INDEX_LAST_STATUS: hrdata <= rst ? 32'd0 : {16'd0, last_status};
+      INDEX_DISCARDS:    hrdata <= rst ? 32'd0 : {16'd0, discards};
+      default:           hrdata <= 32'd0;
     endcase
   end
 
@@ -214,12 +281,10 @@ module inc_regs #(
     end
   end
 
+  assign apply_read_next = !(rst | !gate_n) & apply_pending_next;
+
   always_ff @(posedge hclk) begin
-    if (rst | !gate_n) begin
-      apply_pending <= 1'b0;
-    end else begin
-      apply_pending <= apply_pending_next;
-    end
+    apply_pending <= apply_read_next;
   end
 
   // Configuration request

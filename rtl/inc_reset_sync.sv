@@ -4,14 +4,16 @@
 // as reset_in_n falls, and it releases on the second clock edge after the
 // input rises. The logic reset is the port gate passed through two plain
 // flops, so it asserts and releases on clock edges and always releases two
-// cycles after the gate. In test mode both outputs follow reset_in_n.
+// cycles after the gate. rst_next is the value that the logic reset takes on
+// the next edge. In test mode the outputs follow reset_in_n.
 
 module inc_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
   output logic gate_n,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
   logic release_first_n;
   logic gate_held_n;
@@ -46,4 +48,5 @@ module inc_reset_sync (
   // Test bypass
   assign gate_n = test_mode ? reset_in_n : gate_held_n;
   assign rst = test_mode ? !reset_in_n : reset_last;
+  assign rst_next = test_mode ? !reset_in_n : reset_first;
 endmodule

@@ -55,6 +55,7 @@ module inc_regs_tb #(
   logic core_rst;
   logic fabric_gate_n;
   logic fabric_rst;
+  logic fabric_rst_next;
 
   // AHB-Lite
   logic        hsel = 1'b0;
@@ -95,7 +96,8 @@ module inc_regs_tb #(
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .gate_n     (core_gate_n),
-    .rst        (core_rst)
+    .rst        (core_rst),
+    .rst_next   ()
   );
 
   inc_reset_sync u_fabric_reset (
@@ -103,7 +105,8 @@ module inc_regs_tb #(
     .reset_in_n (hresetn),
     .test_mode  (test_mode),
     .gate_n     (fabric_gate_n),
-    .rst        (fabric_rst)
+    .rst        (fabric_rst),
+    .rst_next   (fabric_rst_next)
   );
 
   inc_regs #(
@@ -111,6 +114,7 @@ module inc_regs_tb #(
   ) u_regs (
     .hclk           (hclk),
     .rst            (fabric_rst),
+    .rst_next       (fabric_rst_next),
     .gate_n         (fabric_gate_n),
     .hsel           (hsel),
     .haddr          (haddr),
