@@ -514,6 +514,25 @@ The west pins sit in the logic band's height next to the input slice. Each
 south edge, with ``clk`` near its middle. Signals route on M1 to M7, and the
 supply grid uses M1 and M2 rails with M8 and M9 straps.
 
+Each port but ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en`` and
+``test_mode`` has its register within 20 um of its pin, measured as the
+Manhattan distance from the pin to the register's centre. We find the register
+by tracing from the pin through buffers and inverters. An output must come
+from a register's Q or QN, except that ``s_axis_tready``, ``m_axis_tvalid``,
+``hreadyout`` and ``hresp`` may pass one gate whose other inputs come from the
+reset port gate. An input must reach a register directly or through one gate,
+and every register that it reaches first counts. The bound follows from the
+pin plan. The west and east pins stand 0.28 um apart, about one row each, so
+each register fits in the row of its own pin, about 2 um from it (1.08 um of
+margin, the end cap and half a flop). The worst case is on the south edge,
+where ``hready`` enables the address registers, whose ``haddr`` pins lie up to
+29.4 um east of it. The register of ``haddr[11]`` is at best halfway, 14.7 um
+along the edge and 1.2 um up from both pins, which makes 15.9 um, and the
+bound leaves about 4 um more for legalization. The placement stage therefore
+puts these registers on the free sites nearest their pins before global
+placement and holds them there until it ends. Scan chains start and end on
+flops moved to their ``scan_in`` and ``scan_out`` pins.
+
 The M9 straps are 1.6 um wide and are the macro's supply pins. Their pitch,
 9.54 um, is about a fifth of the 47.696 um at which the macro columns repeat, so
 every channel has the same three straps, each at least 0.47 um clear of the

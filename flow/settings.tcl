@@ -151,6 +151,14 @@ set placed_slew_margin 30
 set max_placed_utilization 0.68
 set place_seed 1
 
+# Port registers
+# Every port but these drives or is driven by a register placed next to its pin.
+# The handshake outputs may pass one gate that takes the reset port gate.
+set port_register_exempt {clk hclk rst_n hresetn scan_en test_mode}
+set port_gated_outputs {s_axis_tready m_axis_tvalid hreadyout hresp}
+set reset_ports {rst_n hresetn}
+set port_register_distance 20.0
+
 # Scan
 set scan_chains 16
 set scan_map {

@@ -123,7 +123,9 @@ def read_def(path):
 
     for statement in section("NETS"):
         name = unescape(statement.split()[1])
-        design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Connections come before the first property, and the wiring's points after it
+        head = statement.split(" + ", 1)[0].split("\n+", 1)[0]
+        design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
             design["net_layers"].add(layer)
     return design
@@ -532,15 +534,180 @@ def check_scan(design, settings, cells, check):
     check.notes.append(f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {lockups} lockup latches, {len(plain)} plain flops left")
 
 
+def cell_kind(cell):
+    """A register has a CLK input and a Q or QN output, a buffer or inverter one input and one output."""
+    inputs = [pin for pin, direction in cell["pins"].items() if direction == "INPUT"]
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "OUTPUT"]
+    if "CLK" in inputs and ("Q" in outputs or "QN" in outputs):
+        return "register"
+    if "CLK" not in inputs and len(inputs) == 1 and len(outputs) == 1:
+        return "buffer"
+    return "logic" if outputs else "other"
+
+
+def check_ports(design, settings, cells, check):
+    components = design["components"]
+    nets = design["nets"]
+    pins = design["pins"]
+    exempt = set(settings["port_register_exempt"].split())
+    gated = set(settings["port_gated_outputs"].split())
+    reset_ports = set(settings["reset_ports"].split())
+    bound = float(settings["port_register_distance"])
+    by_pin = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            by_pin[connection] = net
+
+    def cell(inst):
+        found = cells.get(components[inst]["master"]) if inst in components else None
+        if found is None:
+            raise Unreadable(f"ports: no LEF cell for {inst}")
+        return found
+
+    def kind(inst):
+        return cell_kind(cell(inst))
+
+    def pins_of(inst, direction):
+        return [pin for pin, pin_direction in cell(inst)["pins"].items()
+                if pin_direction == direction and (inst, pin) in by_pin]
+
+    def source(net):
+        """('port', name), ('pin', (inst, pin)) or None, through buffers and inverters."""
+        for _ in range(100):
+            driver = None
+            for inst, pin in nets.get(net, []):
+                if inst == "PIN":
+                    if pins.get(pin, {}).get("direction") == "INPUT":
+                        return ("port", pin)
+                elif cell(inst)["pins"].get(pin) == "OUTPUT":
+                    driver = (inst, pin)
+            if driver is None:
+                return None
+            if kind(driver[0]) != "buffer":
+                return ("pin", driver)
+            net = by_pin[(driver[0], pins_of(driver[0], "INPUT")[0])]
+        return None
+
+    def loads(net):
+        """Inputs of registers and gates that a net reaches through buffers and inverters."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN" or cell(inst)["pins"].get(pin) != "INPUT":
+                    continue
+                if kind(inst) == "buffer":
+                    queue.extend(by_pin[(inst, output)] for output in pins_of(inst, "OUTPUT"))
+                else:
+                    found.append(inst)
+        return found
+
+    def is_port_gate(inst):
+        """A register set or cleared from a reset port, or a gate that takes one and a reset port (the test bypass)."""
+        sources = [source(by_pin[(inst, pin)]) for pin in pins_of(inst, "INPUT")]
+        from_port = any(found and found[0] == "port" and found[1] in reset_ports for found in sources)
+        if kind(inst) == "register":
+            return from_port
+        return from_port and any(found and found[0] == "pin" and kind(found[1][0]) == "register" and is_port_gate(found[1][0])
+                                 for found in sources)
+
+    def distance(port, inst):
+        component = components[inst]
+        size = cell(inst)
+        width, height = size["width"], size["height"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return abs(component["x"] + width / 2 - pins[port]["x"]) + abs(component["y"] + height / 2 - pins[port]["y"])
+
+    def group(port):
+        return re.sub(r"\[\d+\]$", "", port)
+
+    worst = {}
+    routes = defaultdict(lambda: defaultdict(int))
+    unused = []
+    far = []
+    for port, pin in sorted(pins.items()):
+        if pin["special"] or port in exempt:
+            continue
+        net = by_pin.get(("PIN", port))
+        if pin["x"] is None:
+            check.expect(False, f"ports: {port} is not placed")
+            continue
+        registers = []
+        if pin["direction"] == "OUTPUT":
+            driver = source(net) if net else None
+            if not driver or driver[0] != "pin":
+                check.expect(False, f"ports: {port} is driven by {driver[1] if driver else 'nothing'}, not by a register")
+                continue
+            inst = driver[1][0]
+            if kind(inst) == "register":
+                registers, route = [inst], "from a register"
+            elif port in gated:
+                sources = [source(by_pin[(inst, input_pin)]) for input_pin in pins_of(inst, "INPUT")]
+                found = [source_pin[0] for kind_name, source_pin in filter(None, sources)
+                         if kind_name == "pin" and kind(source_pin[0]) == "register" and not is_port_gate(source_pin[0])]
+                others = [item for item in sources
+                          if not (item and item[0] == "pin" and (kind(item[1][0]) == "register" or is_port_gate(item[1][0])))]
+                if len(found) != 1 or others:
+                    check.expect(False, f"ports: {port} comes through {components[inst]['master']} ({inst}), "
+                                        "whose inputs are not one register and the reset port gate")
+                    continue
+                registers, route = found, "through the reset port gate"
+            else:
+                check.expect(False, f"ports: {port} is driven through logic, by {components[inst]['master']} ({inst})")
+                continue
+        else:
+            first = loads(net) if net else []
+            if not first:
+                unused.append(port)
+                continue
+            registers = sorted({inst for inst in first if kind(inst) == "register"})
+            route = "through buffers"
+            if not registers:
+                route = "through one gate"
+                registers = sorted({load for inst in first for output in pins_of(inst, "OUTPUT")
+                                    for load in loads(by_pin[(inst, output)]) if kind(load) == "register"})
+            if not registers:
+                check.expect(False, f"ports: {port} reaches no register through buffers or one gate")
+                continue
+        routes[group(port)][route] += 1
+        for inst in registers:
+            length = distance(port, inst)
+            if length > bound:
+                far.append((port, inst, length))
+            if length > worst.get(group(port), ("", "", -1.0))[2]:
+                worst[group(port)] = (port, inst, length)
+
+    for name in sorted(worst):
+        port, inst, length = worst[name]
+        how = ", ".join(f"{count} {route}" for route, count in sorted(routes[name].items()))
+        check.notes.append(f"ports: {name} ({how}) worst {length:.1f} um, {port} at {inst}")
+    if unused:
+        check.notes.append(f"ports: {len(unused)} inputs drive nothing: {' '.join(unused)}")
+    for port, inst, length in sorted(far, key=lambda item: -item[2])[:20]:
+        check.expect(False, f"ports: {inst} stands {length:.1f} um from {port}, over {bound} um")
+    check.expect(len(far) <= 20, f"ports: {len(far)} registers in all stand over {bound} um from their pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--checks", default="floorplan,scan",
+                        help="comma-separated: floorplan, scan, ports (registers next to their pins)")
     args = parser.parse_args()
+    checks = set(args.checks.split(","))
+    if not checks or not checks <= {"floorplan", "scan", "ports"}:
+        print(f"check_floorplan: FAIL unknown checks {args.checks}")
+        return 1
 
     try:
         settings = read_settings(args.settings)
-        for name in ("die_width", "core_width", "macro_band", "cell_lefs", "macro_lefs", "scan_chains", "max_placed_utilization"):
+        for name in ("die_width", "core_width", "macro_band", "cell_lefs", "macro_lefs", "scan_chains", "max_placed_utilization",
+                     "port_register_exempt", "port_gated_outputs", "reset_ports", "port_register_distance"):
             if name not in settings:
                 raise Unreadable(f"settings {args.settings}: no {name}")
         cells = read_lefs(settings["cell_lefs"].split() + settings["macro_lefs"].split())
@@ -550,18 +717,26 @@ def main():
         return 1
 
     check = Checker()
-    check_outline(design, settings, cells, check)
-    boxes = macro_boxes(design, cells)
-    if not check.expect(boxes, "macros: none in the DEF"):
-        band_bottom = design["die"][3]
-    else:
-        check_macros(design, settings, boxes, check)
-        band_bottom = min(box[1] for box in boxes.values())
-    check_keepouts(design, settings, cells, boxes, check)
-    check_taps(design, cells, check)
-    check_pins(design, settings, band_bottom, check)
-    check_layers(design, settings, check)
-    check_scan(design, settings, cells, check)
+    if "floorplan" in checks:
+        check_outline(design, settings, cells, check)
+        boxes = macro_boxes(design, cells)
+        if not check.expect(boxes, "macros: none in the DEF"):
+            band_bottom = design["die"][3]
+        else:
+            check_macros(design, settings, boxes, check)
+            band_bottom = min(box[1] for box in boxes.values())
+        check_keepouts(design, settings, cells, boxes, check)
+        check_taps(design, cells, check)
+        check_pins(design, settings, band_bottom, check)
+        check_layers(design, settings, check)
+    if "scan" in checks:
+        check_scan(design, settings, cells, check)
+    if "ports" in checks:
+        try:
+            check_ports(design, settings, cells, check)
+        except Unreadable as error:
+            print(f"check_floorplan: FAIL cannot read {error}")
+            return 1
 
     for note in check.notes:
         print(f"check_floorplan: {note}")
@@ -570,7 +745,8 @@ def main():
     if check.failures:
         print(f"check_floorplan: {len(check.failures)} failures")
         return 1
-    print("check_floorplan: outline, macros, keep-outs, taps, pins, layers and scan chains pass")
+    passed = {"floorplan": "outline, macros, keep-outs, taps, pins and layers", "scan": "scan chains", "ports": "port registers"}
+    print(f"check_floorplan: {', '.join(passed[name] for name in ('floorplan', 'scan', 'ports') if name in checks)} pass")
     return 0
 
 
