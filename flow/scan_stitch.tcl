@@ -3,10 +3,12 @@
 # The scan flops are ordered along vertical stripes, up one stripe and down the
 # next, so each chain runs from the south edge and back. The hclk flops go in
 # as one block where their centre falls, which leaves at most two domain
-# changes, each behind a lockup latch. The order is then cut into chains whose
-# lengths differ by at most one.
+# changes, each behind a lockup latch. Each chain starts and ends on the flops
+# nearest its scan_in and scan_out pins, which move to the pins, and the rest of
+# the order is cut between them, so lengths still differ by at most one.
 
 source flow/read_design.tcl
+source flow/port_registers.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -56,7 +58,7 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst $domain $stripe $height]
 }
 set count [llength $flops]
-if {$count < $scan_chains} {
+if {$count < 3 * $scan_chains} {
   error "scan_stitch: only $count scan flops"
 }
 
@@ -90,6 +92,73 @@ foreach domain [dict keys $by_domain] {
   set order [linsert $order $at {*}$block_flops]
 }
 
+# Chain ends at the scan pins
+# Ends come from the main domain, so they add no lockup latch, and never from the registers of another port.
+# A tail must not be the first stage of a synchronizer, which takes its D from a register of the other clock
+# through buffers alone, because the scan output would then time a crossing.
+proc pin_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_crossing_capture {inst} {
+  set data [$inst findITerm D]
+  if {[$data getNet] eq "NULL"} {
+    return 0
+  }
+  lassign [source_through_buffers [$data getNet]] kind source
+  if {$kind ne "pin" || [inst_kind [$source getInst]] ne "register"} {
+    return 0
+  }
+  expr {[clock_root [[$source getInst] findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}
+}
+
+set held [dict create]
+foreach entry [port_registers] {
+  foreach inst [lrange $entry 1 end] {
+    dict set held $inst 1
+  }
+}
+
+proc take_nearest {name tail} {
+  global order main_domain held
+  lassign [pin_centre $name] pin_x pin_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $order {
+    set box [[lindex $flop 0] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {($best < 0 || $distance < $best_distance) && [lindex $flop 1] eq $main_domain
+        && ![dict exists $held [lindex $flop 0]] && !($tail && [is_crossing_capture [lindex $flop 0]])} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan_stitch: no flop of $main_domain for $name"
+  }
+  set flop [lindex $order $best]
+  set order [lreplace $order $best $best]
+  return $flop
+}
+
+set heads {}
+set tails {}
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend heads [take_nearest "scan_in\[$chain\]" 0]
+  lappend tails [take_nearest "scan_out\[$chain\]" 1]
+  lappend ends [list "scan_in\[$chain\]" [lindex $heads end 0]] [list "scan_out\[$chain\]" [lindex $tails end 0]]
+}
+
+# The nearest flop can still stand some way off where the placer left the corner to other logic, so the ends
+# move to the sites at their pins, and detailed placement legalizes around them.
+foreach inst [place_at_pins $ends] {
+  $inst setPlacementStatus PLACED
+}
+
 # Cut into chains and wire them
 set lockup_master [$db findMaster $lockup_master]
 set base [expr {$count / $scan_chains}]
@@ -99,8 +168,9 @@ set lockups 0
 set report [open $::env(CHAINS) w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$base + ($chain < $longer ? 1 : 0)}]
-  set members [lrange $order $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
+  set middle [lrange $order $start [expr {$start + $length - 3}]]
+  set members [list [lindex $heads $chain] {*}$middle [lindex $tails $chain]]
+  set start [expr {$start + $length - 2}]
 
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$source eq "NULL"} {
