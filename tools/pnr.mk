@@ -65,13 +65,13 @@ $(PLACE_DIR)/3_scan.def: $(PLACE_DIR)/3_scan.stamp
 
 # Global placement
 $(PLACE_DIR)/4_global.stamp: FORCE | $(PLACE_DIR)/3_scan.def
-	$(call pnr_stamp,flow/place.tcl $(PNR_SETTINGS) $(PLACE_DIR)/3_scan.def $(PLACE_SDC))
+	$(call pnr_stamp,flow/place.tcl flow/port_registers.tcl $(PNR_SETTINGS) $(PLACE_DIR)/3_scan.def $(PLACE_SDC))
 $(PLACE_DIR)/4_global.def: $(PLACE_DIR)/4_global.stamp
 	STAGE_DEF=$(PLACE_DIR)/3_scan.def SDC=$(PLACE_SDC) $(call pnr_stage,flow/place.tcl,4_global)
 
 # Scan chains
 $(PLACE_DIR)/5_stitch.stamp: FORCE | $(PLACE_DIR)/4_global.def
-	$(call pnr_stamp,flow/scan_stitch.tcl $(PNR_SETTINGS) $(PLACE_DIR)/4_global.def)
+	$(call pnr_stamp,flow/scan_stitch.tcl flow/port_registers.tcl $(PNR_SETTINGS) $(PLACE_DIR)/4_global.def)
 $(PLACE_DIR)/5_stitch.def: $(PLACE_DIR)/5_stitch.stamp
 	STAGE_DEF=$(PLACE_DIR)/4_global.def CHAINS=$(PLACE_DIR)/scan_chains.txt \
 	  $(call pnr_stage,flow/scan_stitch.tcl,5_stitch)
