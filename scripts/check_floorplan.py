@@ -745,8 +745,11 @@ def main():
     if check.failures:
         print(f"check_floorplan: {len(check.failures)} failures")
         return 1
-    passed = {"floorplan": "outline, macros, keep-outs, taps, pins and layers", "scan": "scan chains", "ports": "port registers"}
-    print(f"check_floorplan: {', '.join(passed[name] for name in ('floorplan', 'scan', 'ports') if name in checks)} pass")
+    passed = {"floorplan": ["outline", "macros", "keep-outs", "taps", "pins", "layers"], "scan": ["scan chains"],
+              "ports": ["port registers"]}
+    names = [item for name in ("floorplan", "scan", "ports") if name in checks for item in passed[name]]
+    listed = names[0] if len(names) == 1 else f"{', '.join(names[:-1])} and {names[-1]}"
+    print(f"check_floorplan: {listed} pass")
     return 0
 
 
