@@ -530,8 +530,10 @@ where ``hready`` enables the address registers, whose ``haddr`` pins lie up to
 along the edge and 1.2 um up from both pins, which makes 15.9 um, and the
 bound leaves about 4 um more for legalization. The placement stage therefore
 puts these registers on the free sites nearest their pins before global
-placement and holds them there until it ends. Scan chains start and end on
-flops moved to their ``scan_in`` and ``scan_out`` pins.
+placement, and after repair it moves there any register that repair has
+brought within one gate of a port. The later stages hold them, because their
+repairs also move cells away from sagging supply rails. Scan chains start and
+end on flops moved to their ``scan_in`` and ``scan_out`` pins.
 
 The M9 straps are 1.6 um wide and are the macro's supply pins. Their pitch,
 9.54 um, is about a fifth of the 47.696 um at which the macro columns repeat, so

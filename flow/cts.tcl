@@ -4,10 +4,12 @@ source flow/read_corners.tcl
 source flow/clock_figures.tcl
 source flow/stage_report.tcl
 source flow/port_buffers.tcl
+source flow/port_registers.tcl
 
 # Port buffers
 buffer_bare_ports $port_buffer_cell
 hold_port_buffers
+hold_port_registers
 hold_test_port_trees
 detailed_placement
 
@@ -66,4 +68,5 @@ estimate_parasitics -placement
 report_clock_figures clk {slow fast} $::env(REPORTS)/cts_clock_repaired.rpt
 report_stage cts
 report_design_area
+release_port_registers
 write_def $::env(OUTPUT_DEF)

@@ -1,6 +1,7 @@
 # Electrical repair, detailed placement, then the netlist and timing at SS
 
 source flow/read_design.tcl
+source flow/port_registers.tcl
 
 estimate_parasitics -placement
 
@@ -19,6 +20,21 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Port registers found again
+# Repair remaps gates, so a register can come within one gate of a port only now (u_output.status_valid behind
+# m_axis_tready). Those that stand farther from their pins than the bound move to them, and setup is repaired
+# once more.
+set far [far_port_registers [port_registers] $port_register_distance]
+if {[llength $far] > 0} {
+  foreach inst [place_at_pins $far] {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
 check_placement -verbose
 
 # Timing of the placed design, with ideal clocks

@@ -5,8 +5,10 @@ source flow/clock_figures.tcl
 source flow/stage_report.tcl
 source flow/extract.tcl
 source flow/port_buffers.tcl
+source flow/port_registers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
+hold_port_registers
 hold_test_port_trees
 
 # Markers that detailed routing left go first, because extraction refuses shorts.
@@ -54,6 +56,7 @@ if {$markers > 0} {
 }
 
 # The DEF goes out before the last extraction, which drops the router's patches.
+release_port_registers
 write_def $::env(OUTPUT_DEF)
 extract_for_timing $::env(REPORTS)/eco.spef
 report_clock_figures clk {slow fast} $::env(REPORTS)/eco_clock.rpt

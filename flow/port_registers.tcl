@@ -296,3 +296,59 @@ proc place_at_pins {entries} {
     [llength $targets] [expr {double($worst) / $dbu}]]
   return [dict keys $pins]
 }
+
+# Entries cut down to the cells that stand farther than the bound from one of their pins
+proc far_port_registers {entries bound} {
+  set block [ord::get_db_block]
+  set limit [expr {$bound * [$block getDbUnitsPerMicron]}]
+  set far {}
+  foreach entry $entries {
+    set box [[$block findBTerm [lindex $entry 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst [lrange $entry 1 end] {
+      set cell [$inst getBBox]
+      if {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y) > $limit} {
+        lappend far $inst
+      }
+    }
+  }
+  set result {}
+  foreach entry $entries {
+    set cells {}
+    foreach inst [lrange $entry 1 end] {
+      if {$inst in $far} {
+        lappend cells $inst
+      }
+    }
+    if {[llength $cells] > 0} {
+      lappend result [list [lindex $entry 0] {*}$cells]
+    }
+  }
+  return $result
+}
+
+# Repairs after placement resize cells and move them off sagging supply rails, which took scan chain ends 23 um
+# from their pins, and dont_touch alone did not stop the moves. So the registers and gates of the ports are held
+# and FIRM in each stage that repairs, and PLACED again before its DEF is written.
+proc hold_port_registers {} {
+  global held_port_cells
+  set held_port_cells [dict create]
+  foreach entry [port_registers] {
+    foreach inst [lrange $entry 1 end] {
+      dict set held_port_cells $inst 1
+    }
+  }
+  foreach inst [dict keys $held_port_cells] {
+    set_dont_touch [get_cells [$inst getName]]
+    $inst setPlacementStatus FIRM
+  }
+  puts "port_registers: [dict size $held_port_cells] registers and gates of the ports held"
+}
+
+proc release_port_registers {} {
+  global held_port_cells
+  foreach inst [dict keys $held_port_cells] {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -5,8 +5,10 @@ source flow/clock_figures.tcl
 source flow/stage_report.tcl
 source flow/extract.tcl
 source flow/port_buffers.tcl
+source flow/port_registers.tcl
 hold_sram_clock_buffers
 hold_port_buffers
+hold_port_registers
 
 # Global route
 # A route that ends with overflow stops here, before detailed routing, with the congestion report written.
@@ -56,4 +58,5 @@ detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 -spread_off_
 puts "route: [count_markers $::env(REPORTS)/route_drc.rpt] markers left for the ECO stage"
 set antennas [check_antennas -report_file $::env(REPORTS)/antenna.rpt]
 puts "route: $antennas antenna violations"
+release_port_registers
 write_def $::env(OUTPUT_DEF)
