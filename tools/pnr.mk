@@ -78,7 +78,7 @@ $(PLACE_DIR)/5_stitch.def: $(PLACE_DIR)/5_stitch.stamp
 
 # Repair, detailed placement, netlist and timing report
 $(PLACE_DIR)/6_detail.stamp: FORCE | $(PLACE_DIR)/5_stitch.def
-	$(call pnr_stamp,flow/detail_place.tcl $(PNR_SETTINGS) $(PLACE_DIR)/5_stitch.def $(PLACE_SDC))
+	$(call pnr_stamp,flow/detail_place.tcl flow/port_registers.tcl $(PNR_SETTINGS) $(PLACE_DIR)/5_stitch.def $(PLACE_SDC))
 $(PLACE_DIR)/inc_placed.def: $(PLACE_DIR)/6_detail.stamp
 	STAGE_DEF=$(PLACE_DIR)/5_stitch.def SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) \
 	  OUTPUT_NETLIST=$(PLACE_DIR)/inc_placed.v $(call pnr_stage,flow/detail_place.tcl,6_detail)

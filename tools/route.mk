@@ -9,7 +9,7 @@ ROUTE_SDC ?= constraints/func.sdc
 ROUTE_SHIFT_SDC ?= constraints/shift.sdc
 ROUTE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ROUTE_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/clock_figures.tcl flow/stage_report.tcl \
-  flow/extract.tcl flow/port_buffers.tcl $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) /opt/signoff/sdc.tcl
+  flow/extract.tcl flow/port_buffers.tcl flow/port_registers.tcl $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) /opt/signoff/sdc.tcl
 
 .PHONY: cts route global-route eco finish gds layout route-picture
 
