@@ -520,8 +520,9 @@ Manhattan distance from the pin to the register's centre. We find the register
 by tracing from the pin through buffers and inverters. An output must come
 from a register's Q or QN, except that ``s_axis_tready``, ``m_axis_tvalid``,
 ``hreadyout`` and ``hresp`` may pass one gate whose other inputs come from the
-reset port gate. An input must reach a register directly or through one gate,
-and every register that it reaches first counts. The bound follows from the
+reset port gate. An input must reach a register through at most two gates,
+because synthesis may build a load multiplexer as two cells, and every
+register that it reaches first counts. The bound follows from the
 pin plan. The west and east pins stand 0.28 um apart, about one row each, so
 each register fits in the row of its own pin, about 2 um from it (1.08 um of
 margin, the end cap and half a flop). The worst case is on the south edge,
@@ -531,7 +532,7 @@ along the edge and 1.2 um up from both pins, which makes 15.9 um, and the
 bound leaves about 4 um more for legalization. The placement stage therefore
 puts these registers on the free sites nearest their pins before global
 placement, and after repair it moves there any register that repair has
-brought within one gate of a port. The later stages hold them, because their
+brought within reach of a port. The later stages hold them, because their
 repairs also move cells away from sagging supply rails. Scan chains start and
 end on flops moved to their ``scan_in`` and ``scan_out`` pins.
 

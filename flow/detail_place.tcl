@@ -22,7 +22,7 @@ repair_timing -setup
 detailed_placement
 
 # Port registers found again
-# Repair remaps gates, so a register can come within one gate of a port only now (u_output.status_valid behind
+# Repair remaps gates, so a register can come within reach of a port only now (u_output.status_valid behind
 # m_axis_tready). Those that stand farther from their pins than the bound move to them, and setup is repaired
 # once more.
 set far [far_port_registers [port_registers] $port_register_distance]

@@ -164,22 +164,21 @@ proc port_registers {} {
         }
       }
     } else {
+      # Synthesis may build a register's load multiplexer as two cells, so the first registers are looked for
+      # up to two gates in.
       set loads [loads_through_buffers $net]
-      foreach load $loads {
-        if {[inst_kind [$load getInst]] eq "register"} {
-          lappend cells [$load getInst]
-        }
-      }
-      if {[llength $cells] == 0} {
+      for {set depth 0} {$depth <= 2 && [llength $cells] == 0} {incr depth} {
+        set next_loads {}
         foreach load $loads {
-          foreach output [signal_iterms [$load getInst] OUTPUT] {
-            foreach next [loads_through_buffers [$output getNet]] {
-              if {[inst_kind [$next getInst]] eq "register"} {
-                lappend cells [$next getInst]
-              }
+          if {[inst_kind [$load getInst]] eq "register"} {
+            lappend cells [$load getInst]
+          } else {
+            foreach output [signal_iterms [$load getInst] OUTPUT] {
+              lappend next_loads {*}[loads_through_buffers [$output getNet]]
             }
           }
         }
+        set loads $next_loads
       }
     }
     if {[llength $cells] > 0} {

@@ -664,14 +664,17 @@ def check_ports(design, settings, cells, check):
             if not first:
                 unused.append(port)
                 continue
-            registers = sorted({inst for inst in first if kind(inst) == "register"})
-            route = "through buffers"
+            # Synthesis may build a register's load multiplexer as two cells, so up to two gates may stand
+            # between an input and its first registers.
+            level = first
+            for route in ("through buffers", "through one gate", "through two gates"):
+                registers = sorted({inst for inst in level if kind(inst) == "register"})
+                if registers:
+                    break
+                level = [load for inst in level for output in pins_of(inst, "OUTPUT")
+                         for load in loads(by_pin[(inst, output)])]
             if not registers:
-                route = "through one gate"
-                registers = sorted({load for inst in first for output in pins_of(inst, "OUTPUT")
-                                    for load in loads(by_pin[(inst, output)]) if kind(load) == "register"})
-            if not registers:
-                check.expect(False, f"ports: {port} reaches no register through buffers or one gate")
+                check.expect(False, f"ports: {port} reaches no register through buffers or two gates")
                 continue
         routes[group(port)][route] += 1
         for inst in registers:
@@ -696,7 +699,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--checks", default="floorplan,scan",
+    parser.add_argument("--checks", default="floorplan,scan,ports",
                         help="comma-separated: floorplan, scan, ports (registers next to their pins)")
     args = parser.parse_args()
     checks = set(args.checks.split(","))
