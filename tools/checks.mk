@@ -15,9 +15,9 @@ CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_SIM_VERSION := $(shell poppy --version 2>/dev/null)
 CHECK_PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
-CHECKS = check-vt-share check-floorplan-placed scan-shift xcheck-rtl xcheck-netlist clock-tree
+CHECKS = check-vt-share check-floorplan-placed check-ports-routed scan-shift xcheck-rtl xcheck-netlist clock-tree
 
-.PHONY: checks check-inputs check-vt-share check-floorplan-placed check-parasitics scan-shift xcheck xcheck-rtl \
+.PHONY: checks check-inputs check-vt-share check-floorplan-placed check-ports-routed check-parasitics scan-shift xcheck xcheck-rtl \
   xcheck-netlist clock-tree
 
 checks:
@@ -47,6 +47,11 @@ check-vt-share: check-inputs
 check-floorplan-placed:
 	@test -s $(CHECK_PLACED_DEF) || { echo "checks: no $(CHECK_PLACED_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(CHECK_PLACED_DEF)
+
+# Port registers on the routed layout, since the tree, routing and ECO stages could move them
+check-ports-routed:
+	@test -s $(CHECK_DEF) || { echo "checks: no $(CHECK_DEF)"; exit 1; }
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(CHECK_DEF) --checks ports
 
 # Parasitics, extracted once for every corner and again only when the layout's content changes
 CHECK_SPEF = $(CHECKS_DIR)/parasitics/inc_final.spef
