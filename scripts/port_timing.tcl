@@ -186,9 +186,11 @@ foreach clock $clocks {
 # clock reconvergence pessimism (its figures equal flat timing's with that removal turned off), so flat timing
 # gives both: pulse_width without the removal, which the view must match, and pulse_width_crpr with it, which
 # shows how much the view gives away.
+# Every pin that a clock reaches counts, clock gates as well as registers, since the view's pulse width holds
+# them all.
 set sinks {}
 foreach clock $clocks {
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [get_fanout -from [get_ports $clock] -trace_arcs all] {
     dict set sinks [get_full_name $pin] $clock
   }
 }
