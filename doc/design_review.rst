@@ -120,8 +120,8 @@ same kind of review of the change that made the lane count a parameter.
    * - R10
      - The interface said that ``hresetn`` loses a pending ``APPLY``, but a copy that the core had already committed behind a busy engine still became the shadow for the next symbol. An ``APPLY`` written after the reset then took effect a symbol late, and software that read its reset values back had no way to know which set was in force.
      - medium
-     - A committed copy whose request falls before the next symbol starts is dropped. The interface states the rule and its three-edge exception.
-     - bench run ``fabric_reset`` (dropped copy, then a new ``APPLY`` in the same symbol), which failed on the frozen RTL
+     - A committed copy whose request falls before the next symbol starts is dropped. The interface states the rule and its exception for a symbol that starts on the first two edges after the reset falls.
+     - bench run ``fabric_reset`` (dropped copy, then a new ``APPLY`` in the same symbol, which failed on the frozen RTL; and the start window, with the symbol starting 1, 2, 3, 4 and 20 edges after the reset falls)
    * - R11
      - A symbol's status copy that crosses while ``hresetn`` falls can be taken before the logic reset and cleared by it, or be taken after it, depending on a few hundred picoseconds. The interface did not say which was right.
      - low
@@ -132,6 +132,11 @@ same kind of review of the change that made the lane count a parameter.
      - low
      - The three responses are flops that load, on each edge, what the next cycle shows: the registers after that edge, including a write that lands on it, and the logic reset one edge ahead from its synchronizer. The status registers are read as they stand, so a status copy that lands on the edge of an address phase shows one cycle later, which the interface's lag allows. The port gate still forces an OKAY in fabric reset.
      - ``make prove-regs`` (every response equal to the frozen RTL's from the first edge, but for that status read; a copy without the write forwarding fails); bench runs ``config`` and ``fabric_reset``; register-file unit bench
+   * - R13
+     - The same rule asks for each port's register next to its pin, but nothing placed it there. On the layout of 1d76b64 the registers of ``m_axis_tdata`` stood up to 112 um from their pins, those of ``m_axis_tuser`` up to 155 um, and the ends of the scan chains up to 241 um. Timing passed, so sign-off did not show it.
+     - low
+     - The placement stage puts every port's register on the free sites nearest its pin before global placement, the later stages hold it there, and each scan chain starts and ends on a flop moved to its scan pins. *Floorplan and clocking* derives a bound of 20 um.
+     - the floorplan check's port part, on the placed layout in CI and on the routed layout in ``make checks``
    * - L1
      - The plan let the lane count be 2 or 4 but named neither as built, while the ``MAX_ITER`` reset value, the largest impulse count and both cycle figures depend on it.
      - medium

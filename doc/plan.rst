@@ -489,7 +489,7 @@ die, with a margin of 1.08 um, 247.212 by 165.51 um (40,916 um2).
 
 The RTL was frozen at commit 5c47107, which only adds a reset to the two
 slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
-report, a review or a failing test. Four have followed. In ed5d876 two
+report, a review or a failing test. Five have followed. In ed5d876 two
 left-hand part selects with a variable offset became a compare per slot,
 because the mutant check read them wrongly and could not run. In 0ad70c5
 and 795090a the lane count became a parameter and two lanes the built value,
@@ -500,7 +500,9 @@ could not be caught and its cells served no function. In ef699c8 the closed
 port gate clears the stream slices, and a staged copy whose request falls is
 dropped, because the bench runs ``core_reset`` and ``fabric_reset`` failed on
 an ``rst_n`` pulse between two edges and on an ``APPLY`` lost with ``hresetn``
-(rows R9 and R10 of *Design review*).
+(rows R9 and R10 of *Design review*). In 236d5dd ``hrdata``, ``hreadyout`` and
+``hresp`` come from flops, because the port rule of the interface was not met
+(row R12).
 
 The macros form one band along the north edge, in data-flow order from west to
 east: observation table, symbol store, buffers A and B. They face each other
