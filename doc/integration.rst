@@ -84,11 +84,11 @@ plan lists each). Copies placed in R0 one above the other at the same x have
 their straps on the same tracks, so the top's grid joins them there, or they
 meet end to end where the copies abut.
 
-The block's own static drop, with every strap held at the supply, is 0.87% on
-``VDD`` and 1.16% on ``VSS`` (sign-off of 1d76b64, at SS with the SRAMs
+The block's own static drop, with every strap held at the supply, is 1.06% on
+``VDD`` and 1.17% on ``VSS`` (sign-off of b3b5c8a, at SS with the SRAMs
 counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
-so the top's drop from its bumps to these straps must stay within 1.13% on
-``VDD`` and 0.84% on ``VSS``.
+so the top's drop from its bumps to these straps must stay within 0.94% on
+``VDD`` and 0.83% on ``VSS``.
 
 Timing with the models
 ----------------------
@@ -104,8 +104,8 @@ here.
   0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and the inner
   exceptions of ``inc_shift.sdc`` (below).
 * **Drivers and loads.** Drive every input from a real cell; the models hold
-  each pin's capacitance (``clk`` 8.5 fF, ``hclk`` 4.8 fF at SS, on the layout
-  of 1d76b64). The tables run over the clock pins' slew up to about 310 ps,
+  each pin's capacitance (``clk`` 6.9 fF, ``hclk`` 2.5 fF at SS, on the layout
+  of b3b5c8a). The tables run over the clock pins' slew up to about 310 ps,
   and the check reads them at 50 ps, the slew to which the block's own tree is
   built.
 * **Derates.** Setup and hold tables hold the block's own derates (5% early and
@@ -137,10 +137,11 @@ here.
   (combinational arcs in the models). They are timed as they stand.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block; their crossings stay inside it. The minimum period of each clock
-  pin is that of its full-cycle paths inside the block (``clk`` 861.1 ps at SS,
-  620.3 at TT, 488.3 at FF; ``hclk`` 1,176.5, 837.4 and 644.7, on the layout
-  of 1d76b64), so a copy has 27.9 ps of slack on its own at SS in the router's
-  extraction (sign-off's own reads 37.1 ps).
+  pin is that of its full-cycle paths inside the block (``clk`` 868.0 ps at SS,
+  621.4 at TT, 487.9 at FF; ``hclk`` 1,099.9, 787.1 and 607.6, on the layout
+  of b3b5c8a), so a copy has about 21 ps of slack on its own at SS in the
+  router's extraction. Sign-off's worst setup, +9.1 ps, is on the west inputs,
+  whose registers now sit at their pins.
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
@@ -155,44 +156,44 @@ midway between its early and late arrival. The models' clock tree paths are
 the earliest and latest arrival at any clock pin without derates, read here
 at 50 ps.
 
-.. list-table:: Clock arrival on the layout of 1d76b64, in ps
+.. list-table:: Clock arrival on the layout of b3b5c8a, in ps
    :header-rows: 1
 
    * - clock
      - corner
      - mean (clock file)
      - earliest, latest (clock file)
-     - ``min_clock_tree_path``, ``max_clock_tree_path`` (model, rise)
+     - ``min_clock_tree_path``, ``max_clock_tree_path`` (flat, rise; the models within 0.14 ps)
    * - ``clk``
      - SS
-     - 200.3
-     - 170.7, 229.5
-     - 167.5, 235.6
+     - 206.5
+     - 175.4, 230.9
+     - 172.8, 238.3
    * - ``clk``
      - TT
-     - 153.1
-     - 131.5, 176.2
-     - 128.9, 180.4
+     - 157.8
+     - 132.9, 178.6
+     - 131.0, 183.9
    * - ``clk``
      - FF
-     - 125.8
-     - 106.5, 144.8
-     - 104.6, 148.0
+     - 129.9
+     - 107.8, 148.8
+     - 106.4, 153.6
    * - ``hclk``
      - SS
-     - 98.6
-     - 91.9, 100.2
-     - 90.2, 102.8
+     - 105.2
+     - 95.4, 107.1
+     - 94.3, 108.8
    * - ``hclk``
      - TT
-     - 76.8
-     - 71.7, 78.2
-     - 70.4, 80.1
+     - 81.4
+     - 73.9, 83.0
+     - 73.0, 84.7
    * - ``hclk``
      - FF
-     - 63.3
-     - 59.0, 64.7
-     - 57.9, 66.1
+     - 66.7
+     - 60.5, 68.5
+     - 59.8, 69.8
 
 Port budgets
 ------------
@@ -322,8 +323,8 @@ within 0.3 ps, and the pulse widths, against flat timing with the removal
 turned off, within 0.05 ps. Against flat timing with it the models give away
 21.1, 16.3 and 13.4 ps.
 
-On the layout of 1d76b64, the one that passes sign-off now, all three corners
-pass with the same 2,086 figures. The largest differences are -3.67 ps at SS
+On the layout of 1d76b64 all three corners
+passed with the same 2,086 figures. The largest differences are -3.67 ps at SS
 (setup of ``haddr[8]`` to ``hclk``), -3.76 at TT (setup of ``scan_in[5]``
 against the falling edge of ``clk``) and -4.63 at FF, where the rising pulse
 width of ``clk`` differs from flat timing with the removal turned off, the
@@ -333,6 +334,22 @@ output agree within 0.9 ps, and the clock tree paths and minimum periods
 within 0.5 ps. Against flat timing with the removal the models give away
 20.2, 15.9 and 17.0 ps. The 538 signal pins keep their mirrored offsets and
 layers, and the pin plan lists 51 supply straps.
+
+On the layout of b3b5c8a, the one that passes sign-off now, the check first
+failed at FF: the models' pulse width of ``clk`` was 22.9 ps below flat
+timing with the removal turned off. The worst pulse width there is at the
+clock gates of the output unit, which the models hold, while the flat side of
+the check took only registers' clock pins. Since cfb2134 the flat side counts
+every pin that a clock reaches, and the pulse widths agree within 0.05 ps at
+every corner. The same omission explains the 4.63 ps on the layout of 1d76b64
+and the failure on 87690bd above, so the pulse width tables did not depend on
+the layout after all. All three corners now pass with the same 2,086 figures.
+The largest differences are -2.28 ps at SS, -1.93 at TT and -1.90 at FF, each
+the setup of ``hwrite`` to ``hclk``. Hold agrees within 0.35 ps, clock to
+output and input to output within 1.2 ps, and the clock tree paths and
+minimum periods within 0.23 ps. Against flat timing with the removal the
+models give away 20.0, 8.1 and 6.7 ps. The 538 signal pins keep their
+mirrored offsets and layers, and the pin plan lists 51 supply straps.
 
 A model written in a session with more than one corner loaded fails the check:
 an FF model written with SS loaded as well took the SS minimum periods (27.7

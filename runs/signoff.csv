@@ -1,16 +1,16 @@
 name,figure,value
 inc,bench_latency_cycles,13862
 inc,bench_symbol_cycles,13841
-inc,cell_area_um2,10667.6
+inc,cell_area_um2,10769.9
 inc,core_area_um2,40029.2
 inc,die_area_um2,40916.1
-inc,excepted_endpoints,332
+inc,excepted_endpoints,334
 inc,exceptions,16
-inc,hold_slack_ns,0.008011
+inc,hold_slack_ns,0.009424
 inc,max_delays_ns,0.889
 inc,period_ns,0.889
-inc,power_mw,92.3977
-inc,setup_slack_ns,0.037141
-inc,synth_cells,61407
-inc,timed_endpoints,64948
-inc,wire_length_um,568113
+inc,power_mw,92.5196
+inc,setup_slack_ns,0.009059
+inc,synth_cells,61533
+inc,timed_endpoints,65088
+inc,wire_length_um,587057
