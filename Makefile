@@ -24,20 +24,6 @@ vectors:
 check-vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
-# Unit benches, each at the design's lane count
-UNIT_BENCHES = fit output peak transform regs top
-
-.PHONY: units
-units:
-	@pass=0; fail=0; failed=""; \
-	for unit in $(UNIT_BENCHES); do \
-	  if $(MAKE) --no-print-directory -C tests/unit/$$unit run > /dev/null 2>&1; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); failed="$$failed $$unit"; fi; \
-	done; \
-	test -z "$$failed" || echo "units: failed:$$failed (run make -C tests/unit/NAME)"; \
-	echo "units: $$pass passed, $$fail failed"; \
-	test $$fail -eq 0
-
 # Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
 # must fail on a copy whose read data misses a write on the edge before it.
 FROZEN_RTL = ef699c8

@@ -1,6 +1,7 @@
 # Fit unit bench: make -C tests/unit/fit [vectors] [check-vectors] [run] [lint] [LANES=2|4]
 # LANES picks the engine's lane count that the fit is built for, 2 by default as in the design.
 ROOT := $(abspath ../../..)
+VERILATOR ?= verilator
 LANES ?= 2
 $(if $(filter-out 2 4,$(LANES)),$(error LANES is $(LANES), not 2 or 4))
 OUT := $(ROOT)/build/unit-fit/lanes$(LANES)
@@ -12,7 +13,7 @@ SOURCES := $(ROOT)/rtl/inc_fit.sv $(ROOT)/rtl/inc_fit_solver.sv $(ROOT)/rtl/inc_
 SOLVER_SOURCES := $(filter-out %/inc_fit.sv,$(SOURCES))
 BENCH := $(ROOT)/tests/unit/fit/inc_fit_tb.sv
 SOLVER_BENCH := $(ROOT)/tests/unit/fit/inc_fit_solver_tb.sv
-VERILATE := verilator --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal
+VERILATE := $(VERILATOR) --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal
 
 # Table latency, engine latency and jitter of each run
 TIMINGS := 2,4,0 1,1,0 3,7,3 6,2,5

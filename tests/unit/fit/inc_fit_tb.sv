@@ -198,7 +198,7 @@ module inc_fit_tb #(
   int          last_load_cycle = 0;
 
   always @(posedge clk) begin
-    if (dut.load_valid) begin
+    if (dut.load_valid && !rst) begin
       loads++;
       last_load_cycle = cycle;
       for (int lane = 0; lane < 4; lane++) begin

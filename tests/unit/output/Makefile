@@ -2,6 +2,7 @@
 # The output unit has no lane count. Its gap symbols send a spectrum word every one to three
 # cycles, which covers the two-lane pass 10 with its word every second cycle, so there is no LANES here.
 ROOT := $(abspath ../../..)
+VERILATOR ?= verilator
 OUT := $(ROOT)/build/output
 SEEDS ?= 1 2 3
 SOURCES := $(ROOT)/rtl/inc_output.sv $(ROOT)/rtl/inc_symbol_store.sv $(ROOT)/rtl/inc_sram_256x128.sv \
@@ -18,7 +19,7 @@ run: $(OUT)/verilator/Vinc_output_tb
 
 $(OUT)/verilator/Vinc_output_tb: $(SOURCES) $(MODELS) $(BENCH)
 	mkdir -p $(OUT)/verilator
-	verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal \
+	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal \
 	  --top-module inc_output_tb -Mdir $(OUT)/verilator $(BENCH) $(SOURCES) $(MODELS)
 
 lint:

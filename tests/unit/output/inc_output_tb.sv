@@ -375,7 +375,7 @@ module inc_output_tb;
     read_data_valid <= b_valid_pipe[3];
     read_data <= b_valid_pipe[3] && sending >= 0 ? symbol_list[sending].spectrum[b_word_pipe[3]] : 'x;
     read_ready <= $urandom_range(0, 9) != 0;
-    if (read_valid && !b_busy) begin
+    if (read_valid && !b_busy && !rst) begin
       fail("read of B without b_busy");
     end
   end

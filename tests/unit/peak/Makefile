@@ -2,6 +2,7 @@
 # The locator has no lane count. Its gap cases send a word every one to three cycles, which
 # covers the two-lane pass 10 with its word every second cycle, so there is no LANES here.
 ROOT := $(abspath ../../..)
+VERILATOR ?= verilator
 OUT := $(ROOT)/build/peak
 SOURCES := $(ROOT)/rtl/inc_peak.sv $(ROOT)/rtl/inc_peak_group.sv $(ROOT)/rtl/inc_peak_list.sv
 BENCH := $(ROOT)/tests/unit/peak/inc_peak_tb.sv
@@ -15,7 +16,7 @@ run: $(OUT)/verilator/Vinc_peak_tb
 
 $(OUT)/verilator/Vinc_peak_tb: $(SOURCES) $(BENCH)
 	mkdir -p $(OUT)/verilator
-	verilator --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal \
+	$(VERILATOR) --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal \
 	  --top-module inc_peak_tb -Mdir $(OUT)/verilator $(BENCH) $(SOURCES)
 
 vectors:

@@ -1,6 +1,7 @@
 # Register file, crossings and reset synchronizer unit bench: make -C tests/unit/regs [run] [lint] [LANES=2|4]
 # LANES sets the iteration limit as the design does, 1 at two lanes (the default) and 3 at four.
 ROOT := $(abspath ../../..)
+VERILATOR ?= verilator
 LANES ?= 2
 $(if $(filter-out 2 4,$(LANES)),$(error LANES is $(LANES), not 2 or 4))
 MAX_ITERATIONS := $(if $(filter 4,$(LANES)),3,1)
@@ -24,7 +25,7 @@ run: $(OUT)/verilator/Vinc_regs_tb
 
 $(OUT)/verilator/Vinc_regs_tb: $(SOURCES) $(BENCH) $(CELLS)
 	mkdir -p $(OUT)/verilator
-	verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal \
+	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal \
 	  -GMAX_ITERATIONS=$(MAX_ITERATIONS) --top-module inc_regs_tb -Mdir $(OUT)/verilator \
 	  $(BENCH) $(SOURCES) $(CELLS)
 

@@ -5,6 +5,7 @@
 # LANES builds the block with that lane count, 2 by default as in the design,
 # and two lanes are compared with the outputs in tests/cases/lanes2.
 ROOT := $(abspath ../../..)
+VERILATOR ?= verilator
 LANES ?= 2
 $(if $(filter-out 2 4,$(LANES)),$(error LANES is $(LANES), not 2 or 4))
 OUT := $(ROOT)/build/unit-top/lanes$(LANES)
@@ -32,7 +33,7 @@ run: $(OUT)/obj/Vinc_smoke_tb
 
 $(OUT)/obj/Vinc_smoke_tb: $(BENCH) $(RTL) $(MODELS)
 	mkdir -p $(OUT)
-	verilator --binary --timing -j $(THREADS) --x-assign unique --x-initial unique -Wno-fatal -GLANES=$(LANES) \
+	$(VERILATOR) --binary --timing -j $(THREADS) --x-assign unique --x-initial unique -Wno-fatal -GLANES=$(LANES) \
 	  --top-module inc_smoke_tb -Mdir $(OUT)/obj $(BENCH) $(RTL) $(MODELS)
 
 lint:

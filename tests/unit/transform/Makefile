@@ -1,6 +1,7 @@
 # Transform engine unit bench: make -C tests/unit/transform [vectors] [run] [lint] [LANES=2|4]
 # LANES picks the engine's lane count, 2 by default as in the design.
 ROOT := $(abspath ../../..)
+VERILATOR ?= verilator
 LANES ?= 2
 $(if $(filter-out 2 4,$(LANES)),$(error LANES is $(LANES), not 2 or 4))
 OUT := $(ROOT)/build/unit-transform/lanes$(LANES)
@@ -23,12 +24,12 @@ run: $(OUT)/obj/Vinc_transform_tb $(WRAPPERS_OUT)/Vinc_sram_tb
 
 $(OUT)/obj/Vinc_transform_tb: $(SOURCES) $(BENCH)
 	mkdir -p $(OUT)
-	verilator --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal -GLANES=$(LANES) \
+	$(VERILATOR) --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal -GLANES=$(LANES) \
 	  --top-module inc_transform_tb -Mdir $(OUT)/obj $(BENCH) $(SOURCES)
 
 $(WRAPPERS_OUT)/Vinc_sram_tb: $(WRAPPERS) $(ROOT)/tests/unit/transform/inc_sram_tb.sv
 	mkdir -p $(WRAPPERS_OUT)
-	verilator --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal \
+	$(VERILATOR) --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal \
 	  --top-module inc_sram_tb -Mdir $(WRAPPERS_OUT) $(ROOT)/tests/unit/transform/inc_sram_tb.sv $(WRAPPERS)
 
 vectors:
