@@ -1,4 +1,5 @@
-# Testbench runs: the simulator (poppy sim) and Verilator (poppy verilate), on the bench that design.json names
+# Testbench runs: the simulator (poppy sim) and Verilator (poppy verilate), on the bench that design.json names,
+# and the unit benches in tests/unit, built by poppy verilate
 
 BUILD ?= build
 SIM_THREADS ?= 2
@@ -27,3 +28,20 @@ bench-verilator:
 	@test -n "$(POPPY_VERSION)" || { echo "bench-verilator: poppy is not on PATH"; exit 1; }
 	python3 tools/bench.py verilator --out $(SIM_DIR)/verilator --threads $(SIM_THREADS) --seed $(SIM_SEED) $(SIM_DEFINES) \
 	  $(addprefix --model ,$(BENCH_CELL_MODELS))
+
+# Unit benches, each at the design's lane count. Their makefiles take Verilator's command line, which the
+# simulator's verilate front end accepts.
+UNIT_BENCHES = fit output peak transform regs top
+UNIT_VERILATOR = poppy verilate
+
+.PHONY: units
+units:
+	@test -n "$(POPPY_VERSION)" || { echo "units: poppy is not on PATH"; exit 1; }
+	@pass=0; fail=0; failed=""; \
+	for unit in $(UNIT_BENCHES); do \
+	  if $(MAKE) --no-print-directory -C tests/unit/$$unit run VERILATOR="$(UNIT_VERILATOR)" > /dev/null 2>&1; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); failed="$$failed $$unit"; fi; \
+	done; \
+	test -z "$$failed" || echo "units: failed:$$failed (run make -C tests/unit/NAME)"; \
+	echo "units: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
