@@ -20,3 +20,4 @@ clean-clone make signoff,0.0371,0.000,0.0080,0,0,23051,8c6b90c
 whole sign-off of registered AHB responses with the previous placement scripts,0.0351,0.000,0.0083,0,0,23538,236d5dd
 route after ECO (flow timing),0.0077,0.000,0.0101,0,0,23575,b3b5c8a
 whole sign-off with the port registers at their pins,0.0091,0.000,0.0094,0,0,23575,b3b5c8a
+clean-clone make signoff,0.0091,0.000,0.0094,0,0,23575,3535db9
