@@ -754,6 +754,7 @@ module inc_tb;
   bit ahb_prev_ready = 1'b1;
   bit ahb_prev_resp = 1'b0;
   int ahb_write_count = 0;
+  bit ahb_error_first = 1'b0;
 
   always @(posedge hclk) begin : ahb_master
     bit ready;
@@ -767,7 +768,17 @@ module inc_tb;
       if (hresetn === 1'b1 && ($isunknown(hreadyout) || $isunknown(hresp))) begin
         fail("hreadyout or hresp is unknown");
       end
+
+      // ERROR in exactly two cycles
+      if (hresetn === 1'b1 && ahb_error_first && !(hresp === 1'b1 && hreadyout === 1'b1)) begin
+        fail($sformatf("hclk cycle %0d: the first ERROR cycle is followed by hresp %b with hreadyout %b", hclk_cycle,
+                       hresp, hreadyout));
+      end
+      if (hresetn === 1'b1 && !ahb_error_first && hresp === 1'b1 && hreadyout === 1'b1) begin
+        fail($sformatf("hclk cycle %0d: hresp 1 with hreadyout 1 without a first ERROR cycle before it", hclk_cycle));
+      end
     end
+    ahb_error_first = checks_on && hresetn === 1'b1 && hresp === 1'b1 && hreadyout === 1'b0;
 
     // data phase
     if (ahb_data_busy) begin
@@ -1192,6 +1203,125 @@ module inc_tb;
     check_status_registers(east_symbols, discard_count, what);
   endtask
 
+  // Waits for an hclk edge that comes `phase` ns after a clk edge and returns
+  // 0.7 ns after it. A negative phase takes the first edge 0.3 to 0.6 of a clk
+  // period after a clk edge and returns its phase. Both clocks have whole
+  // picosecond periods, so every phase comes round again.
+  task automatic align_hclk_phase(inout realtime phase);
+    realtime offset;
+    for (int i = 0; i < 5000; i++) begin
+      @(posedge hclk);
+      offset = $realtime - clk_edge_time;
+      if (phase < 0.0 ? offset >= 0.3 * period_ns && offset <= 0.6 * period_ns
+                      : offset > phase - 0.0005 && offset < phase + 0.0005) begin
+        phase = offset;
+        #0.7;
+        return;
+      end
+    end
+    fail($sformatf("no hclk edge %0.3f ns after a clk edge in 5000 cycles", phase));
+    finish_bench();
+  endtask
+
+  // A configuration write on each hclk edge from the idle APPLY's address
+  // phase to past its clearing, with reads of APPLY on the edges before and
+  // after it. All trials start at one phase of hclk to clk, so APPLY clears on
+  // the same edge in each. The first trial, with the most reads, finds that
+  // edge, and every later trial must see it again.
+  localparam int SWEEP_EDGES = 21;
+
+  task automatic apply_sweep(input logic [56:0] value);
+    ahb_result_t apply_result;
+    ahb_result_t result;
+    ahb_result_t write_result;
+    logic [56:0] other;
+    realtime phase;
+    int clear_edge;
+    int edge_count;
+    int index;
+    int error_last;
+    bit hit;
+    logic [31:0] kept;
+    logic [31:0] written;
+
+    // every field differs from the applied set, MAX_ITER as stored too
+    other = ~value;
+    other[1:0] = stored_max_iter(value[1:0]) == 2'd0 ? 2'd1 : 2'd0;
+    phase = -1.0;
+    clear_edge = -1;
+    error_last = -1;
+    hit = 1'b0;
+    for (int write_edge = SWEEP_EDGES; write_edge >= 1; write_edge--) begin
+      index = write_edge % 6;
+      kept = config_word(stored_config(value), index);
+      written = config_word(other, index);
+      write_config(value, "APPLY sweep");
+      align_hclk_phase(phase);
+      ahb_push(1'b1, ADDR_APPLY, 32'h1, SIZE_WORD);
+      for (int i = 1; i < write_edge; i++) begin
+        ahb_push(1'b0, ADDR_APPLY, '0, SIZE_WORD);
+      end
+      ahb_push(1'b1, config_address(index), written, SIZE_WORD);
+      ahb_push(1'b0, ADDR_APPLY, '0, SIZE_WORD);
+      ahb_push(1'b0, config_address(index), '0, SIZE_WORD);
+
+      ahb_collect(apply_result);
+      if (apply_result.error) begin
+        fail("APPLY sweep: the write of APPLY got ERROR");
+      end
+      for (int i = 0; i <= write_edge; i++) begin
+        ahb_collect(result);
+        edge_count = int'((result.address_time - apply_result.address_time) / 2.5);
+        if (i == write_edge - 1) begin
+          write_result = result;
+          if (edge_count != write_edge) begin
+            fail($sformatf("APPLY sweep: the write was taken %0d edges after APPLY, not %0d", edge_count,
+                           write_edge));
+          end
+        end
+        else if (result.error) begin
+          fail($sformatf("APPLY sweep: a read of APPLY %0d edges after it got ERROR", edge_count));
+        end
+        else begin
+          if (clear_edge < 0 && result.rdata[0] === 1'b0) begin
+            clear_edge = edge_count;
+          end
+          if (result.rdata !== {31'b0, clear_edge < 0 || edge_count < clear_edge}) begin
+            fail($sformatf("APPLY sweep: APPLY reads 0x%08h on edge %0d, but the first trial saw it clear on %0d",
+                           result.rdata, edge_count, clear_edge));
+          end
+        end
+      end
+      ahb_collect(result);
+      if (clear_edge < 0) begin
+        fail($sformatf("APPLY sweep: APPLY still reads 1 %0d edges after it", edge_count));
+        finish_bench();
+      end
+
+      // ERROR exactly while APPLY reads 1, and only OKAY writes
+      if (write_result.error != (write_edge < clear_edge) || !write_result.shape_ok) begin
+        fail($sformatf("APPLY sweep: write of 0x%03h %0d edges after APPLY, which clears on edge %0d, got %0s",
+                       config_address(index), write_edge, clear_edge,
+                       !write_result.shape_ok ? "a one-cycle ERROR" : (write_result.error ? "ERROR" : "OKAY")));
+      end
+      if (result.error || result.rdata !== (write_result.error ? kept : config_word(stored_config(other), index))) begin
+        fail($sformatf("APPLY sweep: 0x%03h reads 0x%08h after a write %0d edges after APPLY that got %0s",
+                       config_address(index), result.rdata, write_edge, write_result.error ? "ERROR" : "OKAY"));
+      end
+      if (write_result.error && error_last < 0) begin
+        error_last = write_edge;
+      end
+      hit = hit || write_edge == clear_edge - 1;
+    end
+    $display("APPLY sweep: APPLY clears on edge %0d after its address phase, writes on edges 1 to %0d got ERROR",
+             clear_edge, error_last);
+    if (!hit) begin
+      fail($sformatf("APPLY sweep: no write came on edge %0d, the last before APPLY clears", clear_edge - 1));
+    end
+    write_config(value, "after APPLY sweep");
+    check_config_registers(value, "after APPLY sweep");
+  endtask
+
   task automatic run_config();
     logic [56:0] current;
     logic [56:0] other;
@@ -1208,7 +1338,8 @@ module inc_tb;
     logic [1:0] max_iter_writes [5] = '{2'd3, 2'd0, 2'd2, 2'd0, 2'd1};
 
     load_case(case_name);
-    watchdog_cycles = scaled(30000 * (group_count + 3));
+    // The APPLY sweep waits for its phase in each trial, about 2,500 clk cycles at 0.889 ns.
+    watchdog_cycles = scaled(30000 * (group_count + 3)) + SWEEP_EDGES * 3000;
     if (discard_count != 0 || group_count < 3) begin
       fail("config needs three or more symbols that are all processed");
     end
@@ -1313,6 +1444,7 @@ module inc_tb;
       fail($sformatf("idle APPLY: APPLY did not read 0 within %0d hclk cycles", APPLY_IDLE_LIMIT));
     end
     check_config_registers(current, "after idle APPLY");
+    apply_sweep(current);
 
     // A write of 0 to APPLY starts no copy, so symbol 0 keeps the applied set.
     other = cfg_with_max_iter(current, cfg_max_iter(current) == 2'd0 ? 2'd1 : 2'd0);
