@@ -31,6 +31,8 @@ FORMAL_DIR = $(BUILD)/formal/regs
 
 .PHONY: prove-regs
 prove-regs:
+	@git cat-file -e $(FROZEN_RTL)^{commit} 2>/dev/null \
+	  || { echo "prove-regs: commit $(FROZEN_RTL) is not in this checkout's history, so the frozen register file cannot be read"; exit 1; }
 	rm -rf $(FORMAL_DIR) && mkdir -p $(FORMAL_DIR)/good $(FORMAL_DIR)/bad
 	git show $(FROZEN_RTL):rtl/inc_regs.sv | sed 's/^module inc_regs /module inc_regs_frozen /' \
 	  > $(FORMAL_DIR)/inc_regs_frozen.sv
@@ -50,7 +52,7 @@ prove-regs:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-units ci-function ci-lanes4 ci-reset ci-flow ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-flow ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -67,6 +69,8 @@ ci:
 ci-model: model check-vectors
 
 ci-units: units
+
+ci-prove: prove-regs
 
 ci-function:
 	signoff run signoff/inc.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
