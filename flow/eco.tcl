@@ -6,6 +6,7 @@ source flow/stage_report.tcl
 source flow/extract.tcl
 source flow/port_buffers.tcl
 source flow/port_registers.tcl
+source flow/hold_trim.tcl
 hold_sram_clock_buffers
 hold_port_buffers
 hold_port_registers
@@ -21,9 +22,26 @@ extract_for_timing $::env(REPORTS)/eco_before.spef
 read_modes
 report_stage eco_before
 
+# Surplus hold buffers on slow paths go, and their nets are routed again before the repair rounds, which extract
+# the result and mend any hold that it misses.
+suppress_message STA 1556
+set trimmed [trim_hold_buffers $trim_setup_target [expr {$routed_hold_margin + $trim_hold_guard}]]
+if {[llength $trimmed] > 0} {
+  set block [ord::get_db_block]
+  foreach name $trimmed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS)/eco_trim_drc.rpt -verbose 0
+  extract_for_timing $::env(REPORTS)/eco_trimmed.spef
+  report_stage eco_trimmed
+}
+
 # Repair rounds, each routed and extracted again; a round that loses is taken back. Hold is mended only where
 # it misses the margin, so the ECO touches few nets.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $extraction_rules]
 
 # Wiring faults

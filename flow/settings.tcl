@@ -228,6 +228,13 @@ set placed_hold_margin 10
 set routed_hold_margin 10
 set setup_margin 0
 
+# Routed ECO
+# Hold buffers go from paths under the trim target at SS where hold without them keeps the routed margin plus the
+# guard, which covers the new wire. The repair rounds then aim at a setup margin of their own.
+set trim_setup_target 40
+set trim_hold_guard 5
+set routed_setup_margin 30
+
 # Global routing keeps a quarter of each signal layer's tracks back for the
 # detailed router, as the platform does.
 set route_layer_adjustment 0.25
