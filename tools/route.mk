@@ -59,7 +59,7 @@ global-route: $(ROUTE_DIR)/1_cts.def
 
 # Timing ECO on extracted wires, and the router's last markers
 $(ROUTE_DIR)/3_eco.stamp: FORCE | $(ROUTE_DIR)/2_route.def
-	$(call route_stamp,flow/eco.tcl $(ROUTE_SCRIPTS) $(ROUTE_DIR)/2_route.def)
+	$(call route_stamp,flow/eco.tcl flow/hold_trim.tcl $(ROUTE_SCRIPTS) $(ROUTE_DIR)/2_route.def)
 $(ROUTE_DIR)/3_eco.def: $(ROUTE_DIR)/3_eco.stamp
 	$(call route_stage,flow/eco.tcl,3_eco,CLOCK_TREE_BUILT=1 STAGE_DEF=$(ROUTE_DIR)/2_route.def)
 
