@@ -85,7 +85,7 @@ their straps on the same tracks, so the top's grid joins them there, or they
 meet end to end where the copies abut.
 
 The block's own static drop, with every strap held at the supply, is 1.06% on
-``VDD`` and 1.17% on ``VSS`` (sign-off of b3b5c8a, at SS with the SRAMs
+``VDD`` and 1.17% on ``VSS`` (sign-off of aacc468, at SS with the SRAMs
 counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
 so the top's drop from its bumps to these straps must stay within 0.94% on
 ``VDD`` and 0.83% on ``VSS``.
@@ -105,7 +105,7 @@ here.
   exceptions of ``inc_shift.sdc`` (below).
 * **Drivers and loads.** Drive every input from a real cell; the models hold
   each pin's capacitance (``clk`` 6.9 fF, ``hclk`` 2.5 fF at SS, on the layout
-  of b3b5c8a). The tables run over the clock pins' slew up to about 310 ps,
+  of aacc468). The tables run over the clock pins' slew up to about 310 ps,
   and the check reads them at 50 ps, the slew to which the block's own tree is
   built.
 * **Derates.** Setup and hold tables hold the block's own derates (5% early and
@@ -137,11 +137,11 @@ here.
   (combinational arcs in the models). They are timed as they stand.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block; their crossings stay inside it. The minimum period of each clock
-  pin is that of its full-cycle paths inside the block (``clk`` 868.0 ps at SS,
-  621.4 at TT, 487.9 at FF; ``hclk`` 1,099.9, 787.1 and 607.6, on the layout
-  of b3b5c8a), so a copy has about 21 ps of slack on its own at SS in the
-  router's extraction. Sign-off's worst setup, +9.1 ps, is on the west inputs,
-  whose registers now sit at their pins.
+  pin is that of its full-cycle paths inside the block (``clk`` 856.3 ps at SS,
+  617.8 at TT, 487.9 at FF; ``hclk`` 1,099.9, 787.1 and 607.6, on the layout
+  of aacc468), so a copy has about 33 ps of slack on its own at SS in the
+  router's extraction. Sign-off's worst setup, +32.7 ps, is on the west inputs,
+  whose registers sit at their pins.
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
@@ -156,7 +156,7 @@ midway between its early and late arrival. The models' clock tree paths are
 the earliest and latest arrival at any clock pin without derates, read here
 at 50 ps.
 
-.. list-table:: Clock arrival on the layout of b3b5c8a, in ps
+.. list-table:: Clock arrival on the layouts of b3b5c8a and aacc468 (the same), in ps
    :header-rows: 1
 
    * - clock
@@ -335,7 +335,7 @@ within 0.5 ps. Against flat timing with the removal the models give away
 20.2, 15.9 and 17.0 ps. The 538 signal pins keep their mirrored offsets and
 layers, and the pin plan lists 51 supply straps.
 
-On the layout of b3b5c8a, the one that passes sign-off now, the check first
+On the layout of b3b5c8a the check first
 failed at FF: the models' pulse width of ``clk`` was 22.9 ps below flat
 timing with the removal turned off. The worst pulse width there is at the
 clock gates of the output unit, which the models hold, while the flat side of
@@ -349,7 +349,9 @@ the setup of ``hwrite`` to ``hclk``. Hold agrees within 0.35 ps, clock to
 output and input to output within 1.2 ps, and the clock tree paths and
 minimum periods within 0.23 ps. Against flat timing with the removal the
 models give away 20.0, 8.1 and 6.7 ps. The 538 signal pins keep their
-mirrored offsets and layers, and the pin plan lists 51 supply straps.
+mirrored offsets and layers, and the pin plan lists 51 supply straps. The
+layout of aacc468, whose routed ECO took hold buffers off the west inputs,
+gives the same largest differences and the same 20.0, 8.1 and 6.7 ps.
 
 A model written in a session with more than one corner loaded fails the check:
 an FF model written with SS loaded as well took the SS minimum periods (27.7

@@ -75,3 +75,7 @@ arrives 27 ps before the mean that the input budget counts from, and the path
 carries two hold buffers for the fast corner. We did not try to win this back
 (for instance by a later clock at the west registers), since sign-off passes
 with 9.1 ps.
+
+The hold buffers turned out to be a surplus left by hold repair before
+routing, and the routed ECO of 3745586 takes them back where hold allows
+(``runs/hold-trim.rst``): setup is +32.7 ps since then.

@@ -21,3 +21,5 @@ whole sign-off of registered AHB responses with the previous placement scripts,0
 route after ECO (flow timing),0.0077,0.000,0.0101,0,0,23575,b3b5c8a
 whole sign-off with the port registers at their pins,0.0091,0.000,0.0094,0,0,23575,b3b5c8a
 clean-clone make signoff,0.0091,0.000,0.0094,0,0,23575,3535db9
+route after ECO with hold-buffer trim (flow timing),0.0305,0.000,0.0101,0,0,23574,aacc468
+clean-clone make signoff (record moved) and whole sign-off with --record,0.0327,0.000,0.0094,0,0,23574,aacc468
