@@ -23,3 +23,4 @@ whole sign-off with the port registers at their pins,0.0091,0.000,0.0094,0,0,235
 clean-clone make signoff,0.0091,0.000,0.0094,0,0,23575,3535db9
 route after ECO with hold-buffer trim (flow timing),0.0305,0.000,0.0101,0,0,23574,aacc468
 clean-clone make signoff (record moved) and whole sign-off with --record,0.0327,0.000,0.0094,0,0,23574,aacc468
+clean-clone make signoff (record passed),0.0327,0.000,0.0094,0,0,23574,3c81d08
