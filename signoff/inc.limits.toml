@@ -79,3 +79,8 @@ max = 23500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 23000
+
+# Outline at RTL freeze: the 247.212 by 165.51 um die that 53% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 40917
