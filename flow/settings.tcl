@@ -175,7 +175,7 @@ set lockup_master DLLx1_ASAP7_75t_L
 # Clock tree, routing and finish
 # ---------------------------------------------------------------------------
 
-# Fast (FF, 0.77 V, 25 C) and typical (TT, 0.70 V, 0 C) corners, with the same
+# Fast (FF, 0.77 V, 0 C) and typical (TT, 0.70 V, 25 C) corners, with the same
 # Vt flavours as the slow one. The file dates are those that sign-off reads,
 # since the RVT SIMPLE library ships in two at FF.
 foreach corner {FF TT} {
