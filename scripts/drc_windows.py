@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Which of the die's DRC windows each sign-off draw checked, and how many all draws cover together."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+# Horizontal and vertical routing layers of the kit's GDS map (M2, M4, M6 and M3, M5, M7)
+ROW_LAYERS = ((20, 0), (40, 0), (60, 0))
+COLUMN_LAYERS = ((30, 0), (50, 0), (70, 0))
+BOUNDARY = (235, 0)
+
+
+def fail(message):
+    sys.exit(f"drc_windows: {message}")
+
+
+def centre(layout, cell, layers, axis):
+    """Median of the layers' extents along one axis: a window keeps whole wires, so one layer alone can overhang."""
+    centres = []
+    for number, datatype in layers:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        box = cell.dbbox_per_layer(index)
+        if box.empty():
+            continue
+        centres.append((box.left + box.right) / 2 if axis == "x" else (box.bottom + box.top) / 2)
+    if not centres:
+        return None
+    return sorted(centres)[len(centres) // 2]
+
+
+def list_draw(folder, columns, rows):
+    import klayout.db as db
+
+    report_path = os.path.join(folder, "report.json")
+    try:
+        with open(report_path, encoding="utf-8") as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {report_path}: {error}")
+    drc = report.get("checks", {}).get("drc")
+    if not drc:
+        fail(f"{report_path} has no drc check")
+    counted = None
+    for note in drc.get("notes", []):
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            counted = (int(match.group(1)), int(match.group(2)))
+    if counted is None:
+        fail(f"{report_path} does not say how many windows the deck ran on")
+    if counted[1] != columns * rows:
+        fail(f"{report_path} counts {counted[1]} windows, not {columns} x {rows}")
+
+    files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
+                   key=lambda path: int(re.search(r"window(\d+)\.gds$", path).group(1)))
+    if len(files) != counted[0]:
+        fail(f"{folder} holds {len(files)} window layouts, the report says {counted[0]}")
+
+    windows = []
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        cell = layout.top_cell()
+        die = cell.dbbox_per_layer(layout.find_layer(*BOUNDARY)) if layout.find_layer(*BOUNDARY) is not None else None
+        if die is None or die.empty():
+            fail(f"{path} has no die boundary")
+        pitch_x = die.width() / columns
+        pitch_y = die.height() / rows
+        x = centre(layout, cell, COLUMN_LAYERS, "x")
+        y = centre(layout, cell, ROW_LAYERS, "y")
+        if x is None or y is None:
+            fail(f"{path} has no routing to place it by")
+        column = int((x - die.left) // pitch_x)
+        row = int((y - die.bottom) // pitch_y)
+        offset_x = x - die.left - (column + 0.5) * pitch_x
+        offset_y = y - die.bottom - (row + 0.5) * pitch_y
+        if abs(offset_x) > pitch_x / 4 or abs(offset_y) > pitch_y / 4:
+            fail(f"{path} is centred {offset_x:.2f}, {offset_y:.2f} um off window {column},{row}: ambiguous")
+        windows.append((column, row))
+    if len(set(windows)) != len(windows):
+        fail(f"{folder} maps two window layouts to the same window")
+
+    figures = drc.get("figures", {})
+    markers = figures.get("drc_violations", {}).get("value")
+    if markers is None:
+        fail(f"{report_path} has no drc_violations figure")
+    return {"status": drc.get("status"), "markers": markers, "windows": sorted(windows)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--columns", type=int, default=25)
+    parser.add_argument("--rows", type=int, default=17)
+    sub = parser.add_subparsers(dest="command", required=True)
+    listing = sub.add_parser("list", help="write the windows of one draw")
+    listing.add_argument("folder")
+    listing.add_argument("--draw", required=True, help="name of the draw, such as its seed")
+    listing.add_argument("--output", required=True)
+    cover = sub.add_parser("cover", help="count what the listed draws cover together")
+    cover.add_argument("lists", nargs="+")
+    args = parser.parse_args()
+
+    if args.command == "list":
+        result = list_draw(args.folder, args.columns, args.rows)
+        result["draw"] = args.draw
+        with open(args.output + ".new", "w", encoding="utf-8") as handle:
+            json.dump(result, handle)
+        os.replace(args.output + ".new", args.output)
+        print(f"drc_windows: draw {args.draw}: {len(result['windows'])} windows, {result['markers']} markers, "
+              f"{result['status']}")
+        return
+
+    seen = set()
+    print(f"{'draw':>8} {'windows':>8} {'new':>5} {'covered':>8} {'markers':>8}  drc")
+    for path in args.lists:
+        try:
+            with open(path, encoding="utf-8") as handle:
+                draw = json.load(handle)
+        except (OSError, ValueError) as error:
+            fail(f"cannot read {path}: {error}")
+        windows = {tuple(window) for window in draw["windows"]}
+        new = windows - seen
+        seen |= windows
+        print(f"{draw['draw']:>8} {len(windows):>8} {len(new):>5} {len(seen):>8} {draw['markers']:>8}  {draw['status']}")
+    total = args.columns * args.rows
+    missing = sorted({(column, row) for column in range(args.columns) for row in range(args.rows)} - seen)
+    print(f"drc_windows: {len(seen)} of {total} windows covered")
+    if missing:
+        print("drc_windows: not covered: " + " ".join(f"{column},{row}" for column, row in missing))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
