@@ -6,7 +6,7 @@ export BUILD
 all: help
 
 help:
-	@echo "make bench | model | vectors | synth | equivalence | floorplan | place | ci-flow | check-floorplan | signoff | ci"
+	@echo "make bench | model | vectors | synth | cell-count | equivalence | floorplan | place | ci-flow | check-floorplan | signoff | ci"
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -23,6 +23,28 @@ vectors:
 
 check-vectors:
 	$(PYTHON) model/gen_vectors.py --check
+
+# Cells by unit, from the synthesized netlist and from the routed one. Each table has a committed copy in
+# doc/sizes, which the specification includes, and each check fails with the difference when the copy is stale.
+CELL_COUNT_SETTINGS = flow/settings.tcl
+CELL_COUNT_SYNTH ?= $(BUILD)/synth/inc.v
+CELL_COUNT_ROUTED ?= $(BUILD)/route/inc_final.v
+
+.PHONY: cell-count cell-count-routed check-cell-count check-cell-count-routed
+cell-count:
+	$(PYTHON) scripts/cell_count.py $(CELL_COUNT_SYNTH) --settings $(CELL_COUNT_SETTINGS) --target $@ \
+	  --out $(BUILD)/synth/cells_by_unit.rst
+
+cell-count-routed:
+	@mkdir -p $(BUILD)/route
+	$(PYTHON) scripts/cell_count.py $(CELL_COUNT_ROUTED) --settings $(CELL_COUNT_SETTINGS) --target $@ \
+	  --out $(BUILD)/route/cells_by_unit.rst
+
+check-cell-count: cell-count
+	diff -u doc/sizes/cells_by_unit.rst $(BUILD)/synth/cells_by_unit.rst
+
+check-cell-count-routed: cell-count-routed
+	diff -u doc/sizes/cells_routed.rst $(BUILD)/route/cells_by_unit.rst
 
 # Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
 # must fail on a copy whose read data misses a write on the edge before it.
