@@ -443,6 +443,7 @@ def count(netlist, cells):
     # buffers of the layout seen through. Ports count as the top level, and a tie goes to the unit first in
     # alphabetical order.
     destination = {}
+    shared = 0
     for start in range(len(netlist.instances)):
         if kinds[start] not in ("fanout", "layout") or start in destination:
             continue
@@ -473,6 +474,7 @@ def count(netlist, cells):
                     votes[units[sink]] += 1
                 else:
                     votes[destination[sink]] += 1
+            shared += len(votes) > 1
             destination[index] = min(votes, key=lambda unit: (-votes[unit], unit)) if votes else TOP
             open_cells.discard(index)
 
@@ -515,7 +517,7 @@ def count(netlist, cells):
             row["fanout"] += 1
         if cell["storage"] and not cell["clock_gate"]:
             row["registers"] += 1
-    return rows, macros, kinds
+    return rows, macros, kinds, shared
 
 
 # Table
@@ -594,7 +596,7 @@ def main():
         netlist = Netlist(args.netlist)
         if any(cell_name not in cells for cell_name, _, _, _ in netlist.instances):
             read_physical_cells(settings["cell_lefs"], cells)
-        rows, macros, kinds = count(netlist, cells)
+        rows, macros, kinds, shared = count(netlist, cells)
     except Unreadable as error:
         sys.exit(f"cell_count: {error}")
 
@@ -607,7 +609,8 @@ def main():
 
     counted = sum(row["cells"] for row in rows.values()) + sum(item["cells"] for item in macros.values())
     print(f"cell_count: {len(netlist.instances)} instances, {counted} counted, "
-          f"{Counter(kinds)['fanout']} placed in a unit by fan-out; {args.out}")
+          f"{Counter(kinds)['fanout']} placed in a unit by fan-out; {shared} of the cells traced drive more "
+          f"than one unit; {args.out}")
     if counted != len(netlist.instances):
         sys.exit("cell_count: the rows do not add up to the instances")
 
