@@ -7,7 +7,8 @@ receive FFT on its west edge, estimates up to four impulses per iteration from
 the residuals on pilot and null subcarriers, and sends the cleaned symbol to
 the demapper on its east edge. It is one flat macro on ASAP7 with a 1.125 GHz
 core clock (``clk``), a 400 MHz configuration clock (``hclk``), ten SRAM
-macros and about 50,000 placed cells. The chip stacks eight copies in a
+macros and about 75,000 placed cells (61,533 after synthesis, derived in
+*Floorplan and clocking*). The chip stacks eight copies in a
 column, so they share one GDS, one pin plan and one set of timing models.
 
 The ports and registers are specified in the *Interface* document.
@@ -475,17 +476,61 @@ The ten macros total 12,640 um2. The outline is a rectangle of width 1.5
 times its height, sized so that the synthesized cell area plus the macro area
 is 53% of the core.
 
-We build two lanes. The requirements accept two to four, and the plan asks
-for the value whose cell count comes nearest the planned 50,000. Synthesis at
-SS of the same RTL gave 63,625 cells (8,890 um2 of standard cells) with two
-lanes and 76,548 cells (10,463 um2) with four (commits 0ad70c5 and 795090a).
-Two lanes were 13,600 cells over the plan and four 26,500 over, so the
-default is 2, which leaves one iteration a symbol. With one iteration the
-residual update, the forward transform of new peaks and the merge of the
+We build two lanes. The requirements accept two to four, and the plan asked
+for the value whose cell count came nearest its first estimate of 50,000.
+Synthesis at SS of the same RTL gave 63,625 cells (8,890 um2 of standard cells)
+with two lanes and 76,548 cells (10,463 um2) with four (commits 0ad70c5 and
+795090a). Two lanes were 13,600 cells over the estimate and four 26,500 over,
+so the default is 2, which leaves one iteration a symbol. With one iteration
+the residual update, the forward transform of new peaks and the merge of the
 impulse list can never act, so they are built only when more than one
-iteration is allowed (commit 8304808). That gives 61,362 cells and 8,590 um2
-of standard cells, so the core is 245.052 by 163.35 um (40,029 um2) and the
-die, with a margin of 1.08 um, 247.212 by 165.51 um (40,916 um2).
+iteration is allowed (commit 8304808). That gave 61,362 cells and 8,590 um2
+of standard cells, from which the outline is sized: the core is 245.052 by
+163.35 um (40,029 um2) and the die, with a margin of 1.08 um, 247.212 by
+165.51 um (40,916 um2). The outline was kept when 236d5dd added the response
+flops, and its 8,605.2 um2 of cells start at 53.1%.
+
+The planned size is the measured size of this build. The first estimate of
+about 50,000 placed cells was made before any synthesis, for the datapath of
+four lanes, and the four-lane build came out 53% over it. The design was not
+cut or padded to meet either figure. The planned size is now:
+
+- after synthesis, 61,533 standard cells (15,569 of them registers,
+  8,605.2 um2) and the ten SRAMs, from the RTL of 236d5dd
+- after routing, 74,921 standard cells besides taps and fill, in the layout
+  of aacc468 (its sign-off record has +32.7 ps of setup)
+
+The table below shows where the synthesized cells go, by top-level instance.
+``make cell-count`` writes it from the netlist whose MD5 its first line gives,
+and ``make check-cell-count`` fails with the difference when the copy here is
+stale. Registers and clock gates keep their hierarchical names through
+synthesis, and most other cells do not. Each of those is counted in the unit
+that most of the cells it drives belong to, and a cell that drives only ports
+in the unit that drives it. The column *by fan-out* counts the cells placed
+this way. In this netlist 699 of them drive cells of more than one unit, and
+a tie goes to the unit whose name comes first.
+
+.. include:: sizes/cells_by_unit.rst
+
+Three units hold 71% of the cells. The transform engine takes 19,963, and its
+two lanes are only about 10,400 of them, since a lane synthesized alone is
+about 5,200 cells (run record *Two lanes instead of four*). The rest of the
+engine and its 4,379 registers serve the four buffer SRAMs, with the read and
+write words of every macro and the word flags of buffer A. The fit takes
+14,516 cells for its sums and the 4x4 complex solver, and the output unit
+8,999, with most of its 3,222 registers in its result and store FIFOs. A
+quarter of all cells are registers, and only 1,382 of them sit in the two
+lanes, whose arithmetic is what the first estimate counted.
+
+The layout adds the cells below to those of synthesis, each kind in a row of
+its own, and 1,467 fewer cells remain in the units, as repair drops buffers
+and remaps gates. ``make cell-count-routed`` writes the table from the routed
+netlist. There are 7,205 hold buffers, 6,741 cells of timing and slew repair,
+456 clock tree buffers, 449 port buffers and four scan lockup latches. The
+5,657 taps and end caps and the 573,630 fill cells are listed below the total
+and not counted in it.
+
+.. include:: sizes/cells_routed.rst
 
 The RTL was frozen at commit 5c47107, which only adds a reset to the two
 slices' ``tlast`` flops. After the freeze an RTL change needs a reason from a
@@ -493,7 +538,7 @@ report, a review or a failing test. Five have followed. In ed5d876 two
 left-hand part selects with a variable offset became a compare per slot,
 because the mutant check read them wrongly and could not run. In 0ad70c5
 and 795090a the lane count became a parameter and two lanes the built value,
-because the four-lane synthesis was 53% over the planned cell count and the
+because the four-lane synthesis was 53% over the estimated cell count and the
 plan leaves the lane count to it. In 8304808 the logic that only a second
 iteration uses is left out at one iteration, because sign-off's mutants in it
 could not be caught and its cells served no function. In ef699c8 the closed
