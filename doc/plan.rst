@@ -519,8 +519,7 @@ engine and its 4,379 registers serve the four buffer SRAMs, with the read and
 write words of every macro and the word flags of buffer A. The fit takes
 14,516 cells for its sums and the 4x4 complex solver, and the output unit
 8,999, with most of its 3,222 registers in its result and store FIFOs. A
-quarter of all cells are registers, and only 1,382 of them sit in the two
-lanes, whose arithmetic is what the first estimate counted.
+quarter of all cells are registers.
 
 The layout adds the cells below to those of synthesis, each kind in a row of
 its own, and 1,467 fewer cells remain in the units, as repair drops buffers
@@ -592,12 +591,12 @@ most of M3 to M7 to the buses. Over each SRAM, M8 straps 1.5 um wide at a
 to a strap is six cuts wide, the most that the 640 nm limit on an M7 pad's
 width allows, and has a single V5 cut, so the stacks are repeated every
 1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
-static drop is 0.87% on VDD, at the west edge, and 1.16% on VSS, in the
-channel between ``u_bank1_lo`` and ``u_bank1_hi`` of the symbol store
-(sign-off of the layout of 1d76b64). The run record *Supply grid for the SRAMs
-and the channels* has the grid before it, which dropped 1.68% and 1.78%. That
-leaves 0.84% of the 2% limit on the worse rail to the top level's own drop to
-the straps.
+static drop is 1.06% on VDD, at the west edge, and 1.17% on VSS, in the
+channel between the transform buffers ``u_buf_a_hi`` and ``u_buf_b_hi``
+(sign-off of the layout of aacc468). The run record *Supply grid for the SRAMs
+and the channels* has the grid before it, which dropped 1.68% and 1.78% on the
+layout of d3177a3. That leaves 0.83% of the 2% limit on the worse rail to the
+top level's own drop to the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
