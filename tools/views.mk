@@ -1,5 +1,6 @@
-# Hand-off views of the routed macro (laypnr on flow/abstract.tcl, flow/views.tcl and flow/views_sdc.tcl) and
-# their check against flat timing (laypnr on scripts/port_timing.tcl, then scripts/compare_views.py)
+# Hand-off views of the routed macro (laypnr on flow/abstract.tcl, flow/views.tcl and flow/views_sdc.tcl),
+# their check against flat timing (laypnr on scripts/port_timing.tcl, then scripts/compare_views.py), and the
+# integration notes' tables of pins, models and clocks (scripts/views_summary.py)
 #
 # Each corner's Liberty comes from a session of its own, with that corner's libraries alone and the constraints
 # without set_driving_cell. check-views times every port of the routed netlist flat and through each Liberty view,
@@ -19,17 +20,23 @@ VIEW_FILES = $(VIEWS_DIR)/inc.gds $(VIEWS_DIR)/inc.lef $(VIEWS_DIR)/inc.v $(VIEW
   $(VIEWS_DIR)/inc_pins.csv $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/inc_$(mode).sdc)
 
-.PHONY: views check-views check-view-pins
+# The notes include committed copies of the tables from doc/views, and check-view-summary holds them to the
+# tables built here.
+VIEW_TABLES = pins models clocks
+VIEW_SUMMARIES = $(foreach table,$(VIEW_TABLES),$(VIEWS_DIR)/$(table).rst)
+VIEW_TABLE_COPIES = doc/views
+
+.PHONY: views check-views check-view-pins check-view-summary
 
 # Stamps and figures that pattern rules make are kept, so that a view reruns only when its inputs change.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(corner).stamp $(VIEWS_DIR)/inc_$(corner)_clock.tsv \
-  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv) \
+  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv $(VIEWS_DIR)/compare_$(corner).txt) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc_$(mode).stamp)
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_SUMMARIES)
 	@head -1 $(VIEWS_DIR)/inc_$(firstword $(VIEW_CORNERS))_clock.tsv
 	@tail -q -n +2 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner)_clock.tsv) | sort -k1,1 -s
-	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+	@echo "views: $(words $(VIEW_FILES)) files and $(words $(VIEW_SUMMARIES)) tables in $(VIEWS_DIR)"
 
 # The views take the layout as it stands and never start its stages: make layout builds it.
 define view_stamp
@@ -74,10 +81,10 @@ $(VIEWS_DIR)/sdc_%.stamp: FORCE | $(VIEWS_DIR)/inc.spef
 $(VIEWS_DIR)/inc_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
 	$(call view_session,flow/views_sdc.tcl,sdc_$*,SDC=constraints/$*.sdc SPEF=$(VIEWS_DIR)/inc.spef OUTPUT_SDC=$@)
 
-# Check of the views: every corner and the pin plan run, even after a failure
+# Check of the views: every corner, the pin plan and the tables run, even after a failure
 check-views:
 	@pass=0; fail=0; failed=""; \
-	for check in $(foreach corner,$(VIEW_CORNERS),check-view-$(corner)) check-view-pins; do \
+	for check in $(foreach corner,$(VIEW_CORNERS),check-view-$(corner)) check-view-pins check-view-summary; do \
 	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); failed="$$failed $$check"; fi; \
 	done; \
@@ -115,3 +122,37 @@ check-view-%: $(VIEWS_DIR)/port_flat_%.tsv $(VIEWS_DIR)/port_model_%.tsv $(VIEWS
 	python3 scripts/compare_views.py compare --corner $* --liberty $(VIEWS_DIR)/inc_$*.lib \
 	  --model $(VIEWS_DIR)/port_model_$*.tsv --flat $(VIEWS_DIR)/port_flat_$*.tsv --limit $(VIEW_LIMIT_PS) \
 	  --report $(VIEWS_DIR)/compare_$*.txt
+
+# The comparison's report, kept for the tables. A comparison that fails still leaves its report, which
+# check-view-CORNER then fails on; a comparison that cannot run leaves none.
+$(VIEWS_DIR)/compare_%.txt: $(VIEWS_DIR)/port_flat_%.tsv $(VIEWS_DIR)/port_model_%.tsv $(VIEWS_DIR)/inc_%.lib \
+  scripts/compare_views.py
+	rm -f $@
+	python3 scripts/compare_views.py compare --corner $* --liberty $(VIEWS_DIR)/inc_$*.lib \
+	  --model $(VIEWS_DIR)/port_model_$*.tsv --flat $(VIEWS_DIR)/port_flat_$*.tsv --limit $(VIEW_LIMIT_PS) \
+	  --report $@ > /dev/null || grep -q '^compare_views $*: FAIL' $@
+
+# Tables of the integration notes
+VIEW_SUMMARY = python3 scripts/views_summary.py --views $(VIEWS_DIR) --layout $(VIEWS_DEF)
+
+$(VIEWS_DIR)/pins.rst: $(VIEWS_DIR)/inc_pins.csv $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py
+	$(VIEW_SUMMARY) pins --output $@
+
+$(VIEWS_DIR)/models.rst: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/compare_$(corner).txt \
+  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv $(VIEWS_DIR)/inc_$(corner).lib) \
+  $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py scripts/compare_views.py
+	$(VIEW_SUMMARY) models --output $@
+
+$(VIEWS_DIR)/clocks.rst: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner)_clock.tsv \
+  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/inc_$(corner).lib) \
+  $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py scripts/compare_views.py
+	$(VIEW_SUMMARY) clocks --output $@
+
+check-view-summary: $(VIEW_SUMMARIES)
+	@status=0; \
+	for table in $(VIEW_TABLES); do \
+	  diff -u $(VIEW_TABLE_COPIES)/$$table.rst $(VIEWS_DIR)/$$table.rst \
+	    || { echo "check-view-summary: $(VIEW_TABLE_COPIES)/$$table.rst differs from $(VIEWS_DIR)/$$table.rst"; status=1; }; \
+	done; \
+	test $$status -ne 0 || echo "check-view-summary: $(words $(VIEW_TABLES)) tables equal their copies in $(VIEW_TABLE_COPIES)"; \
+	exit $$status
