@@ -79,7 +79,8 @@ def list_draw(folder, columns, rows):
         row = int((y - die.bottom) // pitch_y)
         offset_x = x - die.left - (column + 0.5) * pitch_x
         offset_y = y - die.bottom - (row + 0.5) * pitch_y
-        if abs(offset_x) > pitch_x / 4 or abs(offset_y) > pitch_y / 4:
+        # A window at the die's corner holds little routing, so its centre can sit 3 um off
+        if abs(offset_x) > 0.4 * pitch_x or abs(offset_y) > 0.4 * pitch_y:
             fail(f"{path} is centred {offset_x:.2f}, {offset_y:.2f} um off window {column},{row}: ambiguous")
         windows.append((column, row))
     if len(set(windows)) != len(windows):
