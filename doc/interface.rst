@@ -153,6 +153,73 @@ too. No beat is lost or repeated. From a symbol's last input beat to its first
 output beat takes at most 23,000 cycles when the east port never stalls.
 Symbols leave in the order in which they arrived.
 
+Latency and symbol interval
+---------------------------
+
+The latency is fixed by the symbol's own work. When the east port never
+stalls and a symbol's ``tlast`` beat finds the engine and the output unit
+idle, its first output beat leaves exactly ``L`` cycles after that beat:
+
+.. code-block:: text
+
+   L = 16 + G[1] + ... + G[I] + E                       (MAX_ITER 1 to 3)
+   L = 25                                               (MAX_ITER 0)
+
+   G[i] = s[i] + T + 16
+        + (K[i] > 0 ?  max(16 + S(K[i]) * M * c, 19) + Z[i] + 7 + U[i] : 0)
+        + (i < I    ?  2 * U[i] + 9 + T : 0)
+   s[1] = 2 * M + 6  (2 when M is 0),   s[i] = 2 * M + 13 for i > 1
+   E    = n > 0 ?  2 * n + 19 + T : 10
+   T    = 11 * (256 * c + 9)
+
+The terms are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - ``c``
+     - cycles of one transform step, 1 with ``LANES`` = 4 and 2 with ``LANES`` = 2
+   * - ``T``
+     - cycles of one transform of 11 passes, 2,915 with four lanes and 5,731 with two
+   * - ``M``
+     - observations of the symbol (its pilot and null subcarriers), at most 256
+   * - ``I``
+     - the ``iterations`` field of the status word
+   * - ``K[i]``
+     - peaks that the locator finds in iteration ``i``, 0 to 4
+   * - ``S(K)``
+     - sweeps of the fit, 1 for one peak, 2 for two or three, 3 for four
+   * - ``Z[i]``
+     - cycles of the solve, from the number of peaks and the rows that the
+       solver drops (specification, *Schedule*), 35, 86, 154 and 260 for one
+       to four peaks with none dropped
+   * - ``U[i]``
+     - peaks of iteration ``i`` that the solver keeps. Their sum is the
+       ``impulses`` field, and ``U[i]`` is ``K[i]`` when ``pivot_drop`` is clear
+   * - ``n``
+     - entries of the merged list, which is ``impulses`` less one for each
+       position found in an earlier iteration too
+
+With two lanes, one iteration, four peaks kept and 256 observations, ``L`` is
+13,862 cycles. Three iterations of four peaks each at four lanes give 22,364.
+The testbench's ``latency`` run measures both on the RTL of 236d5dd.
+
+A symbol whose last beat is in when the engine hands the previous symbol to
+the output unit starts three cycles later. Its first beat then follows the
+previous symbol's first beat by ``L - 11 - H`` cycles, where ``L`` is its own
+latency as above and ``H`` is 10 when the previous symbol's ``impulses`` field
+is above 0 and 9 when it is 0.
+
+Two waits can lengthen both figures. The first pass of every transform waits
+while the output unit still reads the previous symbol's spectrum, which with
+the east port ready ends 519 cycles after that symbol's hand-over (a probe of
+the ``workload`` run on the RTL of 236d5dd, at both lane counts). A symbol
+that waits behind another therefore starts its first pass late when it has
+fewer than 252 observations. The final transform and the hand-over also wait
+until the output unit has finished the previous symbol.
+
 Registers
 ---------
 

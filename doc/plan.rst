@@ -376,45 +376,184 @@ the table in subcarrier order. Data and excluded subcarriers give none. The
 Schedule
 --------
 
-At four lanes a pass is 256 cycles plus a drain of about 12, and a fit sweep
-is ``M`` cycles plus about 10. With ``M = 256``:
+The sequencer works on one symbol at a time and starts each step when the one
+before it has finished, so a symbol's latency is the sum of its steps. We
+write ``c`` for the cycles of one transform step (1 with four lanes, 2 with
+two), ``M`` for the symbol's observations, ``K`` for the peaks that the
+locator finds in an iteration, ``U`` for those that the solver keeps and ``n``
+for the entries of the merged list. A pass takes ``P = 256c + 9`` cycles, 256
+steps of ``c`` cycles and a drain of 9, and a transform takes ``T = 11P``,
+which is 2,915 cycles with four lanes and 5,731 with two.
+
+The table follows a symbol from its ``tlast`` beat, with the engine and the
+output unit idle and the east port ready.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - scatter (two cycles an observation)
-     - 512
-   * - inverse transform, 11 passes
-     - 2,950
-   * - fit, three sweeps
-     - 800
+     - where they go
+   * - start
+     - 16
+     - Capture hands the whole symbol to the sequencer 13 cycles after the
+       ``tlast`` beat. The sequencer then takes one cycle each to load the
+       configuration, clear A and start the scatter.
+   * - scatter, first iteration
+     - ``2M + 6``, or 2 with no observation
+     - A sample written into A is a read, merge and write of its word, so
+       each observation takes two cycles. The table read and the last write
+       add six.
+   * - scatter with the residual update, iterations 2 and 3
+     - ``2M + 13``
+     - Each entry also reads its word of B, and the shift and the
+       subtraction add seven cycles.
+   * - settle
+     - 6
+     - One cycle to leave the scatter and five for the last write to land
+       before pass 0 reads A.
+   * - inverse transform
+     - ``T``
+     - Each pass after the first starts in the cycle in which the one before
+       reports done.
+   * - peak locator
+     - 10
+     - The list is final 8 cycles after the last pass is done, and the fit
+       starts two cycles later. With no peak the final step follows instead.
+   * - fit sweeps
+     - ``max(16 + S·M·c, 19)``
+     - ``S`` sweeps (1 for one peak, 2 for two or three, 3 for four) read one
+       entry every ``c`` cycles, and the last entry reaches the solver 16
+       cycles after it is read. The solver also needs ``1/M``, which the
+       divider starts with the fit and has ready 19 cycles later.
    * - solve
-     - 300 at most
+     - ``Z``, in the table below
+     - From the cycle after the last sweep's sums are loaded to the fit's
+       result.
+   * - append
+     - ``7 + U``
+     - Two cycles to see the result, one for each of the four slots and one
+       more for each survivor, and one to end. The final step follows when
+       ``U`` is 0 or this was iteration ``MAX_ITER``.
    * - impulse write and forward transform
-     - 2,980
-   * - iteration
-     - about 7,540
+     - ``2U + 9 + T``
+     - One cycle to clear A, two for each impulse written and one more, the
+       settle of five, the transform, and two cycles to clear A again and start
+       the next scatter.
+   * - final transform and output start
+     - ``2n + 19 + T``
+     - One cycle to decide, one to clear A, ``2n + 1`` to write the list, the
+       settle of five, the transform, one cycle to hand the symbol over and
+       ten until its first beat leaves the east port.
+   * - output start with an empty list
+     - 10
+     - One cycle to decide and nine from the hand-over to the first beat,
+       since no spectrum is read.
 
-Three iterations end about 22,600 cycles after the symbol's last beat, inside
-the 23,000 cycles that the demapper allows. The output holds buffer B for 512
-cycles while the next symbol's scatter writes A, so the engine is busy about
-22,600 cycles a symbol against the 23,500 of the shortest symbol. The
+With ``MAX_ITER`` 0 the sequencer goes from the configuration straight to the
+hand-over, and the first beat leaves 25 cycles after the ``tlast`` beat. The
+sum is the latency formula of the *Interface* document (*Latency and symbol
+interval*).
+
+The solve starts with one cycle to load the diagonal and 20 to issue the
+normalisation products, and drains the four-stage multiply pipeline. It then
+eliminates row by row, with two products for each factor and three or six for
+each update and a drain between dependent groups, and substitutes back from
+the last row. A row can wait in its pivot test until the divider has its
+reciprocal, as the last of two or more rows does and a row after a dropped
+one. A dropped row is skipped in one cycle wherever the elimination or the
+back substitution reaches it. Row 0 is never dropped, because its pivot of ``2^29`` is above
+any ``PIVOT`` setting. These are the counts that the twelve testbench runs
+produce at both lane counts, by a probe on the RTL of 236d5dd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - peaks
+     - rows dropped
+     - ``Z``
+   * - 1
+     - none
+     - 35
+   * - 2
+     - none
+     - 86
+   * - 3
+     - none
+     - 154
+   * - 4
+     - none
+     - 260
+   * - 4
+     - 2
+     - 220
+   * - 4
+     - 3
+     - 221
+   * - 4
+     - 1 and 2
+     - 154
+   * - 4
+     - 1 and 3
+     - 175
+   * - 4
+     - 1, 2 and 3
+     - 119
+
+No case drops row 1 of two peaks, any row of three, or row 1 alone or rows 2
+and 3 of four, so those counts are not measured.
+
+With two lanes, one iteration of four peaks kept and ``M = 256``, the steps
+add up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - cycles
+   * - start
+     - 16
+   * - scatter, settle, inverse transform and peak locator
+     - 518 + 6 + 5,731 + 10 = 6,265
+   * - fit sweeps and solve
+     - 1,552 + 260 = 1,812
+   * - append
+     - 11
+   * - final transform and output start
+     - 8 + 19 + 5,731 = 5,758
+   * - latency
+     - 13,862
+
+With four lanes and three iterations of four peaks each, the iterations take
+7,436, 7,443 and 4,511 cycles and the final step 2,958, so the latency is
+22,364 cycles, inside the 23,000 that the demapper allows.
+
+When the next symbol is already in, the sequencer returns to idle two cycles
+after the hand-over and starts that symbol in the third. The first beats of
+the two symbols are then ``L - 11 - H`` cycles apart, where ``H`` is 10 after a
+symbol that subtracts a list and 9 after one that does not. The ``workload``
+case at four lanes finds 4, 4 and 2 peaks in its three iterations, so its
+latency would be 21,928 and its symbols come 21,907 cycles apart, against the
+23,500 of the shortest symbol.
+
+The output holds buffer B for 512 cycles while the next symbol's scatter
+writes A. The first pass of any transform waits until the output unit has
+finished reading B, which with the east port ready is 519 cycles after the
+hand-over, so only a symbol with fewer than 252 observations that waits behind
+another is delayed. The final transform also waits until the output unit is
+idle, because its pass 10 needs the symbol store's read port. The
 ``output_sat`` bit must go out with beat 0, so the output unit finds it during
 pass 10 of the final transform, reading the two stored beats that match each
 step's two spectrum words as the engine writes them, rather than in a read of
 its own.
 
-With two lanes a pass is 512 cycles plus the drain and a fit sweep is
-``2M`` cycles plus about 10, so the single iteration and its final transform
-take about 5,800 + 1,570 + 300 + 5,800 cycles after a scatter of 512, about
-14,000 in all. Both figures then stay far inside their limits.
-
-The testbench measures both figures (``FIGURE symbol_cycles`` and ``FIGURE
-latency_cycles``). With four lanes they are 21,907 and 22,364 cycles (commit
-5c47107), with the fit and solve taking about 1,040 cycles of each
-iteration. With two lanes they are 13,841 and 13,862 (commit 795090a).
+The testbench computes both figures from this schedule and requires the
+measured ones to be equal (``FIGURE symbol_cycles`` and ``FIGURE
+latency_cycles``). On the RTL of 236d5dd they are 21,907 and 22,364 cycles
+with four lanes and 13,841 and 13,862 with two, and a probe of all twelve runs
+at both lane counts found the engine's part of the schedule, from loading the
+configuration to the hand-over, exact for each of the 192 symbols that did
+not wait for the output unit.
 
 Clocks, resets and modes
 ------------------------
