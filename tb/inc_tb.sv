@@ -293,6 +293,162 @@ module inc_tb;
   int group_block [MAX_GROUPS];
   int block_group [MAX_GROUPS];
   bit group_overflow [MAX_GROUPS];
+  int group_observations [MAX_GROUPS];
+  // peaks found in each iteration, from the model's notes; -1 iterations when a symbol has no note
+  int group_iterations [MAX_GROUPS];
+  int group_peaks [MAX_GROUPS][3];
+
+  // The notes of a case give each symbol's peaks per iteration as "// symbol G: ... peaks [4, 4, 2] ...".
+  // Two lanes have their own notes at the top of the two-lane outputs.
+  task automatic read_peak_notes(input string name);
+    string path;
+    string line;
+    int file;
+    int group;
+    int at;
+    int value;
+    bit digits;
+    path = {case_folder, lanes == 4 ? {name, ".in.hex"} : {"lanes2/", name, ".out.hex"}};
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_iterations[g] = -1;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: cannot open %s for its notes", name, path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 10 || line.substr(0, 9) != "// symbol ") begin
+        continue;
+      end
+      if ($sscanf(line, "// symbol %d:", group) != 1 || group < 0 || group >= MAX_GROUPS) begin
+        fail($sformatf("case %s: unreadable note %s", name, line));
+        continue;
+      end
+      at = -1;
+      for (int i = 0; i + 7 <= line.len(); i++) begin
+        if (line.substr(i, i + 6) == "peaks [") begin
+          at = i + 7;
+          break;
+        end
+      end
+      if (at < 0) begin
+        continue;
+      end
+      group_iterations[group] = 0;
+      value = 0;
+      digits = 1'b0;
+      for (int i = at; i < line.len(); i++) begin
+        if (line.getc(i) >= "0" && line.getc(i) <= "9") begin
+          value = value * 10 + (line.getc(i) - "0");
+          digits = 1'b1;
+        end
+        else if (line.getc(i) == "," || line.getc(i) == "]") begin
+          if (digits) begin
+            if (group_iterations[group] == 3) begin
+              fail($sformatf("case %s: more than three iterations in note %s", name, line));
+              break;
+            end
+            group_peaks[group][group_iterations[group]] = value;
+            group_iterations[group]++;
+          end
+          value = 0;
+          digits = 1'b0;
+          if (line.getc(i) == "]") begin
+            break;
+          end
+        end
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Schedule without backpressure
+
+  function automatic int fit_sweeps(input int peaks);
+    return peaks == 1 ? 1 : peaks == 4 ? 3 : 2;
+  endfunction
+
+  // solve cycles when the solver drops no peak
+  function automatic int solve_cycles(input int peaks);
+    case (peaks)
+      1: return 35;
+      2: return 86;
+      3: return 154;
+      default: return 260;
+    endcase
+  endfunction
+
+  // Cycles from the tlast beat of group g to its first output beat, with the engine and the output unit idle.
+  // A problem string means that the notes and the status word do not give every quantity.
+  function automatic longint schedule_latency(input int g, output string problem);
+    longint transform;
+    longint total;
+    longint sweep_cycles;
+    logic [15:0] status;
+    int iterations;
+    int impulses;
+    int peaks;
+    problem = "";
+    transform = 11 * (256 * longint'(cycle_scale) + 9);
+    status = out_beats[group_block[g] * BEATS][143:128];
+    iterations = int'(status[1:0]);
+    impulses = int'(status[5:2]);
+    if (stored_max_iter(cfg_lines[g][1:0]) == 2'd0) begin
+      return 25;
+    end
+    if (status[7]) begin
+      problem = "the solver dropped a peak, so the survivors of each iteration are unknown";
+      return -1;
+    end
+    if (group_iterations[g] < 0) begin
+      problem = "the case's notes list no peaks for it";
+      return -1;
+    end
+    if (group_iterations[g] != iterations) begin
+      problem = $sformatf("the notes list %0d iterations and the status word %0d", group_iterations[g], iterations);
+      return -1;
+    end
+
+    total = 16;
+    peaks = 0;
+    for (int i = 0; i < iterations; i++) begin
+      peaks = group_peaks[g][i];
+      if (peaks < 0 || peaks > 4 || (peaks == 0 && i + 1 < iterations)) begin
+        problem = $sformatf("iteration %0d lists %0d peaks", i + 1, peaks);
+        return -1;
+      end
+      if (i > 0) begin
+        total += 2 * group_observations[g] + 13;
+      end
+      else begin
+        total += group_observations[g] == 0 ? 2 : 2 * group_observations[g] + 6;
+      end
+      total += 6 + transform + 10;
+      if (peaks > 0) begin
+        sweep_cycles = 16 + longint'(fit_sweeps(peaks)) * group_observations[g] * cycle_scale;
+        total += (sweep_cycles < 19 ? 19 : sweep_cycles) + solve_cycles(peaks) + 7 + peaks;
+        if (i + 1 < iterations) begin
+          total += 2 * peaks + 9 + transform;
+        end
+      end
+      impulses -= peaks;
+    end
+    if (impulses != 0) begin
+      problem = "the impulses in the status word are not the sum of the peaks";
+      return -1;
+    end
+
+    // The list is taken to hold every impulse, since a merged position would make it shorter.
+    impulses = int'(status[5:2]);
+    total += impulses == 0 ? 10 : 2 * impulses + 19 + transform;
+    return total;
+  endfunction
+
+  // first output beat after the hand-over of a symbol, later when it subtracts a list
+  function automatic int handover_cycles(input int g);
+    return out_beats[group_block[g] * BEATS][133:130] == 4'd0 ? 9 : 10;
+  endfunction
 
   task automatic load_case(input string name);
     string path;
@@ -394,7 +550,9 @@ module inc_tb;
         end
       end
       group_overflow[g] = observed > 256;
+      group_observations[g] = observed > 256 ? 256 : observed;
     end
+    read_peak_notes(name);
     $display("case %s: %0d input beats, %0d symbols, %0d processed, %0d lanes", name, in_count, group_count,
              block_count, lanes);
 
@@ -1055,6 +1213,9 @@ module inc_tb;
   task automatic run_workload();
     int tags [MAX_GROUPS];
     longint worst;
+    longint interval;
+    longint expected;
+    string problem;
     load_case(case_name);
     watchdog_cycles = scaled(30000 * (block_count + 2));
     apply_config(common_config(), "workload");
@@ -1077,6 +1238,21 @@ module inc_tb;
         worst = expect_first_cycle[tags[i]] - expect_first_cycle[tags[i - 1]];
       end
     end
+
+    // Each symbol waits for the engine, which starts it three cycles after handing over the one before.
+    for (int i = 1; i < block_count; i++) begin
+      interval = expect_first_cycle[tags[i]] - expect_first_cycle[tags[i - 1]];
+      expected = schedule_latency(block_group[i], problem);
+      if (expected < 0) begin
+        fail($sformatf("interval before symbol %0d cannot be derived: %s", i, problem));
+        continue;
+      end
+      expected = expected - 11 - handover_cycles(block_group[i - 1]);
+      $display("symbol %0d: %0d cycles after symbol %0d, expected %0d", i, interval, i - 1, expected);
+      if (interval != expected) begin
+        fail($sformatf("interval before symbol %0d is %0d cycles, the schedule gives %0d", i, interval, expected));
+      end
+    end
     $display("FIGURE symbol_cycles %0d", worst);
     if (worst > SYMBOL_LIMIT) begin
       fail($sformatf("symbol interval %0d exceeds %0d cycles", worst, SYMBOL_LIMIT));
@@ -1088,8 +1264,9 @@ module inc_tb;
     longint last_in [MAX_GROUPS];
     longint start;
     longint worst;
-    logic [15:0] status;
-    int transforms;
+    longint latency;
+    longint expected;
+    string problem;
     load_case(case_name);
     watchdog_cycles = scaled(LATENCY_SPACING * (block_count + 2));
     apply_config(common_config(), "latency");
@@ -1112,19 +1289,18 @@ module inc_tb;
 
     worst = 0;
     for (int i = 0; i < block_count; i++) begin
-      $display("symbol %0d: last input beat at cycle %0d, first output beat at %0d", i, last_in[i],
-               expect_first_cycle[tags[i]]);
-      if (expect_first_cycle[tags[i]] - last_in[i] > worst) begin
-        worst = expect_first_cycle[tags[i]] - last_in[i];
+      latency = expect_first_cycle[tags[i]] - last_in[i];
+      expected = schedule_latency(block_group[i], problem);
+      $display("symbol %0d: last input beat at cycle %0d, first output beat at %0d, %0d cycles, expected %0d", i,
+               last_in[i], expect_first_cycle[tags[i]], latency, expected);
+      if (latency > worst) begin
+        worst = latency;
       end
-
-      // An inverse transform each iteration and as many forward ones once the list has an entry, each of
-      // 11 passes of 256 steps, and a step takes one cycle at four lanes and two at two
-      status = out_beats[i * BEATS][143:128];
-      transforms = status[5:2] == 4'd0 ? int'(status[1:0]) : 2 * int'(status[1:0]);
-      if (expect_first_cycle[tags[i]] - last_in[i] < longint'(transforms) * 11 * 256 * cycle_scale) begin
-        fail($sformatf("latency of symbol %0d is %0d cycles, less than %0d transforms take at %0d lanes", i,
-                       expect_first_cycle[tags[i]] - last_in[i], transforms, lanes));
+      if (expected < 0) begin
+        fail($sformatf("latency of symbol %0d cannot be derived: %s", i, problem));
+      end
+      else if (latency != expected) begin
+        fail($sformatf("latency of symbol %0d is %0d cycles, the schedule gives %0d", i, latency, expected));
       end
     end
     $display("FIGURE latency_cycles %0d", worst);
