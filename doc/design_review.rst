@@ -7,6 +7,8 @@ failing case and is fixed in the specification. The last column names the
 test or run that covers it. Rows R1 to R5 come from a second reading of the
 plan, and R6 onwards from our own work on it. Rows L1 to L5 come from the
 same kind of review of the change that made the lane count a parameter.
+Rows C1 to C5 come from a reading of the landed files against the layout
+handed over, before release.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,28 @@ same kind of review of the change that made the lane count a parameter.
      - low
      - Worded for both values.
      - specification
+   * - C1
+     - The integration notes described the four-lane layout: south pins up to 254.652 um on a die 247.212 um wide, ``clk`` at the middle of the older die, west pins reaching the macro band, and a model comparison of e569eb4 where the README gave that of aacc468.
+     - medium
+     - ``make views`` writes the pin plan's summary, the models' comparison and the clock arrival as tables, the notes include them from ``doc/views``, and ``make check-views`` fails when a committed table differs from the one just built. Every other figure of the notes, the specification and the README was read against the run it names.
+     - ``make check-views`` (``check-view-summary``) in ``make signoff``
+   * - C2
+     - The flow's settings gave FF as 0 C and TT as 25 C the wrong way round in a comment.
+     - low
+     - Corrected to the Liberty headers that sign-off loads (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C). The views' library headers already agreed.
+     - the views' headers; the layout rebuilt from the corrected settings is the same DEF
+   * - C3
+     - The specification still planned 50,000 cells, while two lanes give 61,533 after synthesis and about 75,000 after routing.
+     - low
+     - The planned size is the measured one, with where the cells go by unit from the netlists, written by a committed script. The design is unchanged.
+     - ``make check-cell-count`` and ``make check-cell-count-routed``
+   * - C4
+     - Each sign-off draw checks the deck on 85 of the die's 425 windows, and the overlap of the draws on the final layout was not counted.
+     - medium
+     - Further draws on the final layout, and a script that lists each draw's windows from the layouts it keeps and counts what all draws cover.
+     - run record *DRC windows of the final layout*
+   * - C5
+     - The bench checked the latency only against its ceiling, so a sequencer that starts each pass one cycle late (13,882 cycles instead of 13,862) passed.
+     - high
+     - The interface gives the exact latency and symbol interval without backpressure, the specification derives them from the schedule, and the bench checks every symbol against them.
+     - bench runs ``latency`` and ``workload`` at both lane counts; the ``pass_chain`` mutant is caught in the sign-off's ``--seed 4`` draw (testbench notes, *Mutant draws*)
