@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Results of the column: each copy's slack against the block's, the exceptions and constraint checks of every
+session, and the models' port arcs against flat timing."""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"column_compare: {message}")
+
+
+def read_table(path):
+    try:
+        with open(path) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        fail(f"{path}: {error}")
+    if not rows:
+        fail(f"{path} holds no row")
+    return rows
+
+
+def signoff_figures(path):
+    text = Path(path).read_text()
+    found = {}
+    for key in ("setup_slack_ns", "hold_slack_ns"):
+        match = re.search(rf"\b{key}=(-?[0-9.]+)", text)
+        if not match:
+            fail(f"{path} gives no {key}")
+        found[key] = float(match.group(1)) * 1000
+    return found
+
+
+def slack_of(run_dir, run):
+    table = {}
+    for row in read_table(run_dir / run / "slack.tsv"):
+        table[(row["copy"], row["check"])] = (float(row["slack_ps"]), row["endpoint"])
+    return table
+
+
+def exception_lines(run_dir, run):
+    rows = read_table(run_dir / run / "exceptions.txt")
+    for row in rows:
+        if row["result"] not in ("matched", "UNMATCHED"):
+            fail(f"{run}/exceptions.txt: unparsed row {row}")
+    return rows
+
+
+def check_setup_lines(run_dir, run):
+    path = run_dir / run / "check_setup.txt"
+    if not path.exists():
+        fail(f"{path} is missing")
+    return [line for line in path.read_text().splitlines() if line.startswith("Warning")]
+
+
+def port_arcs(run_dir, run):
+    table = {}
+    for row in read_table(run_dir / run / "port_arcs.tsv"):
+        table[(row["copy"], row["arc"], row["port"], row["clock"])] = float(row["value_ps"])
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run-dir", required=True, type=Path)
+    parser.add_argument("--signoff", required=True, help="sign-off record with the block's figures")
+    parser.add_argument("--copy-limit", type=float, default=0.5, help="ps a copy may differ from the block")
+    parser.add_argument("--limit", type=float, default=10.0, help="ps a model's arc may differ from flat timing")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    failures = []
+    lines = []
+    signoff = signoff_figures(args.signoff)
+
+    # Copies against the block alone (same extraction) and against sign-off
+    block = {corner: slack_of(args.run_dir, f"block_{corner}") for corner in ("SS", "FF")}
+    flat = {corner: slack_of(args.run_dir, f"flat_{corner}") for corner in ("SS", "FF")}
+    copies = sorted({copy for copy, _ in flat["SS"]}, key=lambda name: int(name.rsplit("_", 1)[1]))
+    lines.append("copy\tsetup_SS\tminus_block\tminus_signoff\thold_FF\tminus_block\tminus_signoff\t"
+                 "hold_SS\tsetup_FF")
+    for copy in copies:
+        row = [copy]
+        for corner, check, reference in (("SS", "setup", signoff["setup_slack_ns"]),
+                                         ("FF", "hold", signoff["hold_slack_ns"])):
+            if (copy, check) not in flat[corner]:
+                fail(f"no {check} at {corner} for {copy}")
+            value = flat[corner][(copy, check)][0]
+            alone = block[corner][("block", check)][0]
+            row += [f"{value:.2f}", f"{value - alone:+.2f}", f"{value - reference:+.2f}"]
+            if abs(value - alone) > args.copy_limit:
+                failures.append(f"{copy} {check} at {corner} is {value - alone:+.2f} ps from the block alone")
+        row += [f"{flat['SS'][(copy, 'hold')][0]:.2f}", f"{flat['FF'][(copy, 'setup')][0]:.2f}"]
+        lines.append("\t".join(row))
+    lines.append("block\t" + "\t".join([
+        f"{block['SS'][('block', 'setup')][0]:.2f}", "", f"{block['SS'][('block', 'setup')][0] - signoff['setup_slack_ns']:+.2f}",
+        f"{block['FF'][('block', 'hold')][0]:.2f}", "", f"{block['FF'][('block', 'hold')][0] - signoff['hold_slack_ns']:+.2f}",
+        f"{block['SS'][('block', 'hold')][0]:.2f}", f"{block['FF'][('block', 'setup')][0]:.2f}"]))
+    lines.append(f"sign-off\t{signoff['setup_slack_ns']:.1f}\t\t\t{signoff['hold_slack_ns']:.1f}")
+    lines.append("")
+
+    # Exceptions and constraint checks
+    runs = sorted(path.name for path in args.run_dir.iterdir() if (path / "exceptions.txt").exists())
+    for run in runs:
+        rows = exception_lines(args.run_dir, run)
+        unmatched = [row for row in rows if row["result"] != "matched"]
+        lines.append(f"{run}: {len(rows) - len(unmatched)} of {len(rows)} exceptions matched")
+        for row in unmatched:
+            failures.append(f"{run}: unmatched in {row['where']}: {row['command']}")
+        for warning in check_setup_lines(args.run_dir, run):
+            lines.append(f"{run}: check_setup: {warning}")
+    lines.append("")
+
+    # Port arcs of the models against flat timing
+    for corner in ("SS", "FF"):
+        flat_arcs = port_arcs(args.run_dir, f"flat_{corner}")
+        model_arcs = port_arcs(args.run_dir, f"model_{corner}")
+        for key in sorted(set(flat_arcs) ^ set(model_arcs)):
+            side = "flat" if key in flat_arcs else "model"
+            failures.append(f"{corner}: {' '.join(key)} only in {side} timing")
+        largest = {}
+        for key in sorted(set(flat_arcs) & set(model_arcs)):
+            difference = model_arcs[key] - flat_arcs[key]
+            arc = key[1]
+            if arc not in largest or abs(difference) > abs(largest[arc][0]):
+                largest[arc] = (difference, key)
+            if abs(difference) > args.limit:
+                failures.append(f"{corner}: {' '.join(key)} differs by {difference:+.2f} ps")
+        shared = len(set(flat_arcs) & set(model_arcs))
+        lines.append(f"{corner}: {shared} port arcs in both views")
+        for arc in sorted(largest):
+            difference, key = largest[arc]
+            lines.append(f"{corner}: largest {arc} difference {difference:+.2f} ps, {key[2]} to {key[3]}")
+        for copy in copies:
+            values = [model_arcs[key] - flat_arcs[key] for key in set(flat_arcs) & set(model_arcs) if key[0] == copy]
+            if not values:
+                failures.append(f"{corner}: no port arc of {copy}")
+                continue
+            lines.append(f"{corner}: {copy} {len(values)} arcs, differences from {min(values):+.2f} "
+                         f"to {max(values):+.2f} ps")
+    lines.append("")
+
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append(f"column_compare: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[-30:] if failures else lines))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
