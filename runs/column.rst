@@ -1,0 +1,311 @@
+The column of eight, timed from the hand-off views
+==================================================
+
+The chip stacks eight copies of ``inc`` in a column. We built that column from
+the hand-off views of the layout of aacc468 (routed DEF md5
+532c170e75a0f20303e06899ca07f52a) and timed it the way the top's owner would,
+following the integration notes' *Flat timing with the netlist* and *Timing
+with the models*, which had not been tried at a top before. ``make column``
+does all of it (a96b4d7, 964297f). It is slow and stays outside CI.
+
+The column
+----------
+
+The copies ``u_inc_0`` to ``u_inc_7`` stand in R0 at x = 0, one above the
+other, with a channel of 7.29 um under each (``build/column/placement.csv``,
+origins at y = 7.29 + 172.8 N um). The channel carries the south pins of the
+copy above it: AHB, both clocks, the resets, scan and test. The abstract
+blocks M1 to M9 over each copy, so every one of these nets has to turn
+sideways in the channel and leave it at an end.
+
+* The pin plan has 124 south pins, 63 on M5 and 61 on M7, both vertical.
+* They turn onto the horizontal layers next to them that the top routes
+  signals on (M2 to M7, as the block): M4 at 0.048 um and M6 at 0.064 um in
+  the kit's technology LEF. With a quarter of each layer kept back, as the
+  block's router does, that is 0.75 x (1/0.048 + 1/0.064) = 27.3 tracks a um.
+* If the AHB master and the test controller sit at one end of the column,
+  all 124 nets cross the channel's end, which needs 124 / 27.3 = 4.54 um,
+  plus one M6 pitch clear of each copy's edge: 4.66 um.
+* The copies then repeat at a multiple of 8.64 um, the least common multiple
+  of the row (0.27 um) and the horizontal pitches (M2 0.036, M4 0.048,
+  M6 0.064, M8 0.080), so that every copy's side pins sit on the top's
+  tracks as the first copy's do. 165.51 + 4.66 rounds up to 172.8 um, which
+  leaves a channel of 7.29 um (27 rows).
+
+``scripts/column_netlist.py`` reads the pin count, the layers and the pitches
+from the pin plan and the technology LEF and prints each of these steps.
+Every copy's ports get top ports of their own (``copy3_haddr`` and so on).
+``clk`` and ``hclk`` are one clock each over the eight copies' clock ports,
+so that each copy keeps the driver and load it was signed off with. The 21
+input bits that no cell of the block reads (``haddr[1:0]``, ``hsize``,
+``htrans[0]``, ``hwdata[31:17]``, the list that sign-off's structure check
+gives) are tied low and have no top port.
+
+Each copy's context is the block's own, taken from ``inc_func.sdc`` resolved
+on the routed netlist: the port delays with their ``-reference_pin`` moved to
+the same register in the copy, the driving cell and load on each port, the
+clocks, uncertainties and derates. In the column of models the reference pin
+does not exist, so each port delay moves by the corner's mean arrival from
+``inc_CORNER_clock.tsv`` (later for inputs, earlier for outputs).
+
+Each session loads one corner: the block alone at SS and FF, the flat column
+at SS and FF, and the column of models at SS, TT and FF.
+
+.. list-table:: Sessions of ``make column`` at 964297f, four threads each
+   :header-rows: 1
+
+   * - session
+     - wall time
+     - peak memory
+   * - block alone, SS and FF
+     - 4 to 5 s
+     - 0.9 GB
+   * - flat column, SS
+     - 3 min 27 s
+     - 3.5 GB
+   * - flat column, FF
+     - 4 min 0 s
+     - 3.5 GB
+   * - models, SS, TT and FF
+     - about 1 s
+     - 0.3 GB
+
+All eight copies fitted flat: the netlist holds 75,000 cells and 579,000
+taps and fillers a copy, and linked from Liberty alone the fillers become
+empty boxes. Most of each flat session is the per-port search for the
+port arcs below.
+
+Each copy against the block
+---------------------------
+
+Every copy's worst setup at SS and worst hold at FF equal the block alone in
+the same session type, to the hundredth of a ps. Against sign-off's own
+figures (``runs/signoff-aacc468.txt``: setup +32.7 ps at SS, hold +9.4 ps at
+FF) the differences are those of the router's extraction against sign-off's,
+the same for every copy.
+
+.. list-table:: Worst slack of each copy, ps (``build/column/column_report.txt``)
+   :header-rows: 1
+
+   * - copy
+     - setup, SS
+     - less the block alone
+     - less sign-off
+     - hold, FF
+     - less the block alone
+     - less sign-off
+   * - ``u_inc_0``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_1``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_2``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_3``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_4``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_5``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_6``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - ``u_inc_7``
+     - +30.77
+     - 0.00
+     - -1.94
+     - +10.06
+     - 0.00
+     - +0.64
+   * - block alone
+     - +30.77
+     -
+     - -1.94
+     - +10.06
+     -
+     - +0.64
+
+The worst setup is the west input ``s_axis_tdata[124]`` into
+``u_slice_in.skid_data[124]`` in every copy, and the worst hold at FF the scan
+input of ``u_fit.fit_angle[7]``. The notes' "about 33 ps" on the router's
+extraction is the minimum period of the full-cycle paths inside the block
+(889 less 856.3 ps). The port paths come out 2 ps below it here. The block's
+hold was 4 to 6 ps worse flat at another top (see ``signoff help closing``).
+Here it did not move, but each copy keeps the context it was signed off in
+and no wire of the top was modelled, so that margin is not tested here.
+
+Constraint checks
+-----------------
+
+The router has no ``report_exceptions``. ``column_timing.tcl`` does its job: for
+each exception in each copy it counts the objects each list found (each name
+must find exactly one), applies it, and searches the paths that it names. A
+bound matches when every endpoint it reaches is timed by it, and a hold cut
+when no hold path is left. ``check_setup`` runs with every check.
+
+.. code-block:: text
+
+   flat_SS: 80 of 80 exceptions matched
+   flat_SS: check_setup: Warning: There are 16 input ports missing set_input_delay.
+   flat_FF: 80 of 80 exceptions matched
+   flat_FF: check_setup: Warning: There are 16 input ports missing set_input_delay.
+   block_SS: check_setup: Warning: There are 2 input ports missing set_input_delay.
+   block_SS: check_setup: Warning: There are 21 unconstrained endpoints.
+
+   build/column/flat_SS/exceptions.txt, first copy (the command column left out)
+   where    result   objects          endpoints  by_bound  worst_ps
+   u_inc_0  matched  -from 1, -to 67  68         68        666.74
+   u_inc_0  matched  -from 1, -to 59  59         59        410.57
+   u_inc_0  matched  -from 2, -to 11  4          4         427.53
+   u_inc_0  matched  -from 20         20         20        421.42
+   u_inc_0  matched  -to 16           16         16        714.85
+
+The five rows are the bound from ``clk`` to the ``hclk`` receivers, from
+``hclk`` to the ``clk`` receivers, from the resets to their synchronizers,
+from the scan inputs and lockup latches, and to the scan outputs. The five
+hold cuts that follow them match with no hold path left.
+
+The 16 inputs without a delay are the two resets of each copy, which the
+block's constraints leave unclocked and bound by ``set_max_delay`` alone. The
+block alone shows the same two. No endpoint of the flat column is left
+unconstrained. The block alone has 21, its unread inputs, which the column ties
+off.
+
+Through the models, the eight port exceptions of the notes found their pins (8
+each for the resets, 128 each for the scan ports) and all matched. The 16
+endpoints that ``check_setup`` calls unconstrained there are the resets'
+model pins, whose hold check the notes cut and which no clocked path reaches.
+
+What the recipe needed
+----------------------
+
+* **Parasitics.** ``read_spef -path u_inc_N inc.spef`` leaves every port net
+  with its node at the copy's pin, not joined to the top port that drives or
+  loads it (517 partly annotated drivers a copy, 0 for the block alone). On a
+  one-copy column that made setup at SS 31.80 ps against the block's 30.77
+  (at FF 154.66 against 153.82), with hold unchanged. With the unread
+  inputs tied off, the same command refuses the file outright. We write each
+  copy's file with its port nodes named after the copy's top ports
+  (``scripts/column_spef.py``) and read it at the top without ``-path``. The
+  copies then equal the block exactly. The router's messages are in the
+  tools folder's ``column-log.txt``.
+* **Scope.** With the LEFs read the design goes into the layout database
+  flat, and ``current_instance u_inc_0`` then finds none of the copy's cells.
+  Linked from Liberty alone (the fillers and taps become empty boxes) it
+  does.
+* **Port names in the inner exceptions.** Inside a copy ``get_ports`` still
+  searches the top, so the exceptions of ``inc_func.sdc`` that name the
+  block's ports found nothing: the reset bound and its hold cut and the
+  ``scan_out`` bound and its hold cut did nothing, and the ``scan_in`` bound
+  kept only its lockup latches (4 of 10 exceptions lost a copy). The script
+  renames those ports to the copy's top ports before it enters the copy.
+* **Resets through the models.** The notes' reset lines match, but they
+  bound something else. A model's setup arc at ``rst_n`` and ``hresetn``
+  holds the asynchronous path through the reset gate into the logic, which
+  flat timing never times because the resets have no input delay. The
+  restated 889 ps bound then has -288.5 ps of slack on ``hresetn`` and +10.5 ps on ``rst_n`` at SS (+80.6 and +292.2 at TT, +290.6 and +443.8 at FF), where the flat bound to the
+  synchronizers has +427.5 ps at SS and +656.4 ps at FF. We left the notes' lines as they are.
+  The resets must be judged in flat timing until the notes say otherwise.
+
+Models against flat timing
+--------------------------
+
+For the port arcs both columns get the context of the view check: the
+constraints' driver on every data input, no port exception, and each clock in
+turn with every port delay at zero. Unlike the view check, the clock ports
+keep the constraints' driving cell instead of 50 ps of slew. Each copy has
+1,036 arcs (setup and hold at each input, clock to output early and late),
+8,288 in all. A difference is the model's figure less flat timing's.
+
+.. list-table:: Largest differences, ps (the same in every copy)
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock to output, late
+     - clock to output, early
+   * - SS
+     - -2.39 (``hwrite``, ``hclk``)
+     - -0.37 (``scan_in[0]``, ``clk``)
+     - +0.65 (``m_axis_tdata[55]``)
+     - -0.71 (``s_axis_tready``, from ``hclk``)
+   * - FF
+     - -1.89 (``hwrite``, ``hclk``)
+     - -0.36 (``scan_in[6]``, ``clk``)
+     - +0.60 (``m_axis_tdata[53]``)
+     - -0.19 (``m_axis_tvalid``, from ``hclk``)
+
+They agree with the view check's own differences (-2.28 ps on ``hwrite`` at
+SS), and every copy gives the same spread. No arc is found in one view
+alone.
+
+Supply share at the top
+-----------------------
+
+Nothing at the top was analysed. The block leaves the top 0.94% on VDD and
+0.83% on VSS from its bumps to the block's M9 straps, 5.9 and 5.2 mV at SS
+(0.63 V). At sign-off's 92.5 mW at SS a copy draws 147 mA, 5.9 mA a VDD strap
+(25 straps) and 5.6 mA a VSS strap (26), spread along 165.5 um. With M9 at
+0.4 ohm a square (``signoff help closing``) a 1.6 um strap has 0.25 ohm a um.
+
+* Fed only where the copies meet, at both ends of each strap, the middle of
+  a strap would drop r i L^2 / 8 = 30.4 mV on VDD (4.8%), five times the
+  share. Joining the straps in the channels alone therefore cannot work.
+* The straps have to be fed along their length from above. The only layer
+  above M9 is Pad (horizontal), which the abstract leaves open over the
+  copies. Pad straps of each net must cross every copy and meet each of its
+  M9 straps with V9 cuts. At a pitch p per net the M9 between two of them
+  drops r i p^2 / 8. Half the share allows p of 51.7 um on VDD and 49.5 um on
+  VSS, so four of each net a copy pitch (43.2 um) fit: 2.1 mV (0.33%) on VDD
+  and 2.0 mV (0.32%) on VSS.
+* That leaves 0.61% and 0.51% for the Pad straps from the bumps to the
+  crossings and the V9 cuts. Their resistance is not in the figures we have,
+  so the Pad strap width and the bump pitch along them remain for the top
+  to work out. The block draws 2.26 W/mm2, more than the 1.6 W/mm2 at which
+  bumps 50 um apart read 1.3% of drop in ``signoff help closing``.
+* In each channel the M9 straps continue on the same tracks, which joins the
+  copies end to end. The channel's signals stay on M4 and M6 below them.
+
+What was not tried
+------------------
+
+The top's own wires, clock tree and reset distribution are not modelled: each
+copy sees its ports as it did at sign-off. Scan shift (``inc_shift.sdc``) was
+not timed at the column. Flat timing used the router's extraction and
+timer, not sign-off's. The Pad layer's resistance and the bumps are unknown,
+so the supply figures above are reasoning only. The resets through the
+models are left open, as above.
