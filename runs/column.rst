@@ -6,7 +6,7 @@ the hand-off views of the layout of aacc468 (routed DEF md5
 532c170e75a0f20303e06899ca07f52a) and timed it the way the top's owner would,
 following the integration notes' *Flat timing with the netlist* and *Timing
 with the models*, which had not been tried at a top before. ``make column``
-does all of it (a96b4d7, 964297f). It is slow and stays outside CI.
+does all of it (896828e, f394ffb). It is slow and stays outside CI.
 
 The column
 ----------
@@ -51,7 +51,7 @@ does not exist, so each port delay moves by the corner's mean arrival from
 Each session loads one corner: the block alone at SS and FF, the flat column
 at SS and FF, and the column of models at SS, TT and FF.
 
-.. list-table:: Sessions of ``make column`` at 964297f, four threads each
+.. list-table:: Sessions of ``make column`` at f394ffb, four threads each
    :header-rows: 1
 
    * - session
