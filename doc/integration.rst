@@ -78,16 +78,49 @@ of the south edge.
 
 .. include:: views/pins.rst
 
-The supplies are the block's own M9 straps, which run north to south over the
-whole height (the pin plan lists each). Copies placed in R0 one above the
-other at the same x have their straps on the same tracks, so the top's grid
-joins them there, or they meet end to end where the copies abut.
+Copies stacked in R0 at the same x need a channel under each for the south
+pins. Every south net turns sideways in the channel and leaves it at one end,
+on the horizontal signal layers next to the pin layers: M4 (0.048 um pitch)
+and M6 (0.064 um) in the kit's technology LEF. With a quarter of each layer
+kept back, as our router does, that is 27.3 tracks a um, so 124 nets need
+4.54 um, and 4.66 um with one M6 pitch clear of each copy's edge. The copies
+then repeat at a multiple of 8.64 um, the least common multiple of the row
+height and of the M2, M4, M6 and M8 pitches, so that each copy's side pins
+sit on the top's tracks as the first copy's do. That gives a copy pitch of
+172.8 um and a channel of 7.29 um (27 rows), with the copies at
+y = 7.29 + 172.8 N um. The 124 is the worst case, with the AHB master and the
+test controller at one end of the column. ``scripts/column_netlist.py`` prints
+each step from the pin plan and the technology LEF.
+
+Twenty-one input bits are read by no cell (``haddr[1:0]``, ``hsize``,
+``htrans[0]``, ``hwdata[31:17]``). Tie them low and leave them unrouted.
+
+Supplies
+--------
 
 The block's own static drop, with every strap held at the supply, is 1.06% on
 ``VDD`` and 1.17% on ``VSS`` (sign-off of aacc468, at SS with the SRAMs
 counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
 so the top's drop from its bumps to these straps must stay within 0.94% on
 ``VDD`` and 0.83% on ``VSS``.
+
+The supplies are the block's own M9 straps, 1.6 um wide, which run north to
+south over the whole height: 25 of ``VDD`` centred at 7.91 um and every
+9.54 um after it, 26 of ``VSS`` at 3.14 um and every 9.54 um after it (the pin
+plan lists each). The top continues them across each channel on the same
+tracks, which joins the copies end to end, but joining them there alone is
+far from enough. A copy draws 147 mA at SS (92.5 mW at 0.63 V), about 5.8 mA
+a strap, and a 1.6 um strap of M9 has 0.25 ohm a um, so a strap fed only at
+its two ends drops 30 mV (4.8%) at its middle.
+
+The top must therefore feed every strap along its length from the Pad layer,
+the only layer above M9, which the abstract leaves open. Pad straps of each
+net cross every copy and meet each M9 strap of their net with V9 cuts. Four of
+each net a copy pitch (43.2 um apart) leave 2.1 mV (0.33%) on the M9 between
+two of them for ``VDD`` and 2.0 mV (0.32%) for ``VSS``. The rest of the top's
+share, 0.61% on ``VDD`` and 0.51% on ``VSS``, is for the Pad straps from the
+bumps to the crossings, whose width and bump pitch the top works out with the
+kit's Pad resistance. None of this has been analysed.
 
 Timing with the models
 ----------------------
@@ -131,6 +164,8 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
      set_max_delay 889 -ignore_clock_latency -through [get_pins u_inc_*/scan_out*]
      set_false_path -hold -through [get_pins u_inc_*/scan_out*]
 
+  Through the models the two reset lines bound another path than flat
+  timing does (see *Resets through the models*), so time the resets flat.
   ``rst_n`` also reaches ``s_axis_tready`` and ``m_axis_tvalid``, and
   ``hresetn`` reaches ``hreadyout`` and ``hresp``, through the port gates
   (combinational arcs in the models). They are timed as they stand.
@@ -201,18 +236,48 @@ top.
 Flat timing with the netlist
 ----------------------------
 
-For flat timing read ``inc.v`` once and ``inc.spef`` once for each copy
-(``read_spef -path u_inc_0 inc.spef`` and so on). The inner paths of a copy
-then need the block's own exceptions. In ``inc_func.sdc`` (and
-``inc_shift.sdc`` for shift) these are the ``set_max_delay`` and
-``set_false_path`` lines on the crossings, the reset synchronizers and the
-lockup latches, which name the block's cells. Apply them with
-``current_instance u_inc_N`` for each copy. The clocks, port delays, drivers
-and loads of those files are the block's own context and do not belong at the
-top. The port delays there name a ``-reference_pin``, the register nearest the
-mean clock arrival at SS. Neither this nor the exceptions for the models above
-has been tried at a top yet, and ``check_setup`` and ``report_exceptions``
-there show whether each one matched.
+``make column`` does all of what follows for eight copies and compares the
+copies with the block alone. Each copy came out equal to the block to the
+hundredth of a ps (setup +30.77 ps at SS, hold +10.06 ps at FF on the router's
+extraction, against sign-off's +32.7 and +9.4). Eight copies took 3.5 GB and
+four minutes a corner in the router.
+
+* **Netlist.** Read ``inc.v`` once, and give each copy's ports top ports of
+  their own. Link from Liberty alone, without the LEFs. With the LEFs read the
+  router keeps the design flat in its database, and ``current_instance``
+  then finds none of a copy's cells. Taps and fillers link as empty boxes.
+* **Parasitics.** ``read_spef -path u_inc_N inc.spef`` does not join a port
+  net to the top port that drives or loads it, which left the west inputs
+  1.0 ps optimistic at SS. With unread inputs tied off it refuses the file.
+  Instead, write a copy of ``inc.spef`` for each copy with every name under
+  ``u_inc_N/`` and the port nodes named after the copy's top ports
+  (``scripts/column_spef.py``), and read each at the top without ``-path``.
+* **Inner exceptions.** Apply the ``set_max_delay`` and ``set_false_path``
+  lines of ``inc_func.sdc`` with ``current_instance u_inc_N`` for each copy,
+  but first rename the block's ports in them to the copy's top ports.
+  ``get_ports`` searches the top whatever the current instance, so as written
+  the reset and ``scan_out`` lines did nothing and the ``scan_in`` line kept
+  only the lockup latches.
+* **Context.** The clocks, port delays, drivers and loads of ``inc_func.sdc``
+  go to each copy's top ports, with each ``-reference_pin`` moved to the same
+  register in the copy. One clock on all eight ``clk`` ports (and one on the
+  ``hclk`` ports) keeps each copy's own driver and load.
+
+Each exception matched in every copy, and ``check_setup`` found no
+unconstrained endpoint. It names the two resets of each copy as inputs
+without a delay, as it does for the block alone, because our constraints
+leave them unclocked and bound only by ``set_max_delay``.
+
+Resets through the models
+-------------------------
+
+Through the models, the reset lines above find their pins but bound another
+path. A model's setup arc at ``rst_n`` and ``hresetn`` is the reset's
+asynchronous path through the reset gate into the logic, which flat timing
+never times, so the 889 ps bound reads -288.5 ps on ``hresetn`` at SS, where
+the flat bound to the synchronizers has +427.5 ps. Time the resets flat until
+the models leave that arc out. The models' other port arcs agree with flat
+timing of the column within 2.4 ps at SS and 1.9 ps at FF in every copy.
 
 How far the models can be trusted
 ---------------------------------
@@ -247,3 +312,37 @@ seen to fail on the clock gates of the output unit.
 
 Both sides of the check read the same typical SRAM views, so the agreement
 says nothing about the SRAMs' own timing at SS and FF.
+
+What changed since the last hand-off
+------------------------------------
+
+The layout is the same as at the last hand-off (aacc468), and so are the
+files that ``make views`` writes from it. The notes changed:
+
+* The pin figures had been those of the older four-lane die (south pins to
+  254.652 um, ``clk`` at 128.892 um). They now come from the pin plan of this
+  layout, in tables that ``make views`` writes and ``make check-views`` holds
+  to the committed copies.
+* The model comparison had quoted the four-lane layout of e569eb4 (worst
+  -4.52 ps). It now gives this layout's, worst -2.28 ps at SS.
+* The column of eight was built and timed (``runs/column.rst``). The recipe
+  for flat timing changed in three places (parasitics per copy without
+  ``-path``, linking without the LEFs, and port names in the inner
+  exceptions), the channel height and the supply straps at the top are
+  derived, and the reset lines are found not to serve through the models.
+
+What the top must still check
+-----------------------------
+
+* Hold at the top, flat. Each copy has +9.4 ps at FF in sign-off, and flat
+  timing inside a larger design can read a few ps worse than the block alone.
+* The resets of every copy, flat, and scan shift of the column, which was not
+  timed here.
+* Its own clock tree, balanced to the mean arrival of ``inc_CORNER_clock.tsv``.
+* Its supply drop from the bumps to the M9 straps, within 0.94% on ``VDD``
+  and 0.83% on ``VSS``, with the Pad straps that *Supplies* asks for.
+* Timing with its own extraction. The column was timed with the router's
+  parasitics of each copy, and sign-off's extraction gave the block 1.9 ps
+  more setup slack.
+* DRC and LVS with the SRAMs' real layouts and the SRAMs' timing at SS and FF,
+  since the kit ships black boxes and a typical view only.
