@@ -74,7 +74,7 @@ prove-regs:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-flow ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-flow ci-sizes ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -102,6 +102,10 @@ ci-lanes4:
 	$(MAKE) --no-print-directory bench LANES=4
 
 ci-reset: xcheck-rtl
+
+# The specification's table of cells by unit must be that of the netlist just synthesized
+ci-sizes: ci-flow
+	$(MAKE) --no-print-directory check-cell-count
 
 ci-equivalence: ci-flow
 	$(MAKE) --no-print-directory equivalence NETLIST=$(BUILD)/place/inc_placed.v
