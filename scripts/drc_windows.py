@@ -93,6 +93,53 @@ def list_draw(folder, columns, rows):
     return {"status": drc.get("status"), "markers": markers, "windows": sorted(windows)}
 
 
+def macro_share(windows, def_file, lef_files, columns, rows):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        with open(path, encoding="utf-8") as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    die = None
+    boxes = []
+    units = None
+    with open(def_file, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                die = [float(words[index]) / units for index in (2, 3, 6, 7)]
+            elif len(words) > 8 and words[0] == "-" and words[2] in sizes and "FIXED" in words:
+                at = words.index("FIXED")
+                x, y = float(words[at + 2]) / units, float(words[at + 3]) / units
+                width, height = sizes[words[2]]
+                if words[at + 5] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                boxes.append((x, y, x + width, y + height))
+            elif words[:1] == ["PINS"]:
+                break
+    if die is None or not boxes:
+        fail(f"{def_file} gives no die area or no placed macro of the LEFs given")
+    pitch_x = (die[2] - die[0]) / columns
+    pitch_y = (die[3] - die[1]) / rows
+    kinds = {"inside": 0, "partly": 0, "clear": 0}
+    for column, row in windows:
+        left, bottom = die[0] + column * pitch_x, die[1] + row * pitch_y
+        right, top = left + pitch_x, bottom + pitch_y
+        if any(x0 <= left and y0 <= bottom and right <= x1 and top <= y1 for x0, y0, x1, y1 in boxes):
+            kinds["inside"] += 1
+        elif any(x0 < right and y0 < top and left < x1 and bottom < y1 for x0, y0, x1, y1 in boxes):
+            kinds["partly"] += 1
+        else:
+            kinds["clear"] += 1
+    return kinds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--columns", type=int, default=25)
@@ -104,6 +151,8 @@ def main():
     listing.add_argument("--output", required=True)
     cover = sub.add_parser("cover", help="count what the listed draws cover together")
     cover.add_argument("lists", nargs="+")
+    cover.add_argument("--def", dest="def_file", help="routed DEF, to tell which windows left lie over the SRAMs")
+    cover.add_argument("--lef", action="append", default=[], help="LEF of a macro that the DEF places")
     args = parser.parse_args()
 
     if args.command == "list":
@@ -133,6 +182,10 @@ def main():
     print(f"drc_windows: {len(seen)} of {total} windows covered")
     if missing:
         print("drc_windows: not covered: " + " ".join(f"{column},{row}" for column, row in missing))
+        if args.def_file:
+            kinds = macro_share(missing, args.def_file, args.lef, args.columns, args.rows)
+            print(f"drc_windows: of those, {kinds['inside']} lie wholly over an SRAM, {kinds['partly']} partly, "
+                  f"{kinds['clear']} clear of them")
         sys.exit(1)
 
 
