@@ -42,12 +42,15 @@ Coverage
          15       85     3      273        0  pass
          16       85     3      276        0  pass
          17       85     4      280        0  pass
-        100       85     3      283        0  pass
-        101       85     2      285        0  pass
-        102       85     4      289        0  pass
-    default       85     3      292        0  pass
-   drc_windows: 292 of 425 windows covered
-   drc_windows: of those, 33 lie wholly over an SRAM, 51 partly, 49 clear of them
+         18       85     2      282        0  pass
+        100       85     3      285        0  pass
+        101       85     2      287        0  pass
+        102       85     4      291        0  pass
+        103       85     3      294        0  pass
+        104       85     4      298        0  pass
+    default       85     3      301        0  pass
+   drc_windows: 301 of 425 windows covered
+   drc_windows: of those, 31 lie wholly over an SRAM, 50 partly, 43 clear of them
 
 The windows not covered, as column,row from the lower left:
 
@@ -55,14 +58,13 @@ The windows not covered, as column,row from the lower left:
 
    0,9 0,10 0,11 0,12 0,13 0,14 0,16 1,1 1,2 1,5 1,16 2,0 2,1 2,2 2,3 2,4 2,10
    2,11 2,12 2,13 2,14 2,15 3,1 3,3 3,4 3,5 3,9 3,10 3,11 3,12 3,13 3,14 3,15
-   3,16 4,9 4,10 4,11 4,13 4,14 4,15 4,16 5,0 5,14 6,3 6,13 7,8 7,9 7,10 7,11
-   7,12 7,13 7,14 7,15 7,16 8,9 8,10 8,11 8,12 8,13 8,14 8,15 9,9 9,10 9,11
-   9,12 9,16 12,9 12,10 12,11 12,12 12,14 12,15 12,16 13,10 13,11 13,12 13,13
-   13,15 13,16 14,10 14,11 14,12 14,13 14,14 14,16 15,5 15,12 17,9 17,12 17,13
-   17,14 17,15 17,16 18,9 18,11 18,13 18,15 19,11 20,1 20,3 21,1 21,2 21,4
-   21,11 22,0 22,1 22,2 22,3 22,6 22,7 22,8 22,9 22,10 22,11 22,12 22,14 22,15
-   22,16 23,0 23,9 23,10 23,12 23,14 23,16 24,0 24,1 24,9 24,10 24,11 24,12
-   24,13 24,14 24,15
+   3,16 4,9 4,10 4,11 4,13 4,14 4,15 4,16 5,14 6,3 6,13 7,8 7,9 7,10 7,11 7,12
+   7,13 7,14 7,15 7,16 8,9 8,10 8,11 8,12 8,13 8,14 9,9 9,10 9,11 9,12 9,16
+   12,9 12,10 12,11 12,12 12,14 12,16 13,10 13,11 13,12 13,13 13,15 13,16 14,10
+   14,11 14,12 14,13 14,14 14,16 15,5 15,12 17,12 17,13 17,14 17,15 17,16 18,9
+   18,11 18,13 18,15 19,11 20,1 21,1 21,11 22,0 22,1 22,2 22,3 22,6 22,7 22,8
+   22,9 22,10 22,11 22,12 22,14 22,15 22,16 23,0 23,12 23,14 23,16 24,0 24,1
+   24,9 24,10 24,11 24,12 24,13 24,14 24,15
 
 What it shows
 -------------
