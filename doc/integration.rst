@@ -10,9 +10,11 @@ the floorplan and clocks in the specification's *Floorplan and clocking* and
 
 We hand over the two-lane layout of aacc468, whose routed DEF has the md5
 ``532c170e75a0f20303e06899ca07f52a``. It passes the whole sign-off
-(``runs/signoff-aacc468.txt``, figures in ``runs/signoff.csv``). Every figure
+(``runs/signoff-aacc468.txt``, and the ``--release`` run of release 1.0 in
+``runs/release-1.0.txt``; figures in ``runs/signoff.csv``). Every figure
 below is of that layout, from its sign-off or from ``make views`` and ``make
-check-views`` at 15fb9ea, which passed all five of its checks. The pin, model
+check-views`` at 15fb9ea, which passed all five of its checks, as they did
+again in the clean clone of release 1.0 (214a216). The pin, model
 and clock tables are generated from the views by ``make views`` and included
 from ``doc/views``. The first line of each names the files and the layout that
 it was built from, and ``make check-views`` fails when a copy in

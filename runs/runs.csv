@@ -24,3 +24,7 @@ clean-clone make signoff,0.0091,0.000,0.0094,0,0,23575,3535db9
 route after ECO with hold-buffer trim (flow timing),0.0305,0.000,0.0101,0,0,23574,aacc468
 clean-clone make signoff (record moved) and whole sign-off with --record,0.0327,0.000,0.0094,0,0,23574,aacc468
 clean-clone make signoff (record passed),0.0327,0.000,0.0094,0,0,23574,3c81d08
+clean-clone make signoff on a new machine (lock compared; check-views 5/5; checks 7/7),0.0327,0.000,0.0094,0,0,23574,9ac6a29
+clean-clone make signoff of the release commit (lock compared; check-views 5/5; checks 7/7),0.0327,0.000,0.0094,0,0,23574,214a216
+whole sign-off with --record (record unchanged),0.0327,0.000,0.0094,0,0,23574,214a216
+whole sign-off with --release (release 1.0),0.0327,0.000,0.0094,0,0,23574,214a216
