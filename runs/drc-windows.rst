@@ -76,3 +76,90 @@ those wholly over an SRAM, and those along the west edge and in column 22
 per draw fell from 48 to two to four after a dozen draws, so further draws
 would take far longer than this session had to cover the rest. The windows
 that are left stay unchecked, and the README lists them as open.
+
+Draws on release 1.0
+--------------------
+
+The layout was rebuilt on another machine from clean clones of 9ac6a29 and
+of the release commit 214a216, both with the same routed DEF (md5
+``532c170e75a0f20303e06899ca07f52a``). Draws 200 to 225 and 1001 to 1007
+ran there with
+
+.. code-block:: sh
+
+   signoff run signoff/inc.toml --only drc --seed N -j 4 --out build/signoff-drc-N
+
+three side by side, about 15 minutes each; ``release`` is the draw of the
+``--release`` run (``runs/release-1.0.txt``). The count starts from the 124
+windows that the draws above left (``runs/drc-windows-left-21.txt``, copied
+from the list above, since those draws' window lists were not kept) and was
+made with
+
+.. code-block:: sh
+
+   python3 scripts/drc_windows.py cover --left runs/drc-windows-left-21.txt LISTS \
+       --write-left runs/drc-windows-left.txt --def build/route/inc_final.def \
+       --lef fakeram_256x128.lef --lef fakeram_256x64.lef
+
+where each list came from ``scripts/drc_windows.py list`` on a draw's folder.
+It printed:
+
+.. code-block:: text
+
+   drc_windows: 301 of 425 windows covered before, as runs/drc-windows-left-21.txt gives
+       draw  windows   new  covered  markers  drc
+        200       85     4      305        0  pass
+        201       85     3      308        0  pass
+        202       85     5      313        0  pass
+        203       85     1      314        0  pass
+        204       85     3      317        0  pass
+        205       85     2      319        0  pass
+        206       85     2      321        0  pass
+        207       85     0      321        0  pass
+        208       85     2      323        0  pass
+        209       85     1      324        0  pass
+        210       85     1      325        0  pass
+        211       85     0      325        0  pass
+        212       85     3      328        0  pass
+        213       85     1      329        0  pass
+        214       85     0      329        0  pass
+        215       85     1      330        0  pass
+        216       85     0      330        0  pass
+        217       85     1      331        0  pass
+        218       85     0      331        0  pass
+        219       85     1      332        0  pass
+        220       85     0      332        0  pass
+        221       85     2      334        0  pass
+        222       85     1      335        0  pass
+        223       85     0      335        0  pass
+        224       85     2      337        0  pass
+        225       85     1      338        0  pass
+       1001       85     2      340        0  pass
+       1002       85     0      340        0  pass
+       1003       85     2      342        0  pass
+       1004       85     5      347        0  pass
+       1005       85     2      349        0  pass
+       1006       85     0      349        0  pass
+       1007       85     0      349        0  pass
+    release       85     0      349        0  pass
+   drc_windows: 349 of 425 windows covered
+   drc_windows: of those, 21 lie wholly over an SRAM, 33 partly, 22 clear of them
+
+The windows still not covered (``runs/drc-windows-left.txt``, which the
+script wrote):
+
+.. code-block:: text
+
+   0,10 0,11 0,14 0,16 1,1 1,2 1,16 2,3 2,10 2,11 2,12 2,13 3,1 3,9 3,10 3,11
+   3,12 3,14 3,15 4,11 4,13 4,14 4,15 4,16 5,14 7,9 7,11 7,13 7,14 7,16 8,10 8,12
+   8,13 8,14 9,9 9,10 9,11 9,12 12,10 12,11 12,12 12,14 12,16 13,10 13,11 13,12
+   13,13 13,15 13,16 14,10 14,11 14,13 14,16 17,12 17,14 17,16 18,11 18,13 18,15
+   21,1 22,0 22,1 22,2 22,3 22,7 22,11 22,12 22,14 22,16 23,0 23,12 23,14 24,10
+   24,11 24,12 24,14
+
+No draw found a marker, and every one passed. The 34 draws added 48 windows:
+new windows a draw ranged from five to none, and 11 of the 34 added none.
+The 76 windows left are those the draws pick least: 21 wholly over an SRAM,
+33 partly, and 22 clear of them, mostly along the west edge and in columns 7
+to 9, 12 to 14 and 22 to 24 near and between the SRAMs. They stay unchecked
+and open in the README.
