@@ -1,7 +1,7 @@
 # Impulse noise canceller macro: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                       # twice the planned 50,000 placed cells
+cells = 100000                       # twice the first estimate of 50,000 placed cells
 
 [timing]
 max_delay_ns = 0.889                 # a crossing or an asynchronous input, one core period
@@ -84,3 +84,10 @@ max = 23000
 [[goal]]
 figure = "die_area_um2"
 max = 40917
+
+# Power recovery after release 1.0: the standard cells' power on the workload at SS
+# (24.75 mW in release 1.0, two thirds of it in flop clock pins) brought down by a quarter
+[[goal]]
+figure = "cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 18.5
