@@ -742,6 +742,121 @@ the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
 25 ps ahead of their channel flops so that the SRAMs' 50 ps input hold is met
 at FF. Port delays count from the mean clock arrival at the registers.
 
+Clock gating
+------------
+
+Release 1.0 spent 24.75 mW in the standard cells on the testbench's
+``workload`` run at SS: 5.47 mW in the clock tree, 16.01 mW in the flops and
+3.28 mW in the logic (sign-off power check on the layout of aacc468). The
+flops' share is mostly their clock pins. The output unit's 3,222 flops sit
+behind its 19 clock gates and take 0.20 uW each, while the other 12,300 or so
+see every edge and take 1.1 to 1.4 uW whether they load or not. The tree that
+drives them makes up most of the clock figure. We therefore gate the register
+groups that the schedule leaves idle, and place each gate at the root of its
+group, so that the group's share of the tree stops with it.
+
+The schedule above fixes how long each group works. A symbol takes 13,841
+cycles at two lanes with the east port ready, and the table gives the cycles in
+which each group can load, for one iteration of four peaks and ``M = 256``.
+The idle share is what the gate saves, and the estimate takes 1.0 uW for each
+flop that the gate stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - loads during
+     - cycles a symbol
+     - idle
+     - estimate (mW)
+   * - fit, with its solver, divider and multiplier
+     - 2,878
+     - fit sweeps and solve
+     - 1,830
+     - 87%
+     - 2.5
+   * - peak locator
+     - 1,253
+     - pass 10 of the inverse transform and the 10 cycles after it
+     - 540
+     - 96%
+     - 1.2
+   * - read data of the four symbol store SRAMs
+     - 512
+     - the cycle after each read (output unit and its check in pass 10)
+     - about 520
+     - 96%
+     - 0.5
+   * - write data of the four symbol store SRAMs
+     - 512
+     - each write of a captured word, one macro at a time
+     - 512
+     - 96%
+     - 0.5
+   * - read data of the four buffer SRAMs
+     - 512
+     - the cycle after each read, in the first cycle of every pass step
+     - about 3,100 a buffer
+     - 78%
+     - 0.4
+   * - write data of buffers A and B
+     - 512
+     - each write, in the second cycle of a step of every other pass, and the scatter's merges
+     - about 3,100 a buffer
+     - 78%
+     - 0.4
+   * - flags of buffer A
+     - 512
+     - clears and writes of A
+     - about 3,100
+     - 78%
+     - 0.4
+   * - sample write and forwarding pipeline of the transform engine
+     - about 250
+     - the scatter
+     - 518
+     - 96%
+     - 0.2
+   * - fit port pipeline of the transform engine
+     - about 400
+     - fit sweeps
+     - 1,550
+     - 89%
+     - 0.4
+   * - read data of the two observation table SRAMs
+     - 128
+     - fit sweeps and the scatter
+     - about 1,000
+     - 93%
+     - 0.1
+
+Together they should save about 6.6 mW in the flops, and roughly a third of
+the tree's 5.47 mW, because the gates stop about 40% of the clock pins for
+most of each symbol. The lanes and twiddle generators stay ungated, because
+they work in 94% of the cycles, and so do the stream slices and the port
+registers, whose enables would come from input pins.
+
+Each group is written so that it holds whenever its gate is closed, even with
+the gate made transparent. A register that used to load on every cycle, such
+as the peak locator's input register or the fit's copy of its inputs, now
+loads only with its valid or its start, which its gate's enable covers. Every
+enable also holds the domain's logic reset, so that reset reaches every flop
+on the edge on which it asserts. This makes the gating invisible at every
+register, and a lockstep simulation of the gated RTL against the same RTL with
+transparent gates must see no register differ (``make gating-check``). A gate
+whose enable is stuck at 1 only costs power, which no port can show, so the
+testbench cannot catch that mutant.
+
+The gate gets its clock early, because it stands at the root of its group,
+while the flops that launch its enable are clocked at the end of the tree.
+The enable therefore comes from flops through a few gates, never from an input
+pin or an arithmetic path. With the flops at about 280 ps of insertion at SS
+and a gate at about 130 ps, the enable has 889 - 150 ps less the flop's
+clock-to-output and the gate's 30 ps setup, about 650 ps, which a short path
+meets even across the die. Every gate takes ``scan_en`` on its test enable, so
+that it is open throughout scan shift.
+
 Test
 ----
 
