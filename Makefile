@@ -46,6 +46,21 @@ check-cell-count: cell-count
 check-cell-count-routed: cell-count-routed
 	diff -u doc/sizes/cells_routed.rst $(BUILD)/route/cells_by_unit.rst
 
+# The README's floorplan picture, from the routed DEF without signal wires: SRAM macros named, cells shaded by
+# unit, supply straps faint and port registers marked. ImageMagick's convert writes the names and the PNG. The
+# routed picture with its wires stays runs/route.png (make route-picture).
+FLOORPLAN_PICTURE_DEF ?= $(BUILD)/route/inc_final.def
+
+.PHONY: floorplan-picture
+floorplan-picture: runs/floorplan.png
+
+runs/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py scripts/check_floorplan.py flow/settings.tcl
+	rm -f $@.new
+	$(PYTHON) scripts/floorplan_picture.py --settings flow/settings.tcl --def $< --output $@.new
+	@test -s $@.new || { echo "floorplan-picture: no image written"; exit 1; }
+	@test $$(stat -c %s $@.new) -lt 204800 || { echo "floorplan-picture: $@ would be over 200 KB"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 # Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
 # must fail on a copy whose read data misses a write on the edge before it.
 FROZEN_RTL = ef699c8
