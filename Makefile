@@ -61,6 +61,19 @@ runs/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py script
 	@test $$(stat -c %s $@.new) -lt 204800 || { echo "floorplan-picture: $@ would be over 200 KB"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
+# The sign-off's power check on the routed layout, and its standard cells' power by unit: flops, clock tree and
+# logic. The breakdown fails when its classes do not add up to the report's figures.
+POWER_RUN ?= $(BUILD)/signoff/power
+
+.PHONY: power power-by-unit
+power:
+	signoff run signoff/inc.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_RUN)
+	$(MAKE) --no-print-directory power-by-unit
+
+power-by-unit:
+	$(PYTHON) scripts/power_by_unit.py $(POWER_RUN) --settings flow/settings.tcl --def $(BUILD)/route/inc_final.def \
+	  --output $(POWER_RUN)/power_by_unit.rst
+
 # Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
 # must fail on a copy whose read data misses a write on the edge before it.
 FROZEN_RTL = ef699c8
