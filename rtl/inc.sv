@@ -250,6 +250,7 @@ module inc #(
   inc_symbol_store u_symbol_store (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .write_valid     (store_write),
     .write_bank      (store_write_bank),
     .write_word      (store_write_word),
@@ -266,6 +267,7 @@ module inc #(
   inc_obs_table u_obs_table (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .write_valid       (capture_table_write),
     .write_bank        (capture_table_bank),
     .write_index       (capture_table_index),
@@ -294,6 +296,7 @@ module inc #(
   ) u_transform (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .pass_start      (pass_start),
     .pass_index      (pass_index),
     .pass_inverse    (pass_inverse),

@@ -3,6 +3,7 @@
 module inc_obs_table (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic        write_bank,
@@ -81,21 +82,23 @@ module inc_obs_table (
   end
 
   inc_sram_256x64 u_bank0 (
-    .clk   (clk),
-    .ce    (ce[0]),
-    .we    (we[0]),
-    .addr  (addr[0]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[0]),
+    .we      (we[0]),
+    .addr    (addr[0]),
+    .wdata   (wdata[0]),
+    .rdata   (rdata[0])
   );
 
   inc_sram_256x64 u_bank1 (
-    .clk   (clk),
-    .ce    (ce[1]),
-    .we    (we[1]),
-    .addr  (addr[1]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[1]),
+    .we      (we[1]),
+    .addr    (addr[1]),
+    .wdata   (wdata[1]),
+    .rdata   (rdata[1])
   );
 
   // Responses. The sequencer and the fit never read in the same cycle, so a

@@ -2,6 +2,7 @@
 
 module inc_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -10,6 +11,7 @@ module inc_sram_256x128 (
 );
   logic [127:0] macro_rdata;
   logic         read_pending;
+  logic         read_clk;
 
   fakeram_256x128 u_macro (
     .rd_out  (macro_rdata),
@@ -26,7 +28,14 @@ module inc_sram_256x128 (
     read_pending <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
+  inc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       rdata <= macro_rdata;
     end

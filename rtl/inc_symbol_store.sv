@@ -3,6 +3,7 @@
 module inc_symbol_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         write_valid,
   input  logic         write_bank,
@@ -60,7 +61,6 @@ module inc_symbol_store (
     for (int macro = 0; macro < 4; macro++) begin
       if (write_hit[macro]) begin
         addr[macro] <= write_word[7:0];
-        wdata[macro] <= write_data;
       end
       else if (read_hit[macro]) begin
         addr[macro] <= read_word[7:0];
@@ -68,40 +68,62 @@ module inc_symbol_store (
     end
   end
 
+  // Write data, clocked only on its own macro's writes
+  for (genvar macro = 0; macro < 4; macro++) begin : gen_wdata
+    logic gated_clk;
+
+    inc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_hit[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (write_hit[macro]) begin
+        wdata[macro] <= write_data;
+      end
+    end
+  end
+
   inc_sram_256x128 u_bank0_lo (
-    .clk   (clk),
-    .ce    (ce[0]),
-    .we    (we[0]),
-    .addr  (addr[0]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[0]),
+    .we      (we[0]),
+    .addr    (addr[0]),
+    .wdata   (wdata[0]),
+    .rdata   (rdata[0])
   );
 
   inc_sram_256x128 u_bank0_hi (
-    .clk   (clk),
-    .ce    (ce[1]),
-    .we    (we[1]),
-    .addr  (addr[1]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[1]),
+    .we      (we[1]),
+    .addr    (addr[1]),
+    .wdata   (wdata[1]),
+    .rdata   (rdata[1])
   );
 
   inc_sram_256x128 u_bank1_lo (
-    .clk   (clk),
-    .ce    (ce[2]),
-    .we    (we[2]),
-    .addr  (addr[2]),
-    .wdata (wdata[2]),
-    .rdata (rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[2]),
+    .we      (we[2]),
+    .addr    (addr[2]),
+    .wdata   (wdata[2]),
+    .rdata   (rdata[2])
   );
 
   inc_sram_256x128 u_bank1_hi (
-    .clk   (clk),
-    .ce    (ce[3]),
-    .we    (we[3]),
-    .addr  (addr[3]),
-    .wdata (wdata[3]),
-    .rdata (rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[3]),
+    .we      (we[3]),
+    .addr    (addr[3]),
+    .wdata   (wdata[3]),
+    .rdata   (rdata[3])
   );
 
   // Read response, three cycles after the request. A pair read takes word

@@ -13,6 +13,7 @@ module inc_transform #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         pass_start,
   input  logic [3:0]   pass_index,
@@ -93,12 +94,15 @@ module inc_transform #(
   logic [7:0]   b_addr_next [2];
   logic [7:0]   pass_read_addr [2];
   logic [127:0] pass_wdata [2];
+  logic         a_wdata_clk [2];
+  logic         b_wdata_clk [2];
 
   // Flags of A
   logic [255:0] flags [2];
   logic         flag_s2 [2];
   logic         flag_s3 [2];
   logic [127:0] a_visible [2];
+  logic         flags_clk [2];
 
   // Sample writes
   logic         write_accept;
@@ -126,6 +130,7 @@ module inc_transform #(
   logic         forward_hit;
   logic [127:0] merge_old;
   logic [127:0] merged;
+  logic         sample_clk;
 
   // Reads of B
   logic         read_accept;
@@ -136,6 +141,7 @@ module inc_transform #(
   logic         read_half_s1;
   logic         read_half_s2;
   logic         read_half_s3;
+  logic         read_clk;
 
   // Fit
   logic         fit_valid_s1;
@@ -153,6 +159,7 @@ module inc_transform #(
   logic [35:0]  fit_twiddle_s5 [LANES];
   logic [36*LANES-1:0] lanes_twiddle;
   logic [70*LANES-1:0] lanes_product;
+  logic         fit_clk;
 
   // Lanes
   logic [127:0]       source_first;
@@ -374,7 +381,15 @@ module inc_transform #(
 
   assign merge_write = sample_valid_s3 & ~clear_a;
 
-  always_ff @(posedge clk) begin
+  // Sample and forward registers, clocked while a write is offered or in flight
+  inc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (write_valid | sample_valid_s1 | sample_valid_s2 | sample_valid_s3),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (write_accept) begin
       sample_half_s1 <= write_half;
       sample_place_s1 <= write_position[9:0];
@@ -421,7 +436,7 @@ module inc_transform #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (merge_write) begin
       forward_half <= sample_half_s3;
       forward_addr <= sample_place_s3[9:2];
@@ -430,8 +445,15 @@ module inc_transform #(
   end
 
   // Flags of A, looked up in the cycle of each read
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
+  for (genvar half = 0; half < 2; half++) begin : gen_flags
+    inc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | clear_a | (a_ce[half] & a_we[half])),
+      .test_enable (scan_en),
+      .gated_clk   (flags_clk[half])
+    );
+
+    always_ff @(posedge flags_clk[half]) begin
       if (rst || clear_a) begin
         flags[half] <= '0;
       end
@@ -475,6 +497,16 @@ module inc_transform #(
     read_half_s1 <= read_half;
     read_half_s2 <= read_half_s1;
     read_half_s3 <= read_half_s2;
+  end
+
+  inc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid_s3),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_valid_s3) begin
       read_data <= read_half_s3 ? b_rdata[1] : b_rdata[0];
     end
@@ -552,12 +584,35 @@ module inc_transform #(
       if (a_ce_next[half]) begin
         a_addr[half] <= a_addr_next[half];
       end
-      if (a_we_next[half]) begin
-        a_wdata[half] <= a_wdata_next[half];
-      end
       if (b_ce_next[half]) begin
         b_addr[half] <= b_addr_next[half];
       end
+    end
+  end
+
+  // Write data, clocked only on writes to its own macro
+  for (genvar half = 0; half < 2; half++) begin : gen_wdata
+    inc_clock_gate u_a_gate (
+      .clk         (clk),
+      .enable      (a_we_next[half]),
+      .test_enable (scan_en),
+      .gated_clk   (a_wdata_clk[half])
+    );
+
+    inc_clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      (b_we_next[half]),
+      .test_enable (scan_en),
+      .gated_clk   (b_wdata_clk[half])
+    );
+
+    always_ff @(posedge a_wdata_clk[half]) begin
+      if (a_we_next[half]) begin
+        a_wdata[half] <= a_wdata_next[half];
+      end
+    end
+
+    always_ff @(posedge b_wdata_clk[half]) begin
       if (b_we_next[half]) begin
         b_wdata[half] <= pass_wdata[half];
       end
@@ -565,39 +620,43 @@ module inc_transform #(
   end
 
   inc_sram_256x128 u_buf_a_lo (
-    .clk   (clk),
-    .ce    (a_ce[0]),
-    .we    (a_we[0]),
-    .addr  (a_addr[0]),
-    .wdata (a_wdata[0]),
-    .rdata (a_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (a_ce[0]),
+    .we      (a_we[0]),
+    .addr    (a_addr[0]),
+    .wdata   (a_wdata[0]),
+    .rdata   (a_rdata[0])
   );
 
   inc_sram_256x128 u_buf_a_hi (
-    .clk   (clk),
-    .ce    (a_ce[1]),
-    .we    (a_we[1]),
-    .addr  (a_addr[1]),
-    .wdata (a_wdata[1]),
-    .rdata (a_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (a_ce[1]),
+    .we      (a_we[1]),
+    .addr    (a_addr[1]),
+    .wdata   (a_wdata[1]),
+    .rdata   (a_rdata[1])
   );
 
   inc_sram_256x128 u_buf_b_lo (
-    .clk   (clk),
-    .ce    (b_ce[0]),
-    .we    (b_we[0]),
-    .addr  (b_addr[0]),
-    .wdata (b_wdata[0]),
-    .rdata (b_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (b_ce[0]),
+    .we      (b_we[0]),
+    .addr    (b_addr[0]),
+    .wdata   (b_wdata[0]),
+    .rdata   (b_rdata[0])
   );
 
   inc_sram_256x128 u_buf_b_hi (
-    .clk   (clk),
-    .ce    (b_ce[1]),
-    .we    (b_we[1]),
-    .addr  (b_addr[1]),
-    .wdata (b_wdata[1]),
-    .rdata (b_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (b_ce[1]),
+    .we      (b_we[1]),
+    .addr    (b_addr[1]),
+    .wdata   (b_wdata[1]),
+    .rdata   (b_rdata[1])
   );
 
   // Lane inputs. Butterfly b of step w takes x[8w+2b] and x[8w+2b+1],
@@ -752,15 +811,30 @@ module inc_transform #(
     end
   end
 
-  // At two lanes the operand is held for the second cycle of its request
-  always_ff @(posedge clk) begin
-    if (fit_valid || LANES == 4) begin
+  // Data registers of the fit port, clocked only with a request in flight.
+  // At two lanes each twiddle register loads twice a request, the lower
+  // lanes first, and the operand holds for the request's second cycle.
+  inc_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (fit_valid | fit_valid_s1 | fit_valid_s3 | fit_valid_s4 | fit_valid_last),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk) begin
+    if (fit_valid) begin
       fit_operand_s1 <= fit_operand;
     end
-    fit_operand_s2 <= fit_operand_s1;
+    if (fit_valid_s1) begin
+      fit_operand_s2 <= fit_operand_s1;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      fit_twiddle_s4[lane] <= {twiddle_sin[lane], twiddle_cos[lane]};
-      fit_twiddle_s5[lane] <= fit_twiddle_s4[lane];
+      if (fit_valid_s3 || fit_valid_s4) begin
+        fit_twiddle_s4[lane] <= {twiddle_sin[lane], twiddle_cos[lane]};
+      end
+      if (fit_valid_s4 || fit_valid_last) begin
+        fit_twiddle_s5[lane] <= fit_twiddle_s4[lane];
+      end
     end
   end
 
@@ -780,7 +854,7 @@ module inc_transform #(
     logic [71:0]  twiddle_first;
     logic [139:0] product_first;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clk) begin
       if (fit_valid) begin
         angle_upper <= fit_angle[43:22];
       end
@@ -795,9 +869,11 @@ module inc_transform #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      twiddle_first <= lanes_twiddle;
-      product_first <= lanes_product;
+    always_ff @(posedge fit_clk) begin
+      if (valid_s5) begin
+        twiddle_first <= lanes_twiddle;
+        product_first <= lanes_product;
+      end
     end
 
     assign fit_upper_s1 = fit_valid_s1;

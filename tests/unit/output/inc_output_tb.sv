@@ -94,6 +94,7 @@ module inc_output_tb;
   inc_symbol_store u_store (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .write_valid     (1'b0),
     .write_bank      (1'b0),
     .write_word      (9'd0),

@@ -9,9 +9,11 @@ WRAPPERS_OUT := $(ROOT)/build/unit-transform/wrappers
 CASES := $(ROOT)/tests/cases/unit/transform
 GROUPS := fit ports passes transforms
 SOURCES := $(ROOT)/rtl/inc_transform.sv $(ROOT)/rtl/inc_butterfly.sv $(ROOT)/rtl/inc_twiddle.sv \
-           $(ROOT)/rtl/inc_sram_256x128.sv $(ROOT)/tb/models/fakeram_256x128.sv
+           $(ROOT)/rtl/inc_sram_256x128.sv $(ROOT)/tb/models/fakeram_256x128.sv \
+           $(ROOT)/rtl/inc_clock_gate.sv $(ROOT)/tests/unit/regs/models/ICGx1_ASAP7_75t_L.sv
 WRAPPERS := $(ROOT)/rtl/inc_sram_256x128.sv $(ROOT)/rtl/inc_sram_256x64.sv \
-            $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram_256x64.sv
+            $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram_256x64.sv \
+            $(ROOT)/rtl/inc_clock_gate.sv $(ROOT)/tests/unit/regs/models/ICGx1_ASAP7_75t_L.sv
 BENCH := $(ROOT)/tests/unit/transform/inc_transform_tb.sv
 
 .PHONY: run vectors lint

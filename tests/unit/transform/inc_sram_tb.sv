@@ -28,21 +28,23 @@ module inc_sram_tb;
   int           reads = 0;
 
   inc_sram_256x128 u_wide (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata),
-    .rdata (wide_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata),
+    .rdata   (wide_rdata)
   );
 
   inc_sram_256x64 u_narrow (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[63:0]),
-    .rdata (narrow_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata[63:0]),
+    .rdata   (narrow_rdata)
   );
 
   initial begin

@@ -50,6 +50,8 @@ module inc_transform_tb #(
   logic [143:0] fit_twiddle;
   logic [279:0] fit_product;
 
+  logic         scan_en = 1'b0;
+
   inc_transform #(
     .LANES (LANES)
   ) dut (.*);
