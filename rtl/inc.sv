@@ -331,6 +331,7 @@ module inc #(
   inc_peak u_peak (
     .clk       (clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .start     (peak_start),
     .threshold (peak_threshold),
     .spacing   (peak_spacing),

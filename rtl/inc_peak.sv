@@ -9,6 +9,7 @@
 module inc_peak (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [16:0]  threshold,
   input  logic [7:0]   spacing,
@@ -20,6 +21,9 @@ module inc_peak (
   output logic [2:0]   count,
   output logic [43:0]  positions
 );
+  logic              locator_clk;
+  logic              beat_clk;
+  logic              active;
   logic [16:0]       threshold_held;
   logic [7:0]        spacing_held;
 
@@ -69,8 +73,27 @@ module inc_peak (
     magnitude = {1'b0, in_phase} + {1'b0, quadrature} + 17'(sample[15]) + 17'(sample[31]);
   endfunction
 
+  // The locator is clocked from the start to the done of pass 10. Its
+  // pipeline has settled by done, so nothing under the gate moves after it.
+  always_ff @(posedge locator_clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (done) begin
+      active <= 1'b0;
+    end
+  end
+
+  inc_clock_gate u_locator_gate (
+    .clk         (clk),
+    .enable      (rst | start | active),
+    .test_enable (scan_en),
+    .gated_clk   (locator_clk)
+  );
+
   // Settings for the pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (start) begin
       threshold_held <= threshold;
       spacing_held <= spacing;
@@ -78,7 +101,7 @@ module inc_peak (
   end
 
   // Input register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (rst | start) begin
       beat_valid <= 1'b0;
     end else begin
@@ -86,14 +109,23 @@ module inc_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
-    beat_cycle <= in_cycle;
-    beat_low <= in_low;
-    beat_high <= in_high;
+  inc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (in_valid) begin
+      beat_cycle <= in_cycle;
+      beat_low <= in_low;
+      beat_high <= in_high;
+    end
   end
 
   // Levels
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (rst | start) begin
       level_valid <= 1'b0;
     end else begin
@@ -101,7 +133,7 @@ module inc_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (beat_valid) begin
       level_cycle <= beat_cycle;
       for (int lane = 0; lane < 4; lane++) begin
@@ -116,7 +148,7 @@ module inc_peak (
   // groups that close the pass. After group 255 the window takes them, with
   // positions 2047 and 1023 as the left neighbours, so that every job reads
   // its levels straight from the window.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (level_valid) begin
       previous_low <= level_low;
       previous_high <= level_high;
@@ -138,7 +170,7 @@ module inc_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (rst | start) begin
       tail_first <= 1'b0;
       tail_last <= 1'b0;
@@ -170,7 +202,7 @@ module inc_peak (
   end
 
   inc_peak_group #(.UPPER(1'b0)) u_group_low (
-    .clk                (clk),
+    .clk                (locator_clk),
     .rst                (rst),
     .clear              (start),
     .threshold          (threshold_held),
@@ -185,7 +217,7 @@ module inc_peak (
   );
 
   inc_peak_group #(.UPPER(1'b1)) u_group_high (
-    .clk                (clk),
+    .clk                (locator_clk),
     .rst                (rst),
     .clear              (start),
     .threshold          (threshold_held),
@@ -200,7 +232,7 @@ module inc_peak (
   );
 
   // The closing job is marked through the two group stages.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locator_clk) begin
     if (rst | start) begin
       marked_last <= 1'b0;
       candidate_last <= 1'b0;
@@ -211,7 +243,7 @@ module inc_peak (
   end
 
   inc_peak_list u_list (
-    .clk                (clk),
+    .clk                (locator_clk),
     .rst                (rst),
     .clear              (start),
     .spacing            (spacing_held),

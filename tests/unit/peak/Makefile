@@ -4,7 +4,8 @@
 ROOT := $(abspath ../../..)
 VERILATOR ?= verilator
 OUT := $(ROOT)/build/peak
-SOURCES := $(ROOT)/rtl/inc_peak.sv $(ROOT)/rtl/inc_peak_group.sv $(ROOT)/rtl/inc_peak_list.sv
+SOURCES := $(ROOT)/rtl/inc_peak.sv $(ROOT)/rtl/inc_peak_group.sv $(ROOT)/rtl/inc_peak_list.sv \
+           $(ROOT)/rtl/inc_clock_gate.sv $(ROOT)/tests/unit/regs/models/ICGx1_ASAP7_75t_L.sv
 BENCH := $(ROOT)/tests/unit/peak/inc_peak_tb.sv
 CASES := $(ROOT)/tests/cases/unit/peak/cases.txt
 SEED ?= 1

@@ -14,6 +14,7 @@ module inc_peak_tb;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   logic         start = 1'b0;
   logic [16:0]  threshold = '0;
   logic [7:0]   spacing = '0;
