@@ -7,6 +7,14 @@ active high and synchronous. Pulses are one cycle wide. A request and its
 response are matched by order, and every response carries its own valid, so
 no unit depends on another's latency.
 
+The SRAM wrappers and the units that gate their own clocks also take
+``scan_en``, which holds every gate open in scan shift. Apart from the output
+unit's older gates, a gated register keeps its own load condition in the RTL,
+and the gate's enable covers it, so the design behaves the same, register for
+register and cycle for cycle, with every gate made transparent. An enable that
+covers a register with a reset includes ``rst``, and every enable comes from
+flops through a few gates, never from a port.
+
 Top-level instances
 -------------------
 
@@ -47,7 +55,7 @@ Wrappers
 
 .. code-block:: systemverilog
 
-   module inc_sram_256x128 (input logic clk, input logic ce, input logic we,
+   module inc_sram_256x128 (input logic clk, input logic scan_en, input logic ce, input logic we,
                             input logic [7:0] addr, input logic [127:0] wdata,
                             output logic [127:0] rdata);
    module inc_sram_256x64  (... the same with 64-bit data ...);
@@ -55,7 +63,7 @@ Wrappers
 The caller drives ``ce``, ``we``, ``addr`` and ``wdata`` from flops. A read
 with ``ce`` high and ``we`` low in cycle ``t`` gives ``rdata`` in cycle
 ``t + 2``, from a flop inside the wrapper that loads only in the cycle after a
-read and holds otherwise.
+read and holds otherwise. That flop's clock is gated to the same cycle.
 
 .. code-block:: systemverilog
 
@@ -76,7 +84,7 @@ Transform engine
 .. code-block:: systemverilog
 
    module inc_transform (
-     input  logic         clk, rst,
+     input  logic         clk, rst, scan_en,
      // passes
      input  logic         pass_start,       // engine idle, no sample or fit traffic in flight
      input  logic [3:0]   pass_index,       // s, held through the pass
@@ -132,7 +140,7 @@ Peak locator
 .. code-block:: systemverilog
 
    module inc_peak (
-     input  logic         clk, rst,
+     input  logic         clk, rst, scan_en,
      input  logic         start,            // clears the list, before pass 10
      input  logic [16:0]  threshold,
      input  logic [7:0]   spacing,
@@ -150,7 +158,7 @@ Fit
 .. code-block:: systemverilog
 
    module inc_fit (
-     input  logic         clk, rst,
+     input  logic         clk, rst, scan_en,
      input  logic         start,
      input  logic [2:0]   count,            // K, 1 to 4
      input  logic [43:0]  positions,

@@ -349,6 +349,7 @@ module inc #(
   ) u_fit (
     .clk              (clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .start            (fit_start),
     .count            (fit_count),
     .positions        (fit_positions),

@@ -9,6 +9,7 @@ module inc_fit #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [2:0]   count,
   input  logic [43:0]  positions,
@@ -29,6 +30,7 @@ module inc_fit #(
   output logic [127:0] amplitudes
 );
 
+  logic        fit_clk;
   logic        busy;
   logic        prepare;
   logic [2:0]  peaks;
@@ -76,8 +78,17 @@ module inc_fit #(
   logic [1:0]  load_sweep;
   logic [319:0] load_sums;
 
+  // The whole unit is clocked only from the start to the result, so every
+  // register, the solver's included, must hold while the fit is idle.
+  inc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst || start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clk)
+  );
+
   // problem set-up
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       busy <= 1'b0;
       prepare <= 1'b0;
@@ -91,10 +102,9 @@ module inc_fit #(
     end
   end
 
-  // The inputs are copied on every idle cycle, so that start itself drives
-  // only the control flops.
-  always_ff @(posedge clk) begin
-    if (!busy) begin
+  // inputs, copied at the start
+  always_ff @(posedge fit_clk) begin
+    if (start && !busy) begin
       peaks <= count;
       entries <= observations;
       last_entry <= 8'(observations - 9'd1);
@@ -120,7 +130,7 @@ module inc_fit #(
   // Two engine lanes take a request in two cycles, so at two lanes an entry
   // is read every second cycle.
   if (LANES == 2) begin : gen_issue_gaps
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clk) begin
       if (rst) begin
         issue_wait <= 1'b0;
       end else begin
@@ -131,7 +141,7 @@ module inc_fit #(
     assign issue_wait = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       issuing <= 1'b0;
       issue_index <= 8'd0;
@@ -159,7 +169,7 @@ module inc_fit #(
   end
 
   // table entries
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
       entry_count <= 8'd0;
@@ -181,7 +191,7 @@ module inc_fit #(
 
   assign unused_table_bits = ^table_data[63:43];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (table_data_valid) begin
       entry_sweep <= entry_counted_sweep;
       entry_residual <= table_data[31:0];
@@ -190,7 +200,7 @@ module inc_fit #(
   end
 
   // angles, k * n mod 2048 in two halves of k
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       angle_valid <= 1'b0;
     end else begin
@@ -214,7 +224,7 @@ module inc_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     angle_sweep <= entry_sweep;
     angle_residual <= entry_residual;
     for (int lane = 0; lane < 4; lane++) begin
@@ -224,7 +234,7 @@ module inc_fit #(
   end
 
   // fit port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       fit_valid <= 1'b0;
     end else begin
@@ -232,7 +242,7 @@ module inc_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       fit_angle[11 * lane +: 11] <= angle_low[lane] + {angle_high[lane], 6'd0};
     end
@@ -248,7 +258,7 @@ module inc_fit #(
 
   // Products are registered ahead of the accumulators. The right-hand side
   // takes them shifted down by two, the Gram terms take the twiddles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       term_valid <= 1'b0;
       response_count <= 8'd0;
@@ -268,7 +278,7 @@ module inc_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (fit_out_valid) begin
       term_first <= response_count == 8'd0;
       term_last <= response_count == last_entry;
@@ -286,7 +296,7 @@ module inc_fit #(
   end
 
   // accumulators
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (term_valid) begin
         if (term_first) begin
@@ -301,7 +311,7 @@ module inc_fit #(
   end
 
   // sums to the solver, one cycle after each sweep's last term
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (rst) begin
       load_valid <= 1'b0;
     end else begin
@@ -309,7 +319,7 @@ module inc_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fit_clk) begin
     if (term_valid && term_last) begin
       load_sweep <= term_sweep;
     end
@@ -323,7 +333,7 @@ module inc_fit #(
   end
 
   inc_fit_solver u_solver (
-    .clk          (clk),
+    .clk          (fit_clk),
     .rst          (rst),
     .prepare      (prepare),
     .count        (peaks),

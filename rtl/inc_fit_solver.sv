@@ -510,18 +510,22 @@ module inc_fit_solver (
   assign operand_a = read_word(a_address, A_WORDS, word);
   assign operand_b = read_word(b_address, B_WORDS, word);
 
+  // Operands load only on an issue, so that the multiplier has settled
+  // before the fit's clock stops.
   always_ff @(posedge clk) begin
-    multiplicand <= $signed(operand_a);
-    if (op_constant && op_shift == SHIFT_26) begin
-      multiplier <= $signed(MINUS_2_26);
-    end else if (op_constant) begin
-      multiplier <= $signed(MINUS_2_29);
-    end else if (b_address == INVERSE) begin
-      multiplier <= $signed({1'b0, operand_b});
-    end else if (op_negate) begin
-      multiplier <= -$signed({operand_b[31], operand_b});
-    end else begin
-      multiplier <= $signed({operand_b[31], operand_b});
+    if (issue) begin
+      multiplicand <= $signed(operand_a);
+      if (op_constant && op_shift == SHIFT_26) begin
+        multiplier <= $signed(MINUS_2_26);
+      end else if (op_constant) begin
+        multiplier <= $signed(MINUS_2_29);
+      end else if (b_address == INVERSE) begin
+        multiplier <= $signed({1'b0, operand_b});
+      end else if (op_negate) begin
+        multiplier <= -$signed({operand_b[31], operand_b});
+      end else begin
+        multiplier <= $signed({operand_b[31], operand_b});
+      end
     end
   end
 

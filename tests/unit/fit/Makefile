@@ -9,7 +9,8 @@ SOLVER_OUT := $(ROOT)/build/unit-fit/solver
 CASES := $(ROOT)/tests/cases/unit/fit/cases.txt
 SYSTEMS := $(ROOT)/tests/cases/unit/fit/systems.txt
 SOURCES := $(ROOT)/rtl/inc_fit.sv $(ROOT)/rtl/inc_fit_solver.sv $(ROOT)/rtl/inc_fit_multiplier.sv \
-           $(ROOT)/rtl/inc_fit_divider.sv
+           $(ROOT)/rtl/inc_fit_divider.sv $(ROOT)/rtl/inc_clock_gate.sv \
+           $(ROOT)/tests/unit/regs/models/ICGx1_ASAP7_75t_L.sv
 SOLVER_SOURCES := $(filter-out %/inc_fit.sv,$(SOURCES))
 BENCH := $(ROOT)/tests/unit/fit/inc_fit_tb.sv
 SOLVER_BENCH := $(ROOT)/tests/unit/fit/inc_fit_solver_tb.sv

@@ -38,6 +38,8 @@ module inc_fit_tb #(
   logic [3:0]   survived;
   logic [127:0] amplitudes;
 
+  logic         scan_en = 1'b0;
+
   inc_fit #(
     .LANES (LANES)
   ) dut (.*);
