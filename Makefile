@@ -74,7 +74,7 @@ prove-regs:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-flow ci-sizes ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-gating ci-flow ci-sizes ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -102,6 +102,11 @@ ci-lanes4:
 	$(MAKE) --no-print-directory bench LANES=4
 
 ci-reset: xcheck-rtl
+
+# Every clock gate must be transparent to the registers, and the check must still find a gate that is not
+ci-gating:
+	$(MAKE) --no-print-directory gating-check
+	$(MAKE) --no-print-directory gating-check-negative
 
 # The specification's table of cells by unit must be that of the netlist just synthesized
 ci-sizes: ci-flow
