@@ -184,11 +184,13 @@ def elaborate(files, work):
     return registers, gated
 
 
-def write_probe(path, registers, kept):
-    lines = ["// Generated for the clock-gating check: every register of inc, dumped to +gating_vcd", "",
-             "module gating_probe;"]
+def write_probe(path, registers, gates, kept):
+    lines = ["// Generated for the clock-gating check: every register of inc and gate enable, dumped to +gating_vcd",
+             "", "module gating_probe;"]
     for index, (name, width) in enumerate(registers):
         lines.append(f"  wire [{width - 1}:0] r{index} = {{>>{{{DUT}.{name}}}}};")
+    for index, gate in enumerate(gates):
+        lines.append(f"  wire e{index} = {DUT}.{gate}.ENA;")
     lines += [f"  wire clk = {DUT}.clk;", ""]
     if kept:
         lines.append("`ifdef GATING_TRANSPARENT")
@@ -239,7 +241,7 @@ def prepare(args):
     # A gate stays real in the transparent build when the list keeps any register under it
     kept = sorted(gate for gate, names in gated.items()
                   if any((matching_entry(allowed, name) or {}).get("action") == "keep" for name in names))
-    write_probe(work / "gating_probe.sv", order, kept)
+    write_probe(work / "gating_probe.sv", order, sorted(gated), kept)
 
     for build in BUILDS:
         listed = ["+define+GATING_TRANSPARENT"] if build == "transparent" else []
@@ -306,18 +308,25 @@ def bench_verdict(log, status):
     return None
 
 
-def compare_run(work, run, registers, allowed, differences):
-    """Both VCDs of a run, time step by time step, keeping the first difference of each register."""
+def compare_run(work, run, table, allowed, differences, low_edges):
+    """Both VCDs of a run, time step by time step, keeping the first difference of each register.
+
+    Also counts, for each gate, the clk edges that sampled its enable low in the real build."""
+    registers = table["registers"]
+    gates = sorted(table["gates"])
     files = [work / run / f"{build}.vcd" for build in BUILDS]
     for path in files:
         if not path.exists() or path.stat().st_size == 0:
             raise CheckFailed(f"{run}: {path} was not written")
     (names_real, handle_real), (names_transparent, handle_transparent) = read_vcd(files[0]), read_vcd(files[1])
-    expected = {f"r{index}" for index in range(len(registers))} | {"clk"}
+    expected = {f"r{index}" for index in range(len(registers))} | {f"e{index}" for index in range(len(gates))}
+    expected.add("clk")
     for build, names in zip(BUILDS, (names_real, names_transparent)):
         if set(names.values()) != expected:
             raise CheckFailed(f"{run}: the {build} VCD does not hold exactly the probe's {len(expected)} signals")
     register_of = {f"r{index}": (name, width) for index, (name, width) in enumerate(registers)}
+    gate_of = {f"e{index}": gate for index, gate in enumerate(gates)}
+    low_since = {}
 
     state = [{}, {}]
     cycles = 0
@@ -334,8 +343,18 @@ def compare_run(work, run, registers, allowed, differences):
                     state[side][signal] = value
                     touched.add(signal)
                 pending[side] = next(streams[side], None)
+
+        # An enable that changes with an edge is sampled by the next one
         for signal in touched:
-            if signal == "clk" or state[0].get(signal) == state[1].get(signal):
+            if signal in gate_of:
+                gate = gate_of[signal]
+                if state[0].get(signal) == "0":
+                    low_since.setdefault(gate, cycles)
+                elif gate in low_since:
+                    low_edges[gate] = low_edges.get(gate, 0) + cycles - low_since.pop(gate)
+
+        for signal in touched:
+            if signal == "clk" or signal in gate_of or state[0].get(signal) == state[1].get(signal):
                 continue
             name, width = register_of[signal]
             if name in differences:
@@ -347,6 +366,8 @@ def compare_run(work, run, registers, allowed, differences):
                 "transparent": shown(state[1].get(signal, "x"), width),
                 "allowed": entry["reason"] if entry and entry["action"] == "differ" else None,
             }
+    for gate, since in low_since.items():
+        low_edges[gate] = low_edges.get(gate, 0) + cycles - since
     handle_real.close()
     handle_transparent.close()
     if cycles == 0:
@@ -369,7 +390,7 @@ def judge(args):
     table = load_table(work)
     allowed = read_allowed(table["allowed"])
     folder = work / args.run
-    result = {"problems": [], "unreadable": None, "cycles": 0, "differences": {}}
+    result = {"problems": [], "unreadable": None, "cycles": 0, "differences": {}, "low_edges": {}}
     for build in BUILDS:
         try:
             log = (folder / f"{build}.log").read_text(errors="replace")
@@ -379,11 +400,11 @@ def judge(args):
             continue
         verdict = bench_verdict(log, status)
         if verdict:
-            detail = next((line.strip() for line in log.splitlines() if re.match(r"\s*(ERROR|Error|error)\b", line)),
-                          "")
-            result["problems"].append(f"{args.run}, {build} build: {verdict}" + (f" ({detail[:160]})" if detail else ""))
+            errors = [line.strip() for line in log.splitlines() if re.match(r"\s*(ERROR|Error|error)\b", line)]
+            detail = f" ({errors[0][:160]})" if errors else ""
+            result["problems"].append(f"{args.run}, {build} build: {verdict}{detail}")
     try:
-        result["cycles"] = compare_run(work, args.run, table["registers"], allowed, result["differences"])
+        result["cycles"] = compare_run(work, args.run, table, allowed, result["differences"], result["low_edges"])
     except CheckFailed as error:
         result["unreadable"] = str(error)
     (folder / "result.json").write_text(json.dumps(result, indent=1))
@@ -402,6 +423,7 @@ def summary(args):
     problems = []
     unreadable = []
     differences = {}
+    low_edges = collections.Counter()
     cycles = 0
     for run in args.runs:
         try:
@@ -413,6 +435,7 @@ def summary(args):
         if result["unreadable"]:
             unreadable.append(result["unreadable"])
         cycles += result["cycles"]
+        low_edges.update(result["low_edges"])
         for name, found in result["differences"].items():
             differences.setdefault(name, found)
 
@@ -431,6 +454,18 @@ def summary(args):
         print(f"gating-check: FAIL {problem}")
     if table["kept"]:
         print(f"gating-check: {len(table['kept'])} of {len(table['gates'])} clock gates kept real by the allowed list")
+
+    # A gate whose enable was never low was not put to the test, which is reported but does not fail
+    tested = [gate for gate in sorted(table["gates"]) if gate not in table["kept"]]
+    idle = [gate for gate in tested if low_edges[gate] == 0]
+    with open(work / "gates.tsv", "w") as handle:
+        handle.write("gate\tregisters\tkept\tedges with the enable low\n")
+        for gate in sorted(table["gates"]):
+            handle.write(f"{gate}\t{len(table['gates'][gate])}\t{int(gate in table['kept'])}\t{low_edges[gate]}\n")
+    print(f"gating-check: {len(tested) - len(idle)} of {len(tested)} transparent gates had their enable low "
+          f"on at least one clk edge (see {work / 'gates.tsv'})")
+    for gate in idle:
+        print(f"gating-check: the enable of {gate} was never low, so its gate went untested")
     print(f"gating-check: {len(table['registers'])} registers compared over {cycles} cycles in {len(args.runs)} runs, "
           f"{len(failing)} differ")
 
