@@ -9,7 +9,8 @@ GATING_NEGATIVE_DIR ?= $(BUILD)/gating/negative
 GATING_RUNS ?= core_reset fabric_reset overlap config backpressure framing latency workload
 GATING_NEGATIVE_RUNS ?= workload
 GATING_THREADS ?= 2
-GATING_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(GATING_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+GATING_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  $(GATING_DESIGN) 2>/dev/null)
 GATING_SIM_VERSION := $(shell poppy --version 2>/dev/null)
 GATING_SIM = poppy sim --threads $(GATING_THREADS) --build-threads $(GATING_THREADS) --seed 1 --timescale 1ns/1ps \
   --top inc_tb --top gating_probe
