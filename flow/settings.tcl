@@ -33,16 +33,18 @@ set macro_libs [list \
 set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL*}
 
 # Outline
-# The core holds the synthesized cells and the ten macros at 53%, with the
-# width 1.5 times the height. The two-lane synthesis gave 61,362 cells and
-# 20,973.3 um2, of which the macros' Liberty area is 12,383.5, so the cells
-# take 8,589.8 um2 (their LEF area is the same):
+# The outline was sized at the RTL freeze and is held by the die area goal.
+# The core held the synthesized cells and the ten macros at 53%, with the
+# width 1.5 times the height. The two-lane synthesis of 8304808 gave 61,362
+# cells and 20,973.3 um2, of which the macros' Liberty area is 12,383.5, so
+# the cells took 8,589.8 um2 (their LEF area is the same):
 #   core area = (8,589.8 + 12,640) / 0.53 = 40,056 um2
 #   height = sqrt(40,056 / 1.5) = 163.41 um, snapped to 605 rows = 163.35 um
 #   width = 1.5 * 163.35 = 245.03 um, snapped to 4,538 sites = 245.052 um
 # The band needs 221.1 um (nine columns of 16.72 um with the observation table
 # stacked, four channels and 14 um of rows west of it), so an outline at 53%
-# holds it from about 4,650 um2 of cells.
+# holds it from about 4,650 um2 of cells. The clock gates of release 1.1
+# bring synthesis to 61,853 cells and 8,657.7 um2, which start at 53.2%.
 set synth_cell_area 8589.8
 set macro_area 12640.0
 set core_utilization 0.53
