@@ -72,7 +72,7 @@ power:
 
 power-by-unit:
 	$(PYTHON) scripts/power_by_unit.py $(POWER_RUN) --settings flow/settings.tcl --def $(BUILD)/route/inc_final.def \
-	  --output $(POWER_RUN)/power_by_unit.rst
+	  --output $(POWER_RUN)/power_by_unit.rst --gates $(POWER_RUN)/clock_gates.rst
 
 # Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
 # must fail on a copy whose read data misses a write on the edge before it.

@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -45,6 +46,47 @@ def read_instances(path):
     return rows
 
 
+def read_activity(path):
+    """Pin -> (toggles a second, share of time high), from the run's activity script."""
+    activity = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    if not activity:
+        raise Unreadable(f"{path}: no activity")
+    return activity
+
+
+def gate_rows(design, cells, instances, units, sinks, activity):
+    """Each clock gate's unit, the flops below it and the share of clock edges that it passes."""
+    rows = []
+    masters = {name: component["master"] for name, component in design["components"].items()}
+    for gate in sorted(name for name, cell in ((instance, cell) for instance, cell, _ in instances)
+                       if cell.startswith("ICG")):
+        flops = 0
+        stack = list(sinks.get(gate, ()))
+        seen = set()
+        while stack:
+            inst = stack.pop()
+            if inst is None or inst in seen:
+                continue
+            seen.add(inst)
+            master = masters[inst]
+            if master.startswith(FLOP_PREFIXES):
+                flops += 1
+            elif inst.startswith("clkbuf") or master.startswith("ICG"):
+                stack.extend(sinks.get(inst, ()))
+        clock = activity.get(f"{gate}.CLK") or activity.get(f"{gate}/CLK")
+        gated = activity.get(f"{gate}.GCLK") or activity.get(f"{gate}/GCLK")
+        if clock is None or gated is None or clock[0] <= 0:
+            raise Unreadable(f"activity: no toggle rate for the clock pins of {gate}")
+        rows.append([gate, units.get(gate) or "no unit", flops, gated[0] / clock[0]])
+    return rows
+
+
 def table(lines):
     widths = [max(len(line[column]) for line in lines) for column in range(len(lines[0]))]
     rule = "  ".join("=" * width for width in widths)
@@ -63,6 +105,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the run measured")
     parser.add_argument("--output", help="write the table here as well")
+    parser.add_argument("--gates", help="write each clock gate's flops and open share here")
     args = parser.parse_args()
     sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
 
@@ -134,6 +177,23 @@ def main():
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text + "\n")
+    if args.gates:
+        try:
+            activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
+            rows = gate_rows(design, cells, instances, units, sinks, activity)
+        except (OSError, Unreadable) as error:
+            print(f"power_by_unit: FAIL cannot read {error}")
+            return 1
+        lines = [["clock gate", "unit", "flops", "open (%)"]]
+        lines += [[f"``{gate.replace(unit + '.', '', 1)}``", f"``{unit}``", f"{flops:,}", f"{share * 100:.1f}"]
+                  for gate, unit, flops, share in rows]
+        weighted = sum(flops * share for _, _, flops, share in rows)
+        gated = sum(flops for _, _, flops, _ in rows)
+        lines.append(["total", "", f"{gated:,}", f"{weighted * 100 / gated:.1f}" if gated else ""])
+        with open(args.gates, "w") as handle:
+            handle.write(table(lines) + "\n")
+        print(f"power_by_unit: {len(rows)} clock gates drive {gated:,} flops, open {weighted * 100 / max(gated, 1):.1f}% "
+              f"of the edges weighted by flops")
     return status
 
 
