@@ -8,7 +8,9 @@ test or run that covers it. Rows R1 to R5 come from a second reading of the
 plan, and R6 onwards from our own work on it. Rows L1 to L5 come from the
 same kind of review of the change that made the lane count a parameter.
 Rows C1 to C5 come from a reading of the landed files against the layout
-handed over, before release.
+handed over, before release. Rows G1 to G7 come from a review of the clock
+gating plan of release 1.1 by a reviewer who had only the requirements and the
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,38 @@ handed over, before release.
      - high
      - The interface gives the exact latency and symbol interval without backpressure, the specification derives them from the schedule, and the bench checks every symbol against them.
      - bench runs ``latency`` and ``workload`` at both lane counts; the ``pass_chain`` mutant is caught in the sign-off's ``--seed 4`` draw (testbench notes, *Mutant draws*)
+   * - G1
+     - Enables taken from phases of the schedule miss loads that the schedule itself contains: the final list written into A through the merge pipeline, the scatter's merge reads of A, the last steps' writes in the drain of each pass, the output unit's reads of B. With the merge pipeline closed outside the scatter, no impulse reaches A and every symbol with peaks goes out unchanged.
+     - high
+     - Each enable is the OR of the load strobes of the registers below it (``a_we_next``, ``read_pending``, the valids in flight), one gate for each buffer half and each macro. The specification gives each gate's enable and its measured open share.
+     - ``make gating-check`` (no register differs from the transparent-gate build in eight runs); the testbench's twelve runs at both lane counts
+   * - G2
+     - Mutants that the testbench cannot see: an enable stuck at 1, and a new load condition removed again, which is release 1.0's behaviour.
+     - high
+     - None in the design. The testbench is that of release 1.0, so it cannot count a gate's open cycles. The specification says that these mutants survive, and the sign-off's mutant draw on the gated RTL is recorded against its limits.
+     - sign-off ``mutants`` on the gated RTL (run record *Standard-cell power on the workload*)
+   * - G3
+     - The lockstep check compares the gated RTL only with itself, in the runs it simulates. A change from release 1.0, such as the fit's copy of its inputs loading one edge later, would pass it.
+     - medium
+     - The fit's copy loads on the edge of ``start`` while idle, the same edge on which release 1.0 last copied it. The testbench checks every output beat and the exact latency on all twelve runs. The ports of the gated RTL are compared with those of release 1.0 in every cycle.
+     - the testbench's exact latency (13,862) and interval (13,841); ``make port-check``
+   * - G4
+     - Paths between a gated group and its ungated neighbours now have clock paths that part near the root, which costs derate on setup at SS and hold at FF, where release 1.0 had +32.7 ps and +9.4 ps.
+     - medium
+     - Timed with the gates placed, at every corner, before routing and in sign-off.
+     - sign-off ``slack`` on the gated layout
+   * - G5
+     - The enable budget of 650 ps left out the setup uncertainty and the derate, and the reset term comes from the synchronizer that drives every flop of the domain.
+     - low
+     - The budget is restated at about 600 ps. The reset reaches each gate from the same logic reset net as the flops, and the gating checks time it.
+     - sign-off ``slack`` (gating checks at SS and FF)
+   * - G6
+     - The estimated idle shares were off for several groups (the store's read data loads for the output unit and for the check in pass 10), and one gate for a whole buffer would open for both halves.
+     - low
+     - One gate a half and a macro. The table gives the open share measured on the workload instead of the estimate.
+     - ``make power-by-unit`` (clock gate table)
+   * - G7
+     - A configuration copy loaded outside a group's window, or a done pulse that falls on the edge after the window closes, would be missed.
+     - low
+     - The locator copies its settings on ``start`` and the fit its inputs on ``start``, both inside their windows. The fit's window lasts through the edge on which ``done`` falls, and the locator's through ``done``.
+     - ``make gating-check``; the testbench's ``config`` run

@@ -687,6 +687,16 @@ an ``rst_n`` pulse between two edges and on an ``APPLY`` lost with ``hresetn``
 ``hresp`` come from flops, because the port rule of the interface was not met
 (row R12).
 
+Release 1.1 lifts the freeze for clock gating alone, with the power report
+of release 1.0 as its reason (*Clock gating* below). It adds 26 clock gates
+in the fit, the peak locator, the SRAM wrappers, the symbol store and the
+transform engine, a ``scan_en`` port on each unit and wrapper that has one,
+the peak locator's ``active`` flop, and load conditions on the registers that
+used to load on every cycle (the locator's input register, the fit's copy of
+its inputs, the solver's multiplier operands and the transform engine's fit
+port pipeline). Nothing else in the RTL
+changed, and the testbench and its cases are those of release 1.0.
+
 The macros form one band along the north edge, in data-flow order from west to
 east: observation table, symbol store, buffers A and B. They face each other
 in pairs across pin channels, placed MX or R180, so that clock, address and
@@ -747,115 +757,114 @@ Clock gating
 
 Release 1.0 spent 24.75 mW in the standard cells on the testbench's
 ``workload`` run at SS: 5.47 mW in the clock tree, 16.01 mW in the flops and
-3.28 mW in the logic (sign-off power check on the layout of aacc468). The
-flops' share is mostly their clock pins. The output unit's 3,222 flops sit
-behind its 19 clock gates and take 0.20 uW each, while the other 12,300 or so
-see every edge and take 1.1 to 1.4 uW whether they load or not. The tree that
-drives them makes up most of the clock figure. We therefore gate the register
-groups that the schedule leaves idle, and place each gate at the root of its
-group, so that the group's share of the tree stops with it.
+3.28 mW in the logic (sign-off power check on the layout of aacc468, table by
+unit in the run record *Standard-cell power on the workload*). The flops'
+share is mostly their clock pins. The output unit's 3,222 flops sit behind its
+19 clock gates and take 0.20 uW each, while the other 12,300 or so see every
+edge and take 1.1 to 1.4 uW whether they load or not. The tree that drives
+them makes up most of the clock figure. We therefore gate the register groups
+that the schedule leaves idle, and place each gate at the root of its group,
+so that the group's share of the tree stops with it.
 
-The schedule above fixes how long each group works. A symbol takes 13,841
-cycles at two lanes with the east port ready, and the table gives the cycles in
-which each group can load, for one iteration of four peaks and ``M = 256``.
-The idle share is what the gate saves, and the estimate takes 1.0 uW for each
-flop that the gate stops.
+The schedule above says how long each group works. A symbol takes 13,841
+cycles at two lanes with the east port ready. The fit works for its sweeps and
+solve (1,812 cycles of one iteration of four peaks with ``M = 256``, 13%), the
+peak locator for pass 10 of the inverse transform and the eight cycles after it
+(531 cycles, 4%), and the symbol store's and buffers' data registers only in
+the cycles of their own reads and writes. The lanes and twiddle generators
+work in 94% of the cycles and stay ungated, and so do the stream slices, the
+port registers, the sequencer, capture and the crossings.
+
+Each gate's enable is the OR of the load conditions of the registers below
+it, taken from the flops that already strobe them, not from a phase of the
+schedule. The write data of buffer A, for example, opens with ``a_we_next``,
+which covers the pass writes in the drain after the last step, the scatter's
+merges and the final list write. The SRAM read capture opens with its
+wrapper's ``read_pending``, which covers the passes, the scatter's merge reads
+and the output unit's reads of B and of the store. The table gives every gate
+and the share of clock edges that it passed on the ``workload`` run at two
+lanes, from the activity of the sign-off's power check on the gated layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - gate
      - flops
-     - loads during
-     - cycles a symbol
-     - idle
-     - estimate (mW)
-   * - fit, with its solver, divider and multiplier
-     - 2,878
-     - fit sweeps and solve
-     - 1,830
-     - 87%
-     - 2.5
-   * - peak locator
-     - 1,253
-     - pass 10 of the inverse transform and the 10 cycles after it
-     - 540
-     - 96%
-     - 1.2
-   * - read data of the four symbol store SRAMs
-     - 512
-     - the cycle after each read (output unit and its check in pass 10)
-     - about 520
-     - 96%
-     - 0.5
-   * - write data of the four symbol store SRAMs
-     - 512
-     - each write of a captured word, one macro at a time
-     - 512
-     - 96%
-     - 0.5
-   * - read data of the four buffer SRAMs
-     - 512
-     - the cycle after each read, in the first cycle of every pass step
-     - about 3,100 a buffer
-     - 78%
-     - 0.4
-   * - write data of buffers A and B
-     - 512
-     - each write, in the second cycle of a step of every other pass, and the scatter's merges
-     - about 3,100 a buffer
-     - 78%
-     - 0.4
-   * - flags of buffer A
-     - 512
-     - clears and writes of A
-     - about 3,100
-     - 78%
-     - 0.4
-   * - sample write and forwarding pipeline of the transform engine
-     - about 250
-     - the scatter
-     - 518
-     - 96%
-     - 0.2
-   * - fit port pipeline of the transform engine
-     - about 400
-     - fit sweeps
-     - 1,550
-     - 89%
-     - 0.4
-   * - read data of the two observation table SRAMs
-     - 128
-     - fit sweeps and the scatter
-     - about 1,000
-     - 93%
-     - 0.1
+     - enable
+     - open
+   * - ``u_fit.u_gate``
+     - 2,878, the whole fit with its solver, divider and multiplier
+     - ``rst``, ``start`` or ``busy``
+     - 12.6%
+   * - ``u_peak.u_locator_gate``
+     - 990, the locator but its input register
+     - ``rst``, ``start`` or ``active`` (start to done)
+     - 3.7%
+   * - ``u_peak.u_beat_gate``
+     - 264, the input register
+     - ``in_valid``
+     - 1.8%
+   * - ``u_read_gate`` of each SRAM wrapper
+     - 128 a wrapper (43 in each observation table wrapper)
+     - ``read_pending``
+     - 1.8% (store), 3.6% (table), 19.5 to 22.2% (buffers)
+   * - ``u_symbol_store.gen_wdata[m].u_gate``
+     - 128 a macro
+     - ``write_hit[m]``
+     - 0.9%
+   * - ``u_transform.gen_wdata[h].u_a_gate``, ``u_b_gate``
+     - 128 a half and buffer
+     - ``a_we_next[h]``, ``b_we_next[h]``
+     - 18.6 to 21.3%
+   * - ``u_transform.gen_flags[h].u_gate``
+     - 256 a half
+     - ``rst``, ``clear_a`` or a write of A
+     - 18.7%
+   * - ``u_transform.u_sample_gate``
+     - 266, the sample write and forwarding pipeline
+     - ``write_valid`` or a sample valid in flight
+     - 3.6%
+   * - ``u_transform.u_read_gate``
+     - 128, the read data of B
+     - ``read_valid_s3``
+     - 3.6%
+   * - ``u_transform.u_fit_gate``
+     - 626, the fit port's pipeline
+     - ``fit_valid`` or a fit valid in flight
+     - 10.7%
 
-Together they should save about 6.6 mW in the flops, and roughly a third of
-the tree's 5.47 mW, because the gates stop about 40% of the clock pins for
-most of each symbol. The lanes and twiddle generators stay ungated, because
-they work in 94% of the cycles, and so do the stream slices and the port
-registers, whose enables would come from input pins.
+The 26 gates stop 7,798 flops. With the output unit's 19 gates, 10,623 flops
+are behind a gate, and they see 7.8% of the clock edges on the workload.
 
 Each group is written so that it holds whenever its gate is closed, even with
-the gate made transparent. A register that used to load on every cycle, such
-as the peak locator's input register or the fit's copy of its inputs, now
-loads only with its valid or its start, which its gate's enable covers. Every
-enable also holds the domain's logic reset, so that reset reaches every flop
-on the edge on which it asserts. This makes the gating invisible at every
-register, and a lockstep simulation of the gated RTL against the same RTL with
-transparent gates must see no register differ (``make gating-check``). A gate
-whose enable is stuck at 1 only costs power, which no port can show, so the
-testbench cannot catch that mutant.
+the gate made transparent. A register that used to load on every cycle now
+loads only with its own strobe, which its gate's enable covers: the peak
+locator's input register with ``in_valid``, the fit's copy of its inputs with
+``start`` while idle (the same edge on which release 1.0 last copied them, so
+the latency is unchanged), the solver's multiplier operands when a product
+issues, and the transform engine's fit port pipeline with its own valids. Every enable also holds the domain's logic reset where a flop
+below it has one, so that reset reaches that flop on the edge on which it
+asserts. ``make gating-check`` runs eight of the testbench's runs twice, with
+real and with transparent gates, and fails on any register that differs in
+any cycle (*Clock-gating check* in the tests). It shows that the enables cover
+every load in those runs. Only the testbench shows that the gated design still
+does what release 1.0 did, since it compares every output beat and the exact
+latency with the reference model.
 
-The gate gets its clock early, because it stands at the root of its group,
-while the flops that launch its enable are clocked at the end of the tree.
-The enable therefore comes from flops through a few gates, never from an input
-pin or an arithmetic path. With the flops at about 280 ps of insertion at SS
-and a gate at about 130 ps, the enable has 889 - 150 ps less the flop's
-clock-to-output and the gate's 30 ps setup, about 650 ps, which a short path
-meets even across the die. Every gate takes ``scan_en`` on its test enable, so
-that it is open throughout scan shift.
+A gate whose enable is stuck at 1 only costs power, which no port can show,
+and a register's new load condition removed again is release 1.0's behaviour.
+The testbench cannot catch either mutant, and the sign-off's mutant draw may
+land on one.
+
+Each gate stands near the root of its group and gets its clock early, while
+the flops that launch its enable sit at the end of the tree. With the flops
+at about 280 ps of insertion at SS and a gate at about 130 ps, the enable has
+889 ps less 150 ps of insertion difference, 27 ps of setup uncertainty, about
+20 ps of derate on the two clock paths, the flop's clock-to-output and the
+gate's setup of about 30 ps, so about 600 ps. The enables therefore come from
+flops through a few gates, never from an input pin or an arithmetic path, and
+the sign-off's gating checks time each one at both corners. Every gate takes
+``scan_en`` on its test enable, so that it is open throughout scan shift.
 
 Test
 ----
