@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan picture of a routed DEF: the SRAM macros outlined and named, the standard cells shaded by unit, the
-M8 and M9 supply straps drawn faintly and the port registers marked. Signal wires are left out.
-
-A cell takes the unit of its top-level instance name. A cell that synthesis left without a hierarchical name
-(_123_) takes the unit that most of the cells it drives go to, as the table of cells by unit counts it "by fan-out";
-cells that the layout flow added (repair, hold and clock buffers) are grey. Fill, decap and tap cells are not drawn.
-
-The cells are drawn with numpy; ImageMagick's convert writes the names and the legend and the PNG.
-"""
+"""Floorplan picture of a routed DEF: SRAMs named, cells shaded by unit, supply straps faint, no signal wires."""
 
 import argparse
 import os
