@@ -52,3 +52,62 @@ gating-check-negative: gating-inputs
 	@$(call gating_runs,$(GATING_NEGATIVE_DIR)/broken,$(GATING_NEGATIVE_RUNS))
 	python3 scripts/gating_check.py summary --work $(GATING_NEGATIVE_DIR)/broken --runs $(GATING_NEGATIVE_RUNS) \
 	  --expect-difference
+
+# Port check in the simulator (poppy sim): make port-check, make port-check-negative
+#
+# Release 1.0's RTL comes from the git history. Both builds of a run simulate side by side at PORT_THREADS each.
+PORT_RELEASE ?= 214a216
+PORT_DIR ?= $(BUILD)/ports/check
+PORT_NEGATIVE_DIR ?= $(BUILD)/ports/negative
+PORT_RUNS ?=
+PORT_NEGATIVE_RUNS ?= test=workload
+PORT_THREADS ?= 2
+PORT_SIM = poppy sim --threads $(PORT_THREADS) --build-threads $(PORT_THREADS) --seed 1 --timescale 1ns/1ps \
+  --top inc_tb --top port_probe
+
+define port_release
+rm -rf $(1) && mkdir -p $(1)/release; \
+git cat-file -e $(PORT_RELEASE)^{commit} 2>/dev/null \
+  || { echo "port-check: FAIL commit $(PORT_RELEASE) is not in this checkout's history,"\
+       "so release 1.0's RTL cannot be read"; exit 1; }; \
+git archive $(PORT_RELEASE) rtl design.json | tar -x -C $(1)/release \
+  || { echo "port-check: FAIL the RTL of $(PORT_RELEASE) could not be extracted"; exit 1; }
+endef
+
+define port_prepare
+python3 scripts/port_check.py prepare --work $(1) --release-rtl $(1)/release/rtl \
+  --release-design $(1)/release/design.json --release-name $(PORT_RELEASE) $(addprefix --model ,$(BENCH_CELL_MODELS)) \
+  $(if $(2),--runs $(2))
+endef
+
+define port_runs
+while read -r run plusargs; do \
+  mkdir -p $(1)/$$run && rm -f $(1)/$$run/*; \
+  for build in release current; do \
+    ( $(PORT_SIM) --cache $(1)/cache/$$build -f $(1)/$$build.f $$plusargs +port_vcd=$(1)/$$run/$$build.vcd \
+        > $(1)/$$run/$$build.log 2>&1; echo $$? > $(1)/$$run/$$build.status ) & \
+  done; \
+  wait; \
+  python3 scripts/port_check.py judge --work $(1) --run $$run || exit 1; \
+done < $(1)/runs.txt
+endef
+
+.PHONY: port-check port-check-negative port-inputs
+
+port-inputs:
+	@test -n "$(GATING_SIM_VERSION)" || { echo "port-check: FAIL poppy is not on PATH"; exit 1; }
+	@command -v yosys > /dev/null || { echo "port-check: FAIL yosys is not on PATH"; exit 1; }
+	@command -v git > /dev/null || { echo "port-check: FAIL git is not on PATH"; exit 1; }
+
+port-check: port-inputs
+	@$(call port_release,$(PORT_DIR))
+	$(call port_prepare,$(PORT_DIR),$(PORT_RUNS))
+	@$(call port_runs,$(PORT_DIR))
+	python3 scripts/port_check.py summary --work $(PORT_DIR)
+
+# A copy of the current RTL that drives m_axis_tdata differently while m_axis_tvalid is low must be found
+port-check-negative: port-inputs
+	@$(call port_release,$(PORT_NEGATIVE_DIR))
+	$(call port_prepare,$(PORT_NEGATIVE_DIR),$(PORT_NEGATIVE_RUNS)) --broken
+	@$(call port_runs,$(PORT_NEGATIVE_DIR))
+	python3 scripts/port_check.py summary --work $(PORT_NEGATIVE_DIR) --expect-difference
