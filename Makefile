@@ -102,7 +102,7 @@ prove-regs:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-gating ci-flow ci-sizes ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-gating ci-ports ci-flow ci-sizes ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -135,6 +135,12 @@ ci-reset: xcheck-rtl
 ci-gating:
 	$(MAKE) --no-print-directory gating-check
 	$(MAKE) --no-print-directory gating-check-negative
+
+# Every port of inc must match release 1.0 in every cycle of every bench run, and the check must still find a
+# change that the bench misses
+ci-ports:
+	$(MAKE) --no-print-directory port-check
+	$(MAKE) --no-print-directory port-check-negative
 
 # The specification's table of cells by unit must be that of the netlist just synthesized
 ci-sizes: ci-flow
