@@ -42,3 +42,41 @@ power and the limits' 4 and 2 mW), over a workload of 51,282 ns.
 The output unit's gated flops take 0.20 uW each. Every other flop of the
 ``clk`` domain takes 1.1 to 1.4 uW, most of it on its clock pin, whether it
 loads or not.
+
+Clock gates, first layout
+-------------------------
+
+The RTL of 38269ea adds 26 clock gates (specification, *Clock gating*). Its
+layout (built in a work tree from 5beecdf with that RTL, routed DEF md5
+``5f88ddcd``) routed with 0 markers, +36.8 ps of setup and +10.1 ps of hold in
+the router's timing, and a clock tree of 284 ps insertion and 50 ps skew at
+SS. ``make power`` on it:
+
+.. code-block:: text
+
+   unit                 flops  flops (mW)  per flop (uW)  clock tree (mW)  logic (mW)  total (mW)
+   u_transform          4,379        3.62           0.83             1.30        2.35        7.27
+   u_output             3,222        0.66           0.20             0.42        0.41        1.49
+   u_sequencer            879        1.00           1.13             0.42        0.02        1.43
+   u_slice_in             533        0.64           1.19             0.29        0.04        0.97
+   u_fit                2,878        0.55           0.19             0.15        0.22        0.92
+   u_slice_out            293        0.33           1.14             0.12        0.03        0.49
+   u_cdc                  261        0.31           1.17             0.13        0.00        0.44
+   u_obs_table            290        0.25           0.86             0.12        0.03        0.40
+   u_capture              237        0.28           1.19             0.08        0.02        0.39
+   u_symbol_store       1,080        0.13           0.12             0.06        0.04        0.24
+   u_regs                 260        0.11           0.44             0.08        0.00        0.20
+   u_peak               1,254        0.09           0.07             0.02        0.06        0.18
+   resets                   8        0.01           0.92             0.00        0.00        0.01
+   total               15,574        7.97           0.51             3.21        3.23       14.41
+
+The standard cells came down from 24.75 to 14.41 mW, under the goal of 18.5
+mW with the first attempt: the flops from 16.01 to 7.97 mW and the tree from
+5.47 to 3.21 mW, while the logic stayed at 3.23 mW. The fit, the peak locator
+and the symbol store now take a tenth of what they took. The transform engine
+still spends 2.35 mW in its logic and 3.62 mW in its lanes' flops, which work
+in nearly every cycle. ``power_mw`` fell from 92.52 to 82.20 mW, with the
+SRAMs' estimate unchanged at 67.79 mW.
+
+The 45 gates drive 10,623 flops and passed 7.8% of the clock edges,
+weighted by flops. Their open shares are in the specification's table.
