@@ -76,6 +76,7 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # Reset inputs
 set reset_synchronizers [get_cells {u_core_reset.* u_fabric_reset.*}]
+set reset_nets [get_nets -quiet -of_objects [get_pins -quiet {u_core_reset.u_gate_last/SETN u_fabric_reset.u_gate_last/SETN}]]
 
 # rst_n and hresetn are asynchronous and land only on the clear and set pins of their own inc_reset_sync, whose
 # flops drive the port gates and the logic reset. The pin-to-synchronizer paths get a one-period bound and no hold
@@ -83,6 +84,14 @@ set reset_synchronizers [get_cells {u_core_reset.* u_fabric_reset.*}]
 # hreadyout (889 less 1250 ps).
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
+
+# Synthesis builds the test bypass of each port gate with a consensus term (reset input or gate flop) that the case
+# analysis of test_mode leaves open, so the timer runs the resets through it into the logic and the gated ports, and
+# the timing views take that as the resets' setup arcs. In function mode a reset reaches the logic only through the
+# port gates' clear and set, so the bypass inputs on the reset nets are cut.
+if {[llength $reset_nets]} {
+    set_disable_timing [get_pins -of_objects $reset_nets -filter {direction == input && full_name !~ u_*_reset.u_gate_*}]
+}
 
 # Crossings into clk
 set core_receivers [get_cells {u_cdc.u_request_sync.capture* u_cdc.u_status_ack_sync.capture* u_cdc.staging*}]
