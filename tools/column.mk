@@ -2,9 +2,10 @@
 # scripts/column_timing.tcl): make column
 #
 # Slow and outside CI. Each session has one corner loaded: the block alone (SS, FF), the flat column with each
-# copy's parasitics (SS, FF) and the column through the Liberty models (SS, TT, FF). column_compare.py then fails
-# on a copy that differs from the block alone, an unmatched exception, or a model arc more than COLUMN_LIMIT_PS
-# from flat timing.
+# copy's parasitics (SS, FF) and the column through the Liberty models (SS, TT, FF) in function mode, and the block
+# alone and the flat column (SS, FF) in scan shift. column_compare.py then fails on a copy that differs from the
+# block alone in either mode, an unmatched exception, or a model arc or reset bound more than COLUMN_LIMIT_PS from
+# flat timing.
 
 COLUMN_DIR = $(BUILD)/column
 COLUMN_VIEWS = $(BUILD)/views
@@ -15,8 +16,9 @@ COLUMN_PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 COLUMN_INDEXES = $(shell seq 0 $$(($(COLUMN_COPIES) - 1)))
 COLUMN_SPEFS = $(foreach index,$(COLUMN_INDEXES),$(COLUMN_DIR)/inc_copy$(index).spef)
 COLUMN_TIMING_INPUTS = scripts/column_timing.tcl flow/settings.tcl $(COLUMN_DIR)/views.md5
-COLUMN_RUNS = block_SS block_FF flat_SS flat_FF model_SS model_TT model_FF
-COLUMN_VIEW_FILES = $(addprefix $(COLUMN_VIEWS)/,inc.v inc.spef inc.lef inc_pins.csv inc_func.sdc \
+COLUMN_RUNS = block_SS block_FF flat_SS flat_FF model_SS model_TT model_FF shift_block_SS shift_block_FF \
+  shift_flat_SS shift_flat_FF
+COLUMN_VIEW_FILES = $(addprefix $(COLUMN_VIEWS)/,inc.v inc.spef inc.lef inc_pins.csv inc_func.sdc inc_shift.sdc \
   $(foreach corner,SS TT FF,inc_$(corner).lib inc_$(corner)_clock.tsv))
 
 .PHONY: column
@@ -43,15 +45,17 @@ $(COLUMN_DIR)/inc_copy%.spef: $(COLUMN_DIR)/views.md5 scripts/column_spef.py
 	python3 scripts/column_spef.py --spef $(COLUMN_VIEWS)/inc.spef --copy $* --output $@.new
 	mv $@.new $@
 
-# One session: $(1) run name, $(2) its variables. /usr/bin/time keeps the run time and peak memory in the log.
+# One session: $(1) run name, $(2) its variables, $(3) mode (func unless given). /usr/bin/time keeps the run time
+# and peak memory in the log.
 define column_session
 	@test -n "$(COLUMN_PNR_VERSION)" || { echo "column: laypnr is not on PATH"; exit 1; }
 	rm -rf $(COLUMN_DIR)/$(1)
-	$(2) OUTPUT_DIR=$(COLUMN_DIR)/$(1) BLOCK_NETLIST=$(COLUMN_VIEWS)/inc.v BLOCK_SDC=$(COLUMN_VIEWS)/inc_func.sdc \
+	$(2) MODE=$(or $(3),func) OUTPUT_DIR=$(COLUMN_DIR)/$(1) BLOCK_NETLIST=$(COLUMN_VIEWS)/inc.v \
+	  BLOCK_SDC=$(COLUMN_VIEWS)/inc_$(or $(3),func).sdc \
 	  /usr/bin/time -v $(COLUMN_PNR) -log $(COLUMN_DIR)/$(1).log scripts/column_timing.tcl \
 	  > $(COLUMN_DIR)/$(1).out 2>&1 \
 	  || { tail -5 $(COLUMN_DIR)/$(1).out; echo "column: session $(1) failed, see $(COLUMN_DIR)/$(1).out"; exit 1; }
-	@grep -E '^column_timing: (.* worst|check_setup|exceptions|parasitics|done)' $(COLUMN_DIR)/$(1).log | sort -u
+	@grep -E '^column_timing: (.* worst|.* reset|check_setup|exceptions|parasitics|done)' $(COLUMN_DIR)/$(1).log | sort -u
 	@grep -E 'Maximum resident|Elapsed' $(COLUMN_DIR)/$(1).out
 endef
 
@@ -66,6 +70,14 @@ $(COLUMN_DIR)/model_%/slack.tsv: $(COLUMN_TIMING_INPUTS) $(COLUMN_DIR)/column_mo
 	$(call column_session,model_$*,COLUMN_VIEW=model CORNER=$* TOP=column_model \
 	  NETLIST=$(COLUMN_DIR)/column_model.v LIBERTY=$(COLUMN_VIEWS)/inc_$*.lib ABSTRACT=$(COLUMN_VIEWS)/inc.lef \
 	  CLOCK_FILE=$(COLUMN_VIEWS)/inc_$*_clock.tsv PORT_ARCS=1)
+
+# Scan shift, each copy with the block's shift constraints
+$(COLUMN_DIR)/shift_block_%/slack.tsv: $(COLUMN_TIMING_INPUTS)
+	$(call column_session,shift_block_$*,COLUMN_VIEW=block CORNER=$* SPEF=$(COLUMN_VIEWS)/inc.spef,shift)
+
+$(COLUMN_DIR)/shift_flat_%/slack.tsv: $(COLUMN_TIMING_INPUTS) $(COLUMN_DIR)/column.v $(COLUMN_SPEFS)
+	$(call column_session,shift_flat_$*,COLUMN_VIEW=flat CORNER=$* TOP=column NETLIST=$(COLUMN_DIR)/column.v \
+	  COPY_SPEF_DIR=$(COLUMN_DIR),shift)
 
 # The sessions run one after another, so that no two hold the column at once.
 .NOTPARALLEL: $(COLUMN_DIR)/column_report.txt
