@@ -43,10 +43,32 @@ unset_path_exceptions -to [all_outputs]
 # Liberty
 write_timing_model -library_name inc_$corner -cell_name inc $::env(OUTPUT_LIB)
 
+# Port gates' clock arrival
+# A model's reset arc counts from the clock pin of the registers that the reset reaches, where the block's bound on
+# the resets ignores clock latency. The top takes this early arrival off the bound that it restates on the pin.
+set reset_clocks {rst_n clk hresetn hclk}
+set reset_arrival {}
+foreach {port clock} $reset_clocks {
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {![get_property $clock_pin is_register_clock]} {
+        continue
+      }
+      with_output_to_variable text {report_arrival -digits 3 $clock_pin}
+      if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+        dict lappend reset_arrival $clock $early
+      }
+    }
+  }
+  if {![dict exists $reset_arrival $clock]} {
+    error "views: $port reaches no register of $clock"
+  }
+}
+
 # Clock arrival, which the top balances its own registers against. The mean is that of the port budgets
 # (registers alone), the earliest and latest count the SRAM clock pins too.
 set handle [open $::env(OUTPUT_CLOCKS) w]
-puts $handle "clock\tcorner\tmean_ps\tearliest_ps\tlatest_ps\tsinks"
+puts $handle "clock\tcorner\tmean_ps\tearliest_ps\tlatest_ps\tsinks\treset_gate_ps"
 foreach clock {clk hclk} {
   set times {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -59,8 +81,9 @@ foreach clock {clk hclk} {
     error "views: $clock reaches no register"
   }
   set mean [mean_clock_arrival $clock]
-  puts $handle [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%d" $clock $corner $mean \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  puts $handle [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%d\t%.1f" $clock $corner $mean \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] \
+    [tcl::mathfunc::min {*}[dict get $reset_arrival $clock]]]
 }
 close $handle
 

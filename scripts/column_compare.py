@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Results of the column: each copy's slack against the block's, the exceptions and constraint checks of every
-session, and the models' port arcs against flat timing."""
+"""Results of the column: each copy's slack against the block's in both modes, the exceptions and constraint checks
+of every session, and the models' port arcs and reset bounds against flat timing."""
 
 import argparse
 import csv
@@ -13,13 +13,13 @@ def fail(message):
     sys.exit(f"column_compare: {message}")
 
 
-def read_table(path):
+def read_table(path, empty=False):
     try:
         with open(path) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
     except OSError as error:
         fail(f"{path}: {error}")
-    if not rows:
+    if not rows and not empty:
         fail(f"{path} holds no row")
     return rows
 
@@ -43,7 +43,8 @@ def slack_of(run_dir, run):
 
 
 def exception_lines(run_dir, run):
-    rows = read_table(run_dir / run / "exceptions.txt")
+    # Shift mode has no exception, so only its header may stand there.
+    rows = read_table(run_dir / run / "exceptions.txt", empty=run.startswith("shift_"))
     for row in rows:
         if row["result"] not in ("matched", "UNMATCHED"):
             fail(f"{run}/exceptions.txt: unparsed row {row}")
@@ -55,6 +56,33 @@ def check_setup_lines(run_dir, run):
     if not path.exists():
         fail(f"{path} is missing")
     return [line for line in path.read_text().splitlines() if line.startswith("Warning")]
+
+
+def reset_bounds(run_dir, run):
+    table = {}
+    for row in read_table(run_dir / run / "resets.tsv"):
+        table[(row["copy"], row["port"])] = float(row["slack_ps"])
+    return table
+
+
+def copies_against_block(flat, block, copy_limit, mode, failures):
+    """Rows of each copy's worst setup at SS and hold at FF against the block alone, and the failures."""
+    copies = sorted({copy for copy, _ in flat["SS"]}, key=lambda name: int(name.rsplit("_", 1)[1]))
+    rows = []
+    for copy in copies:
+        row = [copy]
+        for corner, check in (("SS", "setup"), ("FF", "hold")):
+            if (copy, check) not in flat[corner]:
+                fail(f"no {check} at {corner} for {copy} in {mode} mode")
+            value = flat[corner][(copy, check)][0]
+            alone = block[corner][("block", check)][0]
+            row += [value, value - alone]
+            if abs(value - alone) > copy_limit:
+                failures.append(f"{copy} {check} at {corner} in {mode} mode is {value - alone:+.2f} ps from the "
+                                f"block alone")
+        row += [flat["SS"][(copy, "hold")][0], flat["FF"][(copy, "setup")][0]]
+        rows.append(row)
+    return copies, rows
 
 
 def port_arcs(run_dir, run):
@@ -80,27 +108,34 @@ def main():
     # Copies against the block alone (same extraction) and against sign-off
     block = {corner: slack_of(args.run_dir, f"block_{corner}") for corner in ("SS", "FF")}
     flat = {corner: slack_of(args.run_dir, f"flat_{corner}") for corner in ("SS", "FF")}
-    copies = sorted({copy for copy, _ in flat["SS"]}, key=lambda name: int(name.rsplit("_", 1)[1]))
+    copies, rows = copies_against_block(flat, block, args.copy_limit, "function", failures)
     lines.append("copy\tsetup_SS\tminus_block\tminus_signoff\thold_FF\tminus_block\tminus_signoff\t"
                  "hold_SS\tsetup_FF")
-    for copy in copies:
-        row = [copy]
-        for corner, check, reference in (("SS", "setup", signoff["setup_slack_ns"]),
-                                         ("FF", "hold", signoff["hold_slack_ns"])):
-            if (copy, check) not in flat[corner]:
-                fail(f"no {check} at {corner} for {copy}")
-            value = flat[corner][(copy, check)][0]
-            alone = block[corner][("block", check)][0]
-            row += [f"{value:.2f}", f"{value - alone:+.2f}", f"{value - reference:+.2f}"]
-            if abs(value - alone) > args.copy_limit:
-                failures.append(f"{copy} {check} at {corner} is {value - alone:+.2f} ps from the block alone")
-        row += [f"{flat['SS'][(copy, 'hold')][0]:.2f}", f"{flat['FF'][(copy, 'setup')][0]:.2f}"]
-        lines.append("\t".join(row))
+    for copy, setup, setup_gap, hold, hold_gap, hold_slow, setup_fast in rows:
+        lines.append("\t".join([copy, f"{setup:.2f}", f"{setup_gap:+.2f}",
+                                f"{setup - signoff['setup_slack_ns']:+.2f}", f"{hold:.2f}", f"{hold_gap:+.2f}",
+                                f"{hold - signoff['hold_slack_ns']:+.2f}", f"{hold_slow:.2f}", f"{setup_fast:.2f}"]))
     lines.append("block\t" + "\t".join([
         f"{block['SS'][('block', 'setup')][0]:.2f}", "", f"{block['SS'][('block', 'setup')][0] - signoff['setup_slack_ns']:+.2f}",
         f"{block['FF'][('block', 'hold')][0]:.2f}", "", f"{block['FF'][('block', 'hold')][0] - signoff['hold_slack_ns']:+.2f}",
         f"{block['SS'][('block', 'hold')][0]:.2f}", f"{block['FF'][('block', 'setup')][0]:.2f}"]))
     lines.append(f"sign-off\t{signoff['setup_slack_ns']:.1f}\t\t\t{signoff['hold_slack_ns']:.1f}")
+    lines.append("")
+
+    # Scan shift: copies against the block alone in shift mode
+    shift_block = {corner: slack_of(args.run_dir, f"shift_block_{corner}") for corner in ("SS", "FF")}
+    shift_flat = {corner: slack_of(args.run_dir, f"shift_flat_{corner}") for corner in ("SS", "FF")}
+    shift_copies, rows = copies_against_block(shift_flat, shift_block, args.copy_limit, "shift", failures)
+    if shift_copies != copies:
+        failures.append(f"shift mode has the copies {shift_copies}, function mode {copies}")
+    lines.append("shift\tsetup_SS\tminus_block\thold_FF\tminus_block\thold_SS\tsetup_FF")
+    for copy, setup, setup_gap, hold, hold_gap, hold_slow, setup_fast in rows:
+        lines.append("\t".join([copy, f"{setup:.2f}", f"{setup_gap:+.2f}", f"{hold:.2f}", f"{hold_gap:+.2f}",
+                                f"{hold_slow:.2f}", f"{setup_fast:.2f}"]))
+    lines.append("\t".join(["block", f"{shift_block['SS'][('block', 'setup')][0]:.2f}", "",
+                            f"{shift_block['FF'][('block', 'hold')][0]:.2f}", "",
+                            f"{shift_block['SS'][('block', 'hold')][0]:.2f}",
+                            f"{shift_block['FF'][('block', 'setup')][0]:.2f}"]))
     lines.append("")
 
     # Exceptions and constraint checks
@@ -113,6 +148,29 @@ def main():
             failures.append(f"{run}: unmatched in {row['where']}: {row['command']}")
         for warning in check_setup_lines(args.run_dir, run):
             lines.append(f"{run}: check_setup: {warning}")
+    lines.append("")
+
+    # Reset bounds through the models against flat timing, and the block alone
+    for corner in ("SS", "FF"):
+        flat_resets = reset_bounds(args.run_dir, f"flat_{corner}")
+        model_resets = reset_bounds(args.run_dir, f"model_{corner}")
+        alone = reset_bounds(args.run_dir, f"block_{corner}")
+        for key in sorted(set(flat_resets) ^ set(model_resets)):
+            failures.append(f"{corner}: reset bound on {' '.join(key)} only in "
+                            f"{'flat' if key in flat_resets else 'model'} timing")
+        for port in ("rst_n", "hresetn"):
+            keys = [key for key in sorted(set(flat_resets) & set(model_resets)) if key[1] == port]
+            if not keys:
+                failures.append(f"{corner}: no reset bound on {port}")
+                continue
+            gaps = [model_resets[key] - flat_resets[key] for key in keys]
+            for key, gap in zip(keys, gaps):
+                if abs(gap) > args.limit:
+                    failures.append(f"{corner}: reset bound on {' '.join(key)} is {model_resets[key]:.2f} ps "
+                                    f"through the model, {flat_resets[key]:.2f} ps flat")
+            lines.append(f"{corner}: {port} bound in {len(keys)} copies, flat {min(flat_resets[key] for key in keys):.2f}"
+                         f" to {max(flat_resets[key] for key in keys):.2f} ps (block alone "
+                         f"{alone[('block', port)]:.2f}), model less flat {min(gaps):+.2f} to {max(gaps):+.2f} ps")
     lines.append("")
 
     # Port arcs of the models against flat timing

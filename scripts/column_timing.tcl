@@ -1,5 +1,5 @@
 # Timing of the column of inc copies at one corner: flat from the routed netlist and its parasitics, through the
-# Liberty model, or the block alone as the reference for both
+# Liberty model, or the block alone as the reference for both, in function or scan shift mode
 
 source flow/settings.tcl
 
@@ -11,6 +11,10 @@ if {![info exists corner_libs($corner)]} {
 set view $::env(COLUMN_VIEW)
 if {$view ni {block flat model}} {
   error "column_timing: view $view is none of block, flat and model"
+}
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift} || ($mode eq "shift" && $view eq "model")} {
+  error "column_timing: no $view view in $mode mode"
 }
 set output_dir $::env(OUTPUT_DIR)
 file mkdir $output_dir
@@ -59,7 +63,7 @@ if {$view eq "block"} {
   }
   set copies [lsort -dictionary $copies]
 }
-note "$view view at $corner, copies: [expr {[llength $copies] ? $copies : {none, the block alone}}]"
+note "$view view at $corner in $mode mode, copies: [expr {[llength $copies] ? $copies : {none, the block alone}}]"
 
 # Parasitics, once for each copy
 # With read_spef -path a port net's node stays the copy's pin, and the top port that drives or loads the net is
@@ -127,17 +131,24 @@ proc get_ports_all {names} {
 }
 
 # Mean arrival at the registers of each clock, which stands in for the budgets' reference pin where the copies
-# are models
+# are models, and the early arrival at its port gates
 set mean_arrival {}
+set reset_gate_arrival {}
 if {$view eq "model"} {
   set handle [open $::env(CLOCK_FILE)]
-  gets $handle
+  set columns [split [gets $handle] \t]
   while {[gets $handle line] >= 0} {
-    lassign [split $line \t] clock clock_corner mean
-    if {$clock_corner ne $corner} {
-      error "column_timing: $::env(CLOCK_FILE) is for $clock_corner, not $corner"
+    foreach name $columns value [split $line \t] {
+      set field($name) $value
     }
-    dict set mean_arrival $clock $mean
+    if {$field(corner) ne $corner} {
+      error "column_timing: $::env(CLOCK_FILE) is for $field(corner), not $corner"
+    }
+    if {![info exists field(reset_gate_ps)]} {
+      error "column_timing: $::env(CLOCK_FILE) gives no arrival at the port gates"
+    }
+    dict set mean_arrival $field(clock) $field(mean_ps)
+    dict set reset_gate_arrival $field(clock) $field(reset_gate_ps)
   }
   close $handle
 }
@@ -166,6 +177,9 @@ namespace eval ::exception_words {
   proc set_false_path {args} {
     list set_false_path {*}$args
   }
+  proc set_disable_timing {args} {
+    list set_disable_timing {*}$args
+  }
 }
 set exception_log [open $output_dir/exceptions.txt w]
 set exception_failures 0
@@ -187,6 +201,10 @@ proc apply_exception {command copy} {
     } elseif {$word in {-from -to -through}} {
       set option $word
     }
+  }
+  # A disabled pin is searched through, and matches when no path is left through it.
+  if {[lindex $words 0] eq "set_disable_timing"} {
+    dict lappend lists -through {*}[concat {*}[lindex $words end]]
   }
   # The resolved constraints name each object exactly, so every name must find one. A pattern must find the
   # same number in every copy.
@@ -210,7 +228,7 @@ proc apply_exception {command copy} {
   }
   {*}$words
   set kind [lindex $words 0]
-  set side [expr {$kind eq "set_false_path" ? "min" : "max"}]
+  set side [expr {$kind eq "set_max_delay" ? "max" : "min"}]
   set search {}
   dict for {option objects} $lists {
     lappend search $option $objects
@@ -258,7 +276,7 @@ foreach command $commands {
     set_input_delay - set_output_delay - set_load - set_driving_cell - set_case_analysis {
       lappend copy_commands $command
     }
-    set_max_delay - set_false_path {
+    set_max_delay - set_false_path - set_disable_timing {
       lappend exceptions $command
     }
     default {
@@ -306,17 +324,19 @@ if {$view eq "block"} {
   }
 } else {
   # The model holds the plain timing of every port, and the integration notes restate the port exceptions on
-  # each copy's pins.
-  foreach command {
-    {set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/rst_n]}
-    {set_false_path -hold -to [get_pins u_inc_*/rst_n]}
-    {set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/hresetn]}
-    {set_false_path -hold -to [get_pins u_inc_*/hresetn]}
-    {set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/scan_in*]}
-    {set_false_path -hold -to [get_pins u_inc_*/scan_in*]}
-    {set_max_delay 889 -ignore_clock_latency -through [get_pins u_inc_*/scan_out*]}
-    {set_false_path -hold -through [get_pins u_inc_*/scan_out*]}
-  } {
+  # each copy's pins. A reset's bound loses the early clock arrival at its port gates, from which the model's
+  # arc counts.
+  set core_reset_bound [format %.1f [expr {889 - [dict get $reset_gate_arrival clk]}]]
+  set fabric_reset_bound [format %.1f [expr {889 - [dict get $reset_gate_arrival hclk]}]]
+  foreach command [list \
+    "set_max_delay $core_reset_bound -ignore_clock_latency -to \[get_pins u_inc_*/rst_n\]" \
+    {set_false_path -hold -to [get_pins u_inc_*/rst_n]} \
+    "set_max_delay $fabric_reset_bound -ignore_clock_latency -to \[get_pins u_inc_*/hresetn\]" \
+    {set_false_path -hold -to [get_pins u_inc_*/hresetn]} \
+    {set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/scan_in*]} \
+    {set_false_path -hold -to [get_pins u_inc_*/scan_in*]} \
+    {set_max_delay 889 -ignore_clock_latency -through [get_pins u_inc_*/scan_out*]} \
+    {set_false_path -hold -through [get_pins u_inc_*/scan_out*]}] {
     apply_exception $command ""
   }
 }
@@ -365,6 +385,30 @@ foreach side {max min} check {setup hold} {
   }
 }
 close $handle
+
+# Reset bounds of each copy: flat from the copy's reset ports, through the models to their pins
+if {$mode eq "func"} {
+  set handle [open $output_dir/resets.tsv w]
+  puts $handle "copy\tport\tslack_ps\tendpoint"
+  foreach copy [expr {[llength $copies] ? $copies : {block}}] {
+    foreach port {rst_n hresetn} {
+      switch -- $view {
+        block {set search [list -from [get_ports $port]]}
+        flat {set search [list -from [get_ports copy[copy_index $copy]_$port]]}
+        model {set search [list -to [get_pins $copy/$port]]}
+      }
+      set path_ends [find_timing_paths {*}$search -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $path_ends] || ![[lindex $path_ends 0] is_path_delay]} {
+        error "column_timing: no bound on $port of $copy"
+      }
+      set path_end [lindex $path_ends 0]
+      set slack [ps [$path_end slack]]
+      puts $handle [format "%s\t%s\t%.2f\t%s" $copy $port $slack [get_full_name [$path_end pin]]]
+      note [format "%s reset %s %.2f ps" $copy $port $slack]
+    }
+  }
+  close $handle
+}
 
 # Port arcs of every copy, as the view check times them: the constraints' driver on every data input, no port
 # exception, and each clock in turn with every port delay at zero. The clock ports keep the constraints' driver

@@ -173,9 +173,11 @@ def read_measurements(path):
     return table
 
 
-# Kinds of figure that every view of inc must have, so that a view which lost a kind of arc cannot pass
-NEEDED_KINDS = ("setup", "hold", "clock_to_output_late", "clock_to_output_early", "combinational_late",
-                "combinational_early", "clock_tree_min", "clock_tree_max", "minimum_period", "pulse_width")
+# Kinds of figure that every view of inc must have, so that a view which lost a kind of arc cannot pass. No input
+# reaches an output without a register in function mode, so input-to-output arcs are compared where they exist but
+# not required.
+NEEDED_KINDS = ("setup", "hold", "clock_to_output_late", "clock_to_output_early", "clock_tree_min", "clock_tree_max",
+                "minimum_period", "pulse_width")
 
 
 def compare(args):

@@ -377,7 +377,7 @@ def models_summary(args):
         column = {"verdict": f"{report['verdict'][1]}, {report['verdict'][2]} failures"}
         total = 0
         for label, kinds in KIND_GROUPS:
-            count = sum(report["kinds"][kind][0] for kind in kinds)
+            count = sum(report["kinds"][kind][0] for kind in kinds if kind in report["kinds"])
             column[label] = str(count)
             total += count
         if total != int(report["compared"][0]):
@@ -414,7 +414,7 @@ def models_summary(args):
 
 
 # Clock arrival
-CLOCK_COLUMNS = ["clock", "corner", "mean_ps", "earliest_ps", "latest_ps", "sinks"]
+CLOCK_COLUMNS = ["clock", "corner", "mean_ps", "earliest_ps", "latest_ps", "sinks", "reset_gate_ps"]
 
 
 def read_clock_file(path, corner):
@@ -427,7 +427,7 @@ def read_clock_file(path, corner):
         try:
             if len(fields) != len(CLOCK_COLUMNS) or fields[1] != corner or fields[0] not in CLOCKS:
                 raise ValueError
-            arrivals[fields[0]] = [float(value) for value in fields[2:5]] + [int(fields[5])]
+            arrivals[fields[0]] = [float(value) for value in fields[2:5]] + [int(fields[5]), float(fields[6])]
         except ValueError:
             raise Unreadable(f"{path}:{number}: cannot parse {line!r}")
     for clock in CLOCKS:
@@ -461,7 +461,8 @@ def clocks_summary(args):
             table[(clock, corner)] = [f"``{clock}``", corner, f"{arrivals[clock][0]:.1f}",
                                       f"{arrivals[clock][1]:.1f}, {arrivals[clock][2]:.1f}",
                                       f"{figures['min']:.1f}, {figures['max']:.1f}",
-                                      f"{max(gaps, key=abs):+.2f}", f"{period:.1f}", str(arrivals[clock][3])]
+                                      f"{max(gaps, key=abs):+.2f}", f"{period:.1f}", str(arrivals[clock][3]),
+                                      f"{arrivals[clock][4]:.1f}"]
     for clock in CLOCKS:
         for corner in CORNERS:
             rows.append(table[(clock, corner)])
@@ -470,7 +471,7 @@ def clocks_summary(args):
                            ["clock", "corner", "mean (clock file)", "earliest, latest (clock file)",
                             "earliest, latest clock pin (flat, rising, no derates)",
                             "models less flat, largest of the four paths", "slack of the full-cycle paths (flat)",
-                            "clock pins"], rows))
+                            "clock pins", "port gates, early (clock file)"], rows))
     return "\n".join(text)
 
 
