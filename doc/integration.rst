@@ -11,10 +11,12 @@ the floorplan and clocks in the specification's *Floorplan and clocking* and
 We hand over the two-lane layout of aacc468, whose routed DEF has the md5
 ``532c170e75a0f20303e06899ca07f52a``. It passes the whole sign-off
 (``runs/signoff-aacc468.txt``, and the ``--release`` run of release 1.0 in
-``runs/release-1.0.txt``; figures in ``runs/signoff.csv``). Every figure
-below is of that layout, from its sign-off or from ``make views`` and ``make
-check-views`` at 15fb9ea, which passed all five of its checks, as they did
-again in the clean clone of release 1.0 (214a216). The pin, model
+``runs/release-1.0.txt``; figures in ``runs/signoff.csv``). The function
+mode's constraints changed after that run (30cda71, see *Resets through the
+models*), and the timing models, the clock files and ``inc_func.sdc`` were
+written again from the same layout. Every figure below is of that layout,
+from its sign-off or from ``make views`` and ``make check-views`` at
+14e20ba, which passed all five of its checks. The pin, model
 and clock tables are generated from the views by ``make views`` and included
 from ``doc/views``. The first line of each names the files and the layout that
 it was built from, and ``make check-views`` fails when a copy in
@@ -53,8 +55,8 @@ view only, and the figures that rest on them are marked as estimates.
      - timing models, library ``inc_SS`` (0.63 V, 100 C), ``inc_TT`` (0.70 V, 25 C), ``inc_FF`` (0.77 V, 0 C), one cell ``inc``, function mode. Arcs and minimum periods of paths through the SRAMs are estimates, because every corner takes the SRAMs' typical view, derated by 10% each way.
      - timing of the top with each copy as one cell
    * - ``inc_SS_clock.tsv``, ``inc_TT_clock.tsv``, ``inc_FF_clock.tsv``
-     - clock arrival at the registers, mean, earliest and latest. The earliest and latest count the SRAM clock pins too, and are estimates where one of those sets them.
-     - balancing the top's clock tree
+     - clock arrival at the registers, mean, earliest and latest. The earliest and latest count the SRAM clock pins too, and are estimates where one of those sets them. The last column is the early arrival at the port gates that the clock's reset input reaches.
+     - balancing the top's clock tree, and the reset bounds through the models
    * - ``inc_func.sdc``, ``inc_shift.sdc``
      - the block's constraints of both modes, resolved on the routed netlist
      - the budgets that the block meets, and the exceptions of its inner paths for flat timing
@@ -135,17 +137,17 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
 ``u_inc_7`` here.
 
 * **Mode.** The models are the function mode: ``scan_en`` and ``test_mode`` held at
-  0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and the inner
-  exceptions of ``inc_shift.sdc`` (below).
+  0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and each
+  copy's ``inc_shift.sdc``, as the column was timed (below).
 * **Drivers and loads.** Drive every input from a real cell. The models hold
   each pin's capacitance (``clk`` 6.9 fF, ``hclk`` 2.5 fF in ``inc_SS.lib``).
   The tables of the clock pins run over their slew up to 313 ps on ``clk``
   and 319 ps on ``hclk``, and the check reads them at 50 ps, the slew to
   which the block's own tree is built.
 * **Derates.** Setup and hold tables hold the block's own derates (5% early and
-  late on cells and nets). The delay arcs (clock to output,
-  reset to output) and the clock tree paths are nominal, and take the derate
-  that the top sets on the instance. The check times the models with the
+  late on cells and nets). The delay arcs (clock to output) and the clock
+  tree paths are nominal, and take the derate that the top sets on the
+  instance. The check times the models with the
   block's derates, 0.95 early and 1.05 late, so a top that sets other derates
   moves the delay arcs with them.
 * **Port exceptions.** The models hold the plain timing of every port. The
@@ -155,10 +157,11 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
 
   .. code-block:: tcl
 
-     # resets: one core period to the synchronizers, no hold
-     set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/rst_n]
+     # resets: one core period to the port gates less their early clock
+     # arrival (reset_gate_ps of inc_CORNER_clock.tsv), no hold
+     set_max_delay [expr {889 - $clk_reset_gate}] -ignore_clock_latency -to [get_pins u_inc_*/rst_n]
      set_false_path -hold -to [get_pins u_inc_*/rst_n]
-     set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/hresetn]
+     set_max_delay [expr {889 - $hclk_reset_gate}] -ignore_clock_latency -to [get_pins u_inc_*/hresetn]
      set_false_path -hold -to [get_pins u_inc_*/hresetn]
      # scan ports in function mode: static, one core period, no hold
      set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/scan_in*]
@@ -166,16 +169,16 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
      set_max_delay 889 -ignore_clock_latency -through [get_pins u_inc_*/scan_out*]
      set_false_path -hold -through [get_pins u_inc_*/scan_out*]
 
-  Through the models the two reset lines bound another path than flat
-  timing does (see *Resets through the models*), so time the resets flat.
-  ``rst_n`` also reaches ``s_axis_tready`` and ``m_axis_tvalid``, and
-  ``hresetn`` reaches ``hreadyout`` and ``hresp``, through the port gates
-  (combinational arcs in the models). They are timed as they stand.
+  A model's reset arc counts from the clock pin of the port gates, while
+  the block's bound ignores clock latency, so the reset lines take the port
+  gates' early arrival off the bound: 185.4 ps of ``clk`` and 98.5 ps of
+  ``hclk`` at SS (*Resets through the models*). The models have no arc from
+  an input to an output.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block, and their crossings stay inside it. The minimum period of each
   clock pin in the models is that of its full-cycle paths inside the block:
-  ``clk`` 856.3 ps at SS, 617.8 at TT and 487.9 at FF, ``hclk`` 1,099.9, 787.1
-  and 607.6 (``inc_CORNER.lib``). A copy at SS therefore has the 32.7 ps of
+  ``clk`` 856.3 ps at SS, 617.8 at TT and 487.9 at FF, ``hclk`` 1,097.5, 782.9
+  and 604.7 (``inc_CORNER.lib``). A copy at SS therefore has the 32.7 ps of
   the clock table below on its own, in the router's extraction. The worst
   setup of the sign-off of aacc468, +32.7 ps, is on the west inputs, whose
   registers sit at their pins.
@@ -189,11 +192,12 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
 The clock files give, from the clock pin with 50 ps of slew and the block's
 derates, the mean arrival at the registers (the SRAMs left out, as the port
 budgets count it) and the earliest and latest of registers and SRAMs, each
-midway between its early and late arrival. The models' clock tree paths are
+midway between its early and late arrival, and the early arrival at the port
+gates of the clock's reset input. The models' clock tree paths are
 the earliest and latest arrival at any clock pin without derates, read here
 at 50 ps and set against flat timing of the same pins. The last columns give
-the slack of each clock's full-cycle paths inside the block, flat, and the
-number of clock pins that the clock files count.
+the slack of each clock's full-cycle paths inside the block, flat, the
+number of clock pins that the clock files count, and the port gates' arrival.
 
 .. include:: views/clocks.rst
 
@@ -242,7 +246,9 @@ Flat timing with the netlist
 copies with the block alone. Each copy came out equal to the block to the
 hundredth of a ps (setup +30.77 ps at SS, hold +10.06 ps at FF on the router's
 extraction, against sign-off's +32.7 and +9.4). Eight copies took 3.5 GB and
-four minutes a corner in the router.
+four to six minutes a corner in the router. Scan shift is timed the same way with each
+copy's ``inc_shift.sdc``, and there too every copy equals the block alone
+(setup +4,676.86 ps at SS, hold +10.06 ps at FF, 12 s a corner).
 
 * **Netlist.** Read ``inc.v`` once, and give each copy's ports top ports of
   their own. Link from Liberty alone, without the LEFs. With the LEFs read the
@@ -254,32 +260,81 @@ four minutes a corner in the router.
   Instead, write a copy of ``inc.spef`` for each copy with every name under
   ``u_inc_N/`` and the port nodes named after the copy's top ports
   (``scripts/column_spef.py``), and read each at the top without ``-path``.
-* **Inner exceptions.** Apply the ``set_max_delay`` and ``set_false_path``
-  lines of ``inc_func.sdc`` with ``current_instance u_inc_N`` for each copy,
-  but first rename the block's ports in them to the copy's top ports.
+* **Inner exceptions.** Apply the ``set_max_delay``, ``set_false_path`` and
+  ``set_disable_timing`` lines of ``inc_func.sdc`` with ``current_instance
+  u_inc_N`` for each copy, but first rename the block's ports in them to the
+  copy's top ports.
   ``get_ports`` searches the top whatever the current instance, so as written
   the reset and ``scan_out`` lines did nothing and the ``scan_in`` line kept
   only the lockup latches.
 * **Context.** The clocks, port delays, drivers and loads of ``inc_func.sdc``
-  go to each copy's top ports, with each ``-reference_pin`` moved to the same
-  register in the copy. One clock on all eight ``clk`` ports (and one on the
+  (or ``inc_shift.sdc``) go to each copy's top ports, with each
+  ``-reference_pin`` moved to the same register in the copy. One clock on all eight ``clk`` ports (and one on the
   ``hclk`` ports) keeps each copy's own driver and load.
 
-Each exception matched in every copy, and ``check_setup`` found no
-unconstrained endpoint. It names the two resets of each copy as inputs
-without a delay, as it does for the block alone, because our constraints
-leave them unclocked and bound only by ``set_max_delay``.
+Each of the 16 inner exceptions matched in every copy, the six disabled pins
+of the test bypass among them, and ``check_setup`` found no unconstrained
+endpoint. It names the two resets of each copy as inputs without a delay, as
+it does for the block alone, because our constraints leave them unclocked and
+bound only by ``set_max_delay``. The shift constraints have no exception, and
+``check_setup`` found nothing in shift mode.
 
 Resets through the models
 -------------------------
 
-Through the models, the reset lines above find their pins but bound another
-path. A model's setup arc at ``rst_n`` and ``hresetn`` is the reset's
-asynchronous path through the reset gate into the logic, which flat timing
-never times, so the 889 ps bound reads -288.5 ps on ``hresetn`` at SS, where
-the flat bound to the synchronizers has +427.5 ps. Time the resets flat until
-the models leave that arc out. The models' other port arcs agree with flat
-timing of the column within 2.4 ps at SS and 1.9 ps at FF in every copy.
+In function mode a reset reaches the logic only through the clear and set
+pins of its port gates, the two flops at the input of each
+``inc_reset_sync``. Next to them sits the test bypass, which synthesis builds
+with a consensus term (the reset input or the gate flop). The case analysis of
+``test_mode`` cannot turn that term off, so the timer ran each reset through
+the bypass into the logic and the gated ports. Flat timing left those paths
+untimed, because the resets have no input delay, but the models took them as
+the resets' setup arcs and as arcs from ``rst_n`` to ``s_axis_tready`` and
+``m_axis_tvalid`` and from ``hresetn`` to ``hreadyout`` and ``hresp``. The
+889 ps line then read -288.5 ps on ``hresetn`` at SS, against +577.0 ps flat.
+The constraints now disable the bypass inputs on the reset nets (30cda71), and
+the models have neither kind of arc.
+
+A model's reset arc is then the recovery check at the port gates, counted from
+their clock pin. The block's bound ignores clock latency, so a line that
+restates it at 889 ps leaves the port gates' clock arrival inside the arc and
+reads that much more slack than flat timing, 188.9 ps on ``rst_n`` and
+99.0 ps on ``hresetn`` at SS. The reset lines above therefore take the early
+arrival at the port gates off the bound. The clock files give it, and the
+clock table above lists it. In the column of eight the lines then give the
+flat slack within 3.9 ps in every copy:
+
+.. list-table:: Reset bounds of every copy in the column, ps (``make column`` at 14e20ba)
+   :header-rows: 1
+
+   * - reset
+     - corner
+     - flat
+     - through the models
+     - difference
+   * - ``rst_n``
+     - SS
+     - +427.53
+     - +431.07
+     - +3.54
+   * - ``hresetn``
+     - SS
+     - +577.02
+     - +577.50
+     - +0.48
+   * - ``rst_n``
+     - FF
+     - +656.42
+     - +653.88
+     - -2.54
+   * - ``hresetn``
+     - FF
+     - +731.10
+     - +727.28
+     - -3.82
+
+The models' other port arcs agree with flat timing of the column within
+2.4 ps at SS and 1.9 ps at FF in every copy.
 
 How far the models can be trusted
 ---------------------------------
@@ -318,8 +373,12 @@ says nothing about the SRAMs' own timing at SS and FF.
 What changed since the last hand-off
 ------------------------------------
 
-The layout is the same as at the last hand-off (aacc468), and so are the
-files that ``make views`` writes from it. The notes changed:
+The layout is the same as at the last hand-off (aacc468). The function mode's
+constraints disable the test bypass on the reset nets (30cda71), so the timing
+models, the clock files and ``inc_func.sdc`` were written again, and the rest
+of what ``make views`` writes is unchanged. Flat timing of the block did not
+move (setup +30.77 ps at SS and hold +10.06 ps at FF on the router's
+extraction, with and without the change). The notes changed:
 
 * The pin figures had been those of the older four-lane die (south pins to
   254.652 um, ``clk`` at 128.892 um). They now come from the pin plan of this
@@ -332,14 +391,22 @@ files that ``make views`` writes from it. The notes changed:
   ``-path``, linking without the LEFs, and port names in the inner
   exceptions), the channel height and the supply straps at the top are
   derived, and the reset lines are found not to serve through the models.
+* The models lost the resets' paths through the test bypass: 630 setup and
+  630 hold figures a corner where there were 634, and no input-to-output arc
+  where there were 16. The clock files gained the port gates' early arrival,
+  and the reset lines take it off their bound, so that they give the slack of
+  flat timing (*Resets through the models*).
+* Scan shift of the column was timed flat, and every copy equals the block
+  alone (``runs/column.rst``).
 
 What the top must still check
 -----------------------------
 
 * Hold at the top, flat. Each copy has +9.4 ps at FF in sign-off, and flat
   timing inside a larger design can read a few ps worse than the block alone.
-* The resets of every copy, flat, and scan shift of the column, which was not
-  timed here.
+* Its reset distribution to every copy, with the reset lines of each corner.
+  The port gates' arrival differs by corner, so each corner's lines take it
+  from that corner's clock file.
 * Its own clock tree, balanced to the mean arrival of ``inc_CORNER_clock.tsv``.
 * Its supply drop from the bumps to the M9 straps, within 0.94% on ``VDD``
   and 0.83% on ``VSS``, with the Pad straps that *Supplies* asks for.

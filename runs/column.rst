@@ -6,7 +6,11 @@ the hand-off views of the layout of aacc468 (routed DEF md5
 532c170e75a0f20303e06899ca07f52a) and timed it the way the top's owner would,
 following the integration notes' *Flat timing with the netlist* and *Timing
 with the models*, which had not been tried at a top before. ``make column``
-does all of it (896828e, f394ffb). It is slow and stays outside CI.
+does all of it (896828e, f394ffb, and since ec02ec1 and 14e20ba also scan
+shift and the reset bounds). It is slow and stays outside CI. The figures
+below are of ``make column`` at 14e20ba, on the same layout, with the
+function mode's constraints of 30cda71 and the views that ``make views``
+wrote from them.
 
 The column
 ----------
@@ -48,27 +52,44 @@ clocks, uncertainties and derates. In the column of models the reference pin
 does not exist, so each port delay moves by the corner's mean arrival from
 ``inc_CORNER_clock.tsv`` (later for inputs, earlier for outputs).
 
-Each session loads one corner: the block alone at SS and FF, the flat column
-at SS and FF, and the column of models at SS, TT and FF.
+Each session loads one corner: in function mode the block alone at SS and FF,
+the flat column at SS and FF, and the column of models at SS, TT and FF, and
+in scan shift the block alone and the flat column at SS and FF.
 
-.. list-table:: Sessions of ``make column`` at f394ffb, four threads each
+.. list-table:: Sessions of ``make column``, four threads each
    :header-rows: 1
 
    * - session
-     - wall time
+     - wall time at f394ffb
+     - wall time at 14e20ba
      - peak memory
    * - block alone, SS and FF
      - 4 to 5 s
+     - 5 to 6 s
      - 0.9 GB
    * - flat column, SS
      - 3 min 27 s
+     - 6 min 20 s
      - 3.5 GB
    * - flat column, FF
      - 4 min 0 s
+     - 6 min 10 s
      - 3.5 GB
    * - models, SS, TT and FF
      - about 1 s
+     - about 1 s
      - 0.3 GB
+   * - shift, block alone, SS and FF
+     -
+     - 2 s
+     - 0.8 GB
+   * - shift, flat column, SS and FF
+     -
+     - 12 to 13 s
+     - 3.2 GB
+
+The flat sessions at 14e20ba shared the machine with other runs (a load
+average of 15 on its 15 cores), so their times say little.
 
 All eight copies fitted flat: the netlist holds 75,000 cells and 579,000
 taps and fillers a copy, and linked from Liberty alone the fillers become
@@ -167,6 +188,61 @@ hold was 4 to 6 ps worse flat at another top (see ``signoff help closing``).
 Here it did not move, but each copy keeps the context it was signed off in
 and no wire of the top was modelled, so that margin is not tested here.
 
+Scan shift
+----------
+
+Shift is timed flat at SS and FF with each copy's ``inc_shift.sdc``, entered
+as the function mode's constraints are: the two 10 ns clocks once over the
+column, and the port delays, drivers, loads and the case analysis of
+``scan_en`` and ``test_mode`` on each copy's top ports. The shift constraints
+have no exception. Every copy equals the block alone in shift mode, to the
+hundredth of a ps.
+
+.. list-table:: Worst slack in shift mode, ps (``build/column/column_report.txt``)
+   :header-rows: 1
+
+   * - copy
+     - setup, SS
+     - less the block alone
+     - hold, FF
+     - less the block alone
+     - hold, SS
+     - setup, FF
+   * - each of ``u_inc_0`` to ``u_inc_7``
+     - +4,676.86
+     - 0.00
+     - +10.06
+     - 0.00
+     - +25.91
+     - +4,787.63
+   * - block alone
+     - +4,676.86
+     -
+     - +10.06
+     -
+     - +25.91
+     - +4,787.63
+
+The worst setup is the scan input of ``u_regs.discards[2]`` at both corners.
+The worst hold is the scan input of ``u_fit.fit_angle[7]`` at FF, the same
+hop and figure as in function mode, since a hold check does not depend on the
+period. ``check_setup`` found no input without a delay and no unconstrained
+endpoint in shift mode, in the column or for the block alone, because shift
+gives every input a delay, the resets included. A shift session of the column
+of eight takes 12 s.
+
+The check was seen to fail once. In a column of two copies
+(``make column COLUMN_COPIES=2 COLUMN_DIR=build/column-scaled``) we scaled
+every capacitance and resistance of ``inc_copy1.spef``, and each net's total,
+by 1.5 and ran ``make column`` again, which timed the flat sessions anew:
+
+.. code-block:: text
+
+   FAIL u_inc_1 setup at SS in function mode is -82.69 ps from the block alone
+   FAIL u_inc_1 hold at FF in function mode is -15.28 ps from the block alone
+   FAIL u_inc_1 setup at SS in shift mode is -58.65 ps from the block alone
+   FAIL u_inc_1 hold at FF in shift mode is -15.28 ps from the block alone
+
 Constraint checks
 -----------------
 
@@ -176,27 +252,37 @@ must find exactly one), applies it, and searches the paths that it names. A
 bound matches when every endpoint it reaches is timed by it, and a hold cut
 when no hold path is left. ``check_setup`` runs with every check.
 
+A disabled pin matches when it is found and no path runs through it.
+
 .. code-block:: text
 
-   flat_SS: 80 of 80 exceptions matched
+   flat_SS: 128 of 128 exceptions matched
    flat_SS: check_setup: Warning: There are 16 input ports missing set_input_delay.
-   flat_FF: 80 of 80 exceptions matched
+   flat_FF: 128 of 128 exceptions matched
    flat_FF: check_setup: Warning: There are 16 input ports missing set_input_delay.
+   block_SS: 16 of 16 exceptions matched
    block_SS: check_setup: Warning: There are 2 input ports missing set_input_delay.
    block_SS: check_setup: Warning: There are 21 unconstrained endpoints.
+   shift_flat_SS: 0 of 0 exceptions matched
+   shift_flat_FF: 0 of 0 exceptions matched
 
    build/column/flat_SS/exceptions.txt, first copy (the command column left out)
    where    result   objects          endpoints  by_bound  worst_ps
+   u_inc_0  matched  -through 1       0          0         -         (six rows)
    u_inc_0  matched  -from 1, -to 67  68         68        666.74
-   u_inc_0  matched  -from 1, -to 59  59         59        410.57
+   u_inc_0  matched  -from 1, -to 59  59         59        412.98
    u_inc_0  matched  -from 2, -to 11  4          4         427.53
    u_inc_0  matched  -from 20         20         20        421.42
    u_inc_0  matched  -to 16           16         16        714.85
 
-The five rows are the bound from ``clk`` to the ``hclk`` receivers, from
-``hclk`` to the ``clk`` receivers, from the resets to their synchronizers,
-from the scan inputs and lockup latches, and to the scan outputs. The five
-hold cuts that follow them match with no hold path left.
+The six rows first are the disabled inputs of the resets' test bypass, which
+``inc_func.sdc`` names as the pins of the routed netlist. The five that follow
+are the bound from ``clk`` to the ``hclk`` receivers, from ``hclk`` to the
+``clk`` receivers, from the resets to their synchronizers, from the scan
+inputs and lockup latches, and to the scan outputs. The five hold cuts after
+them match with no hold path left. The bound into the ``clk`` receivers
+gained 2.4 ps over the column of f394ffb (410.57 ps), because the slow slew of
+the reset net no longer reaches the bypass output that feeds them.
 
 The 16 inputs without a delay are the two resets of each copy, which the
 block's constraints leave unclocked and bound by ``set_max_delay`` alone. The
@@ -232,13 +318,76 @@ What the recipe needed
   ``scan_out`` bound and its hold cut did nothing, and the ``scan_in`` bound
   kept only its lockup latches (4 of 10 exceptions lost a copy). The script
   renames those ports to the copy's top ports before it enters the copy.
-* **Resets through the models.** The notes' reset lines match, but they
-  bound something else. A model's setup arc at ``rst_n`` and ``hresetn``
-  holds the asynchronous path through the reset gate into the logic, which
-  flat timing never times because the resets have no input delay. The
-  restated 889 ps bound then has -288.5 ps of slack on ``hresetn`` and +10.5 ps on ``rst_n`` at SS (+80.6 and +292.2 at TT, +290.6 and +443.8 at FF), where the flat bound to the
-  synchronizers has +427.5 ps at SS and +656.4 ps at FF. We left the notes' lines as they are.
-  The resets must be judged in flat timing until the notes say otherwise.
+* **Resets through the models.** The notes' reset lines matched but bounded
+  something else, until 30cda71 and 14e20ba (next section).
+
+Resets through the models
+-------------------------
+
+The column of f394ffb found that the notes' reset lines, restated at 889 ps
+on each copy's pins, bound another path than flat timing. That path was not
+the asynchronous set and clear of the port gates, which the timer does not
+trace, but the test bypass beside them. Synthesis builds the bypass with a
+consensus term (the reset input or the gate flop) that the case analysis of
+``test_mode`` cannot turn off, and the model writer took each reset's worst
+clocked path through it into the logic as the reset's setup arc (on
+``hresetn`` into ``u_cdc.u_request_sync.capture`` and the fabric's
+registers). The model writer keeps no exception with ``-through`` or
+``-to``, so a false path through the bypass changed nothing in the models,
+and a false path from the resets alone took their recovery arcs as well. The
+router's messages are in the tools folder's ``column-log.txt``.
+
+30cda71 therefore disables the bypass inputs on the reset nets in
+``constraints/func.sdc``. The resets then reach only the port gates, in flat
+timing and in the models, and the sign-off's constraint checks pass with it
+(``signoff run --only sdc,constrained,exceptions`` on this layout: 23, 19 and
+3 items passed, with 17 exceptions where there were 16). Flat timing of the
+block did not move (setup +30.77 ps at SS, hold +10.06 ps at FF).
+
+What was left between the two readings is the clock latency. A model's reset
+arc counts from the port gates' clock pin, while the block's bound ignores
+clock latency, so a line at 889 ps reads the port gates' clock arrival as
+extra slack. 14e20ba writes the early arrival at the port gates into the
+clock files, and the reset lines take it off their bound (703.6 ps on
+``rst_n`` and 790.5 ps on ``hresetn`` at SS, 773.0 and 825.7 at FF). The
+column then gives the flat slack within 3.9 ps in every copy, and
+``column_compare.py`` fails on a reset bound more than 10 ps from flat timing.
+
+.. list-table:: Reset bounds, ps, the same in every copy
+   :header-rows: 1
+
+   * - reading
+     - ``rst_n``, SS
+     - ``hresetn``, SS
+     - ``rst_n``, FF
+     - ``hresetn``, FF
+   * - flat, to the port gates
+     - +427.53
+     - +577.02
+     - +656.42
+     - +731.10
+   * - models, 889 ps (f394ffb)
+     - +10.5
+     - -288.5
+     - +443.8
+     - +290.6
+   * - models without the bypass, 889 ps
+     - +616.47
+     - +676.00
+     - +769.88
+     - +790.58
+   * - models without the bypass, less the port gates' arrival (14e20ba)
+     - +431.07
+     - +577.50
+     - +653.88
+     - +727.28
+
+The third row is the check seen to fail once. We gave a column of one copy
+the clock files with the port gates' arrival set to zero
+(``COLUMN_VIEWS=build/views-nogate COLUMN_DIR=build/column-nogate``), and
+``column_compare.py`` failed on all four lines, for example
+``FAIL SS: reset bound on u_inc_0 rst_n is 616.47 ps through the model,
+427.53 ps flat``. The scaled copy above failed it too.
 
 Models against flat timing
 --------------------------
@@ -247,8 +396,11 @@ For the port arcs both columns get the context of the view check: the
 constraints' driver on every data input, no port exception, and each clock in
 turn with every port delay at zero. Unlike the view check, the clock ports
 keep the constraints' driving cell instead of 50 ps of slew. Each copy has
-1,036 arcs (setup and hold at each input, clock to output early and late),
-8,288 in all. A difference is the model's figure less flat timing's.
+1,026 arcs (setup and hold at each input, clock to output early and late),
+8,208 in all. The column of f394ffb had ten more, which ran from a reset
+through the test bypass: setup and hold from ``hresetn`` against ``clk``, and
+clock to output from the other clock at the four gated ports. A difference
+is the model's figure less flat timing's.
 
 .. list-table:: Largest differences, ps (the same in every copy)
    :header-rows: 1
@@ -262,12 +414,12 @@ keep the constraints' driving cell instead of 50 ps of slew. Each copy has
      - -2.39 (``hwrite``, ``hclk``)
      - -0.37 (``scan_in[0]``, ``clk``)
      - +0.65 (``m_axis_tdata[55]``)
-     - -0.71 (``s_axis_tready``, from ``hclk``)
+     - -0.21 (``m_axis_tvalid``)
    * - FF
      - -1.89 (``hwrite``, ``hclk``)
      - -0.36 (``scan_in[6]``, ``clk``)
-     - +0.60 (``m_axis_tdata[53]``)
-     - -0.19 (``m_axis_tvalid``, from ``hclk``)
+     - +0.62 (``s_axis_tready``)
+     - +0.16 (``scan_out[6]``)
 
 They agree with the view check's own differences (-2.28 ps on ``hwrite`` at
 SS), and every copy gives the same spread. No arc is found in one view
@@ -304,8 +456,9 @@ What was not tried
 ------------------
 
 The top's own wires, clock tree and reset distribution are not modelled: each
-copy sees its ports as it did at sign-off. Scan shift (``inc_shift.sdc``) was
-not timed at the column. Flat timing used the router's extraction and
-timer, not sign-off's. The Pad layer's resistance and the bumps are unknown,
-so the supply figures above are reasoning only. The resets through the
-models are left open, as above.
+copy sees its ports as it did at sign-off. Flat timing used the router's
+extraction and timer, not sign-off's. The Pad layer's resistance and the
+bumps are unknown, so the supply figures above are reasoning only. The reset
+lines were timed at SS and FF, and at TT only as matched exceptions. The
+column was timed on the layout of aacc468 with the constraints of 30cda71,
+not on a layout built from them.
