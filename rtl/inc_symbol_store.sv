@@ -79,11 +79,15 @@ module inc_symbol_store (
       .gated_clk   (gated_clk)
     );
 
+    logic [127:0] data;
+
     always_ff @(posedge gated_clk) begin
       if (write_hit[macro]) begin
-        wdata[macro] <= write_data;
+        data <= write_data;
       end
     end
+
+    assign wdata[macro] = data;
   end
 
   inc_sram_256x128 u_bank0_lo (

@@ -453,14 +453,18 @@ module inc_transform #(
       .gated_clk   (flags_clk[half])
     );
 
+    logic [255:0] written;
+
     always_ff @(posedge flags_clk[half]) begin
       if (rst || clear_a) begin
-        flags[half] <= '0;
+        written <= '0;
       end
       else if (a_ce[half] && a_we[half]) begin
-        flags[half][a_addr[half]] <= 1'b1;
+        written[a_addr[half]] <= 1'b1;
       end
     end
+
+    assign flags[half] = written;
   end
 
   always_ff @(posedge clk) begin
@@ -606,17 +610,23 @@ module inc_transform #(
       .gated_clk   (b_wdata_clk[half])
     );
 
+    logic [127:0] a_data;
+    logic [127:0] b_data;
+
     always_ff @(posedge a_wdata_clk[half]) begin
       if (a_we_next[half]) begin
-        a_wdata[half] <= a_wdata_next[half];
+        a_data <= a_wdata_next[half];
       end
     end
 
     always_ff @(posedge b_wdata_clk[half]) begin
       if (b_we_next[half]) begin
-        b_wdata[half] <= pass_wdata[half];
+        b_data <= pass_wdata[half];
       end
     end
+
+    assign a_wdata[half] = a_data;
+    assign b_wdata[half] = b_data;
   end
 
   inc_sram_256x128 u_buf_a_lo (
