@@ -7,7 +7,7 @@ receive FFT on its west edge, estimates up to four impulses per iteration from
 the residuals on pilot and null subcarriers, and sends the cleaned symbol to
 the demapper on its east edge. It is one flat macro on ASAP7 with a 1.125 GHz
 core clock (``clk``), a 400 MHz configuration clock (``hclk``), ten SRAM
-macros and about 75,000 placed cells (61,533 after synthesis, derived in
+macros and about 77,000 placed cells (61,853 after synthesis, derived in
 *Floorplan and clocking*). The chip stacks eight copies in a
 column, so they share one GDS, one pin plan and one set of timing models.
 
@@ -627,17 +627,19 @@ iteration is allowed (commit 8304808). That gave 61,362 cells and 8,590 um2
 of standard cells, from which the outline is sized: the core is 245.052 by
 163.35 um (40,029 um2) and the die, with a margin of 1.08 um, 247.212 by
 165.51 um (40,916 um2). The outline was kept when 236d5dd added the response
-flops, and its 8,605.2 um2 of cells start at 53.1%.
+flops, when its 8,605.2 um2 of cells started at 53.1%, and again when the
+clock gates of release 1.1 brought them to 8,657.7 um2, at 53.2%.
 
 The planned size is the measured size of this build. The first estimate of
 about 50,000 placed cells was made before any synthesis, for the datapath of
 four lanes, and the four-lane build came out 53% over it. The design was not
 cut or padded to meet either figure. The planned size is now:
 
-- after synthesis, 61,533 standard cells (15,569 of them registers,
-  8,605.2 um2) and the ten SRAMs, from the RTL of 236d5dd
-- after routing, 74,921 standard cells besides taps and fill, in the layout
-  of aacc468 (its sign-off record has +32.7 ps of setup)
+- after synthesis, 61,853 standard cells (15,570 of them registers and 45
+  clock gates, 8,657.7 um2) and the ten SRAMs, from the gated RTL of
+  release 1.1 (61,533 cells and 8,605.2 um2 at release 1.0)
+- after routing, 76,949 standard cells besides taps and fill, in the layout
+  of release 1.1 (74,921 in the layout of aacc468 at release 1.0)
 
 The table below shows where the synthesized cells go, by top-level instance.
 ``make cell-count`` writes it from the netlist whose MD5 its first line gives,
@@ -646,26 +648,26 @@ stale. Registers and clock gates keep their hierarchical names through
 synthesis, and most other cells do not. Each of those is counted in the unit
 that most of the cells it drives belong to, and a cell that drives only ports
 in the unit that drives it. The column *by fan-out* counts the cells placed
-this way. In this netlist 699 of them drive cells of more than one unit, and
+this way. In this netlist 553 of them drive cells of more than one unit, and
 a tie goes to the unit whose name comes first.
 
 .. include:: sizes/cells_by_unit.rst
 
-Three units hold 71% of the cells. The transform engine takes 19,963, and its
+Three units hold 71% of the cells. The transform engine takes 20,173, and its
 two lanes are only about 10,400 of them, since a lane synthesized alone is
 about 5,200 cells (run record *Two lanes instead of four*). The rest of the
 engine and its 4,379 registers serve the four buffer SRAMs, with the read and
 write words of every macro and the word flags of buffer A. The fit takes
-14,516 cells for its sums and the 4x4 complex solver, and the output unit
-8,999, with most of its 3,222 registers in its result and store FIFOs. A
+14,619 cells for its sums and the 4x4 complex solver, and the output unit
+9,009, with most of its 3,222 registers in its result and store FIFOs. A
 quarter of all cells are registers.
 
 The layout adds the cells below to those of synthesis, each kind in a row of
-its own, and 1,467 fewer cells remain in the units, as repair drops buffers
+its own, and 1,410 fewer cells remain in the units, as repair drops buffers
 and remaps gates. ``make cell-count-routed`` writes the table from the routed
-netlist. There are 7,205 hold buffers, 6,741 cells of timing and slew repair,
-456 clock tree buffers, 449 port buffers and four scan lockup latches. The
-5,657 taps and end caps and the 573,630 fill cells are listed below the total
+netlist. There are 9,089 hold buffers, 6,516 cells of timing and slew repair,
+654 clock tree buffers, 245 port buffers and two scan lockup latches. The
+5,657 taps and end caps and the 567,467 fill cells are listed below the total
 and not counted in it.
 
 .. include:: sizes/cells_routed.rst
