@@ -80,3 +80,27 @@ SRAMs' estimate unchanged at 67.79 mW.
 
 The 45 gates drive 10,623 flops and passed 7.8% of the clock edges,
 weighted by flops. Their open shares are in the specification's table.
+
+Clock gates, sign-off of 7e4502f
+--------------------------------
+
+The layout of the merged RTL and the reset constraints of 45f9d3c (DEF md5
+``dc11048e``) passed every sign-off check but one, and its power check gave
+14.30 mW in the standard cells. The register comparison failed before it
+compared anything:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 99 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+   SIGNOFF FAIL inc (not signed off): 27 passed; failed: rtl
+
+The write data of the symbol store and the buffers and the flags of A are
+arrays whose elements now load on different gated clocks, one generate block
+each. The elaboration that the check runs keeps such an array as a memory
+and cannot map a memory with several write clocks to flops. The simulators
+and synthesis took the arrays as registers, so nothing else saw it. In
+3362d36 each generate block holds its element in a register of its own and
+drives the array from it, and no memory is left unmapped. The testbench's
+twelve runs, ``make gating-check`` and ``make port-check`` gave the same
+results as before, and the rtl check alone passed (7 of 7 items).
