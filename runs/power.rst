@@ -104,3 +104,63 @@ and synthesis took the arrays as registers, so nothing else saw it. In
 drives the array from it, and no memory is left unmapped. The testbench's
 twelve runs, ``make gating-check`` and ``make port-check`` gave the same
 results as before, and the rtl check alone passed (7 of 7 items).
+
+Release 1.1
+-----------
+
+The layout of 3362d36 (routed DEF md5 ``4e52a664``) passed the whole
+sign-off (``runs/signoff-1.1.txt``) with 14.31 mW in the standard cells and
+82.04 mW in all, over the same workload of 51,282 ns.
+
+.. code-block:: text
+
+   unit                 flops  flops (mW)  per flop (uW)  clock tree (mW)  logic (mW)  total (mW)
+   u_transform          4,379        3.61           0.82             1.28        2.38        7.28
+   u_output             3,222        0.66           0.21             0.31        0.46        1.43
+   u_sequencer            879        1.00           1.14             0.40        0.02        1.42
+   u_fit                2,878        0.54           0.19             0.16        0.22        0.91
+   u_slice_in             533        0.63           1.19             0.22        0.04        0.89
+   u_slice_out            293        0.34           1.15             0.14        0.03        0.51
+   u_obs_table            290        0.25           0.86             0.19        0.03        0.46
+   u_cdc                  261        0.31           1.17             0.11        0.00        0.42
+   u_capture              236        0.28           1.19             0.06        0.02        0.36
+   u_symbol_store       1,080        0.13           0.12             0.07        0.05        0.25
+   u_regs                 259        0.11           0.44             0.07        0.00        0.19
+   u_peak               1,254        0.09           0.07             0.04        0.06        0.19
+   resets                   8        0.01           0.93             0.00        0.00        0.01
+   total               15,572        7.96           0.51             3.05        3.31       14.31
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure (mW)
+     - release 1.0
+     - release 1.1
+   * - clock tree (``clock_power_mw``)
+     - 5.47
+     - 3.05
+   * - flops (``sequential_power_mw``)
+     - 16.01
+     - 7.96
+   * - logic (``combinational_power_mw``)
+     - 3.28
+     - 3.31
+   * - standard cells (``cell_power_mw``, goal 18.5)
+     - 24.75
+     - 14.31
+   * - SRAMs, estimate (``macro_power_mw``)
+     - 67.77
+     - 67.73
+   * - all (``power_mw``)
+     - 92.52
+     - 82.04
+
+One attempt was enough, so no other was made. What is left is mostly the
+transform engine's lanes and twiddle generators, which work in 94% of the
+cycles, and the ungated slices, sequencer, capture and crossings, about 3.3
+mW of flops and tree together. The price is in hold. The gated branches part
+from the others near the root, and hold repair added 1,884 buffers (9,089
+against 7,205), while the worst hold slack fell from +9.4 to +6.9 ps at FF.
+The mutant draw on the gated RTL scored 96.7% and 95.0% of control mutants.
+Its one survivor of the first kind is a read capture that also loads on a
+write (``~we`` stuck at 1 in ``read_pending``), which no read ever sees.
