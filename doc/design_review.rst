@@ -10,7 +10,8 @@ same kind of review of the change that made the lane count a parameter.
 Rows C1 to C5 come from a reading of the landed files against the layout
 handed over, before release. Rows G1 to G7 come from a review of the clock
 gating plan of release 1.1 by a reviewer who had only the requirements and the
-plan.
+plan. Rows P1 to P5 come from a review of release 1.0
+as released.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,28 @@ plan.
      - low
      - The locator copies its settings on ``start`` and the fit its inputs on ``start``, both inside their windows. The fit's window lasts through the edge on which ``done`` falls, and the locator's through ``done``.
      - ``make gating-check``; the testbench's ``config`` run
+   * - P1
+     - Through the Liberty views the reset line of the integration notes read -288.5 ps on ``hresetn`` at SS, where flat timing gives +577.0 ps. Synthesis builds each reset synchronizer's test bypass with a consensus term that the case analysis of ``test_mode`` leaves open, and the model writer took the path through it as the resets' setup arcs. With that cut, the models still counted the port gates' clock latency as slack.
+     - medium
+     - The function mode's constraints disable the bypass inputs on the reset nets. The clock files give the port gates' early arrival, and the notes' reset lines take it off their bound.
+     - ``make column`` (reset bounds through the models within 10 ps of flat timing at SS and FF, seen to fail with the arrival set to 0); ``make check-views``; sign-off ``exceptions``
+   * - P2
+     - DRC had not seen the whole die: each draw checks 85 of the 425 windows, and 76 were never drawn on the release 1.0 layout.
+     - medium
+     - Seeded draws on the release 1.1 layout from the moment it was final, each window list kept and counted.
+     - run record *DRC windows of the final layout*
+   * - P3
+     - Scan shift of the column was not timed.
+     - low
+     - ``make column`` times the shift mode flat at SS and FF, each copy with its own shift constraints, against the block alone.
+     - ``make column`` (seen to fail with one copy's parasitics scaled)
+   * - P4
+     - The README's picture showed signal wires over everything, so the macro band, the channels, the port registers and the straps could not be told apart.
+     - low
+     - ``make floorplan-picture`` draws the SRAMs outlined and named, the cells shaded by unit, the port registers and the straps, without signal wires. The routed picture stays in ``runs/route.png``.
+     - ``runs/floorplan.png``
+   * - P5
+     - The layout settings derived the outline from 61,362 cells as if that were the current synthesis.
+     - low
+     - The comment says that the outline was sized at the freeze from the synthesis of 8304808 and gives the gated synthesis at 53.2%.
+     - the layout settings

@@ -6,7 +6,24 @@ import sys
 from pathlib import Path
 
 
+def nets_of_ports(source):
+    """Net index -> port, for the nets whose *CONN lists a port node. Repair can leave a port on a net that keeps
+    the name of an inner net, such as a scan output behind a buffer that repair added."""
+    found = {}
+    net = None
+    with open(source) as reader:
+        for line in reader:
+            if line.startswith("*D_NET"):
+                net = line.split()[1]
+            elif line.startswith("*P ") and net is not None:
+                found[net] = line.split()[1]
+            elif line.startswith("*END"):
+                net = None
+    return found
+
+
 def rewrite(source, target, instance, prefix):
+    port_of_net = nets_of_ports(source)
     ports = set()
     port_nets = 0
     section = None
@@ -52,6 +69,9 @@ def rewrite(source, target, instance, prefix):
                 name = fields[1].rstrip("\n")
                 if name in ports:
                     writer.write(f"{fields[0]} {prefix}{name}\n")
+                    port_nets += 1
+                elif port_of_net.get(fields[0]) in ports:
+                    writer.write(f"{fields[0]} {prefix}{port_of_net[fields[0]]}\n")
                     port_nets += 1
                 else:
                     writer.write(f"{fields[0]} {instance}/{name}\n")
