@@ -81,8 +81,11 @@ $(COLUMN_DIR)/shift_flat_%/slack.tsv: $(COLUMN_TIMING_INPUTS) $(COLUMN_DIR)/colu
 
 # The sessions run one after another, so that no two hold the column at once.
 .NOTPARALLEL: $(COLUMN_DIR)/column_report.txt
+# The sign-off record of the layout whose views the column takes
+COLUMN_SIGNOFF ?= runs/signoff-1.1.txt
+
 $(COLUMN_DIR)/column_report.txt: $(foreach run,$(COLUMN_RUNS),$(COLUMN_DIR)/$(run)/slack.tsv) \
-  scripts/column_compare.py runs/signoff-aacc468.txt
-	python3 scripts/column_compare.py --run-dir $(COLUMN_DIR) --signoff runs/signoff-aacc468.txt \
+  scripts/column_compare.py $(COLUMN_SIGNOFF)
+	python3 scripts/column_compare.py --run-dir $(COLUMN_DIR) --signoff $(COLUMN_SIGNOFF) \
 	  --limit $(COLUMN_LIMIT_PS) --report $@.new
 	mv $@.new $@
