@@ -8,15 +8,14 @@ can be trusted. The ports and their meaning are in the *Interface* document,
 the floorplan and clocks in the specification's *Floorplan and clocking* and
 *Clocks, resets and modes*.
 
-We hand over the two-lane layout of aacc468, whose routed DEF has the md5
-``532c170e75a0f20303e06899ca07f52a``. It passes the whole sign-off
-(``runs/signoff-aacc468.txt``, and the ``--release`` run of release 1.0 in
-``runs/release-1.0.txt``; figures in ``runs/signoff.csv``). The function
-mode's constraints changed after that run (30cda71, see *Resets through the
-models*), and the timing models, the clock files and ``inc_func.sdc`` were
-written again from the same layout. Every figure below is of that layout,
-from its sign-off or from ``make views`` and ``make check-views`` at
-14e20ba, which passed all five of its checks. The pin, model
+We hand over the two-lane layout of release 1.1, which ``make layout`` builds
+from 3362d36 and whose routed DEF has the md5
+``4e52a664b94f6cd325d91a66780eafa5``. It passes the whole sign-off
+(``runs/signoff-1.1.txt``; figures in ``runs/signoff.csv``). Every figure
+below is of that layout, from its sign-off, from ``make views`` and ``make
+check-views``, which passed all five of its checks, or from ``make column``,
+unless it names release 1.0 (the layout of aacc468). What changed for the top
+since release 1.0 is listed at the end. The pin, model
 and clock tables are generated from the views by ``make views`` and included
 from ``doc/views``. The first line of each names the files and the layout that
 it was built from, and ``make check-views`` fails when a copy in
@@ -102,11 +101,11 @@ Twenty-one input bits are read by no cell (``haddr[1:0]``, ``hsize``,
 Supplies
 --------
 
-The block's own static drop, with every strap held at the supply, is 1.06% on
-``VDD`` and 1.17% on ``VSS`` (sign-off of aacc468, at SS with the SRAMs
-counted at 4 and 2 mW). The specification's 2% per rail covers both levels,
-so the top's drop from its bumps to these straps must stay within 0.94% on
-``VDD`` and 0.83% on ``VSS``.
+The block's own static drop, with every strap held at the supply, is 0.89% on
+``VDD`` and 1.01% on ``VSS`` (sign-off, at SS with the SRAMs counted at 4 and
+2 mW). The specification's 2% per rail covers both levels, so the top's drop
+from its bumps to these straps must stay within 1.11% on ``VDD`` and 0.99% on
+``VSS``.
 
 The supplies are the block's own M9 straps, 1.6 um wide, which run north to
 south over the whole height: 25 of ``VDD`` centred at 7.91 um and every
@@ -140,7 +139,7 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
   0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and each
   copy's ``inc_shift.sdc``, as the column was timed (below).
 * **Drivers and loads.** Drive every input from a real cell. The models hold
-  each pin's capacitance (``clk`` 6.9 fF, ``hclk`` 2.5 fF in ``inc_SS.lib``).
+  each pin's capacitance (``clk`` 8.0 fF, ``hclk`` 2.4 fF in ``inc_SS.lib``).
   The tables of the clock pins run over their slew up to 313 ps on ``clk``
   and 319 ps on ``hclk``, and the check reads them at 50 ps, the slew to
   which the block's own tree is built.
@@ -171,17 +170,16 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
 
   A model's reset arc counts from the clock pin of the port gates, while
   the block's bound ignores clock latency, so the reset lines take the port
-  gates' early arrival off the bound: 185.4 ps of ``clk`` and 98.5 ps of
+  gates' early arrival off the bound: 189.9 ps of ``clk`` and 92.8 ps of
   ``hclk`` at SS (*Resets through the models*). The models have no arc from
   an input to an output.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block, and their crossings stay inside it. The minimum period of each
   clock pin in the models is that of its full-cycle paths inside the block:
-  ``clk`` 856.3 ps at SS, 617.8 at TT and 487.9 at FF, ``hclk`` 1,097.5, 782.9
-  and 604.7 (``inc_CORNER.lib``). A copy at SS therefore has the 32.7 ps of
-  the clock table below on its own, in the router's extraction. The worst
-  setup of the sign-off of aacc468, +32.7 ps, is on the west inputs, whose
-  registers sit at their pins.
+  ``clk`` 853.9 ps at SS, 611.4 at TT and 488.7 at FF, ``hclk`` 1,113.5, 789.8
+  and 607.6 (``inc_CORNER.lib``). The worst setup of the sign-off, +41.3 ps
+  at SS, is inside the fit's divider, and the worst hold, +6.9 ps at FF, on a
+  scan path between two gated groups, both inside the block.
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
@@ -244,11 +242,12 @@ Flat timing with the netlist
 
 ``make column`` does all of what follows for eight copies and compares the
 copies with the block alone. Each copy came out equal to the block to the
-hundredth of a ps (setup +30.77 ps at SS, hold +10.06 ps at FF on the router's
-extraction, against sign-off's +32.7 and +9.4). Eight copies took 3.5 GB and
-four to six minutes a corner in the router. Scan shift is timed the same way with each
+hundredth of a ps (setup +35.05 ps at SS, hold +9.40 ps at FF on the router's
+extraction, against sign-off's +41.3 and +6.9, so the router's extraction
+reads hold 2.5 ps better than sign-off's). Eight copies took 3.6 GB and about
+six minutes a corner in the router. Scan shift is timed the same way with each
 copy's ``inc_shift.sdc``, and there too every copy equals the block alone
-(setup +4,676.86 ps at SS, hold +10.06 ps at FF, 12 s a corner).
+(setup +4,700.83 ps at SS, hold +9.40 ps at FF, 12 s a corner).
 
 * **Netlist.** Read ``inc.v`` once, and give each copy's ports top ports of
   their own. Link from Liberty alone, without the LEFs. With the LEFs read the
@@ -299,12 +298,12 @@ A model's reset arc is then the recovery check at the port gates, counted from
 their clock pin. The block's bound ignores clock latency, so a line that
 restates it at 889 ps leaves the port gates' clock arrival inside the arc and
 reads that much more slack than flat timing, 188.9 ps on ``rst_n`` and
-99.0 ps on ``hresetn`` at SS. The reset lines above therefore take the early
+99.0 ps on ``hresetn`` at SS on the layout of release 1.0. The reset lines above therefore take the early
 arrival at the port gates off the bound. The clock files give it, and the
 clock table above lists it. In the column of eight the lines then give the
-flat slack within 3.9 ps in every copy:
+flat slack within 4.0 ps in every copy:
 
-.. list-table:: Reset bounds of every copy in the column, ps (``make column`` at 14e20ba)
+.. list-table:: Reset bounds of every copy in the column, ps (``make column`` on the release 1.1 layout)
    :header-rows: 1
 
    * - reset
@@ -314,27 +313,27 @@ flat slack within 3.9 ps in every copy:
      - difference
    * - ``rst_n``
      - SS
-     - +427.53
-     - +431.07
-     - +3.54
+     - +506.98
+     - +510.96
+     - +3.98
    * - ``hresetn``
      - SS
-     - +577.02
-     - +577.50
-     - +0.48
+     - +698.34
+     - +698.79
+     - +0.45
    * - ``rst_n``
      - FF
-     - +656.42
-     - +653.88
-     - -2.54
+     - +692.64
+     - +690.54
+     - -2.10
    * - ``hresetn``
      - FF
-     - +731.10
-     - +727.28
-     - -3.82
+     - +791.88
+     - +788.11
+     - -3.77
 
 The models' other port arcs agree with flat timing of the column within
-2.4 ps at SS and 1.9 ps at FF in every copy.
+0.83 ps at SS and 0.79 ps at FF in every copy.
 
 How far the models can be trusted
 ---------------------------------
@@ -350,7 +349,7 @@ paths, the minimum period and the pulse width of each clock pin. It fails on
 any figure more than 10 ps apart, on an arc without a flat figure, on a flat
 path that no arc models, and when any of its steps cannot run.
 
-On the layout of aacc468 the check passes at all three corners. The first table counts the
+On the layout of release 1.1 the check passes at all three corners. The first table counts the
 figures compared at each corner, the second gives the largest differences. A
 difference is the model's figure less flat timing's, so a negative one on
 setup or hold is a model with less slack. The last row gives the most slack
@@ -370,48 +369,57 @@ seen to fail on the clock gates of the output unit.
 Both sides of the check read the same typical SRAM views, so the agreement
 says nothing about the SRAMs' own timing at SS and FF.
 
-What changed since the last hand-off
-------------------------------------
-
-The layout is the same as at the last hand-off (aacc468). The function mode's
-constraints disable the test bypass on the reset nets (30cda71), so the timing
-models, the clock files and ``inc_func.sdc`` were written again, and the rest
-of what ``make views`` writes is unchanged. Flat timing of the block did not
-move (setup +30.77 ps at SS and hold +10.06 ps at FF on the router's
-extraction, with and without the change). The notes changed:
-
-* The pin figures had been those of the older four-lane die (south pins to
-  254.652 um, ``clk`` at 128.892 um). They now come from the pin plan of this
-  layout, in tables that ``make views`` writes and ``make check-views`` holds
-  to the committed copies.
-* The model comparison had quoted the four-lane layout of e569eb4 (worst
-  -4.52 ps). It now gives this layout's, worst -2.28 ps at SS.
-* The column of eight was built and timed (``runs/column.rst``). The recipe
-  for flat timing changed in three places (parasitics per copy without
-  ``-path``, linking without the LEFs, and port names in the inner
-  exceptions), the channel height and the supply straps at the top are
-  derived, and the reset lines are found not to serve through the models.
-* The models lost the resets' paths through the test bypass: 630 setup and
-  630 hold figures a corner where there were 634, and no input-to-output arc
-  where there were 16. The clock files gained the port gates' early arrival,
-  and the reset lines take it off their bound, so that they give the slack of
-  flat timing (*Resets through the models*).
-* Scan shift of the column was timed flat, and every copy equals the block
-  alone (``runs/column.rst``).
-
 What the top must still check
 -----------------------------
 
-* Hold at the top, flat. Each copy has +9.4 ps at FF in sign-off, and flat
+* Hold at the top, flat. Each copy has +6.9 ps at FF in sign-off, and flat
   timing inside a larger design can read a few ps worse than the block alone.
 * Its reset distribution to every copy, with the reset lines of each corner.
   The port gates' arrival differs by corner, so each corner's lines take it
   from that corner's clock file.
 * Its own clock tree, balanced to the mean arrival of ``inc_CORNER_clock.tsv``.
-* Its supply drop from the bumps to the M9 straps, within 0.94% on ``VDD``
-  and 0.83% on ``VSS``, with the Pad straps that *Supplies* asks for.
+* Its supply drop from the bumps to the M9 straps, within 1.11% on ``VDD``
+  and 0.99% on ``VSS``, with the Pad straps that *Supplies* asks for.
 * Timing with its own extraction. The column was timed with the router's
   parasitics of each copy, and sign-off's extraction gave the block 1.9 ps
   more setup slack.
 * DRC and LVS with the SRAMs' real layouts and the SRAMs' timing at SS and FF,
   since the kit ships black boxes and a typical view only.
+
+What changed since release 1.0
+------------------------------
+
+Release 1.0 handed over the layout of aacc468. Release 1.1 adds clock gates
+to cut the standard cells' power and keeps the function, the ports, the pin
+plan, the outline and the constraints' budgets. For the top:
+
+* **Power.** On the testbench's workload at SS the standard cells take
+  14.31 mW instead of 24.75 (clock tree 3.05, flops 7.96 and logic 3.31 mW),
+  and the block 82.04 mW instead of 92.52, of which the SRAMs' 67.73 mW is an
+  estimate as before. The static drop fell to 0.89% on ``VDD`` and 1.01% on
+  ``VSS``, which leaves the top 1.11% and 0.99%.
+* **Clock tree.** 26 new clock gates (45 in all) sit at the roots of the fit,
+  the peak locator, the SRAMs' read capture, the symbol store's write data and
+  five groups of the transform engine, and 10,623 flops now hang below a gate.
+  The tree from ``clk`` reaches every register and SRAM clock pin within
+  296 ps at SS, 221 ps at TT and 183 ps at FF, with 67, 51 and 46 ps of skew.
+  The SRAM clock pins stay on the ungated tree. ``scan_en`` now also holds
+  every gate open in scan shift, and must stay low in function mode, as
+  before. The pin capacitance of ``clk`` rose from 6.9 to 8.0 fF.
+* **Margins.** Hold at FF fell from +9.4 to +6.9 ps, because the gated
+  branches part from the others near the root. Setup at SS rose from +32.7 to
+  +41.3 ps.
+* **Views.** Every view was written again from the new layout. The pins and
+  the abstract are unchanged. The models' port arcs agree with flat timing
+  within 3.51, 2.69 and 2.10 ps at SS, TT and FF (2.28, 1.93 and 1.90 at
+  release 1.0).
+* **Resets.** The function mode's constraints disable the test bypass on the
+  reset nets (30cda71), so the models lost the resets' paths through it: 630
+  setup and 630 hold figures a corner where there were 634, and no
+  input-to-output arc where there were 16. The clock files gained the port
+  gates' early arrival, and the reset lines take it off their bound, so that
+  they give the slack of flat timing (*Resets through the models*).
+* **Scan shift** of the column is timed flat, and every copy equals the block
+  alone (``runs/column.rst``).
+* **Notes.** The pin, model and clock tables are generated from the views and
+  held to them by ``make check-views``.

@@ -462,3 +462,56 @@ bumps are unknown, so the supply figures above are reasoning only. The reset
 lines were timed at SS and FF, and at TT only as matched exceptions. The
 column was timed on the layout of aacc468 with the constraints of 30cda71,
 not on a layout built from them.
+
+On the release 1.1 layout
+-------------------------
+
+``make column`` ran again on the views of the release 1.1 layout (3362d36,
+routed DEF md5 ``4e52a664``) and passed. Its first try stopped in
+``scripts/column_spef.py``: ``538 ports but 536 port nets in the map``. In
+this layout repair put buffers in front of ``scan_out[5]`` and ``scan_out[6]``,
+whose nets keep the inner names ``_009842_`` and ``_009846_``. The script now
+finds a port's net by the port node in its connections as well, and joins it
+to the top port. The comparison now reads the block's sign-off figures from
+``runs/signoff-1.1.txt`` (``COLUMN_SIGNOFF``).
+
+.. list-table:: The column on the release 1.1 layout, ps (router's extraction)
+   :header-rows: 1
+
+   * - figure
+     - every copy
+     - block alone
+     - sign-off
+   * - function, setup at SS
+     - +35.05
+     - +35.05
+     - +41.3
+   * - function, hold at FF
+     - +9.40
+     - +9.40
+     - +6.9
+   * - shift, setup at SS
+     - +4,700.83
+     - +4,700.83
+     -
+   * - shift, hold at FF
+     - +9.40
+     - +9.40
+     -
+   * - reset bounds through the models less flat, SS
+     - +3.98 (``rst_n``), +0.45 (``hresetn``)
+     -
+     -
+   * - reset bounds through the models less flat, FF
+     - -2.10 (``rst_n``), -3.77 (``hresetn``)
+     -
+     -
+   * - model port arcs less flat, 1,026 a copy
+     - -0.83 to +0.79 at SS, -0.79 to +0.58 at FF
+     -
+     -
+
+All 128 inner exceptions matched in the flat column at SS and FF, and 8 of 8
+through the models at each corner. The flat sessions took 5 min 48 s and
+6 min 18 s and 3.6 GB each. Hold at FF reads 2.5 ps better in the router's
+extraction than in sign-off's, where release 1.0 read 0.7 ps better.
