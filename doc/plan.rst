@@ -746,8 +746,9 @@ static drop is 1.06% on VDD, at the west edge, and 1.17% on VSS, in the
 channel between the transform buffers ``u_buf_a_hi`` and ``u_buf_b_hi``
 (sign-off of the layout of aacc468). The run record *Supply grid for the SRAMs
 and the channels* has the grid before it, which dropped 1.68% and 1.78% on the
-layout of d3177a3. That leaves 0.83% of the 2% limit on the worse rail to the
-top level's own drop to the straps.
+layout of d3177a3. With the clock gates of release 1.1 the drop is 0.89% on
+VDD and 1.01% on VSS (sign-off of the release 1.1 layout), which leaves 0.99%
+of the 2% limit on the worse rail to the top level's own drop to the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
