@@ -236,7 +236,7 @@ as released.
      - DRC had not seen the whole die: each draw checks 85 of the 425 windows, and 76 were never drawn on the release 1.0 layout.
      - medium
      - Seeded draws on the release 1.1 layout from the moment it was final, each window list kept and counted.
-     - run record *DRC windows of the final layout*
+     - run record *DRC windows of the final layout*: 26 draws, no marker, 317 of 425 windows; 108 listed as left
    * - P3
      - Scan shift of the column was not timed.
      - low

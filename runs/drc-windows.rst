@@ -163,3 +163,56 @@ The 76 windows left are those the draws pick least: 21 wholly over an SRAM,
 33 partly, and 22 clear of them, mostly along the west edge and in columns 7
 to 9, 12 to 14 and 22 to 24 near and between the SRAMs. They stay unchecked
 and open in the README.
+
+Draws on release 1.1
+--------------------
+
+The layout of release 1.1 (3362d36 and 88293c7, routed DEF md5
+``4e52a664b94f6cd325d91a66780eafa5``) starts again from no window. Seeded
+draws ran from the moment it was final, two to four side by side beside the
+other runs, with
+
+.. code-block:: sh
+
+   signoff run signoff/inc.toml --only drc --seed N -j 4 --out DIR
+
+on seeds 400 to 410, 500 to 507, 700, 701, 800 and 801, and the draws
+without a seed are those of the whole sign-off with ``--record``, of ``make
+signoff`` in the clean clone of 88293c7 and of its ``--release`` run, which
+drew the same 85 windows. None of the 26 draws found a marker.
+
+.. code-block:: text
+
+       draw  windows   new  covered  markers  drc
+   record-1.1       85    85       85        0  pass
+   clean-1.1        85     0       85        0  pass
+   release-1.1      85     0       85        0  pass
+        400         85    53      138        0  pass
+        401         85    44      182        0  pass
+        402         85    21      203        0  pass
+        403         85    17      220        0  pass
+        404         85    15      235        0  pass
+        405         85    14      249        0  pass
+        406         85    11      260        0  pass
+        407         85     9      269        0  pass
+        408         85     6      275        0  pass
+        409         85     2      277        0  pass
+        410         85     5      282        0  pass
+        500         85     7      289        0  pass
+        501         85     4      293        0  pass
+        502         85     2      295        0  pass
+        503         85     4      299        0  pass
+        504         85     2      301        0  pass
+        505         85     0      301        0  pass
+        506         85     2      303        0  pass
+        507         85     5      308        0  pass
+        700         85     4      312        0  pass
+        701         85     2      314        0  pass
+        800         85     2      316        0  pass
+        801         85     1      317        0  pass
+
+Together they cover 317 of the 425 windows. The 108 left
+(``runs/drc-windows-left-1.1.txt``) are 26 wholly over an SRAM, 45 partly
+and 37 clear of them. As on release 1.0, the draw favours windows with more
+wires, so after the first dozen draws each added five windows or fewer, and
+every window could not be checked in the time available.

@@ -31,3 +31,5 @@ whole sign-off with --release (release 1.0),0.0327,0.000,0.0094,0,0,23574,214a21
 first gated layout (router timing; make power 14.41 mW),0.0368,0.000,0.0101,0,0,23591,38269ea
 whole sign-off with --record (FAIL: rtl check could not map the gated arrays; power 14.30 mW),0.0370,0.000,0.0081,0,0,23604,7e4502f
 whole sign-off with --record (PASS 28; release 1.1 layout; cell power 14.31 mW),0.0413,0.000,0.0069,0,0,23593,3362d36
+clean-clone make signoff of the release commit (lock compared; SIGNOFF PASS 29; check-views 5/5; checks 7/7),0.0413,0.000,0.0069,0,0,23593,88293c7
+whole sign-off with --release (release 1.1),0.0413,0.000,0.0069,0,0,23593,88293c7
