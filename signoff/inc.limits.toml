@@ -59,8 +59,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Static drop per rail: the block's share of the chip's 2%, since the top's drop from the bumps
+# to the M9 straps adds to it (the top keeps 0.8%)
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.2
 
 [power]
 corner = "SS"                        # the targets hold at SS
