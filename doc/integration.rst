@@ -101,29 +101,32 @@ Twenty-one input bits are read by no cell (``haddr[1:0]``, ``hsize``,
 Supplies
 --------
 
-The block's own static drop, with every strap held at the supply, is 0.89% on
-``VDD`` and 1.01% on ``VSS`` (sign-off, at SS with the SRAMs counted at 4 and
-2 mW). The specification's 2% per rail covers both levels, so the top's drop
-from its bumps to these straps must stay within 1.11% on ``VDD`` and 0.99% on
-``VSS``.
+The chip's 2% of static drop per rail is shared between the levels, since
+their drops add: each macro may take 1.2% from its M9 straps to its cells, and
+the top keeps 0.8% from its bumps to the macros' straps. The block's own drop,
+with every strap held at the supply, is 0.89% on ``VDD`` and 1.01% on ``VSS``
+(sign-off of release 1.1, at SS with the SRAMs counted at 4 and 2 mW), within
+its 1.2%. The top's drop from its bumps to these straps must stay within 0.8%
+on each rail, whatever the block leaves unused.
 
 The supplies are the block's own M9 straps, 1.6 um wide, which run north to
 south over the whole height: 25 of ``VDD`` centred at 7.91 um and every
 9.54 um after it, 26 of ``VSS`` at 3.14 um and every 9.54 um after it (the pin
 plan lists each). The top continues them across each channel on the same
 tracks, which joins the copies end to end, but joining them there alone is
-far from enough. A copy draws 147 mA at SS (92.5 mW at 0.63 V), about 5.8 mA
+far from enough. A copy draws 130 mA at SS (82.0 mW at 0.63 V), about 5.2 mA
 a strap, and a 1.6 um strap of M9 has 0.25 ohm a um, so a strap fed only at
-its two ends drops 30 mV (4.8%) at its middle.
+its two ends drops 27 mV (4.3%) at its middle.
 
 The top must therefore feed every strap along its length from the Pad layer,
 the only layer above M9, which the abstract leaves open. Pad straps of each
 net cross every copy and meet each M9 strap of their net with V9 cuts. Four of
-each net a copy pitch (43.2 um apart) leave 2.1 mV (0.33%) on the M9 between
-two of them for ``VDD`` and 2.0 mV (0.32%) for ``VSS``. The rest of the top's
-share, 0.61% on ``VDD`` and 0.51% on ``VSS``, is for the Pad straps from the
-bumps to the crossings, whose width and bump pitch the top works out with the
-kit's Pad resistance. None of this has been analysed.
+each net a copy pitch (43.2 um apart) leave 1.9 mV (0.30%) on the M9 between
+two of them for ``VDD`` and 1.8 mV (0.28%) for ``VSS``, scaled from release
+1.0's current. The rest of the top's 0.8%, 0.50% on ``VDD`` and 0.52% on
+``VSS``, is for the Pad straps from the bumps to the crossings, whose width and
+bump pitch the top works out with the kit's Pad resistance. None of this has
+been analysed.
 
 Timing with the models
 ----------------------
@@ -378,8 +381,8 @@ What the top must still check
   The port gates' arrival differs by corner, so each corner's lines take it
   from that corner's clock file.
 * Its own clock tree, balanced to the mean arrival of ``inc_CORNER_clock.tsv``.
-* Its supply drop from the bumps to the M9 straps, within 1.11% on ``VDD``
-  and 0.99% on ``VSS``, with the Pad straps that *Supplies* asks for.
+* Its supply drop from the bumps to the M9 straps, within 0.8% on each
+  rail, with the Pad straps that *Supplies* asks for.
 * Timing with its own extraction. The column was timed with the router's
   parasitics of each copy, and sign-off's extraction gave the block 1.9 ps
   more setup slack.
@@ -397,7 +400,8 @@ plan, the outline and the constraints' budgets. For the top:
   14.31 mW instead of 24.75 (clock tree 3.05, flops 7.96 and logic 3.31 mW),
   and the block 82.04 mW instead of 92.52, of which the SRAMs' 67.73 mW is an
   estimate as before. The static drop fell to 0.89% on ``VDD`` and 1.01% on
-  ``VSS``, which leaves the top 1.11% and 0.99%.
+  ``VSS``. Since release 1.1 the limits split the chip's 2% as 1.2% for each
+  macro and 0.8% for the top (see *Supplies*).
 * **Clock tree.** 26 new clock gates (45 in all) sit at the roots of the fit,
   the peak locator, the SRAMs' read capture, the symbol store's write data and
   five groups of the transform engine, and 10,623 flops now hang below a gate.
