@@ -10,6 +10,9 @@ core clock (``clk``), a 400 MHz configuration clock (``hclk``), ten SRAM
 macros and about 77,000 placed cells (61,853 after synthesis, derived in
 *Floorplan and clocking*). The chip stacks eight copies in a
 column, so they share one GDS, one pin plan and one set of timing models.
+The same RTL is built at two levels, ``inc`` itself with two lanes and one
+iteration a symbol (release 1.1), and the derivative ``inc4`` with four lanes
+and up to three iterations in a wider outline (*Derivative inc4*).
 
 The ports and registers are specified in the *Interface* document.
 The bit-exact reference model is ``model/``, and every arithmetic rule below is
@@ -877,3 +880,434 @@ Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement. A chain that passes between ``hclk`` and ``clk``
 flops does so through a lockup latch, and no chain ends on a synchronizer's
 first stage. Clock gates take ``scan_en`` on their test enable.
+
+Derivative inc4
+---------------
+
+``inc4`` is the same canceller with four butterfly lanes, which leave room
+for three iterations a symbol. ``rtl/inc4.sv`` has exactly the ports of
+``inc`` and holds one instance, ``u_inc``, of ``inc`` with ``LANES`` set to 4,
+so every inner path of ``inc`` appears in ``inc4`` under ``u_inc``. The level
+is signed off against limits of its own, which are those of ``inc`` except
+that the die area goal follows the larger outline and there is no goal for
+the standard cells' power. The clocks, modes, ports and port budgets, the
+macros, the pin rule, the clock tree targets, the scan plan and every other
+limit are those of ``inc``. The table gives what differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``inc``
+     - ``inc4``
+   * - ``LANES``, iterations a symbol
+     - 2, one
+     - 4, up to three
+   * - ``MAX_ITER`` range and reset value
+     - 0 or 1, reset 1
+     - 0 to 3, reset 3
+   * - impulse list
+     - 4 entries
+     - 12 entries
+   * - residual update, forward transform of new impulses, merge, early stop
+     - left out (8304808)
+     - built, behind clock gates
+   * - transform, ``T``
+     - 5,731 cycles
+     - 2,915 cycles
+   * - latency, worst
+     - 13,862 cycles
+     - 22,364 cycles
+   * - symbol interval, worst
+     - 13,841 cycles
+     - 22,344 cycles
+   * - outline sized from
+     - 8,589.8 um2 of cells (8304808)
+     - 10,462.8 um2 of cells (0ad70c5)
+   * - core
+     - 245.052 x 163.35 um
+     - 255.582 x 170.37 um
+   * - die
+     - 247.212 x 165.51 um (40,916 um2)
+     - 257.742 x 172.53 um (44,468 um2)
+   * - die area goal
+     - at most 40,917 um2
+     - at most 44,469 um2
+   * - M9 strap offset from the core's west edge
+     - 2.06 um
+     - 2.582 um
+   * - standard-cell power goal
+     - at most 18.5 mW
+     - none
+
+The four-lane layout of b33df48, built before the clock gates and before the
+supply grid of the run record *Supply grid for the SRAMs and the channels*,
+already passed the whole sign-off in this outline against the limits of its
+time. Every figure but the static drop also meets the limits of ``inc4``.
+
+.. list-table:: Sign-off of the four-lane layout of b33df48
+   :header-rows: 1
+
+   * - figure
+     - b33df48
+     - ``inc4`` limit
+   * - setup, worst at SS
+     - +26.5 ps
+     - 0
+   * - hold, worst at FF
+     - +9.5 ps
+     - 0
+   * - static drop, VDD and VSS
+     - 1.77%, 1.59%
+     - 1.2% each
+   * - power on the workload at SS
+     - 97.6 mW
+     - no goal
+   * - symbol interval on the workload
+     - 21,907 cycles
+     - 23,500
+   * - latency, three iterations of four peaks
+     - 22,364 cycles
+     - 23,000
+   * - standard cells routed
+     - 91,176
+     - 100,000
+
+Outline
+~~~~~~~
+
+The outline is sized as that of ``inc`` (*Floorplan and clocking*), from the
+four-lane synthesis of 0ad70c5 before clock gating. It gave 76,548 cells and
+22,846.3 um2 with the macros, whose Liberty area is 12,383.5 um2, so the
+standard cells take 10,462.8 um2 (run record *Two lanes instead of four*).
+With the macros' 12,640 um2, 53% of the core and the width 1.5 times the
+height:
+
+.. code-block:: text
+
+   core area = (10,462.8 + 12,640) / 0.53   = 43,590 um2
+   height    = sqrt(43,590 / 1.5)           = 170.47 um, 631 rows    = 170.37 um
+   width     = 1.5 * 170.37                 = 255.56 um, 4,733 sites = 255.582 um
+   die       = core + 2 * 1.08 um           = 257.742 x 172.53 um    = 44,468 um2
+
+The die area goal of ``inc4`` holds this outline, which is also that of
+b33df48. In its 43,544 um2 core the synthesis of 0ad70c5 starts at 53.06%.
+The gated synthesis adds the clock gates and the load conditions of the
+four-lane groups, so it will start a little above that, as the gates of
+release 1.1 took ``inc`` from 53.1% to 53.2% with 52.5 um2 more cells. Its
+figure is added here once that synthesis has run.
+
+The routed layout of b33df48 had 91,176 standard cells against the limit of
+100,000. At two lanes the gates of release 1.1 added 2,028 routed cells,
+most of them hold buffers (74,921 in the layout of aacc468, 76,949 in that of
+release 1.1), so we estimate about 93,000 for the gated ``inc4``.
+
+Macro band, logic band and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro band keeps the order, orientations, channels and stack gaps of
+``inc`` and is 207.504 um wide, nine columns of 16.72 um and four channels of
+14.256 um. The core leaves 48.06 um beside it, split evenly, so the band
+starts 24.03 um from the core's west edge instead of 18.738 um and every
+macro stands 5.292 um further east than in ``inc``. The band keeps its 84 um
+against the north edge, so the 26 rows that the taller core adds all go to
+the logic band below it, which grows from 79.35 to 86.37 um. The strips west
+and east of the band widen from about 18.7 to 24.03 um.
+
+In the release 1.1 layout the registers of lane 0 lie between x 100 and
+154 um and those of lane 1 between 178 and 208 um (middle 80% of each), low
+in the logic band under the second symbol store bank and buffers A and B
+(x 84 to 227 um in that layout). Lanes 2 and 3 belong beside them, under
+buffers A and B, which span x 137.2 to 232.6 um in ``inc4``. The four-lane
+synthesis has 1,873 um2 more cells than the one that sized ``inc``, and the
+larger core adds 3,515 um2 outside the macros, most of it in the logic band
+under the buffers.
+
+The pins follow the same plan on the larger die. The west pins spread over
+the logic band's height (3.08 to 85.45 um), so they stand 0.31 um apart
+instead of 0.28 um, still about one row each. Each ``m_axis_tdata[i]`` leaves
+the east edge at the offset and layer of ``s_axis_tdata[i]``, and ``clk`` is
+at the middle of the south edge, 128.871 um. The south edge is longer, so
+``hready`` and ``haddr[11]`` stand 30.8 um apart instead of 29.4 um. The
+register of ``haddr[11]`` is then at best 16.6 um from both pins, which
+leaves about 3.4 um of the 20 um bound for legalization.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is that of ``inc``, with the same layers, widths and 9.54 um pitch
+of the M9 straps, three straps in each channel and the repeated SRAM stacks.
+Only the strap offset changes. At the offset of ``inc``, 2.06 um, the straps
+would stay where they are while the band moves 5.292 um east, and four of
+them would cross the east pin keep-outs of the R180 macros by 0.038 to
+0.050 um, which the grid stage rejects.
+
+The offset of ``inc4`` is therefore derived from the band's position. In
+``inc`` the first strap east of the band's west edge is centred 2.402 um east
+of it (22.22 um against 19.818 um in the release 1.1 layout). ``inc4`` keeps
+that distance, and the offset is that position brought back to the core's west
+edge in whole strap spacings of 4.77 um, with ``w`` the distance from the
+core's west edge to the band:
+
+.. code-block:: text
+
+   offset = (w + 2.402) mod 4.77
+   inc:   w = 18.738 um   offset = 21.140 mod 4.77 = 2.060 um
+   inc4:  w = 24.030 um   offset = 26.432 mod 4.77 = 2.582 um
+
+The straps of ``inc4`` are centred at 1.08 + 2.582 + 4.77k um for k from 0
+to 52, from 3.662 to 251.702 um, VSS at even k as in the grid of ``inc``.
+Each stands where ``inc`` has one relative to the macros, so every keep-out
+keeps the clearance it has in ``inc``. The table gives each keep-out (1.08 um
+beyond the pin edge), the strap nearest to it and the gap between the strap's
+edge, 0.8 um from its centre, and the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - keep-out (x, um)
+     - nearest strap (um)
+     - clearance (um)
+     - clearance at 2.06 um offset
+   * - ``u_obs_table`` banks
+     - MX
+     - 24.030 to 25.110
+     - 22.742
+     - 0.488
+     - 1.010
+   * - ``u_bank0_lo``
+     - R180
+     - 58.550 to 59.630
+     - 60.902
+     - 0.472
+     - -0.050
+   * - ``u_bank0_hi``
+     - MX
+     - 71.726 to 72.806
+     - 70.442
+     - 0.484
+     - 1.006
+   * - ``u_bank1_lo``
+     - R180
+     - 106.246 to 107.326
+     - 108.602
+     - 0.476
+     - -0.046
+   * - ``u_bank1_hi``
+     - MX
+     - 119.422 to 120.502
+     - 118.142
+     - 0.480
+     - 1.002
+   * - ``u_buf_a_lo``
+     - R180
+     - 153.942 to 155.022
+     - 156.302
+     - 0.480
+     - -0.042
+   * - ``u_buf_b_lo``
+     - MX
+     - 167.118 to 168.198
+     - 165.842
+     - 0.476
+     - 0.998
+   * - ``u_buf_a_hi``
+     - R180
+     - 201.638 to 202.718
+     - 204.002
+     - 0.484
+     - -0.038
+   * - ``u_buf_b_hi``
+     - MX
+     - 214.814 to 215.894
+     - 213.542
+     - 0.472
+     - 0.994
+
+Since the band moves by a little more than one strap spacing, the nets swap
+relative to the macros. Each channel of ``inc4`` holds two VSS straps and one
+VDD strap, where the channels of ``inc`` hold two VDD and one VSS. The edges
+keep the distances of ``inc`` within 0.52 um. The core's west edge is
+1.78 um from a VSS strap and 6.55 um from a VDD strap (1.26 and 6.03 um in
+``inc``), and its east edge 4.16 and 8.93 um (3.69 and 8.46 um). An offset of
+7.352 um would keep the nets of ``inc`` in the channels but leave the west
+edge 11.32 um from the nearest VDD strap, and the worst VDD point of release
+1.0 was at the west edge.
+
+Schedule at four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes a transform step is one cycle, so ``c`` is 1 and
+``T = 11 * (256 + 9) = 2,915``. The longest symbol has three iterations of
+four peaks, none dropped, ``M = 256`` and twelve distinct positions. By the
+latency formula of the *Interface* document (*Latency and symbol interval*):
+
+.. code-block:: text
+
+   G[1] = 518 + 2,915 + 16 + (784 + 260 + 7 + 4) + (8 + 9 + 2,915)   = 7,436
+   G[2] = 525 + 2,915 + 16 + 1,055 + 2,932                            = 7,443
+   G[3] = 525 + 2,915 + 16 + 1,055                                    = 4,511
+   E    = 2 * 12 + 19 + 2,915                                         = 2,958
+   L    = 16 + 7,436 + 7,443 + 4,511 + 2,958                          = 22,364
+
+Its first beat follows that of the symbol before by ``L - 11 - H`` cycles,
+22,343 after a symbol that subtracts a list and 22,344 after one that does
+not. With 256 observations no step waits for the output unit. Fewer peaks,
+dropped rows and fewer observations only shorten the steps, and a symbol that
+waits behind another has fewer than 252 observations, so no symbol takes
+longer. This leaves 636 cycles of the 23,000 latency limit and 1,156 of the
+23,500 interval limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - peaks in iterations 1, 2, 3
+     - latency
+     - interval
+   * - longest
+     - 4, 4, 4
+     - 22,364
+     - 22,343 (22,344 after an empty list)
+   * - ``workload`` case
+     - 4, 4, 2
+     - 21,928
+     - 21,907
+   * - third iteration finds no peak (``early_stop`` clear)
+     - 4, 4, 0
+     - 21,301
+     - 21,280
+   * - longest early stop (second iteration finds no peak)
+     - 4, 0
+     - 13,850
+     - 13,829
+
+All four symbols of the ``workload`` case have 256 observations, run three
+iterations and append ten impulses with no dropped peak (status words of the
+vectors that the model writes), which gives the two figures that the testbench
+measured on the RTL of 236d5dd and in the sign-off of b33df48. An early stop
+needs an iteration without peaks, because row 0 of the solve is never dropped,
+so the longest has four peaks in the first iteration and none in the second.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+No table by unit was written for the four-lane synthesis of 0ad70c5, which
+gives only its totals of 76,548 cells and 17,781 registers. That is 12,923
+cells more than two lanes of the same RTL, about 10,400 of them in lanes 2 and
+3 (run record *Two lanes instead of four*). The table for ``inc4`` comes from
+its own gated synthesis, counted as that of ``inc``.
+
+Gates of the added groups
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register groups that four lanes add are the residual update, the forward
+transform of each iteration's new impulses, the merge into the impulse list,
+the early stop and lanes 2 and 3. Each is gated like the groups of ``inc``,
+with an enable made of its registers' load strobes and never of the iteration
+number, so a group that works in a later iteration opens exactly when its
+registers load. The gates, their enables and their open shares are given in
+*Clock gating*, in its closing subsection on these groups.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The estimate starts from b33df48, the four-lane layout without gates, and
+from what the gates did to ``inc``. The SRAMs' share is the estimate that the
+power check makes from their clock pin power and the limits' 4 and 2 mW,
+which should not depend on the lane count, because the SRAM clocks are never
+gated. b33df48's standard cells are the rest.
+
+.. list-table:: Power on the workload at SS, in mW
+   :header-rows: 1
+
+   * - layout
+     - all
+     - SRAMs
+     - standard cells
+   * - release 1.0 (aacc468), two lanes
+     - 92.52
+     - 67.77
+     - 24.75
+   * - release 1.1, two lanes, gated
+     - 82.04
+     - 67.73
+     - 14.31
+   * - b33df48, four lanes
+     - 97.59
+     - 67.8 (estimate)
+     - 29.8
+   * - ``inc4``, gated (estimate)
+     - 85 to 87
+     - 67.7
+     - 17 to 19.5
+
+Four lanes add 5.1 mW to the standard cells. The gates of release 1.1 took
+42% off them, and the same share at four lanes gives 17.2 mW. The added
+lanes work in every transform, which is 17,490 of the 21,907 cycles of a
+``workload`` symbol (80%), so their gates save little. If the 5.1 mW stayed
+whole, the standard cells would take 19.4 mW, so we expect 17 to 19.5 mW
+and 85 to 87 mW in all. The level has no goal for it, and the upper half of
+that range is above the 18.5 mW goal of ``inc``.
+
+Static drop
+~~~~~~~~~~~
+
+The chip allows 2% of static drop on each rail, shared between the levels.
+Each macro, ``inc`` or ``inc4``, may take 1.2% and the top level keeps 0.8%
+for its own drop from the bumps to the M9 straps. The sign-off of each level
+checks its static drop against 1.2% on each rail.
+
+.. list-table:: Static drop, sign-off at SS with the SRAMs counted at 4 and 2 mW
+   :header-rows: 1
+
+   * - layout
+     - grid
+     - VDD
+     - VSS
+   * - d3177a3, two lanes
+     - before the run record
+     - 1.68%
+     - 1.78%
+   * - 9168eec, two lanes
+     - after it
+     - 0.92%
+     - 1.24%
+   * - release 1.0 (aacc468)
+     - after it
+     - 1.06%
+     - 1.17%
+   * - release 1.1, gated
+     - after it
+     - 0.89%
+     - 1.01%
+   * - b33df48, four lanes
+     - before it
+     - 1.77%
+     - 1.59%
+   * - ``inc4``, gated (estimate)
+     - after it, offset 2.582 um
+     - about 0.8 to 1.0%
+     - about 0.8 to 1.0%
+
+The 1.77% of b33df48 fails the new limit, but it was measured with the grid
+that had one stack at each meeting of an M8 strap with an SRAM's supply
+stripe and straps that lost their rail stacks over the channels. At two lanes
+the new grid brought 1.68% and 1.78% down to 0.92% and 1.24% (d3177a3 to
+9168eec, same power), factors of 0.55 and 0.70. Applied to b33df48 they give
+about 0.97% and 1.11% before gating. The gates of release 1.1 took 1.06% and
+1.17% to 0.89% and 1.01% on the same grid, factors of 0.84 and 0.86, which
+brings the estimate to about 0.82% and 0.96%.
+
+The swapped nets move part of the channel drop from VSS to VDD. In the
+release 1.1 layout the worst VSS point (6.4 mV) was in the channel between
+``u_bank1_lo`` and ``u_bank1_hi``, 4.7 um from that channel's one VSS strap,
+and the worst VDD point (5.6 mV) in the logic band below ``u_bank1_hi`` (the
+sign-off's voltage files). In ``inc4`` VDD has the one strap in each channel,
+so we expect both rails near 1%, with about 0.2% left of the 1.2%. The level
+meets its share with this grid, every strap clear of the pin keep-outs and
+every rail stack in place. The estimate rests on ratios taken from two-lane
+layouts, and the run record of b33df48 gives only its percentages, not where
+its worst points were, so only the level's own sign-off settles it.
