@@ -869,6 +869,55 @@ flops through a few gates, never from an input pin or an arithmetic path, and
 the sign-off's gating checks time each one at both corners. Every gate takes
 ``scan_en`` on its test enable, so that it is open throughout scan shift.
 
+Gates of the four-lane build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes the sequencer also builds the residual update of the scatter,
+the forward transform of each iteration's new impulses, the merge into a list
+of 12 entries with 18-bit sums, and the early stop. The engine builds lanes 2
+and 3. We gate the register groups that this adds with three more gates, each
+enabled by the load strobes of its registers as above. They stand in generate
+blocks that exist only with more than one iteration. The two-lane build keeps
+the list and the writer on ``clk``, so that its netlist stays that of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - flops
+     - enable
+   * - ``u_sequencer.u_scatter.gen_update.u_gate``
+     - 462: the eight entries that wait for their word of B (``pending``), the shifted sample with its entry, and the updated entry
+     - ``table_data_valid`` while updating, ``read_data_valid`` or ``shifted_valid``
+   * - ``u_sequencer.gen_merge.u_gate``
+     - 580: the 12 list entries, ``list_count`` and ``match``
+     - ``state`` in ``CONFIG``, ``APPEND_MATCH`` or ``APPEND_ADD``
+   * - ``u_sequencer.gen_writer.u_gate``
+     - 43: the position and sample that the writer puts into A
+     - ``writer_load``
+
+None of these gates opens on the iteration number. The update loads only in
+iterations 2 and 3, but the list and the writer load in iteration 1 as well.
+Iteration 1 appends its survivors to the list and, unless it is the last, the
+writer puts them into A for the forward transform that gives ``X_new``. A gate
+opened from iteration 2 on would keep iteration 1's new impulses out of A, so
+``X_new`` would lack them, the update would leave them in the residuals, and
+iteration 2 would find them again. A symbol that stops after its first
+iteration would never write its list. The new impulses are transformed forward
+at the end of every iteration but the last, and the merged list is written on
+every symbol whose list is not empty, even one that stops after its first
+iteration (``MAX_ITER`` 1, as symbol 1 of the ``config`` case). The strobes
+follow each of these cases by themselves.
+
+The early stop adds no register group. Its flag is one flop of the symbol's
+status, which stays on ``clk`` with the rest of the sequencer. Lanes 2 and 3
+and their twiddle generators stay ungated, like lanes 0 and 1, because their
+registers load on every cycle and have no strobe of their own, and the lanes
+work through every pass and fit sweep. Their part of the fit port
+(``fit_twiddle_s4`` and ``fit_twiddle_s5`` of lanes 2 and 3) is already under
+``u_transform.u_fit_gate``, whose loop covers every lane.
+
 Test
 ----
 
