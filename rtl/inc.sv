@@ -375,6 +375,7 @@ module inc #(
   ) u_sequencer (
     .clk                 (clk),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .shadow              (shadow),
     .config_take         (config_take),
     .symbol_valid        (symbol_valid),

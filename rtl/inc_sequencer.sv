@@ -12,6 +12,7 @@ module inc_sequencer #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [56:0]  shadow,
   output logic         config_take,
@@ -157,6 +158,7 @@ module inc_sequencer #(
   logic [AMPLITUDE_BITS-1:0] list_re [LIST_SIZE];
   logic [AMPLITUDE_BITS-1:0] list_im [LIST_SIZE];
   logic [COUNT_BITS-1:0] list_count;
+  logic        list_clk;
 
   // Sample writer for the peaks and the list
   logic [LIST_SIZE-1:0] write_mask;
@@ -165,6 +167,7 @@ module inc_sequencer #(
   logic [10:0] writer_position;
   logic [31:0] writer_sample;
   logic        writer_load;
+  logic        writer_clk;
 
   // Scatter engine
   logic        scatter_start;
@@ -510,9 +513,17 @@ module inc_sequencer #(
   end
 
   // The peaks of one iteration are spaced apart, so only an entry of an
-  // earlier iteration can share a position.
+  // earlier iteration can share a position. The list is gated only where it
+  // merges, so that the two-lane netlist stays the released one.
   if (MAX_ITERATIONS > 1) begin : gen_merge
-    always_ff @(posedge clk) begin
+    inc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (state == CONFIG || state == APPEND_MATCH || state == APPEND_ADD),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
       if (state == APPEND_MATCH) begin
         for (int entry = 0; entry < LIST_SIZE; entry++) begin
           match[entry] <= COUNT_BITS'(entry) < list_count && list_position[entry] == candidate_position;
@@ -521,12 +532,13 @@ module inc_sequencer #(
     end
   end
   else begin : gen_no_merge
+    assign list_clk = clk;
     assign match = '0;
   end
 
   assign matched = |match;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (state == CONFIG) begin
       list_count <= '0;
     end
@@ -581,7 +593,20 @@ module inc_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Writer registers, likewise gated only with more than one iteration
+  if (MAX_ITERATIONS > 1) begin : gen_writer
+    inc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (writer_load),
+      .test_enable (scan_en),
+      .gated_clk   (writer_clk)
+    );
+  end
+  else begin : gen_writer_clock
+    assign writer_clk = clk;
+  end
+
+  always_ff @(posedge writer_clk) begin
     if (writer_load) begin
       if (MAX_ITERATIONS > 1 && fill == FILL_PEAKS) begin
         writer_position <= bitrev(positions[11*write_entry[1:0] +: 11]);
@@ -604,6 +629,7 @@ module inc_sequencer #(
   ) u_scatter (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .start            (scatter_start),
     .update           (iteration != ITERATION_BITS'(1)),
     .count            (observations),

@@ -12,6 +12,7 @@ module inc_sequencer_scatter #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         update,
@@ -182,6 +183,7 @@ module inc_sequencer_scatter #(
     logic [42:0]      shifted_entry;
     logic [31:0]      shifted_sample;
     logic [31:0]      spectrum_sample;
+    logic             update_clk;
 
     // Pending queue, filled by table answers, read from B in order
     always_ff @(posedge clk) begin
@@ -203,7 +205,15 @@ module inc_sequencer_scatter #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Entries and samples, clocked only on their own loads
+    inc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((table_data_valid & updating) | read_data_valid | shifted_valid),
+      .test_enable (scan_en),
+      .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
       if (table_data_valid && updating) begin
         pending[pending_write[POINTER-1:0]] <= table_data;
       end
@@ -225,7 +235,7 @@ module inc_sequencer_scatter #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
       if (read_data_valid) begin
         shifted_entry <= pending_head;
         shifted_sample <= {shift_sat(spectrum_sample[31:16], shift_q), shift_sat(spectrum_sample[15:0], shift_q)};
@@ -241,7 +251,7 @@ module inc_sequencer_scatter #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
       if (shifted_valid) begin
         updated_entry <= {shifted_entry[42:32],
                           subtract_sat(shifted_entry[31:16], shifted_sample[31:16]),
