@@ -1252,13 +1252,14 @@ its own gated synthesis, counted as that of ``inc``.
 Gates of the added groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups that four lanes add are the residual update, the forward
-transform of each iteration's new impulses, the merge into the impulse list,
-the early stop and lanes 2 and 3. Each is gated like the groups of ``inc``,
-with an enable made of its registers' load strobes and never of the iteration
-number, so a group that works in a later iteration opens exactly when its
-registers load. The gates, their enables and their open shares are given in
-*Clock gating*, in its closing subsection on these groups.
+Four lanes add three gated groups: the residual update, the merged list with
+its match, and the writer that puts new impulses and the list into A. Each
+gate's enable is made of its registers' load strobes and never of the
+iteration number, so a group that works in a later iteration opens exactly
+when its registers load. The early stop is one flop of the status, and lanes
+2 and 3 load on every cycle of a pass, so they stay on ``clk`` as lanes 0 and
+1 do. The gates, their flops and their enables are given in *Gates of the
+four-lane build*, and their open shares in the run record of ``inc4``'s power.
 
 Power estimate
 ~~~~~~~~~~~~~~
