@@ -900,6 +900,10 @@ the list and the writer on ``clk``, so that its netlist stays that of release
      - 43: the position and sample that the writer puts into A
      - ``writer_load``
 
+*Derivative inc4* (*Gates of the added groups*) defines each term of these
+enables, ``updating`` among them, and says how the three groups come out of a
+core reset.
+
 None of these gates opens on the iteration number. The update loads only in
 iterations 2 and 3, but the list and the writer load in iteration 1 as well.
 Iteration 1 appends its survivors to the list and, unless it is the last, the
@@ -941,7 +945,12 @@ is signed off against limits of its own, which are those of ``inc`` except
 that the die area goal follows the larger outline and there is no goal for
 the standard cells' power. The clocks, modes, ports and port budgets, the
 macros, the pin rule, the clock tree targets, the scan plan and every other
-limit are those of ``inc``. The table gives what differs.
+limit are those of ``inc``.
+
+The rules of the rest of this specification hold at both levels. The loop, its
+early stop and the status bits are those of *Iterations* and *Output and
+status*, the cycle counts come from *Schedule*, and the gates that four lanes
+add follow the rules of *Clock gating*. The table gives what differs.
 
 .. list-table::
    :header-rows: 1
@@ -956,20 +965,23 @@ limit are those of ``inc``. The table gives what differs.
      - 0 or 1, reset 1
      - 0 to 3, reset 3
    * - impulse list
-     - 4 entries
-     - 12 entries
+     - 4 entries of 16 bits a component
+     - 12 entries of 18 bits a component
    * - residual update, forward transform of new impulses, merge, early stop
      - left out (8304808)
-     - built, behind clock gates
+     - built, with the update, the list and the writer behind clock gates
    * - transform, ``T``
      - 5,731 cycles
      - 2,915 cycles
    * - latency, worst
      - 13,862 cycles
      - 22,364 cycles
-   * - symbol interval, worst
-     - 13,841 cycles
+   * - symbol interval, worst (computed, after a symbol with an empty list)
+     - 13,842 cycles
      - 22,344 cycles
+   * - symbol interval on the ``workload`` case
+     - 13,841 cycles
+     - 21,907 cycles
    * - outline sized from
      - 8,589.8 um2 of cells (8304808)
      - 10,462.8 um2 of cells (0ad70c5)
@@ -982,17 +994,30 @@ limit are those of ``inc``. The table gives what differs.
    * - die area goal
      - at most 40,917 um2
      - at most 44,469 um2
-   * - M9 strap offset from the core's west edge
-     - 2.06 um
-     - 2.582 um
+   * - first M9 strap from the core's west edge
+     - 2.06 um, VSS
+     - 2.582 um, VDD (VSS straps from 7.352 um)
    * - standard-cell power goal
      - at most 18.5 mW
      - none
 
+The testbench's ``latency`` run measured both worst latencies, on the RTL of
+236d5dd and, at four lanes, in the sign-off of b33df48
+(``bench_latency_cycles``). Its ``workload`` run measured both intervals on
+the ``workload`` case, in which every symbol follows one with a list. The
+worst intervals are computed by the formula of the *Interface* document
+(*Latency and symbol interval*) for a symbol of the worst latency behind one
+with an empty list, which no run has yet measured.
+
 The four-lane layout of b33df48, built before the clock gates and before the
 supply grid of the run record *Supply grid for the SRAMs and the channels*,
-already passed the whole sign-off in this outline against the limits of its
-time. Every figure but the static drop also meets the limits of ``inc4``.
+passed the whole sign-off in this outline against the limits of its time (run
+record *First routed layout*). Of the figures in the table below, all but the
+static drop also meet the limits of ``inc4``. The run records give no clock
+insertion or skew, SLVT share, port register distance or timing model
+comparison for b33df48, which ``make checks`` and ``make check-views`` measure
+for ``inc``, and b33df48 had no clock gates. These figures of ``inc4``, and
+its gated clock tree, will be measured on its own gated layout.
 
 .. list-table:: Sign-off of the four-lane layout of b33df48
    :header-rows: 1
@@ -1015,9 +1040,12 @@ time. Every figure but the static drop also meets the limits of ``inc4``.
    * - symbol interval on the workload
      - 21,907 cycles
      - 23,500
-   * - latency, three iterations of four peaks
+   * - latency, three iterations of four peaks (``latency`` run)
      - 22,364 cycles
      - 23,000
+   * - die area
+     - 44,468 um2
+     - 44,469 um2
    * - standard cells routed
      - 91,176
      - 100,000
@@ -1029,8 +1057,8 @@ The outline is sized as that of ``inc`` (*Floorplan and clocking*), from the
 four-lane synthesis of 0ad70c5 before clock gating. It gave 76,548 cells and
 22,846.3 um2 with the macros, whose Liberty area is 12,383.5 um2, so the
 standard cells take 10,462.8 um2 (run record *Two lanes instead of four*).
-With the macros' 12,640 um2, 53% of the core and the width 1.5 times the
-height:
+With the macros' 12,640 um2 they fill 53% of the core, and the core is 1.5
+times as wide as it is high:
 
 .. code-block:: text
 
@@ -1039,12 +1067,16 @@ height:
    width     = 1.5 * 170.37                 = 255.56 um, 4,733 sites = 255.582 um
    die       = core + 2 * 1.08 um           = 257.742 x 172.53 um    = 44,468 um2
 
+The ratio holds for the core (1.5002). With the 1.08 um margin on every side
+the die is 1.494 times as wide as it is high, as is the die of ``inc``.
+
 The die area goal of ``inc4`` holds this outline, which is also that of
 b33df48. In its 43,544 um2 core the synthesis of 0ad70c5 starts at 53.06%.
 The gated synthesis adds the clock gates and the load conditions of the
 four-lane groups, so it will start a little above that, as the gates of
-release 1.1 took ``inc`` from 53.1% to 53.2% with 52.5 um2 more cells. Its
-figure is added here once that synthesis has run.
+release 1.1 took ``inc`` from 53.1% (8,605.2 um2 of cells at 236d5dd) to 53.2%
+with 52.5 um2 more cells. Its figure is added here once that synthesis has
+run.
 
 The routed layout of b33df48 had 91,176 standard cells against the limit of
 100,000. At two lanes the gates of release 1.1 added 2,028 routed cells,
@@ -1054,62 +1086,83 @@ release 1.1), so we estimate about 93,000 for the gated ``inc4``.
 Macro band, logic band and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Positions along the edges are given in die coordinates, in which the core's
+west edge is at x = 1.08 um and its south edge at y = 1.08 um. Widths and
+distances are measured from the core's edges.
+
 The macro band keeps the order, orientations, channels and stack gaps of
 ``inc`` and is 207.504 um wide, nine columns of 16.72 um and four channels of
-14.256 um. The core leaves 48.06 um beside it, split evenly, so the band
-starts 24.03 um from the core's west edge instead of 18.738 um and every
-macro stands 5.292 um further east than in ``inc``. The band keeps its 84 um
+14.256 um. The core leaves 48.078 um beside it. On the 0.054 um site grid the
+band starts 24.03 um (445 sites) from the core's west edge, which leaves
+24.048 um east of it, where ``inc`` has 18.738 and 18.81 um. The band's west
+edge is at x = 25.11 um and its east edge at x = 232.614 um, and every macro
+stands 5.292 um further east than in ``inc``. The band keeps its 84 um
 against the north edge, so the 26 rows that the taller core adds all go to
-the logic band below it, which grows from 79.35 to 86.37 um. The strips west
-and east of the band widen from about 18.7 to 24.03 um.
+the logic band below it, which grows from 79.35 to 86.37 um.
 
 In the release 1.1 layout the registers of lane 0 lie between x 100 and
 154 um and those of lane 1 between 178 and 208 um (middle 80% of each), low
 in the logic band under the second symbol store bank and buffers A and B
-(x 84 to 227 um in that layout). Lanes 2 and 3 belong beside them, under
-buffers A and B, which span x 137.2 to 232.6 um in ``inc4``. The four-lane
-synthesis has 1,873 um2 more cells than the one that sized ``inc``, and the
-larger core adds 3,515 um2 outside the macros, most of it in the logic band
-under the buffers.
+(x 84 to 227 um in that layout). The flow sets no placement region for any
+unit at either level, and global placement spreads all cells to the same
+target density of 0.60. We expect lanes 2 and 3 to settle beside lanes 0 and
+1, under buffers A and B, which span x 137.222 to 232.614 um in ``inc4``, and
+the placed layout of ``inc4`` will show where they went. The four-lane
+synthesis has 1,873 um2 more cells than the one that sized ``inc``. The larger
+core adds 3,514.3 um2 outside the macros, computed from the two outlines:
+2,629.7 um2 in the logic band, which is 7.02 um taller and 10.53 um wider, and
+884.5 um2 in the strips beside the band. About 670 um2 of the logic band's
+gain lies under buffers A and B.
 
-The pins follow the same plan on the larger die. The west pins spread over
-the logic band's height (3.08 to 85.45 um), so they stand 0.31 um apart
-instead of 0.28 um, still about one row each. Each ``m_axis_tdata[i]`` leaves
-the east edge at the offset and layer of ``s_axis_tdata[i]``, and ``clk`` is
-at the middle of the south edge, 128.871 um. The south edge is longer, so
-``hready`` and ``haddr[11]`` stand 30.8 um apart instead of 29.4 um. The
-register of ``haddr[11]`` is then at best 16.6 um from both pins, which
-leaves about 3.4 um of the 20 um bound for legalization.
+The pins follow the plan of ``inc`` on the larger die. The 267 west pins are
+spread evenly from y = 3.08 to 85.45 um, the logic band's height less 2 um at
+each end, so their nominal spacing is 82.37 / 266 = 0.3097 um instead of
+75.35 / 266 = 0.2833 um, still about one row each. Each pin then takes the
+nearest free track of its layer, M4 (0.048 um pitch) and M6 (0.064 um) in
+turn. Each ``m_axis_tdata[i]`` leaves the east edge at the offset and layer of
+``s_axis_tdata[i]``, bit for bit, and the views' pin summary counts the pins
+that match. ``clk`` takes the M5 track nearest the middle of the south edge,
+at x = 128.892 um (the middle is 128.871 um, and ``clk`` of ``inc`` is at
+123.612 um). The south edge is longer, so ``hready`` and ``haddr[11]`` stand
+30.8 um apart instead of 29.4 um. The register of ``haddr[11]`` is then at
+best 16.6 um from both pins, which leaves about 3.4 um of the 20 um bound for
+legalization.
 
 Supply grid
 ~~~~~~~~~~~
 
-The grid is that of ``inc``, with the same layers, widths and 9.54 um pitch
-of the M9 straps, three straps in each channel and the repeated SRAM stacks.
-Only the strap offset changes. At the offset of ``inc``, 2.06 um, the straps
-would stay where they are while the band moves 5.292 um east, and four of
-them would cross the east pin keep-outs of the R180 macros by 0.038 to
-0.050 um, which the grid stage rejects.
+The grid is that of ``inc``, with the same layers and widths, the 9.54 um
+pitch of the M9 straps and the repeated SRAM stacks. If the straps kept the
+offset of ``inc``, 2.06 um, they would stay where they are while the band
+moves 5.292 um east, and four of them would cross the east pin keep-outs of
+the R180 macros by 0.038 to 0.050 um, which the grid stage rejects.
 
-The offset of ``inc4`` is therefore derived from the band's position. In
-``inc`` the first strap east of the band's west edge is centred 2.402 um east
-of it (22.22 um against 19.818 um in the release 1.1 layout). ``inc4`` keeps
-that distance, and the offset is that position brought back to the core's west
-edge in whole strap spacings of 4.77 um, with ``w`` the distance from the
-core's west edge to the band:
+The M9 straps are therefore placed from the band's west edge, so that every
+strap keeps its place and its net among the macros in any outline. In ``inc``
+the first VSS strap east of the band's west edge is centred 2.402 um east of
+it (x = 22.22 against 19.818 um in the release 1.1 layout). That position,
+brought back towards the core's west edge in whole pitches, gives the offset
+of the first VSS strap below, with ``w`` the distance from the core's west
+edge to the band. The VSS straps repeat every 9.54 um, and each VDD strap
+stands 4.77 um east of a VSS strap. When the offset is more than half the
+pitch, a VDD strap also fits 4.77 um west of the first VSS strap, and the grid
+has it, so the west strip does not lose a strap.
 
 .. code-block:: text
 
-   offset = (w + 2.402) mod 4.77
-   inc:   w = 18.738 um   offset = 21.140 mod 4.77 = 2.060 um
-   inc4:  w = 24.030 um   offset = 26.432 mod 4.77 = 2.582 um
+   offset = (w + 2.402) mod 9.54
+   inc:   w = 18.738 um   offset = 21.140 mod 9.54 = 2.060 um   first strap 2.060 um, VSS
+   inc4:  w = 24.030 um   offset = 26.432 mod 9.54 = 7.352 um   first strap 2.582 um, VDD
 
-The straps of ``inc4`` are centred at 1.08 + 2.582 + 4.77k um for k from 0
-to 52, from 3.662 to 251.702 um, VSS at even k as in the grid of ``inc``.
-Each stands where ``inc`` has one relative to the macros, so every keep-out
-keeps the clearance it has in ``inc``. The table gives each keep-out (1.08 um
-beyond the pin edge), the strap nearest to it and the gap between the strap's
-edge, 0.8 um from its centre, and the keep-out.
+The straps of ``inc4`` are centred at x = 3.662 + 4.77k um for k from 0 to
+52, up to 251.702 um, VDD at even k and VSS at odd k, 27 of VDD and 26 of VSS.
+Each strap but the first stands 5.292 um east of a strap of ``inc`` and has
+its net. Every channel therefore holds the straps of ``inc``, two VDD straps
+at its sides and one VSS strap in its middle, and every keep-out keeps the
+clearance it has in ``inc``. The strap nearest each keep-out is a VDD strap
+at both levels. The table gives each keep-out (1.08 um beyond the pin edge),
+the strap nearest to it and the gap between the strap's edge, 0.8 um from its
+centre, and the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -1117,9 +1170,9 @@ edge, 0.8 um from its centre, and the keep-out.
    * - macros
      - orientation
      - keep-out (x, um)
-     - nearest strap (um)
+     - nearest strap (x, um)
      - clearance (um)
-     - clearance at 2.06 um offset
+     - clearance with the offset of ``inc`` (um)
    * - ``u_obs_table`` banks
      - MX
      - 24.030 to 25.110
@@ -1175,23 +1228,33 @@ edge, 0.8 um from its centre, and the keep-out.
      - 0.472
      - 0.994
 
-Since the band moves by a little more than one strap spacing, the nets swap
-relative to the macros. Each channel of ``inc4`` holds two VSS straps and one
-VDD strap, where the channels of ``inc`` hold two VDD and one VSS. The edges
-keep the distances of ``inc`` within 0.52 um. The core's west edge is
-1.78 um from a VSS strap and 6.55 um from a VDD strap (1.26 and 6.03 um in
-``inc``), and its east edge 4.16 and 8.93 um (3.69 and 8.46 um). An offset of
-7.352 um would keep the nets of ``inc`` in the channels but leave the west
-edge 11.32 um from the nearest VDD strap, and the worst VDD point of release
-1.0 was at the west edge.
+The edges of the core do not move with the band, so their nets differ from
+those of ``inc``. The core's west edge is 1.78 um from the edge of the first
+strap, VDD at x = 3.662 um, and 6.55 um from a VSS strap, where ``inc`` has
+VSS at 1.26 um and VDD at 6.03 um. The east edge is 4.16 um from VDD and
+8.93 um from VSS (3.69 um from VSS and 8.46 um from VDD in ``inc``). The worst
+VDD point of release 1.0 was at the west edge (*Floorplan and clocking*),
+which now has a VDD strap nearer than in ``inc``. Without the added strap the
+nearest VDD strap would be 11.32 um away.
 
 Schedule at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At four lanes a transform step is one cycle, so ``c`` is 1 and
-``T = 11 * (256 + 9) = 2,915``. The longest symbol has three iterations of
-four peaks, none dropped, ``M = 256`` and twelve distinct positions. By the
-latency formula of the *Interface* document (*Latency and symbol interval*):
+``T = 11 * (256 + 9) = 2,915``. The loop is that of *Iterations*. An
+iteration whose locator finds no peak goes straight to the final step and
+transforms no new impulses, and an iteration with peaks always keeps at least
+one, since row 0 of the solve is never dropped. Before the new impulses are
+written, A is cleared by its word flags (*Memories*), so their forward
+transform reads zeros at every other position. ``early_stop`` is a status bit
+and not a setting. The loop always stops on an iteration without peaks, and
+the bit is set only when that happens before iteration ``MAX_ITER``
+(*Output and status*).
+
+The longest symbol has three iterations of four peaks, none dropped,
+``M = 256`` and twelve distinct positions. By the latency formula of the
+*Interface* document (*Latency and symbol interval*), whose terms are the
+steps of *Schedule*:
 
 .. code-block:: text
 
@@ -1201,13 +1264,27 @@ latency formula of the *Interface* document (*Latency and symbol interval*):
    E    = 2 * 12 + 19 + 2,915                                         = 2,958
    L    = 16 + 7,436 + 7,443 + 4,511 + 2,958                          = 22,364
 
+Each iteration ``G[i]`` is its scatter (``2M + 6`` = 518 cycles in the first,
+``2M + 13`` = 525 with the residual update), the inverse transform, 16 cycles
+of settle and peak locator, the fit sweeps (``16 + 3M`` = 784 for four peaks),
+the solve (260), the append (``7 + U``), and in every iteration but the last
+the impulse write and forward transform (``2U + 9 + T``). ``E`` is the final
+step with the twelve entries of the list, and the 16 in front is the start.
+The testbench's ``latency`` case has three such symbols, and its run measured
+22,364 cycles for each.
+
 Its first beat follows that of the symbol before by ``L - 11 - H`` cycles,
-22,343 after a symbol that subtracts a list and 22,344 after one that does
-not. With 256 observations no step waits for the output unit. Fewer peaks,
-dropped rows and fewer observations only shorten the steps, and a symbol that
-waits behind another has fewer than 252 observations, so no symbol takes
-longer. This leaves 636 cycles of the 23,000 latency limit and 1,156 of the
-23,500 interval limit.
+where ``H`` is 10 when the symbol before subtracts a list and 9 when it does
+not. That gives 22,343 and 22,344 cycles (computed). With 256 observations no
+step waits for the output unit. Fewer peaks, dropped rows and fewer
+observations only shorten the steps. A symbol that waits behind another is
+delayed only when it has fewer than 252 observations (*Schedule*), and then
+its first pass starts when the output unit has finished reading B, 519 cycles
+after the hand-over. A symbol of 256 observations reaches its first pass later
+than that, and the delayed symbol's later steps are shorter, so no symbol
+takes longer. This argument comes from the schedule and has not been measured.
+The worst figures leave 636 cycles of the 23,000 latency limit and 1,156 of
+the 23,500 interval limit.
 
 .. list-table::
    :header-rows: 1
@@ -1216,29 +1293,38 @@ longer. This leaves 636 cycles of the 23,000 latency limit and 1,156 of the
      - peaks in iterations 1, 2, 3
      - latency
      - interval
+     - measured by
    * - longest
      - 4, 4, 4
      - 22,364
      - 22,343 (22,344 after an empty list)
+     - latency by the ``latency`` run, interval computed
    * - ``workload`` case
      - 4, 4, 2
      - 21,928
      - 21,907
+     - interval by the ``workload`` run, latency computed
    * - third iteration finds no peak (``early_stop`` clear)
      - 4, 4, 0
      - 21,301
      - 21,280
+     - computed
    * - longest early stop (second iteration finds no peak)
      - 4, 0
      - 13,850
      - 13,829
+     - computed
 
 All four symbols of the ``workload`` case have 256 observations, run three
 iterations and append ten impulses with no dropped peak (status words of the
-vectors that the model writes), which gives the two figures that the testbench
-measured on the RTL of 236d5dd and in the sign-off of b33df48. An early stop
-needs an iteration without peaks, because row 0 of the solve is never dropped,
-so the longest has four peaks in the first iteration and none in the second.
+vectors that the model writes). The ``workload`` run measured their interval
+on the RTL of 236d5dd and in the sign-off of b33df48. An early stop needs an
+iteration without peaks, so the longest symbol with ``early_stop`` set has
+four peaks in the first iteration and none in the second. The ``corners_loop``,
+``corners_peaks`` and ``backpressure`` runs contain such symbols and compare
+every beat of them with the model, but the testbench checks cycle counts only
+in the ``latency`` and ``workload`` runs, so the figures marked computed have
+no run behind them yet.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -1253,29 +1339,91 @@ Gates of the added groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four lanes add three gated groups: the residual update, the merged list with
-its match, and the writer that puts new impulses and the list into A. Each
-gate's enable is made of its registers' load strobes and never of the
-iteration number, so a group that works in a later iteration opens exactly
-when its registers load. The early stop is one flop of the status, and lanes
-2 and 3 load on every cycle of a pass, so they stay on ``clk`` as lanes 0 and
-1 do. The gates, their flops and their enables are given in *Gates of the
-four-lane build*, and their open shares in the run record of ``inc4``'s power.
+its match, and the writer that puts new impulses and the list into A. Their
+flops and enables are given in *Gates of the four-lane build*, and their open
+shares will be given in the run record of ``inc4``'s power. The early stop is
+one flop of the status, and lanes 2 and 3 load on every cycle of a pass, so
+they stay on ``clk`` as lanes 0 and 1 do.
+
+The three gates stand in generate blocks that test the sequencer's
+``MAX_ITERATIONS`` parameter, which the build sets from the lane count (3 with
+four lanes, 1 with two). They do not depend on the ``MAX_ITER`` register, so
+a symbol run with ``MAX_ITER`` 1 at four lanes uses the same gated registers.
+The list keeps each component as an 18-bit sum, and the writer saturates it
+once to 16 bits as it loads the entry for A (*Iterations*). Like every gate of
+the block, each of the three takes ``scan_en`` on its test enable and is open
+throughout scan shift (*Clock gating*, *Test*).
+
+Each enable is made of the load strobes of the registers below it. The terms
+are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - gate
+     - meaning
+   * - ``updating``
+     - update
+     - a flop of the scatter, loaded when the scatter starts with whether the iteration is past the first; the pending queue loads a table answer only while it is set
+   * - ``read_data_valid``
+     - update
+     - the answer of the transform engine's read port of B, four cycles after a read. The port takes no read while a pass runs, and its answers reach the sequencer only while the output unit does not own B, so these are the answers to the update's own reads
+   * - ``shifted_valid``
+     - update
+     - the shifted spectrum sample in flight, one cycle after ``read_data_valid``
+   * - ``state`` in ``CONFIG``, ``APPEND_MATCH`` or ``APPEND_ADD``
+     - merge
+     - the sequencer steps that clear the list count, load ``match`` and write an entry
+   * - ``writer_load``
+     - writer
+     - the writer takes the next impulse or list entry for A
+
+The update's enable is the only one that sees the iteration number, through
+``updating``, because that is the load condition of the pending queue. It
+opens in the update's own cycles of iterations 2 and 3, not for a window of
+the schedule. The list and the writer open on their strobes in every
+iteration, the first included.
+
+No flop under these three gates has a reset, so no enable holds the logic
+reset (*Clock gating* puts it into an enable only where a flop below has one).
+Their control stays on ``clk`` with the logic reset: the sequencer's
+``state``, the update's queue pointers (``pending_write``, ``pending_issue``,
+``pending_read``) and valids (``shifted_valid``, ``updated_valid``), and the
+writer's ``write_mask`` and ``writer_valid``. A core reset in mid-symbol
+leaves old values in the gated flops, and none of them is read before it is
+written again. The list count is cleared in the configuration step, which
+every symbol passes, ``MAX_ITER`` 0 included, with the merge gate open.
+``match`` is loaded in ``APPEND_MATCH`` before ``APPEND_ADD`` reads it, an
+update entry is read only behind the reset pointers, and the writer's
+position and sample only while ``writer_valid`` is set. After power-on the
+list count is unknown in simulation until the first configuration step, as
+at two lanes, where the same register has no reset either. The testbench's
+``core_reset`` run resets the core while a pass runs, on a symbol with
+``MAX_ITER`` 1, and no run resets it during an append or an update.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
 The estimate starts from b33df48, the four-lane layout without gates, and
-from what the gates did to ``inc``. The SRAMs' share is the estimate that the
-power check makes from their clock pin power and the limits' 4 and 2 mW,
-which should not depend on the lane count, because the SRAM clocks are never
-gated. b33df48's standard cells are the rest.
+from what the gates did to ``inc``. The power check takes the SRAMs from the
+kit's typical Liberty view and adds what the limits state for each macro,
+4 mW for a 256x128 and 2 mW for a 256x64, 36 mW for the ten. In the Liberty
+view a macro's clock pin takes 1.345 pJ on each edge, which at 1.125 GHz is
+3.03 mW a macro and 30.3 mW for the ten, and each macro leaks 0.129 mW. The
+three terms add up to 67.55 mW (computed), and the switching of the address
+and data pins makes the rest, about 0.2 mW in the power checks of ``inc``.
+None of it depends on the clock gates, because the SRAM clocks are never
+gated. At four lanes the buffers are read and written in every pass cycle
+instead of every second one, so we count the SRAMs at 67.8 mW and take
+b33df48's standard cells as the rest of its 97.59 mW.
 
 .. list-table:: Power on the workload at SS, in mW
    :header-rows: 1
 
    * - layout
      - all
-     - SRAMs
+     - SRAMs (estimate)
      - standard cells
    * - release 1.0 (aacc468), two lanes
      - 92.52
@@ -1287,20 +1435,31 @@ gated. b33df48's standard cells are the rest.
      - 14.31
    * - b33df48, four lanes
      - 97.59
-     - 67.8 (estimate)
-     - 29.8
+     - 67.8
+     - 29.8 (computed)
    * - ``inc4``, gated (estimate)
      - 85 to 87
-     - 67.7
+     - 67.8
      - 17 to 19.5
 
 Four lanes add 5.1 mW to the standard cells. The gates of release 1.1 took
-42% off them, and the same share at four lanes gives 17.2 mW. The added
-lanes work in every transform, which is 17,490 of the 21,907 cycles of a
-``workload`` symbol (80%), so their gates save little. If the 5.1 mW stayed
-whole, the standard cells would take 19.4 mW, so we expect 17 to 19.5 mW
-and 85 to 87 mW in all. The level has no goal for it, and the upper half of
-that range is above the 18.5 mW goal of ``inc``.
+42% off them, and the same share at four lanes would give 17.2 mW. If the
+gates saved at four lanes the 10.44 mW that they saved at two, and the added
+5.1 mW stayed whole, the standard cells would take 19.4 mW. We therefore
+expect 17 to 19.5 mW and 85 to 87 mW in all. This is an estimate and not a
+bound, because the gated groups do not work the same share of a symbol at
+both lane counts. The fit and the peak locator do, about 12% and 4% of a
+``workload`` symbol at four lanes against 13% and 4% at two (computed from the
+schedule), so their gates should save what they saved in ``inc``. The gates
+of the transform engine open more often. Its buffers' write data and read
+capture load in every pass cycle at four lanes and in every second one at
+two, and the transforms take 17,490 of the 21,907 cycles of a ``workload``
+symbol (80%). These gates saved about 3.1 mW of the 10.44 mW at two lanes
+(``u_transform`` in the run record *Standard-cell power on the workload*).
+Part of that saving will be lost at four lanes, which can take the standard
+cells above 19.5 mW. Only the power check of the gated ``inc4`` layout
+settles the figure. The level has no goal for it, and the upper half of the
+range is above the 18.5 mW goal of ``inc``.
 
 Static drop
 ~~~~~~~~~~~
@@ -1337,27 +1496,28 @@ checks its static drop against 1.2% on each rail.
      - before it
      - 1.77%
      - 1.59%
-   * - ``inc4``, gated (estimate)
-     - after it, offset 2.582 um
-     - about 0.8 to 1.0%
-     - about 0.8 to 1.0%
+   * - ``inc4``, gated
+     - after it, straps placed from the band
+     - 0.82% (estimate)
+     - 0.96% (estimate)
 
 The 1.77% of b33df48 fails the new limit, but it was measured with the grid
 that had one stack at each meeting of an M8 strap with an SRAM's supply
 stripe and straps that lost their rail stacks over the channels. At two lanes
 the new grid brought 1.68% and 1.78% down to 0.92% and 1.24% (d3177a3 to
 9168eec, same power), factors of 0.55 and 0.70. Applied to b33df48 they give
-about 0.97% and 1.11% before gating. The gates of release 1.1 took 1.06% and
-1.17% to 0.89% and 1.01% on the same grid, factors of 0.84 and 0.86, which
-brings the estimate to about 0.82% and 0.96%.
+0.97% and 1.11% before gating. The gates of release 1.1 took 1.06% and 1.17%
+to 0.89% and 1.01% on the same grid, factors of 0.84 and 0.86, which gives
+our estimate for ``inc4``, 0.82% on VDD and 0.96% on VSS.
 
-The swapped nets move part of the channel drop from VSS to VDD. In the
-release 1.1 layout the worst VSS point (6.4 mV) was in the channel between
-``u_bank1_lo`` and ``u_bank1_hi``, 4.7 um from that channel's one VSS strap,
-and the worst VDD point (5.6 mV) in the logic band below ``u_bank1_hi`` (the
-sign-off's voltage files). In ``inc4`` VDD has the one strap in each channel,
-so we expect both rails near 1%, with about 0.2% left of the 1.2%. The level
-meets its share with this grid, every strap clear of the pin keep-outs and
-every rail stack in place. The estimate rests on ratios taken from two-lane
-layouts, and the run record of b33df48 gives only its percentages, not where
-its worst points were, so only the level's own sign-off settles it.
+The factors carry over because every M9 strap of ``inc4`` keeps its place and
+net among the macros, so each channel holds two VDD straps and one VSS strap
+as in the two-lane layouts. In the release 1.1 layout the worst VSS point
+(6.4 mV) was in the channel between ``u_bank1_lo`` and ``u_bank1_hi``, 4.7 um
+from that channel's VSS strap, and the worst VDD point (5.6 mV) in the logic
+band below ``u_bank1_hi`` (the sign-off's voltage files). The gating factors
+assume, like the power estimate, that the gates save at four lanes what they
+saved at two. Without any saving the figures would be those
+before gating. The estimate rests on ratios taken from two-lane layouts, and
+the run record of b33df48 gives only its percentages, not where its worst
+points were, so only the sign-off's ``ir`` check of ``inc4`` settles it.
