@@ -11,7 +11,9 @@ Rows C1 to C5 come from a reading of the landed files against the layout
 handed over, before release. Rows G1 to G7 come from a review of the clock
 gating plan of release 1.1 by a reviewer who had only the requirements and the
 plan. Rows P1 to P5 come from a review of release 1.0
-as released.
+as released. Rows V1 to V14 come from a review of the derivative's section by
+a reviewer who had only the requirements and that section, and where another
+part of the specification already answered a case, the fix names that part.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +254,73 @@ as released.
      - low
      - The comment says that the outline was sized at the freeze from the synthesis of 8304808 and gives the gated synthesis at 53.2%.
      - the layout settings
+   * - V1
+     - An iteration that appends no impulse while ``early_stop`` is clear (peaks 0, 0, 0 or 4, 0, x). The writer's gate stays shut, the forward transform of new impulses still runs on an A that holds old data, the next update subtracts a false ``X_new`` and iteration 3 finds false peaks.
+     - high
+     - None in the design. An iteration without peaks goes straight to the final step and transforms no new impulses, an iteration with peaks keeps at least one, and A is cleared by its word flags before any write (*Iterations*, *Schedule*, *Memories*). ``early_stop`` is a status bit, not a setting. The derivative's section now says so and points there.
+     - the testbench's ``corners_peaks``, ``corners_loop`` and ``backpressure`` runs at four lanes (symbols with peaks 0, with 4 and 0, and with 4, 1 and 0), every beat against the model
+   * - V2
+     - With the first strap at 2.582 um and VSS at even k, every channel holds one VDD and two VSS straps, so the VDD factor of 0.55, measured with two VDD straps a channel, no longer applies. The section gave three different drop figures and stated that the level met its share.
+     - medium
+     - The M9 straps are placed from the band's west edge at the full pitch, so each keeps its place and net among the macros: VSS from 7.352 um, VDD 4.77 um east of each, and a VDD strap at 2.582 um, half a pitch west of the first VSS strap. Every channel holds two VDD straps and one VSS strap as in ``inc``, and the west edge is 1.78 um from VDD. One drop estimate, 0.82% and 0.96%, labelled as such.
+     - the grid stage's keep-out check on the inc4 layout; sign-off ``ir`` of inc4
+   * - V3
+     - The worst latency of 22,364 cycles appeared measured, and no test seemed to cover three iterations of four peaks with ``M = 256``, an empty-list symbol ahead of the longest one (22,344) or the longest early stop (13,850).
+     - medium
+     - 22,364 is measured. The ``latency`` case has three symbols of 4, 4 and 4 peaks with 256 observations, and the sign-off of b33df48 recorded the run (``bench_latency_cycles``). The section now marks every other figure of its schedule as measured or computed. The intervals 22,343 and 22,344 and the latencies 21,928, 21,301 and 13,850 are computed.
+     - the testbench's ``latency`` and ``workload`` runs at four lanes; a case with an empty-list symbol ahead of a 4, 4, 4 symbol, and with 4, 0 and 4, 4, 0 symbols of 256 observations, checked by the same runs, is yet to be written
+   * - V4
+     - The gate table gives only the functional enables, not the test enable of the three new gates over 1,085 flops, so scan shift might not clock them.
+     - medium
+     - None in the design. Every gate takes ``scan_en`` on its test enable (*Clock gating*, *Test*), and so do the three new ones in the RTL. The derivative's section now says so.
+     - ``make checks`` scan shift of inc4
+   * - V5
+     - A core reset in ``APPEND_ADD`` closes the merge gate, so ``list_count`` and ``match`` would keep stale values until the next ``CONFIG``, or stay X in simulation, and the same for the update's pending entries and pointers.
+     - medium
+     - None in the design. No flop under the three gates has a reset, so no enable holds one (*Clock gating*). The state, the update's pointers and valids and the writer's mask and valid stay on ``clk`` with the logic reset. The list count is cleared in the configuration step that every symbol passes, with the merge gate open, and ``match`` and the update's entries are written before they are read. The derivative's section now lists these flops.
+     - the testbench's ``core_reset`` run (a reset during a pass); a reset during an append and during an update at four lanes, each followed by a whole symbol, is yet to be added to that run
+   * - V6
+     - The control of ``early_stop`` is not documented: no enable bit, register, reset value or flag case. If a third iteration without peaks set it, the longest early stop would be 21,301 cycles, not 13,850.
+     - medium
+     - None in the design. The loop always stops on an iteration without peaks, and status bit 8 is set only when that happens before iteration ``MAX_ITER`` (*Iterations*, *Output and status*), so 4, 4, 0 with ``MAX_ITER`` 3 leaves it clear and 13,850 is the longest symbol that sets it. The derivative's section now points there.
+     - the testbench's status checks in the ``config`` and ``corners_loop`` runs at four lanes (4, 1, 0 with the bit clear, 4, 0 with it set)
+   * - V7
+     - ``updating`` in the update gate's enable is not defined. Decoded from the iteration number it would break the section's own rule, and if ``read_data_valid`` were the general read strobe of B the gate would open in every transform cycle.
+     - medium
+     - The section defines every term. ``updating`` is the scatter's flop that takes the iteration test when the scatter starts, which is the pending queue's own load condition, and the section says that this is the only place where an enable sees the iteration number. ``read_data_valid`` answers the engine's read port of B, which takes no read during a pass and answers the sequencer only while the output unit does not own B.
+     - ``make gating-check`` at four lanes, with ``corners_loop`` among its runs; the gates' open shares from sign-off ``power`` of inc4
+   * - V8
+     - Not stated: what ``MAX_ITER`` = 0 does, whether every symbol passes the step that clears the list, which parameter the generate blocks test, and how the 18-bit sums become a 16-bit sample in A.
+     - low
+     - ``MAX_ITER`` 0 passes the symbol through from the configuration step (*Output and status*, *Schedule*), and the merged sums are saturated once to 16 bits as the list is written (*Iterations*). The section now says that every symbol passes the configuration step, which clears the list count, and that the generate blocks test the build's ``MAX_ITERATIONS`` (3 at four lanes), not the register.
+     - the testbench's ``corners_loop`` run (a ``MAX_ITER`` 0 symbol) and ``config`` run at four lanes; model test ``merged_positions``
+   * - V9
+     - The power range is no bound. The 42% saving came from one iteration every 13,841 cycles, while four lanes run three every 21,907, and the SRAMs' 67.7 mW cannot come from 4 and 2 mW alone (36 mW).
+     - low
+     - The section gives the power check's SRAM model, the limits' 36 mW plus the Liberty clock pin energy (30.3 mW), leakage (1.3 mW) and pin switching, and labels every SRAM share an estimate and b33df48's standard cells as computed. The range is called an estimate, since the transform engine's gates open about twice as often at four lanes and can take it above 19.5 mW.
+     - sign-off ``power`` of inc4; ``make power-by-unit`` on the inc4 layout
+   * - V10
+     - "Every figure but the static drop meets the limits" had nothing behind it for clock insertion and skew, the SLVT share or the timing models, and b33df48 had no clock gates.
+     - low
+     - The section keeps the claim to the figures that the sign-off of b33df48 recorded and says that the clock tree, SLVT share, port registers and models were not measured on b33df48, nor the gated tree on any layout.
+     - ``make checks`` and ``make check-views`` of inc4
+   * - V11
+     - Arithmetic. The core leaves 48.078 um beside the band, not 48.06, split as 24.03 and 24.048 um. The larger core adds 3,514.3 um2, not 3,515, and most of it is not under the buffers. No placement region is given for lanes 2 and 3, and ``inc`` started at 53.04%, not 53.1%.
+     - low
+     - The figures are corrected, with the added area split as 2,629.7 um2 in the logic band, 884.5 um2 beside the band and about 670 um2 of the band's gain under buffers A and B, and the section says that no placement region is set. 53.1% was right. It is the start of 236d5dd's 8,605.2 um2 (*Floorplan and clocking*), and 53.04% that of 8304808.
+     - specification; ``make checks`` (utilization) of inc4
+   * - V12
+     - The die is not 1.5 times as wide as high (257.742 by 172.53 um is 1.494).
+     - low
+     - The ratio is that of the core (1.5002). The section says so and gives the die's 1.494, the same as that of ``inc``.
+     - specification; sign-off goals (``die_area_um2``) of inc4
+   * - V13
+     - By ``L - 11 - H``, with ``H`` 9 after a symbol without a list, the worst interval of ``inc`` is 13,842 cycles, while the table gave 13,841 for ``inc`` and the after-empty-list figure for ``inc4``. The formula's terms were not defined in the section.
+     - low
+     - The table now gives the worst interval of both levels by the formula, 13,842 and 22,344 cycles after a symbol with an empty list, and on its own row the intervals that the ``workload`` run measured, 13,841 and 21,907. The section names each term and cites *Latency and symbol interval* in the *Interface* document. No measured figure changed.
+     - the testbench's ``workload`` run (every interval against ``L - 11 - H``); an interval after an empty list needs the case of V3
+   * - V14
+     - "A symbol that waits behind another has fewer than 252 observations" had no derivation, die and core coordinates were mixed, and the pin spacing was rounded (0.31 and 0.28 um) with no rule for the east pins.
+     - low
+     - The section states the rule of *Schedule* the right way round (a waiting symbol is delayed only when it has fewer than 252 observations, and then reaches its first pass no later than one of 256) and marks that argument as computed. Every position names its frame. The west pins' nominal spacing is 82.37 / 266 = 0.3097 um before each takes the nearest free track of its layer, and each east pin takes the offset and layer of its west pin.
+     - ``make check-views`` of inc4 (pin summary); a ``workload`` case at four lanes with a short symbol behind another is yet to be written
