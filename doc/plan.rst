@@ -904,8 +904,11 @@ the list and the writer on ``clk``, so that its netlist stays that of release
 enables, ``updating`` among them, and says how the three groups come out of a
 core reset.
 
-None of these gates opens on the iteration number. The update loads only in
-iterations 2 and 3, but the list and the writer load in iteration 1 as well.
+No gate opens on the iteration number alone. The update gate's ``updating``
+term is the update registers' own load condition, set when a scatter of
+iteration 2 or 3 starts, so the gate opens only when they load. The update
+loads only in iterations 2 and 3, but the list and the writer load in
+iteration 1 as well.
 Iteration 1 appends its survivors to the list and, unless it is the last, the
 writer puts them into A for the forward transform that gives ``X_new``. A gate
 opened from iteration 2 on would keep iteration 1's new impulses out of A, so
