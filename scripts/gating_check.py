@@ -110,13 +110,14 @@ def copy_with_gate(rtl, work, variant):
 
 
 # Registers and gates
-def elaborate(files, work):
+def elaborate(files, work, lanes=None):
     json_path = work / "inc.json"
     (work / "stubs.sv").write_text(STUBS)
     blackboxes = " ".join(f"--blackboxed-module {name}" for name in STUB_MODULES)
+    parameters = f"-G LANES={lanes} " if lanes else ""
     script = work / "elaborate.ys"
     script.write_text(
-        f"read_slang --top inc {blackboxes} {' '.join(str(name) for name in files)} {work / 'stubs.sv'}\n"
+        f"read_slang {parameters}--top inc {blackboxes} {' '.join(str(name) for name in files)} {work / 'stubs.sv'}\n"
         "hierarchy -top inc\nproc\nmemory_collect\nflatten\n"
         f"write_json {json_path}\n")
     json_path.unlink(missing_ok=True)
@@ -208,6 +209,29 @@ def write_probe(path, registers, gates, kept):
     path.write_text("\n".join(lines))
 
 
+# Bench runs, named as the bench runner names them
+def bench_runs(design):
+    try:
+        period = design["clocks"][0]["period_ns"]
+    except (KeyError, IndexError, TypeError):
+        raise CheckFailed("the design names no clock period")
+    runs = []
+    for plusargs in design["bench"].get("plusargs") or [""]:
+        name = ",".join(word.lstrip("+") for word in plusargs.split()) or "default"
+        runs.append((name, f"{plusargs} +period_ns={period}".strip()))
+    return runs
+
+
+def chosen_runs(design, names):
+    runs = bench_runs(design)
+    if names:
+        unknown = set(names) - {name for name, _ in runs}
+        if unknown:
+            raise CheckFailed(f"no bench run named {', '.join(sorted(unknown))}")
+        runs = [run for run in runs if run[0] in names]
+    return runs
+
+
 def prepare(args):
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -232,8 +256,9 @@ def prepare(args):
             raise CheckFailed(f"no {path}")
         files.append(path)
 
+    runs = chosen_runs(design, args.runs)
     allowed = read_allowed(args.allowed)
-    registers, gated = elaborate(files, work)
+    registers, gated = elaborate(files, work, args.lanes)
     if not registers:
         raise CheckFailed("the RTL has no registers")
     order = [(name, registers[name]) for name in sorted(registers)]
@@ -245,16 +270,19 @@ def prepare(args):
 
     for build in BUILDS:
         listed = ["+define+GATING_TRANSPARENT"] if build == "transparent" else []
+        listed += [f"+define+INC_LANES={args.lanes}"] if args.lanes else []
         listed += [str(TRANSPARENT_GATE if build == "transparent" and model.name == f"{GATE_CELL}.sv" else model)
                    for model in models]
         listed += [str(ROOT / name) for name in bench] + [str(path) for path in files]
         listed.append(str(work / "gating_probe.sv"))
         (work / f"{build}.f").write_text("\n".join(listed) + "\n")
+    (work / "runs.txt").write_text("".join(f"{name} {plusargs}\n" for name, plusargs in runs))
     (work / "registers.json").write_text(json.dumps({
-        "rtl": str(rtl), "allowed": str(Path(args.allowed).resolve()),
+        "rtl": str(rtl), "lanes": args.lanes, "allowed": str(Path(args.allowed).resolve()),
         "registers": order, "gates": gated, "kept": kept}, indent=1))
+    lanes = f" at {args.lanes} lanes" if args.lanes else ""
     print(f"gating-check: {len(order)} registers ({sum(registers.values())} flop bits) and {len(gated)} clock gates "
-          f"in {rtl}, {len(kept)} gates kept real")
+          f"in {rtl}{lanes}, {len(kept)} gates kept real, {len(runs)} runs")
 
 
 # VCD reading. The probe writes one scope of plain wires, so only $var, time and value lines matter.
@@ -305,6 +333,13 @@ def bench_verdict(log, status):
         return "BENCH FAIL"
     if not lines or lines[-1] != "BENCH PASS":
         return "no BENCH PASS at the end"
+    return None
+
+
+# The bench prints the lane count it found, which must be the one asked for
+def lane_verdict(log, lanes):
+    if lanes and f"{lanes} lanes" not in (line.strip() for line in log.splitlines()):
+        return f"the bench did not run at {lanes} lanes"
     return None
 
 
@@ -378,16 +413,19 @@ def compare_run(work, run, table, allowed, differences, low_edges):
 def load_table(work):
     try:
         table = json.loads((work / "registers.json").read_text())
+        runs = [line.split(None, 1)[0] for line in (work / "runs.txt").read_text().splitlines() if line.strip()]
     except (OSError, ValueError) as error:
         raise CheckFailed(f"prepare first: {error}")
     if not table["registers"]:
         raise CheckFailed("zero registers to compare")
-    return table
+    if not runs:
+        raise CheckFailed("zero runs to compare")
+    return table, runs
 
 
 def judge(args):
     work = Path(args.work)
-    table = load_table(work)
+    table, _ = load_table(work)
     allowed = read_allowed(table["allowed"])
     folder = work / args.run
     result = {"problems": [], "unreadable": None, "cycles": 0, "differences": {}, "low_edges": {}}
@@ -398,7 +436,7 @@ def judge(args):
         except (OSError, ValueError) as error:
             result["problems"].append(f"{args.run}, {build} build: {error}")
             continue
-        verdict = bench_verdict(log, status)
+        verdict = bench_verdict(log, status) or lane_verdict(log, table.get("lanes"))
         if verdict:
             errors = [line.strip() for line in log.splitlines() if re.match(r"\s*(ERROR|Error|error)\b", line)]
             detail = f" ({errors[0][:160]})" if errors else ""
@@ -419,13 +457,15 @@ def judge(args):
 
 def summary(args):
     work = Path(args.work)
-    table = load_table(work)
+    table, runs = load_table(work)
+    runs = args.runs or runs
     problems = []
     unreadable = []
     differences = {}
     low_edges = collections.Counter()
     cycles = 0
-    for run in args.runs:
+    share_run = None
+    for run in runs:
         try:
             result = json.loads((work / run / "result.json").read_text())
         except (OSError, ValueError) as error:
@@ -436,11 +476,13 @@ def summary(args):
             unreadable.append(result["unreadable"])
         cycles += result["cycles"]
         low_edges.update(result["low_edges"])
+        if run == args.share_run and result["cycles"]:
+            share_run = result
         for name, found in result["differences"].items():
             differences.setdefault(name, found)
 
     failing = sorted(((name, found) for name, found in differences.items() if not found["allowed"]),
-                     key=lambda item: (args.runs.index(item[1]["run"]), item[1]["time_ps"], item[0]))
+                     key=lambda item: (runs.index(item[1]["run"]), item[1]["time_ps"], item[0]))
     for name, found in failing[:args.show]:
         print(f"gating-check: {name} differs in {found['run']} at clk cycle {found['cycle']} "
               f"({found['time_ps'] / 1000:.3f} ns): real gates {found['real']}, transparent {found['transparent']}")
@@ -458,15 +500,23 @@ def summary(args):
     # A gate whose enable was never low was not put to the test, which is reported but does not fail
     tested = [gate for gate in sorted(table["gates"]) if gate not in table["kept"]]
     idle = [gate for gate in tested if low_edges[gate] == 0]
+
+    # Open share: the clk edges that sampled the enable high, over all runs and in the share run alone
+    width = dict(table["registers"])
     with open(work / "gates.tsv", "w") as handle:
-        handle.write("gate\tregisters\tkept\tedges with the enable low\n")
+        handle.write("gate\tregisters\tflop bits\tkept\tedges with the enable low\topen in all runs"
+                     f"\topen in {args.share_run if share_run else 'no share run'}\n")
         for gate in sorted(table["gates"]):
-            handle.write(f"{gate}\t{len(table['gates'][gate])}\t{int(gate in table['kept'])}\t{low_edges[gate]}\n")
+            names = table["gates"][gate]
+            open_all = f"{1 - low_edges[gate] / cycles:.2%}" if cycles else ""
+            open_share = f"{1 - share_run['low_edges'].get(gate, 0) / share_run['cycles']:.2%}" if share_run else ""
+            handle.write(f"{gate}\t{len(names)}\t{sum(width[name] for name in names)}\t{int(gate in table['kept'])}"
+                         f"\t{low_edges[gate]}\t{open_all}\t{open_share}\n")
     print(f"gating-check: {len(tested) - len(idle)} of {len(tested)} transparent gates had their enable low "
           f"on at least one clk edge (see {work / 'gates.tsv'})")
     for gate in idle:
         print(f"gating-check: the enable of {gate} was never low, so its gate went untested")
-    print(f"gating-check: {len(table['registers'])} registers compared over {cycles} cycles in {len(args.runs)} runs, "
+    print(f"gating-check: {len(table['registers'])} registers compared over {cycles} cycles in {len(runs)} runs, "
           f"{len(failing)} differ")
 
     # A broken gate may fail the bench as well, but both VCDs of every run must still have been read
@@ -489,12 +539,15 @@ def main():
     step.add_argument("--allowed", default=str(ROOT / "tests/gating/allowed.txt"))
     step.add_argument("--model", action="append", default=[], help="a model of a kit cell that the RTL instantiates")
     step.add_argument("--variant", choices=sorted(VARIANTS), help="a copy of the RTL with a new gate, good or broken")
+    step.add_argument("--lanes", type=int, choices=[2, 4], help="the lane count of inc (the design's default if left out)")
+    step.add_argument("--runs", nargs="*", help="bench runs by name (all by default)")
     step = steps_parser.add_parser("judge", help="one run's two builds")
     step.add_argument("--work", required=True)
     step.add_argument("--run", required=True)
     step = steps_parser.add_parser("summary", help="every run, and the verdict")
     step.add_argument("--work", required=True)
-    step.add_argument("--runs", nargs="+", required=True)
+    step.add_argument("--runs", nargs="*", help="the runs to take (those that prepare chose by default)")
+    step.add_argument("--share-run", default="test=workload", help="the run whose open share gates.tsv gives")
     step.add_argument("--show", type=int, default=10, help="differing registers printed")
     step.add_argument("--expect-difference", action="store_true")
     args = parser.parse_args()

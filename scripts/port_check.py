@@ -9,7 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from gating_check import STUB_MODULES, STUBS, CheckFailed, bench_verdict, shown
+from gating_check import STUB_MODULES, STUBS, CheckFailed, bench_verdict, chosen_runs, lane_verdict, shown
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILDS = ["release", "current"]
@@ -46,25 +46,15 @@ def rtl_files(design, rtl):
     return files
 
 
-def bench_runs(design):
-    # Named as the bench runner names them, so that logs of both line up
-    data = json.loads(Path(design).read_text())
-    period = data["clocks"][0]["period_ns"]
-    runs = []
-    for plusargs in data["bench"].get("plusargs") or [""]:
-        name = ",".join(word.lstrip("+") for word in plusargs.split()) or "default"
-        runs.append((name, f"{plusargs} +period_ns={period}".strip()))
-    return runs
-
-
-def top_ports(files, folder):
+def top_ports(files, folder, lanes=None):
     folder.mkdir(parents=True, exist_ok=True)
     json_path = folder / "inc.json"
     (folder / "stubs.sv").write_text(STUBS)
     blackboxes = " ".join(f"--blackboxed-module {name}" for name in STUB_MODULES)
+    parameters = f"-G LANES={lanes} " if lanes else ""
     script = folder / "ports.ys"
     script.write_text(
-        f"read_slang --top inc {blackboxes} {' '.join(str(name) for name in files)} {folder / 'stubs.sv'}\n"
+        f"read_slang {parameters}--top inc {blackboxes} {' '.join(str(name) for name in files)} {folder / 'stubs.sv'}\n"
         f"hierarchy -top inc\nselect -module inc\nwrite_json -selected {json_path}\n")
     json_path.unlink(missing_ok=True)
     result = subprocess.run(["yosys", "-q", "-l", str(folder / "ports.log"), str(script)],
@@ -109,7 +99,7 @@ def prepare(args):
                "current": rtl_files(args.current_design, current_rtl)}
 
     # Both RTLs must have the same ports, or nothing can be compared
-    ports = {build: top_ports(files, work / "elaborate" / build) for build, files in sources.items()}
+    ports = {build: top_ports(files, work / "elaborate" / build, args.lanes) for build, files in sources.items()}
     if ports["release"] != ports["current"]:
         raise CheckFailed(f"the ports differ: release {ports['release']}, current {ports['current']}")
     ports = ports["current"]
@@ -118,22 +108,20 @@ def prepare(args):
     write_probe(work / "port_probe.sv", ports)
 
     for build, files in sources.items():
-        listed = [str(model) for model in models] + [str(ROOT / name) for name in bench]
+        listed = [f"+define+INC_LANES={args.lanes}"] if args.lanes else []
+        listed += [str(model) for model in models] + [str(ROOT / name) for name in bench]
         listed += [str(path.resolve()) for path in files] + [str(work / "port_probe.sv")]
         (work / f"{build}.f").write_text("\n".join(listed) + "\n")
 
-    runs = bench_runs(ROOT / "design.json")
-    if args.runs:
-        unknown = set(args.runs) - {name for name, _ in runs}
-        if unknown:
-            raise CheckFailed(f"no bench run named {', '.join(sorted(unknown))}")
-        runs = [run for run in runs if run[0] in args.runs]
+    # Named as the bench runner names them, so that logs of both line up
+    runs = chosen_runs(design, args.runs)
     (work / "runs.txt").write_text("".join(f"{name} {plusargs}\n" for name, plusargs in runs))
     (work / "ports.json").write_text(json.dumps({
-        "release": args.release_name, "current": str(current_rtl), "ports": ports}, indent=1))
+        "release": args.release_name, "current": str(current_rtl), "lanes": args.lanes, "ports": ports}, indent=1))
     outputs = [port for port in ports if port[1] == "output"]
+    lanes = f" at {args.lanes} lanes" if args.lanes else ""
     print(f"port-check: {len(ports)} ports of inc, {len(outputs)} outputs ({sum(port[2] for port in outputs)} bits) "
-          f"and {len(ports) - len(outputs)} inputs, {args.release_name} against {current_rtl}, {len(runs)} runs")
+          f"and {len(ports) - len(outputs)} inputs, {args.release_name} against {current_rtl}{lanes}, {len(runs)} runs")
 
 
 # VCD reading. A simulator may give several wires one code when they carry the same net.
@@ -249,7 +237,7 @@ def judge(args):
         except (OSError, ValueError) as error:
             result["problems"].append(f"{args.run}, {build} build: {error}")
             continue
-        verdict = bench_verdict(log, status)
+        verdict = bench_verdict(log, status) or lane_verdict(log, table.get("lanes"))
         if verdict:
             errors = [line.strip() for line in log.splitlines() if re.match(r"\s*(ERROR|Error|error)\b", line)]
             detail = f" ({errors[0][:160]})" if errors else ""
@@ -326,6 +314,7 @@ def main():
     step.add_argument("--current-design", default=str(ROOT / "design.json"))
     step.add_argument("--model", action="append", default=[], help="a model of a kit cell that the RTL instantiates")
     step.add_argument("--runs", nargs="*", help="bench runs by name (all by default)")
+    step.add_argument("--lanes", type=int, choices=[2, 4], help="the lane count of both builds (the default if left out)")
     step.add_argument("--broken", action="store_true", help="compare a broken copy of the current RTL")
     step = steps_parser.add_parser("judge", help="one run's two builds")
     step.add_argument("--work", required=True)
