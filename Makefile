@@ -131,16 +131,21 @@ ci-lanes4:
 
 ci-reset: xcheck-rtl
 
-# Every clock gate must be transparent to the registers, and the check must still find a gate that is not
+# Every clock gate must be transparent to the registers, and the check must still find a gate that is not, at both
+# lane counts
 ci-gating:
 	$(MAKE) --no-print-directory gating-check
 	$(MAKE) --no-print-directory gating-check-negative
+	$(MAKE) --no-print-directory gating-check LANES=4
+	$(MAKE) --no-print-directory gating-check-negative LANES=4
 
-# Every port of inc must match release 1.0 in every cycle of every bench run, and the check must still find a
-# change that the bench misses
+# Every port of inc must match release 1.0 in every cycle of every bench run, at both lane counts, and the check
+# must still find a change that the bench misses
 ci-ports:
 	$(MAKE) --no-print-directory port-check
 	$(MAKE) --no-print-directory port-check-negative
+	$(MAKE) --no-print-directory port-check LANES=4
+	$(MAKE) --no-print-directory port-check-negative LANES=4
 
 # The specification's table of cells by unit must be that of the netlist just synthesized
 ci-sizes: ci-flow
