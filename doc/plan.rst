@@ -847,12 +847,13 @@ locator's input register with ``in_valid``, the fit's copy of its inputs with
 the latency is unchanged), the solver's multiplier operands when a product
 issues, and the transform engine's fit port pipeline with its own valids. Every enable also holds the domain's logic reset where a flop
 below it has one, so that reset reaches that flop on the edge on which it
-asserts. ``make gating-check`` runs eight of the testbench's runs twice, with
-real and with transparent gates, and fails on any register that differs in
-any cycle (*Clock-gating check* in the tests). It shows that the enables cover
-every load in those runs. Only the testbench shows that the gated design still
-does what release 1.0 did, since it compares every output beat and the exact
-latency with the reference model.
+asserts. ``make gating-check`` runs all twelve of the testbench's runs twice,
+with real and with transparent gates, at two lanes and with ``LANES=4`` at
+four, and fails on any register that differs in any cycle (*Clock-gating
+check* in the tests). It shows that the enables cover every load in those
+runs, among them symbols that stop after iterations 1, 2 and 3. Only the
+testbench shows that the gated design still does what release 1.0 did, since
+it compares every output beat and the exact latency with the reference model.
 
 A gate whose enable is stuck at 1 only costs power, which no port can show,
 and a register's new load condition removed again is release 1.0's behaviour.
@@ -887,15 +888,24 @@ the list and the writer on ``clk``, so that its netlist stays that of release
    * - gate
      - flops
      - enable
+     - open
    * - ``u_sequencer.u_scatter.gen_update.u_gate``
-     - 462: the eight entries that wait for their word of B (``pending``), the shifted sample with its entry, and the updated entry
+     - 462, the eight entries that wait for their word of B (``pending``), the shifted sample with its entry, and the updated entry
      - ``table_data_valid`` while updating, ``read_data_valid`` or ``shifted_valid``
+     - 4.6%
    * - ``u_sequencer.gen_merge.u_gate``
-     - 580: the 12 list entries, ``list_count`` and ``match``
+     - 580, the 12 list entries, ``list_count`` and ``match``
      - ``state`` in ``CONFIG``, ``APPEND_MATCH`` or ``APPEND_ADD``
+     - 0.10%
    * - ``u_sequencer.gen_writer.u_gate``
-     - 43: the position and sample that the writer puts into A
+     - 43, the position and sample that the writer puts into A
      - ``writer_load``
+     - 0.08%
+
+The flops are counted in the RTL, as the gating check counts them. The open
+share is that of the ``workload`` run at four lanes (89,949 ``clk`` cycles) in
+the real build of ``make gating-check LANES=4`` on 07472a6. There the 48 gates
+stop 11,671 of the RTL's 17,883 flop bits.
 
 None of these gates opens on the iteration number. The update loads only in
 iterations 2 and 3, but the list and the writer load in iteration 1 as well.
@@ -908,13 +918,16 @@ iteration would never write its list. The new impulses are transformed forward
 at the end of every iteration but the last, and the merged list is written on
 every symbol whose list is not empty, even one that stops after its first
 iteration (``MAX_ITER`` 1, as symbol 1 of the ``config`` case). The strobes
-follow each of these cases by themselves.
+follow each of these cases by themselves, and the gating check finds a writer
+gate that opens from iteration 2 on (*Clock-gating check* in the tests).
 
 The early stop adds no register group. Its flag is one flop of the symbol's
 status, which stays on ``clk`` with the rest of the sequencer. Lanes 2 and 3
 and their twiddle generators stay ungated, like lanes 0 and 1, because their
 registers load on every cycle and have no strobe of their own, and the lanes
-work through every pass and fit sweep. Their part of the fit port
+work through every pass and fit sweep. In the same ``workload`` run they carry
+a pass step or a fit request in 87% of the cycles (77% and 9%), counted from
+the engine's valid registers. Their part of the fit port
 (``fit_twiddle_s4`` and ``fit_twiddle_s5`` of lanes 2 and 3) is already under
 ``u_transform.u_fit_gate``, whose loop covers every lane.
 
