@@ -4,11 +4,14 @@
 # sign-off they judge what the flow has built and build none of it, so a missing layout fails them.
 
 BUILD ?= build
-CHECKS_DIR ?= $(BUILD)/checks
-CHECK_DEF ?= $(BUILD)/route/inc_final.def
-CHECK_NETLIST ?= $(BUILD)/route/inc_final.v
-CHECK_CHAINS ?= $(BUILD)/place/scan_chains.txt
-CHECK_PLACED_DEF ?= $(BUILD)/place/inc_placed.def
+LEVEL ?= inc
+TOP ?= $(LEVEL)
+LEVEL_BUILD ?= $(BUILD)
+CHECKS_DIR ?= $(LEVEL_BUILD)/checks
+CHECK_DEF ?= $(LEVEL_BUILD)/route/$(TOP)_final.def
+CHECK_NETLIST ?= $(LEVEL_BUILD)/route/$(TOP)_final.v
+CHECK_CHAINS ?= $(LEVEL_BUILD)/place/scan_chains.txt
+CHECK_PLACED_DEF ?= $(LEVEL_BUILD)/place/$(TOP)_placed.def
 CHECK_THREADS ?= 2
 CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
@@ -54,7 +57,7 @@ check-ports-routed:
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(CHECK_DEF) --checks ports
 
 # Parasitics, extracted once for every corner and again only when the layout's content changes
-CHECK_SPEF = $(CHECKS_DIR)/parasitics/inc_final.spef
+CHECK_SPEF = $(CHECKS_DIR)/parasitics/$(TOP)_final.spef
 
 check-parasitics: check-inputs
 	@mkdir -p $(dir $(CHECK_SPEF))

@@ -23,7 +23,7 @@ COLUMN_VIEW_FILES = $(addprefix $(COLUMN_VIEWS)/,inc.v inc.spef inc.lef inc_pins
 
 .PHONY: column
 
-column: $(COLUMN_DIR)/column_report.txt
+column: views-level $(COLUMN_DIR)/column_report.txt
 
 # The views are taken as they stand, and never rebuilt from here: a stamp of their sums stands in for them.
 $(COLUMN_DIR)/views.md5: FORCE

@@ -4,21 +4,27 @@
 # inputs changes, and a DEF that comes out the same is not rewritten, so the stages after it stay.
 
 BUILD ?= build
-PLACE_DIR = $(BUILD)/place
-PLACE_NETLIST ?= $(BUILD)/synth/inc.v
+LEVEL ?= inc
+TOP ?= $(LEVEL)
+LEVEL_BUILD ?= $(BUILD)
+LEVEL_SETTINGS ?= flow/levels/$(LEVEL).tcl
+PLACE_DIR = $(LEVEL_BUILD)/place
+PLACE_NETLIST ?= $(LEVEL_BUILD)/synth/$(TOP).v
 PLACE_SDC ?= constraints/func.sdc
-PLACE_RTL_LIST ?= rtl/inc.f
+PLACE_RTL_LIST ?= rtl/$(TOP).f
+PLACED = $(PLACE_DIR)/$(TOP)_placed
 PNR = laypnr -threads 4 -no_splash -exit
 PNR_VIEWER = openroad -threads 2 -no_splash -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
-PNR_SETTINGS = flow/settings.tcl flow/read_design.tcl
+PNR_SETTINGS = flow/settings.tcl $(LEVEL_SETTINGS) flow/read_design.tcl
+PICTURE_DIR ?= runs
 
 .PHONY: floorplan place ci-flow picture check-floorplan FORCE
 FORCE:
 
 floorplan: $(PLACE_DIR)/3_scan.def
-place: $(PLACE_DIR)/inc_placed.def
-picture: runs/place.png
+place: $(PLACED).def
+picture: $(PICTURE_DIR)/place.png
 
 define pnr_stamp
 	@test -n "$(PNR_VERSION)" || { echo "place: laypnr is not on PATH"; exit 1; }
@@ -37,12 +43,13 @@ endef
 $(PLACE_DIR)/pins.stamp: FORCE | $(PLACE_NETLIST)
 	$(call pnr_stamp,flow/pins.py $(PNR_SETTINGS) $(PLACE_NETLIST))
 $(PLACE_DIR)/pins.tcl: $(PLACE_DIR)/pins.stamp
-	python3 flow/pins.py --settings flow/settings.tcl --netlist $(PLACE_NETLIST) --output $@
+	python3 flow/pins.py --settings flow/settings.tcl --netlist $(PLACE_NETLIST) --top $(TOP) --output $@
 
 $(PLACE_DIR)/synchronizers.stamp: FORCE
-	$(call pnr_stamp,flow/synchronizers.py --list $(PLACE_RTL_LIST))
+	$(call pnr_stamp,flow/synchronizers.py flow/settings.tcl $(LEVEL_SETTINGS) --list $(PLACE_RTL_LIST))
 $(PLACE_DIR)/synchronizers.txt: $(PLACE_DIR)/synchronizers.stamp
-	python3 flow/synchronizers.py --module inc_sync --module inc_reset_sync --list $(PLACE_RTL_LIST) --output $@
+	python3 flow/synchronizers.py --settings flow/settings.tcl --module inc_sync --module inc_reset_sync \
+	  --list $(PLACE_RTL_LIST) --output $@
 
 # Floorplan: outline, macro band, pins, taps
 $(PLACE_DIR)/1_floorplan.stamp: FORCE | $(PLACE_NETLIST) $(PLACE_DIR)/pins.tcl
@@ -79,13 +86,13 @@ $(PLACE_DIR)/5_stitch.def: $(PLACE_DIR)/5_stitch.stamp
 # Repair, detailed placement, netlist and timing report
 $(PLACE_DIR)/6_detail.stamp: FORCE | $(PLACE_DIR)/5_stitch.def
 	$(call pnr_stamp,flow/detail_place.tcl flow/port_registers.tcl $(PNR_SETTINGS) $(PLACE_DIR)/5_stitch.def $(PLACE_SDC))
-$(PLACE_DIR)/inc_placed.def: $(PLACE_DIR)/6_detail.stamp
+$(PLACED).def: $(PLACE_DIR)/6_detail.stamp
 	STAGE_DEF=$(PLACE_DIR)/5_stitch.def SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) \
-	  OUTPUT_NETLIST=$(PLACE_DIR)/inc_placed.v $(call pnr_stage,flow/detail_place.tcl,6_detail)
+	  OUTPUT_NETLIST=$(PLACED).v $(call pnr_stage,flow/detail_place.tcl,6_detail)
 
 # CI: the placed design must have no unconstrained endpoint, no constraint that matches nothing, only legal
 # macros and every supply pin connected; then the floorplan and scan targets.
-ci-flow: $(PLACE_DIR)/inc_placed.def
+ci-flow: $(PLACED).def
 	@STAGE_DEF=$< SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) $(PNR) -log $(PLACE_DIR)/ci_checks.log flow/ci_checks.tcl \
 	  > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(ci_checks|Error)' $(PLACE_DIR)/ci_checks.log; \
@@ -94,11 +101,11 @@ ci-flow: $(PLACE_DIR)/inc_placed.def
 	  python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $< || status=1; \
 	  if [ $$status -ne 0 ]; then echo "ci-flow: failed"; fi; exit $$status
 
-check-floorplan: $(PLACE_DIR)/inc_placed.def
+check-floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $<
 
 # The placed picture is reduced to 48 colours, which takes it from about 830 KB to under 200 KB.
-runs/place.png: $(PLACE_DIR)/inc_placed.def flow/picture.tcl
+$(PICTURE_DIR)/place.png: $(PLACED).def flow/picture.tcl
 	@command -v convert > /dev/null || { echo "picture: ImageMagick's convert is not on PATH"; exit 1; }
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$(PLACE_DIR)/place_full.png $(PNR_VIEWER) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }

@@ -4,22 +4,23 @@
 # Each stage reads the DEF of the one before and writes its own, and reruns only when the stamp of its inputs
 # changes. A stage that fails leaves no DEF behind, so the stages after it cannot run on a stale one.
 
-ROUTE_DIR = $(BUILD)/route
+ROUTE_DIR = $(LEVEL_BUILD)/route
+FINAL = $(ROUTE_DIR)/$(TOP)_final
 ROUTE_SDC ?= constraints/func.sdc
 ROUTE_SHIFT_SDC ?= constraints/shift.sdc
 ROUTE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-ROUTE_SCRIPTS = flow/settings.tcl flow/read_corners.tcl flow/clock_figures.tcl flow/stage_report.tcl \
-  flow/extract.tcl flow/port_buffers.tcl flow/port_registers.tcl $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) /opt/signoff/sdc.tcl
+ROUTE_SCRIPTS = flow/settings.tcl $(LEVEL_SETTINGS) flow/read_corners.tcl flow/clock_figures.tcl \
+  flow/stage_report.tcl flow/extract.tcl flow/port_buffers.tcl flow/port_registers.tcl $(ROUTE_SDC) $(ROUTE_SHIFT_SDC) /opt/signoff/sdc.tcl
 
 .PHONY: cts route global-route eco finish gds layout route-picture
 
 cts: $(ROUTE_DIR)/1_cts.def
 route: $(ROUTE_DIR)/2_route.def
 eco: $(ROUTE_DIR)/3_eco.def
-finish: $(ROUTE_DIR)/inc_final.def
-gds: $(ROUTE_DIR)/inc_final.gds
+finish: $(FINAL).def
+gds: $(FINAL).gds
 layout: gds
-route-picture: runs/route.png
+route-picture: $(PICTURE_DIR)/route.png
 
 define route_stamp
 	@test -n "$(PNR_VERSION)" || { echo "route: laypnr is not on PATH"; exit 1; }
@@ -40,10 +41,10 @@ define route_stage
 endef
 
 # Clock trees and repair at both corners
-$(ROUTE_DIR)/1_cts.stamp: FORCE | $(PLACE_DIR)/inc_placed.def
-	$(call route_stamp,flow/cts.tcl $(ROUTE_SCRIPTS) $(PLACE_DIR)/inc_placed.def)
+$(ROUTE_DIR)/1_cts.stamp: FORCE | $(PLACED).def
+	$(call route_stamp,flow/cts.tcl $(ROUTE_SCRIPTS) $(PLACED).def)
 $(ROUTE_DIR)/1_cts.def: $(ROUTE_DIR)/1_cts.stamp
-	$(call route_stage,flow/cts.tcl,1_cts,STAGE_DEF=$(PLACE_DIR)/inc_placed.def)
+	$(call route_stage,flow/cts.tcl,1_cts,STAGE_DEF=$(PLACED).def)
 
 # Global route, repair on its wires and detailed route. A global route with overflow stops the stage.
 $(ROUTE_DIR)/2_route.stamp: FORCE | $(ROUTE_DIR)/1_cts.def
@@ -66,20 +67,20 @@ $(ROUTE_DIR)/3_eco.def: $(ROUTE_DIR)/3_eco.stamp
 # Fill, final checks, the DEF and netlist that sign-off reads, and timing at the three corners
 $(ROUTE_DIR)/4_finish.stamp: FORCE | $(ROUTE_DIR)/3_eco.def
 	$(call route_stamp,flow/finish.tcl $(ROUTE_SCRIPTS) $(ROUTE_DIR)/3_eco.def)
-$(ROUTE_DIR)/inc_final.def: $(ROUTE_DIR)/4_finish.stamp
-	rm -f $(ROUTE_DIR)/inc_final.v
+$(FINAL).def: $(ROUTE_DIR)/4_finish.stamp
+	rm -f $(FINAL).v
 	$(call route_stage,flow/finish.tcl,4_finish,\
-	  CLOCK_TREE_BUILT=1 STAGE_DEF=$(ROUTE_DIR)/3_eco.def OUTPUT_NETLIST=$(ROUTE_DIR)/inc_final.v)
+	  CLOCK_TREE_BUILT=1 STAGE_DEF=$(ROUTE_DIR)/3_eco.def OUTPUT_NETLIST=$(FINAL).v)
 
 # GDS: the final DEF merged with the kit's cell layouts
-$(ROUTE_DIR)/inc_final.gds: $(ROUTE_DIR)/inc_final.def flow/gds.py flow/settings.tcl
+$(FINAL).gds: $(FINAL).def flow/gds.py flow/settings.tcl
 	rm -f $@
-	$(ROUTE_PYTHON) flow/gds.py --settings flow/settings.tcl --def $< --top inc --output $@.new \
+	$(ROUTE_PYTHON) flow/gds.py --settings flow/settings.tcl --def $< --top $(TOP) --output $@.new \
 	  > $(ROUTE_DIR)/gds.log 2>&1 || { cat $(ROUTE_DIR)/gds.log; exit 1; }
 	@grep '^gds:' $(ROUTE_DIR)/gds.log
 	mv $@.new $@
 
-runs/route.png: $(ROUTE_DIR)/inc_final.def flow/route_picture.tcl
+$(PICTURE_DIR)/route.png: $(FINAL).def flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$@ $(PNR_VIEWER) flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(ROUTE_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "picture: no image written"; exit 1; }

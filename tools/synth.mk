@@ -1,8 +1,12 @@
-# Synthesis (gatesyn), the Vt share and the SDC check (laypnr)
+# Synthesis (gatesyn), the Vt share and the SDC check (laypnr), of the level that LEVEL names
 
 BUILD ?= build
-RTL_LIST ?= rtl/inc.f
-SYNTH_DIR = $(BUILD)/synth
+LEVEL ?= inc
+TOP ?= $(LEVEL)
+LEVEL_BUILD ?= $(BUILD)
+LEVEL_SETTINGS ?= flow/levels/$(LEVEL).tcl
+RTL_LIST ?= rtl/$(TOP).f
+SYNTH_DIR = $(LEVEL_BUILD)/synth
 SYNTH_THREADS ?= 4
 SYNTH_SDC ?= constraints/func.sdc
 SDC_MODES ?= func shift
@@ -28,34 +32,34 @@ LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
 .PHONY: synth sdc-check FORCE
 FORCE:
 
-synth: $(SYNTH_DIR)/inc.v
+synth: $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/vt_share.py $< > $(SYNTH_DIR)/vt_share.txt; status=$$?; cat $(SYNTH_DIR)/vt_share.txt; exit $$status
 
 # The stamp changes only when an input's content or the tool's version does.
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@test -n "$(GATESYN_VERSION)" || { echo "synth: gatesyn is not on PATH"; exit 1; }
-	@python3 tools/stamp.py $@ --list $(RTL_LIST) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl \
-	  $(SS_TIMING_LIBS) $(SYNTH_LEFS) $(ASAP7_DIR)/setRC.tcl --setting "tool=$(GATESYN_VERSION)"
+	@python3 tools/stamp.py $@ --list $(RTL_LIST) tools/synth.tcl $(SYNTH_SDC) $(LEVEL_SETTINGS) /opt/signoff/sdc.tcl \
+	  $(SS_TIMING_LIBS) $(SYNTH_LEFS) $(ASAP7_DIR)/setRC.tcl --setting "tool=$(GATESYN_VERSION)" --setting top=$(TOP)
 
-$(SYNTH_DIR)/inc.v: $(SYNTH_DIR)/inputs.stamp
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.stamp
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(RTL_LIST) $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) \
-	  > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	  $(TOP) $(LEVEL_SETTINGS) > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|Warning)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log; exit $$status
 
-# SDC check: each mode read on the synthesized netlist, or on SDC_NETLIST. A name that matches nothing, an
-# exception that does nothing, a crossing between the unrelated clocks that no exception covers (STA-1010), an
-# unconstrained endpoint, an unclocked register or a loop fails it. Inputs without a delay must be the
-# asynchronous ones that the SDC bounds.
+# SDC check: each mode read on the synthesized netlist, or on SDC_NETLIST, with the level's settings. A name
+# that matches nothing, an exception that does nothing, a crossing between the unrelated clocks that no exception
+# covers (STA-1010), an unconstrained endpoint, an unclocked register or a loop fails it. Inputs without a delay
+# must be the asynchronous ones that the SDC bounds.
 SDC_OPEN_INPUTS_func = rst_n hresetn
 SDC_OPEN_INPUTS_shift =
 
-SDC_NETLIST ?= $(SYNTH_DIR)/inc.v
+SDC_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SDC_CHECK_DIR = $(BUILD)/sdc-check/$(basename $(notdir $(SDC_NETLIST)))
 
 sdc-check: $(addprefix $(SDC_CHECK_DIR)/,$(addsuffix .log,$(SDC_MODES)))
 
-$(SDC_CHECK_DIR)/%.log: constraints/%.sdc $(SDC_NETLIST) scripts/sdc_check.tcl FORCE
+$(SDC_CHECK_DIR)/%.log: constraints/%.sdc $(SDC_NETLIST) scripts/sdc_check.tcl $(LEVEL_SETTINGS) FORCE
 	@test -n "$(LAYPNR_VERSION)" || { echo "sdc-check: laypnr is not on PATH"; exit 1; }
 	@mkdir -p $(@D)
 	SDC_CHECK_LIBS="$(SS_TIMING_LIBS)" SDC_CHECK_NETLIST=$(SDC_NETLIST) SDC_CHECK_SDC=$< \

@@ -1,8 +1,12 @@
-# Synthesis at the slow corner, run as: gatesyn tools/synth.tcl FILELIST SDC OUTDIR THREADS [TOP]
-lassign $argv file_list sdc_file out_dir threads top
-if {$top eq ""} {
-    set top inc
+# Synthesis at the slow corner, run as: gatesyn tools/synth.tcl FILELIST SDC OUTDIR THREADS TOP LEVEL_FILE
+lassign $argv file_list sdc_file out_dir threads top level_file
+if {$top eq "" || $level_file eq ""} {
+    error "synth.tcl: give the top and the level's settings file"
 }
+
+# The level's file gives the core's instance path, which the SDC takes. Each read_sdc sees the variables of this
+# script, not those that an earlier SDC file set, so the file is sourced here.
+source $level_file
 
 set platform /opt/orfs/flow/platforms/asap7
 set nldm $platform/lib/NLDM
@@ -87,8 +91,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # In function mode both resets reach logic only through their synchronizer flops. The test bypass multiplexers pass
 # them straight to every flop and gated port, and synthesis does not follow the case analysis through logic, so it
-# would build for those paths. They are cut here, for synthesis alone.
-if {$top eq "inc"} {
+# would build for those paths. They are cut here, for synthesis alone, on every top with inc's resets.
+if {[llength [get_ports -quiet {rst_n hresetn}]] == 2} {
     set_false_path -from [get_ports {rst_n hresetn}]
 }
 
@@ -96,7 +100,7 @@ if {$top eq "inc"} {
 synthesize -effort high -stages $out_dir/stages
 
 # Results
-write_netlist $out_dir/inc.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -7,6 +7,7 @@
 # in the same context, and fails on any arc more than VIEW_LIMIT_PS apart, on an arc without a figure, on a flat
 # path without an arc, and when any of its steps cannot run.
 
+LEVEL ?= inc
 VIEWS_DIR = $(BUILD)/views
 VIEWS_DEF ?= $(BUILD)/route/inc_final.def
 VIEWS_GDS ?= $(BUILD)/route/inc_final.gds
@@ -26,14 +27,18 @@ VIEW_TABLES = pins models clocks
 VIEW_SUMMARIES = $(foreach table,$(VIEW_TABLES),$(VIEWS_DIR)/$(table).rst)
 VIEW_TABLE_COPIES = doc/views
 
-.PHONY: views check-views check-view-pins check-view-summary
+.PHONY: views check-views check-view-pins check-view-summary views-level
+
+# The views are inc's hand-off to the top level, so no other level builds them.
+views-level:
+	@test "$(LEVEL)" = inc || { echo "views: the hand-off views are inc's, and LEVEL is $(LEVEL)"; exit 1; }
 
 # Stamps and figures that pattern rules make are kept, so that a view reruns only when its inputs change.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(corner).stamp $(VIEWS_DIR)/inc_$(corner)_clock.tsv \
   $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv $(VIEWS_DIR)/compare_$(corner).txt) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc_$(mode).stamp)
 
-views: $(VIEW_FILES) $(VIEW_SUMMARIES)
+views: views-level $(VIEW_FILES) $(VIEW_SUMMARIES)
 	@head -1 $(VIEWS_DIR)/inc_$(firstword $(VIEW_CORNERS))_clock.tsv
 	@tail -q -n +2 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner)_clock.tsv) | sort -k1,1 -s
 	@echo "views: $(words $(VIEW_FILES)) files and $(words $(VIEW_SUMMARIES)) tables in $(VIEWS_DIR)"
@@ -82,7 +87,7 @@ $(VIEWS_DIR)/inc_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
 	$(call view_session,flow/views_sdc.tcl,sdc_$*,SDC=constraints/$*.sdc SPEF=$(VIEWS_DIR)/inc.spef OUTPUT_SDC=$@)
 
 # Check of the views: every corner, the pin plan and the tables run, even after a failure
-check-views:
+check-views: views-level
 	@pass=0; fail=0; failed=""; \
 	for check in $(foreach corner,$(VIEW_CORNERS),check-view-$(corner)) check-view-pins check-view-summary; do \
 	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \

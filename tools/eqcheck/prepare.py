@@ -49,6 +49,7 @@ def quoted_list(items):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
     parser.add_argument("--rtl-list", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--template", required=True)
@@ -90,7 +91,7 @@ def main():
     # Reference from the RTL
     reference = os.path.join(inputs, "ref.v")
     findings = os.path.join(args.work, "findings.txt")
-    command = ["gatesyn", "ref", "--top", "inc", "-f", args.rtl_list, "-o", reference, "--findings", findings]
+    command = ["gatesyn", "ref", "--top", args.top, "-f", args.rtl_list, "-o", reference, "--findings", findings]
     for lib in args.lib:
         command += ["--lib", lib]
     for port in removed:
@@ -111,6 +112,7 @@ def main():
 
     with open(args.template, encoding="utf-8") as handle:
         job = handle.read()
+    job = job.replace("@TOP@", args.top)
     job = job.replace("@LIBERTY@", quoted_list(args.lib))
     job = job.replace("hints: @HINTS@\n", f"hints: {quoted_list(hints)}\n" if hints else "")
     job = job.replace("@BUDGET@", args.budget)
