@@ -2,11 +2,27 @@
 BUILD ?= build
 export BUILD
 
+# Level: inc, or inc4, inc at four lanes under a wrapper. A level is named after its top module, with its settings
+# in flow/levels and its sign-off configuration in signoff. inc builds in BUILD, every other level in a folder of
+# its own below it. The layout scripts read LEVEL from the environment.
+LEVELS = inc inc4
+LEVEL ?= inc
+$(if $(filter-out $(LEVELS),$(LEVEL)),$(error LEVEL is $(LEVEL), not one of $(LEVELS)))
+$(if $(LEVEL),,$(error LEVEL is empty))
+export LEVEL
+TOP = $(LEVEL)
+LEVEL_BUILD = $(BUILD)$(if $(filter-out inc,$(LEVEL)),/$(LEVEL))
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+# inc's pictures are kept in runs/, those of the other levels beside their layouts
+PICTURE_DIR = $(if $(filter inc,$(LEVEL)),runs,$(LEVEL_BUILD))
+
 .PHONY: all help
 all: help
 
 help:
 	@echo "make bench | model | vectors | synth | cell-count | equivalence | floorplan | place | ci-flow | check-floorplan | signoff | ci"
+	@echo "[LEVEL=$(subst $() ,|,$(LEVELS))]"
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -27,34 +43,35 @@ check-vectors:
 # Cells by unit, from the synthesized netlist and from the routed one. Each table has a committed copy in
 # doc/sizes, which the specification includes, and each check fails with the difference when the copy is stale.
 CELL_COUNT_SETTINGS = flow/settings.tcl
-CELL_COUNT_SYNTH ?= $(BUILD)/synth/inc.v
-CELL_COUNT_ROUTED ?= $(BUILD)/route/inc_final.v
+CELL_COUNT_SYNTH ?= $(LEVEL_BUILD)/synth/$(TOP).v
+CELL_COUNT_ROUTED ?= $(LEVEL_BUILD)/route/$(TOP)_final.v
 
 .PHONY: cell-count cell-count-routed check-cell-count check-cell-count-routed
 cell-count:
 	$(PYTHON) scripts/cell_count.py $(CELL_COUNT_SYNTH) --settings $(CELL_COUNT_SETTINGS) --target $@ \
-	  --out $(BUILD)/synth/cells_by_unit.rst
+	  --out $(LEVEL_BUILD)/synth/cells_by_unit.rst
 
 cell-count-routed:
-	@mkdir -p $(BUILD)/route
+	@mkdir -p $(LEVEL_BUILD)/route
 	$(PYTHON) scripts/cell_count.py $(CELL_COUNT_ROUTED) --settings $(CELL_COUNT_SETTINGS) --target $@ \
-	  --out $(BUILD)/route/cells_by_unit.rst
+	  --out $(LEVEL_BUILD)/route/cells_by_unit.rst
 
+# The committed tables are inc's.
 check-cell-count: cell-count
-	diff -u doc/sizes/cells_by_unit.rst $(BUILD)/synth/cells_by_unit.rst
+	diff -u doc/sizes/cells_by_unit.rst $(LEVEL_BUILD)/synth/cells_by_unit.rst
 
 check-cell-count-routed: cell-count-routed
-	diff -u doc/sizes/cells_routed.rst $(BUILD)/route/cells_by_unit.rst
+	diff -u doc/sizes/cells_routed.rst $(LEVEL_BUILD)/route/cells_by_unit.rst
 
 # The README's floorplan picture, from the routed DEF without signal wires: SRAM macros named, cells shaded by
 # unit, supply straps faint and port registers marked. ImageMagick's convert writes the names and the PNG. The
 # routed picture with its wires stays runs/route.png (make route-picture).
-FLOORPLAN_PICTURE_DEF ?= $(BUILD)/route/inc_final.def
+FLOORPLAN_PICTURE_DEF ?= $(LEVEL_BUILD)/route/$(TOP)_final.def
 
 .PHONY: floorplan-picture
-floorplan-picture: runs/floorplan.png
+floorplan-picture: $(PICTURE_DIR)/floorplan.png
 
-runs/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py scripts/check_floorplan.py flow/settings.tcl
+$(PICTURE_DIR)/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py scripts/check_floorplan.py flow/settings.tcl
 	rm -f $@.new
 	$(PYTHON) scripts/floorplan_picture.py --settings flow/settings.tcl --def $< --output $@.new
 	@test -s $@.new || { echo "floorplan-picture: no image written"; exit 1; }
@@ -63,15 +80,15 @@ runs/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py script
 
 # The sign-off's power check on the routed layout, and its standard cells' power by unit: flops, clock tree and
 # logic. The breakdown fails when its classes do not add up to the report's figures.
-POWER_RUN ?= $(BUILD)/signoff/power
+POWER_RUN ?= $(BUILD)/signoff/power$(if $(filter-out inc,$(LEVEL)),-$(LEVEL))
 
 .PHONY: power power-by-unit
 power:
-	signoff run signoff/inc.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(POWER_RUN)
 	$(MAKE) --no-print-directory power-by-unit
 
 power-by-unit:
-	$(PYTHON) scripts/power_by_unit.py $(POWER_RUN) --settings flow/settings.tcl --def $(BUILD)/route/inc_final.def \
+	$(PYTHON) scripts/power_by_unit.py $(POWER_RUN) --settings flow/settings.tcl --def $(LEVEL_BUILD)/route/$(TOP)_final.def \
 	  --output $(POWER_RUN)/power_by_unit.rst --gates $(POWER_RUN)/clock_gates.rst
 
 # Proof that the registered AHB responses equal those of the register file at the RTL freeze. The same proof
@@ -102,10 +119,12 @@ prove-regs:
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-gating ci-ports ci-flow ci-sizes ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-prove ci-function ci-lanes4 ci-reset ci-gating ci-ports ci-flow ci-sizes ci-equivalence ci-early \
+  ci-levels ci-inc4-flow ci-inc4-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
+	@test "$(LEVEL)" = inc || { echo "ci: runs every level itself, so LEVEL must be inc, not $(LEVEL)"; exit 1; }
 	@pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -152,12 +171,30 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	signoff run signoff/inc.toml --early $(BUILD)/place/inc_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
 
+# Each level's sign-off configuration must agree with the level's settings
+ci-levels: check-levels
+
+# The four-lane level through placement, with the constraint, floorplan and SDC checks of both modes, then
+# sign-off's early run on the placed DEF
+ci-inc4-flow:
+	$(MAKE) --no-print-directory ci-flow sdc-check LEVEL=inc4
+
+ci-inc4-early:
+	$(MAKE) --no-print-directory place LEVEL=inc4
+	signoff run signoff/inc4.toml --early $(BUILD)/inc4/place/inc4_placed.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/inc4-early
+
+# Levels
+.PHONY: check-levels
+check-levels:
+	$(PYTHON) scripts/check_levels.py
+
 # Everything to GDS, the views, the whole sign-off and the project's own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory layout
 	@status=0; \
-	signoff run signoff/inc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/inc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory views check-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -1,5 +1,13 @@
 # inc function mode (ps, fF)
 
+# Core instances
+# The core's instances stand under core_path, which the level's own file sets before this one is read, whether by
+# the flow's settings or first in sign-off's list.
+if {![info exists core_path]} {
+    error "func.sdc: core_path is not set, so the level's file was not read first"
+}
+set core_prefix [expr {$core_path eq "" ? "" : "$core_path."}]
+
 # Core clock
 create_clock -name clk -period 889 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -75,8 +83,10 @@ set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Reset inputs
-set reset_synchronizers [get_cells {u_core_reset.* u_fabric_reset.*}]
-set reset_nets [get_nets -quiet -of_objects [get_pins -quiet {u_core_reset.u_gate_last/SETN u_fabric_reset.u_gate_last/SETN}]]
+set reset_synchronizers [get_cells [list ${core_prefix}u_core_reset.* ${core_prefix}u_fabric_reset.*]]
+set port_gates ${core_prefix}u_*_reset.u_gate_*
+set reset_nets [get_nets -quiet -of_objects [get_pins -quiet [list ${core_prefix}u_core_reset.u_gate_last/SETN \
+    ${core_prefix}u_fabric_reset.u_gate_last/SETN]]]
 
 # rst_n and hresetn are asynchronous and land only on the clear and set pins of their own inc_reset_sync, whose
 # flops drive the port gates and the logic reset. The pin-to-synchronizer paths get a one-period bound and no hold
@@ -90,11 +100,12 @@ set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
 # the timing views take that as the resets' setup arcs. In function mode a reset reaches the logic only through the
 # port gates' clear and set, so the bypass inputs on the reset nets are cut.
 if {[llength $reset_nets]} {
-    set_disable_timing [get_pins -of_objects $reset_nets -filter {direction == input && full_name !~ u_*_reset.u_gate_*}]
+    set_disable_timing [get_pins -of_objects $reset_nets -filter "direction == input && full_name !~ $port_gates"]
 }
 
 # Crossings into clk
-set core_receivers [get_cells {u_cdc.u_request_sync.capture* u_cdc.u_status_ack_sync.capture* u_cdc.staging*}]
+set core_receivers [get_cells [list ${core_prefix}u_cdc.u_request_sync.capture* \
+    ${core_prefix}u_cdc.u_status_ack_sync.capture* ${core_prefix}u_cdc.staging*]]
 
 # The configuration request and the status acknowledge go through two-flop synchronizers. The register file holds
 # the configuration bus until the core's acknowledge, and inc_cdc takes it into staging only after the synchronized
@@ -103,7 +114,9 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to $core_receiv
 set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 
 # Crossings into hclk
-set fabric_receivers [get_cells {u_cdc.u_ack_sync.capture* u_cdc.u_loaded_sync.capture* u_cdc.u_status_request_sync.capture* u_regs.symbols* u_regs.last_status* u_regs.discards*}]
+set fabric_receivers [get_cells [list ${core_prefix}u_cdc.u_ack_sync.capture* ${core_prefix}u_cdc.u_loaded_sync.capture* \
+    ${core_prefix}u_cdc.u_status_request_sync.capture* ${core_prefix}u_regs.symbols* \
+    ${core_prefix}u_regs.last_status* ${core_prefix}u_regs.discards*]]
 
 # The acknowledge, loaded and status request levels go through two-flop synchronizers, and the status bus stays
 # still while its request is high, so the register file takes it only after the synchronized request.

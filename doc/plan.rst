@@ -736,12 +736,13 @@ end on flops moved to their ``scan_in`` and ``scan_out`` pins.
 The M9 straps are 1.6 um wide and are the macro's supply pins. Their pitch,
 9.54 um, is about a fifth of the 47.696 um at which the macro columns repeat, so
 every channel has the same three straps, each at least 0.47 um clear of the
-pin keep-outs. They reach the rails through stacks two cuts wide, which leave
-most of M3 to M7 to the buses. Over each SRAM, M8 straps 1.5 um wide at a
-5 um pitch lie over the macro's M4 supply stripes. Each stack from a stripe
-to a strap is six cuts wide, the most that the 640 nm limit on an M7 pad's
-width allows, and has a single V5 cut, so the stacks are repeated every
-1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
+pin keep-outs. They are laid from the west edge of the band, so they keep these
+places in an outline of another width, where the band moves. They reach the
+rails through stacks two cuts wide, which leave most of M3 to M7 to the buses.
+Over each SRAM, M8 straps 1.5 um wide at a 5 um pitch lie over the macro's M4
+supply stripes. Each stack from a stripe to a strap is six cuts wide, the most
+that the 640 nm limit on an M7 pad's width allows, and has a single V5 cut,
+so the stacks are repeated every 1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
 static drop is 1.06% on VDD, at the west edge, and 1.17% on VSS, in the
 channel between the transform buffers ``u_buf_a_hi`` and ``u_buf_b_hi``
 (sign-off of the layout of aacc468). The run record *Supply grid for the SRAMs

@@ -43,13 +43,17 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS)/place_hold.rpt
 
-# Worst endpoints by unit, for the RTL owners
+# Worst endpoints by unit of the core, for the RTL owners
 set handle [open $::env(REPORTS)/place_long_paths.tsv w]
 puts $handle "slack_ps\tunit\tstart\tend"
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
   set start [get_full_name [$path startpoint]]
   set end [get_full_name [$path endpoint]]
-  set unit [lindex [split [string map {/ .} $end] .] 0]
+  set name [string map {/ .} $end]
+  if {$core_path ne "" && [string first $core_path. $name] == 0} {
+    set name [string range $name [string length $core_path.] end]
+  }
+  set unit [lindex [split $name .] 0]
   puts $handle "[format %.1f [expr {[$path slack] * 1e12}]]\t$unit\t$start\t$end"
 }
 close $handle

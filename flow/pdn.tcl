@@ -7,6 +7,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M9 strap offset from the core's west edge, taken from the band as the floorplan placed it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_west ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set x [[$inst getBBox] xMin]
+    if {$band_west eq "" || $x < $band_west} {
+      set band_west $x
+    }
+  }
+}
+if {$band_west eq ""} {
+  error "pdn: no macros, so the straps have no band to follow"
+}
+set m9_offset [format %.3f [expr {fmod($band_west / double($dbu) - $core_margin + $m9_band_offset, $m9_pitch)}]]
+puts "pdn: band west edge at [expr {$band_west / double($dbu)}] um, M9 straps offset $m9_offset um"
+
 # Core grid. Nothing is drawn on M3 to M7, which carry the buses.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -26,8 +44,6 @@ pdngen
 # Over each SRAM, the stack where an M8 strap meets an M4 supply stripe passes a single V5 cut. Each stack over
 # a macro, its vias and the patches that give its pads their least area, is repeated along the stripe. The first
 # via's M4 pad runs the whole meeting, so the copies take a via of their own with a short M4 pad.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set step [expr {round($sram_stack_step * $dbu)}]
 set margin [expr {round($sram_stack_margin * $dbu)}]
 set macros {}
@@ -130,7 +146,8 @@ foreach net {VDD VSS} {
 puts "pdn: repeated the SRAM stacks $copies times"
 
 # A strap across a pin keep-out would put its rail stacks, a wall of M3 to M8 pads, beside the pin column,
-# where the router left M6 shorts between the pins' own wires. The pitch and offset keep every strap clear.
+# where the router left M6 shorts between the pins' own wires. The pitch and the offset from the band keep every
+# strap clear.
 set keepout [expr {round($pin_keepout * $dbu)}]
 set crossings 0
 foreach inst [$block getInsts] {

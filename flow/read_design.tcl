@@ -14,7 +14,7 @@ if {[info exists ::env(STAGE_DEF)]} {
   read_def $::env(STAGE_DEF)
 } else {
   read_verilog $::env(NETLIST)
-  link_design inc
+  link_design $top_module
 }
 
 # The constraints carry the clocks, uncertainty, port budgets and derates.

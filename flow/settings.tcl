@@ -1,4 +1,20 @@
-# Layout settings of inc, by stage
+# Layout settings of inc and its levels, by stage
+
+# Level
+# LEVEL picks the design: inc, or inc4, the four-lane core under a wrapper. A level is named after its top
+# module, and its own file gives the core's instance path and the figures that size its outline. Sign-off reads
+# that file ahead of the constraints, which take the instance path from it.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level $::env(LEVEL)
+} else {
+  set level inc
+}
+set level_file [file join [file dirname [info script]] levels $level.tcl]
+if {![file exists $level_file]} {
+  error "settings: no level $level ($level_file)"
+}
+source $level_file
+set top_module $level
 
 # Platform
 if {[info exists ::env(FLOW_HOME)]} {
@@ -33,11 +49,11 @@ set macro_libs [list \
 set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL*}
 
 # Outline
-# The outline was sized at the RTL freeze and is held by the die area goal.
-# The core held the synthesized cells and the ten macros at 53%, with the
-# width 1.5 times the height. The two-lane synthesis of 8304808 gave 61,362
-# cells and 20,973.3 um2, of which the macros' Liberty area is 12,383.5, so
-# the cells took 8,589.8 um2 (their LEF area is the same):
+# The core holds the level's synthesized cells and the ten macros at 53%, with
+# the width 1.5 times the height, and the die area goal holds the outline
+# once sized. inc was sized at the RTL freeze from the two-lane synthesis of
+# 8304808: 61,362 cells and 20,973.3 um2, of which the macros' Liberty area is
+# 12,383.5, so the cells took 8,589.8 um2 (their LEF area is the same):
 #   core area = (8,589.8 + 12,640) / 0.53 = 40,056 um2
 #   height = sqrt(40,056 / 1.5) = 163.41 um, snapped to 605 rows = 163.35 um
 #   width = 1.5 * 163.35 = 245.03 um, snapped to 4,538 sites = 245.052 um
@@ -45,7 +61,8 @@ set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL*}
 # stacked, four channels and 14 um of rows west of it), so an outline at 53%
 # holds it from about 4,650 um2 of cells. The clock gates of release 1.1
 # bring synthesis to 61,853 cells and 8,657.7 um2, which start at 53.2%.
-set synth_cell_area 8589.8
+# inc4 takes the four-lane synthesis before the clock gates, 10,462.8 um2,
+# which gives 631 rows by 4,733 sites (255.582 x 170.37 um).
 set macro_area 12640.0
 set core_utilization 0.53
 set aspect_ratio 1.5
@@ -64,11 +81,14 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 # Each column lists its macros from north to south. Pins face west in MX and
 # east in R180, with clock, address and control pins at the bottom. The
 # observation table banks are stacked and face the capture logic to the west.
+# The paths are the core's, so they stand under the level's core_path.
 # Stacked macros stand 0.096 um apart, because the top data pin of the lower one
 # lies 0.048 um below its edge and the router cannot reach it against the upper
 # one's obstruction. More would put the lower one on the rail below the band.
 set macro_stack_gap 0.096
-set macro_band {
+set core_scope [expr {$core_path eq "" ? "" : "$core_path/"}]
+set macro_band {}
+foreach column {
   {MX u_obs_table/u_bank0 u_obs_table/u_bank1}
   {R180 u_symbol_store/u_bank0_lo}
   channel
@@ -82,6 +102,11 @@ set macro_band {
   {R180 u_transform/u_buf_a_hi}
   channel
   {MX u_transform/u_buf_b_hi}
+} {
+  if {$column ne "channel"} {
+    set column [list [lindex $column 0] {*}[lmap path [lrange $column 1 end] {string cat $core_scope $path}]]
+  }
+  lappend macro_band $column
 }
 
 # A channel holds the read flops, write flops and hold buffers of two macros:
@@ -109,13 +134,17 @@ set pin_edge_margin 2.0
 # Power grid
 # M1 and M2 follow the rows. M9 straps run north to south and reach the rails
 # by via stacks. The macro columns repeat every 47.696 um, so with five strap
-# pairs to that period every channel sees the same straps. The offset keeps each
-# strap at least 0.47 um clear of every pin keep-out, where a stack would crowd
-# the pins' own wires, and gives each channel three straps.
+# pairs to that period every channel sees the same straps. The straps are laid
+# from the band's west edge, so they keep their places among the macros
+# whatever the level's outline: the first VDD strap east of that edge has its
+# centre 2.402 um into the band. That keeps each strap at least 0.47 um clear
+# of every pin keep-out, where a stack would crowd the pins' own wires, and
+# gives each channel three straps. In inc's core it is the offset of 2.06 um
+# from the core's west edge that the grid had before it was tied to the band.
 set rail_width 0.018
 set strap_width 1.6
 set m9_pitch 9.54
-set m9_offset 2.06
+set m9_band_offset 2.402
 
 # The SRAMs' supply pins are M4 stripes across the macro, 0.768 um apart for
 # each net, and each M8 strap lies over two of them. Straps of 1 um and more

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from pins import read_settings
+
 MODULE = re.compile(r"^\s*module\s+(\w+)")
 END_MODULE = re.compile(r"^\s*endmodule\b")
 INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\(.*?\)\s*)?(\w+)\s*(\[[^\]]*\])?\s*\(")
@@ -63,7 +65,8 @@ def walk(modules, module, prefix, wanted, found):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="inc")
+    parser.add_argument("--top", default="inc", help="the core's module")
+    parser.add_argument("--settings", required=True, help="the layout settings, which give the core's instance path")
     parser.add_argument("--module", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--list", help="a file list, one source a line")
@@ -83,7 +86,7 @@ def main():
     if args.top not in modules:
         sys.exit(f"synchronizers: no module {args.top} in the sources")
     found = []
-    walk(modules, args.top, "", set(args.module), found)
+    walk(modules, args.top, read_settings(args.settings)["core_path"], set(args.module), found)
     if not found:
         sys.exit("synchronizers: no instance of " + ", ".join(args.module))
     with open(args.output, "w") as out:

@@ -21,7 +21,8 @@ def read_settings(path):
     script = (f'source {{{path}}}\n'
               'puts "slow_libs\\t$slow_libs"\n'
               'puts "macro_libs\\t$macro_libs"\n'
-              'puts "cell_lefs\\t$cell_lefs"\n')
+              'puts "cell_lefs\\t$cell_lefs"\n'
+              'puts "core_path\\t$core_path"\n')
     try:
         result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -35,6 +36,9 @@ def read_settings(path):
     for name in ("slow_libs", "macro_libs", "cell_lefs"):
         if not settings.get(name):
             raise Unreadable(f"settings {path}: {name} is empty")
+    if "core_path" not in settings:
+        raise Unreadable(f"settings {path}: no core_path")
+    settings["core_path"] = " ".join(settings["core_path"])
     return settings
 
 
@@ -373,7 +377,14 @@ LAYOUT_ROWS = [
 TOP = "top"
 
 
-def count(netlist, cells):
+def core_name(name, core_path):
+    """An instance's name inside the core, or the name itself where it stands outside."""
+    if core_path and name.startswith(core_path + "."):
+        return name[len(core_path) + 1:]
+    return name
+
+
+def count(netlist, cells, core_path):
     roots = {}
 
     def root(net):
@@ -391,6 +402,7 @@ def count(netlist, cells):
     kinds = []
     units = []
     for index, (cell_name, name, pins, line) in enumerate(netlist.instances):
+        local = core_name(name, core_path)
         cell = cells.get(cell_name)
         if cell is None:
             raise Unreadable(f"{netlist.path}:{line}: instance {name} is of cell {cell_name}, which no library "
@@ -414,10 +426,10 @@ def count(netlist, cells):
         if cell.get("physical"):
             kinds.append("physical")
             units.append(cell["physical"])
-        elif "." in name:
+        elif "." in local:
             kinds.append("named")
-            units.append(name.split(".")[0])
-        elif ANONYMOUS.match(name):
+            units.append(local.split(".")[0])
+        elif ANONYMOUS.match(local):
             kinds.append("fanout")
             units.append(None)
         else:
@@ -505,7 +517,8 @@ def count(netlist, cells):
     for index, (cell_name, name, _, _) in enumerate(netlist.instances):
         cell = cells[cell_name]
         if cell["macro"]:
-            unit = name.split(".")[0] if "." in name else TOP
+            local = core_name(name, core_path)
+            unit = local.split(".")[0] if "." in local else TOP
             macros[unit]["cells"] += 1
             macros[unit]["area"] += cell["area"]
             continue
@@ -596,7 +609,7 @@ def main():
         netlist = Netlist(args.netlist)
         if any(cell_name not in cells for cell_name, _, _, _ in netlist.instances):
             read_physical_cells(settings["cell_lefs"], cells)
-        rows, macros, kinds, shared = count(netlist, cells)
+        rows, macros, kinds, shared = count(netlist, cells, settings["core_path"])
     except Unreadable as error:
         sys.exit(f"cell_count: {error}")
 

@@ -52,27 +52,35 @@ def rgb(colour):
     return np.array([int(colour[i:i + 2], 16) for i in (1, 3, 5)], dtype=float)
 
 
-def unit_of_name(name):
-    top = name.split(".")[0]
+def core_name(name, core_path):
+    """An instance's name inside the core, or the name itself where it stands outside."""
+    if core_path and name.startswith(core_path + "."):
+        return name[len(core_path) + 1:]
+    return name
+
+
+def unit_of_name(name, core_path):
+    top = core_name(name, core_path).split(".")[0]
     if RESETS.match(top):
         return "resets"
     return top
 
 
-def classify(design, cells):
+def classify(design, cells, core_path):
     """Instance -> 'macro', 'physical', 'named', 'anonymous' or 'layout'."""
     kinds = {}
     for name, component in design["components"].items():
         cell = cells.get(component["master"])
+        local = core_name(name, core_path)
         if cell is None:
             raise Unreadable(f"no LEF cell {component['master']} for {name}")
         if cell["class"].startswith("BLOCK"):
             kinds[name] = "macro"
         elif cell["class"] in PHYSICAL_CLASSES:
             kinds[name] = "physical"
-        elif "." in name:
+        elif "." in local:
             kinds[name] = "named"
-        elif ANONYMOUS.match(name):
+        elif ANONYMOUS.match(local):
             kinds[name] = "anonymous"
         else:
             kinds[name] = "layout"
@@ -109,10 +117,10 @@ def connections(design, cells):
     return sinks, drivers
 
 
-def units_by_fanout(kinds, sinks, drivers):
+def units_by_fanout(kinds, sinks, drivers, core_path):
     """Instance -> unit, for named cells by name and for anonymous ones by the cells they drive (through
     anonymous and layout cells); cells that drive no unit take the unit of their drivers."""
-    units = {name: unit_of_name(name) for name, kind in kinds.items() if kind == "named"}
+    units = {name: unit_of_name(name, core_path) for name, kind in kinds.items() if kind == "named"}
     passing = ("anonymous", "layout")
     destination = {}
     for start, kind in kinds.items():
@@ -279,8 +287,8 @@ def footprint(component, cell):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def macro_label(name):
-    parts = [part for part in name.split(".") if part != "u_macro"]
+def macro_label(name, core_path):
+    parts = [part for part in core_name(name, core_path).split(".") if part != "u_macro"]
     words = [MACRO_UNIT_NAMES.get(parts[0], parts[0].removeprefix("u_"))]
     words += [part.removeprefix("u_").replace("_", " ") for part in parts[1:]]
     return " ".join(words).replace("_", " ")
@@ -310,12 +318,13 @@ def main():
         return 1
     try:
         settings = read_settings(args.settings)
-        for name in ("cell_lefs", "macro_lefs"):
+        for name in ("cell_lefs", "macro_lefs", "core_path"):
             if name not in settings:
                 raise Unreadable(f"settings {args.settings}: no {name}")
+        core_path = settings["core_path"]
         cells = read_lefs(settings["cell_lefs"].split() + settings["macro_lefs"].split())
         design = read_def(args.def_file)
-        kinds = classify(design, cells)
+        kinds = classify(design, cells, core_path)
     except Unreadable as error:
         print(f"floorplan_picture: FAIL cannot read {error}")
         return 1
@@ -328,9 +337,9 @@ def main():
                 break
     sinks, drivers = connections(design, cells)
     if args.by_name:
-        units = {name: unit_of_name(name) for name, kind in kinds.items() if kind == "named"}
+        units = {name: unit_of_name(name, core_path) for name, kind in kinds.items() if kind == "named"}
     else:
-        units = units_by_fanout(kinds, sinks, drivers)
+        units = units_by_fanout(kinds, sinks, drivers, core_path)
     ports = port_registers(design, settings, cells, sinks, drivers)
     straps = special_straps(args.def_file, ("M8", "M9"), scale)
 
@@ -466,7 +475,7 @@ def main():
             offset_x = (left + right) / 2 - width / 2
             offset_y = (top + bottom) / 2 - total_height / 2
             rotation = "270x270" if bottom - top > right - left else "0x0"
-            command += ["-annotate", f"{rotation}{offset_x:+.0f}{offset_y:+.0f}", text_arg(macro_label(name))]
+            command += ["-annotate", f"{rotation}{offset_x:+.0f}{offset_y:+.0f}", text_arg(macro_label(name, core_path))]
         command += ["+dither", "-colors", str(args.colors), "-strip", f"PNG8:{args.output}"]
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:

@@ -11,7 +11,7 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import Unreadable, read_def, read_lefs, read_settings  # noqa: E402
-from floorplan_picture import classify, connections, units_by_fanout  # noqa: E402
+from floorplan_picture import classify, connections, core_name, units_by_fanout  # noqa: E402
 
 FLOP_PREFIXES = ("SDF", "DFF", "DHL", "DLL")
 CLASSES = ("flops", "clock", "logic")
@@ -117,6 +117,9 @@ def main():
                 raise Unreadable(f"{args.run}/report.json: no figure {name}")
         instances = read_instances(os.path.join(args.run, "power", "instances.tsv"))
         settings = read_settings(args.settings)
+        if "core_path" not in settings:
+            raise Unreadable(f"settings {args.settings}: no core_path")
+        core_path = settings["core_path"]
         cells = read_lefs(settings["cell_lefs"].split() + settings["macro_lefs"].split())
         design = read_def(args.def_file)
     except (OSError, KeyError, json.JSONDecodeError, Unreadable) as error:
@@ -124,9 +127,10 @@ def main():
         return 1
 
     # Buffers that layout added count with the unit they drive, as synthesis's unnamed cells do.
-    kinds = {name: "anonymous" if kind == "layout" else kind for name, kind in classify(design, cells).items()}
+    kinds = {name: "anonymous" if kind == "layout" else kind
+             for name, kind in classify(design, cells, core_path).items()}
     sinks, drivers = connections(design, cells)
-    units = units_by_fanout(kinds, sinks, drivers)
+    units = units_by_fanout(kinds, sinks, drivers, core_path)
 
     power = defaultdict(lambda: dict.fromkeys(CLASSES, 0.0))
     flops = defaultdict(int)
@@ -185,7 +189,8 @@ def main():
             print(f"power_by_unit: FAIL cannot read {error}")
             return 1
         lines = [["clock gate", "unit", "flops", "open (%)"]]
-        lines += [[f"``{gate.replace(unit + '.', '', 1)}``", f"``{unit}``", f"{flops:,}", f"{share * 100:.1f}"]
+        lines += [[f"``{core_name(gate, core_path).replace(unit + '.', '', 1)}``", f"``{unit}``", f"{flops:,}",
+                   f"{share * 100:.1f}"]
                   for gate, unit, flops, share in rows]
         weighted = sum(flops * share for _, _, flops, share in rows)
         gated = sum(flops for _, _, flops, _ in rows)

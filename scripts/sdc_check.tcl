@@ -1,10 +1,13 @@
 # Read one mode's SDC on a gate netlist and list what it leaves unconstrained
 
+# The level's settings give the top and the core's instance path, which the constraints take.
+source flow/settings.tcl
+
 foreach lib $::env(SDC_CHECK_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(SDC_CHECK_NETLIST)
-link_design inc
+link_design $top_module
 
 read_sdc $::env(SDC_CHECK_SDC)
 

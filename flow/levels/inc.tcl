@@ -1,0 +1,6 @@
+# inc, the two-lane macro, whose core is the top itself
+
+set core_path ""
+
+# Cell area that sized the outline: the two-lane synthesis of 8304808
+set synth_cell_area 8589.8
