@@ -33,3 +33,5 @@ whole sign-off with --record (FAIL: rtl check could not map the gated arrays; po
 whole sign-off with --record (PASS 28; release 1.1 layout; cell power 14.31 mW),0.0413,0.000,0.0069,0,0,23593,3362d36
 clean-clone make signoff of the release commit (lock compared; SIGNOFF PASS 29; check-views 5/5; checks 7/7),0.0413,0.000,0.0069,0,0,23593,88293c7
 whole sign-off with --release (release 1.1),0.0413,0.000,0.0069,0,0,23593,88293c7
+inc4 synth (four lanes under u_inc; level flow),0.000,0.000,-,-,-,22900,226a72d
+inc4 place (ci-flow and sdc-check pass; signoff --early PARTIAL 4 passed),0.0395,0.000,0.0258,0.0994,-,25159,226a72d
