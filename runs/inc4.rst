@@ -77,3 +77,81 @@ from the same flow:
 
 The worst placed paths of inc4 are in the products of the upper lanes
 (``u_lane2.product_re[34]`` at +39.5 ps) and the solver's multiplier.
+
+Routing
+-------
+
+``make layout LEVEL=inc4`` ran the clock tree, routing, ECO, fill and the GDS
+in 5 minutes with nothing changed for the level. Every stage passed its own
+checks, and the finish stage ended with ``finish: placement, router checks,
+antennas, wiring, supplies and clock slew pass``. The detailed router started
+from 9,460 markers, cleared them in its fifth round, and left none for the ECO
+stage or the final check. Global routing reported edges over the adjusted
+capacity alone, as it does on inc::
+
+   [INFO GRT-9010] 276 gcell edges exceed the adjusted capacity by 285 tracks; all have free tracks.
+   Total          5124997       1236393           24.12%             5 /  3 / 285
+   final: setup 38.3 ps (function 38.3), TNS 0.0 ps (function 0.0), hold 10.0 ps (function 10.0), ...
+
+Sign-off's ``slack``, ``electrical`` and ``clocks`` checks pass on the routed
+layout (``signoff run signoff/inc4.toml --only slack,electrical,clocks``, 19
+minutes), and so do ``crossings`` and ``structure`` with the shared tables under
+``u_inc.``. The project's clock tree check passes at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - inc
+     - inc4
+   * - standard cells besides taps and fill
+     - 76,949
+     - 94,596
+   * - of which hold buffers, timing and slew repair, clock tree, port buffers
+     - 9,089, 6,516, 654, 245
+     - 10,150, 8,135, 955, 197
+   * - cell area, utilization with the macros
+     - 10,952.6 um2, 58.9%
+     - 13,202.7 um2, 59.3%
+   * - global route demand, overflow of the full capacity
+     - 21.99%, none
+     - 24.12%, none
+   * - router markers after routing, after the ECO
+     - 0, 0
+     - 0, 0
+   * - setup and hold, the flow's last report
+     - +35.1 ps, +10.2 ps
+     - +38.3 ps, +10.0 ps
+   * - setup and hold at sign-off (worst of SS, TT and FF)
+     - +41.3 ps, +6.9 ps (release 1.1)
+     - +41.5 ps, +9.2 ps (FF)
+   * - clock insertion and skew, project check, SS
+     - 296 and 67 ps (release 1.1)
+     - 304.8 and 56.2 ps
+   * - the same at TT and FF
+     - 221 and 51, 183 and 46 ps
+     - 226.9 and 45.1, 187.9 and 43.5 ps
+   * - SRAM clock pins ahead of the flops at SS and FF (means)
+     - 18.3 and 14.8 ps (release 1.1)
+     - 22.3 and 16.1 ps
+
+The worst setup path at SS is the west input ``s_axis_tdata[9]`` into its slice
+register, at +41.5 ps in sign-off, followed by the products of the upper lanes
+(``u_lane2.product_im[33]`` at +39.7 ps in the flow's report). Hold is
+tightest at FF between scan flops of the sequencer's scatter results
+(+9.2 ps).
+
+What failed or is unchecked
+---------------------------
+
+- ``make check-ports-routed LEVEL=inc4`` fails on one port. Setup repair in the
+  clock tree stage remapped the AOI21 behind ``s_axis_tvalid`` into a NAND2 and
+  an AND2 (``remap2763``, ``remap2764``), so its first registers are three
+  gates from the pin, one more than the rule allows. On the placed layout the
+  same port passes through two gates at 2.1 um. The registers stay next to the
+  pins, and every other port passes.
+- The scan shift and four-state reset checks of ``make checks`` were not run,
+  because their benches instantiate inc. The views and the column are inc's.
+- No whole sign-off was run. Function, logic, power, drop, DRC and LVS of the
+  routed inc4 are unchecked, among them the static drop against the limit of
+  1.2% per rail.

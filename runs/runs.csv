@@ -35,3 +35,4 @@ clean-clone make signoff of the release commit (lock compared; SIGNOFF PASS 29; 
 whole sign-off with --release (release 1.1),0.0413,0.000,0.0069,0,0,23593,88293c7
 inc4 synth (four lanes under u_inc; level flow),0.000,0.000,-,-,-,22900,226a72d
 inc4 place (ci-flow and sdc-check pass; signoff --early PARTIAL 4 passed),0.0395,0.000,0.0258,0.0994,-,25159,226a72d
+inc4 route after ECO (flow timing; signoff slack electrical clocks pass; check-ports-routed fails on s_axis_tvalid),0.0383,0.000,0.0100,0,0,25843,226a72d
