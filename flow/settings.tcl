@@ -136,11 +136,12 @@ set pin_edge_margin 2.0
 # by via stacks. The macro columns repeat every 47.696 um, so with five strap
 # pairs to that period every channel sees the same straps. The straps are laid
 # from the band's west edge, so they keep their places among the macros
-# whatever the level's outline: the first VDD strap east of that edge has its
-# centre 2.402 um into the band. That keeps each strap at least 0.47 um clear
-# of every pin keep-out, where a stack would crowd the pins' own wires, and
-# gives each channel three straps. In inc's core it is the offset of 2.06 um
-# from the core's west edge that the grid had before it was tied to the band.
+# whatever the level's outline: a VSS strap has its centre 2.402 um into the
+# band, and the VDD straps lie half a pitch from the VSS ones. That keeps each
+# strap at least 0.47 um clear of every pin keep-out, where a stack would crowd
+# the pins' own wires, and gives each channel three straps. In inc's core it is
+# the offset of 2.06 um from the core's west edge that the grid had before it
+# was tied to the band.
 set rail_width 0.018
 set strap_width 1.6
 set m9_pitch 9.54

@@ -23,9 +23,9 @@ of the R180 macros::
    strap 202.68-204.28 um over the keep-out at 201.852-202.718 um (0.038 um)
 
 The grid stage fails on such a strap. The straps are now laid from the band's
-west edge, which the stage takes from the placed macros, with the first VDD
-strap's centre 2.402 um into the band. In inc's core that gives the old offset
-and the same layout, and in inc4's core an offset of 7.352 um::
+west edge, which the stage takes from the placed macros, with the centre of a
+VSS strap 2.402 um into the band. In inc's core that gives the old offset and
+the same layout, and in inc4's core an offset of 7.352 um::
 
    pdn: band west edge at 19.818 um, M9 straps offset 2.060 um    (inc)
    pdn: band west edge at 25.11 um, M9 straps offset 7.352 um     (inc4)
@@ -51,7 +51,9 @@ floorplan check (outline, band, keep-outs, taps, pins, layers, 16 chains of
 1,112 or 1,113 flops and the port registers, the worst 17.2 um from ``hready``),
 the SDC check of both modes on the synthesized netlist, and sign-off's early
 run, ``SIGNOFF PARTIAL inc4: 4 passed`` with 74,008 timed endpoints, 17
-exceptions and 334 excepted endpoints.
+exceptions and 334 excepted endpoints. ``make equivalence LEVEL=inc4
+NETLIST=build/inc4/place/inc4_placed.v`` proves the placed netlist equal to
+inc4's RTL with registers free, in 35 s.
 
 Timing at SS with ideal clocks, as the placement stage reports it, beside inc
 from the same flow:
