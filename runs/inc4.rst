@@ -84,7 +84,8 @@ Routing
 -------
 
 ``make layout LEVEL=inc4`` ran the clock tree, routing, ECO, fill and the GDS
-in 5 minutes with nothing changed for the level. Every stage passed its own
+in 5 minutes with nothing changed for the level. A second run from the same
+placement gave the same routed DEF (md5 ``d73078fe``). Every stage passed its own
 checks, and the finish stage ended with ``finish: placement, router checks,
 antennas, wiring, supplies and clock slew pass``. The detailed router started
 from 9,460 markers, cleared them in its fifth round, and left none for the ECO
@@ -154,6 +155,12 @@ What failed or is unchecked
   pins, and every other port passes.
 - The scan shift and four-state reset checks of ``make checks`` were not run,
   because their benches instantiate inc. The views and the column are inc's.
+- The synchronizer list that scan leaves alone holds only the two reset
+  synchronizers (8 flops), in inc as in inc4, because the list's reader misses
+  the instance ``u_cdc``, whose parameter list spans several lines. The ten
+  flops of the five two-flop synchronizers in ``u_cdc`` are therefore scan
+  flops. Sign-off's crossings check passes on both levels, and changing the
+  list would change inc's layout.
 - No whole sign-off was run. Function, logic, power, drop, DRC and LVS of the
   routed inc4 are unchecked, among them the static drop against the limit of
   1.2% per rail.
