@@ -114,7 +114,11 @@ module inc_tb;
   logic         test_mode;
 
   // The design's own LANES default decides the build unless INC_LANES is defined.
-`ifdef INC_LANES
+  // INC_TOP_INC4 puts the four-lane derivative in its place, which the bench
+  // recognizes by its MAX_ITER reset value like any other build.
+`ifdef INC_TOP_INC4
+  inc4 dut (
+`elsif INC_LANES
   inc #(.LANES(`INC_LANES)) dut (
 `else
   inc dut (
@@ -682,7 +686,11 @@ module inc_tb;
   initial start_probe = 1'b1;
 
   always @(posedge clk) begin : start_monitor
+`ifdef INC_TOP_INC4
+    if (dut.u_inc.u_sequencer.symbol_take === 1'b1) begin
+`else
     if (dut.u_sequencer.symbol_take === 1'b1) begin
+`endif
       symbol_start_cycle = cycle;
     end
   end
