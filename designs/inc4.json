@@ -72,11 +72,11 @@
       "+test=corners +case=corners_obs",
       "+test=corners +case=corners_peaks",
       "+test=corners +case=corners_scale",
-      "+test=corners +case=corners_loop",
+      "+test=schedule +case=corners_loop,iterations",
       "+test=config",
       "+test=framing",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset +mid_iteration",
+      "+test=fabric_reset +mid_iteration",
       "+test=overlap"
     ],
     "defines": [

@@ -371,6 +371,143 @@ def reset():
     return [entry(rng, FULL_MAP, random_impulses(rng, 5, 0.08, 0.2), DEFAULT, "five impulses") for _ in range(3)]
 
 
+# Iterations
+
+# Solve cycles are given by the specification for these patterns of peaks and dropped rows only.
+SOLVE_PATTERNS = {(1, ()), (2, ()), (3, ()), (4, ()), (4, (2,)), (4, (3,)), (4, (1, 2)), (4, (1, 3)), (4, (1, 2, 3))}
+
+
+def solve_patterns(result):
+    """Peaks and dropped rows of each iteration that fitted peaks."""
+    return [(len(record["peaks"]), tuple(record["solve"]["dropped"])) for record in result.trace["iterations"]
+            if record["peaks"]]
+
+
+def scheduled(result):
+    return all(pattern in SOLVE_PATTERNS for pattern in solve_patterns(result))
+
+
+def three_with_neighbours(rng):
+    """three impulses, two of them with a neighbour inside the spacing"""
+    base = [int(position) for position in rng.choice(N, 3, replace=False)]
+    impulses = [(base[0], 0.4 * np.exp(1j * rng.uniform(0, 6.3))), (base[1], 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                (base[2], 0.25 * np.exp(1j * rng.uniform(0, 6.3))),
+                ((base[0] + int(rng.integers(2, 6))) % N, 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                ((base[1] + int(rng.integers(2, 6))) % N, 0.2 * np.exp(1j * rng.uniform(0, 6.3)))]
+    return entry(rng, FULL_MAP, impulses, inc_model.Config(threshold=0x1800), "three impulses with close neighbours")
+
+
+def peak_counts(counts):
+    return lambda result: result.peaks() == counts and scheduled(result)
+
+
+def clusters(rng):
+    """two clusters of three impulses seen through guard bands, with a high PIVOT"""
+    guard = int(rng.choice([48, 64, 96]))
+    cfg = inc_model.Config(spacing=int(rng.choice([3, 6, 10])), threshold=0x400, pivot=int(rng.choice([128, 192, 240])))
+    impulses = []
+    for centre in [int(position) for position in rng.choice(N, 2, replace=False)]:
+        impulses.append((centre, 0.3 * np.exp(1j * rng.uniform(0, 6.3))))
+        impulses.append(((centre + int(rng.integers(4, 12))) % N, 0.2 * np.exp(1j * rng.uniform(0, 6.3))))
+        impulses.append(((centre - int(rng.integers(4, 12))) % N, 0.2 * np.exp(1j * rng.uniform(0, 6.3))))
+    return entry(rng, channel.class_map(guard, guard, 0), impulses, cfg, f"two clusters, PIVOT {cfg.pivot}")
+
+
+def drops(iteration, rows):
+    """Exactly the given rows dropped in the given iteration, and every pattern of the symbol scheduled."""
+    def accept(result):
+        records = result.trace["iterations"]
+        return (len(records) >= iteration and records[iteration - 1]["peaks"]
+                and tuple(records[iteration - 1]["solve"]["dropped"]) == rows and scheduled(result))
+    return accept
+
+
+def only_in_second(result):
+    """Rows dropped in iteration 2 and none in iteration 1."""
+    patterns = [tuple(record["solve"]["dropped"]) if record["peaks"] else () for record in result.trace["iterations"]]
+    return len(patterns) >= 2 and not patterns[0] and patterns[1] and scheduled(result)
+
+
+def weak_pivot(rng):
+    """nearly singular fit with PIVOT 0 or 1"""
+    classes = channel.class_map(0, 0, 8, 4)
+    missing = rng.choice(np.flatnonzero(classes == inc_model.PILOT), 7, replace=False)
+    classes[missing] = inc_model.DATA
+    extra = rng.choice(np.flatnonzero(classes == inc_model.DATA), 2, replace=False)
+    classes[extra] = inc_model.NULL
+    first = int(rng.integers(0, N))
+    impulses = [(first, 0.3 * np.exp(1j * rng.uniform(0, 6.3))),
+                ((first + 256) % N, 0.25 * np.exp(1j * rng.uniform(0, 6.3)))]
+    cfg = inc_model.Config(threshold=0x400, pivot=int(rng.integers(0, 2)))
+    return entry(rng, classes, impulses, cfg, f"impulses 256 apart, PIVOT {cfg.pivot}", noise=0.01)
+
+
+def pivot_floor(result):
+    """A row dropped under 2 << 21, which PIVOT 0 or 1 would keep, and a kept row under 3 << 21."""
+    records = [record for record in result.trace["iterations"] if record["peaks"]]
+    if not records or result.trace["iterations"][0].get("solve") is None:
+        return False
+    solve = records[0]["solve"]
+    dropped = [solve["d"][p] for p in solve["dropped"]]
+    kept = [solve["d"][p] for p in range(len(solve["d"])) if p not in solve["dropped"]]
+    return any(0 <= d < 2 << 21 for d in dropped) and min(kept) < 3 << 21 and scheduled(result)
+
+
+def close_pair(rng):
+    """two impulses two to four apart"""
+    first = int(rng.integers(0, N))
+    impulses = [(first, 0.4 * np.exp(1j * rng.uniform(0, 6.3))),
+                ((first + int(rng.integers(2, 5))) % N, 0.3 * np.exp(1j * rng.uniform(0, 6.3)))]
+    return entry(rng, FULL_MAP, impulses, DEFAULT, "two impulses two to four apart")
+
+
+def merged(result):
+    return len(result.trace["merged"]) < len(result.trace["impulses"]) and scheduled(result)
+
+
+def last_entry_word(rng):
+    """strongest impulse at 1535, which shares its word of A with the last table entry, 2047"""
+    impulses = [(1535, 0.35 * np.exp(1j * rng.uniform(0, 6.3)))]
+    impulses += [(int(position), 0.15 * np.exp(1j * rng.uniform(0, 6.3))) for position in rng.choice(N, 3, replace=False)]
+    return entry(rng, FULL_MAP, impulses, DEFAULT, "strongest impulse at 1535, in the word of the last table entry")
+
+
+def first_written(result):
+    """1535 is the first peak written after the table in iteration 1, and the first entry of the list."""
+    first = result.trace["iterations"][0]
+    return (len(result.trace["iterations"]) >= 2 and first["peaks"][0] == 1535 and first["survived"][0]
+            and result.trace["merged"][0][0] == 1535 and scheduled(result))
+
+
+def iterations():
+    """Stops after each iteration, rows dropped in either iteration, merged positions and tied peak levels."""
+    rng = np.random.default_rng(11000)
+    two = inc_model.Config(max_iter=2)
+    # Two nulls 512 apart make every group of four positions the same, so all
+    # 512 candidates tie and only positions decide the list.
+    tied = channel.class_map(0, 0, 0)
+    tied[[0, 512]] = inc_model.NULL
+    return [
+        entry(rng, FULL_MAP, [(900, 0.02)], DEFAULT, "no peak in iteration 1",
+              expect={"iterations": 1, "impulses": 0, "early_stop": True}),
+        entry(rng, FULL_MAP, [(900, 0.02)], two, "MAX_ITER 2, no peak in iteration 1",
+              expect={"iterations": 1, "impulses": 0, "early_stop": True}),
+        entry(np.random.default_rng(9), FULL_MAP, [(812, 0.2 * np.exp(1j))], two, "MAX_ITER 2, no peak in iteration 2",
+              expect={"iterations": 2, "early_stop": False}, accept=peak_counts([4, 0])),
+        searched(51002, three_with_neighbours, peak_counts([3, 2, 0])),
+        searched(51005, three_with_neighbours, peak_counts([3, 1, 1])),
+        searched(53003, clusters, only_in_second),
+        searched(53142, clusters, drops(1, (1, 3))),
+        searched(55002, weak_pivot, pivot_floor),
+        searched(20000, close_pair, merged),
+        searched(56000, last_entry_word, first_written),
+        entry(np.random.default_rng(1), tied, [(777, 0.3 * np.exp(0.25j * np.pi))],
+              inc_model.Config(scale_inv=0x000, spacing=1), "two nulls 512 apart, every candidate at one level",
+              expect={"pivot_drop": True}, accept=lambda result: result.peaks()[0] == 4
+              and result.trace["iterations"][0]["peaks"] == [1, 5, 9, 13] and scheduled(result)),
+    ]
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
@@ -382,18 +519,34 @@ CASES = {
     "config": config,
     "framing": framing,
     "reset": reset,
+    "iterations": iterations,
 }
 
 
 # Expected outputs
 
-def summary_line(index, item, result, status):
+# The testbench's schedule run needs the rows that the solver dropped and the length of the merged list. Only
+# the cases named here give them, so that the notes of the older cases stay as they were.
+DETAILED = {"iterations"}
+
+
+def dropped_rows(result):
+    """Rows dropped in each iteration, as digits, or - for none."""
+    rows = []
+    for record in result.trace["iterations"]:
+        dropped = record["solve"]["dropped"] if record["peaks"] else []
+        rows.append("".join(str(row) for row in dropped) or "-")
+    return f"[{', '.join(rows)}]"
+
+
+def summary_line(index, item, result, status, details=False):
     decoded = result.status
     flags = [field for field in ("obs_overflow", "pivot_drop", "early_stop", "transform_sat", "output_sat")
              if decoded[field]]
     error = f", data error {result.data_error():.4f}" if item.clean else ""
+    extra = f", dropped {dropped_rows(result)}, list {len(result.trace['merged'])}" if details else ""
     return (f"{index}: {item.note}, status 0x{status:04x} (iterations {decoded['iterations']}, "
-            f"impulses {decoded['impulses']}, peaks {result.peaks()}"
+            f"impulses {decoded['impulses']}, peaks {result.peaks()}{extra}"
             f"{', ' if flags else ''}{', '.join(flags)}){error}")
 
 
@@ -444,12 +597,12 @@ def run_case(name, entries):
         if decoded["iterations"] == 0 and out != symbol.samples:
             raise RuntimeError(f"{name} symbol {index}: pass-through changed the samples")
         outputs[4] += output_beats(out, status)
-        summary[4].append(summary_line(index, item, result, status))
+        summary[4].append(summary_line(index, item, result, status, name in DETAILED))
 
         two, two_status = model_run(symbol, item, lanes=2)
         check_two_lanes(name, index, item, two, result)
         outputs[2] += output_beats(two.out, two_status)
-        summary[2].append(summary_line(index, item, two, two_status))
+        summary[2].append(summary_line(index, item, two, two_status, name in DETAILED))
     configs = [inc_model.pack_config(item.cfg) for item in entries]
     return beats, outputs, configs, summary
 

@@ -6,7 +6,7 @@ module inc_tb;
 
   localparam int BEATS = 512;
   localparam int MAX_IN_BEATS = 8192;
-  localparam int MAX_OUT_BEATS = 4096;
+  localparam int MAX_OUT_BEATS = 8192;
   localparam int MAX_GROUPS = 32;
   localparam int MAX_EXPECT = 128;
 
@@ -186,6 +186,8 @@ module inc_tb;
 
   int error_count = 0;
   bit checks_on = 1'b0;
+  // +mid_iteration adds resets in the middle of each iteration to the reset runs
+  bit mid_iteration = 1'b0;
   string test_name = "";
   longint watchdog_cycles = 200000;
 
@@ -301,6 +303,19 @@ module inc_tb;
   // peaks found in each iteration, from the model's notes; -1 iterations when a symbol has no note
   int group_iterations [MAX_GROUPS];
   int group_peaks [MAX_GROUPS][3];
+  // rows dropped in each iteration as bit masks, and entries of the merged list, where the notes give them
+  bit group_drops_noted [MAX_GROUPS];
+  logic [3:0] group_dropped [MAX_GROUPS][3];
+  int group_list [MAX_GROUPS];
+
+  function automatic int note_at(input string line, input string key);
+    for (int i = 0; i + key.len() <= line.len(); i++) begin
+      if (line.substr(i, i + key.len() - 1) == key) begin
+        return i + key.len();
+      end
+    end
+    return -1;
+  endfunction
 
   // The notes of a case give each symbol's peaks per iteration as "// symbol G: ... peaks [4, 4, 2] ...".
   // Two lanes have their own notes at the top of the two-lane outputs.
@@ -311,10 +326,16 @@ module inc_tb;
     int group;
     int at;
     int value;
+    int count;
     bit digits;
     path = {case_folder, lanes == 4 ? {name, ".in.hex"} : {"lanes2/", name, ".out.hex"}};
     for (int g = 0; g < MAX_GROUPS; g++) begin
       group_iterations[g] = -1;
+      group_drops_noted[g] = 1'b0;
+      group_list[g] = -1;
+      for (int i = 0; i < 3; i++) begin
+        group_dropped[g][i] = '0;
+      end
     end
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -329,13 +350,26 @@ module inc_tb;
         fail($sformatf("case %s: unreadable note %s", name, line));
         continue;
       end
-      at = -1;
-      for (int i = 0; i + 7 <= line.len(); i++) begin
-        if (line.substr(i, i + 6) == "peaks [") begin
-          at = i + 7;
-          break;
+      // "dropped [-, 13]" gives the dropped rows of each iteration, and "list 7" the merged entries.
+      at = note_at(line, "dropped [");
+      if (at >= 0) begin
+        group_drops_noted[group] = 1'b1;
+        count = 0;
+        for (int i = at; i < line.len() && line.getc(i) != "]"; i++) begin
+          if (line.getc(i) == ",") begin
+            count++;
+          end
+          else if (line.getc(i) >= "0" && line.getc(i) <= "3" && count < 3) begin
+            group_dropped[group][count][line.getc(i) - "0"] = 1'b1;
+          end
         end
       end
+      at = note_at(line, "list ");
+      if (at >= 0 && $sscanf(line.substr(at, line.len() - 1), "%d", value) == 1) begin
+        group_list[group] = value;
+      end
+
+      at = note_at(line, "peaks [");
       if (at < 0) begin
         continue;
       end
@@ -373,27 +407,48 @@ module inc_tb;
     return peaks == 1 ? 1 : peaks == 4 ? 3 : 2;
   endfunction
 
-  // solve cycles when the solver drops no peak
-  function automatic int solve_cycles(input int peaks);
-    case (peaks)
-      1: return 35;
-      2: return 86;
-      3: return 154;
-      default: return 260;
+  // Solve cycles for the patterns of dropped rows that the specification gives, -1 for the others
+  function automatic int solve_cycles(input int peaks, input logic [3:0] dropped);
+    if (dropped == 4'b0000) begin
+      case (peaks)
+        1: return 35;
+        2: return 86;
+        3: return 154;
+        default: return 260;
+      endcase
+    end
+    if (peaks != 4) begin
+      return -1;
+    end
+    case (dropped)
+      4'b0100: return 220;
+      4'b1000: return 221;
+      4'b0110: return 154;
+      4'b1010: return 175;
+      4'b1110: return 119;
+      default: return -1;
     endcase
   endfunction
 
-  // Cycles from the tlast beat of group g to its first output beat, with the engine and the output unit idle.
+  // Cycles from the tlast beat of group g to its first output beat, with the engine and the output unit idle,
+  // and in starts[i] to the start of iteration i + 1, with the final step after the last iteration.
   // A problem string means that the notes and the status word do not give every quantity.
-  function automatic longint schedule_latency(input int g, output string problem);
+  function automatic longint schedule_steps(input int g, output string problem, output longint starts [4]);
     longint transform;
     longint total;
     longint sweep_cycles;
     logic [15:0] status;
+    logic [3:0] dropped;
     int iterations;
     int impulses;
     int peaks;
+    int kept;
+    int solve_time;
+    int entries;
     problem = "";
+    for (int i = 0; i < 4; i++) begin
+      starts[i] = -1;
+    end
     transform = 11 * (256 * longint'(cycle_scale) + 9);
     status = out_beats[group_block[g] * BEATS][143:128];
     iterations = int'(status[1:0]);
@@ -401,7 +456,7 @@ module inc_tb;
     if (stored_max_iter(cfg_lines[g][1:0]) == 2'd0) begin
       return 25;
     end
-    if (status[7]) begin
+    if (status[7] && !group_drops_noted[g]) begin
       problem = "the solver dropped a peak, so the survivors of each iteration are unknown";
       return -1;
     end
@@ -417,11 +472,14 @@ module inc_tb;
     total = 16;
     peaks = 0;
     for (int i = 0; i < iterations; i++) begin
+      starts[i] = total;
       peaks = group_peaks[g][i];
-      if (peaks < 0 || peaks > 4 || (peaks == 0 && i + 1 < iterations)) begin
-        problem = $sformatf("iteration %0d lists %0d peaks", i + 1, peaks);
+      dropped = group_dropped[g][i];
+      if (peaks < 0 || peaks > 4 || (peaks == 0 && i + 1 < iterations) || (dropped >> peaks) != 4'd0) begin
+        problem = $sformatf("iteration %0d lists %0d peaks with rows %b dropped", i + 1, peaks, dropped);
         return -1;
       end
+      kept = peaks - $countones(dropped);
       if (i > 0) begin
         total += 2 * group_observations[g] + 13;
       end
@@ -430,23 +488,38 @@ module inc_tb;
       end
       total += 6 + transform + 10;
       if (peaks > 0) begin
+        solve_time = solve_cycles(peaks, dropped);
+        if (solve_time < 0) begin
+          problem = $sformatf("no solve time is given for %0d peaks with rows %b dropped", peaks, dropped);
+          return -1;
+        end
         sweep_cycles = 16 + longint'(fit_sweeps(peaks)) * group_observations[g] * cycle_scale;
-        total += (sweep_cycles < 19 ? 19 : sweep_cycles) + solve_cycles(peaks) + 7 + peaks;
+        total += (sweep_cycles < 19 ? 19 : sweep_cycles) + solve_time + 7 + kept;
         if (i + 1 < iterations) begin
-          total += 2 * peaks + 9 + transform;
+          total += 2 * kept + 9 + transform;
         end
       end
-      impulses -= peaks;
+      impulses -= kept;
     end
+    starts[iterations] = total;
     if (impulses != 0) begin
-      problem = "the impulses in the status word are not the sum of the peaks";
+      problem = "the impulses in the status word are not the sum of the peaks kept";
+      return -1;
+    end
+    if (status[7] != (group_dropped[g][0] != '0 || group_dropped[g][1] != '0 || group_dropped[g][2] != '0)) begin
+      problem = "the dropped rows in the notes disagree with pivot_drop";
       return -1;
     end
 
-    // The list is taken to hold every impulse, since a merged position would make it shorter.
-    impulses = int'(status[5:2]);
-    total += impulses == 0 ? 10 : 2 * impulses + 19 + transform;
+    // Without a note of the merged list it is taken to hold every impulse.
+    entries = group_list[g] >= 0 ? group_list[g] : int'(status[5:2]);
+    total += entries == 0 ? 10 : 2 * entries + 19 + transform;
     return total;
+  endfunction
+
+  function automatic longint schedule_latency(input int g, output string problem);
+    longint starts [4];
+    return schedule_steps(g, problem, starts);
   endfunction
 
   // first output beat after the hand-over of a symbol, later when it subtracts a list
@@ -1317,6 +1390,85 @@ module inc_tb;
     end
   endtask
 
+  // Every symbol alone, with its own configuration and the engine and the
+  // output unit idle, so that each latency must be exactly the schedule's.
+  // +case= may list several cases, separated by commas.
+  task automatic run_schedule();
+    string names [$];
+    string list;
+    int tags [MAX_GROUPS];
+    longint last_in [MAX_GROUPS];
+    logic [56:0] current;
+    bit applied;
+    longint latency;
+    longint expected;
+    longint worst;
+    int discards;
+    string problem;
+
+    list = case_name;
+    names.push_back("");
+    for (int i = 0; i < list.len(); i++) begin
+      if (list.getc(i) == ",") begin
+        names.push_back("");
+      end
+      else begin
+        names[names.size() - 1] = {names[names.size() - 1], string'(list.getc(i))};
+      end
+    end
+
+    applied = 1'b0;
+    current = '0;
+    worst = 0;
+    discards = 0;
+    foreach (names[n]) begin
+      load_case(names[n]);
+      watchdog_cycles = cycle + scaled(LATENCY_SPACING * (group_count + 2));
+      discards += discard_count;
+      for (int g = 0; g < group_count; g++) begin
+        tags[g] = -1;
+        wait_west_idle("schedule");
+        wait_east_done("schedule");
+        if (group_block[g] >= 0 && (!applied || cfg_lines[g] !== current)) begin
+          apply_config(cfg_lines[g], $sformatf("schedule, %s symbol %0d", case_name, g));
+          current = cfg_lines[g];
+          applied = 1'b1;
+        end
+        clk_wait(20);
+        if (group_block[g] >= 0) begin
+          tags[g] = expect_group(g);
+        end
+        send_group(g);
+        wait_west_idle("schedule");
+        last_in[g] = west_last_tlast_cycle;
+      end
+      wait_east_done("schedule");
+
+      for (int g = 0; g < group_count; g++) begin
+        if (tags[g] < 0) begin
+          continue;
+        end
+        latency = expect_first_cycle[tags[g]] - last_in[g];
+        expected = schedule_latency(g, problem);
+        $display("%s symbol %0d: %0d cycles from the last input beat to the first output beat, expected %0d",
+                 case_name, g, latency, expected);
+        if (latency > worst) begin
+          worst = latency;
+        end
+        if (expected < 0) begin
+          fail($sformatf("latency of %s symbol %0d cannot be derived: %s", case_name, g, problem));
+        end
+        else if (latency != expected) begin
+          fail($sformatf("latency of %s symbol %0d is %0d cycles, the schedule gives %0d", case_name, g, latency,
+                         expected));
+        end
+      end
+    end
+    check_quiet(1000);
+    check_status_registers(east_symbols, discards, "schedule");
+    $display("schedule: the longest latency is %0d cycles", worst);
+  endtask
+
   task automatic run_backpressure(input int seed);
     longint start;
     load_case(case_name);
@@ -1970,6 +2122,77 @@ module inc_tb;
     for (int i = 0; i < 4; i++) begin
       core_reset_pulse(g, pulse_fall[i], pulse_rise[i]);
     end
+    if (mid_iteration) begin
+      core_reset_iterations();
+    end
+  endtask
+
+  // the processed symbol with the most iterations and a known schedule, preferring a set other than the
+  // reset values
+  function automatic int longest_group();
+    longint starts [4];
+    string problem;
+    int g;
+    int best;
+    int iterations;
+    g = -1;
+    best = 0;
+    for (int i = 0; i < group_count; i++) begin
+      if (group_block[i] >= 0 && schedule_steps(i, problem, starts) >= 0) begin
+        iterations = int'(out_beats[group_block[i] * BEATS][129:128]);
+        if (iterations > best
+            || (iterations == best && g >= 0 && stored_config(cfg_lines[g]) === config_reset)) begin
+          g = i;
+          best = iterations;
+        end
+      end
+    end
+    if (g < 0) begin
+      fail($sformatf("case %s has no processed symbol with iterations and a known schedule", case_name));
+    end
+    return g;
+  endfunction
+
+  // rst_n in the middle of each iteration of symbol g. The symbol is lost,
+  // the west port opens by itself, and the same symbol sent again must come
+  // out whole, so nothing of the lost iterations may be left.
+  task automatic core_reset_iterations();
+    longint starts [4];
+    longint fall;
+    string problem;
+    string what;
+    int g;
+    int iterations;
+    g = longest_group();
+    if (g < 0) begin
+      return;
+    end
+    void'(schedule_steps(g, problem, starts));
+    iterations = int'(out_beats[group_block[g] * BEATS][129:128]);
+    watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * iterations + 2));
+    $display("core reset in each iteration of symbol %0d of %s", g, case_name);
+    apply_config(cfg_lines[g], "rst_n in an iteration");
+    for (int i = 0; i < iterations; i++) begin
+      what = $sformatf("rst_n in iteration %0d", i + 1);
+      send_group(g);
+      wait_west_idle(what);
+      fall = west_last_tlast_cycle + (starts[i] + starts[i + 1]) / 2;
+      while (cycle < fall) begin
+        clk_wait(1);
+      end
+      @(posedge clk);
+      #(period_ns * 0.45);
+      $display("%s: rst_n falls %0d cycles after the last input beat, in the step from %0d to %0d", what,
+               cycle - west_last_tlast_cycle, starts[i], starts[i + 1]);
+      rst_n = 1'b0;
+      clk_wait(3);
+      rst_n = 1'b1;
+      wait_port_open(400, what);
+      void'(expect_group(g));
+      send_group(g);
+      wait_east_done(what);
+      check_quiet(200);
+    end
   endtask
 
   task automatic fabric_reset_pulse(input int slot, input logic [11:0] addr, input logic [31:0] data,
@@ -2429,6 +2652,80 @@ module inc_tb;
       end
     end
     check_quiet(200);
+    if (mid_iteration) begin
+      fabric_reset_iterations();
+    end
+  endtask
+
+  // hresetn in the middle of each iteration of symbol g, with a pass-through
+  // copy staged behind the busy engine. The symbol must come out as its own
+  // set gives it, the registers must read their reset values, and the next
+  // symbol must still be processed with that set.
+  task automatic fabric_reset_iterations();
+    longint starts [4];
+    longint fall;
+    logic [56:0] value;
+    string problem;
+    string what;
+    int g;
+    int iterations;
+    int symbols;
+    int tag;
+    g = longest_group();
+    if (g < 0) begin
+      return;
+    end
+    value = cfg_lines[g];
+    if (stored_config(value) === config_reset) begin
+      fail("hresetn in an iteration: the symbol's set equals the reset values, so a copy of them would not show");
+    end
+    void'(schedule_steps(g, problem, starts));
+    iterations = int'(out_beats[group_block[g] * BEATS][129:128]);
+    watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * iterations + 2));
+    $display("fabric reset in each iteration of symbol %0d of %s", g, case_name);
+    for (int i = 0; i < iterations; i++) begin
+      what = $sformatf("hresetn in iteration %0d", i + 1);
+      apply_config(value, what);
+      symbols = east_symbols;
+      void'(expect_group(g));
+      send_group(g);
+      wait_west_idle(what);
+      clk_wait(50);
+      write_config(cfg_with_max_iter(value, 2'd0), what);
+      check_write(ADDR_APPLY, 32'h1, SIZE_WORD, what);
+      hclk_wait(40);
+      check_read(ADDR_APPLY, 32'h1, {what, ", copy staged"});
+
+      fall = west_last_tlast_cycle + (starts[i] + starts[i + 1]) / 2;
+      if (cycle >= fall) begin
+        fail($sformatf("%s: cycle %0d after the last input beat passed before the copy was staged", what,
+                       fall - west_last_tlast_cycle));
+      end
+      while (cycle < fall) begin
+        clk_wait(1);
+      end
+      $display("%s: hresetn falls %0d cycles after the last input beat, in the step from %0d to %0d", what,
+               cycle - west_last_tlast_cycle, starts[i], starts[i + 1]);
+      hresetn = 1'b0;
+      hclk_wait(4);
+      hresetn = 1'b1;
+      hclk_wait(4);
+      check_read(ADDR_APPLY, 32'h0, {what, ", after it"});
+      check_config_registers(config_reset, {what, ", after it"});
+      if (east_symbols != symbols || east_tag >= 0) begin
+        fail($sformatf("%s: the symbol came out before hresetn", what));
+      end
+
+      tag = expect_symbol(KIND_VECTOR, group_block[g], KIND_PASS, g);
+      send_group(g);
+      wait_east_done(what);
+      if (expect_outcome[tag] != 1) begin
+        fail($sformatf("%s: the next symbol came out %0s, not with the set in force", what,
+                       expect_outcome[tag] == 2 ? "with the dropped copy" : "with neither set"));
+      end
+    end
+    check_quiet(200);
+    check_status_registers(east_symbols, 0, "hresetn in an iteration");
   endtask
 
   // Both resets overlapping, in either order, while symbols are in flight.
@@ -2557,6 +2854,7 @@ module inc_tb;
       test_name = "";
     end
     void'($value$plusargs("seed=%d", seed));
+    mid_iteration = $test$plusargs("mid_iteration");
     case (test_name)
       "workload": case_name = "workload";
       "latency": case_name = "latency";
@@ -2581,6 +2879,7 @@ module inc_tb;
       "latency": run_latency();
       "backpressure": run_backpressure(seed);
       "corners": run_serial("corners");
+      "schedule": run_schedule();
       "config": run_config();
       "framing": run_serial("framing");
       "core_reset": run_core_reset();
