@@ -465,6 +465,22 @@ def merged(result):
     return len(result.trace["merged"]) < len(result.trace["impulses"]) and scheduled(result)
 
 
+def close_pairs(rng):
+    """four impulses, each with a weaker one two to four after it"""
+    impulses = []
+    for first in [int(position) for position in rng.choice(N, 4, replace=False)]:
+        impulses.append((first, rng.uniform(0.2, 0.35) * np.exp(1j * rng.uniform(0, 6.3))))
+        impulses.append(((first + int(rng.integers(2, 5))) % N, rng.uniform(0.15, 0.3) * np.exp(1j * rng.uniform(0, 6.3))))
+    return entry(rng, FULL_MAP, impulses, DEFAULT, "four close pairs")
+
+
+def every_entry_merged(result):
+    """Each of the four entries of iteration 1 is found again later."""
+    first = result.trace["iterations"][0]["peaks"]
+    later = [position for record in result.trace["iterations"][1:] for position in record["peaks"]]
+    return len(first) == 4 and all(position in later for position in first) and scheduled(result)
+
+
 def last_entry_word(rng):
     """strongest impulse at 1535, which shares its word of A with the last table entry, 2047"""
     impulses = [(1535, 0.35 * np.exp(1j * rng.uniform(0, 6.3)))]
@@ -505,7 +521,87 @@ def iterations():
               inc_model.Config(scale_inv=0x000, spacing=1), "two nulls 512 apart, every candidate at one level",
               expect={"pivot_drop": True}, accept=lambda result: result.peaks()[0] == 4
               and result.trace["iterations"][0]["peaks"] == [1, 5, 9, 13] and scheduled(result)),
+        searched(57000, close_pairs, every_entry_merged),
     ]
+
+
+def conjugate_pairs(rng):
+    """two to four impulses at n below 1024, each with its conjugate at 2048 - n, seen through the guard bands"""
+    count = int(rng.integers(2, 5))
+    lows = [int(position) for position in rng.choice(np.arange(8, 1016), count, replace=False)]
+    amplitudes = [float(amplitude) for amplitude in rng.uniform(0.12, 0.35, count)]
+    impulses = []
+    for position, amplitude in zip(lows, amplitudes):
+        phase = np.exp(1j * rng.uniform(0, 6.3))
+        impulses += [(position, amplitude * phase), (N - position, amplitude * np.conj(phase))]
+    return entry(rng, channel.class_map(96, 96, 0), impulses, inc_model.Config(threshold=0x600),
+                 f"{count} conjugate pairs", noise=0.0)
+
+
+def pairs_at(lows, amplitudes, threshold):
+    """Conjugate pairs at the given positions below 1024, and a real impulse at 1024, which is its own pair."""
+    rng = np.random.default_rng(61000)
+    impulses = []
+    for position, amplitude in zip(lows, amplitudes):
+        phase = np.exp(1j * rng.uniform(0, 6.3))
+        impulses += [(position, amplitude * phase), (N - position, amplitude * np.conj(phase))]
+    impulses.append((1024, 0.27))
+    note = f"conjugate pairs at {', '.join(str(position) for position in lows)} and an impulse at 1024"
+    return entry(rng, channel.class_map(96, 96, 0), impulses, inc_model.Config(threshold=threshold), note, noise=0.0,
+                 accept=last_of_pair)
+
+
+def last_of_pair(result):
+    """509 and 1539 tie, and only 509 stays in the list, beside the impulse at 1024 that comes last."""
+    levels = inverse_levels(result)
+    peaks = result.trace["iterations"][0]["peaks"]
+    return levels[509] == levels[1539] and 509 in peaks and 1539 not in peaks and 1024 in peaks and scheduled(result)
+
+
+def tied_pairs(result):
+    """The four peaks of iteration 1 are two pairs n and 2048 - n of one level each, and all are kept."""
+    first = result.trace["iterations"][0]
+    levels = inverse_levels(result)
+    peaks = first["peaks"]
+    return (len(peaks) == 4 and all(first["survived"])
+            and all((N - position) % N in peaks and levels[position] == levels[(N - position) % N]
+                    for position in peaks) and scheduled(result))
+
+
+# Guard nulls and a null every 32 subcarriers, so that every observation is a plain received sample
+NULL_GRID = channel.class_map(64, 64, 0)
+NULL_GRID[[k for k in range(64, N - 64) if k % 32 == 16 and k != N // 2]] = inc_model.NULL
+
+
+def mirrored_pairs(rng):
+    """impulses at 1536 + d and 1536 - d with conjugate amplitudes, one pair at d = 3 and up to three others"""
+    count = int(rng.integers(0, 4))
+    threshold = int(rng.choice([0x900, 0xC00, 0x1000]))
+    pairs = [(3, 0.35)] + [(int(d), float(a)) for d, a in zip(rng.choice(np.arange(150, 1000), count, replace=False),
+                                                            rng.uniform(0.12, 0.3, count))]
+    impulses = []
+    for distance, amplitude in pairs:
+        phase = np.exp(1j * rng.uniform(0, 6.3))
+        impulses += [((1536 + distance) % N, amplitude * phase), ((1536 - distance) % N, amplitude * np.conj(phase))]
+    note = "a pair mirrored about 1536" if count == 0 else f"{count + 1} pairs mirrored about 1536"
+    return entry(rng, NULL_GRID, impulses, inc_model.Config(threshold=threshold), note, noise=0.0)
+
+
+def tied_neighbours(result):
+    """1533 and 1539, in neighbouring groups of the upper half, tie, and 1533 is taken."""
+    first = result.trace["iterations"][0]
+    levels = inverse_levels(result)
+    return levels[1533] == levels[1539] and 1533 in first["peaks"] and 1539 not in first["peaks"] and scheduled(result)
+
+
+def ties():
+    """Impulse pairs whose peaks tie in level, so that positions order the list."""
+    # Impulses in conjugate pairs leave real residuals on the nulls, and the
+    # inverse transform then gives n and 2048 - n exactly the same level. Pairs
+    # mirrored about 1536 tie in the same way about that position.
+    return ([searched(seed, conjugate_pairs, tied_pairs) for seed in (59001, 59002, 59006, 59018)]
+            + [searched(seed, mirrored_pairs, tied_neighbours) for seed in (60000, 60001, 60003, 60006)]
+            + [pairs_at([200, 509], [0.35, 0.2], 0xC00), pairs_at([200, 40, 90, 509], [0.35, 0.12, 0.14, 0.2], 0xC00)])
 
 
 CASES = {
@@ -520,6 +616,7 @@ CASES = {
     "framing": framing,
     "reset": reset,
     "iterations": iterations,
+    "ties": ties,
 }
 
 
@@ -527,7 +624,7 @@ CASES = {
 
 # The testbench's schedule run needs the rows that the solver dropped and the length of the merged list. Only
 # the cases named here give them, so that the notes of the older cases stay as they were.
-DETAILED = {"iterations"}
+DETAILED = {"iterations", "ties"}
 
 
 def dropped_rows(result):
@@ -660,8 +757,12 @@ Every file starts with ``//`` comment lines and is read with ``$readmemh``.
      - as ``NAME.out.hex``, for a block built with two lanes
 
 A new configuration must be applied between two symbols whose lines differ.
-The symbols of every case are listed in the comments of its ``.in.hex``. The
-contents below are what each case was built for at four lanes.
+The symbols of every case are listed in the comments of its ``.in.hex``. For
+``iterations`` and ``ties`` these notes also give the rows that the solver
+dropped in each iteration and the entries of the merged list, as in
+``dropped [-, 13, -], list 7``, which the testbench needs for the latency of
+those symbols. The contents below are what each case was built for at four
+lanes.
 
 .. list-table::
    :header-rows: 1

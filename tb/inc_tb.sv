@@ -2153,37 +2153,75 @@ module inc_tb;
     return g;
   endfunction
 
-  // rst_n in the middle of each iteration of symbol g. The symbol is lost,
-  // the west port opens by itself, and the same symbol sent again must come
-  // out whole, so nothing of the lost iterations may be left.
+  // Reset points inside the iterations of group g, in cycles after its tlast
+  // beat: the middle of the fit of iteration 1, of the forward transform of
+  // its peaks, of the residual update of iteration 2 and of the inverse
+  // transform of iteration 3. -1 where the symbol has no such step.
+  localparam int RESET_POINTS = 4;
+
+  function automatic longint reset_point(input int g, input int point, input longint starts [4], output string step);
+    longint transform;
+    longint sweeps;
+    int observations;
+    int iterations;
+    transform = 11 * (256 * longint'(cycle_scale) + 9);
+    observations = group_observations[g];
+    iterations = int'(out_beats[group_block[g] * BEATS][129:128]);
+    sweeps = 16 + longint'(fit_sweeps(group_peaks[g][0])) * observations * cycle_scale;
+    case (point)
+      0: begin
+        step = "the fit of iteration 1";
+        return iterations >= 1 && group_peaks[g][0] > 0
+               ? starts[0] + (observations == 0 ? 2 : 2 * observations + 6) + 16 + transform + sweeps / 2 : -1;
+      end
+      1: begin
+        step = "the forward transform of the peaks of iteration 1";
+        return iterations >= 2 ? starts[1] - 2 - transform / 2 : -1;
+      end
+      2: begin
+        step = "the residual update of iteration 2";
+        return iterations >= 2 ? starts[1] + observations + 6 : -1;
+      end
+      default: begin
+        step = "the inverse transform of iteration 3";
+        return iterations >= 3 ? starts[2] + 2 * observations + 19 + transform / 2 : -1;
+      end
+    endcase
+  endfunction
+
+  // rst_n in the middle of the steps of each iteration of symbol g. The
+  // symbol is lost, the west port opens by itself, and the same symbol sent
+  // again must come out whole, so nothing of the lost iterations may be left.
   task automatic core_reset_iterations();
     longint starts [4];
     longint fall;
     string problem;
+    string step;
     string what;
     int g;
-    int iterations;
     g = longest_group();
     if (g < 0) begin
       return;
     end
     void'(schedule_steps(g, problem, starts));
-    iterations = int'(out_beats[group_block[g] * BEATS][129:128]);
-    watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * iterations + 2));
-    $display("core reset in each iteration of symbol %0d of %s", g, case_name);
+    watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * RESET_POINTS + 2));
+    $display("core reset in the iterations of symbol %0d of %s", g, case_name);
     apply_config(cfg_lines[g], "rst_n in an iteration");
-    for (int i = 0; i < iterations; i++) begin
-      what = $sformatf("rst_n in iteration %0d", i + 1);
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      fall = reset_point(g, point, starts, step);
+      if (fall < 0) begin
+        continue;
+      end
+      what = $sformatf("rst_n in %s", step);
       send_group(g);
       wait_west_idle(what);
-      fall = west_last_tlast_cycle + (starts[i] + starts[i + 1]) / 2;
+      fall += west_last_tlast_cycle;
       while (cycle < fall) begin
         clk_wait(1);
       end
       @(posedge clk);
       #(period_ns * 0.45);
-      $display("%s: rst_n falls %0d cycles after the last input beat, in the step from %0d to %0d", what,
-               cycle - west_last_tlast_cycle, starts[i], starts[i + 1]);
+      $display("%s: rst_n falls %0d cycles after the last input beat", what, cycle - west_last_tlast_cycle);
       rst_n = 1'b0;
       clk_wait(3);
       rst_n = 1'b1;
@@ -2657,18 +2695,18 @@ module inc_tb;
     end
   endtask
 
-  // hresetn in the middle of each iteration of symbol g, with a pass-through
-  // copy staged behind the busy engine. The symbol must come out as its own
-  // set gives it, the registers must read their reset values, and the next
-  // symbol must still be processed with that set.
+  // hresetn in the middle of the steps of each iteration of symbol g, with a
+  // pass-through copy staged behind the busy engine. The symbol must come out
+  // as its own set gives it, the registers must read their reset values, and
+  // the next symbol must still be processed with that set.
   task automatic fabric_reset_iterations();
     longint starts [4];
     longint fall;
     logic [56:0] value;
     string problem;
+    string step;
     string what;
     int g;
-    int iterations;
     int symbols;
     int tag;
     g = longest_group();
@@ -2680,11 +2718,14 @@ module inc_tb;
       fail("hresetn in an iteration: the symbol's set equals the reset values, so a copy of them would not show");
     end
     void'(schedule_steps(g, problem, starts));
-    iterations = int'(out_beats[group_block[g] * BEATS][129:128]);
-    watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * iterations + 2));
-    $display("fabric reset in each iteration of symbol %0d of %s", g, case_name);
-    for (int i = 0; i < iterations; i++) begin
-      what = $sformatf("hresetn in iteration %0d", i + 1);
+    watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * RESET_POINTS + 2));
+    $display("fabric reset in the iterations of symbol %0d of %s", g, case_name);
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      fall = reset_point(g, point, starts, step);
+      if (fall < 0) begin
+        continue;
+      end
+      what = $sformatf("hresetn in %s", step);
       apply_config(value, what);
       symbols = east_symbols;
       void'(expect_group(g));
@@ -2696,7 +2737,7 @@ module inc_tb;
       hclk_wait(40);
       check_read(ADDR_APPLY, 32'h1, {what, ", copy staged"});
 
-      fall = west_last_tlast_cycle + (starts[i] + starts[i + 1]) / 2;
+      fall += west_last_tlast_cycle;
       if (cycle >= fall) begin
         fail($sformatf("%s: cycle %0d after the last input beat passed before the copy was staged", what,
                        fall - west_last_tlast_cycle));
@@ -2704,8 +2745,7 @@ module inc_tb;
       while (cycle < fall) begin
         clk_wait(1);
       end
-      $display("%s: hresetn falls %0d cycles after the last input beat, in the step from %0d to %0d", what,
-               cycle - west_last_tlast_cycle, starts[i], starts[i + 1]);
+      $display("%s: hresetn falls %0d cycles after the last input beat", what, cycle - west_last_tlast_cycle);
       hresetn = 1'b0;
       hclk_wait(4);
       hresetn = 1'b1;
