@@ -1,5 +1,6 @@
 """Gate netlist reading and the kit's cell models for the project's own gate-level checks."""
 
+import json
 import os
 import re
 from pathlib import Path
@@ -39,6 +40,7 @@ class Netlist:
         header = re.search(r"^\s*module\s+(\w+)", text, re.M)
         if not header:
             raise NetlistError(f"netlist {path}: no module")
+        self.path = path
         self.top = header.group(1)
         if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
             raise NetlistError(f"netlist {path}: only a flat netlist with one module is read")
@@ -60,6 +62,27 @@ class Netlist:
 
     def cells(self):
         return {cell for cell, _ in self.instances.values()}
+
+
+class Design:
+    """A level's design file: its top, RTL files and the defines that put the top in the benches."""
+
+    def __init__(self, path):
+        try:
+            design = json.loads(Path(path).read_text())
+            self.top = design["top"]
+            self.files = list(design["files"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise NetlistError(f"design {path}: {error}")
+        self.path = path
+        self.defines = list(design.get("bench", {}).get("defines", []))
+
+    def check_netlist(self, netlist):
+        if netlist.top != self.top:
+            raise NetlistError(f"netlist {netlist.path}: module {netlist.top}, but {self.path} has top {self.top}")
+
+    def options(self):
+        return [f"+define+{define}" for define in self.defines]
 
 
 def _blocks(text, keyword):

@@ -121,7 +121,9 @@ def trace_chain(number, chain, netlist, tracer):
 
 def prepare(args):
     chains = read_chains(args.chains)
+    design = gatelevel.Design(args.design)
     netlist = gatelevel.Netlist(args.netlist)
+    design.check_netlist(netlist)
     tracer = Tracer(netlist)
     expected = list(range(len(chains)))
     if sorted(chains) != expected or "scan_in" not in netlist.ports or netlist.ports["scan_in"][1] != len(chains):
@@ -163,14 +165,15 @@ def prepare(args):
                f"localparam int SEED = {args.seed};"]
     (work / "scan_chains.svh").write_text("\n".join(include) + "\n")
     sources = models + [str(path) for path in SRAM_MODELS] + [os.path.abspath(args.netlist), str(BENCH)]
-    (work / "files.f").write_text(f"+incdir+{os.path.abspath(work)}\n" + "\n".join(sources) + "\n")
-    (work / "expected.json").write_text(json.dumps({"netlist": args.netlist, "lengths": lengths, "parities": parities,
+    options = [f"+incdir+{os.path.abspath(work)}"] + design.options()
+    (work / "files.f").write_text("\n".join(options + sources) + "\n")
+    (work / "expected.json").write_text(json.dumps({"netlist": args.netlist, "top": netlist.top, "lengths": lengths, "parities": parities,
                                                     "cycles": cycles, "period_ns": args.period_ns}, indent=1) + "\n")
     for number in expected:
         print(f"scan_shift: chain {number} traced, {lengths[number]} flops, "
               f"{sum(1 for name in chains[number]['members'] if LOCKUP.match(netlist.instances[name][0]))} lockup latches, "
               f"{'inverting' if parities[number] else 'not inverting'}")
-    print(f"scan_shift: bench prepared in {work}, {cycles} shift cycles at {args.period_ns} ns")
+    print(f"scan_shift: bench prepared in {work} for {netlist.top}, {cycles} shift cycles at {args.period_ns} ns")
 
 
 def judge(args):
@@ -202,6 +205,9 @@ def judge(args):
         if mismatches or unknown:
             problems.append(f"chain {number}: {mismatches} wrong and {unknown} unknown bits of {checked} at scan_out")
         print(f"scan_shift: chain {number}: {length} flops, {checked} bits checked, {mismatches} wrong, {unknown} unknown")
+    ran = re.search(r"^scan_shift: top (\w+)$", log, re.M)
+    if not ran or ran.group(1) != expected["top"]:
+        problems.append(f"the bench ran {ran.group(1) if ran else 'no named top'}, not {expected['top']}")
     if not re.search(r"^SCAN SHIFT PASS$", log, re.M):
         problems.append("the bench did not print SCAN SHIFT PASS")
 
@@ -220,6 +226,7 @@ def main():
     step = steps.add_parser("prepare")
     step.add_argument("--netlist", required=True)
     step.add_argument("--chains", required=True)
+    step.add_argument("--design", default=str(ROOT / "design.json"), help="the level's design file, whose top the bench takes")
     step.add_argument("--work", required=True)
     step.add_argument("--period-ns", type=float, default=10.0)
     step.add_argument("--input-delay-ns", type=float, default=1.25, help="scan_in changes this long after the clock edge")

@@ -5,7 +5,6 @@
 # buffer that drives hresp. That output is then unknown on every hclk edge the bench checks.
 
 import argparse
-import json
 import os
 import re
 import sys
@@ -27,8 +26,10 @@ class CheckFailed(Exception):
 def prepare(args):
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    level = gatelevel.Design(args.design)
     if args.netlist:
         netlist = gatelevel.Netlist(args.netlist)
+        level.check_netlist(netlist)
         missing = [port for port in CONTROL_OUTPUTS if netlist.ports.get(port, ("",))[0] != "output"]
         if missing:
             raise CheckFailed(f"{args.netlist} has no output {', '.join(missing)}")
@@ -36,11 +37,7 @@ def prepare(args):
         models = gatelevel.write_cell_models(netlist, work / "cells")
         subject = args.netlist
     else:
-        try:
-            files = json.loads((ROOT / "design.json").read_text())["files"]
-        except (OSError, ValueError, KeyError) as error:
-            raise CheckFailed(f"design.json: {error}")
-        design = [str(ROOT / name) for name in files]
+        design = [str(ROOT / name) for name in level.files]
         # The wrappers instantiate kit cells, which need the kit's models here too
         used = set()
         for name in design:
@@ -49,10 +46,11 @@ def prepare(args):
             except OSError as error:
                 raise CheckFailed(f"RTL: {error}")
         models = gatelevel.write_cell_models(None, work / "cells", used) if used else []
-        subject = "the RTL"
+        subject = f"the RTL of {level.top}"
     sources = models + [str(path) for path in SRAM_MODELS] + design + [str(BENCH)]
-    (work / "files.f").write_text("\n".join(sources) + "\n")
+    (work / "files.f").write_text("\n".join(level.options() + sources) + "\n")
     (work / "subject.txt").write_text(subject + "\n")
+    (work / "top.txt").write_text(level.top + "\n")
     print(f"xcheck: bench prepared in {work} for {subject}")
 
 
@@ -60,6 +58,7 @@ def judge(args):
     work = Path(args.work)
     try:
         subject = (work / "subject.txt").read_text().strip()
+        top = (work / "top.txt").read_text().strip()
         log = Path(args.log).read_text(errors="replace")
     except OSError as error:
         raise CheckFailed(f"judge: {error}")
@@ -68,6 +67,9 @@ def judge(args):
     problems = []
     if args.status != 0:
         problems.append(f"the simulation ended with exit status {args.status}")
+    ran = re.search(r"^xcheck: top (\w+)$", log, re.M)
+    if not ran or ran.group(1) != top:
+        problems.append(f"the bench ran {ran.group(1) if ran else 'no named top'}, not {top}")
     counts = re.search(r"^xcheck: (\d+) clk and (\d+) hclk edges checked, (\d+) unknown control outputs$", log, re.M)
     if not counts:
         problems.append("the bench printed no count of checked edges")
@@ -85,6 +87,7 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     step = steps.add_parser("prepare")
     step.add_argument("--work", required=True)
+    step.add_argument("--design", default=str(ROOT / "design.json"), help="the level's design file, whose top the bench takes")
     subject = step.add_mutually_exclusive_group(required=True)
     subject.add_argument("--netlist")
     subject.add_argument("--rtl", action="store_true")

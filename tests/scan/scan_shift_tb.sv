@@ -36,7 +36,14 @@ module scan_shift_tb;
   logic [31:0] hrdata;
   logic hresp;
 
+  // INC_TOP_INC4 puts the four-lane level, inc under its wrapper, in inc's place
+`ifdef INC_TOP_INC4
+  localparam string TOP = "inc4";
+  inc4 dut (.*);
+`else
+  localparam string TOP = "inc";
   inc dut (.*);
+`endif
 
   // Both clocks in phase, as in shift mode
   always begin
@@ -108,6 +115,7 @@ module scan_shift_tb;
       #(PERIOD_NS - INPUT_DELAY_NS - OUTPUT_DELAY_NS);
     end
 
+    $display("scan_shift: top %s", TOP);
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan_shift: chain %0d length %0d parity %0d checked %0d mismatches %0d unknown %0d",

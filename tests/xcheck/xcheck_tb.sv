@@ -41,7 +41,14 @@ module xcheck_tb;
   logic [31:0] hrdata;
   logic hresp;
 
+  // INC_TOP_INC4 puts the four-lane level, inc under its wrapper, in inc's place
+`ifdef INC_TOP_INC4
+  localparam string TOP = "inc4";
+  inc4 dut (.*);
+`else
+  localparam string TOP = "inc";
   inc dut (.*);
+`endif
 
   assign hready = hreadyout;
 
@@ -185,6 +192,7 @@ module xcheck_tb;
     rst_n = 1'b1;
     repeat (300) @(posedge clk);
 
+    $display("xcheck: top %s", TOP);
     $display("xcheck: %0d clk and %0d hclk edges checked, %0d unknown control outputs", core_checks, fabric_checks, unknowns);
     foreach (unknown_edges[name]) begin
       $display("xcheck: %s unknown on %0d edges", name, unknown_edges[name]);
