@@ -1,7 +1,8 @@
 # The project's own checks beside sign-off (the simulator poppy, laypnr): make checks
 #
 # checks runs every one of them, even after a failure, and fails if any failed or could not run. Like
-# sign-off they judge what the flow has built and build none of it, so a missing layout fails them.
+# sign-off they judge what the flow has built and build none of it, so a missing layout fails them. The
+# benches of scan shift and the reset check take the level's top, with the defines of its design file.
 
 BUILD ?= build
 LEVEL ?= inc
@@ -12,6 +13,8 @@ CHECK_DEF ?= $(LEVEL_BUILD)/route/$(TOP)_final.def
 CHECK_NETLIST ?= $(LEVEL_BUILD)/route/$(TOP)_final.v
 CHECK_CHAINS ?= $(LEVEL_BUILD)/place/scan_chains.txt
 CHECK_PLACED_DEF ?= $(LEVEL_BUILD)/place/$(TOP)_placed.def
+# The level's design file, as its sign-off configuration names it, gives the benches their top and defines
+CHECK_DESIGN ?= $(shell sed -n 's/^design *= *"\(.*\)"$$/\1/p' signoff/$(LEVEL).toml)
 CHECK_THREADS ?= 2
 CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
@@ -20,7 +23,7 @@ CHECK_PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 CHECKS = check-vt-share check-floorplan-placed check-ports-routed scan-shift xcheck-rtl xcheck-netlist clock-tree
 
-.PHONY: checks check-inputs check-vt-share check-floorplan-placed check-ports-routed check-parasitics scan-shift xcheck xcheck-rtl \
+.PHONY: checks check-design check-inputs check-vt-share check-floorplan-placed check-ports-routed check-parasitics scan-shift xcheck xcheck-rtl \
   xcheck-netlist clock-tree
 
 checks:
@@ -35,7 +38,10 @@ checks:
 	test $$fail -eq 0
 
 # Tools and the routed layout
-check-inputs:
+check-design:
+	@test -s "$(CHECK_DESIGN)" || { echo "checks: signoff/$(LEVEL).toml names no design file for $(LEVEL)"; exit 1; }
+
+check-inputs: check-design
 	@test -n "$(CHECK_SIM_VERSION)" || { echo "checks: poppy is not on PATH"; exit 1; }
 	@test -n "$(CHECK_PNR_VERSION)" || { echo "checks: laypnr is not on PATH"; exit 1; }
 	@for file in $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS); do \
@@ -78,12 +84,13 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_SDF_RUNS = SS:max FF:min
 
 scan-shift: check-parasitics
-	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --work $(SCAN_DIR)
+	python3 scripts/scan_shift.py prepare --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --work $(SCAN_DIR)
 	@status=0; \
 	$(CHECK_SIM) -nospecify -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/zero.log 2>&1; \
 	python3 scripts/scan_shift.py judge --work $(SCAN_DIR) --log $(SCAN_DIR)/zero.log --status $$? --run "zero delay" || status=1; \
 	for run in $(SCAN_SDF_RUNS); do \
-	  corner=$${run%%:*}; delays=$${run##*:}; sdf=$(abspath $(SCAN_DIR))/inc_final_$$corner.sdf; \
+	  corner=$${run%%:*}; delays=$${run##*:}; sdf=$(abspath $(SCAN_DIR))/$(TOP)_final_$$corner.sdf; \
 	  python3 tools/stamp.py $$sdf.stamp $(CHECK_SPEF) scripts/read_corner.tcl scripts/write_sdf.tcl constraints/shift.sdc \
 	    --setting corner=$$corner --setting "tool=$(CHECK_PNR_VERSION)" || status=1; \
 	  if [ ! -s $$sdf ] || [ $$sdf.stamp -nt $$sdf ]; then \
@@ -105,14 +112,14 @@ XCHECK_DIR = $(CHECKS_DIR)/xcheck
 
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl:
+xcheck-rtl: check-design
 	@test -n "$(CHECK_SIM_VERSION)" || { echo "checks: poppy is not on PATH"; exit 1; }
-	python3 scripts/xcheck.py prepare --rtl --work $(XCHECK_DIR)/rtl
+	python3 scripts/xcheck.py prepare --design $(CHECK_DESIGN) --rtl --work $(XCHECK_DIR)/rtl
 	@$(CHECK_SIM) -f $(XCHECK_DIR)/rtl/files.f --top xcheck_tb > $(XCHECK_DIR)/rtl/sim.log 2>&1; \
 	python3 scripts/xcheck.py judge --work $(XCHECK_DIR)/rtl --log $(XCHECK_DIR)/rtl/sim.log --status $$?
 
 xcheck-netlist: check-inputs
-	python3 scripts/xcheck.py prepare --netlist $(CHECK_NETLIST) --work $(XCHECK_DIR)/netlist
+	python3 scripts/xcheck.py prepare --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --work $(XCHECK_DIR)/netlist
 	@$(CHECK_SIM) -nospecify -f $(XCHECK_DIR)/netlist/files.f --top xcheck_tb > $(XCHECK_DIR)/netlist/sim.log 2>&1; \
 	python3 scripts/xcheck.py judge --work $(XCHECK_DIR)/netlist --log $(XCHECK_DIR)/netlist/sim.log --status $$?
 
