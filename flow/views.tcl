@@ -41,7 +41,7 @@ unset_path_exceptions -from [all_inputs]
 unset_path_exceptions -to [all_outputs]
 
 # Liberty
-write_timing_model -library_name inc_$corner -cell_name inc $::env(OUTPUT_LIB)
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $::env(OUTPUT_LIB)
 
 # Port gates' clock arrival
 # A model's reset arc counts from the clock pin of the registers that the reset reaches, where the block's bound on

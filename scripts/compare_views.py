@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of inc: the context netlist for timing a Liberty view, the comparison of each view's
+"""Hand-off views of a level: the context netlist for timing a Liberty view, the comparison of each view's
 port arcs with flat timing, and the check of the pin plan."""
 
 import argparse
@@ -272,17 +272,18 @@ def compare(args):
 # Context netlist
 def context(args):
     text = Path(args.netlist).read_text()
-    match = re.search(r"module\s+inc\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    top = args.top
+    match = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);(.*?)endmodule", text, re.S)
     if not match:
-        sys.exit(f"compare_views: no module inc in {args.netlist}")
+        sys.exit(f"compare_views: no module {top} in {args.netlist}")
     declarations = re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?([\w$]+)\s*;", match.group(2), re.M)
     if not declarations:
-        sys.exit(f"compare_views: module inc in {args.netlist} declares no ports")
+        sys.exit(f"compare_views: module {top} in {args.netlist} declares no ports")
     names = [name for _, _, name in declarations]
-    lines = [f"module inc_context ({', '.join(names)});"]
+    lines = [f"module {top}_context ({', '.join(names)});"]
     for direction, width, name in declarations:
         lines.append(f"  {direction} {width.strip() + ' ' if width else ''}{name};")
-    lines.append(f"  inc u_inc ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {top} u_{top} ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     Path(args.output).write_text("\n".join(lines) + "\n")
     return 0
@@ -358,6 +359,7 @@ def main():
     context_parser = commands.add_parser("context")
     context_parser.add_argument("--netlist", required=True)
     context_parser.add_argument("--output", required=True)
+    context_parser.add_argument("--top", default="inc", help="the level's top module, which the netlist holds")
 
     pins_parser = commands.add_parser("pins")
     pins_parser.add_argument("--pins", required=True)

@@ -1,4 +1,4 @@
-# Port timing of inc at one corner, flat from the routed netlist and its parasitics, or through its Liberty view
+# Port timing of the level's top at one corner, flat from the routed netlist and its parasitics, or through its Liberty view
 # in a context netlist that holds the block as one cell. The same figures come out of both, so that
 # scripts/compare_views.py can set each arc of the view against flat timing.
 
@@ -31,7 +31,7 @@ if {$flat} {
     read_liberty $lib
   }
   read_verilog $::env(NETLIST)
-  link_design inc
+  link_design $top_module
   read_sdc constraints/func.sdc
   read_spef $::env(SPEF)
 } else {
@@ -41,7 +41,7 @@ if {$flat} {
   }
   read_liberty $::env(LIBERTY)
   read_verilog $::env(CONTEXT)
-  link_design inc_context
+  link_design ${top_module}_context
   # The context has no instances of the block's own, so the constraints' exceptions on them find nothing.
   read_sdc constraints/func.sdc
 }
@@ -228,7 +228,7 @@ if {$flat} {
 if {!$flat} {
   with_output_to_variable periods {report_check_types -min_period -max_count 100 -digits 3}
   foreach line [split $periods \n] {
-    if {[regexp {^u_inc/(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> clock slack]} {
+    if {[regexp "^u_$top_module/(\\S+)\\s+\\S+\\s+\\S+\\s+(-?\[0-9.\]+)" $line -> clock slack]} {
       record minimum_period $clock $clock rise $slack
     }
   }

@@ -357,7 +357,7 @@ def models_summary(args):
     views = Path(args.views)
     for corner in CORNERS:
         paths = {"report": views / f"compare_{corner}.txt", "flat": views / f"port_flat_{corner}.tsv",
-                 "model": views / f"port_model_{corner}.tsv", "liberty": views / f"inc_{corner}.lib"}
+                 "model": views / f"port_model_{corner}.tsv", "liberty": views / f"{args.top}_{corner}.lib"}
         sources += paths.values()
         report = read_report(paths["report"], corner)
         flat = read_figures(paths["flat"])
@@ -440,9 +440,9 @@ def clocks_summary(args):
     sources, rows, table = [], [], {}
     views = Path(args.views)
     for corner in CORNERS:
-        clock_file = views / f"inc_{corner}_clock.tsv"
+        clock_file = views / f"{args.top}_{corner}_clock.tsv"
         flat_file = views / f"port_flat_{corner}.tsv"
-        liberty = views / f"inc_{corner}.lib"
+        liberty = views / f"{args.top}_{corner}.lib"
         sources += [clock_file, flat_file, liberty]
         arrivals = read_clock_file(clock_file, corner)
         flat = read_figures(flat_file)
@@ -481,8 +481,9 @@ def main():
     parser.add_argument("--views", default="build/views", help="folder of the views and their comparison")
     parser.add_argument("--layout", required=True, help="routed DEF, whose md5 names the layout")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--top", default="inc", help="the level's top module, which names the views")
     args = parser.parse_args()
-    args.pins = str(Path(args.views) / "inc_pins.csv")
+    args.pins = str(Path(args.views) / f"{args.top}_pins.csv")
 
     output = Path(args.output)
     output.unlink(missing_ok=True)
