@@ -8,39 +8,38 @@
 # path without an arc, and when any of its steps cannot run.
 
 LEVEL ?= inc
-VIEWS_DIR = $(BUILD)/views
-VIEWS_DEF ?= $(BUILD)/route/inc_final.def
-VIEWS_GDS ?= $(BUILD)/route/inc_final.gds
+TOP ?= $(LEVEL)
+LEVEL_BUILD ?= $(BUILD)
+VIEWS_DIR = $(LEVEL_BUILD)/views
+VIEWS_DEF ?= $(LEVEL_BUILD)/route/$(TOP)_final.def
+VIEWS_GDS ?= $(LEVEL_BUILD)/route/$(TOP)_final.gds
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_LIMIT_PS ?= 10
 VIEW_PNR = laypnr -threads 4 -no_splash -exit
 VIEW_SCRIPTS = flow/settings.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 
-VIEW_FILES = $(VIEWS_DIR)/inc.gds $(VIEWS_DIR)/inc.lef $(VIEWS_DIR)/inc.v $(VIEWS_DIR)/inc.spef \
-  $(VIEWS_DIR)/inc_pins.csv $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/inc_$(mode).sdc)
+# Every view is named after the level's top: inc.lef and inc_SS.lib, or inc4.lef and inc4_SS.lib
+VIEW = $(VIEWS_DIR)/$(TOP)
+VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEW)_pins.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
 
-# The notes include committed copies of the tables from doc/views, and check-view-summary holds them to the
-# tables built here.
+# The notes include committed copies of the tables from doc/views (inc's, and each other level's in a folder
+# of its own), and check-view-summary holds them to the tables built here. make view-tables copies them in.
 VIEW_TABLES = pins models clocks
 VIEW_SUMMARIES = $(foreach table,$(VIEW_TABLES),$(VIEWS_DIR)/$(table).rst)
-VIEW_TABLE_COPIES = doc/views
+VIEW_TABLE_COPIES = doc/views$(if $(filter-out inc,$(LEVEL)),/$(LEVEL))
 
-.PHONY: views check-views check-view-pins check-view-summary views-level
-
-# The views are inc's hand-off to the top level, so no other level builds them.
-views-level:
-	@test "$(LEVEL)" = inc || { echo "views: the hand-off views are inc's, and LEVEL is $(LEVEL)"; exit 1; }
+.PHONY: views check-views check-view-pins check-view-summary view-tables
 
 # Stamps and figures that pattern rules make are kept, so that a view reruns only when its inputs change.
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(corner).stamp $(VIEWS_DIR)/inc_$(corner)_clock.tsv \
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(corner).stamp $(VIEW)_$(corner)_clock.tsv \
   $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv $(VIEWS_DIR)/compare_$(corner).txt) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc_$(mode).stamp)
 
-views: views-level $(VIEW_FILES) $(VIEW_SUMMARIES)
-	@head -1 $(VIEWS_DIR)/inc_$(firstword $(VIEW_CORNERS))_clock.tsv
-	@tail -q -n +2 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner)_clock.tsv) | sort -k1,1 -s
+views: $(VIEW_FILES) $(VIEW_SUMMARIES)
+	@head -1 $(VIEW)_$(firstword $(VIEW_CORNERS))_clock.tsv
+	@tail -q -n +2 $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner)_clock.tsv) | sort -k1,1 -s
 	@echo "views: $(words $(VIEW_FILES)) files and $(words $(VIEW_SUMMARIES)) tables in $(VIEWS_DIR)"
 
 # The views take the layout as it stands and never start its stages: make layout builds it.
@@ -59,7 +58,7 @@ define view_session
 endef
 
 # GDS, as the layout flow merged it
-$(VIEWS_DIR)/inc.gds: FORCE
+$(VIEW).gds: FORCE
 	@test -s $(VIEWS_GDS) || { echo "views: no GDS $(VIEWS_GDS), run make layout"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	@cmp -s $(VIEWS_GDS) $@ || { cp $(VIEWS_GDS) $@.new && mv $@.new $@ && echo "views: $@ copied from $(VIEWS_GDS)"; }
@@ -67,27 +66,27 @@ $(VIEWS_DIR)/inc.gds: FORCE
 # LEF abstract, netlist, parasitics and pin plan
 $(VIEWS_DIR)/abstract.stamp: FORCE
 	$(call view_stamp,flow/abstract.tcl flow/settings.tcl $(VIEWS_DEF))
-$(VIEWS_DIR)/inc.lef $(VIEWS_DIR)/inc.v $(VIEWS_DIR)/inc.spef $(VIEWS_DIR)/inc_pins.csv &: $(VIEWS_DIR)/abstract.stamp
-	$(call view_session,flow/abstract.tcl,abstract,OUTPUT_LEF=$(VIEWS_DIR)/inc.lef OUTPUT_NETLIST=$(VIEWS_DIR)/inc.v \
-	  OUTPUT_SPEF=$(VIEWS_DIR)/inc.spef OUTPUT_PINS=$(VIEWS_DIR)/inc_pins.csv)
+$(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEW)_pins.csv &: $(VIEWS_DIR)/abstract.stamp
+	$(call view_session,flow/abstract.tcl,abstract,OUTPUT_LEF=$(VIEW).lef OUTPUT_NETLIST=$(VIEW).v \
+	  OUTPUT_SPEF=$(VIEW).spef OUTPUT_PINS=$(VIEW)_pins.csv)
 
 # Liberty and clock arrival, one corner a session, from the constraints without set_driving_cell
-$(VIEWS_DIR)/timing_%.stamp: FORCE | $(VIEWS_DIR)/inc.spef
-	$(call view_stamp,flow/views.tcl $(VIEW_SCRIPTS) $(VIEWS_DEF) $(VIEWS_DIR)/inc.spef --setting corner=$*)
-$(VIEWS_DIR)/inc_%.lib $(VIEWS_DIR)/inc_%_clock.tsv: $(VIEWS_DIR)/timing_%.stamp
+$(VIEWS_DIR)/timing_%.stamp: FORCE | $(VIEW).spef
+	$(call view_stamp,flow/views.tcl $(VIEW_SCRIPTS) $(VIEWS_DEF) $(VIEW).spef --setting corner=$*)
+$(VIEW)_%.lib $(VIEW)_%_clock.tsv: $(VIEWS_DIR)/timing_%.stamp
 	$(call view_session,flow/views.tcl,timing_$*,\
-	  CORNER=$* SDC=constraints/func.sdc SDC_NO_DRIVING_CELL=1 SPEF=$(VIEWS_DIR)/inc.spef \
-	  OUTPUT_LIB=$(VIEWS_DIR)/inc_$*.lib OUTPUT_CLOCKS=$(VIEWS_DIR)/inc_$*_clock.tsv)
+	  CORNER=$* SDC=constraints/func.sdc SDC_NO_DRIVING_CELL=1 SPEF=$(VIEW).spef \
+	  OUTPUT_LIB=$(VIEW)_$*.lib OUTPUT_CLOCKS=$(VIEW)_$*_clock.tsv)
 
 # Constraints of each mode, resolved on the routed macro
-$(VIEWS_DIR)/sdc_%.stamp: FORCE | $(VIEWS_DIR)/inc.spef
+$(VIEWS_DIR)/sdc_%.stamp: FORCE | $(VIEW).spef
 	$(call view_stamp,flow/views_sdc.tcl constraints/$*.sdc flow/settings.tcl /opt/signoff/sdc.tcl $(VIEWS_DEF) \
-	  $(VIEWS_DIR)/inc.spef)
-$(VIEWS_DIR)/inc_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
-	$(call view_session,flow/views_sdc.tcl,sdc_$*,SDC=constraints/$*.sdc SPEF=$(VIEWS_DIR)/inc.spef OUTPUT_SDC=$@)
+	  $(VIEW).spef)
+$(VIEW)_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
+	$(call view_session,flow/views_sdc.tcl,sdc_$*,SDC=constraints/$*.sdc SPEF=$(VIEW).spef OUTPUT_SDC=$@)
 
 # Check of the views: every corner, the pin plan and the tables run, even after a failure
-check-views: views-level
+check-views:
 	@pass=0; fail=0; failed=""; \
 	for check in $(foreach corner,$(VIEW_CORNERS),check-view-$(corner)) check-view-pins check-view-summary; do \
 	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
@@ -97,11 +96,11 @@ check-views: views-level
 	echo "check-views: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-check-view-pins: $(VIEWS_DIR)/inc_pins.csv scripts/compare_views.py
+check-view-pins: $(VIEW)_pins.csv scripts/compare_views.py
 	python3 scripts/compare_views.py pins --pins $<
 
-$(VIEWS_DIR)/inc_context.v: $(VIEWS_DIR)/inc.v scripts/compare_views.py
-	python3 scripts/compare_views.py context --netlist $< --output $@
+$(VIEW)_context.v: $(VIEW).v scripts/compare_views.py
+	python3 scripts/compare_views.py context --top $(TOP) --netlist $< --output $@
 
 # Port timing: $(1) view (flat or model), $(2) corner, $(3) its own variables. The figures are written beside
 # and moved in only on success.
@@ -114,42 +113,39 @@ define port_timing
 	mv $@.new $@
 endef
 
-$(VIEWS_DIR)/port_flat_%.tsv: $(VIEWS_DIR)/inc.v $(VIEWS_DIR)/inc.spef scripts/port_timing.tcl $(VIEW_SCRIPTS)
-	$(call port_timing,flat,$*,NETLIST=$(VIEWS_DIR)/inc.v SPEF=$(VIEWS_DIR)/inc.spef)
+$(VIEWS_DIR)/port_flat_%.tsv: $(VIEW).v $(VIEW).spef scripts/port_timing.tcl $(VIEW_SCRIPTS)
+	$(call port_timing,flat,$*,NETLIST=$(VIEW).v SPEF=$(VIEW).spef)
 
-$(VIEWS_DIR)/port_model_%.tsv: $(VIEWS_DIR)/inc_%.lib $(VIEWS_DIR)/inc.lef $(VIEWS_DIR)/inc_context.v \
-  scripts/port_timing.tcl $(VIEW_SCRIPTS)
-	$(call port_timing,model,$*,\
-	  LIBERTY=$(VIEWS_DIR)/inc_$*.lib ABSTRACT=$(VIEWS_DIR)/inc.lef CONTEXT=$(VIEWS_DIR)/inc_context.v)
+$(VIEWS_DIR)/port_model_%.tsv: $(VIEW)_%.lib $(VIEW).lef $(VIEW)_context.v scripts/port_timing.tcl $(VIEW_SCRIPTS)
+	$(call port_timing,model,$*,LIBERTY=$(VIEW)_$*.lib ABSTRACT=$(VIEW).lef CONTEXT=$(VIEW)_context.v)
 
-check-view-%: $(VIEWS_DIR)/port_flat_%.tsv $(VIEWS_DIR)/port_model_%.tsv $(VIEWS_DIR)/inc_%.lib \
-  scripts/compare_views.py
-	python3 scripts/compare_views.py compare --corner $* --liberty $(VIEWS_DIR)/inc_$*.lib \
+check-view-%: $(VIEWS_DIR)/port_flat_%.tsv $(VIEWS_DIR)/port_model_%.tsv $(VIEW)_%.lib scripts/compare_views.py
+	python3 scripts/compare_views.py compare --corner $* --liberty $(VIEW)_$*.lib \
 	  --model $(VIEWS_DIR)/port_model_$*.tsv --flat $(VIEWS_DIR)/port_flat_$*.tsv --limit $(VIEW_LIMIT_PS) \
 	  --report $(VIEWS_DIR)/compare_$*.txt
 
 # The comparison's report, kept for the tables. A comparison that fails still leaves its report, which
 # check-view-CORNER then fails on; a comparison that cannot run leaves none.
-$(VIEWS_DIR)/compare_%.txt: $(VIEWS_DIR)/port_flat_%.tsv $(VIEWS_DIR)/port_model_%.tsv $(VIEWS_DIR)/inc_%.lib \
+$(VIEWS_DIR)/compare_%.txt: $(VIEWS_DIR)/port_flat_%.tsv $(VIEWS_DIR)/port_model_%.tsv $(VIEW)_%.lib \
   scripts/compare_views.py
 	rm -f $@
-	python3 scripts/compare_views.py compare --corner $* --liberty $(VIEWS_DIR)/inc_$*.lib \
+	python3 scripts/compare_views.py compare --corner $* --liberty $(VIEW)_$*.lib \
 	  --model $(VIEWS_DIR)/port_model_$*.tsv --flat $(VIEWS_DIR)/port_flat_$*.tsv --limit $(VIEW_LIMIT_PS) \
 	  --report $@ > /dev/null || grep -q '^compare_views $*: FAIL' $@
 
 # Tables of the integration notes
-VIEW_SUMMARY = python3 scripts/views_summary.py --views $(VIEWS_DIR) --layout $(VIEWS_DEF)
+VIEW_SUMMARY = python3 scripts/views_summary.py --top $(TOP) --views $(VIEWS_DIR) --layout $(VIEWS_DEF)
 
-$(VIEWS_DIR)/pins.rst: $(VIEWS_DIR)/inc_pins.csv $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py
+$(VIEWS_DIR)/pins.rst: $(VIEW)_pins.csv $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py
 	$(VIEW_SUMMARY) pins --output $@
 
 $(VIEWS_DIR)/models.rst: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/compare_$(corner).txt \
-  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv $(VIEWS_DIR)/inc_$(corner).lib) \
+  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/port_model_$(corner).tsv $(VIEW)_$(corner).lib) \
   $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py scripts/compare_views.py
 	$(VIEW_SUMMARY) models --output $@
 
-$(VIEWS_DIR)/clocks.rst: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/inc_$(corner)_clock.tsv \
-  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEWS_DIR)/inc_$(corner).lib) \
+$(VIEWS_DIR)/clocks.rst: $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner)_clock.tsv \
+  $(VIEWS_DIR)/port_flat_$(corner).tsv $(VIEW)_$(corner).lib) \
   $(VIEWS_DIR)/abstract.stamp scripts/views_summary.py scripts/compare_views.py
 	$(VIEW_SUMMARY) clocks --output $@
 
@@ -161,3 +157,8 @@ check-view-summary: $(VIEW_SUMMARIES)
 	done; \
 	test $$status -ne 0 || echo "check-view-summary: $(words $(VIEW_TABLES)) tables equal their copies in $(VIEW_TABLE_COPIES)"; \
 	exit $$status
+
+# Copies of the tables for the notes, after a change of the layout
+view-tables: $(VIEW_SUMMARIES)
+	@mkdir -p $(VIEW_TABLE_COPIES)
+	cp $(VIEW_SUMMARIES) $(VIEW_TABLE_COPIES)/
