@@ -4,6 +4,7 @@ of every session, and the models' port arcs and reset bounds against flat timing
 
 import argparse
 import csv
+import json
 import re
 import sys
 from pathlib import Path
@@ -25,9 +26,19 @@ def read_table(path, empty=False):
 
 
 def signoff_figures(path):
-    text = Path(path).read_text()
+    """Worst setup and hold, in ps, from a sign-off record or from the report.json of a sign-off run."""
+    try:
+        text = Path(path).read_text()
+        figures = json.loads(text).get("figures", {}) if path.endswith(".json") else None
+    except (OSError, ValueError) as error:
+        fail(f"sign-off record: {error}")
     found = {}
     for key in ("setup_slack_ns", "hold_slack_ns"):
+        if figures is not None:
+            if not isinstance(figures.get(key), (int, float)):
+                fail(f"{path} gives no {key}")
+            found[key] = figures[key] * 1000
+            continue
         match = re.search(rf"\b{key}=(-?[0-9.]+)", text)
         if not match:
             fail(f"{path} gives no {key}")

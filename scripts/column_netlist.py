@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlists and placement of the column of inc copies, written from the block's own netlist."""
+"""Netlists and placement of the column of copies of a block, written from the block's own netlist."""
 
 import argparse
 import csv
@@ -10,13 +10,13 @@ from pathlib import Path
 NM = 1000
 
 
-def block_ports(netlist):
-    """Ports of module inc in order, as (direction, range or None, name)."""
+def block_ports(netlist, top):
+    """Ports of the block's module in order, as (direction, range or None, name)."""
     text = Path(netlist).read_text()
-    start = text.find("module inc ")
+    start = text.find(f"module {top} ")
     end = text.find("endmodule", start)
     if start < 0 or end < 0:
-        sys.exit(f"column_netlist: {netlist} holds no module inc")
+        sys.exit(f"column_netlist: {netlist} holds no module {top}")
     header = text[start:text.find(";", start)]
     names = re.findall(r"[A-Za-z_][A-Za-z0-9_]*", header)[2:]
     body = text[start:end]
@@ -24,13 +24,13 @@ def block_ports(netlist):
     for name in names:
         match = re.search(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?" + re.escape(name) + r"\s*;", body, re.M)
         if not match:
-            sys.exit(f"column_netlist: no direction for port {name} of inc")
+            sys.exit(f"column_netlist: no direction for port {name} of {top}")
         ports.append((match.group(1), (match.group(2) or "").strip() or None, name))
     return ports
 
 
 def unread_bits(netlist, ports):
-    """Input bits that no cell of inc reads, from the routed netlist."""
+    """Input bits that no cell of the block reads, from the routed netlist."""
     text = Path(netlist).read_text()
     used = set(re.findall(r"[(,{\s]([A-Za-z_]\w*(?:\[\d+\])?)\s*[),}]", text[text.find(";"):]))
     unread = {}
@@ -102,7 +102,7 @@ def write_netlist(args, ports, shared, unread):
     for copy in range(args.copies):
         connections = ", ".join(f".{name}({connection(copy, direction, width, name, shared, unread)})"
                                 for direction, width, name in ports)
-        lines.append(f"  inc u_inc_{copy} ({connections});")
+        lines.append(f"  {args.top} u_{args.top}_{copy} ({connections});")
     lines.append("endmodule")
     Path(args.output).write_text("\n".join(lines) + "\n")
 
@@ -181,38 +181,39 @@ def write_placement(args, ports):
         writer.writerow(["instance", "orient", "x_um", "y_um", "width_um", "height_um"])
         for copy in range(args.copies):
             y = channel + copy * (height + channel)
-            writer.writerow([f"u_inc_{copy}", "R0", "0.000", f"{y:.3f}", f"{width:.3f}", f"{height:.3f}"])
+            writer.writerow([f"u_{args.top}_{copy}", "R0", "0.000", f"{y:.3f}", f"{width:.3f}", f"{height:.3f}"])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="routed netlist of inc")
+    parser.add_argument("--netlist", required=True, help="routed netlist of the block")
+    parser.add_argument("--top", default="inc", help="the block's module, which names the copies")
     parser.add_argument("--kind", choices=("flat", "model"), required=True)
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--shared", default="", help="ports that every copy shares, comma-separated")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--lef", help="abstract of inc, for --placement")
+    parser.add_argument("--lef", help="abstract of the block, for --placement")
     parser.add_argument("--placement", help="CSV of copy origins")
-    parser.add_argument("--pins", help="pin plan of inc, for --placement")
+    parser.add_argument("--pins", help="pin plan of the block, for --placement")
     parser.add_argument("--tech-lef", help="the kit's technology LEF, for --placement")
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--top-signal-layer", default="M7", help="highest layer for the top's signals")
     parser.add_argument("--layer-adjustment", type=float, default=0.25, help="share of each layer kept back")
     args = parser.parse_args()
-    ports = block_ports(args.netlist)
+    ports = block_ports(args.netlist, args.top)
     shared = [name for name in args.shared.split(",") if name]
     # Inputs that the block never reads get no top port and are tied low, as the top would leave them; with a
     # port they would stand as endpoints without a check.
     unread = unread_bits(args.netlist, ports)
     count = sum(len(bits) for bits in unread.values())
-    print(f"column_netlist: {count} input bits of inc are read by no cell and tied low: "
+    print(f"column_netlist: {count} input bits of {args.top} are read by no cell and tied low: "
           + ", ".join(f"{name}{bits if bits != [None] else ''}" for name, bits in sorted(unread.items())))
     write_netlist(args, ports, shared, unread)
     if args.placement:
         if not (args.lef and args.pins and args.tech_lef):
             sys.exit("column_netlist: --placement needs --lef, --pins and --tech-lef")
         write_placement(args, ports)
-    print(f"column_netlist: {args.copies} copies of inc, {len(ports)} ports each, written to {args.output}")
+    print(f"column_netlist: {args.copies} copies of {args.top}, {len(ports)} ports each, written to {args.output}")
 
 
 if __name__ == "__main__":

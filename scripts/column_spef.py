@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Parasitics of one copy of inc in the column, for reading at the top without -path."""
+"""Parasitics of one copy of the block in the column, for reading at the top without -path."""
 
 import argparse
 import sys
@@ -101,11 +101,12 @@ def rewrite(source, target, instance, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--spef", required=True, help="parasitics of inc")
+    parser.add_argument("--spef", required=True, help="parasitics of the block")
+    parser.add_argument("--top", default="inc", help="the block's module, which names the copies")
     parser.add_argument("--copy", type=int, required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
-    instance = f"u_inc_{args.copy}"
+    instance = f"u_{args.top}_{args.copy}"
     count = rewrite(args.spef, args.output, instance, f"copy{args.copy}_")
     print(f"column_spef: {instance}, {count} port nets joined to the top's ports, written to {args.output}")
 

@@ -1,4 +1,4 @@
-# Timing of the column of inc copies at one corner: flat from the routed netlist and its parasitics, through the
+# Timing of the column of copies of the level's top at one corner: flat from the routed netlist and its parasitics, through the
 # Liberty model, or the block alone as the reference for both, in function or scan shift mode
 
 source flow/settings.tcl
@@ -24,8 +24,11 @@ proc ps {seconds} {
   expr {$seconds * 1e12}
 }
 
+# Copies are named after the level's top: u_inc_0 to u_inc_7, or u_inc4_0 to u_inc4_7
+set copy_prefix u_${top_module}_
+
 proc copy_index {copy} {
-  string range $copy [string length u_inc_] end
+  string range $copy [string length $::copy_prefix] end
 }
 
 proc note {text} {
@@ -52,13 +55,13 @@ if {$view eq "model"} {
   read_verilog $::env(BLOCK_NETLIST)
 }
 if {$view eq "block"} {
-  link_design inc
+  link_design $top_module
   set copies {}
 } else {
   read_verilog $::env(NETLIST)
   link_design $::env(TOP)
   set copies {}
-  foreach instance [get_cells u_inc_*] {
+  foreach instance [get_cells ${copy_prefix}*] {
     lappend copies [get_full_name $instance]
   }
   set copies [lsort -dictionary $copies]
@@ -75,7 +78,7 @@ if {$view eq "block"} {
 } elseif {$view eq "flat"} {
   foreach copy $copies {
     if {[info exists ::env(COPY_SPEF_DIR)]} {
-      read_spef $::env(COPY_SPEF_DIR)/inc_copy[copy_index $copy].spef
+      read_spef $::env(COPY_SPEF_DIR)/${top_module}_copy[copy_index $copy].spef
     } else {
       read_spef -path $copy $::env(SPEF)
     }
@@ -329,15 +332,15 @@ if {$view eq "block"} {
   set core_reset_bound [format %.1f [expr {889 - [dict get $reset_gate_arrival clk]}]]
   set fabric_reset_bound [format %.1f [expr {889 - [dict get $reset_gate_arrival hclk]}]]
   foreach command [list \
-    "set_max_delay $core_reset_bound -ignore_clock_latency -to \[get_pins u_inc_*/rst_n\]" \
-    {set_false_path -hold -to [get_pins u_inc_*/rst_n]} \
-    "set_max_delay $fabric_reset_bound -ignore_clock_latency -to \[get_pins u_inc_*/hresetn\]" \
-    {set_false_path -hold -to [get_pins u_inc_*/hresetn]} \
-    {set_max_delay 889 -ignore_clock_latency -to [get_pins u_inc_*/scan_in*]} \
-    {set_false_path -hold -to [get_pins u_inc_*/scan_in*]} \
-    {set_max_delay 889 -ignore_clock_latency -through [get_pins u_inc_*/scan_out*]} \
-    {set_false_path -hold -through [get_pins u_inc_*/scan_out*]}] {
-    apply_exception $command ""
+    "set_max_delay $core_reset_bound -ignore_clock_latency -to \[get_pins COPY*/rst_n\]" \
+    {set_false_path -hold -to [get_pins COPY*/rst_n]} \
+    "set_max_delay $fabric_reset_bound -ignore_clock_latency -to \[get_pins COPY*/hresetn\]" \
+    {set_false_path -hold -to [get_pins COPY*/hresetn]} \
+    {set_max_delay 889 -ignore_clock_latency -to [get_pins COPY*/scan_in*]} \
+    {set_false_path -hold -to [get_pins COPY*/scan_in*]} \
+    {set_max_delay 889 -ignore_clock_latency -through [get_pins COPY*/scan_out*]} \
+    {set_false_path -hold -through [get_pins COPY*/scan_out*]}] {
+    apply_exception [string map [list COPY $copy_prefix] $command] ""
   }
 }
 close $exception_log
@@ -352,11 +355,11 @@ note "check_setup: [expr {$setup_report eq "" ? "no warning" : "[llength [split 
 
 # Worst setup and hold of each copy, bucketed by the endpoint's copy
 proc copy_of {pin_name} {
-  if {[regexp {^(u_inc_\d+)/} $pin_name -> copy]} {
+  if {[regexp "^(${::copy_prefix}\\d+)/" $pin_name -> copy]} {
     return $copy
   }
   if {[regexp {^copy(\d+)_} $pin_name -> index]} {
-    return u_inc_$index
+    return $::copy_prefix$index
   }
   return block
 }
