@@ -78,8 +78,9 @@ $(PICTURE_DIR)/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture
 	@test $$(stat -c %s $@.new) -lt 204800 || { echo "floorplan-picture: $@ would be over 200 KB"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The sign-off's power check on the routed layout, and its standard cells' power by unit: flops, clock tree and
-# logic. The breakdown fails when its classes do not add up to the report's figures.
+# The sign-off's power check on the routed layout of the level, and its standard cells' power by unit: flops,
+# clock tree and logic, and each clock gate's open share. The breakdown fails when its classes do not add up to
+# the report's figures.
 POWER_RUN ?= $(BUILD)/signoff/power$(if $(filter-out inc,$(LEVEL)),-$(LEVEL))
 
 .PHONY: power power-by-unit
@@ -194,12 +195,32 @@ ci-inc4-early:
 check-levels:
 	$(PYTHON) scripts/check_levels.py
 
-# Everything to GDS, the views, the whole sign-off and the project's own checks
-.PHONY: signoff
+# Everything to GDS, the views, the whole sign-off and the project's own checks, for every level, or for the
+# one that LEVEL names on the command line. The levels go one after the other, since one whole sign-off takes
+# most of the machine. SIGNOFF_FLAGS reaches the sign-off command (SIGNOFF_FLAGS=--release).
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS = $(if $(filter file,$(origin LEVEL)),$(LEVELS),$(LEVEL))
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
+
+.PHONY: signoff signoff-level
 signoff:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff $$level"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }; \
+	echo "signoff: $(SIGNOFF_LEVELS) passed"
+
+# The sign-off command stands on a line of its own. make -n still runs every line that holds $(MAKE), and a
+# sign-off on such a line would start in a dry run. Each step that fails is noted in SIGNOFF_FAILED, so that
+# the steps after it still run.
+SIGNOFF_FAILED = $(LEVEL_BUILD)/signoff-failed.txt
+
+signoff-level:
 	$(MAKE) --no-print-directory layout
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LEVEL) || status=1; \
-	$(MAKE) --no-print-directory views check-views || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory views check-views || echo views >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_FAILED)
+	@test ! -s $(SIGNOFF_FAILED) || { echo "signoff $(LEVEL): failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; }
