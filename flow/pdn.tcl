@@ -25,8 +25,20 @@ if {$band_west eq ""} {
 set m9_offset [format %.3f [expr {fmod($band_west / double($dbu) - $core_margin + $m9_band_offset, $m9_pitch)}]]
 puts "pdn: band west edge at [expr {$band_west / double($dbu)}] um, M9 straps offset $m9_offset um"
 
+# West strip
+# With the first VSS strap more than half a pitch in, the grid starts with a VDD strap half a pitch west of it
+# where that strap clears the core's edge, so the strip keeps a strap of each net. The grid otherwise starts with
+# VSS.
+set first_net GROUND
+set half_pitch [expr {$m9_pitch / 2.0}]
+if {$m9_offset > $half_pitch && $m9_offset - $half_pitch - $strap_width / 2.0 >= 0} {
+  set m9_offset [format %.3f [expr {$m9_offset - $half_pitch}]]
+  set first_net POWER
+  puts "pdn: VDD strap added at $m9_offset um, west of the first VSS strap"
+}
+
 # Core grid. Nothing is drawn on M3 to M7, which carry the buses.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with $first_net
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
