@@ -327,16 +327,65 @@ proc far_port_registers {entries bound} {
   return $result
 }
 
+# Gates of the inputs whose first registers are two gates in, where the rule has no gate to spare
+proc port_input_gates {} {
+  global port_register_exempt
+  set gates {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+        || [$bterm getName] in $port_register_exempt} {
+      continue
+    }
+    set loads [loads_through_buffers $net]
+    set passed {}
+    for {set depth 0} {$depth <= 2} {incr depth} {
+      set next_loads {}
+      set level {}
+      set found 0
+      foreach load $loads {
+        set inst [$load getInst]
+        if {[inst_kind $inst] eq "register"} {
+          set found 1
+        } else {
+          lappend level $inst
+          foreach output [signal_iterms $inst OUTPUT] {
+            lappend next_loads {*}[loads_through_buffers [$output getNet]]
+          }
+        }
+      }
+      if {$found} {
+        if {$depth == 2} {
+          lappend gates {*}$passed
+        }
+        break
+      }
+      lappend passed {*}$level
+      set loads $next_loads
+    }
+  }
+  lsort -unique $gates
+}
+
 # Repairs after placement resize cells and move them off sagging supply rails, which took scan chain ends 23 um
 # from their pins, and dont_touch alone did not stop the moves. So the registers and gates of the ports are held
 # and FIRM in each stage that repairs, and PLACED again before its DEF is written.
+# Setup repair can also remap the gate behind an input into two, which puts its registers a gate further from the
+# pin than the rule allows. Where the level sets hold_port_gates, those gates are held as well.
 proc hold_port_registers {} {
-  global held_port_cells
+  global held_port_cells hold_port_gates
   set held_port_cells [dict create]
   foreach entry [port_registers] {
     foreach inst [lrange $entry 1 end] {
       dict set held_port_cells $inst 1
     }
+  }
+  if {$hold_port_gates} {
+    set gates [port_input_gates]
+    foreach inst $gates {
+      dict set held_port_cells $inst 1
+    }
+    puts "port_registers: [llength $gates] gates between inputs and their registers held"
   }
   foreach inst [dict keys $held_port_cells] {
     set_dont_touch [get_cells [$inst getName]]

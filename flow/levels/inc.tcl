@@ -4,3 +4,6 @@ set core_path ""
 
 # Cell area that sized the outline: the two-lane synthesis of 8304808
 set synth_cell_area 8589.8
+
+# Registers at the ports are held through repair, the gates before them are not
+set hold_port_gates 0

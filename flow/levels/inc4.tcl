@@ -4,3 +4,7 @@ set core_path u_inc
 
 # Cell area that sized the outline: the four-lane synthesis of 795090a, before the clock gates
 set synth_cell_area 10462.8
+
+# Setup repair in the tree stage remapped the gate behind s_axis_tvalid into two, so the gates between the inputs
+# and their registers are held too.
+set hold_port_gates 1
