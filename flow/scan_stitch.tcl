@@ -75,6 +75,27 @@ foreach domain [dict keys $by_domain] {
 }
 set order [lsort -index 3 -integer [dict get $by_domain $main_domain]]
 set order [lsort -index 2 -integer $order]
+
+# Clock groups
+# A hop between flops under different clock gates, or between a gated and an ungated flop, times two branches that
+# part near the tree's root, so it needs hold buffers. In inc4, 4,603 of the 5,014 scan inputs that the tree stage
+# buffered sat on such hops. Where the level sets scan_by_clock_group, the flops of each clock net follow one
+# another in the serpentine order, and the groups come in the order in which the serpentine first meets them.
+if {$scan_by_clock_group} {
+  set first [dict create]
+  set index 0
+  foreach flop $order {
+    set group [[[[lindex $flop 0] findITerm CLK] getNet] getName]
+    if {![dict exists $first $group]} {
+      dict set first $group $index
+    }
+    incr index
+  }
+  set order [lsort -index 4 -integer [lmap flop $order {
+    list {*}$flop [dict get $first [[[[lindex $flop 0] findITerm CLK] getNet] getName]]
+  }]]
+  puts "scan_stitch: [dict size $first] clock groups kept together"
+}
 foreach domain [dict keys $by_domain] {
   if {$domain eq $main_domain} {
     continue

@@ -7,3 +7,6 @@ set synth_cell_area 8589.8
 
 # Registers at the ports are held through repair, the gates before them are not
 set hold_port_gates 0
+
+# Scan chains follow the serpentine alone.
+set scan_by_clock_group 0

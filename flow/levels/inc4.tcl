@@ -8,3 +8,6 @@ set synth_cell_area 10462.8
 # Setup repair in the tree stage remapped the gate behind s_axis_tvalid into two, so the gates between the inputs
 # and their registers are held too.
 set hold_port_gates 1
+
+# Scan chains keep the flops of each clock gate together.
+set scan_by_clock_group 1
