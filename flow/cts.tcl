@@ -25,8 +25,8 @@ estimate_parasitics -placement
 set db [ord::get_db]
 foreach sram [sram_instances] {
   set driver [sram_clock_driver $sram]
-  set flops_at [channel_arrival $sram clk slow]
-  set lead [sram_lead $sram clk slow $flops_at]
+  set flops_at [channel_arrival $sram clk $sram_clock_lead_corner]
+  set lead [sram_lead $sram clk $sram_clock_lead_corner $flops_at]
   if {$driver eq "NULL"} {
     puts [format "sram_lead: %s leads by %.1f ps and shares its clock buffer, left as it is" [$sram getName] $lead]
     continue
@@ -36,7 +36,7 @@ foreach sram [sram_instances] {
   set first $lead
   foreach cell $sram_clock_cells {
     $driver swapMaster [$db findMaster $cell]
-    set trial [sram_lead $sram clk slow $flops_at]
+    set trial [sram_lead $sram clk $sram_clock_lead_corner $flops_at]
     if {abs($trial - $sram_clock_lead) < $best_gap} {
       set best $cell
       set best_gap [expr {abs($trial - $sram_clock_lead)}]
@@ -44,7 +44,43 @@ foreach sram [sram_instances] {
     }
   }
   $driver swapMaster [$db findMaster $best]
-  puts [format "sram_lead: %s led by %.1f ps, by %.1f ps with %s" [$sram getName] $first $lead $best]
+
+  # Buffer one level up the tree
+  # Where the fastest size still leaves the lead short, the buffer may also take its clock from the input of the
+  # buffer that drives it, one stage earlier, if the level sets sram_clock_lead_taps.
+  set tap ""
+  if {$sram_clock_lead_taps && $lead < $sram_clock_lead} {
+    set input [$driver findITerm A]
+    set own_net [$input getNet]
+    set parent [net_driver $own_net]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      set parent_net [[[$parent getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $parent_net
+      estimate_parasitics -placement
+      set moved 0
+      foreach cell $sram_clock_cells {
+        $driver swapMaster [$db findMaster $cell]
+        set trial [sram_lead $sram clk $sram_clock_lead_corner $flops_at]
+        if {abs($trial - $sram_clock_lead) < $best_gap} {
+          set best $cell
+          set best_gap [expr {abs($trial - $sram_clock_lead)}]
+          set lead $trial
+          set moved 1
+        }
+      }
+      if {$moved} {
+        set tap " from [$parent_net getName]"
+      } else {
+        $input disconnect
+        $input connect $own_net
+        estimate_parasitics -placement
+      }
+      $driver swapMaster [$db findMaster $best]
+    }
+  }
+  puts [format "sram_lead: %s led by %.1f ps, by %.1f ps with %s%s (%s)" [$sram getName] $first $lead $best $tap \
+    $sram_clock_lead_corner]
 }
 hold_sram_clock_buffers
 

@@ -244,7 +244,7 @@ set clock_slew_limit 60
 # The tree hangs most SRAM clock pins on a buffer of their own, and their
 # lead over the channel flops at SS comes out anywhere from 10 to 45 ps. That
 # buffer takes the size and Vt from this list, fastest first, that bring the
-# lead nearest the plan's 25 ps.
+# lead nearest the plan's 25 ps at the level's sram_clock_lead_corner.
 set sram_clock_lead 25
 set sram_clock_cells {
   BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L

@@ -10,3 +10,7 @@ set hold_port_gates 0
 
 # Scan chains follow the serpentine alone.
 set scan_by_clock_group 0
+
+# Clock tree: the SRAM clock buffers are sized for the lead at SS.
+set sram_clock_lead_corner slow
+set sram_clock_lead_taps 0
