@@ -13,7 +13,7 @@ set hold_port_gates 1
 set scan_by_clock_group 1
 
 # Clock tree
-# The SRAM clock buffers are sized for the lead at FF, where the SRAMs' input hold is checked. Four of them were
-# 12 to 13 ps short at their fastest size, so a buffer may also move one stage up the tree.
+# The SRAM clock buffers are sized for the lead at FF, where the SRAMs' input hold is checked. At their fastest size
+# several stayed over 10 ps short, so a buffer may also move one stage up the tree.
 set sram_clock_lead_corner fast
 set sram_clock_lead_taps 1
