@@ -1172,7 +1172,7 @@ has it, so the west strip does not lose a strap.
    inc4:  w = 24.030 um   offset = 26.432 mod 9.54 = 7.352 um   first strap 2.582 um, VDD
 
 The straps of ``inc4`` are centred at x = 3.662 + 4.77k um for k from 0 to
-52, up to 251.702 um, VDD at even k and VSS at odd k, 27 of VDD and 26 of VSS.
+53, up to 256.472 um, VDD at even k and VSS at odd k, 27 of each net.
 Each strap but the first stands 5.292 um east of a strap of ``inc`` and has
 its net. Every channel therefore holds the straps of ``inc``, two VDD straps
 at its sides and one VSS strap in its middle, and every keep-out keeps the
@@ -1248,11 +1248,28 @@ centre, and the keep-out.
 The edges of the core do not move with the band, so their nets differ from
 those of ``inc``. The core's west edge is 1.78 um from the edge of the first
 strap, VDD at x = 3.662 um, and 6.55 um from a VSS strap, where ``inc`` has
-VSS at 1.26 um and VDD at 6.03 um. The east edge is 4.16 um from VDD and
-8.93 um from VSS (3.69 um from VSS and 8.46 um from VDD in ``inc``). The worst
+VSS at 1.26 um and VDD at 6.03 um. The last strap, VSS at x = 256.472 um,
+lies across the core's east edge (x = 256.662 um), and the nearest VDD strap
+is 4.16 um inside it. In ``inc`` the east edge is 3.69 um from VSS and
+8.46 um from VDD. The worst
 VDD point of release 1.0 was at the west edge (*Floorplan and clocking*),
 which now has a VDD strap nearer than in ``inc``. Without the added strap the
 nearest VDD strap would be 11.32 um away.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead of *Floorplan and clocking* is there for the SRAMs' input hold at
+FF, so ``inc4`` sizes each SRAM's clock buffer for 25 ps at FF, where
+``inc`` sizes it at SS. Where the fastest size still leaves the lead short,
+the buffer takes its clock from one stage higher in the tree, as seven of the
+ten do in the layout of 9cd5aa2. A lead follows the corner's cell delays, so
+no buffer gives 25 ps at both corners. In that layout the SRAMs lead their
+channel flops by 25.1 ps at FF (20.0 to 28.5 ps) and by 43.6 ps at SS (36.6 to
+52.7 ps), means from the flow's last report. The SRAM clock pins are then the
+earliest sinks at every corner, and the project's clock tree check gives
+71.8 ps of skew at SS against the limit of 80 ps, where ``inc4``'s first
+layout had 56.2 ps.
 
 Schedule at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~
