@@ -164,3 +164,171 @@ What failed or is unchecked
 - No whole sign-off was run. Function, logic, power, drop, DRC and LVS of the
   routed inc4 are unchecked, among them the static drop against the limit of
   1.2% per rail.
+
+Closing the layout
+------------------
+
+The layout below is built by ``make layout LEVEL=inc4`` on 9cd5aa2 (routed
+DEF md5 ``01139d95``). We compare it with a layout of 5bd4c48, which differs
+from the first one only by the grid's added VDD strap. Its tree stage had no
+port gates held, and its routing and ECO stages held them.
+
+The grid stage now lays the VDD strap at 2.582 um that *Supply grid* asks
+for, half a pitch west of the first VSS strap. The rule is general. Where the
+band puts the first VSS strap more than half a pitch into the core, the grid
+starts with a VDD strap half a pitch west of it if that strap clears the
+core's edge. inc's offset is 2.06 um, so its grid DEF is unchanged (md5
+``eec67c23``). The keep-out check passes::
+
+   pdn: band west edge at 25.11 um, M9 straps offset 7.352 um
+   pdn: VDD strap added at 2.582 um, west of the first VSS strap
+
+Hold buffers
+~~~~~~~~~~~~
+
+We counted the hold buffers of both layouts by endpoint class, timing the
+routed netlist and a copy with every hold buffer bypassed at SS, TT and FF in
+both modes, on parasitics extracted from the routed DEF. Of the 9,904 hold
+buffers before, 7,680 drove scan inputs, and 7,033 of those sat on paths whose
+clock branches part above a clock gate. The scan chains were stitched in a
+serpentine by location alone, so 6,065 of the 17,764 hops joined flops of
+different clock nets, a gated flop and an ungated one or flops of two gates.
+Such a hop times two branches that part near the root, so almost the whole
+tree's derate falls on its hold check. After the tree stage,
+4,603 of the 5,014 scan inputs that got hold buffers were at such hops.
+
+The chains now keep the flops of each clock net together, in the order in
+which the serpentine first meets each group (``scan_by_clock_group``, inc4
+only). That leaves 35 hops between clock nets. The chains keep their lengths
+of 1,112 and 1,113 flops and their two lockup latches. The routed wire grows
+by 2.5%, to 702,506 um, and the global route's demand from 23.28% to 23.88%.
+
+The SRAM clock buffers were sized for 25 ps of lead at SS, which left 16.5 ps
+at FF on average, where the SRAMs' 50 ps input hold is checked. inc4 now
+sizes them at FF, and a buffer that stays short at its fastest size may take
+its clock one stage higher in the tree (``sram_clock_lead_corner`` and
+``sram_clock_lead_taps``). Seven of the ten moved up::
+
+   sram_lead: u_inc.u_obs_table.u_bank0.u_macro led by 11.3 ps, by 24.5 ps with BUFx6f_ASAP7_75t_L from clknet_leaf_6_clk (fast)
+   sram_lead: u_inc.u_transform.u_buf_a_lo.u_macro led by 18.7 ps, by 24.3 ps with BUFx12f_ASAP7_75t_L (fast)
+
+We also tried moving each clock gate to the sink nearest the middle of its
+group before the tree, since many gates stood by their enable logic, up to
+110 um from their flops (``u_output.u_head_gate``). With the SRAM lead set at
+FF in both trials, the tree stage left 6,779 hold buffers with the move and
+6,452 without it, so the gates stay where placement leaves them.
+
+The class of a buffer is that of the worst path through it with every hold
+buffer bypassed. A path is in *gated branches* when its two clock paths part
+above a clock gate, and *scan inputs* holds the other scan hops.
+
+.. list-table:: Hold buffers by endpoint class
+   :header-rows: 1
+
+   * - class
+     - 5bd4c48
+     - 9cd5aa2
+   * - SRAM inputs
+     - 929
+     - 806
+   * - port registers, inputs
+     - 563
+     - 695
+   * - gated branches
+     - 7,577
+     - 647
+   * - crossings timed in shift
+     - 177
+     - 183
+   * - scan inputs
+     - 623
+     - 858
+   * - the rest
+     - 35
+     - 52
+   * - total
+     - 9,904
+     - 3,241
+   * - of which on scan inputs
+     - 7,680
+     - 916
+
+The SRAM inputs keep 806 buffers, although their lead at FF went from 16.3 to
+25.0 ps on the same parasitics. By the script's own estimate 560 of them are
+surplus, because they were inserted before routing and the ECO stage removes
+hold buffers only from paths under 40 ps of setup slack. The port inputs gain
+132 buffers.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Setup repair in the tree stage had split the gate behind ``s_axis_tvalid``.
+The tree, routing and ECO stages now also hold the gates of every input whose
+first registers are two gates in, 14 gates in inc4 (``hold_port_gates``, inc4
+only). The split did not recur in the layout of 5bd4c48 either, so this run
+shows only that the check passes with the gates held::
+
+   check_floorplan: ports: s_axis_tvalid (1 through two gates) worst 2.2 um, s_axis_tvalid at u_inc.u_slice_in.ready_q$_DFF_P_
+   check_floorplan: port registers pass
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 5bd4c48
+     - 9cd5aa2
+   * - standard cells besides taps and fill
+     - 93,847
+     - 87,607
+   * - of which hold buffers, timing and slew repair, clock tree
+     - 9,904, 8,558, 654
+     - 3,241, 8,946, 774
+   * - cell area
+     - 13,156.3 um2
+     - 12,783.3 um2
+   * - global route demand, router markers after the ECO
+     - 23.28%, 0
+     - 23.88%, 0
+   * - setup and hold, the flow's last report
+     - +31.2 ps, +10.0 ps
+     - +33.7 ps, +10.1 ps
+   * - setup at SS and hold at FF in sign-off
+     - not run
+     - +35.1 ps, +8.7 ps
+   * - insertion and skew at SS, project check
+     - 294.1 and 52.1 ps
+     - 304.9 and 71.8 ps
+   * - the same at TT and FF
+     - 219.2 and 44.1, 178.9 and 40.7 ps
+     - 226.7 and 54.5, 186.6 and 47.9 ps
+   * - SRAM lead over the channel flops at SS and FF (means)
+     - 24.3 and 16.5 ps
+     - 43.6 and 25.1 ps
+   * - port registers (``check-ports-routed``)
+     - pass
+     - pass
+
+The sign-off figures come from ``signoff run signoff/inc4.toml --only
+slack,electrical,clocks``, in which slack passes 45 of 45 items and electrical
+13 of 13. The worst setup path at SS runs from ``s_axis_tdata[145]`` into
+``u_slice_in.skid_data[145]``, and the worst hold at FF is into
+``u_bank1_lo`` from the symbol store's address register ``addr[2][2]``, whose
+SRAM has the smallest lead at FF (20.0 ps). The leads are those of the flow's
+last report. The first layout had +41.5 ps and +9.2 ps in sign-off, so the
+longer scan wires and the earlier SRAM clocks cost 6.4 ps of setup margin.
+
+inc's ``make layout`` from an empty build folder on 9cd5aa2 gives its routed
+DEF with md5 ``4e52a664``, as before.
+
+Not checked on this layout: the static drop and power, because the bench of
+this worktree has no four-lane top (``--only ir,power`` was not run), and the
+rest of the whole sign-off (function, logic, DRC and LVS). The scan shift and
+four-state checks of ``make checks`` still build inc's bench. The class
+counts come from a script that is not part of this branch, run on the flow's
+own extraction of each routed DEF, and it had to accept a hold buffer that
+repair had resized to ``BUFx2``. The chain order is checked only by the
+floorplan check (16 chains of 1,112 or 1,113 flops, 2 lockup latches), not by
+a shift simulation of inc4.
