@@ -56,12 +56,14 @@ cell-count-routed:
 	$(PYTHON) scripts/cell_count.py $(CELL_COUNT_ROUTED) --settings $(CELL_COUNT_SETTINGS) --target $@ \
 	  --out $(LEVEL_BUILD)/route/cells_by_unit.rst
 
-# The committed tables are inc's.
+# inc's tables stand in doc/sizes, those of another level in a folder named after it
+CELL_COUNT_TABLES = doc/sizes$(if $(filter-out inc,$(LEVEL)),/$(LEVEL))
+
 check-cell-count: cell-count
-	diff -u doc/sizes/cells_by_unit.rst $(LEVEL_BUILD)/synth/cells_by_unit.rst
+	diff -u $(CELL_COUNT_TABLES)/cells_by_unit.rst $(LEVEL_BUILD)/synth/cells_by_unit.rst
 
 check-cell-count-routed: cell-count-routed
-	diff -u doc/sizes/cells_routed.rst $(LEVEL_BUILD)/route/cells_by_unit.rst
+	diff -u $(CELL_COUNT_TABLES)/cells_routed.rst $(LEVEL_BUILD)/route/cells_by_unit.rst
 
 # The README's floorplan picture, from the routed DEF without signal wires: SRAM macros named, cells shaded by
 # unit, supply straps faint and port registers marked. ImageMagick's convert writes the names and the PNG. The
