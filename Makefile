@@ -161,3 +161,32 @@ signoff:
 	$(MAKE) --no-print-directory views check-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Hold buffers of the routed layout by endpoint class and by the corners that need them. The routed netlist and a
+# copy with every hold buffer bypassed are timed at SS, TT and FF in both modes on the routed parasitics; a run that
+# fails leaves its report missing, and the table then fails.
+HOLD_NETLIST ?= $(BUILD)/route/inc_final.v
+HOLD_SPEF ?= $(BUILD)/signoff/inc/parasitics/SS.spef
+HOLD_DIR ?= $(BUILD)/hold_buffers
+HOLD_POWER ?= $(BUILD)/signoff/inc/power/instances.tsv
+HOLD_THREADS ?= 4
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/routed_*.tsv $(HOLD_DIR)/bypassed_*.tsv
+	$(PYTHON) scripts/hold_buffers.py prepare --netlist $(HOLD_NETLIST) --spef $(HOLD_SPEF) --work $(HOLD_DIR)
+	@for copy in routed bypassed; do \
+	  if [ $$copy = routed ]; then netlist=$(HOLD_NETLIST); spef=$(HOLD_SPEF); \
+	  else netlist=$(HOLD_DIR)/bypassed.v; spef=$(HOLD_DIR)/bypassed.spef; fi; \
+	  for corner in SS TT FF; do for mode in func shift; do \
+	    echo "hold_buffers: $$copy $$corner $$mode"; \
+	    COPY=$$copy CORNER=$$corner MODE=$$mode NETLIST=$$netlist SPEF=$$spef SDC=constraints/$$mode.sdc \
+	      BUFFERS=$(HOLD_DIR)/buffers.tsv LIBERTY_DIR=$(HOLD_DIR)/liberty \
+	      REPORT=$(HOLD_DIR)/$${copy}_$${corner}_$$mode.tsv \
+	      openroad -threads $(HOLD_THREADS) -no_splash -exit scripts/hold_buffers.tcl \
+	      > $(HOLD_DIR)/$${copy}_$${corner}_$$mode.log 2>&1 \
+	      || grep -E 'FAIL|Error' $(HOLD_DIR)/$${copy}_$${corner}_$$mode.log | head -3; \
+	  done; done; \
+	done
+	$(PYTHON) scripts/hold_buffers.py table --work $(HOLD_DIR) --power $(HOLD_POWER) --output $(HOLD_DIR)/hold_buffers.rst
