@@ -751,9 +751,17 @@ VDD and 1.01% on VSS (sign-off of the release 1.1 layout), which leaves 0.99%
 of the 2% limit on the worse rail to the top level's own drop to the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
-the ``clk`` pin, with at most 80 ps of skew. SRAM clock pins are clocked about
-25 ps ahead of their channel flops so that the SRAMs' 50 ps input hold is met
-at FF. Port delays count from the mean clock arrival at the registers.
+the ``clk`` pin, with at most 80 ps of skew. Each SRAM clock pin is clocked
+ahead of its channel flops, the flops that launch into its inputs, because the
+SRAMs hold their inputs for 50 ps at every corner and each picosecond of lead
+saves a picosecond of hold buffers on them. The tree stage sizes each SRAM's own clock buffer
+for a lead of 25 ps at SS. The lead is a difference of clock buffer delays, so
+it shrinks with them towards FF, where the SRAMs' hold binds. In the release
+1.1 layout it is 24.6 ps at SS, 21.1 ps at TT and 19.3 ps at FF on average
+over the ten SRAMs, and 16.2 to 24.2 ps at FF (``make hold-buffers`` on
+sign-off's extraction, run record *Hold buffers of release 1.1*). The SRAM inputs carry 689 hold buffers, and a lead of 25 ps at
+FF would leave about 106 needed instead of 344. Port delays count from the mean
+clock arrival at the registers.
 
 Clock gating
 ------------
