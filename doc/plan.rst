@@ -1098,10 +1098,10 @@ the die is 1.494 times as wide as it is high, as is the die of ``inc``.
 The die area goal of ``inc4`` holds this outline, which is also that of
 b33df48. In its 43,544 um2 core the synthesis of 0ad70c5 starts at 53.06%.
 The gated synthesis adds the clock gates and the load conditions of the
-four-lane groups, so it will start a little above that, as the gates of
-release 1.1 took ``inc`` from 53.1% (8,605.2 um2 of cells at 236d5dd) to 53.2%
-with 52.5 um2 more cells. Its figure is added here once that synthesis has
-run.
+four-lane groups. It gives 76,397 cells, 17,815 of them registers, and
+10,513.7 um2 of cells (synthesis of 38e1eba, *Cells by unit* below), so it
+starts at 53.2% of the core, as the gated synthesis of ``inc`` does in its
+own outline.
 
 The routed layout of b33df48 had 91,176 standard cells against the limit of
 100,000. At two lanes the gates of release 1.1 added 2,028 routed cells,
@@ -1371,11 +1371,20 @@ no run behind them yet.
 Cells by unit
 ~~~~~~~~~~~~~
 
-No table by unit was written for the four-lane synthesis of 0ad70c5, which
-gives only its totals of 76,548 cells and 17,781 registers. That is 12,923
-cells more than two lanes of the same RTL, about 10,400 of them in lanes 2 and
-3 (run record *Two lanes instead of four*). The table for ``inc4`` comes from
-its own gated synthesis, counted as that of ``inc``.
+The tables are written by the same script as those of ``inc``
+(``make cell-count LEVEL=inc4`` and ``make cell-count-routed LEVEL=inc4``),
+and ``make check-cell-count LEVEL=inc4`` fails when a committed copy is
+stale. Against the gated two-lane synthesis, the transform engine gains
+10,672 cells, mostly lanes 2 and 3 with their twiddle generators, and the
+sequencer 3,798 for the residual update, the merge into the list of 12, the
+writer and the early stop.
+
+.. include:: sizes/inc4/cells_by_unit.rst
+
+The routed layout adds the port buffers, the clock tree, the repair and the
+hold buffers.
+
+.. include:: sizes/inc4/cells_routed.rst
 
 Gates of the added groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~
