@@ -14,6 +14,8 @@ plan. Rows P1 to P5 come from a review of release 1.0
 as released. Rows V1 to V14 come from a review of the derivative's section by
 a reviewer who had only the requirements and that section, and where another
 part of the specification already answered a case, the fix names that part.
+Rows DD1 to DD5 come from the review of the plan of the derivative ``inc4``,
+and rows Q1 to Q4 from a review of release 1.1 as released.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +326,48 @@ part of the specification already answered a case, the fix names that part.
      - low
      - The section states the rule of *Schedule* the right way round (a waiting symbol is delayed only when it has fewer than 252 observations, and then reaches its first pass no later than one of 256) and marks that argument as computed. Every position names its frame. The west pins' nominal spacing is 82.37 / 266 = 0.3097 um before each takes the nearest free track of its layer, and each east pin takes the offset and layer of its west pin.
      - ``make check-views`` of inc4 (pin summary); a ``workload`` case at four lanes with a short symbol behind another is yet to be written
+   * - DD1
+     - The wrapper ``inc4`` puts ``u_inc`` in front of every inner name, so the macro band's instances, the crossing bounds of the function mode's constraints, the sign-off tables and the synchronizer and picture scripts would match nothing, and the floorplan would stop on a missing SRAM.
+     - high
+     - Each level's settings file (``flow/levels/inc.tcl``, ``flow/levels/inc4.tcl``) gives the core's instance path, empty for ``inc``. The layout scripts, the constraints (each mode's SDC list starts with the level's file), the cell, power and picture scripts take it from there, and the shared sign-off tables stand in ``signoff/core.toml`` under ``${core}``. ``make check-levels`` fails when a configuration disagrees with its level's file.
+     - ``inc4``'s flow through placement with the constraint check, the floorplan check and sign-off's ``--early`` run (run record *The four-lane level inc4*; CI steps ``ci-levels``, ``ci-inc4-flow``, ``ci-inc4-early``); ``inc``'s ``make layout`` rebuilt with the same routed DEF (md5 ``4e52a664``)
+   * - DD2
+     - In the 255.582 um core the band stands 5.292 um further east, and M9 straps at the fixed offset of ``inc`` would cross the east pin keep-outs of the four R180 macros by 0.038 to 0.050 um, which stops the grid stage.
+     - high
+     - The straps keep the layers and the pitch of ``inc`` and are laid from the band's west edge, which the grid stage reads from the placed macros. Where that puts the first strap more than half a pitch into the core, a strap of the other net is laid half a pitch west of it. The nearest strap stands 0.472 um from a keep-out in both levels.
+     - the grid stage's keep-out check on both levels; sign-off ``grid`` and ``ir`` of ``inc4``; the strap list of ``inc4``'s pin plan (``make views LEVEL=inc4``)
+   * - DD3
+     - With the whole 2% of static drop for each macro, the four-lane layout of b33df48 (1.77%) would leave the top 0.23%.
+     - medium
+     - Each macro's share is 1.2% in both limits files, and the top keeps 0.8%. The integration notes give the split for both levels.
+     - sign-off ``ir`` of both levels: ``inc`` 0.89% and 1.01% against the new limits (``runs/signoff-inc-1.2-limits.txt``), ``inc4`` in its whole sign-off (``runs/signoff-inc4.txt``)
+   * - DD4
+     - A gate enabled by iteration number would leave iteration 1's new impulses out of buffer A and never write the list of a symbol that stops after one iteration. The gating and port checks ran at two lanes, where this logic is not built.
+     - medium
+     - The three gates of the four-lane build open on their registers' load strobes (*Gates of the four-lane build*). Both checks run at four lanes too, against release 1.0's RTL at the same lane count, on all twelve bench runs, which include early stops after the first and the second iteration.
+     - ``make gating-check LANES=4`` (671 registers, 12 runs, none differs) and ``make port-check LANES=4`` (28 ports, none differs), both in CI with their negative runs; a copy with the writer's gate opened from iteration 2 on is found at cycle 5,310 (gating notes)
+   * - DD5
+     - The die area goal of 44,469 um2 comes from the four-lane synthesis before the clock gates, not from ``inc4``'s own.
+     - low
+     - The limits' comment names its source, and the specification derives the outline from that synthesis and gives the gated synthesis's start, 53.2%, as for ``inc``.
+     - *Derivative inc4*, *Outline*; ``make check-cell-count LEVEL=inc4``; sign-off goals of ``inc4``
+   * - Q1
+     - The routed ``inc`` holds 9,089 hold buffers, 12% of its cells, with no record of which endpoints need them or why.
+     - medium
+     - ``make hold-buffers`` times the routed netlist and a copy with every hold buffer bypassed at SS, TT and FF in both modes. On ``inc`` 7,113 of them sit on scan inputs, most where a chain passes between two gate groups. ``inc4`` stitches each clock net's flops together and sizes the SRAM clock buffers at FF, which took its hold buffers from 9,904 to 3,241. ``inc``'s layout is unchanged.
+     - run records *Hold buffers of release 1.1* and *The four-lane level inc4* (*Hold buffers*)
+   * - Q2
+     - The specification planned the SRAM clock pins about 25 ps ahead of their channel flops, while the release 1.1 layout gave 18.3 ps at SS and 14.8 ps at FF.
+     - medium
+     - For ``inc`` the specification restates the lead from the routed figures against the channel flops (24.6, 21.1 and 19.3 ps at SS, TT and FF); the 18.3 and 14.8 ps were against the mean of all registers. ``inc4`` sizes the SRAM clock buffers for 25 ps at FF, where the SRAMs' hold is checked.
+     - ``make hold-buffers`` (lead table); ``make checks LEVEL=inc4`` (clock tree); sign-off ``slack`` of both levels (SRAM input hold)
+   * - Q3
+     - The integration notes gave the top 1.11% and 0.99%, the remainder of a 2% that the block could take whole.
+     - medium
+     - Both levels' notes state the split (each macro 1.2%, the top 0.8%) with each macro's measured drop, and ``inc``'s whole sign-off was run again against the new limits.
+     - ``runs/signoff-inc-1.2-limits.txt`` (SIGNOFF PASS); integration notes, *Supplies* and *inc4*
+   * - Q4
+     - ``make gating-check`` covered eight of the twelve runs and ``make port-check`` the two-lane build only.
+     - medium
+     - Both checks take the bench runs of the design file, all twelve, at both lane counts.
+     - ``make gating-check``, ``make port-check`` and their ``LANES=4`` runs, in CI (gating notes)

@@ -745,26 +745,27 @@ rails through stacks two cuts wide, which leave most of M3 to M7 to the buses.
 Over each SRAM, M8 straps 1.5 um wide at a 5 um pitch lie over the macro's M4
 supply stripes. Each stack from a stripe to a strap is six cuts wide, the most
 that the 640 nm limit on an M7 pad's width allows, and has a single V5 cut,
-so the stacks are repeated every 1.2 um along each stripe. With the SRAMs counted at 4 and 2 mW, the worst
-static drop is 1.06% on VDD, at the west edge, and 1.17% on VSS, in the
+so the stacks are repeated every 1.2 um along each stripe. With the SRAMs
+counted at 4 and 2 mW, the worst static drop is 1.06% on VDD, at the west edge, and 1.17% on VSS, in the
 channel between the transform buffers ``u_buf_a_hi`` and ``u_buf_b_hi``
 (sign-off of the layout of aacc468). The run record *Supply grid for the SRAMs
 and the channels* has the grid before it, which dropped 1.68% and 1.78% on the
 layout of d3177a3. With the clock gates of release 1.1 the drop is 0.89% on
-VDD and 1.01% on VSS (sign-off of the release 1.1 layout), which leaves 0.99%
-of the 2% limit on the worse rail to the top level's own drop to the straps.
+VDD and 1.01% on VSS (sign-off of the release 1.1 layout). The chip's 2% is
+shared between the levels, since their drops add: each macro may take 1.2%
+and the top keeps 0.8% for its own drop from the bumps to the straps.
 
 The core clock tree reaches every flop and SRAM clock pin within 350 ps of
 the ``clk`` pin, with at most 80 ps of skew. Each SRAM clock pin is clocked
 ahead of its channel flops, the flops that launch into its inputs, because the
 SRAMs hold their inputs for 50 ps at every corner and each picosecond of lead
-saves a picosecond of hold buffers on them. The tree stage sizes each SRAM's own clock buffer
-for a lead of 25 ps at SS. The lead is a difference of clock buffer delays, so
+saves a picosecond of hold buffers on them. The tree stage sizes each SRAM's
+own clock buffer for a lead of 25 ps at SS. The lead is a difference of clock buffer delays, so
 it shrinks with them towards FF, where the SRAMs' hold binds. In the release
 1.1 layout it is 24.6 ps at SS, 21.1 ps at TT and 19.3 ps at FF on average
 over the ten SRAMs, and 16.2 to 24.2 ps at FF (``make hold-buffers`` on
-sign-off's extraction, run record *Hold buffers of release 1.1*). The SRAM inputs carry 689 hold buffers, and a lead of 25 ps at
-FF would leave about 106 needed instead of 344. Port delays count from the mean
+sign-off's extraction, run record *Hold buffers of release 1.1*). The SRAM
+inputs carry 689 hold buffers, and a lead of 25 ps at FF would leave about 106 needed instead of 344. Port delays count from the mean
 clock arrival at the registers.
 
 Clock gating
