@@ -72,7 +72,7 @@
       "+test=corners +case=corners_obs",
       "+test=corners +case=corners_peaks",
       "+test=corners +case=corners_scale",
-      "+test=schedule +case=corners_loop,iterations,ties",
+      "+test=schedule +case=corners_loop,iterations,ties,pilots",
       "+test=config",
       "+test=framing",
       "+test=core_reset +mid_iteration",

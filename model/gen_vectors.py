@@ -594,14 +594,67 @@ def tied_neighbours(result):
     return levels[1533] == levels[1539] and 1533 in first["peaks"] and 1539 not in first["peaks"] and scheduled(result)
 
 
+def threshold_edge(seed):
+    """THRESHOLD with bit 5 set just above a candidate, which a threshold without that bit would take."""
+    rng = np.random.default_rng(seed)
+    impulses = random_impulses(rng, 5, 0.08, 0.2)
+    samples, classes, pilots, clean = channel.make_symbol(rng, FULL_MAP, impulses, noise=0.002)
+    _, _, trace = inc_model.process_symbol(samples, classes, pilots, DEFAULT)
+    inverse = trace["iterations"][0]["inverse"]
+    levels = [inc_model.magnitude(sample) for sample in inverse]
+    candidates = [inc_model.group_candidate(levels, group, 0) for group in range(512)]
+    for level in sorted({levels[n] for n in candidates if n is not None}, reverse=True):
+        threshold = level if level & 0x20 else (level & ~0x3F) | 0x20
+        kept = inc_model.peak_locate(inverse, threshold, DEFAULT.spacing)
+        if len(kept) >= 2 and kept != inc_model.peak_locate(inverse, threshold & ~0x20, DEFAULT.spacing):
+            cfg = inc_model.Config(threshold=threshold)
+            return Entry(symbol_beats(samples, classes, pilots), cfg,
+                         f"THRESHOLD 0x{threshold:x}, within 32 of a candidate that it keeps out", clean=clean,
+                         accept=scheduled)
+    raise RuntimeError("ties: no candidate level suits the threshold edge")
+
+
 def ties():
-    """Impulse pairs whose peaks tie in level, so that positions order the list."""
+    """Peak levels that tie with each other or sit just under THRESHOLD, so that positions and its low bits decide."""
     # Impulses in conjugate pairs leave real residuals on the nulls, and the
     # inverse transform then gives n and 2048 - n exactly the same level. Pairs
     # mirrored about 1536 tie in the same way about that position.
     return ([searched(seed, conjugate_pairs, tied_pairs) for seed in (59001, 59002, 59006, 59018)]
             + [searched(seed, mirrored_pairs, tied_neighbours) for seed in (60000, 60001, 60003, 60006)]
-            + [pairs_at([200, 509], [0.35, 0.2], 0xC00), pairs_at([200, 40, 90, 509], [0.35, 0.12, 0.14, 0.2], 0xC00)])
+            + [pairs_at([200, 509], [0.35, 0.2], 0xC00), pairs_at([200, 40, 90, 509], [0.35, 0.12, 0.14, 0.2], 0xC00)]
+            + [threshold_edge(63000)])
+
+
+def pilot_lanes(result):
+    """Pilots on all four lanes of a beat, and every schedule known."""
+    return len({k % 4 for k, kind in enumerate(result.classes) if kind == inc_model.PILOT}) == 4 and scheduled(result)
+
+
+def saturated_lanes(symbol):
+    """Lanes on which some pilot residual saturates."""
+    return {k % 4 for k in range(N) if symbol.classes[k] == inc_model.PILOT
+            and inc_model.subtract_sat(symbol.samples[k], symbol.pilots[k])[1]}
+
+
+def large_on_pilots(rng):
+    """three large impulses on a pilot grid of period 13"""
+    impulses = [(int(rng.integers(0, N)), amplitude * np.exp(1j * rng.uniform(0, 6.3))) for amplitude in (0.5, 0.45, 0.4)]
+    return entry(rng, channel.class_map(48, 48, 13, 5), impulses, DEFAULT, "three large impulses, pilots every 13")
+
+
+def pilots():
+    """Pilots on every lane of a beat, with residuals that saturate on each lane."""
+    # The other cases place pilots 8 or 32 apart from an offset of 4 or 16, so
+    # every pilot lies on lane 0 of its beat.
+    large = searched(62000, large_on_pilots, pilot_lanes)
+    if saturated_lanes(inc_model.capture(large.beats)[0]) != {0, 1, 2, 3}:
+        raise RuntimeError("pilots: the large impulses saturate no residual on some lane")
+    rng = np.random.default_rng(62100)
+    return [
+        large,
+        entry(rng, channel.class_map(64, 64, 7, 3), random_impulses(rng, 5, 0.08, 0.2), DEFAULT,
+              "five impulses, pilots every 7", accept=pilot_lanes),
+    ]
 
 
 CASES = {
@@ -617,6 +670,7 @@ CASES = {
     "reset": reset,
     "iterations": iterations,
     "ties": ties,
+    "pilots": pilots,
 }
 
 
@@ -624,7 +678,7 @@ CASES = {
 
 # The testbench's schedule run needs the rows that the solver dropped and the length of the merged list. Only
 # the cases named here give them, so that the notes of the older cases stay as they were.
-DETAILED = {"iterations", "ties"}
+DETAILED = {"iterations", "ties", "pilots"}
 
 
 def dropped_rows(result):
@@ -758,7 +812,7 @@ Every file starts with ``//`` comment lines and is read with ``$readmemh``.
 
 A new configuration must be applied between two symbols whose lines differ.
 The symbols of every case are listed in the comments of its ``.in.hex``. For
-``iterations`` and ``ties`` these notes also give the rows that the solver
+``iterations``, ``ties`` and ``pilots`` these notes also give the rows that the solver
 dropped in each iteration and the entries of the merged list, as in
 ``dropped [-, 13, -], list 7``, which the testbench needs for the latency of
 those symbols. The contents below are what each case was built for at four

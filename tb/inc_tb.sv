@@ -1395,6 +1395,7 @@ module inc_tb;
   // +case= may list several cases, separated by commas.
   task automatic run_schedule();
     string names [$];
+    string misses [$];
     string list;
     int tags [MAX_GROUPS];
     longint last_in [MAX_GROUPS];
@@ -1456,17 +1457,25 @@ module inc_tb;
           worst = latency;
         end
         if (expected < 0) begin
-          fail($sformatf("latency of %s symbol %0d cannot be derived: %s", case_name, g, problem));
+          misses.push_back($sformatf("latency of %s symbol %0d cannot be derived: %s", case_name, g, problem));
         end
         else if (latency != expected) begin
-          fail($sformatf("latency of %s symbol %0d is %0d cycles, the schedule gives %0d", case_name, g, latency,
-                         expected));
+          misses.push_back($sformatf("latency of %s symbol %0d is %0d cycles, the schedule gives %0d", case_name, g,
+                                     latency, expected));
         end
       end
     end
     check_quiet(1000);
     check_status_registers(east_symbols, discards, "schedule");
     $display("schedule: the longest latency is %0d cycles", worst);
+
+    // Reported at the end, because the simulator may stop at the first $error and every case should still run.
+    foreach (misses[i]) begin
+      $display("schedule: %s", misses[i]);
+    end
+    foreach (misses[i]) begin
+      fail(misses[i]);
+    end
   endtask
 
   task automatic run_backpressure(input int seed);
@@ -2195,6 +2204,7 @@ module inc_tb;
   task automatic core_reset_iterations();
     longint starts [4];
     longint fall;
+    longint start;
     string problem;
     string step;
     string what;
@@ -2207,6 +2217,30 @@ module inc_tb;
     watchdog_cycles = cycle + scaled(LATENCY_SPACING * (2 * RESET_POINTS + 2));
     $display("core reset in the iterations of symbol %0d of %s", g, case_name);
     apply_config(cfg_lines[g], "rst_n in an iteration");
+
+    // rst_n while capture holds the west port back in the guard nulls at the
+    // start of a symbol, so that the input slice holds two beats
+    what = "rst_n with the input slice full";
+    start = west_accepted;
+    send_group(g);
+    while (!(west_accepted >= start + 8 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)) begin
+      clk_wait(1);
+      if (west_accepted >= start + 64) begin
+        fail($sformatf("%s: the west port never held a beat back in the first 64", what));
+        finish_bench();
+      end
+    end
+    #(period_ns * 0.15);
+    $display("%s: rst_n falls after %0d beats of the symbol", what, west_accepted - start);
+    rst_n = 1'b0;
+    clk_wait(3);
+    rst_n = 1'b1;
+    wait_port_open(400, what);
+    wait_west_idle(what);
+    void'(expect_group(g));
+    send_group(g);
+    wait_east_done(what);
+    check_quiet(200);
     for (int point = 0; point < RESET_POINTS; point++) begin
       fall = reset_point(g, point, starts, step);
       if (fall < 0) begin
@@ -2764,6 +2798,24 @@ module inc_tb;
                        expect_outcome[tag] == 2 ? "with the dropped copy" : "with neither set"));
       end
     end
+
+    // hresetn low from the start of the last iteration to well after the last
+    // output beat, so that the symbol's status copy waits for the register
+    // file, which must then read the core's totals and that symbol's status
+    what = "hresetn across the end of a symbol";
+    void'(expect_group(g));
+    send_group(g);
+    wait_west_idle(what);
+    fall = west_last_tlast_cycle + starts[int'(out_beats[group_block[g] * BEATS][129:128]) - 1];
+    while (cycle < fall) begin
+      clk_wait(1);
+    end
+    hresetn = 1'b0;
+    wait_east_done(what);
+    clk_wait(400);
+    hresetn = 1'b1;
+    hclk_wait(4);
+    check_status_registers(east_symbols, 0, what);
     check_quiet(200);
     check_status_registers(east_symbols, 0, "hresetn in an iteration");
   endtask
