@@ -650,11 +650,18 @@ def pilots():
     if saturated_lanes(inc_model.capture(large.beats)[0]) != {0, 1, 2, 3}:
         raise RuntimeError("pilots: the large impulses saturate no residual on some lane")
     rng = np.random.default_rng(62100)
-    return [
-        large,
-        entry(rng, channel.class_map(64, 64, 7, 3), random_impulses(rng, 5, 0.08, 0.2), DEFAULT,
-              "five impulses, pilots every 7", accept=pilot_lanes),
-    ]
+    grid = entry(rng, channel.class_map(64, 64, 7, 3), random_impulses(rng, 5, 0.08, 0.2), DEFAULT,
+                 "five impulses, pilots every 7", accept=pilot_lanes)
+
+    # With 16 observations a residual that is off by a few units moves the
+    # amplitudes, where among hundreds such errors on one lane average out.
+    rng = np.random.default_rng(64001)
+    few = channel.class_map(0, 12, 0)
+    few[[700, 1301, 1502, 1903]] = inc_model.PILOT
+    impulses = [(int(rng.integers(0, N)), amplitude * np.exp(1j * rng.uniform(0, 6.3))) for amplitude in (0.3, 0.2)]
+    single = entry(rng, few, impulses, inc_model.Config(threshold=0x080, scale_inv=0x01F),
+                   "one pilot on each lane and 12 guard nulls", accept=pilot_lanes)
+    return [large, grid, single]
 
 
 CASES = {
