@@ -2219,28 +2219,40 @@ module inc_tb;
     apply_config(cfg_lines[g], "rst_n in an iteration");
 
     // rst_n while capture holds the west port back in the guard nulls at the
-    // start of a symbol, so that the input slice holds two beats
-    what = "rst_n with the input slice full";
-    start = west_accepted;
-    send_group(g);
-    while (!(west_accepted >= start + 8 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)) begin
-      clk_wait(1);
-      if (west_accepted >= start + 64) begin
-        fail($sformatf("%s: the west port never held a beat back in the first 64", what));
-        finish_bench();
+    // start of a symbol, so that the input slice holds two beats: low for
+    // three cycles, then as a pulse between two edges
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      what = pulse == 0 ? "rst_n with the input slice full" : "rst_n pulse with the input slice full";
+      start = west_accepted;
+      send_group(g);
+      while (!(west_accepted >= start + 8 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)) begin
+        clk_wait(1);
+        if (west_accepted >= start + 64) begin
+          fail($sformatf("%s: the west port never held a beat back in the first 64", what));
+          finish_bench();
+        end
       end
+      $display("%s: rst_n falls after %0d beats of the symbol", what, west_accepted - start);
+      if (pulse == 0) begin
+        #(period_ns * 0.15);
+        rst_n = 1'b0;
+        clk_wait(3);
+        rst_n = 1'b1;
+      end
+      else begin
+        @(posedge clk);
+        #(period_ns * 0.22);
+        rst_n = 1'b0;
+        #(period_ns * 0.45);
+        rst_n = 1'b1;
+      end
+      wait_port_open(400, what);
+      wait_west_idle(what);
+      void'(expect_group(g));
+      send_group(g);
+      wait_east_done(what);
+      check_quiet(200);
     end
-    #(period_ns * 0.15);
-    $display("%s: rst_n falls after %0d beats of the symbol", what, west_accepted - start);
-    rst_n = 1'b0;
-    clk_wait(3);
-    rst_n = 1'b1;
-    wait_port_open(400, what);
-    wait_west_idle(what);
-    void'(expect_group(g));
-    send_group(g);
-    wait_east_done(what);
-    check_quiet(200);
     for (int point = 0; point < RESET_POINTS; point++) begin
       fall = reset_point(g, point, starts, step);
       if (fall < 0) begin
@@ -2736,6 +2748,8 @@ module inc_tb;
   task automatic fabric_reset_iterations();
     longint starts [4];
     longint fall;
+    longint start;
+    longint first_tlast;
     logic [56:0] value;
     string problem;
     string step;
@@ -2799,17 +2813,25 @@ module inc_tb;
       end
     end
 
-    // hresetn low from the start of the last iteration to well after the last
-    // output beat, so that the symbol's status copy waits for the register
-    // file, which must then read the core's totals and that symbol's status
-    what = "hresetn across the end of a symbol";
+    // hresetn low from the start of the last iteration of a symbol to well
+    // after the last output beat of the one behind it, so that both status
+    // copies wait for the register file, which must then read the core's
+    // totals and the second symbol's status
+    what = "hresetn across the end of two symbols";
     void'(expect_group(g));
+    void'(expect_group(g));
+    start = west_accepted;
     send_group(g);
-    wait_west_idle(what);
-    fall = west_last_tlast_cycle + starts[int'(out_beats[group_block[g] * BEATS][129:128]) - 1];
+    send_group(g);
+    while (west_accepted < start + BEATS) begin
+      clk_wait(1);
+    end
+    first_tlast = west_last_tlast_cycle;
+    fall = first_tlast + starts[int'(out_beats[group_block[g] * BEATS][129:128]) - 1];
     while (cycle < fall) begin
       clk_wait(1);
     end
+    $display("%s: hresetn falls %0d cycles after the first symbol's last input beat", what, cycle - first_tlast);
     hresetn = 1'b0;
     wait_east_done(what);
     clk_wait(400);
