@@ -162,7 +162,7 @@ idle, its first output beat leaves exactly ``L`` cycles after that beat:
 
 .. code-block:: text
 
-   L = 16 + G[1] + ... + G[I] + E                       (MAX_ITER 1 to 3)
+   L = A + G[1] + ... + G[I] + E                        (MAX_ITER 1 to 3)
    L = 25                                               (MAX_ITER 0)
 
    G[i] = s[i] + T + 16
@@ -179,6 +179,10 @@ The terms are these.
 
    * - term
      - meaning
+   * - ``A``
+     - cycles from the ``tlast`` beat to the start of the first scatter, at most
+       16, which a symbol reaches when its last two beats carry four pilots or
+       nulls each (specification, *Schedule*)
    * - ``c``
      - cycles of one transform step, 1 with ``LANES`` = 4 and 2 with ``LANES`` = 2
    * - ``T``

@@ -398,10 +398,17 @@ output unit idle and the east port ready.
      - cycles
      - where they go
    * - start
-     - 16
-     - Capture hands the whole symbol to the sequencer 13 cycles after the
-       ``tlast`` beat. The sequencer then takes one cycle each to load the
-       configuration, clear A and start the scatter.
+     - ``A``, at most 16
+     - Capture writes one table entry a cycle and takes a new beat only with
+       at most one entry left, so a beat that keeps ``k`` observations holds
+       the next back ``max(k, 1)`` cycles, and the input slice then holds the
+       west port. Capture hands the symbol to the sequencer once its last
+       entry is written, 13 cycles after the ``tlast`` beat when the last two
+       beats keep four observations each (guard nulls), and as few as 3 when
+       they keep none or the table is already full. The sequencer then takes
+       one cycle each to load the configuration, clear A and start the
+       scatter. The testbench follows each beat's kept observations to get
+       ``A`` for every symbol.
    * - scatter, first iteration
      - ``2M + 6``, or 2 with no observation
      - A sample written into A is a read, merge and write of its word, so

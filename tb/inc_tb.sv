@@ -430,6 +430,51 @@ module inc_tb;
     endcase
   endfunction
 
+  // Cycles from the tlast beat at the west port to the start of the first scatter. Capture writes one table entry
+  // a cycle and takes a new beat only with at most one entry left, so a beat that keeps k observations holds the
+  // next back max(k, 1) cycles, and the two-entry input slice then holds the west port. The symbol is handed over
+  // once its last entry is written, and the scatter starts three cycles later: 16 cycles when the last two beats
+  // keep four observations each, fewer when they keep none or the table is already full.
+  function automatic longint capture_tail(input int g);
+    int observed;
+    int kept_prev;
+    int kept;
+    longint west;
+    longint west_prev;
+    longint taken;
+    longint taken_prev;
+    longint taken_prev2;
+    observed = 0;
+    kept = 0;
+    west = 0;
+    taken = 0;
+    taken_prev = -2;
+    for (int b = 0; b < group_length[g]; b++) begin
+      kept_prev = kept;
+      kept = 0;
+      for (int i = 0; i < 4; i++) begin
+        if ((in_beats[group_first[g] + b][256 + 2 * i +: 2] == 2'd1
+             || in_beats[group_first[g] + b][256 + 2 * i +: 2] == 2'd2) && observed < 256) begin
+          observed++;
+          kept++;
+        end
+      end
+      taken_prev2 = taken_prev;
+      taken_prev = taken;
+      west_prev = west;
+      if (b == 0) begin
+        west = 0;
+        taken = 1;
+      end
+      else begin
+        west = west_prev + 1 > taken_prev2 + 1 ? west_prev + 1 : taken_prev2 + 1;
+        taken = west + 1 > taken_prev + (kept_prev > 1 ? kept_prev : 1)
+              ? west + 1 : taken_prev + (kept_prev > 1 ? kept_prev : 1);
+      end
+    end
+    return taken - west + kept + 5;
+  endfunction
+
   // Cycles from the tlast beat of group g to its first output beat, with the engine and the output unit idle,
   // and in starts[i] to the start of iteration i + 1, with the final step after the last iteration.
   // A problem string means that the notes and the status word do not give every quantity.
@@ -469,7 +514,7 @@ module inc_tb;
       return -1;
     end
 
-    total = 16;
+    total = capture_tail(g);
     peaks = 0;
     for (int i = 0; i < iterations; i++) begin
       starts[i] = total;
