@@ -13,7 +13,8 @@ set hold_port_gates 1
 set scan_by_clock_group 1
 
 # Clock tree
-# The SRAM clock buffers are sized for the lead at FF, where the SRAMs' input hold is checked. At their fastest size
-# several stayed over 10 ps short, so a buffer may also move one stage up the tree.
+# The SRAM clock buffers are sized for the lead at FF, where the SRAMs' input hold is checked. Moving a short
+# buffer one stage up the tree as well put a BUFx16f leaf at the west edge of a channel, 6 um from its VSS
+# strap, and took the static drop on VSS to 1.38%, over the 1.2% limit, so buffers stay on their own leaves.
 set sram_clock_lead_corner fast
-set sram_clock_lead_taps 1
+set sram_clock_lead_taps 0
