@@ -179,8 +179,8 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	signoff run signoff/inc.toml --early $(BUILD)/place/inc_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
 
-# Each level's sign-off configuration must agree with the level's settings
-ci-levels: check-levels
+# Each level's sign-off configuration must agree with the level's settings, and its synchronizer list with the RTL
+ci-levels: check-levels synchronizers-check
 
 # The four-lane level through placement, with the constraint, floorplan and SDC checks of both modes, then
 # sign-off's early run on the placed DEF
@@ -191,6 +191,27 @@ ci-inc4-early:
 	$(MAKE) --no-print-directory place LEVEL=inc4
 	signoff run signoff/inc4.toml --early $(BUILD)/inc4/place/inc4_placed.def -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/inc4-early
+
+# The synchronizer list must name every instance that elaboration makes. The negative copy names one crossing's
+# module through a macro, which the RTL reader does not expand, and the list must then be refused.
+SYNC_DIR = $(BUILD)/synchronizers
+SYNC_LIST = $(PYTHON) flow/synchronizers.py --module inc_sync --module inc_reset_sync
+
+.PHONY: synchronizers-check
+synchronizers-check:
+	rm -rf $(SYNC_DIR) && mkdir -p $(SYNC_DIR)/negative
+	for level in $(LEVELS); do \
+	  $(SYNC_LIST) --top $$level --list rtl/$$level.f --output $(SYNC_DIR)/$$level.txt || exit 1; \
+	  test $$(wc -l < $(SYNC_DIR)/$$level.txt) -eq 7 || { echo "synchronizers: $$level lists $$(wc -l < $(SYNC_DIR)/$$level.txt), not 7"; exit 1; }; \
+	done
+	sed -e '1i `define CROSSING_SYNC inc_sync' -e 's/^  inc_sync u_ack_sync (/  `CROSSING_SYNC u_ack_sync (/' \
+	  rtl/inc_cdc.sv > $(SYNC_DIR)/negative/inc_cdc.sv
+	! cmp -s rtl/inc_cdc.sv $(SYNC_DIR)/negative/inc_cdc.sv
+	sed 's|^rtl/inc_cdc.sv$$|$(SYNC_DIR)/negative/inc_cdc.sv|' rtl/inc.f > $(SYNC_DIR)/negative/inc.f
+	! cmp -s rtl/inc.f $(SYNC_DIR)/negative/inc.f
+	@if $(SYNC_LIST) --top inc --list $(SYNC_DIR)/negative/inc.f --output $(SYNC_DIR)/negative/inc.txt; then \
+	  echo "synchronizers: the copy with a hidden instance was not refused"; exit 1; fi
+	@echo "synchronizers: 7 instances at every level, and the copy with a hidden instance is refused"
 
 # Levels
 .PHONY: check-levels

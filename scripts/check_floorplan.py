@@ -386,7 +386,7 @@ def check_layers(design, settings, check):
         check.expect(pin is not None and pin["layer"] == "M9", f"layers: {net} has no M9 pin")
 
 
-def check_scan(design, settings, cells, check):
+def check_scan(design, settings, cells, synchronizers, check):
     components = design["components"]
     nets = design["nets"]
     chains = int(settings["scan_chains"])
@@ -531,7 +531,17 @@ def check_scan(design, settings, cells, check):
         check.expect(max(lengths) - min(lengths) <= 1, f"scan: chain lengths run from {min(lengths)} to {max(lengths)}")
     check.expect(chained == scan_flops, f"scan: {len(scan_flops - chained)} scan flops are in no chain")
     plain = [name for name, component in components.items() if re.match(r"DFF|DHL", component["master"])]
-    check.notes.append(f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {lockups} lockup latches, {len(plain)} plain flops left")
+
+    # Synchronizers stay plain flop pairs outside the chains
+    for path in synchronizers:
+        flops = [name for name, component in components.items()
+                 if name.replace("/", ".").startswith(path + ".") and re.match(r"DFF|SDF", component["master"])]
+        check.expect(len(flops) >= 2, f"scan: synchronizer {path} has {len(flops)} flops in the layout, not 2 or more")
+        scanned = [name for name in flops if components[name]["master"].startswith("SDF")]
+        check.expect(not scanned, f"scan: synchronizer {path} has {len(scanned)} scan flops ({', '.join(scanned[:2])})")
+        linked = [name for name in flops if name in chained]
+        check.expect(not linked, f"scan: synchronizer {path} has {len(linked)} flops in a chain ({', '.join(linked[:2])})")
+    check.notes.append(f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {lockups} lockup latches, {len(plain)} plain flops left, {len(synchronizers)} synchronizers outside them")
 
 
 def cell_kind(cell):
@@ -701,6 +711,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--checks", default="floorplan,scan,ports",
                         help="comma-separated: floorplan, scan, ports (registers next to their pins)")
+    parser.add_argument("--synchronizers", help="the elaborated synchronizer instance paths, one a line")
     args = parser.parse_args()
     checks = set(args.checks.split(","))
     if not checks or not checks <= {"floorplan", "scan", "ports"}:
@@ -715,6 +726,16 @@ def main():
                 raise Unreadable(f"settings {args.settings}: no {name}")
         cells = read_lefs(settings["cell_lefs"].split() + settings["macro_lefs"].split())
         design = read_def(args.def_file)
+        synchronizers = []
+        if "scan" in checks:
+            if not args.synchronizers:
+                raise Unreadable("the scan check needs --synchronizers, the elaborated synchronizer instances")
+            try:
+                synchronizers = open(args.synchronizers).read().split()
+            except OSError as error:
+                raise Unreadable(f"synchronizers {args.synchronizers}: {error}")
+            if not synchronizers:
+                raise Unreadable(f"synchronizers {args.synchronizers}: no instance listed")
     except Unreadable as error:
         print(f"check_floorplan: FAIL cannot read {error}")
         return 1
@@ -733,7 +754,7 @@ def main():
         check_pins(design, settings, band_bottom, check)
         check_layers(design, settings, check)
     if "scan" in checks:
-        check_scan(design, settings, cells, check)
+        check_scan(design, settings, cells, synchronizers, check)
     if "ports" in checks:
         try:
             check_ports(design, settings, cells, check)
