@@ -55,7 +55,9 @@ check-vt-share: check-inputs
 # The floorplan check on the placed DEF, before the tree and hold buffers add their area
 check-floorplan-placed:
 	@test -s $(CHECK_PLACED_DEF) || { echo "checks: no $(CHECK_PLACED_DEF)"; exit 1; }
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(CHECK_PLACED_DEF)
+	@test -s $(PLACE_DIR)/synchronizers_elaborated.txt || { echo "checks: no $(PLACE_DIR)/synchronizers_elaborated.txt"; exit 1; }
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(CHECK_PLACED_DEF) \
+	  --synchronizers $(PLACE_DIR)/synchronizers_elaborated.txt
 
 # Port registers on the routed layout, since the tree, routing and ECO stages could move them
 check-ports-routed:

@@ -45,11 +45,13 @@ $(PLACE_DIR)/pins.stamp: FORCE | $(PLACE_NETLIST)
 $(PLACE_DIR)/pins.tcl: $(PLACE_DIR)/pins.stamp
 	python3 flow/pins.py --settings flow/settings.tcl --netlist $(PLACE_NETLIST) --top $(TOP) --output $@
 
+# The list that scan reads comes from the RTL text, and the script fails unless it names every instance that
+# elaboration makes. The elaborated list is what the CI check holds the placed design to.
 $(PLACE_DIR)/synchronizers.stamp: FORCE
-	$(call pnr_stamp,flow/synchronizers.py flow/settings.tcl $(LEVEL_SETTINGS) --list $(PLACE_RTL_LIST))
+	$(call pnr_stamp,flow/synchronizers.py scripts/gating_check.py --list $(PLACE_RTL_LIST))
 $(PLACE_DIR)/synchronizers.txt: $(PLACE_DIR)/synchronizers.stamp
-	python3 flow/synchronizers.py --settings flow/settings.tcl --module inc_sync --module inc_reset_sync \
-	  --list $(PLACE_RTL_LIST) --output $@
+	python3 flow/synchronizers.py --top $(TOP) --module inc_sync --module inc_reset_sync \
+	  --list $(PLACE_RTL_LIST) --output $@ --elaborated $(PLACE_DIR)/synchronizers_elaborated.txt
 
 # Floorplan: outline, macro band, pins, taps
 $(PLACE_DIR)/1_floorplan.stamp: FORCE | $(PLACE_NETLIST) $(PLACE_DIR)/pins.tcl
@@ -92,17 +94,19 @@ $(PLACED).def: $(PLACE_DIR)/6_detail.stamp
 
 # CI: the placed design must have no unconstrained endpoint, no constraint that matches nothing, only legal
 # macros and every supply pin connected; then the floorplan and scan targets.
-ci-flow: $(PLACED).def
+ci-flow: $(PLACED).def $(PLACE_DIR)/synchronizers.txt
 	@STAGE_DEF=$< SDC=$(PLACE_SDC) REPORTS=$(PLACE_DIR) $(PNR) -log $(PLACE_DIR)/ci_checks.log flow/ci_checks.tcl \
 	  > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(ci_checks|Error)' $(PLACE_DIR)/ci_checks.log; \
 	  if grep -E 'STA-[0-9]+.* not found' $(PLACE_DIR)/ci_checks.log; then \
 	    echo "ci-flow: FAIL the constraints name objects that do not exist"; status=1; fi; \
-	  python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $< || status=1; \
+	  python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $< \
+	    --synchronizers $(PLACE_DIR)/synchronizers_elaborated.txt || status=1; \
 	  if [ $$status -ne 0 ]; then echo "ci-flow: failed"; fi; exit $$status
 
-check-floorplan: $(PLACED).def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $<
+check-floorplan: $(PLACED).def $(PLACE_DIR)/synchronizers.txt
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $< \
+	  --synchronizers $(PLACE_DIR)/synchronizers_elaborated.txt
 
 # The placed picture is reduced to 48 colours, which takes it from about 830 KB to under 200 KB.
 $(PICTURE_DIR)/place.png: $(PLACED).def flow/picture.tcl
