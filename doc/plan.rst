@@ -963,9 +963,12 @@ Test
 
 Scan shift runs at 100 MHz on 16 chains whose lengths differ by at most one.
 Flops are swapped for scan flops after the floorplan and stitched by location
-after global placement. A chain that passes between ``hclk`` and ``clk``
-flops does so through a lockup latch, and no chain ends on a synchronizer's
-first stage. Clock gates take ``scan_en`` on their test enable.
+after global placement. The flops of every ``inc_sync`` and
+``inc_reset_sync`` stay plain flops outside the chains, so that each crossing
+keeps its full resolution time and its first stage drives only its second. The
+flow takes their instances from the RTL and refuses a list that misses one that
+elaboration makes. A chain that passes between ``hclk`` and ``clk`` flops does
+so through a lockup latch. Clock gates take ``scan_en`` on their test enable.
 
 Derivative inc4
 ---------------
