@@ -267,9 +267,9 @@ and rows Q1 to Q4 from a review of release 1.1 as released.
      - The M9 straps are placed from the band's west edge at the full pitch, so each keeps its place and net among the macros: VSS from 7.352 um, VDD 4.77 um east of each, and a VDD strap at 2.582 um, half a pitch west of the first VSS strap. Every channel holds two VDD straps and one VSS strap as in ``inc``, and the west edge is 1.78 um from VDD. One drop estimate, 0.82% and 0.96%, labelled as such.
      - the grid stage's keep-out check on the inc4 layout; sign-off ``ir`` of inc4
    * - V3
-     - The worst latency of 22,364 cycles appeared measured, and no test seemed to cover three iterations of four peaks with ``M = 256``, an empty-list symbol ahead of the longest one (22,344) or the longest early stop (13,850).
+     - The worst latency of 22,364 cycles appeared measured, and no test seemed to cover three iterations of four peaks with ``M = 256``, an empty-list symbol ahead of the longest one (22,343) or the longest early stop (13,850).
      - medium
-     - 22,364 is measured. The ``latency`` case has three symbols of 4, 4 and 4 peaks with 256 observations, and the sign-off of b33df48 recorded the run (``bench_latency_cycles``). The section now marks every other figure of its schedule as measured or computed. The intervals 22,343 and 22,344 and the latencies 21,928, 21,301 and 13,850 are computed.
+     - 22,364 is measured. The ``latency`` case has three symbols of 4, 4 and 4 peaks with 256 observations, and the sign-off of b33df48 recorded the run (``bench_latency_cycles``). The section now marks every other figure of its schedule as measured or computed. The interval 22,343 and the latencies 21,928, 21,301 and 13,850 are computed.
      - the testbench's ``latency`` and ``workload`` runs at four lanes; a case with an empty-list symbol ahead of a 4, 4, 4 symbol, and with 4, 0 and 4, 4, 0 symbols of 256 observations, checked by the same runs, is yet to be written
    * - V4
      - The gate table gives only the functional enables, not the test enable of the three new gates over 1,085 flops, so scan shift might not clock them.
@@ -317,10 +317,10 @@ and rows Q1 to Q4 from a review of release 1.1 as released.
      - The ratio is that of the core (1.5002). The section says so and gives the die's 1.494, the same as that of ``inc``.
      - specification; sign-off goals (``die_area_um2``) of inc4
    * - V13
-     - By ``L - 11 - H``, with ``H`` 9 after a symbol without a list, the worst interval of ``inc`` is 13,842 cycles, while the table gave 13,841 for ``inc`` and the after-empty-list figure for ``inc4``. The formula's terms were not defined in the section.
+     - The table gave the worst interval of ``inc`` as the ``workload`` run measured it and that of ``inc4`` by the formula, so its two columns were not alike. The formula's terms were not defined in the section.
      - low
-     - The table now gives the worst interval of both levels by the formula, 13,842 and 22,344 cycles after a symbol with an empty list, and on its own row the intervals that the ``workload`` run measured, 13,841 and 21,907. The section names each term and cites *Latency and symbol interval* in the *Interface* document. No measured figure changed.
-     - the testbench's ``workload`` run (every interval against ``L - 11 - H``); an interval after an empty list needs the case of V3
+     - The table now gives the worst interval of both levels by the formula, 13,841 and 22,343 cycles behind a symbol with or without a list, and on its own row the intervals that the ``workload`` run measured, 13,841 and 21,907. The section names each term and cites *Latency and symbol interval* in the *Interface* document. No measured figure changed.
+     - the testbench's ``workload`` run (every interval against the schedule); an interval after an empty list needs the case of V3
    * - V14
      - "A symbol that waits behind another has fewer than 252 observations" had no derivation, die and core coordinates were mixed, and the pin spacing was rounded (0.31 and 0.28 um) with no rule for the east pins.
      - low

@@ -150,7 +150,8 @@ Each processed symbol leaves as 512 beats in subcarrier order, the last with
 ``m_axis_tlast``. The east port may hold ``m_axis_tready`` low for any time.
 The block then stops, and when both symbol banks are full the west port stops
 too. No beat is lost or repeated. From a symbol's last input beat to its first
-output beat takes at most 23,000 cycles when the east port never stalls.
+output beat takes at most 23,000 cycles when the east port never stalls and
+symbols come no faster than one every 23,500 cycles.
 Symbols leave in the order in which they arrived.
 
 Latency and symbol interval
@@ -163,7 +164,7 @@ idle, its first output beat leaves exactly ``L`` cycles after that beat:
 .. code-block:: text
 
    L = A + G[1] + ... + G[I] + E                        (MAX_ITER 1 to 3)
-   L = 25                                               (MAX_ITER 0)
+   L = A + 9                                            (MAX_ITER 0)
 
    G[i] = s[i] + T + 16
         + (K[i] > 0 ?  max(16 + S(K[i]) * M * c, 19) + Z[i] + 7 + U[i] : 0)
@@ -181,8 +182,7 @@ The terms are these.
      - meaning
    * - ``A``
      - cycles from the ``tlast`` beat to the start of the first scatter, at most
-       16, which a symbol reaches when its last two beats carry four pilots or
-       nulls each (specification, *Schedule*)
+       16 (specification, *Schedule*)
    * - ``c``
      - cycles of one transform step, 1 with ``LANES`` = 4 and 2 with ``LANES`` = 2
    * - ``T``
@@ -212,9 +212,8 @@ The testbench's ``latency`` run measures both on the RTL of 236d5dd.
 
 A symbol whose last beat is in when the engine hands the previous symbol to
 the output unit starts three cycles later. Its first beat then follows the
-previous symbol's first beat by ``L - 11 - H`` cycles, where ``L`` is its own
-latency as above and ``H`` is 10 when the previous symbol's ``impulses`` field
-is above 0 and 9 when it is 0.
+previous symbol's first beat by ``G[1] + ... + G[I] + E - 5`` cycles, whether
+or not the previous symbol had a list.
 
 Two waits can lengthen both figures. The first pass of every transform waits
 while the output unit still reads the previous symbol's spectrum, which with

@@ -402,13 +402,16 @@ output unit idle and the east port ready.
      - Capture writes one table entry a cycle and takes a new beat only with
        at most one entry left, so a beat that keeps ``k`` observations holds
        the next back ``max(k, 1)`` cycles, and the input slice then holds the
-       west port. Capture hands the symbol to the sequencer once its last
-       entry is written, 13 cycles after the ``tlast`` beat when the last two
-       beats keep four observations each (guard nulls), and as few as 3 when
-       they keep none or the table is already full. The sequencer then takes
-       one cycle each to load the configuration, clear A and start the
-       scatter. The testbench follows each beat's kept observations to get
-       ``A`` for every symbol.
+       west port. Capture takes beat ``b`` in cycle ``S[b] = max(W[b],
+       S[b-1] + max(k[b-1], 1))``, where ``W[b]`` is the cycle in which the
+       west port accepted it, and ``A = S[511] + k[511] + 6 - W[511]``.
+       Capture hands the symbol to the sequencer once its last entry is
+       written, and the sequencer then takes one cycle each to load the
+       configuration, clear A and start the scatter. ``A`` is 16 after a band
+       of guard nulls at full rate, which leaves capture two beats behind.
+       With capture idle it is 13 when only the last two beats keep four
+       observations each, and 6 when the last beat keeps none. The testbench
+       follows each beat's kept observations to get ``A`` for every symbol.
    * - scatter, first iteration
      - ``2M + 6``, or 2 with no observation
      - A sample written into A is a read, merge and write of its word, so
@@ -457,13 +460,14 @@ output unit idle and the east port ready.
        ten until its first beat leaves the east port.
    * - output start with an empty list
      - 10
-     - One cycle to decide and nine from the hand-over to the first beat,
-       since no spectrum is read.
+     - Ten until the first beat leaves the east port, as with a list. The
+       sequencer decides and hands the symbol over in the last of the peak
+       locator's ten cycles.
 
 With ``MAX_ITER`` 0 the sequencer goes from the configuration straight to the
-hand-over, and the first beat leaves 25 cycles after the ``tlast`` beat. The
-sum is the latency formula of the *Interface* document (*Latency and symbol
-interval*).
+hand-over, and the first beat leaves ``A + 9`` cycles after the ``tlast``
+beat. The sum is the latency formula of the *Interface* document (*Latency
+and symbol interval*).
 
 The solve starts with one cycle to load the diagonal and 20 to issue the
 normalisation products, and drains the four-stage multiply pipeline. It then
@@ -539,12 +543,12 @@ With four lanes and three iterations of four peaks each, the iterations take
 22,364 cycles, inside the 23,000 that the demapper allows.
 
 When the next symbol is already in, the sequencer returns to idle two cycles
-after the hand-over and starts that symbol in the third. The first beats of
-the two symbols are then ``L - 11 - H`` cycles apart, where ``H`` is 10 after a
-symbol that subtracts a list and 9 after one that does not. The ``workload``
-case at four lanes finds 4, 4 and 2 peaks in its three iterations, so its
-latency would be 21,928 and its symbols come 21,907 cycles apart, against the
-23,500 of the shortest symbol.
+after the hand-over and starts that symbol in the third. Its first beat then
+follows the previous symbol's first beat by ``G[1] + ... + G[I] + E - 5``
+cycles of the latency formula, whether or not the previous symbol had a list.
+The ``workload`` case at four lanes finds 4, 4 and 2 peaks in its three
+iterations, so its latency would be 21,928 and its symbols come 21,907 cycles
+apart, against the 23,500 of the shortest symbol.
 
 The output holds buffer B for 512 cycles while the next symbol's scatter
 writes A. The first pass of any transform waits until the output unit has
@@ -1009,9 +1013,9 @@ add follow the rules of *Clock gating*. The table gives what differs.
    * - latency, worst
      - 13,862 cycles
      - 22,364 cycles
-   * - symbol interval, worst (computed, after a symbol with an empty list)
-     - 13,842 cycles
-     - 22,344 cycles
+   * - symbol interval, worst (computed)
+     - 13,841 cycles
+     - 22,343 cycles
    * - symbol interval on the ``workload`` case
      - 13,841 cycles
      - 21,907 cycles
@@ -1039,8 +1043,9 @@ The testbench's ``latency`` run measured both worst latencies, on the RTL of
 (``bench_latency_cycles``). Its ``workload`` run measured both intervals on
 the ``workload`` case, in which every symbol follows one with a list. The
 worst intervals are computed by the formula of the *Interface* document
-(*Latency and symbol interval*) for a symbol of the worst latency behind one
-with an empty list, which no run has yet measured.
+(*Latency and symbol interval*) for a symbol of the worst latency, and hold
+behind a symbol with or without a list. No run has yet measured one behind a
+symbol with an empty list.
 
 The four-lane layout of b33df48, built before the clock gates and before the
 supply grid of the run record *Supply grid for the SRAMs and the channels*,
@@ -1323,9 +1328,9 @@ step with the twelve entries of the list, and the 16 in front is the start.
 The testbench's ``latency`` case has three such symbols, and its run measured
 22,364 cycles for each.
 
-Its first beat follows that of the symbol before by ``L - 11 - H`` cycles,
-where ``H`` is 10 when the symbol before subtracts a list and 9 when it does
-not. That gives 22,343 and 22,344 cycles (computed). With 256 observations no
+Its first beat follows that of the symbol before by
+``G[1] + G[2] + G[3] + E - 5`` = 22,343 cycles (computed), whether or not the
+symbol before had a list. With 256 observations no
 step waits for the output unit. Fewer peaks, dropped rows and fewer
 observations only shorten the steps. A symbol that waits behind another is
 delayed only when it has fewer than 252 observations (*Schedule*), and then
@@ -1333,7 +1338,7 @@ its first pass starts when the output unit has finished reading B, 519 cycles
 after the hand-over. A symbol of 256 observations reaches its first pass later
 than that, and the delayed symbol's later steps are shorter, so no symbol
 takes longer. This argument comes from the schedule and has not been measured.
-The worst figures leave 636 cycles of the 23,000 latency limit and 1,156 of
+The worst figures leave 636 cycles of the 23,000 latency limit and 1,157 of
 the 23,500 interval limit.
 
 .. list-table::
@@ -1347,7 +1352,7 @@ the 23,500 interval limit.
    * - longest
      - 4, 4, 4
      - 22,364
-     - 22,343 (22,344 after an empty list)
+     - 22,343
      - latency by the ``latency`` run, interval computed
    * - ``workload`` case
      - 4, 4, 2
