@@ -129,7 +129,7 @@ and rows Q1 to Q4 from a review of release 1.1 as released.
    * - R10
      - The interface said that ``hresetn`` loses a pending ``APPLY``, but a copy that the core had already committed behind a busy engine still became the shadow for the next symbol. An ``APPLY`` written after the reset then took effect a symbol late, and software that read its reset values back had no way to know which set was in force.
      - medium
-     - A committed copy whose request falls before the next symbol starts is dropped. The interface states the rule and its exception for a symbol that starts on the first two edges after the reset falls.
+     - A committed copy whose request falls before it becomes the shadow is dropped. The interface states the rule and its exception for a copy that becomes the shadow on the first two edges after the reset falls.
      - bench run ``fabric_reset`` (dropped copy, then a new ``APPLY`` in the same symbol, which failed on the frozen RTL; and the start window, with the symbol starting 1, 2, 3, 4 and 20 edges after the reset falls)
    * - R11
      - A symbol's status copy that crosses while ``hresetn`` falls can be taken before the logic reset and cleared by it, or be taken after it, depending on a few hundred picoseconds. The interface did not say which was right.

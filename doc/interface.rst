@@ -135,13 +135,15 @@ edge with ``tvalid`` and ``tready`` both high, and a master never withdraws
 West stream
 -----------
 
-The block accepts beats whenever its input slice has room, except that
-``s_axis_tready`` is low while the core is in reset, until the first
-configuration copy after a core reset has landed, while the observation queue
-is full, and while both symbol banks are in use. Beats of one symbol may come
-with any gaps. A symbol is processed only if its ``tlast`` comes on its 512th
-beat (see *Framing* in the specification). Up to 256 observations (pilot and
-null subcarriers) are kept per symbol, and the rest set ``obs_overflow``.
+The block accepts beats while its two-entry input slice has room.
+``s_axis_tready`` is low while the core is in reset and until the first
+configuration copy after a core reset has landed. While capture holds back
+(its observation queue is full, or both symbol banks are in use), the slice
+takes up to two more beats and ``s_axis_tready`` then falls. Beats of one
+symbol may come with any gaps. A symbol is processed only if its ``tlast``
+comes on its 512th beat (see *Framing* in the specification). Up to 256
+observations (pilot and null subcarriers) are kept per symbol, and the rest
+set ``obs_overflow``.
 
 East stream
 -----------
@@ -321,24 +323,24 @@ Requests that meet
    * - a write of 1 to ``APPLY`` while it reads 1
      - OKAY, no effect
    * - ``APPLY`` while the engine is processing a symbol
-     - the copy is staged and becomes the shadow when the next symbol starts, so every symbol is processed with one configuration; ``APPLY`` reads 1 until then
-   * - ``hresetn`` low while a staged copy waits for the next symbol
-     - the staged copy is dropped. It is kept if the next symbol starts on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
+     - the copy is staged and becomes the shadow on the ``clk`` edge after the engine hands that symbol to the output unit, so every symbol is processed with one configuration; ``APPLY`` reads 0 a few ``hclk`` cycles later, while that symbol is still being sent
+   * - ``hresetn`` low while a staged copy waits
+     - the staged copy is dropped. It is kept if it becomes the shadow on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. A symbol that waits behind another starts, and a staged copy becomes the shadow, on the ``clk`` edge eight edges before the one on which the previous symbol's first beat is taken. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
    * - ``APPLY`` while the engine is idle
      - the copy becomes the shadow at once, and ``APPLY`` reads 0 within 20 ``hclk`` cycles
    * - a configuration change while a symbol is being sent
      - the symbol's output uses the forward scale count it was processed with
    * - both stream ports stalled
-     - the block holds every symbol it has accepted; ``s_axis_tready`` falls when both symbol banks are in use
+     - the block holds every symbol it has accepted; once both symbol banks are in use, the input slice takes up to two more beats and ``s_axis_tready`` then falls
    * - more than 256 observations in a symbol
      - the first 256 in subcarrier order are used, and ``obs_overflow`` is set
    * - a ``tlast`` before beat 511, or none on beat 511
      - the symbol is discarded, ``DISCARDS`` counts it, and capture realigns on the next ``tlast``
    * - ``rst_n`` low in mid-traffic
-     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy, which ``inc_regs`` sends by itself. This holds for a pulse that falls and rises between two ``clk`` edges as well
+     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy. ``inc_regs`` sends by itself the values of the last ``APPLY`` (the reset values if there was none since a fabric reset). This holds for a pulse that falls and rises between two ``clk`` edges as well
    * - ``hresetn`` low in mid-traffic
      - the core goes on with its shadow configuration; ``hreadyout`` is 1 while the fabric is in reset; the registers return to reset values, a pending ``APPLY`` is lost, and the core neither commits a torn copy nor sees a spurious request
    * - an AHB access in the first ``hclk`` cycles after ``hresetn`` rises
      - completed with its effect: an access whose address phase ends while the port gate still holds ``hreadyout`` high is kept and performed when the register file leaves reset, and later ones are held with wait states behind it
    * - ``rst_n`` and ``hresetn`` overlap in any order
-     - once both are released, the core's ``config needed`` level makes ``inc_regs`` send its current values, and the west port opens
+     - once both are released, the core's ``config needed`` level makes ``inc_regs`` send by itself the values of the last ``APPLY`` (the reset values if there was none since a fabric reset), and the west port opens

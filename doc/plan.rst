@@ -587,10 +587,11 @@ Clocks, resets and modes
 
 Each reset input goes through ``inc_reset_sync``, which gives two signals. The
 port gate asserts as soon as the input falls and releases on the second clock
-edge after it rises. It only gates the handshakes at the ports
-(``s_axis_tready``, ``m_axis_tvalid`` and ``hreadyout``). The logic reset
-asserts and releases on clock edges, through two flops, and resets every other
-flop synchronously, since no ASAP7 scan flop has an asynchronous reset.
+edge after it rises. It gates the handshakes at the ports
+(``s_axis_tready``, ``m_axis_tvalid`` and ``hreadyout``) and holds ``hresp``
+at OKAY. The logic reset asserts and releases on clock edges, through two
+flops, and resets every other flop synchronously, since no ASAP7 scan flop
+has an asynchronous reset.
 Because it is a timed synchronous signal, every flop of a domain enters reset
 on the same edge. A pulse that falls and rises between two edges releases the
 gate on the edge on which the logic reset asserts, before any flop has been
@@ -609,9 +610,10 @@ The configuration crossing is a four-phase handshake. ``inc_regs`` raises the
 request with the configuration bus held stable. The core copies the bus into a
 staging register when it sees the synchronized request, and commits the copy
 only if the request is still high three ``clk`` edges later. The staged copy
-becomes the shadow at once when the engine is idle, otherwise when the next
-symbol starts, and the core then raises its acknowledge. If the request falls
-before then, which only a fabric reset does, the staged copy is dropped. The core drives a
+becomes the shadow at once when the engine is idle, otherwise on the ``clk``
+edge after the engine hands its symbol to the output unit, and the core then
+raises its acknowledge. If the request falls before then, which only a fabric
+reset does, the staged copy is dropped. The core drives a
 ``config needed`` level from its reset until a copy has been committed, and
 ``inc_regs`` raises a request whenever that level is high and its handshake is
 idle. The status crossing sends the symbol counter, the last status word and
