@@ -59,7 +59,7 @@ Ports
      - 256
      - ``clk``
      - west
-     - [127:0] four received samples, [255:128] their four expected pilot values
+     - [127:0] four received samples, subcarrier ``4b+i`` in bits ``[32i+31:32i]``, [255:128] their expected pilot values in the same order, I in the low half of each field
    * - ``s_axis_tuser``
      - in
      - 8
@@ -231,7 +231,8 @@ Registers
 Every register is 32 bits wide at a word address. ``hsize`` is ignored and
 every access reads or writes a whole register at ``haddr[11:2]``. Reads of
 unmapped addresses return 0 and writes to them are ignored, both with OKAY.
-Writes to read-only registers are ignored with OKAY.
+Writes to read-only registers are ignored with OKAY. Bits outside a
+register's fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +306,13 @@ through ``APPLY``. Writing 1 to ``APPLY`` raises the request, and ``APPLY``
 reads 1 until the core acknowledges. A write of 0 to ``APPLY`` does nothing.
 The status registers are copied from the core once per symbol sent, so a
 read may lag the east port by a few ``hclk`` cycles. Each copy carries the
-core's running totals. A fabric reset returns them to 0. The copy of a symbol
-whose status crosses while ``hresetn`` falls may be taken before the logic
-reset and cleared by it, or be taken after the reset; either result is
-correct, and the next symbol's copy restores the totals.
+core's running totals. A fabric reset returns them to 0. A core reset returns
+the core's totals to 0, and the registers keep their last copy until the next
+symbol's. A copy that waits while ``hresetn`` is low lands when the fabric
+leaves reset. The copy of a symbol whose status crosses while ``hresetn``
+falls may be taken before the logic reset and cleared by it, or be taken
+after the reset; either result is correct, and the next symbol's copy
+restores the totals.
 
 Requests that meet
 ------------------

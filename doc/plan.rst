@@ -367,8 +367,9 @@ Framing
 512th beat is processed. A symbol whose ``tlast`` comes earlier is discarded
 and capture restarts at beat 0 of the next one. If the 512th beat has no
 ``tlast``, that symbol and every beat up to and including the next ``tlast``
-are discarded, as one symbol. A discarded symbol produces no output and
-counts once in ``DISCARDS``. This keeps the block aligned after a core reset in mid-symbol,
+are discarded, as one symbol, which counts in ``DISCARDS`` at its 512th
+beat. A discarded symbol produces no output and counts once in
+``DISCARDS``. This keeps the block aligned after a core reset in mid-symbol,
 when the FFT resumes at the beat it was holding.
 
 Capture writes a pilot residual ``sat(r - p)`` or a null residual ``r`` to
