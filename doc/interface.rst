@@ -59,7 +59,7 @@ Ports
      - 256
      - ``clk``
      - west
-     - [127:0] four received samples, [255:128] their four expected pilot values
+     - [127:0] four received samples, subcarrier ``4b+i`` in bits ``[32i+31:32i]``, [255:128] their expected pilot values in the same order, I in the low half of each field
    * - ``s_axis_tuser``
      - in
      - 8
@@ -135,13 +135,15 @@ edge with ``tvalid`` and ``tready`` both high, and a master never withdraws
 West stream
 -----------
 
-The block accepts beats whenever its input slice has room, except that
-``s_axis_tready`` is low while the core is in reset, until the first
-configuration copy after a core reset has landed, while the observation queue
-is full, and while both symbol banks are in use. Beats of one symbol may come
-with any gaps. A symbol is processed only if its ``tlast`` comes on its 512th
-beat (see *Framing* in the specification). Up to 256 observations (pilot and
-null subcarriers) are kept per symbol, and the rest set ``obs_overflow``.
+The block accepts beats while its two-entry input slice has room.
+``s_axis_tready`` is low while the core is in reset and until the first
+configuration copy after a core reset has landed. While capture holds back
+(its observation queue is full, or both symbol banks are in use), the slice
+takes up to two more beats and ``s_axis_tready`` then falls. Beats of one
+symbol may come with any gaps. A symbol is processed only if its ``tlast``
+comes on its 512th beat (see *Framing* in the specification). Up to 256
+observations (pilot and null subcarriers) are kept per symbol, and the rest
+set ``obs_overflow``.
 
 East stream
 -----------
@@ -150,7 +152,8 @@ Each processed symbol leaves as 512 beats in subcarrier order, the last with
 ``m_axis_tlast``. The east port may hold ``m_axis_tready`` low for any time.
 The block then stops, and when both symbol banks are full the west port stops
 too. No beat is lost or repeated. From a symbol's last input beat to its first
-output beat takes at most 23,000 cycles when the east port never stalls.
+output beat takes at most 23,000 cycles when the east port never stalls and
+symbols come no faster than one every 23,500 cycles.
 Symbols leave in the order in which they arrived.
 
 Latency and symbol interval
@@ -163,7 +166,7 @@ idle, its first output beat leaves exactly ``L`` cycles after that beat:
 .. code-block:: text
 
    L = A + G[1] + ... + G[I] + E                        (MAX_ITER 1 to 3)
-   L = 25                                               (MAX_ITER 0)
+   L = A + 9                                            (MAX_ITER 0)
 
    G[i] = s[i] + T + 16
         + (K[i] > 0 ?  max(16 + S(K[i]) * M * c, 19) + Z[i] + 7 + U[i] : 0)
@@ -181,8 +184,7 @@ The terms are these.
      - meaning
    * - ``A``
      - cycles from the ``tlast`` beat to the start of the first scatter, at most
-       16, which a symbol reaches when its last two beats carry four pilots or
-       nulls each (specification, *Schedule*)
+       16 (specification, *Schedule*)
    * - ``c``
      - cycles of one transform step, 1 with ``LANES`` = 4 and 2 with ``LANES`` = 2
    * - ``T``
@@ -212,9 +214,8 @@ The testbench's ``latency`` run measures both on the RTL of 236d5dd.
 
 A symbol whose last beat is in when the engine hands the previous symbol to
 the output unit starts three cycles later. Its first beat then follows the
-previous symbol's first beat by ``L - 11 - H`` cycles, where ``L`` is its own
-latency as above and ``H`` is 10 when the previous symbol's ``impulses`` field
-is above 0 and 9 when it is 0.
+previous symbol's first beat by ``G[1] + ... + G[I] + E - 5`` cycles, whether
+or not the previous symbol had a list.
 
 Two waits can lengthen both figures. The first pass of every transform waits
 while the output unit still reads the previous symbol's spectrum, which with
@@ -230,7 +231,8 @@ Registers
 Every register is 32 bits wide at a word address. ``hsize`` is ignored and
 every access reads or writes a whole register at ``haddr[11:2]``. Reads of
 unmapped addresses return 0 and writes to them are ignored, both with OKAY.
-Writes to read-only registers are ignored with OKAY.
+Writes to read-only registers are ignored with OKAY. Bits outside a
+register's fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +306,13 @@ through ``APPLY``. Writing 1 to ``APPLY`` raises the request, and ``APPLY``
 reads 1 until the core acknowledges. A write of 0 to ``APPLY`` does nothing.
 The status registers are copied from the core once per symbol sent, so a
 read may lag the east port by a few ``hclk`` cycles. Each copy carries the
-core's running totals. A fabric reset returns them to 0. The copy of a symbol
-whose status crosses while ``hresetn`` falls may be taken before the logic
-reset and cleared by it, or be taken after the reset; either result is
-correct, and the next symbol's copy restores the totals.
+core's running totals. A fabric reset returns them to 0. A core reset returns
+the core's totals to 0, and the registers keep their last copy until the next
+symbol's. A copy that waits while ``hresetn`` is low lands when the fabric
+leaves reset. The copy of a symbol whose status crosses while ``hresetn``
+falls may be taken before the logic reset and cleared by it, or be taken
+after the reset; either result is correct, and the next symbol's copy
+restores the totals.
 
 Requests that meet
 ------------------
@@ -322,24 +327,24 @@ Requests that meet
    * - a write of 1 to ``APPLY`` while it reads 1
      - OKAY, no effect
    * - ``APPLY`` while the engine is processing a symbol
-     - the copy is staged and becomes the shadow when the next symbol starts, so every symbol is processed with one configuration; ``APPLY`` reads 1 until then
-   * - ``hresetn`` low while a staged copy waits for the next symbol
-     - the staged copy is dropped. It is kept if the next symbol starts on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
+     - the copy is staged and becomes the shadow on the ``clk`` edge after the engine hands that symbol to the output unit, so every symbol is processed with one configuration; ``APPLY`` reads 0 a few ``hclk`` cycles later, while that symbol is still being sent
+   * - ``hresetn`` low while a staged copy waits
+     - the staged copy is dropped. It is kept if it becomes the shadow on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. A symbol that waits behind another starts, and a staged copy becomes the shadow, on the ``clk`` edge eight edges before the one on which the previous symbol's first beat is taken. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
    * - ``APPLY`` while the engine is idle
      - the copy becomes the shadow at once, and ``APPLY`` reads 0 within 20 ``hclk`` cycles
    * - a configuration change while a symbol is being sent
      - the symbol's output uses the forward scale count it was processed with
    * - both stream ports stalled
-     - the block holds every symbol it has accepted; ``s_axis_tready`` falls when both symbol banks are in use
+     - the block holds every symbol it has accepted; once both symbol banks are in use, the input slice takes up to two more beats and ``s_axis_tready`` then falls
    * - more than 256 observations in a symbol
      - the first 256 in subcarrier order are used, and ``obs_overflow`` is set
    * - a ``tlast`` before beat 511, or none on beat 511
      - the symbol is discarded, ``DISCARDS`` counts it, and capture realigns on the next ``tlast``
    * - ``rst_n`` low in mid-traffic
-     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy, which ``inc_regs`` sends by itself. This holds for a pulse that falls and rises between two ``clk`` edges as well
+     - from the edge after it falls, no beat is accepted or offered; all symbols in the core are lost; after release the west port waits for a new configuration copy. ``inc_regs`` sends by itself the values of the last ``APPLY`` (the reset values if there was none since a fabric reset). This holds for a pulse that falls and rises between two ``clk`` edges as well
    * - ``hresetn`` low in mid-traffic
      - the core goes on with its shadow configuration; ``hreadyout`` is 1 while the fabric is in reset; the registers return to reset values, a pending ``APPLY`` is lost, and the core neither commits a torn copy nor sees a spurious request
    * - an AHB access in the first ``hclk`` cycles after ``hresetn`` rises
      - completed with its effect: an access whose address phase ends while the port gate still holds ``hreadyout`` high is kept and performed when the register file leaves reset, and later ones are held with wait states behind it
    * - ``rst_n`` and ``hresetn`` overlap in any order
-     - once both are released, the core's ``config needed`` level makes ``inc_regs`` send its current values, and the west port opens
+     - once both are released, the core's ``config needed`` level makes ``inc_regs`` send by itself the values of the last ``APPLY`` (the reset values if there was none since a fabric reset), and the west port opens
