@@ -95,5 +95,7 @@ proc trim_hold_buffers {setup_target hold_keep {dry_run 0}} {
     incr removed
   }
   puts "hold_trim: $removed hold buffers removed, $kept kept by the resizer"
-  lsort -unique $nets
+
+  # A later removal can merge a listed net into its neighbour, which is then listed as well
+  lsort -unique [lmap net_name $nets {expr {[$block findNet $net_name] ne "NULL" ? $net_name : [continue]}}]
 }
