@@ -46,25 +46,71 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
 
 # Wiring faults
 # Neither the router's checker nor finish_route counts a ring of wire, and one was left on an M2 net. Every net
-# that check_wiring names loses its wire and is routed again.
-with_output_to_variable wiring {check_wiring -verbose}
-set faulty {}
-foreach line [split $wiring "\n"] {
-  if {[regexp {^\w+ (\S+) M\d+ \(} $line -> name]} {
-    lappend faulty $name
+# that check_wiring names loses its wire and is routed again. The router can lay the same ring again, as it did on a
+# scan enable net of inc, so a second round also reroutes the signal nets of every cell within 2 um of it.
+proc wiring_faults {} {
+  with_output_to_variable wiring {check_wiring -verbose}
+  set faults {}
+  foreach line [split $wiring "\n"] {
+    if {[regexp {^\w+ (\S+) M\d+ \(([-0-9.]+), ([-0-9.]+)\)} $line -> name x y]} {
+      lappend faults [list $name $x $y]
+    }
   }
+  return $faults
 }
+
+proc nets_near {x y radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {round(($x - $radius) * $dbu)}]
+  set x1 [expr {round(($x + $radius) * $dbu)}]
+  set y0 [expr {round(($y - $radius) * $dbu)}]
+  set y1 [expr {round(($y + $radius) * $dbu)}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
 set block [ord::get_db_block]
-foreach name [lsort -unique $faulty] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set rerouted 0
+foreach round {1 2} {
+  set faults [wiring_faults]
+  if {[llength $faults] == 0} {
+    break
   }
-}
-if {[llength $faulty] > 0} {
+  set names {}
+  foreach fault $faults {
+    lassign $fault name x y
+    lappend names $name
+    if {$round > 1} {
+      lappend names {*}[nets_near $x $y 2.0]
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $::env(REPORTS)/eco_wiring_drc.rpt -verbose 0
+  incr rerouted [llength [lsort -unique $names]]
 }
-puts "eco: [llength [lsort -unique $faulty]] nets with wiring faults routed again"
+set faults [wiring_faults]
+puts "eco: $rerouted nets routed again for wiring faults, [llength $faults] faults left"
+if {[llength $faults] > 0} {
+  error "eco: wiring faults left on [lmap fault $faults {lindex $fault 0}]"
+}
 
 # Markers that the repair rounds left
 set markers [mend_markers $::env(REPORTS)/eco_drc.rpt]
