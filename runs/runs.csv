@@ -36,3 +36,7 @@ whole sign-off with --release (release 1.1),0.0413,0.000,0.0069,0,0,23593,88293c
 inc4 synth (four lanes under u_inc; level flow),0.000,0.000,-,-,-,22900,226a72d
 inc4 place (ci-flow and sdc-check pass; signoff --early PARTIAL 4 passed),0.0395,0.000,0.0258,0.0994,-,25159,226a72d
 inc4 route after ECO (flow timing; signoff slack electrical clocks pass; check-ports-routed fails on s_axis_tvalid),0.0383,0.000,0.0100,0,0,25843,226a72d
+inc route after ECO with the synchronizers outside the chains (flow timing),0.0307,0.000,0.0100,0,0,23771,e63a73a
+inc whole sign-off with --record (SIGNOFF PASS 28),0.0366,0.000,0.0085,0,0,23771,e63a73a
+inc4 route after ECO with the synchronizers outside the chains (flow timing),0.0318,0.000,0.0100,0,0,25589,e63a73a
+inc4 whole sign-off with --record (SIGNOFF PASS 28),0.0313,0.000,0.0083,0,0,25589,e63a73a
