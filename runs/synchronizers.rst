@@ -93,8 +93,9 @@ the layouts that ``make layout`` builds from e63a73a. The whole sign-off of
 each, with ``--record``, ended ``SIGNOFF PASS inc: 28 passed`` and
 ``SIGNOFF PASS inc4: 28 passed`` (``runs/signoff-inc.txt``,
 ``runs/signoff-inc4.txt``). ``make checks`` passed 7 of 7 and ``make
-check-views`` 5 of 5 at both levels, and the column of eight ``inc`` copies
-passed its comparison. The figures that moved, against release 1.1 for
+check-views`` 5 of 5 at both levels, and the column of eight copies passed
+its comparison at both levels (``make column`` and ``make column
+LEVEL=inc4``). The figures that moved, against release 1.1 for
 ``inc`` and against the last ``inc4`` layout (routed DEF ``6ce46e25``, of
 which only the drop was signed off):
 
@@ -127,5 +128,4 @@ which only the drop was signed off):
      - not run
      - 19.22 mW
 
-Nothing else was changed to reach these figures. The column was not run on
-``inc4``'s views before this record was written.
+Nothing else was changed to reach these figures.
