@@ -86,9 +86,9 @@ $(COLUMN_DIR)/shift_flat_%/slack.tsv: $(COLUMN_TIMING_INPUTS) $(COLUMN_DIR)/colu
 
 # The sessions run one after another, so that no two hold the column at once.
 .NOTPARALLEL: $(COLUMN_DIR)/column_report.txt
-# The sign-off of the layout whose views the column takes: inc's released record, or the report of the level's
-# own sign-off run (make signoff LEVEL=...), or any run with the slack check given as COLUMN_SIGNOFF
-COLUMN_SIGNOFF ?= $(if $(filter inc,$(LEVEL)),runs/signoff-1.1.txt,$(BUILD)/signoff/$(LEVEL)/report.json)
+# The sign-off of the layout whose views the column takes: the report of the level's own sign-off run (make
+# signoff), or any run with the slack check given as COLUMN_SIGNOFF
+COLUMN_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)/report.json
 
 $(COLUMN_DIR)/column_report.txt: $(foreach run,$(COLUMN_RUNS),$(COLUMN_DIR)/$(run)/slack.tsv) \
   scripts/column_compare.py $(COLUMN_SIGNOFF)
