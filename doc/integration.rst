@@ -6,20 +6,25 @@ in a column. This note is for the owner of that top level. It lists what we
 hand over, how each file is meant to be used, and how far the timing models
 can be trusted. The ports and their meaning are in the *Interface* document,
 the floorplan and clocks in the specification's *Floorplan and clocking* and
-*Clocks, resets and modes*.
+*Clocks, resets and modes*. The four-lane ``inc4`` has the same ports and is
+handed over the same way, and *The four-lane macro* gives its own figures.
 
-We hand over the two-lane layout of release 1.1, which ``make layout`` builds
-from 3362d36 and whose routed DEF has the md5
-``4e52a664b94f6cd325d91a66780eafa5``. It passes the whole sign-off
-(``runs/signoff-1.1.txt``; figures in ``runs/signoff.csv``). Every figure
-below is of that layout, from its sign-off, from ``make views`` and ``make
-check-views``, which passed all five of its checks, or from ``make column``,
-unless it names release 1.0 (the layout of aacc468). What changed for the top
-since release 1.0 is listed at the end. The pin, model
-and clock tables are generated from the views by ``make views`` and included
-from ``doc/views``. The first line of each names the files and the layout that
-it was built from, and ``make check-views`` fails when a copy in
-``doc/views`` differs from the table that it builds.
+We hand over the two-lane layout that ``make layout`` builds from e63a73a,
+whose routed DEF has the md5 ``7d0afe9fd7f65fab1bc0a3f5692ce0cd``. It passes
+the whole sign-off (``runs/signoff-inc.txt``, figures in
+``runs/signoff.csv``), and ``make checks`` and ``make check-views`` pass 7 of
+7 and 5 of 5. Every figure below is of that layout, from its sign-off, its
+checks, ``make views`` or ``make column``, unless it is marked as of release
+1.0 or 1.1 or belongs to ``inc4`` in *The four-lane macro*. Release 1.0 is the
+layout of aacc468 (routed DEF md5 ``532c170e75a0f20303e06899ca07f52a``) and
+release 1.1 the layout of 3362d36 (routed DEF md5
+``4e52a664b94f6cd325d91a66780eafa5``). What changed for the top since release
+1.1 is listed at the end.
+
+The pin, model and clock tables are generated from the views by ``make
+views`` and included from ``doc/views``. The first line of each names the
+files and the layout that it was built from, and ``make check-views`` fails
+when a copy in ``doc/views`` differs from the table that it builds.
 
 The files
 ---------
@@ -101,32 +106,33 @@ Twenty-one input bits are read by no cell (``haddr[1:0]``, ``hsize``,
 Supplies
 --------
 
-The chip's 2% of static drop per rail is shared between the levels, since
-their drops add: each macro may take 1.2% from its M9 straps to its cells, and
+The chip's 2% of static drop per rail is shared between the levels, because
+their drops add. Each macro may take 1.2% from its M9 straps to its cells, and
 the top keeps 0.8% from its bumps to the macros' straps. The block's own drop,
-with every strap held at the supply, is 0.89% on ``VDD`` and 1.01% on ``VSS``
-(sign-off of release 1.1, at SS with the SRAMs counted at 4 and 2 mW), within
-its 1.2%. The top's drop from its bumps to these straps must stay within 0.8%
-on each rail, whatever the block leaves unused.
+with every strap held at the supply, is 0.83% on ``VDD`` and 1.04% on ``VSS``
+(sign-off at SS, with the SRAMs counted at 4 and 2 mW), within its 1.2%. The
+top's drop from its bumps to these straps must stay within 0.8% on each rail,
+whatever the block leaves unused.
 
 The supplies are the block's own M9 straps, 1.6 um wide, which run north to
 south over the whole height: 25 of ``VDD`` centred at 7.91 um and every
 9.54 um after it, 26 of ``VSS`` at 3.14 um and every 9.54 um after it (the pin
 plan lists each). The top continues them across each channel on the same
 tracks, which joins the copies end to end, but joining them there alone is
-far from enough. A copy draws 130 mA at SS (82.0 mW at 0.63 V), about 5.2 mA
-a strap, and a 1.6 um strap of M9 has 0.25 ohm a um, so a strap fed only at
-its two ends drops 27 mV (4.3%) at its middle.
+far from enough. On the testbench's workload at SS a copy takes 82.2 mW, of
+which the SRAMs' 67.74 mW is an estimate. That is 130 mA at 0.63 V, about
+5.2 mA a strap, and a 1.6 um strap of M9 has 0.25 ohm a um, so a strap fed
+only at its two ends drops 27 mV (4.3%) at its middle.
 
 The top must therefore feed every strap along its length from the Pad layer,
 the only layer above M9, which the abstract leaves open. Pad straps of each
 net cross every copy and meet each M9 strap of their net with V9 cuts. Four of
-each net a copy pitch (43.2 um apart) leave 1.9 mV (0.30%) on the M9 between
-two of them for ``VDD`` and 1.8 mV (0.28%) for ``VSS``, scaled from release
-1.0's current. The rest of the top's 0.8%, 0.50% on ``VDD`` and 0.52% on
-``VSS``, is for the Pad straps from the bumps to the crossings, whose width and
-bump pitch the top works out with the kit's Pad resistance. None of this has
-been analysed.
+each net a copy pitch (43.2 um apart) leave 1.8 mV (0.29%) on the M9 between
+two of them for ``VDD`` and 1.8 mV (0.28%) for ``VSS``, with the current
+spread evenly over the straps and along them. The rest of the top's 0.8%,
+0.51% on ``VDD`` and 0.52% on ``VSS``, is for the Pad straps from the bumps
+to the crossings, whose width and bump pitch the top works out with the kit's
+Pad resistance. None of this has been analysed.
 
 Timing with the models
 ----------------------
@@ -138,12 +144,14 @@ its ``set_driving_cell``, since a model counts the clock port's driver into
 every arc. Use them as follows. The copies are named ``u_inc_0`` to
 ``u_inc_7`` here.
 
-* **Mode.** The models are the function mode: ``scan_en`` and ``test_mode`` held at
-  0. Time scan shift at the top flat, with ``inc.v``, ``inc.spef`` and each
-  copy's ``inc_shift.sdc``, as the column was timed (below).
+* **Mode.** The models are the function mode, with ``scan_en`` and
+  ``test_mode`` held at 0. ``scan_en`` also holds every clock gate open, so
+  it must stay low in function mode. Time scan shift at the top flat, with
+  ``inc.v``, ``inc.spef`` and each copy's ``inc_shift.sdc``, as the column
+  was timed (below).
 * **Drivers and loads.** Drive every input from a real cell. The models hold
-  each pin's capacitance (``clk`` 8.0 fF, ``hclk`` 2.4 fF in ``inc_SS.lib``).
-  The tables of the clock pins run over their slew up to 313 ps on ``clk``
+  each pin's capacitance (``clk`` 9.8 fF, ``hclk`` 2.7 fF in ``inc_SS.lib``).
+  The tables of the clock pins run over their slew up to 307 ps on ``clk``
   and 319 ps on ``hclk``, and the check reads them at 50 ps, the slew to
   which the block's own tree is built.
 * **Derates.** Setup and hold tables hold the block's own derates (5% early and
@@ -173,22 +181,26 @@ every arc. Use them as follows. The copies are named ``u_inc_0`` to
 
   A model's reset arc counts from the clock pin of the port gates, while
   the block's bound ignores clock latency, so the reset lines take the port
-  gates' early arrival off the bound: 189.9 ps of ``clk`` and 92.8 ps of
+  gates' early arrival off the bound, 201.2 ps of ``clk`` and 91.9 ps of
   ``hclk`` at SS (*Resets through the models*). The models have no arc from
   an input to an output.
 * **Clocks.** ``clk`` and ``hclk`` are asynchronous in function mode, as in
   the block, and their crossings stay inside it. The minimum period of each
-  clock pin in the models is that of its full-cycle paths inside the block:
-  ``clk`` 853.9 ps at SS, 611.4 at TT and 488.7 at FF, ``hclk`` 1,113.5, 789.8
-  and 607.6 (``inc_CORNER.lib``). The worst setup of the sign-off, +41.3 ps
-  at SS, is inside the fit's divider, and the worst hold, +6.9 ps at FF, on a
-  scan path between two gated groups, both inside the block.
+  clock pin in the models is that of its full-cycle paths inside the block,
+  for ``clk`` 850.9 ps at SS, 615.8 at TT and 490.2 at FF, and for ``hclk``
+  1,149.7, 816.2 and 626.3 (``inc_CORNER.lib``). The worst setup of the
+  sign-off, +36.6 ps at SS, is from the input ``s_axis_tdata[167]`` into the
+  input slice, timed with its port budget (*Port budgets*). The worst hold,
+  +8.5 ps at FF, is inside the block, from the symbol store's write data into
+  an SRAM.
 * **Clock tree.** Each model carries the insertion delay from the clock pin to
   the earliest and latest register or SRAM clock pin (``min_clock_tree_path``
   and ``max_clock_tree_path``). The block's port budgets count from the *mean*
   arrival at its registers, which ``inc_CORNER_clock.tsv`` gives with the
   earliest and latest. Balance the top's registers that talk to a copy to that
-  mean, not to the latest.
+  mean, not to the latest. The checks measure the block's tree from ``clk``
+  over 15,313 clock pins. Its latest pin is at 298.0, 222.3 and 181.5 ps at
+  SS, TT and FF, with 55.2, 43.5 and 39.0 ps of skew.
 
 The clock files give, from the clock pin with 50 ps of slew and the block's
 derates, the mean arrival at the registers (the SRAMs left out, as the port
@@ -245,12 +257,13 @@ Flat timing with the netlist
 
 ``make column`` does all of what follows for eight copies and compares the
 copies with the block alone. Each copy came out equal to the block to the
-hundredth of a ps (setup +35.05 ps at SS, hold +9.40 ps at FF on the router's
-extraction, against sign-off's +41.3 and +6.9, so the router's extraction
-reads hold 2.5 ps better than sign-off's). Eight copies took 3.6 GB and about
-six minutes a corner in the router. Scan shift is timed the same way with each
-copy's ``inc_shift.sdc``, and there too every copy equals the block alone
-(setup +4,700.83 ps at SS, hold +9.40 ps at FF, 12 s a corner).
+hundredth of a ps, with setup +31.33 ps at SS and hold +10.04 ps at FF on the
+router's extraction. Against sign-off's +36.6 and +8.5 ps, the router's
+extraction reads setup 5.2 ps worse and hold 1.6 ps better. Eight copies took
+3.6 GB and six to seven minutes a corner in the router. Scan shift is timed
+the same way with each copy's ``inc_shift.sdc``, and there too every copy
+equals the block alone (setup +4,672.41 ps at SS, hold +10.04 ps at FF, 22 s
+a corner).
 
 * **Netlist.** Read ``inc.v`` once, and give each copy's ports top ports of
   their own. Link from Liberty alone, without the LEFs. With the LEFs read the
@@ -258,10 +271,11 @@ copy's ``inc_shift.sdc``, and there too every copy equals the block alone
   then finds none of a copy's cells. Taps and fillers link as empty boxes.
 * **Parasitics.** ``read_spef -path u_inc_N inc.spef`` does not join a port
   net to the top port that drives or loads it, which left the west inputs
-  1.0 ps optimistic at SS. With unread inputs tied off it refuses the file.
-  Instead, write a copy of ``inc.spef`` for each copy with every name under
-  ``u_inc_N/`` and the port nodes named after the copy's top ports
-  (``scripts/column_spef.py``), and read each at the top without ``-path``.
+  1.0 ps optimistic at SS on the release 1.0 layout. With unread inputs tied
+  off it refuses the file. Instead, write a copy of ``inc.spef`` for each
+  copy with every name under ``u_inc_N/`` and the port nodes named after the
+  copy's top ports (``scripts/column_spef.py``), and read each at the top
+  without ``-path``.
 * **Inner exceptions.** Apply the ``set_max_delay``, ``set_false_path`` and
   ``set_disable_timing`` lines of ``inc_func.sdc`` with ``current_instance
   u_inc_N`` for each copy, but first rename the block's ports in them to the
@@ -274,7 +288,7 @@ copy's ``inc_shift.sdc``, and there too every copy equals the block alone
   ``-reference_pin`` moved to the same register in the copy. One clock on all eight ``clk`` ports (and one on the
   ``hclk`` ports) keeps each copy's own driver and load.
 
-Each of the 16 inner exceptions matched in every copy, the six disabled pins
+Each of the 15 inner exceptions matched in every copy, the five disabled pins
 of the test bypass among them, and ``check_setup`` found no unconstrained
 endpoint. It names the two resets of each copy as inputs without a delay, as
 it does for the block alone, because our constraints leave them unclocked and
@@ -292,21 +306,21 @@ with a consensus term (the reset input or the gate flop). The case analysis of
 the bypass into the logic and the gated ports. Flat timing left those paths
 untimed, because the resets have no input delay, but the models took them as
 the resets' setup arcs and as arcs from ``rst_n`` to ``s_axis_tready`` and
-``m_axis_tvalid`` and from ``hresetn`` to ``hreadyout`` and ``hresp``. The
-889 ps line then read -288.5 ps on ``hresetn`` at SS, against +577.0 ps flat.
-The constraints now disable the bypass inputs on the reset nets (30cda71), and
-the models have neither kind of arc.
+``m_axis_tvalid`` and from ``hresetn`` to ``hreadyout`` and ``hresp``. On
+the release 1.0 layout the 889 ps line then read -288.5 ps on ``hresetn`` at
+SS, against +577.0 ps flat. The constraints now disable the bypass inputs on
+the reset nets (30cda71), and the models have neither kind of arc.
 
 A model's reset arc is then the recovery check at the port gates, counted from
 their clock pin. The block's bound ignores clock latency, so a line that
 restates it at 889 ps leaves the port gates' clock arrival inside the arc and
-reads that much more slack than flat timing, 188.9 ps on ``rst_n`` and
-99.0 ps on ``hresetn`` at SS on the layout of release 1.0. The reset lines above therefore take the early
-arrival at the port gates off the bound. The clock files give it, and the
-clock table above lists it. In the column of eight the lines then give the
-flat slack within 4.0 ps in every copy:
+reads that much more slack than flat timing (188.9 ps on ``rst_n`` and
+99.0 ps on ``hresetn`` at SS on the release 1.0 layout). The reset lines above
+therefore take the early arrival at the port gates off the bound. The clock
+files give it, and the clock table above lists it. In the column of eight the
+lines then give the flat slack within 5.1 ps in every copy:
 
-.. list-table:: Reset bounds of every copy in the column, ps (``make column`` on the release 1.1 layout)
+.. list-table:: Reset bounds of every copy in the column, ps
    :header-rows: 1
 
    * - reset
@@ -316,27 +330,27 @@ flat slack within 4.0 ps in every copy:
      - difference
    * - ``rst_n``
      - SS
-     - +506.98
-     - +510.96
-     - +3.98
+     - +516.87
+     - +521.93
+     - +5.06
    * - ``hresetn``
      - SS
-     - +698.34
-     - +698.79
-     - +0.45
+     - +688.35
+     - +689.06
+     - +0.71
    * - ``rst_n``
      - FF
-     - +692.64
-     - +690.54
-     - -2.10
+     - +696.54
+     - +694.77
+     - -1.77
    * - ``hresetn``
      - FF
-     - +791.88
-     - +788.11
-     - -3.77
+     - +786.39
+     - +782.73
+     - -3.66
 
 The models' other port arcs agree with flat timing of the column within
-0.83 ps at SS and 0.79 ps at FF in every copy.
+1.70 ps at SS and at FF in every copy.
 
 How far the models can be trusted
 ---------------------------------
@@ -352,8 +366,8 @@ paths, the minimum period and the pulse width of each clock pin. It fails on
 any figure more than 10 ps apart, on an arc without a flat figure, on a flat
 path that no arc models, and when any of its steps cannot run.
 
-On the layout of release 1.1 the check passes at all three corners. The first table counts the
-figures compared at each corner, the second gives the largest differences. A
+The check passes at all three corners. The first table counts the figures
+compared at each corner, the second gives the largest differences. A
 difference is the model's figure less flat timing's, so a negative one on
 setup or hold is a model with less slack. The last row gives the most slack
 that a model claims over flat timing on any figure but the clock tree paths,
@@ -372,11 +386,144 @@ seen to fail on the clock gates of the output unit.
 Both sides of the check read the same typical SRAM views, so the agreement
 says nothing about the SRAMs' own timing at SS and FF.
 
+The four-lane macro
+-------------------
+
+``inc4`` is the same core at four lanes. Its top is a wrapper whose instance
+``u_inc`` holds ``inc`` with ``LANES`` set to 4, and it has exactly the ports
+of ``inc``. Everything above holds for it with ``inc4`` in place of ``inc`` in
+the file, cell and library names (``inc4.lef``, ``inc4_SS.lib`` and so on),
+and only the figures differ. We hand over the layout that ``make layout
+LEVEL=inc4`` builds from e63a73a, whose routed DEF has the md5
+``5779c0487998ce85ef47d3fb5040873e``. It passes the whole sign-off
+(``runs/signoff-inc4.txt``), and ``make checks`` and ``make check-views``
+pass 7 of 7 and 5 of 5 at this level. ``make views LEVEL=inc4`` writes the
+views into ``build/inc4/views``, and the tables of this section are included
+from ``doc/views/inc4``.
+
+The pin rule is that of ``inc``. The 538 signal pins sit in the same groups
+on the same edges and layers, none on the north edge, and every
+``m_axis_tdata`` pin faces the ``s_axis_tdata`` pin of its index. The outline
+is larger, so the offsets move, and the M9 straps keep their width and pitch
+but start the other way round, with ``VDD`` nearest the west edge.
+
+.. list-table:: ``inc4`` against ``inc``, in um
+   :header-rows: 1
+
+   * - figure
+     - ``inc``
+     - ``inc4``
+   * - die, width and height
+     - 247.212 x 165.51
+     - 257.742 x 172.53
+   * - signal pins, west, east and south
+     - 267, 147, 124
+     - 267, 147, 124
+   * - ``VDD`` straps, first centre and pitch
+     - 25, 7.910 and 9.540
+     - 27, 3.662 and 9.540
+   * - ``VSS`` straps, first centre and pitch
+     - 26, 3.140 and 9.540
+     - 27, 8.432 and 9.540
+   * - copy pitch and channel in a column of eight
+     - 172.8 and 7.29
+     - 181.44 and 8.91
+
+The copy pitch is derived as in *Placing the copies*. Here 172.53 + 4.66 um
+rounds up to 21 times 8.64 um, and the channel holds 33 rows.
+
+.. include:: views/inc4/pins.rst
+
+The scan chains are 16 of 1,112 or 1,113 flops with 4 lockup latches, and
+the seven synchronizers stay outside them.
+
+Sign-off gives ``inc4`` a static drop of 0.53% on ``VDD`` and 0.99% on
+``VSS`` at SS, within the macro's 1.2%. On the workload at SS the block takes
+86.82 mW, 19.22 mW of it in the standard cells (clock tree 4.30, flops 10.40
+and logic 4.52 mW) and 67.61 mW in the SRAMs, which is an estimate as for
+``inc``. That is 138 mA at 0.63 V, or 5.1 mA on each of the 27 straps of a
+net. With four Pad straps of each net a copy pitch (45.36 um apart), as
+*Supplies* asks, the M9 between two of them drops 1.9 mV (0.30%) on either
+rail, and 0.50% of the top's 0.8% is left for the Pad straps.
+
+The worst setup of the sign-off, +31.3 ps at SS, is from the input
+``s_axis_tdata[101]`` into the input slice, and the worst hold, +8.3 ps at FF,
+is on a scan path inside the output unit. The models give the clock pins
+these figures:
+
+.. list-table:: Clock pins in the ``inc4`` models
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``hclk``
+   * - capacitance, fF (``inc4_SS.lib``)
+     - 6.6
+     - 3.2
+   * - slew covered by the tables, ps (``inc4_SS.lib``)
+     - 314
+     - 319
+   * - minimum period at SS, TT and FF, ps
+     - 856.9, 614.8, 487.8
+     - 1,114.1, 792.2, 610.4
+
+The checks measure the tree from ``clk`` over 17,559 clock pins. Its latest
+pin is at 304.6, 230.6 and 192.7 ps at SS, TT and FF, with 67.7, 55.6 and
+51.9 ps of skew. The reset lines of *Timing with the models* take the port
+gates' arrival from ``inc4_CORNER_clock.tsv``, 210.2 ps of ``clk`` and
+95.2 ps of ``hclk`` at SS.
+
+.. include:: views/inc4/clocks.rst
+
+``make check-views LEVEL=inc4`` compares the ``inc4`` models with flat timing
+of ``inc4.v`` and ``inc4.spef`` as described in *How far the models can be
+trusted*. It passes at all three corners, and the largest difference is
+0.92, 0.99 and 1.21 ps at SS, TT and FF.
+
+.. include:: views/inc4/models.rst
+
+``make column LEVEL=inc4`` stacks eight copies (``u_inc4_0`` to ``u_inc4_7``)
+at the pitch above and times them as *Flat timing with the netlist*
+describes, and it passes its comparison. Every copy equals ``inc4`` alone to
+the hundredth of a ps, and each of its 17 inner exceptions matched in every
+copy. The models' port arcs other than the resets agree with flat timing of
+the column within 0.64 ps at SS and 0.57 ps at FF. Eight copies took 3.9 GB
+and about ten minutes a corner in the router.
+
+.. list-table:: Column of eight ``inc4``, the same in every copy, ps
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup at SS, hold at FF, function mode
+     - +28.30
+     - +10.05
+   * - the same in scan shift
+     - +4,496.81
+     - +10.05
+   * - ``rst_n`` bound, flat
+     - +492.39
+     - +685.17
+   * - ``rst_n`` bound, models less flat
+     - +3.23
+     - -2.49
+   * - ``hresetn`` bound, flat
+     - +642.61
+     - +762.81
+   * - ``hresetn`` bound, models less flat
+     - +1.27
+     - -3.30
+
+Against sign-off's +31.3 and +8.3 ps, the router's extraction reads setup
+3.0 ps worse and hold 1.7 ps better.
+
 What the top must still check
 -----------------------------
 
-* Hold at the top, flat. Each copy has +6.9 ps at FF in sign-off, and flat
-  timing inside a larger design can read a few ps worse than the block alone.
+* Hold at the top, flat. Each copy has +8.5 ps at FF in sign-off (``inc4``
+  +8.3 ps), and flat timing inside a larger design can read a few ps worse
+  than the block alone.
 * Its reset distribution to every copy, with the reset lines of each corner.
   The port gates' arrival differs by corner, so each corner's lines take it
   from that corner's clock file.
@@ -384,46 +531,60 @@ What the top must still check
 * Its supply drop from the bumps to the M9 straps, within 0.8% on each
   rail, with the Pad straps that *Supplies* asks for.
 * Timing with its own extraction. The column was timed with the router's
-  parasitics of each copy, and sign-off's extraction gave the block 1.9 ps
-  more setup slack.
+  parasitics of each copy, and sign-off's extraction gave the block 5.2 ps
+  more setup slack and 1.6 ps less hold slack (``inc4`` 3.0 and 1.7 ps).
 * DRC and LVS with the SRAMs' real layouts and the SRAMs' timing at SS and FF,
   since the kit ships black boxes and a typical view only.
 
-What changed since release 1.0
+What changed since release 1.1
 ------------------------------
 
-Release 1.0 handed over the layout of aacc468. Release 1.1 adds clock gates
-to cut the standard cells' power and keeps the function, the ports, the pin
-plan, the outline and the constraints' budgets. For the top:
+The layouts were built again from the scan stage on because the seven
+synchronizers (every ``inc_sync`` and ``inc_reset_sync``) are now plain flops
+outside the scan chains. In release 1.1 the ten flops of the five
+clock-crossing synchronizers were scan flops in chains (run record
+*Synchronizers outside the scan chains*). The chains therefore hold other
+flops than before, 16 chains of 972 flops each with 2 lockup latches, where
+release 1.1 had 972 or 973, so scan patterns must be generated from this
+``inc.v`` and not from that of release 1.1. The function, the ports, the
+outline, the pin tables and the port budgets are those of release 1.1.
+``inc4`` is handed over for the first time (*The four-lane macro*).
 
-* **Power.** On the testbench's workload at SS the standard cells take
-  14.31 mW instead of 24.75 (clock tree 3.05, flops 7.96 and logic 3.31 mW),
-  and the block 82.04 mW instead of 92.52, of which the SRAMs' 67.73 mW is an
-  estimate as before. The static drop fell to 0.89% on ``VDD`` and 1.01% on
-  ``VSS``. Since release 1.1 the limits split the chip's 2% as 1.2% for each
-  macro and 0.8% for the top (see *Supplies*).
-* **Clock tree.** 26 new clock gates (45 in all) sit at the roots of the fit,
-  the peak locator, the SRAMs' read capture, the symbol store's write data and
-  five groups of the transform engine, and 10,623 flops now hang below a gate.
-  The tree from ``clk`` reaches every register and SRAM clock pin within
-  296 ps at SS, 221 ps at TT and 183 ps at FF, with 67, 51 and 46 ps of skew.
-  The SRAM clock pins stay on the ungated tree. ``scan_en`` now also holds
-  every gate open in scan shift, and must stay low in function mode, as
-  before. The pin capacitance of ``clk`` rose from 6.9 to 8.0 fF.
-* **Margins.** Hold at FF fell from +9.4 to +6.9 ps, because the gated
-  branches part from the others near the root. Setup at SS rose from +32.7 to
-  +41.3 ps.
-* **Views.** Every view was written again from the new layout. The pins and
-  the abstract are unchanged. The models' port arcs agree with flat timing
-  within 3.51, 2.69 and 2.10 ps at SS, TT and FF (2.28, 1.93 and 1.90 at
-  release 1.0).
-* **Resets.** The function mode's constraints disable the test bypass on the
-  reset nets (30cda71), so the models lost the resets' paths through it: 630
-  setup and 630 hold figures a corner where there were 634, and no
-  input-to-output arc where there were 16. The clock files gained the port
-  gates' early arrival, and the reset lines take it off their bound, so that
-  they give the slack of flat timing (*Resets through the models*).
-* **Scan shift** of the column is timed flat, and every copy equals the block
-  alone (``runs/column.rst``).
-* **Notes.** The pin, model and clock tables are generated from the views and
-  held to them by ``make check-views``.
+The figures that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - now
+   * - setup at SS, hold at FF (sign-off)
+     - +41.3 ps, +6.9 ps
+     - +36.6 ps, +8.5 ps
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.89%, 1.01%
+     - 0.83%, 1.04%
+   * - power on the workload at SS, block and standard cells
+     - 82.04 mW, 14.31 mW
+     - 82.20 mW, 14.46 mW
+   * - latest clock pin from ``clk`` at SS, TT and FF
+     - 296, 221, 183 ps
+     - 298.0, 222.3, 181.5 ps
+   * - clock skew at SS, TT and FF
+     - 67, 51, 46 ps
+     - 55.2, 43.5, 39.0 ps
+   * - pin capacitance of ``clk`` and ``hclk`` (``inc_SS.lib``)
+     - 8.0 fF, 2.4 fF
+     - 9.8 fF, 2.7 fF
+   * - minimum period of ``clk`` and ``hclk`` at SS
+     - 853.9 ps, 1,113.5 ps
+     - 850.9 ps, 1,149.7 ps
+   * - port gates' early arrival at SS, ``clk`` and ``hclk``
+     - 189.9 ps, 92.8 ps
+     - 201.2 ps, 91.9 ps
+   * - models against flat timing at SS, TT and FF, largest
+     - 3.51, 2.69, 2.10 ps
+     - 3.94, 2.74, 2.21 ps
+   * - column, each copy's setup at SS and hold at FF
+     - +35.05 ps, +9.40 ps
+     - +31.33 ps, +10.04 ps
