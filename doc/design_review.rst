@@ -340,7 +340,7 @@ and rows Q1 to Q4 from a review of release 1.1 as released.
      - With the whole 2% of static drop for each macro, the four-lane layout of b33df48 (1.77%) would leave the top 0.23%.
      - medium
      - Each macro's share is 1.2% in both limits files, and the top keeps 0.8%. The integration notes give the split for both levels.
-     - sign-off ``ir`` of both levels: ``inc`` 0.89% and 1.01% against the new limits (``runs/signoff-inc-1.2-limits.txt``), ``inc4`` in its whole sign-off (``runs/signoff-inc4.txt``)
+     - sign-off ``ir`` of both levels against the new limits: ``inc`` 0.89% and 1.01% on the release 1.1 layout (``runs/signoff-inc-1.2-limits.txt``), and on the layouts of e63a73a ``inc`` 0.83% and 1.04% and ``inc4`` 0.53% and 0.99% in their whole sign-off (``runs/signoff-inc.txt``, ``runs/signoff-inc4.txt``)
    * - DD4
      - A gate enabled by iteration number would leave iteration 1's new impulses out of buffer A and never write the list of a symbol that stops after one iteration. The gating and port checks ran at two lanes, where this logic is not built.
      - medium
@@ -359,7 +359,7 @@ and rows Q1 to Q4 from a review of release 1.1 as released.
    * - Q2
      - The specification planned the SRAM clock pins about 25 ps ahead of their channel flops, while the release 1.1 layout gave 18.3 ps at SS and 14.8 ps at FF.
      - medium
-     - For ``inc`` the specification restates the lead from the routed figures against the channel flops (24.6, 21.1 and 19.3 ps at SS, TT and FF); the 18.3 and 14.8 ps were against the mean of all registers. ``inc4`` sizes the SRAM clock buffers for 25 ps at FF, where the SRAMs' hold is checked.
+     - For ``inc`` the specification restates the lead from the routed figures against the channel flops, 24.6, 21.1 and 19.3 ps at SS, TT and FF on the release 1.1 layout and 24.9, 18.4 and 14.9 ps on the layout of e63a73a; the 18.3 and 14.8 ps were against the mean of all registers. ``inc4`` sizes the SRAM clock buffers for 25 ps at FF, where the SRAMs' hold is checked.
      - ``make hold-buffers`` (lead table); ``make checks LEVEL=inc4`` (clock tree); sign-off ``slack`` of both levels (SRAM input hold)
    * - Q3
      - The integration notes gave the top 1.11% and 0.99%, the remainder of a 2% that the block could take whole.

@@ -655,8 +655,9 @@ cut or padded to meet either figure. The planned size is now:
 - after synthesis, 61,853 standard cells (15,570 of them registers and 45
   clock gates, 8,657.7 um2) and the ten SRAMs, from the gated RTL of
   release 1.1 (61,533 cells and 8,605.2 um2 at release 1.0)
-- after routing, 76,949 standard cells besides taps and fill, in the layout
-  of release 1.1 (74,921 in the layout of aacc468 at release 1.0)
+- after routing, 77,109 standard cells besides taps and fill, in the layout
+  that e63a73a builds (routed DEF md5 ``7d0afe9f``), against 76,949 in that
+  of release 1.1 and 74,921 in that of aacc468 at release 1.0
 
 The table below shows where the synthesized cells go, by top-level instance.
 ``make cell-count`` writes it from the netlist whose MD5 its first line gives,
@@ -679,13 +680,15 @@ write words of every macro and the word flags of buffer A. The fit takes
 9,009, with most of its 3,222 registers in its result and store FIFOs. A
 quarter of all cells are registers.
 
-The layout adds the cells below to those of synthesis, each kind in a row of
-its own, and 1,410 fewer cells remain in the units, as repair drops buffers
-and remaps gates. ``make cell-count-routed`` writes the table from the routed
-netlist. There are 9,089 hold buffers, 6,516 cells of timing and slew repair,
-654 clock tree buffers, 245 port buffers and two scan lockup latches. The
-5,657 taps and end caps and the 567,467 fill cells are listed below the total
-and not counted in it.
+The layout adds the cells of the table below to those of synthesis, each kind
+in a row of its own, and fewer cells remain in the units, as repair drops
+buffers and remaps gates. ``make cell-count-routed`` writes the table from the
+routed netlist. The copy here is still that of the release 1.1 layout (netlist
+md5 ``e6b90829``), with 9,089 hold buffers. The same script on the routed
+netlist of e63a73a gives 8,805 hold buffers, 7,004 cells of timing and slew
+repair, 723 clock tree buffers, 246 port buffers and two scan lockup latches,
+and 1,524 fewer cells in the units than after synthesis. Its 5,657 taps and
+end caps and 567,250 fill cells are not counted in the total.
 
 .. include:: sizes/cells_routed.rst
 
@@ -760,12 +763,17 @@ Over each SRAM, M8 straps 1.5 um wide at a 5 um pitch lie over the macro's M4
 supply stripes. Each stack from a stripe to a strap is six cuts wide, the most
 that the 640 nm limit on an M7 pad's width allows, and has a single V5 cut,
 so the stacks are repeated every 1.2 um along each stripe. With the SRAMs
-counted at 4 and 2 mW, the worst static drop is 1.06% on VDD, at the west edge, and 1.17% on VSS, in the
-channel between the transform buffers ``u_buf_a_hi`` and ``u_buf_b_hi``
-(sign-off of the layout of aacc468). The run record *Supply grid for the SRAMs
-and the channels* has the grid before it, which dropped 1.68% and 1.78% on the
-layout of d3177a3. With the clock gates of release 1.1 the drop is 0.89% on
-VDD and 1.01% on VSS (sign-off of the release 1.1 layout). The chip's 2% is
+counted at 4 and 2 mW, the worst static drop is 0.83% on VDD and 1.04% on VSS
+in the layout that e63a73a builds (sign-off of routed DEF md5 ``7d0afe9f``,
+run record *Synchronizers outside the scan chains*). The worst VDD point
+(5.2 mV) is at the core's east edge, low in the logic band, and the worst VSS
+point (6.55 mV) lies in the strip west of the observation table, 2.2 um from
+the band (the sign-off's voltage files). This grid first gave 1.06% on VDD, at
+the west edge, and 1.17% on VSS, in the channel between the transform buffers
+``u_buf_a_hi`` and ``u_buf_b_hi``, on the layout of aacc468 at release 1.0,
+and 0.89% and 1.01% with the clock gates of release 1.1. The run record
+*Supply grid for the SRAMs and the channels* has the grid before it, which
+dropped 1.68% and 1.78% on the layout of d3177a3. The chip's 2% is
 shared between the levels, since their drops add: each macro may take 1.2%
 and the top keeps 0.8% for its own drop from the bumps to the straps.
 
@@ -775,12 +783,13 @@ ahead of its channel flops, the flops that launch into its inputs, because the
 SRAMs hold their inputs for 50 ps at every corner and each picosecond of lead
 saves a picosecond of hold buffers on them. The tree stage sizes each SRAM's
 own clock buffer for a lead of 25 ps at SS. The lead is a difference of clock buffer delays, so
-it shrinks with them towards FF, where the SRAMs' hold binds. In the release
-1.1 layout it is 24.6 ps at SS, 21.1 ps at TT and 19.3 ps at FF on average
-over the ten SRAMs, and 16.2 to 24.2 ps at FF (``make hold-buffers`` on
-sign-off's extraction, run record *Hold buffers of release 1.1*). The SRAM
-inputs carry 689 hold buffers, and a lead of 25 ps at FF would leave about 106 needed instead of 344. Port delays count from the mean
-clock arrival at the registers.
+it shrinks with them towards FF, where the SRAMs' hold binds. In the layout
+that e63a73a builds (routed DEF md5 ``7d0afe9f``) it is 24.9 ps at SS,
+18.4 ps at TT and 14.9 ps at FF on average over the ten SRAMs, and 9.5 to
+18.1 ps at FF (``make hold-buffers`` on sign-off's extraction, read as in the
+run record *Hold buffers of release 1.1*). The SRAM inputs carry 1,029 hold
+buffers, of which about 698 are needed, and a lead of 25 ps at FF would leave
+about 105. Port delays count from the mean clock arrival at the registers.
 
 Clock gating
 ------------
