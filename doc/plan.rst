@@ -1065,42 +1065,55 @@ symbol with an empty list.
 The four-lane layout of b33df48, built before the clock gates and before the
 supply grid of the run record *Supply grid for the SRAMs and the channels*,
 passed the whole sign-off in this outline against the limits of its time (run
-record *First routed layout*). Of the figures in the table below, all but the
-static drop also meet the limits of ``inc4``. The run records give no clock
-insertion or skew, SLVT share, port register distance or timing model
-comparison for b33df48, which ``make checks`` and ``make check-views`` measure
-for ``inc``, and b33df48 had no clock gates. These figures of ``inc4``, and
-its gated clock tree, will be measured on its own gated layout.
+record *First routed layout*). Of its figures in the table below, all but
+the static drop also meet the limits of ``inc4``. The run records give no
+clock insertion or skew, SLVT share, port register distance or timing model
+comparison for b33df48, and b33df48 had no clock gates.
 
-.. list-table:: Sign-off of the four-lane layout of b33df48
+The gated layout that e63a73a builds (routed DEF md5 ``5779c048``) passed the
+whole sign-off against the limits of ``inc4`` (run record *Synchronizers
+outside the scan chains*), with the figures of the last column. ``make
+checks`` and ``make check-views`` pass on it as well, with 304.6 ps of clock
+insertion and 67.7 ps of skew at SS among their figures.
+
+.. list-table:: Sign-off of the four-lane layouts
    :header-rows: 1
 
    * - figure
      - b33df48
+     - e63a73a
      - ``inc4`` limit
    * - setup, worst at SS
      - +26.5 ps
+     - +31.3 ps
      - 0
    * - hold, worst at FF
      - +9.5 ps
+     - +8.3 ps
      - 0
    * - static drop, VDD and VSS
      - 1.77%, 1.59%
+     - 0.53%, 0.99%
      - 1.2% each
    * - power on the workload at SS
      - 97.6 mW
+     - 86.8 mW
      - no goal
    * - symbol interval on the workload
+     - 21,907 cycles
      - 21,907 cycles
      - 23,500
    * - latency, three iterations of four peaks (``latency`` run)
      - 22,364 cycles
+     - 22,364 cycles
      - 23,000
    * - die area
+     - 44,468 um2
      - 44,468 um2
      - 44,469 um2
    * - standard cells routed
      - 91,176
+     - 87,522
      - 100,000
 
 Outline
@@ -1134,7 +1147,9 @@ own outline.
 The routed layout of b33df48 had 91,176 standard cells against the limit of
 100,000. At two lanes the gates of release 1.1 added 2,028 routed cells,
 most of them hold buffers (74,921 in the layout of aacc468, 76,949 in that of
-release 1.1), so we estimate about 93,000 for the gated ``inc4``.
+release 1.1), so we estimated about 93,000 for the gated ``inc4``. Its
+layout of e63a73a has 87,522, with 3,324 hold buffers where ``inc`` has 8,805
+(``make cell-count-routed`` on both routed netlists).
 
 Macro band, logic band and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1153,19 +1168,20 @@ stands 5.292 um further east than in ``inc``. The band keeps its 84 um
 against the north edge, so the 26 rows that the taller core adds all go to
 the logic band below it, which grows from 79.35 to 86.37 um.
 
-In the release 1.1 layout the registers of lane 0 lie between x 100 and
-154 um and those of lane 1 between 178 and 208 um (middle 80% of each), low
-in the logic band under the second symbol store bank and buffers A and B
-(x 84 to 227 um in that layout). The flow sets no placement region for any
-unit at either level, and global placement spreads all cells to the same
-target density of 0.60. We expect lanes 2 and 3 to settle beside lanes 0 and
-1, under buffers A and B, which span x 137.222 to 232.614 um in ``inc4``, and
-the placed layout of ``inc4`` will show where they went. The four-lane
-synthesis has 1,873 um2 more cells than the one that sized ``inc``. The larger
-core adds 3,514.3 um2 outside the macros, computed from the two outlines:
-2,629.7 um2 in the logic band, which is 7.02 um taller and 10.53 um wider, and
-884.5 um2 in the strips beside the band. About 670 um2 of the logic band's
-gain lies under buffers A and B.
+In the ``inc`` layout of e63a73a the registers of lane 0 lie between x 101
+and 153 um and those of lane 1 between 177 and 207 um (middle 80% of each, from
+the routed DEF), much as in release 1.1, low in the logic band under the second
+symbol store bank and buffers A and B (x 84 to 227 um). The flow sets no
+placement region for any unit at either level, and global placement spreads
+all cells to the same target density of 0.60. In the ``inc4`` layout of
+e63a73a the registers of lanes 2 and 3 lie between x 167 and 192 um and
+between 182 and 224 um, next to lane 0 (166 to 231 um) under buffers A and B,
+which span x 137.222 to 232.614 um, and lane 1 lies between 127 and 163 um,
+partly west of them. The four-lane synthesis has 1,873 um2 more cells than
+the one that sized ``inc``. The larger core adds 3,514.3 um2 outside the
+macros, computed from the two outlines: 2,629.7 um2 in the logic band, which
+is 7.02 um taller and 10.53 um wider, and 884.5 um2 in the strips beside the
+band. About 670 um2 of the logic band's gain lies under buffers A and B.
 
 The pins follow the plan of ``inc`` on the larger die. The 267 west pins are
 spread evenly from y = 3.08 to 85.45 um, the logic band's height less 2 um at
@@ -1193,10 +1209,10 @@ the R180 macros by 0.038 to 0.050 um, which the grid stage rejects.
 The M9 straps are therefore placed from the band's west edge, so that every
 strap keeps its place and its net among the macros in any outline. In ``inc``
 the first VSS strap east of the band's west edge is centred 2.402 um east of
-it (x = 22.22 against 19.818 um in the release 1.1 layout). That position,
-brought back towards the core's west edge in whole pitches, gives the offset
-of the first VSS strap below, with ``w`` the distance from the core's west
-edge to the band. The VSS straps repeat every 9.54 um, and each VDD strap
+it (x = 22.22 against 19.818 um in the layouts of release 1.1 and e63a73a).
+That position, brought back towards the core's west edge in whole pitches,
+gives the offset of the first VSS strap below, with ``w`` the distance from
+the core's west edge to the band. The VSS straps repeat every 9.54 um, and each VDD strap
 stands 4.77 um east of a VSS strap. When the offset is more than half the
 pitch, a VDD strap also fits 4.77 um west of the first VSS strap, and the grid
 has it, so the west strip does not lose a strap.
@@ -1287,25 +1303,31 @@ strap, VDD at x = 3.662 um, and 6.55 um from a VSS strap, where ``inc`` has
 VSS at 1.26 um and VDD at 6.03 um. The last strap, VSS at x = 256.472 um,
 lies across the core's east edge (x = 256.662 um), and the nearest VDD strap
 is 4.16 um inside it. In ``inc`` the east edge is 3.69 um from VSS and
-8.46 um from VDD. The worst
-VDD point of release 1.0 was at the west edge (*Floorplan and clocking*),
-which now has a VDD strap nearer than in ``inc``. Without the added strap the
-nearest VDD strap would be 11.32 um away.
+8.46 um from VDD. The worst VDD point of ``inc`` was at the west edge at
+release 1.0 and is at the east edge in the layout of e63a73a (*Floorplan and
+clocking*), and ``inc4`` has a VDD strap nearer to both edges. Without the
+added strap the nearest VDD strap to the west edge would be 11.32 um away.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
 The lead of *Floorplan and clocking* is there for the SRAMs' input hold at
 FF, so ``inc4`` sizes each SRAM's clock buffer for 25 ps at FF, where
-``inc`` sizes it at SS. Where the fastest size still leaves the lead short,
-the buffer takes its clock from one stage higher in the tree, as seven of the
-ten do in the layout of 9cd5aa2. A lead follows the corner's cell delays, so
-no buffer gives 25 ps at both corners. In that layout the SRAMs lead their
-channel flops by 25.1 ps at FF (20.0 to 28.5 ps) and by 43.6 ps at SS (36.6 to
-52.7 ps), means from the flow's last report. The SRAM clock pins are then the
-earliest sinks at every corner, and the project's clock tree check gives
-71.8 ps of skew at SS against the limit of 80 ps, where ``inc4``'s first
-layout had 56.2 ps.
+``inc`` sizes it at SS. A lead follows the corner's cell delays, so no buffer
+gives 25 ps at both corners. Each buffer stays on its own leaf. The tree stage
+can also move a buffer that stays short one stage up the tree
+(``sram_clock_lead_taps``), but in ``inc4`` that put a BUFx16f leaf at the
+west edge of a channel, 6 um from its VSS strap, and took the static drop on
+VSS to 1.38% (d6ff236), so the level leaves it off.
+
+In the layout that e63a73a builds (routed DEF md5 ``5779c048``) the SRAMs
+lead their channel flops by 17.3 ps at FF, 22.5 ps at TT and 31.8 ps at SS on
+average, and by 7.5 to 23.1 ps at FF, so all ten stay short of 25 ps there
+(``make hold-buffers LEVEL=inc4`` on sign-off's extraction). The SRAM inputs
+carry 815 hold buffers, of which about 437 are needed, and a lead of 25 ps at
+FF would leave about 191. The SRAM clock pins are the earliest sinks at every
+corner, and the project's clock tree check gives 67.7 ps of skew at SS against
+the limit of 80 ps (``make checks LEVEL=inc4``).
 
 Schedule at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1520,6 +1542,10 @@ b33df48's standard cells as the rest of its 97.59 mW.
      - 85 to 87
      - 67.8
      - 17 to 19.5
+   * - ``inc4``, gated, e63a73a (measured)
+     - 86.82
+     - 67.61
+     - 19.22
 
 Four lanes add 5.1 mW to the standard cells. The gates of release 1.1 took
 42% off them, and the same share at four lanes would give 17.2 mW. If the
@@ -1536,9 +1562,10 @@ two, and the transforms take 17,490 of the 21,907 cycles of a ``workload``
 symbol (80%). These gates saved about 3.1 mW of the 10.44 mW at two lanes
 (``u_transform`` in the run record *Standard-cell power on the workload*).
 Part of that saving will be lost at four lanes, which can take the standard
-cells above 19.5 mW. Only the power check of the gated ``inc4`` layout
-settles the figure. The level has no goal for it, and the upper half of the
-range is above the 18.5 mW goal of ``inc``.
+cells above 19.5 mW. The power check in the sign-off of the gated ``inc4``
+layout of e63a73a measured 19.22 mW in the standard cells and 86.82 mW in all,
+in the upper half of the range. The level has no goal for it, and the figure
+is above the 18.5 mW goal of ``inc``.
 
 Static drop
 ~~~~~~~~~~~
@@ -1571,6 +1598,10 @@ checks its static drop against 1.2% on each rail.
      - after it
      - 0.89%
      - 1.01%
+   * - ``inc``, e63a73a
+     - after it
+     - 0.83%
+     - 1.04%
    * - b33df48, four lanes
      - before it
      - 1.77%
@@ -1579,6 +1610,10 @@ checks its static drop against 1.2% on each rail.
      - after it, straps placed from the band
      - 0.82% (estimate)
      - 0.96% (estimate)
+   * - ``inc4``, e63a73a
+     - after it, straps placed from the band
+     - 0.53%
+     - 0.99%
 
 The 1.77% of b33df48 fails the new limit, but it was measured with the grid
 that had one stack at each meeting of an M8 strap with an SRAM's supply
@@ -1589,14 +1624,22 @@ the new grid brought 1.68% and 1.78% down to 0.92% and 1.24% (d3177a3 to
 to 0.89% and 1.01% on the same grid, factors of 0.84 and 0.86, which gives
 our estimate for ``inc4``, 0.82% on VDD and 0.96% on VSS.
 
-The factors carry over because every M9 strap of ``inc4`` keeps its place and
-net among the macros, so each channel holds two VDD straps and one VSS strap
-as in the two-lane layouts. In the release 1.1 layout the worst VSS point
-(6.4 mV) was in the channel between ``u_bank1_lo`` and ``u_bank1_hi``, 4.7 um
-from that channel's VSS strap, and the worst VDD point (5.6 mV) in the logic
-band below ``u_bank1_hi`` (the sign-off's voltage files). The gating factors
-assume, like the power estimate, that the gates save at four lanes what they
-saved at two. Without any saving the figures would be those
-before gating. The estimate rests on ratios taken from two-lane layouts, and
-the run record of b33df48 gives only its percentages, not where its worst
-points were, so only the sign-off's ``ir`` check of ``inc4`` settles it.
+We took the factors to carry over because every M9 strap of ``inc4`` keeps its
+place and net among the macros, so each channel holds two VDD straps and one
+VSS strap as in the two-lane layouts. In the release 1.1 layout the worst VSS
+point (6.4 mV) was in the channel between ``u_bank1_lo`` and ``u_bank1_hi``,
+4.7 um from that channel's VSS strap, and the worst VDD point (5.6 mV) in the
+logic band below ``u_bank1_hi`` (the sign-off's voltage files). The gating
+factors assumed, like the power estimate, that the gates save at four lanes
+what they saved at two. The run record of b33df48 gives only its percentages,
+not where its worst points were.
+
+The sign-off of the ``inc4`` layout of e63a73a (routed DEF md5 ``5779c048``)
+measured 0.53% on VDD and 0.99% on VSS, against the estimate of 0.82% and
+0.96%. Its worst VSS point (6.26 mV) is in the channel between ``u_buf_a_lo``
+and ``u_buf_b_lo``, 4.9 um from that channel's VSS strap, and its worst VDD
+point (3.34 mV) in the logic band below ``u_buf_b_lo`` (the sign-off's voltage
+files). The worst VDD point of the ``inc`` layout of e63a73a lies at the
+core's east edge (*Floorplan and clocking*), which in ``inc4`` has a VDD strap
+4.16 um away instead of 8.46 um (*Supply grid*). Why the VDD drop came out
+well below the estimate was not analysed further.
