@@ -683,12 +683,11 @@ quarter of all cells are registers.
 The layout adds the cells of the table below to those of synthesis, each kind
 in a row of its own, and fewer cells remain in the units, as repair drops
 buffers and remaps gates. ``make cell-count-routed`` writes the table from the
-routed netlist. The copy here is still that of the release 1.1 layout (netlist
-md5 ``e6b90829``), with 9,089 hold buffers. The same script on the routed
-netlist of e63a73a gives 8,805 hold buffers, 7,004 cells of timing and slew
-repair, 723 clock tree buffers, 246 port buffers and two scan lockup latches,
-and 1,524 fewer cells in the units than after synthesis. Its 5,657 taps and
-end caps and 567,250 fill cells are not counted in the total.
+routed netlist of e63a73a, and ``make check-cell-count-routed`` fails when the
+copy here is stale. The layout adds 8,805 hold buffers, 7,004 cells of timing
+and slew repair, 723 clock tree buffers, 246 port buffers and two scan lockup
+latches, and leaves 1,524 fewer cells in the units than after synthesis. Its
+5,657 taps and end caps and 567,250 fill cells are not counted in the total.
 
 .. include:: sizes/cells_routed.rst
 
@@ -1431,8 +1430,8 @@ writer and the early stop.
 
 .. include:: sizes/inc4/cells_by_unit.rst
 
-The routed layout adds the port buffers, the clock tree, the repair and the
-hold buffers.
+The routed layout of e63a73a adds the port buffers, the clock tree, the repair
+and the hold buffers.
 
 .. include:: sizes/inc4/cells_routed.rst
 
