@@ -129,3 +129,27 @@ which only the drop was signed off):
      - 19.22 mW
 
 Nothing else was changed to reach these figures.
+
+DRC windows
+-----------
+
+Beside the sign-off's own draw, four more draws ran on each layout, with
+``signoff run signoff/LEVEL.toml --only drc --seed N -j 4 --out
+build/signoff-drc-LEVEL-N`` for N of 4 to 7, and ``scripts/drc_windows.py``
+counted the windows (``--columns 26 --rows 18`` for ``inc4``). No draw found a
+marker. The windows that none of them checked are listed in
+``runs/drc-windows-left-inc.txt`` and ``runs/drc-windows-left-inc4.txt``.
+
+.. code-block:: text
+
+   level  draw  windows   new  covered
+   inc       0       85    85       85
+   inc       4       85    56      141
+   inc       5       85    36      177
+   inc       6       85    26      203
+   inc       7       85    16      219 of 425
+   inc4      0       94    94       94
+   inc4      4       94    59      153
+   inc4      5       94    45      198
+   inc4      6       94    29      227
+   inc4      7       94    27      254 of 468
