@@ -329,7 +329,7 @@ Requests that meet
    * - ``APPLY`` while the engine is processing a symbol
      - the copy is staged and becomes the shadow on the ``clk`` edge after the engine hands that symbol to the output unit, so every symbol is processed with one configuration; ``APPLY`` reads 0 a few ``hclk`` cycles later, while that symbol is still being sent
    * - ``hresetn`` low while a staged copy waits
-     - the staged copy is dropped. It is kept if it becomes the shadow on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. A symbol that waits behind another starts, and a staged copy becomes the shadow, on the ``clk`` edge eight edges before the one on which the previous symbol's first beat is taken. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
+     - the staged copy is dropped. It is kept if it becomes the shadow on the first or second ``clk`` edge after ``hresetn`` falls, and on the third it may be kept or dropped, because the request's fall passes a two-flop synchronizer. A symbol that waits behind another starts, and a staged copy becomes the shadow, on the ``clk`` edge eight edges before the one on which the previous symbol's first beat is taken when the east port does not stall, and earlier when it stalls. The next symbol is processed with the shadow in force, or with the copy of an ``APPLY`` written after the fabric reset if that copy has been committed by the time the symbol starts
    * - ``APPLY`` while the engine is idle
      - the copy becomes the shadow at once, and ``APPLY`` reads 0 within 20 ``hclk`` cycles
    * - a configuration change while a symbol is being sent
