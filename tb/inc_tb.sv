@@ -499,7 +499,7 @@ module inc_tb;
     iterations = int'(status[1:0]);
     impulses = int'(status[5:2]);
     if (stored_max_iter(cfg_lines[g][1:0]) == 2'd0) begin
-      return 25;
+      return capture_tail(g) + 9;
     end
     if (status[7] && !group_drops_noted[g]) begin
       problem = "the solver dropped a peak, so the survivors of each iteration are unknown";
@@ -567,9 +567,22 @@ module inc_tb;
     return schedule_steps(g, problem, starts);
   endfunction
 
-  // first output beat after the hand-over of a symbol, later when it subtracts a list
-  function automatic int handover_cycles(input int g);
-    return out_beats[group_block[g] * BEATS][133:130] == 4'd0 ? 9 : 10;
+  // Cycles from the first output beat of the symbol before to that of group g, when g was in as the engine handed
+  // that symbol over. It starts three cycles later, so its own start term drops out, and so does the list of the
+  // symbol before. With MAX_ITER 0 or fewer than 252 observations it also waits for the output unit, which the
+  // figure leaves out.
+  function automatic longint wait_interval(input int g, output string problem);
+    longint latency;
+    if (stored_max_iter(cfg_lines[g][1:0]) == 2'd0) begin
+      problem = "with MAX_ITER 0 its hand-over waits for the output unit";
+      return -1;
+    end
+    if (group_observations[g] < 252) begin
+      problem = $sformatf("with %0d observations its first pass waits for the output unit", group_observations[g]);
+      return -1;
+    end
+    latency = schedule_latency(g, problem);
+    return latency < 0 ? -1 : latency - capture_tail(g) - 5;
   endfunction
 
   task automatic load_case(input string name);
@@ -1365,15 +1378,14 @@ module inc_tb;
       end
     end
 
-    // Each symbol waits for the engine, which starts it three cycles after handing over the one before.
+    // every symbol waits behind the one before
     for (int i = 1; i < block_count; i++) begin
       interval = expect_first_cycle[tags[i]] - expect_first_cycle[tags[i - 1]];
-      expected = schedule_latency(block_group[i], problem);
+      expected = wait_interval(block_group[i], problem);
       if (expected < 0) begin
         fail($sformatf("interval before symbol %0d cannot be derived: %s", i, problem));
         continue;
       end
-      expected = expected - 11 - handover_cycles(block_group[i - 1]);
       $display("symbol %0d: %0d cycles after symbol %0d, expected %0d", i, interval, i - 1, expected);
       if (interval != expected) begin
         fail($sformatf("interval before symbol %0d is %0d cycles, the schedule gives %0d", i, interval, expected));
@@ -1388,6 +1400,7 @@ module inc_tb;
   task automatic run_latency();
     int tags [MAX_GROUPS];
     longint last_in [MAX_GROUPS];
+    logic [56:0] current;
     longint start;
     longint worst;
     longint latency;
@@ -1395,9 +1408,16 @@ module inc_tb;
     string problem;
     load_case(case_name);
     watchdog_cycles = scaled(LATENCY_SPACING * (block_count + 2));
-    apply_config(common_config(), "latency");
+    current = cfg_lines[block_group[0]];
+    apply_config(current, "latency");
     start = cycle + 10;
     for (int i = 0; i < block_count; i++) begin
+      // another configuration once the block is empty
+      if (cfg_lines[block_group[i]] !== current) begin
+        wait_east_done("latency");
+        current = cfg_lines[block_group[i]];
+        apply_config(current, $sformatf("latency, symbol %0d", i));
+      end
       while (cycle < start + longint'(i) * LATENCY_SPACING) begin
         clk_wait(1);
       end
