@@ -28,6 +28,10 @@ TWO_LANES = "lanes2"
 # 198 guard nulls and 58 pilots: exactly 256 observations
 FULL_MAP = channel.class_map(99, 99, 32, 16)
 
+# The same observations with every guard null at the low end, so that the last beats carry data and capture hands
+# the symbol over sooner
+DATA_TAIL_MAP = channel.class_map(198, 0, 32, 16)
+
 
 @dataclasses.dataclass
 class Result:
@@ -99,7 +103,7 @@ def searched(seed, build, accept, tries=40):
 # Cases
 
 def workload():
-    """Four symbols back to back, each fitting peaks in all three iterations."""
+    """Four symbols back to back, each fitting peaks in all three iterations, one without peaks, and symbol 0 again."""
     entries = []
     for index in range(4):
         def build(rng):
@@ -107,17 +111,28 @@ def workload():
             return entry(rng, FULL_MAP, random_impulses(rng, 10, 0.05, 0.12), DEFAULT, "ten impulses")
         entries.append(searched(1000 + 100 * index, build,
                                 lambda result: result.peaks()[2:] > [0] and result.data_error() < 0.02))
+
+    # A symbol without a list waits behind one with a list, and symbol 0 then waits behind it
+    entries.append(entry(np.random.default_rng(1400), DATA_TAIL_MAP, [], DEFAULT, "no impulse, data in the last beats",
+                         expect={"iterations": 1, "impulses": 0}))
+    entries.append(dataclasses.replace(entries[0], note="ten impulses, symbol 0 again"))
     return entries
 
 
 def latency():
-    """Three symbols with four peaks in every iteration, the longest schedule."""
+    """Three symbols with four peaks in every iteration, the longest schedule, then one with MAX_ITER 0."""
     entries = []
     for index in range(3):
         def build(rng):
             """four peaks in each of three iterations"""
             return entry(rng, FULL_MAP, random_impulses(rng, 12, 0.05, 0.1), DEFAULT, "twelve impulses")
         entries.append(searched(2000 + 100 * index, build, lambda result: result.peaks() == [4, 4, 4]))
+
+    # The last two beats keep two and four observations, which gives a start term of 11 cycles
+    rng = np.random.default_rng(2300)
+    entries.append(entry(rng, channel.class_map(192, 6, 32, 16), random_impulses(rng, 4, 0.05, 0.1),
+                         inc_model.Config(max_iter=0), "MAX_ITER 0, six guard nulls at the top",
+                         expect={"iterations": 0, "impulses": 0}))
     return entries
 
 
