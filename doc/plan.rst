@@ -547,9 +547,10 @@ When the next symbol is already in, the sequencer returns to idle two cycles
 after the hand-over and starts that symbol in the third. Its first beat then
 follows the previous symbol's first beat by ``G[1] + ... + G[I] + E - 5``
 cycles of the latency formula, whether or not the previous symbol had a list.
-The ``workload`` case at four lanes finds 4, 4 and 2 peaks in its three
-iterations, so its latency would be 21,928 and its symbols come 21,907 cycles
-apart, against the 23,500 of the shortest symbol.
+Each symbol of the ``workload`` case with peaks finds 4, 4 and 2 of them in
+its three iterations at four lanes, so its latency would be 21,928 and it
+comes 21,907 cycles after the symbol before, against the 23,500 of the
+shortest symbol.
 
 The output holds buffer B for 512 cycles while the next symbol's scatter
 writes A. The first pass of any transform waits until the output unit has
@@ -1055,11 +1056,13 @@ add follow the rules of *Clock gating*. The table gives what differs.
 The testbench's ``latency`` run measured both worst latencies, on the RTL of
 236d5dd and, at four lanes, in the sign-off of b33df48
 (``bench_latency_cycles``). Its ``workload`` run measured both intervals on
-the ``workload`` case, in which every symbol follows one with a list. The
-worst intervals are computed by the formula of the *Interface* document
+the ``workload`` case, in which every symbol then followed one with a list.
+The worst intervals are computed by the formula of the *Interface* document
 (*Latency and symbol interval*) for a symbol of the worst latency, and hold
-behind a symbol with or without a list. No run has yet measured one behind a
-symbol with an empty list.
+behind a symbol with or without a list. Since 32de5ad the case also has a
+symbol behind one with an empty list, which the ``workload`` run measured
+13,841 cycles after it with two lanes and 21,907 with four, the same as
+behind a list (``inc`` in the simulator at both lane counts).
 
 The four-lane layout of b33df48, built before the clock gates and before the
 supply grid of the run record *Supply grid for the SRAMs and the channels*,
@@ -1406,9 +1409,9 @@ the 23,500 interval limit.
      - 13,829
      - computed
 
-All four symbols of the ``workload`` case have 256 observations, run three
-iterations and append ten impulses with no dropped peak (status words of the
-vectors that the model writes). The ``workload`` run measured their interval
+Every symbol of the ``workload`` case has 256 observations. All but symbol
+4, which finds no peak, run three iterations and append ten impulses with no
+dropped peak (status words of the vectors that the model writes). The ``workload`` run measured their interval
 on the RTL of 236d5dd and in the sign-off of b33df48. An early stop needs an
 iteration without peaks, so the longest symbol with ``early_stop`` set has
 four peaks in the first iteration and none in the second. The ``corners_loop``,
