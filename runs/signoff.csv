@@ -2,7 +2,7 @@ name,figure,value
 inc,bench_latency_cycles,13862
 inc,bench_symbol_cycles,13841
 inc,cell_area_um2,10965.7
-inc,cell_power_mw,14.4595
+inc,cell_power_mw,14.5159
 inc,core_area_um2,40029.2
 inc,die_area_um2,40916.1
 inc,excepted_endpoints,328
@@ -10,7 +10,7 @@ inc,exceptions,17
 inc,hold_slack_ns,0.008456
 inc,max_delays_ns,0.889
 inc,period_ns,0.889
-inc,power_mw,82.197
+inc,power_mw,82.2566
 inc,setup_slack_ns,0.03655
 inc,synth_cells,61853
 inc,timed_endpoints,65120
