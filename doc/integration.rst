@@ -566,7 +566,7 @@ The figures that moved:
      - 0.83%, 1.04%
    * - power on the workload at SS, block and standard cells
      - 82.04 mW, 14.31 mW
-     - 82.20 mW, 14.46 mW
+     - 82.20 mW, 14.46 mW (82.26 mW, 14.52 mW on the ``workload`` case of 32de5ad, which has two symbols more)
    * - latest clock pin from ``clk`` at SS, TT and FF
      - 296, 221, 183 ps
      - 298.0, 222.3, 181.5 ps
