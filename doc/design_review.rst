@@ -340,7 +340,7 @@ and rows Q1 to Q4 from a review of release 1.1 as released.
      - With the whole 2% of static drop for each macro, the four-lane layout of b33df48 (1.77%) would leave the top 0.23%.
      - medium
      - Each macro's share is 1.2% in both limits files, and the top keeps 0.8%. The integration notes give the split for both levels.
-     - sign-off ``ir`` of both levels against the new limits: ``inc`` 0.89% and 1.01% on the release 1.1 layout (``runs/signoff-inc-1.2-limits.txt``), and on the layouts of e63a73a ``inc`` 0.83% and 1.04% and ``inc4`` 0.53% and 0.99% in their whole sign-off (``runs/signoff-inc.txt``, ``runs/signoff-inc4.txt``)
+     - sign-off ``ir`` of both levels against the new limits: ``inc`` 0.89% and 1.01% on the release 1.1 layout (``runs/signoff-inc-1.2-limits.txt``), and on the layouts of e63a73a ``inc`` 0.83% and 1.04% and ``inc4`` 0.53% and 1.00% in their whole sign-off (``runs/signoff-inc.txt``, ``runs/signoff-inc4.txt``)
    * - DD4
      - A gate enabled by iteration number would leave iteration 1's new impulses out of buffer A and never write the list of a symbol that stops after one iteration. The gating and port checks ran at two lanes, where this logic is not built.
      - medium

@@ -437,10 +437,10 @@ rounds up to 21 times 8.64 um, and the channel holds 33 rows.
 The scan chains are 16 of 1,112 or 1,113 flops with 4 lockup latches, and
 the seven synchronizers stay outside them.
 
-Sign-off gives ``inc4`` a static drop of 0.53% on ``VDD`` and 0.99% on
+Sign-off gives ``inc4`` a static drop of 0.53% on ``VDD`` and 1.00% on
 ``VSS`` at SS, within the macro's 1.2%. On the workload at SS the block takes
-86.82 mW, 19.22 mW of it in the standard cells (clock tree 4.30, flops 10.40
-and logic 4.52 mW) and 67.61 mW in the SRAMs, which is an estimate as for
+86.88 mW, 19.27 mW of it in the standard cells (clock tree 4.30, flops 10.41
+and logic 4.56 mW) and 67.61 mW in the SRAMs, which is an estimate as for
 ``inc``. That is 138 mA at 0.63 V, or 5.1 mA on each of the 27 straps of a
 net. With four Pad straps of each net a copy pitch (45.36 um apart), as
 *Supplies* asks, the M9 between two of them drops 1.9 mV (0.30%) on either

@@ -25,7 +25,7 @@ inc4,exceptions,17
 inc4,hold_slack_ns,0.008338
 inc4,max_delays_ns,0.889
 inc4,period_ns,0.889
-inc4,power_mw,86.824
+inc4,power_mw,86.8774
 inc4,setup_slack_ns,0.031335
 inc4,synth_cells,76387
 inc4,timed_endpoints,73994
