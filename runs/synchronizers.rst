@@ -133,11 +133,16 @@ Nothing else was changed to reach these figures.
 DRC windows
 -----------
 
-Beside the sign-off's own draw, four more draws ran on each layout, with
+Beside the sign-off's own draw, more draws ran on each layout, with
 ``signoff run signoff/LEVEL.toml --only drc --seed N -j 4 --out
-build/signoff-drc-LEVEL-N`` for N of 4 to 7, and ``scripts/drc_windows.py``
-counted the windows (``--columns 26 --rows 18`` for ``inc4``). No draw found a
-marker. The windows that none of them checked are listed in
+build/signoff-drc-LEVEL-N`` for N of 4 to 10 (``inc``) and 4 to 9
+(``inc4``), and ``scripts/drc_windows.py`` counted the windows (``--columns
+26 --rows 18`` for ``inc4``). The draw of ``inc``'s ``--release`` run
+(``release``) is the sign-off's own and added none. No draw found a marker.
+Each new draw adds fewer windows than the one before, so more seeds would
+leave most of the rest unchecked. Of the windows left, 38 of ``inc``'s 180
+and 38 of ``inc4``'s 184 lie wholly over an SRAM, and 71 and 70 clear of
+them. The windows that none of them checked are listed in
 ``runs/drc-windows-left-inc.txt`` and ``runs/drc-windows-left-inc4.txt``.
 
 .. code-block:: text
@@ -147,9 +152,15 @@ marker. The windows that none of them checked are listed in
    inc       4       85    56      141
    inc       5       85    36      177
    inc       6       85    26      203
-   inc       7       85    16      219 of 425
+   inc       7       85    16      219
+   inc       8       85    15      234
+   inc       9       85     8      242
+   inc      10       85     3      245
+   inc  release      85     0      245 of 425
    inc4      0       94    94       94
    inc4      4       94    59      153
    inc4      5       94    45      198
    inc4      6       94    29      227
-   inc4      7       94    27      254 of 468
+   inc4      7       94    27      254
+   inc4      8       94    20      274
+   inc4      9       94    10      284 of 468
