@@ -40,3 +40,7 @@ inc route after ECO with the synchronizers outside the chains (flow timing),0.03
 inc whole sign-off with --record (SIGNOFF PASS 28),0.0366,0.000,0.0085,0,0,23771,e63a73a
 inc4 route after ECO with the synchronizers outside the chains (flow timing),0.0318,0.000,0.0100,0,0,25589,e63a73a
 inc4 whole sign-off with --record (SIGNOFF PASS 28),0.0313,0.000,0.0083,0,0,25589,e63a73a
+inc clean-clone make signoff with the testbench of 32de5ad (lock compared; SIGNOFF PASS 28; check-views 5/5; checks 7/7; cell power 14.52 mW),0.0366,0.000,0.0085,0,0,23771,5cee38f
+inc4 clean-clone make signoff with the testbench of 32de5ad (lock compared; SIGNOFF PASS 28; check-views 5/5; checks 7/7),0.0313,0.000,0.0083,0,0,25589,a14cbdc
+inc whole sign-off with --release (release 1.2; SIGNOFF PASS 29),0.0366,0.000,0.0085,0,0,23771,336c72a
+inc4 whole sign-off with --release (release 1.2; SIGNOFF PASS 29),0.0313,0.000,0.0083,0,0,25589,336c72a
